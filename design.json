@@ -1,0 +1,56 @@
+{
+  "top": "sra",
+  "files": [
+    "rtl/sra_pkg.sv",
+    "rtl/sync_bit.sv",
+    "rtl/rst_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/occ.sv",
+    "rtl/wake_ctl.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/rx_front.sv",
+    "rtl/rx_decode.sv",
+    "rtl/ingress_store.sv",
+    "rtl/np_tracker.sv",
+    "rtl/dispatch.sv",
+    "rtl/credit_ctl.sv",
+    "rtl/dn_cdc.sv",
+    "rtl/dn_link.sv",
+    "rtl/up_link.sv",
+    "rtl/up_cdc.sv",
+    "rtl/tx_buffer.sv",
+    "rtl/tx_out.sv",
+    "rtl/ring_node.sv",
+    "rtl/sra.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "lclk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "eclk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "rclk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "tclk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "lrst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "erst_n", "active": "low", "sync": false},
+    {"port": "rrst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "sra_tb",
+    "files": ["tb/sra_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sra_ref_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
