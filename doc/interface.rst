@@ -241,7 +241,7 @@ Bits     Field     Meaning
 31:0     data      Write data, read data, or event detail
 =======  ========  ============================================================
 
-The node passes every flit that is not a request addressed to it to ring_out one rclk cycle later, unchanged. It takes a request addressed to it off the ring, performs it, and later puts a response into the first free ring cycle: kind 2, its own node number, the request's address, and the read data (for a write, the written data). It handles one request at a time. A request addressed to it while one is in progress is passed on unchanged, so the ring master sees it return and may send it again. An event uses a free ring cycle in the same way.
+The node passes every flit that is not a request addressed to it to ring_out one rclk cycle later, unchanged. It takes a request addressed to it off the ring, performs it, and later puts a response into the first free ring cycle: kind 2, its own node number, the request's address, and the read data (for a write, the written data). It handles one request at a time. A request addressed to it while one is in progress is passed on unchanged, so the ring master sees it return and may send it again. An event uses a free ring cycle in the same way, and a waiting response goes before a waiting event. An access to a register of a domain that is in reset waits until that reset ends. An rrst_n reset while an event is being handed to the ring may send that event twice, so the ring master must treat a repeated near-timeout event for the same entry as one.
 
 =========  ===================  ===  ======  =====  ======================================================
 Address    Name                 Bits Access  Reset  Meaning
@@ -285,4 +285,4 @@ shift         1          1        every flop on tclk
 capture       1          0        each OCC passes its programmed pulses, the rclk domain on tclk
 ============  =========  =======  ===============================================================
 
-The OCC control chain (scan_in[32] to scan_out[32]) is clocked by tclk directly and holds, first in the chain, the lclk OCC's enable bit and 4-bit pattern, then the eclk OCC's. In capture mode, after scan_en falls, each enabled OCC passes one functional clock pulse for each set pattern bit, least significant first, one per functional cycle, starting on the third functional clock edge after scan_en falls. A pattern of 0011 is a launch and capture pair. A disabled OCC, or a pattern of zero, passes no pulse.
+The OCC control chain (scan_in[32] to scan_out[32]) is clocked by tclk directly and shifts while scan_en is high. It holds ten bits, in this order from scan_in: the lclk OCC's enable bit and its pattern bits 3 to 0, then the eclk OCC's enable bit and pattern bits 3 to 0. Pattern bit 0 of the eclk OCC is therefore the first bit shifted in and the first shifted out. In capture mode each enabled OCC passes one pulse of its functional clock for each set pattern bit, on its always-on branch and, while its wake enable is high, on its core branch. We count as edge 1 the first rising edge of that clock after scan_en falls. Pattern bit n then gives the pulse of edge 4 + n, so a pattern of 0011 is a launch and capture pair on edges 4 and 5, and 1001 gives pulses on edges 4 and 7. A disabled OCC, or a pattern of zero, passes no pulse. scan_en may change only while tclk is low, and after falling it may rise again from edge 8 on, when the last possible pulse has ended. The wake enable is high while the domain's reset port is low, so a pulse test without ATPG data can hold lrst_n and erst_n low to see the core branches pulse.

@@ -195,7 +195,7 @@ grant_cplh_limit (8 bits) and grant_cpld_limit (12 bits) are credit_ctl's cumula
 Registers and events
 ~~~~~~~~~~~~~~~~~~~~
 
-ring_node drives the configuration values (cfg_*) in their own domains and reads the counters (stat_*) that the units keep. np_tracker raises near-timeout events on event_valid, event_ready and event_entry (lclk). ring_l_pending and ring_e_pending are high while a ring access waits in that domain.
+ring_node drives the configuration values (cfg_*) in their own domains and reads the counters (stat_*) that the units keep. np_tracker raises near-timeout events on event_valid, event_ready and event_entry (lclk). ring_l_pending and ring_e_pending are high while a ring access waits in that domain, in either phase of its handshake, and ring_l_pending also while an event is on its way to the ring. Only the request synchronizers are on the always-on branches. The register files and the event handshake are on the core branches, which the pending flags keep running.
 
 Wake and busy
 ~~~~~~~~~~~~~
@@ -215,6 +215,8 @@ e_link_wake      The emu_up_ port register holds a beat, the dn_cdc write pointe
 e_link_busy      dn_link, up_link or the eclk side of either FIFO holds anything, or the restart echo
                  is still awaited (eclk)
 ===============  ====================================================================================
+
+e_rst_seen_l and l_rst_seen_e are each domain's view of the other's reset, high while the other domain is in reset and during the own reset. A change of either wakes the receiving core.
 
 Tracker ports (lclk core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

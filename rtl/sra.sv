@@ -154,4 +154,146 @@ module sra
   logic         ring_l_pending;
   logic         ring_e_pending;
 
+  // Clock controllers; the OCC control chain runs through the lclk OCC first
+  logic occ_chain_link;
+
+  occ u_occ_l (
+    .clk           (lclk),
+    .tclk          (tclk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .core_en       (l_core_en),
+    .ctrl_scan_in  (scan_in[OCC_CHAIN]),
+    .ctrl_scan_out (occ_chain_link),
+    .clk_on        (lclk_on),
+    .clk_core      (lclk_core)
+  );
+
+  occ u_occ_e (
+    .clk           (eclk),
+    .tclk          (tclk),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .core_en       (e_core_en),
+    .ctrl_scan_in  (occ_chain_link),
+    .ctrl_scan_out (scan_out[OCC_CHAIN]),
+    .clk_on        (eclk_on),
+    .clk_core      (eclk_core)
+  );
+
+  // Core chains are stitched after placement
+  assign scan_out[OCC_CHAIN-1:0] = '0;
+
+  // rclk test mux
+  clock_mux u_rclk_mux (
+    .clk0    (rclk),
+    .clk1    (tclk),
+    .sel     (test_mode),
+    .clk_out (rclk_mux)
+  );
+
+  // Reset synchronizers
+  rst_sync u_lrst_sync (
+    .clk       (lclk_on),
+    .test_mode (test_mode),
+    .rst_in_n  (lrst_n),
+    .rst_out_n (l_rst_n)
+  );
+
+  rst_sync u_erst_sync (
+    .clk       (eclk_on),
+    .test_mode (test_mode),
+    .rst_in_n  (erst_n),
+    .rst_out_n (e_rst_n)
+  );
+
+  rst_sync u_rrst_sync (
+    .clk       (rclk_mux),
+    .test_mode (test_mode),
+    .rst_in_n  (rrst_n),
+    .rst_out_n (r_rst_n)
+  );
+
+  // Reset views, high while the other domain is in reset (and during the own reset)
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_e_rst_seen_l (
+    .clk   (lclk_on),
+    .rst_n (l_rst_n),
+    .d     (~e_rst_n),
+    .q     (e_rst_seen_l)
+  );
+
+  sync_bit #(
+    .RESET_VALUE (1'b1)
+  ) u_l_rst_seen_e (
+    .clk   (eclk_on),
+    .rst_n (e_rst_n),
+    .d     (~l_rst_n),
+    .q     (l_rst_seen_e)
+  );
+
+  // Wake and busy joins
+  assign l_wake = rx_wake | up_wake_l | ring_l_pending;
+  assign l_busy = ingress_busy | tx_busy_l;
+  assign e_wake = e_link_wake | ring_e_pending;
+  assign e_busy = e_link_busy;
+
+  // Wake controllers
+  wake_ctl u_wake_l (
+    .clk        (lclk_on),
+    .rst_n      (l_rst_n),
+    .wake       (l_wake),
+    .busy       (l_busy),
+    .reset_view (e_rst_seen_l),
+    .holdoff    (cfg_l_holdoff),
+    .core_en    (l_core_en)
+  );
+
+  wake_ctl u_wake_e (
+    .clk        (eclk_on),
+    .rst_n      (e_rst_n),
+    .wake       (e_wake),
+    .busy       (e_busy),
+    .reset_view (l_rst_seen_e),
+    .holdoff    (cfg_e_holdoff),
+    .core_en    (e_core_en)
+  );
+
+  // Register ring
+  ring_node u_ring_node (
+    .rclk                 (rclk_mux),
+    .r_rst_n              (r_rst_n),
+    .ring_node_id         (ring_node_id),
+    .ring_in_data         (ring_in_data),
+    .ring_in_valid        (ring_in_valid),
+    .ring_out_data        (ring_out_data),
+    .ring_out_valid       (ring_out_valid),
+    .lclk_on              (lclk_on),
+    .lclk_core            (lclk_core),
+    .l_rst_n              (l_rst_n),
+    .cfg_retry_window     (cfg_retry_window),
+    .cfg_warn_threshold   (cfg_warn_threshold),
+    .cfg_tick_divide      (cfg_tick_divide),
+    .cfg_completer_id     (cfg_completer_id),
+    .cfg_l_holdoff        (cfg_l_holdoff),
+    .stat_rx_drops        (stat_rx_drops),
+    .stat_unmatched_drops (stat_unmatched_drops),
+    .stat_cut_tlps        (stat_cut_tlps),
+    .stat_crs_sent        (stat_crs_sent),
+    .stat_aborts_sent     (stat_aborts_sent),
+    .stat_live_entries    (stat_live_entries),
+    .event_valid          (event_valid),
+    .event_ready          (event_ready),
+    .event_entry          (event_entry),
+    .ring_l_pending       (ring_l_pending),
+    .eclk_on              (eclk_on),
+    .eclk_core            (eclk_core),
+    .e_rst_n              (e_rst_n),
+    .cfg_e_holdoff        (cfg_e_holdoff),
+    .stat_replays         (stat_replays),
+    .stat_lost_messages   (stat_lost_messages),
+    .ring_e_pending       (ring_e_pending)
+  );
+
 endmodule

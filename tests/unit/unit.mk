@@ -1,0 +1,46 @@
+# Unit tests of the OCC and the ring node, run from the repository root
+
+UNIT_BUILD := build/unit
+UNIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+UNIT_VERILATOR := verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-SPECIFYIGN
+
+# Kit cell models, read where the kit keeps them
+UNIT_CELL_FILES := \
+  -v $(UNIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  -v $(UNIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
+  -v $(UNIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
+UNIT_OCC_FILES := \
+  rtl/sync_bit.sv \
+  rtl/clock_gate.sv \
+  rtl/clock_mux.sv \
+  rtl/occ.sv \
+  tests/unit/occ_harness.sv \
+  tests/unit/occ_tb.sv
+
+UNIT_RING_FILES := \
+  rtl/sra_pkg.sv \
+  rtl/sync_bit.sv \
+  rtl/ring_node.sv \
+  tests/unit/ring_node_tb.sv
+
+# Build and run one bench; it passes only on exit 0 with PASS as a line of its own
+define unit_run
+	@mkdir -p $(UNIT_BUILD)
+	rm -rf $(UNIT_BUILD)/$(1)
+	$(UNIT_VERILATOR) --top-module $(1) -Mdir $(UNIT_BUILD)/$(1) $(2) > $(UNIT_BUILD)/$(1).build.log 2>&1 || { cat $(UNIT_BUILD)/$(1).build.log; exit 1; }
+	$(UNIT_BUILD)/$(1)/V$(1) > $(UNIT_BUILD)/$(1).log 2>&1; status=$$?; cat $(UNIT_BUILD)/$(1).log; test $$status -eq 0 && grep -qx PASS $(UNIT_BUILD)/$(1).log
+endef
+
+.PHONY: unit unit-occ unit-ring unit-cells
+
+unit: unit-occ unit-ring
+
+unit-cells:
+	@test -n "$(FLOW_HOME)" && test -d "$(UNIT_CELLS)" || { echo "unit: no kit cell models under FLOW_HOME ($(FLOW_HOME))"; exit 1; }
+
+unit-occ: unit-cells
+	$(call unit_run,occ_tb,$(UNIT_OCC_FILES) $(UNIT_CELL_FILES))
+
+unit-ring:
+	$(call unit_run,ring_node_tb,$(UNIT_RING_FILES))
