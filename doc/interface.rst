@@ -124,7 +124,7 @@ Each fc_*_inc output gives the number of credits of its type released in that cy
 
 * PH and PD: when dispatch reads the header row or data slot on the way to the emulator, or when the TLP is dropped.
 * NPH: when the tracker entry retires (its last completion has been stored in the transmit buffer, a locally built completion has been queued for a request already sent, or an expired configuration request is removed before it was sent).
-* NPD: when dispatch reads the data slot, or when the request is removed before it was sent.
+* NPD: when the request's message has been written whole toward the emulator, or when the request is removed before it was sent. A message cut by an erst_n reset is read again after the restart, so its data must stay.
 
 Transmit stream
 ~~~~~~~~~~~~~~~
@@ -166,7 +166,7 @@ Bits     Field     Meaning
 40       last      The last completion for this handle
 =======  ========  ============================================================
 
-A control message is one beat, with an opcode in tdata[7:0]. Opcode 1 is restart, and other opcodes are reserved and ignored.
+A control message is one beat, with an opcode in tdata[7:0]. Opcode 1 is restart, and other opcodes are reserved and ignored. A restart carries two more fields: tdata[8] is set when the lclk domain was reset since the last restart sent (after lrst_n the completion grants start again at 64 and 192), and tdata[23:16] holds a restart count that dn_link advances at every restart it sends. The echo returns the count in its own tdata[23:16].
 
 Downstream
 ~~~~~~~~~~
@@ -187,9 +187,13 @@ Posted and non-posted messages from the emulator are the emulator's own requests
 Restart handshake
 ~~~~~~~~~~~~~~~~~
 
-After lrst_n or erst_n ends, the first downstream message is a restart: class control, opcode 1, with seq N. The next TLP message takes seq N + 1. N is 0 after lrst_n, and after erst_n alone it is the next number that dispatch would have used. The emulator must then discard every request that it received before the restart, and answer with one upstream control message, opcode 1, with hseq = N and with seq S of its choice. The adapter drops every upstream message, without counting it, until it accepts that echo. The echo sets emu_dn_ack to S.
+After lrst_n or erst_n ends, the first downstream message is a restart: class control, opcode 1, with seq N. The next TLP message takes seq N + 1. N is 0 after lrst_n, and after erst_n alone it is the next number that dispatch would have used. The emulator must then discard every request that it received before the restart, a message that the restart interrupts, and every completion that emu_dn_ack does not yet cover. It answers with one upstream control message, opcode 1, with hseq = N, the restart count in tdata[23:16] and seq S of its choice. The adapter drops every upstream message, without counting it, until it accepts an echo that matches both N and the count. The echo sets emu_dn_ack to S.
 
-A completion for a request made before a reset therefore never reaches an entry made after it.
+At every restart the emulator treats its own open reads as failed and ignores their late completions. With tdata[8] set it also sets its issued totals H and D to zero. Otherwise it takes the credits of its reads that emu_dn_ack did not cover before the reset off H and D.
+
+The restart count lives in the eclk domain and starts at zero after erst_n. Two erst_n resets with no downstream TLP between them give two restarts with the same N and count, so an echo of the first that is still on its way is taken for the second. The emulator must not send an echo after a later restart has reached it.
+
+A completion for a request made before a reset therefore never reaches an entry made after it. The emulator must answer or drop each request before 32,768 more downstream messages have been sent, or a late completion could carry the handle of a newer request.
 
 Non-posted tracking
 -------------------
@@ -200,7 +204,9 @@ Each stored non-posted request holds one tracker entry from arrival until it ret
 * Any other request whose age reaches WARN_THRESHOLD raises one ring event with its entry index.
 * RETRY_WINDOW = 0 or WARN_THRESHOLD = 0 turns that rule off.
 
-When a completion's match and the expiry of the same entry fall in the same cycle, the completion wins: the entry is answered by the emulator and no retry status is sent. Once an entry has a locally built completion, every later completion for its handle is unmatched and dropped.
+When a completion's match and the expiry of the same entry fall in the same cycle, the completion wins: the entry is answered by the emulator and no retry status is sent. A configuration request whose completion has been matched but is not yet stored whole still expires. That completion is then discarded at its last beat, and the retry status completion is sent instead. Once an entry has a locally built completion, every later completion for its handle is unmatched and dropped. Dispatch starts writing a non-posted request toward the emulator only when dn_cdc has room for all of it, so a configuration request gets its retry status even while emu_dn_tready stays low. A configuration request whose window passes while its message is being written is still sent, and then gets retry status at once.
+
+After an erst_n reset, a request whose completion was being stored in the transmit buffer when the reset came gets that completion if it was stored whole with last, and a locally built one otherwise. No request gets both.
 
 A locally built completion has no data. Its Requester ID, Tag, Attr and TC are the request's, its Completer ID is the request's target ID for a configuration request and COMPLETER_ID otherwise, its Byte Count is 4 and its Lower Address is 0.
 

@@ -1,0 +1,231 @@
+Protocol models
+===============
+
+The adapter's main job is to keep host traffic in order across a slow, lossy emulator link, to answer configuration requests that the emulator leaves too long, and to recover from a reset of either clock domain without letting an old completion reach the host. We check those rules with two small Murphi models before the RTL is written. The message model (``murphi/messages.m``) follows whole messages between the host, the adapter and the emulator. The pipeline model (``murphi/pipeline.m``) follows dispatch and the tracker cycle by cycle.
+
+``make model`` runs both outside CI (``include murphi/model.mk``). It translates every ``murphi/*.m`` with rumur (Debian package ``rumur``, version 2025.02.02), compiles the C with ``cc -O2 -mcx16`` and pthreads, and runs each checker in ``build/murphi/NAME/`` with two threads and a limit of 300 s. Deadlock detection is set to ``stuck``, so a state in which no rule can fire is an error, while a rule that leaves the state as it is counts as a move. A model passes only when its checker exits cleanly and prints "No error found". A missing tool, a translation or compile error, a crash or a time-out fails the target.
+
+Message model
+-------------
+
+What it holds
+~~~~~~~~~~~~~
+
+=====================  ==========================================================================
+Part                   Behaviour in the model
+=====================  ==========================================================================
+Host and controller    Sends posted writes and non-posted requests (MRd, and CfgWr as the
+                       configuration request) within its PH, NPH and NPD credits, with its own
+                       tags. Takes every TLP on tx\_, answers the emulator's reads with a
+                       completion on rx\_, and gives tx_np_credit only while none of its own
+                       requests is open
+Forward ring           Posted writes and host completions in arrival order, each non-posted
+                       entry holding the number of ring TLPs ahead of it
+np_tracker             Entries in the states free, unsent, sent, answering and owing a local
+                       completion. Expiry of a configuration request at any time, removal of an
+                       unsent one, completion matching on handle (entry, sequence number)
+dispatch and dn_cdc    Arrival-order dispatch, claim and unclaim, message written whole or cut,
+                       credit release at the read
+up_link                Deduplication by upstream sequence number, emu_dn_ack, drop of
+                       everything until the restart echo
+Transmit buffer        First word (completion match) and last word as separate steps, local
+                       completions, tx\_ order rules 1 to 3 of the interface's Transmit stream
+Resets                 lrst_n and erst_n, each alone, at any point, including between the first
+                       and last word of a message, followed by the restart handshake
+Emulator               Takes messages in order (header and rest as two steps), answers requests
+                       late and in any order, issues its own read within the completion grant,
+                       may replay from the first unacknowledged message, and the link may lose a
+                       message. It may also halt for good
+=====================  ==========================================================================
+
+Sizes
+~~~~~
+
+==============================  =====  ====================================================
+Item                            Size   Stands for
+==============================  =====  ====================================================
+Tracker entries (NPH)           2      NP_ENTRIES
+Host tags                       2
+PH and PD                       1      192 and 768
+Completion reserve (CplH)       1      64 header rows
+NPD                             1      64
+Forward ring                    2      forward header store
+dn_cdc and dn_link              1      message
+Link from the emulator          1      message
+Emulator outbox                 2      messages not yet acknowledged
+Transmit buffer                 2      TLPs
+Downstream sequence numbers     4      16-bit numbers
+Upstream sequence numbers       4      16-bit numbers. Replays and gaps are both dropped,
+                                       and the counters that tell them apart are left out
+Completion grant counters       2      emu_dn_cplh_limit, modulo 256
+Resets per run                  2
+==============================  =====  ====================================================
+
+Sequence numbers are stored relative to the next downstream number and to the last accepted upstream number, so their absolute values do not multiply the states. Because the model has only four downstream numbers, the emulator does not take a new message while a request or completion of its own is two numbers or more behind it. With 16-bit numbers this stands for the plain fact that no answer stays in flight for 32,768 messages.
+
+Scenarios
+~~~~~~~~~
+
+The model starts in one of six scenarios, each with the features that its checks need. Between them they keep the state count low enough to run in under five minutes.
+
+=============  ===============================================================  ============  ======
+Scenario       Enabled                                                          States        Time
+=============  ===============================================================  ============  ======
+Ordering       Posted writes, 2 entries, MRd and CfgWr, expiry                  4.8 million   about 70 s
+Replay         1 entry, replays and lost messages on the link                   1,802,508     27 s
+Halt           2 entries, emulator may halt for good, mid-message steps         3,985,218     50 s
+EmulatorReads  1 MRd entry, emulator reads, tx_np_credit held back              3,672         0 s
+Resets         1 entry, 3 requests, 2 resets, mid-message steps                 1,406,388     20 s
+ResetReads     Posted writes, emulator reads, 2 resets, mid-message steps       85,888        2 s
+Whole model                                                                     12,104,282    168 s
+=============  ===============================================================  ============  ======
+
+The figures are from runs with two threads. Each scenario was also run alone, and the Ordering figure is the remainder of the whole run. Each scenario can end in a drain: the host stops sending, link faults and resets stop, and everything must then settle.
+
+What it checks
+~~~~~~~~~~~~~~
+
+* Order. When dispatch starts a message, no stored TLP that arrived earlier is still waiting, so no request or completion passes an earlier posted write. On tx\_, a posted TLP or completion leaves only when nothing but blocked emulator reads is ahead of it, and a read leaves only from the head and with tx_np_credit.
+* No duplicate or stale completion reaches the host. Each host request carries its tag and a generation bit, and every completion on tx\_ must name an open tag of the same generation.
+* Exactly one answer. Every open host request is answered once, by the emulator or locally, unless lrst_n discards it with the controller's transaction layer.
+* No lost credit. The host's free PH, NPH and NPD counts plus what the adapter holds always equal the initial credits, and when everything has drained the credits and the completion grant are back at their initial values.
+* No deadlock. After a drain starts, every state can move until it is settled. In the halt scenario, settled means that every configuration request has been answered and no NPH credit is held for one.
+* Unexpected messages. A restart in the middle of a message, a completion for no open read, an overflow of any store or credit, and a completion retiring an entry that is not answering are errors.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* Data, byte counts, completion status fields and the split of a read into several completions. Each request has exactly one completion, so a partial read answered before an erst_n reset is not modelled.
+* The emulator's posted writes. Their order with completions is the same first-in, first-out rule as completions among themselves.
+* CfgRd, which differs from CfgWr only in carrying no data. Other non-posted types behave as MRd.
+* Timing. Expiry may happen at any time, and credit releases are immediate rather than within 4 cycles.
+* Clock gating and wake. Every step is always enabled, which is the behaviour that the wake rules must give. The model cannot show that a sleeping core wakes.
+* The ring, near-timeout events, register counters and the RX_DROPS path.
+* Both domains in reset at once.
+* The scenario cuts: the Replay, EmulatorReads and Resets scenarios use one entry at a time, the Resets scenario stops after three host requests, and link faults, resets and the halt are never combined in one run.
+
+Rules under test
+~~~~~~~~~~~~~~~~
+
+Each rule that the model had to decide, or that the specification already fixed after review, is a boolean constant at the top of ``murphi/messages.m``. All are true for the current rules. Setting one to false brings back the earlier rule and, with it, the counterexample listed below.
+
+=======================================  ========  ===========
+Constant                                 Decision  Review case
+=======================================  ========  ===========
+REMOVE_EXPIRED_UNSENT                              1
+LOCAL_PASSES_PARTIAL                               2
+PASS_BLOCKED_READ                                  3
+LRST_WITH_CONTROLLER_RESET                         4
+CLAIM_WITH_ROOM                          D1
+EXPIRE_WHILE_ANSWERING                   D2
+RELEASE_NPD_WHEN_SENT                    D3
+EMULATOR_DROPS_PARTIAL_AT_RESTART        D4
+EMULATOR_DROPS_COMPLETIONS_AT_RESTART    D5
+RETURN_GRANT_OF_DISCARDED_READ           D6
+RESTART_MARKS_CREDIT_RESET               D6
+RESTART_COUNT_IN_ECHO                    D7
+=======================================  ========  ===========
+
+Decisions
+---------
+
+Each item gives the counterexample that the model found, the rule that removes it, and the test that covers it. The traces are short summaries of the checker's output.
+
+============  ==============================================================================
+Item          Content
+============  ==============================================================================
+D1            **Claim only with room.** Halt scenario. The host sends MRd and CfgWr, the
+              CfgWr expires unsent and gets retry status, and the emulator halts with the
+              MRd still in dn_cdc. Dispatch then claims the retried CfgWr although dn_cdc
+              is full. The claim stops expiry, so the CfgWr never gets retry status, its
+              NPH credit stays held, and the drain deadlocks. Rule: dispatch claims a
+              non-posted request only when dn_cdc has room for its whole message, so every
+              claim ends in np_sent or np_unclaim within a few cycles.
+D2            **Expiry while answering.** Halt scenario. A CfgWr is sent and answered, the
+              transmit buffer matches the completion at its first word, and the emulator
+              halts before the last word. The entry stays answering for good and the host
+              never gets an answer. Rule: a configuration entry can still expire while its
+              completion is partly stored (only a match in the same cycle wins). The
+              transmit buffer then discards that completion at its last word, and the
+              retry status completion goes out instead.
+D3            **NPD released when sent.** Resets scenario. A CfgWr is claimed and its data
+              slot read, erst_n cuts the message, and the request stays unsent without its
+              data, which the checker reports when dispatch starts it again. Rule: NPD
+              credits of a non-posted request are released at np_sent, or when the request
+              is removed before it was sent, not at the data slot read.
+D4            **Restart inside a message.** Resets scenario. After lrst_n and a CfgWr,
+              the emulator has taken the header beat of the CfgWr when erst_n hits, and the
+              restart message then arrives while it waits for the rest. dn_link cannot
+              close that message with abort, because it is in reset. Rule: an emulator that
+              receives a restart in the middle of a message discards that message.
+D5            **Old completions at a restart.** The emulator also discards, at a restart,
+              every completion that emu_dn_ack has not yet covered. Otherwise, after lrst_n
+              restarts the numbers at 0, such a completion could carry the handle of a new
+              request. The model could not show this case at its size, because keeping the
+              completions first overflows the two-message outbox.
+D6            **Completion grant after a restart.** ResetReads scenario. The emulator's read
+              is accepted, erst_n flushes it from up_cdc, and the emulator still counts its
+              completion credits, so after the restart it can never read again. Rules: when
+              erst_n discards an emulator read in up_cdc or partly stored in the transmit
+              buffer, its completion credits are added to the grant as if its completions
+              had been read out. At every restart the emulator treats its open reads as
+              failed, ignores their late completions, and takes the credits of reads not
+              yet acknowledged off its totals. After lrst_n the grants restart at 64 and
+              192, so the restart message has tdata[8] set and the emulator then sets its
+              totals to zero. That mark stays set if erst_n follows before the restart is
+              sent.
+D7            **Echo of an earlier restart.** Resets scenario. lrst_n, the emulator echoes
+              the restart, and a second lrst_n follows while that echo is still on its way.
+              Both restarts carry N = 0, so up_link takes the old echo for the new one,
+              leaves the handshake before the emulator has discarded its requests, and the
+              drain deadlocks on mismatched numbers. Rule: the restart message carries a
+              restart count in tdata[15:8], which changes at every restart sent and is
+              kept across a reset of either domain alone. The echo returns it in
+              tdata[15:8], and up_link accepts only an echo that matches both N and the
+              count.
+D8            **Answer within half the number range.** The model needs the emulator to answer
+              or drop a request before 32,768 more downstream messages have been sent, or a
+              late completion could match a new request with the same entry and number.
+              This is stated as a rule for the emulator.
+============  ==============================================================================
+
+Each counterexample is a directed test for the top-level testbench:
+
+======  ===========================================================================  ===============================================================
+Test    Inputs, in order                                                             Expected at the ports
+======  ===========================================================================  ===============================================================
+D1      RETRY_WINDOW small. MRd, then CfgWr, emu_dn_tready held low from the start   Retry status Cpl for the CfgWr on tx\_, fc_nph_inc for it
+D2      CfgWr, emulator sends the header beat of its Cpl and stops                   Retry status Cpl on tx\_, the emulator's Cpl never appears
+D3      CfgWr with data, erst_n while dispatch sends it, restart and echo            CfgWr sent again whole, fc_npd_inc only after it is sent
+D4      CfgWr with data, erst_n after its first emu_dn\_ beat                        Restart message next on emu_dn\_, the CfgWr sent again whole
+D5      MRd, emulator answers but the Cpl is not acknowledged, lrst_n, new MRd       Only the new MRd's completion reaches tx\_
+D6      Emulator read accepted, erst_n before it reaches tx\_, restart and echo      emu_dn_cplh_limit grows by the read's credits, a new read runs
+D7      lrst_n, echo, lrst_n with that echo still held, then the new echo            emu_dn_ack set by the second echo only, traffic resumes
+======  ===========================================================================  ===============================================================
+
+Review cases
+------------
+
+The five cases of the second review were each run twice: with the current rule, and with the constant of that rule set to false.
+
+====  ==================================================  =================================================================
+Case  Rule checked                                        Result
+====  ==================================================  =================================================================
+1     An expired unsent configuration request is          Holds. With the earlier skip state, the Halt scenario deadlocks:
+      removed at once and frees its credits               a retried CfgWr that expired unsent keeps its NPH credit behind an
+                                                          MRd that cannot be sent while the emulator is halted
+2     A local completion does not wait for a partly       Holds. With the earlier rule, the Halt scenario deadlocks: the
+      stored TLP                                          retry status waits behind a completion whose rest never comes
+3     Completions pass an emulator read that waits for    Holds. Without passing, the EmulatorReads scenario deadlocks: the
+      tx_np_credit                                        read blocks the completion of the host's MRd, and the host holds
+                                                          tx_np_credit until that MRd is answered
+4     lrst_n comes only with the controller's             Holds. If the host keeps its credit counts across lrst_n, the NPH
+      transaction layer reset                             conservation check fails at the first lrst_n with an MRd open
+5     A reset wakes a sleeping core                       Not checked. The model has no clock gating, and every step is
+                                                          always enabled, which is what the wake rules must give
+====  ==================================================  =================================================================
+
+Pipeline model
+--------------
+
+This model is described by its own author, who will fill in this section.
