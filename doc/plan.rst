@@ -138,6 +138,8 @@ dn_wr_class        2      Message class, held for the whole message
 dn_wr_entry        6      Tracker entry of a non-posted request, held for the whole message
 dn_wr_abort        1      With dn_wr_last: the message is cut
 dn_empty_l         1      dn_cdc is empty as seen from lclk
+dn_wr_room2        1      dn_cdc has room for two more words; dispatch claims a non-posted
+                          request only then
 =================  =====  ===================================================================
 
 dn_link splits each word into one or two beats on emu_dn_. A message of a 3 DW header with 5 DW of payload is therefore one word with both halves full (header beat, payload DW0 to DW3) and one word with only DW0 of its lower half enabled.
@@ -173,8 +175,12 @@ cpl_check_valid   1      One-cycle pulse with the first word of a completion in 
 cpl_check_entry   6      Handle entry
 cpl_check_hseq    16     Handle sequence number
 cpl_check_match   1      One cycle after the pulse: the handle names a live, sent, unanswered
-                         entry. On a match the entry is marked answering, and its timer no
-                         longer expires it
+                         entry (with cpl_check_final, an entry still answering). On a match
+                         the entry is marked answering
+cpl_check_final   1      With cpl_check_valid: a second check at the last word of a matched
+                         completion, which matches only while the entry is still answering. A
+                         configuration entry may expire while answering, and its completion
+                         is then discarded at this check
 cpl_done_valid    1      One-cycle pulse when a matched completion has been stored whole, or
                          was cut
 cpl_done_entry    6      Its entry
@@ -182,10 +188,30 @@ cpl_done_retire   1      It carried last and was stored whole: the entry retires
 cpl_done_cut      1      It was cut: the entry returns to the sent state
 ================  =====  ====================================================================
 
+A check of either word holds its entry's expiry in the cycle of the pulse and the next, so a
+check in the cycle in which the retry window is reached wins. For a completion of one word,
+tx_buffer gives the last-word check in the cycle after it sees cpl_check_match. The entry then
+stays protected throughout, and a completion that won the first check is delivered. After a
+last-word check that does not match, tx_buffer discards the completion and gives no
+cpl_done_valid. A cpl_done_valid whose entry is no longer answering (it expired, and its
+completion was then cut) is ignored. A whole completion without last returns the entry to the
+sent state. tx_buffer must give cpl_done_valid for a matched completion no later than the
+first-word check of the next completion, because a first-word check while its entry is still
+answering does not match. UNMATCHED_DROPS counts every check that does not match, so each
+dropped completion is counted once.
+
+While e_rst_seen_l is high, every sent entry retires through a local completion, whether or
+not a completion is being checked for it. An entry that is answering no longer expires and
+waits for its cpl_done_valid. Stored whole with last (its last-word check still matches), it
+retires as usual. Cut, or stored without last, it retires through a local completion. A
+completion is therefore never followed by a local one for the same request.
+
 Local completions (lclk)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 lc_valid, lc_ready and lc_header (96 bits, a 3 DW Cpl header in DW order, DW0 in bits 31:0) carry each locally built completion from np_tracker to tx_buffer. tx_buffer records, at the handshake, the position after the last complete TLP in its buffer, and sends the completion from there.
+
+The tracker builds one local completion at a time, lowest entry first, from the entry's header row. It takes four cycles plus any wait for the macro port, and lc_header holds while lc_valid is high. At the handshake the entry is freed (np_retire_count) and CRS_SENT or ABORTS_SENT counts it. A request removed unsent has already released its NP data slots at its removal (np_slot_release).
 
 Credits toward the emulator (lclk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,14 +254,14 @@ Signal              Width  From    Meaning
 ==================  =====  ======  ==============================================================
 np_entry_avail      1      tracker At least one entry is free
 np_slot_avail       2      tracker Number of free NP data slots offered, 0 to 2
-np_slot_a           6      tracker Lowest free NP data slot (slot 960 + index)
-np_slot_b           6      tracker Next free NP data slot
+np_slot_a           6      tracker First offered free NP data slot (slot 960 + index)
+np_slot_b           6      tracker Second offered free NP data slot
 np_alloc_valid      1      decode  Pulse at the last beat of a stored non-posted TLP
 np_alloc_header     128    decode  Its header, 4 DW (DW3 zero for a 3 DW header)
 np_alloc_config     1      decode  It is a configuration request
 np_alloc_fwd_pos    9      decode  Forward write position at its arrival
 np_alloc_slots      2      decode  NP data slots it uses (0, 1 or 2: np_slot_a, then np_slot_b)
-np_head_valid       1      tracker The oldest unsent, unclaimed live entry exists
+np_head_valid       1      tracker The oldest unsent live entry exists and no claim is open
 np_head_entry       6      tracker Its entry
 np_head_fwd_pos     9      tracker Its forward position
 np_head_slots       2      tracker Its NP data slot count
@@ -244,7 +270,8 @@ np_head_slot_b      6      tracker Its second NP data slot
 np_claim            1      dispatch Pulse: dispatch starts sending np_head_entry; the tracker will
                                    neither expire nor remove it until np_sent or np_unclaim
 np_rd_valid         1      dispatch Read the header row of np_claim's entry (same cycle as np_claim)
-np_rd_done          1      tracker Header row read data is valid on np_rd_header
+np_rd_done          1      tracker Header row read data is valid on np_rd_header (two or more
+                                   cycles after np_rd_valid)
 np_rd_header        128    tracker Header row
 np_sent             1      dispatch Pulse: the claimed entry's message was written whole
 np_sent_seq         16     dispatch Its sequence number, the second half of its handle
@@ -254,3 +281,197 @@ np_retire_count     2      tracker Entries retired or removed in this cycle (NPH
 ==================  =====  ======  ==============================================================
 
 Dispatch reads NP data slots itself, and reports those NPD releases to credit_ctl directly.
+
+u_nph holds each entry's request header, which carries its tag. The entry state, age timer and
+sequence number are flops, because the timers, completion matching and reset retirement act on
+every entry at once. The tracker follows these rules at its ports, and the pipeline model
+(Goral-SRA protocol models, Pipeline model) checks them cycle by cycle.
+
+* From the first cycle after reset, entry 0 and slots 0 and 1 are offered. np_slot_a and
+  np_slot_b change only after an np_alloc_valid that uses them, except that an empty offer can
+  fill in any cycle. Each cycle refills at most one offer with the lowest free slot. This is
+  enough because a request with two slots has at least two beats, so np_alloc_valid with
+  np_alloc_slots of 2 never follows another np_alloc_valid in the next cycle.
+* An entry or slot freed in cycle t is offered again by cycle t+3. The credit loop from
+  np_retire_count, np_slot_release or dispatch's NPD release to the np_alloc_valid that uses the
+  credit must therefore take at least 3 cycles (it takes more through credit_ctl and the
+  controller).
+* At most one claim is open. The claimed entry stays at the head, and np_head_valid is low,
+  until np_sent or np_unclaim. Both come after np_rd_done. An entry that dispatch has claimed
+  is neither expired nor removed until then.
+* np_rd_done comes two cycles after np_rd_valid, and one cycle later for every np_alloc_valid
+  in between, because allocation writes win the header macro's single port.
+* The tracker returns a sent entry's NP data slots to its free list at np_sent. Dispatch must
+  report their NPD release to credit_ctl at np_sent or later, never at the data read alone,
+  because a message cut by np_unclaim is read again after the eclk reset.
+* An expired, unsent configuration request leaves the queue from any place within three
+  cycles (select, locate, remove), one request at a time. When dispatch claims it in the
+  cycle of its removal, the claim wins. The request is then sent, and it retires with retry
+  status at once because its window has passed.
+* np_sent while e_rst_seen_l is high makes the entry retire through a local completion,
+  because dn_cdc drops what it holds during the reset.
+
+Emulator link and CDC FIFOs
+---------------------------
+
+dn_cdc and up_cdc are asynchronous FIFOs of eight 256-bit words with their sideband, held in flops that the writing clock loads. Each side keeps a binary pointer and a registered Gray copy, and every Gray bit crosses through its own sync_bit, three stages deep. The reading side loads the word that its pointer selects into a registered output word, so the consumer sees an ordinary valid and ready pair on its own clock and can take a word every cycle. The writing side's ready is a register, which the other domain's reset view also closes in the cycle it rises.
+
+Flush handshake
+~~~~~~~~~~~~~~~
+
+After a reset of either domain both pointers start again from zero, and neither side may trust the other's pointer until it has seen it at zero. Three flags cross for this, each through a two-stage sync_bit: the writing side's flush request, the reading side's acknowledge and the reading side's fresh flag.
+
+=======  =======================================================  ===================================================
+Side     State                                                    Leaves when
+=======  =======================================================  ===================================================
+write    request: own reset, the reset view of the other domain   the acknowledge is seen
+         or the fresh flag seen. Pointer at zero
+write    release: request low, not running                        the acknowledge is seen low and the read pointer
+                                                                  at zero
+write    run                                                      a reset, the reset view or the fresh flag
+read     fresh: own reset. Pointer at zero                        the request is seen (acknowledge rises)
+read     acknowledge: pointer at zero                             the request is seen low and the write pointer at
+                                                                  zero
+read     run                                                      the request is seen (flush, acknowledge rises)
+=======  =======================================================  ===================================================
+
+The fresh flag covers a short reset of the reading domain. A pulse on lrst_n keeps l_rst_n low for one or two lclk cycles only, which the reset view in eclk can miss, and without the flag the writing side would go on writing to a reader that has lost its pointer. The flag stays up until the reader has seen a request, so it cannot be missed. The pointers cross through one stage more than the flags, so a pointer that jumps to zero in a reset is never seen ahead of the request that comes with it.
+
+After each opening, dn_cdc keeps dn_wr_ready low until the completion grant has been copied to emu_dn_cplh_limit and emu_dn_cpld_limit once. The restart message is the first write, so the emulator always sees the grant that the restart refers to before the restart itself.
+
+Cut messages
+~~~~~~~~~~~~
+
+When the lclk side goes into reset, dn_link drops every beat that it has not yet handed over and, if a message has already started on emu_dn\_, offers one closing beat: tkeep 0, tlast, abort, and the message's tuser. It reacts to l_rst_seen_e, which comes first, and to dn_cdc closing, which a short reset cannot escape. It then stays closed until dn_cdc has closed and opened again, so no word from before the reset follows the closing beat. No message beat is offered later than four eclk cycles after lrst_n falls.
+
+A TLP cut by an eclk reset reaches tx_buffer closed by a word from up_cdc with up_rd_last and up_rd_abort set, keep 0 and the TLP's sideband. An lrst_n needs no closing word, because tx_buffer is reset with it. up_link drops the rest of a message that it was forwarding when up_cdc closes.
+
+Restart and acceptance
+~~~~~~~~~~~~~~~~~~~~~~
+
+dn_link passes the restart message like any other and hands its number N and its count byte (tdata[15:8]) to up_link as the message leaves dn_cdc. up_link waits for the echo from its own reset on, and again whenever dn_cdc or up_cdc closes. It only trusts N and the count when they arrived after dn_cdc last opened, and it takes only an echo that carries both. Until then it drops every upstream message without counting it. The echo sets the acknowledge to the echo's own seq, and from then on each message is checked against the acknowledge plus one, as the interface document describes. A dropped message is counted as a replay or a gap one cycle after its header, which keeps the 16-bit subtraction out of the check.
+
+Gearboxes
+~~~~~~~~~
+
+dn_link takes a dn_cdc word with its lower beat and holds a non-empty upper half for the next cycle, so a 256-byte write of 17 beats leaves in 17 cycles. The port registers sit behind a one-beat skid register, so emu_dn_tready only reaches the output stage, the enables of about 160 port flops, within the 625 ps input budget.
+
+up_link passes 4 DW headers as they come. A 3 DW header shifts the rest of the message down by one DW: a hold register keeps DW1 to DW3 of each beat, and each outgoing beat is the hold followed by DW0 of the next beat. A last beat with two DWs or more leaves one more beat from the hold, so such a message costs one idle cycle. For example, a 3 DW header with 5 DW of payload arrives as three beats (header, 4 DW, 1 DW) and leaves as one word with all eight DWs enabled.
+
+The emu_up\_ port register is a two-beat buffer on eclk_on. The free entry next in line samples the pins in every cycle in which emu_up_tready is high, so emu_up_tvalid only moves the buffer's flags and the entries stand still while the core sleeps. emu_up_tready is a register that is high only when the buffer will have room for another beat, the eclk core is enabled, up_cdc is open and l_rst_seen_e is low. It follows e_core_en one cycle late, and a beat let in during that cycle waits in the buffer and wakes the core.
+
+Signals between the link units (eclk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================  =====  ========  ===============================================================
+Signal                Width  From      Meaning
+====================  =====  ========  ===============================================================
+dn_rd_valid           1      dn_cdc    Output word valid
+dn_rd_ready           1      dn_link   Word taken, with its lower beat
+dn_rd_data and the    ...    dn_cdc    The word and its sideband, as on dn_wr\_ (data, keep, first,
+sideband                               last, seq, class, entry, abort)
+dn_rd_open            1      dn_cdc    The read side runs. Low from a flush until the handshake ends
+dn_wake_e             1      dn_cdc    Words waiting, a flush flag to act on, or a grant arriving
+dn_busy_e             1      dn_cdc    Output word, words, flush or grant transfer open
+dn_link_busy          1      dn_link   A beat held, or closed after an lclk reset
+restart_valid         1      dn_link   Pulse: a restart message left dn_cdc
+restart_seq           16     dn_link   Its number N
+restart_count         8      dn_link   Its count byte, tdata[15:8]
+up_ack                16     up_link   Last accepted upstream number, registered again as emu_dn_ack
+up_wr_valid           1      up_link   A TLP word is offered
+up_wr_ready           1      up_cdc    up_cdc takes it
+up_wr_data and the    ...    up_link   The word and its sideband, as on up_rd\_ without abort (data,
+sideband                               keep, first, last, class, entry, hseq, cpl_last)
+up_wr_open            1      up_cdc    The write side runs
+up_busy_e             1      up_cdc    Words or flush open, as seen from eclk
+====================  =====  ========  ===============================================================
+
+Wake and busy of the link units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+up_link registers e_link_wake on eclk_on from the port buffer, a held emu_up_tvalid and dn_wake_e, and forms e_link_busy from its own state, the awaited echo and the busy flags of dn_cdc, dn_link and up_cdc. On lclk, dn_busy_l and up_busy_l both go into tx_busy_l, and up_wake_l is registered on lclk_on. A side whose flush handshake is open counts as busy, so a core stays awake while the other domain is in reset and until the FIFOs are open again.
+
+Ingress data path
+-----------------
+
+rx_front holds each accepted beat for one cycle on lclk_on, and that register is rx_wake, so the root gate opens for the edge on which rx_decode takes the beat. rx_decode has three register stages before it writes. Stage A decodes header DW0 (class, header size, data credits), stage B prepares the credit thresholds and stage C holds the overflow decision. The payload length comes from the Length field, so rx_tkeep is not used and a TLP digest after the payload is not stored.
+
+Overflow check
+~~~~~~~~~~~~~~
+
+credit_ctl adds to each free counter a difference that it prepared in the cycle before, from its registered releases and rx_decode's registered takes. A take therefore shows in the free counts two cycles after rx_decode registered it, and rx_decode checks each header against the free count less the takes of the two headers ahead of it. The take of the header just ahead is decided in the same cycle, so stage B prepares both sums, with and without that header, and stage C picks one with its decision. The loop is then a register, a compare and a mux, and back-to-back one-beat TLPs are checked exactly. NPH is checked against credit_ctl's counter. At the last beat a non-posted TLP is also dropped if np_entry_avail or np_slot_avail falls short, which the credits rule out, and it then releases its credits like any other drop.
+
+Slot writes
+~~~~~~~~~~~
+
+Payload DW0 always starts a slot. Each beat offers up to three slots, and rx_decode writes those that the TLP's data credits still cover.
+
+===========  ================================  =====================================================
+Beat         4 DW header                       3 DW header
+===========  ================================  =====================================================
+First        lanes 4 to 7                      lanes 3 to 6, and lane 7 alone if it is also the last
+Later        lanes 0 to 3, lanes 4 to 7        lane 7 of the beat before with lanes 0 to 2, lanes 3
+                                               to 6, and on the last beat lane 7 alone
+===========  ================================  =====================================================
+
+A posted or completion beat writes consecutive ring slots, which lie in different macros. A dropped TLP leaves its slots behind, and the ring pointer returns to the TLP's first slot. The header row is written at the first beat at the forward write position, which advances (fwd_wr_pos) only at the last beat of a stored TLP.
+
+Non-posted payload is at most 8 DW, two slots, and a non-posted TLP that claims more is dropped as unknown. It is held until the last beat and written there, in the cycle of np_alloc_valid, into np_slot_a and np_slot_b as offered in that cycle. When both slots lie in one macro, the second waits in a deferred register for a cycle that leaves its macro free, at most two cycles. np_wr_pending is high meanwhile, and dispatch claims no request while it is.
+
+Store reads
+~~~~~~~~~~~
+
+A write from rx_decode takes its macro for the cycle. Dispatch asks each macro for the slot among the next four of the message that lies in it, and ingress_store grants the request on every macro that is not written. The row is captured at the macro pins in the cycle after the read and selected (ds_sel_lo, ds_sel_hi) one cycle later. A macro whose captured slot leaves in this cycle's word is asked at once for the slot four further on, so each macro delivers a slot every second cycle. With back-to-back 256-byte writes arriving at line rate, which write two macros in every cycle, dispatch delivered 1.21 slots per cycle in the cluster testbench, against the 0.75 that the emulator side drains.
+
+Dispatch
+~~~~~~~~
+
+Dispatch has a fetch stage, which reads the next header, and a send stage, which writes the current message. The fetch stage claims the tracker's head request when np_head_fwd_pos equals the number of forward headers read so far, and otherwise reads the next forward header. It takes fwd_wr_pos through a register, so a forward TLP that arrives right behind a non-posted one becomes visible only after the tracker shows that request at its head, which it does in the cycle after np_alloc_valid. A claim waits for an idle send stage, an empty output register and dn_wr_room2, so the message always fits in dn_cdc. Nothing else is fetched while a claim is open.
+
+A message takes the sequence number at which dispatch stands, and the number advances when dn_cdc takes the message's last word. np_sent follows one cycle later with that number. After lrst_n, and after each time e_rst_seen_l has been high, the first message is the restart (tdata[7:0] = 1). Its tdata[8] is set from lrst_n until dn_cdc has taken a restart that carries it. It is set again if e_rst_seen_l rises while that restart may still be in dn_cdc, that is before dn_empty_l has been seen. dn_link adds the count.
+
+While e_rst_seen_l is high dispatch writes nothing and drops the word in its output register, since dn_cdc flushes what it holds. A forward TLP whose message was started is dropped: its unread slots are released through cut_valid two cycles later, and CUT_TLPS counts it. A non-posted request is given back with np_unclaim and sent whole after the restart. A forward header that was fetched but not started waits and follows the restart. dn_wr_abort is therefore never set.
+
+Credit releases
+~~~~~~~~~~~~~~~
+
+=========  =================================================  ===============================
+Credits    Freed by                                           Cycles to fc\_ output
+=========  =================================================  ===============================
+PH, CplH   Header row read (grant of fhs_rd_req)              4 (CplH to the grant in 5)
+PD, CplD   Data slot read (grant of ds_rd_req)                3 (CplD to the grant in 4)
+NPD        Last word of the request's message taken           3
+NPH        np_retire_count                                    1
+Drops      rx_decode at the last beat, cuts after erst_n      in the room that is left
+=========  =================================================  ===============================
+
+Each fc\_ output is registered. Releases from reads, np_sent and retirements go first, and credits of dropped and cut TLPs fill the room that is left, at most 32 PD credits a cycle. Assertions in credit_ctl check that every read or retirement release reaches fc\_ within three cycles of its pulse there, and that no counter leaves the range from zero to its initial value. The completion reserves release into grant_cplh_limit and grant_cpld_limit two cycles after their pulse.
+
+Signals between the ingress units (lclk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  =====  =============  =============================================
+Signals                             Width  From           Meaning
+==================================  =====  =============  =============================================
+beat_data, beat_user, beat_last     258    rx_front       The beat held while rx_wake is high
+free_ph to free_cpld (six)          47     credit_ctl     Free counts and completion reserves
+take_ph to take_cpld (six)          23     rx_decode      Credits taken by the header decided in the
+                                                          cycle before
+drop_valid, class, data, taken      13     rx_decode      Pulse at the last beat of a TLP that was not
+                                                          stored, with its class, data credits and
+                                                          whether its credits had been taken
+ds_wr_en, ds_wr_row, ds_wr_data     548    rx_decode      Write of each data macro, with row and data
+fhs_wr_en, fhs_wr_row, fhs_wr_data  137    rx_decode      Header row write
+fwd_wr_pos                          9      rx_decode      Forward headers stored, with a wrap bit
+np_wr_pending                       1      rx_decode      An NP data slot is still to be written
+ds_rd_req, ds_rd_row                36     dispatch       Read request and row for each data macro
+ds_rd_grant                         4      ingress_store  Granted in this cycle (macro not written)
+ds_sel_lo, ds_sel_hi                4      dispatch       Selection among the captured rows
+ds_rd_lo, ds_rd_hi                  256    ingress_store  The selected rows
+fhs_rd_req, fhs_rd_row              9      dispatch       Header row read request
+fhs_rd_grant, fhs_rd_data           129    ingress_store  Grant and captured header row
+rd_rel_ph to rd_rel_npd (five)      10     dispatch       Credits freed by reads, and NPD at np_sent
+cut_valid, cut_class, cut_data      12     dispatch       Unread data credits of a TLP cut by erst_n
+decode_busy, credit_busy            2      rx_decode and  Work held, joined with dispatch's own into
+                                           credit_ctl     ingress_path_busy
+==================================  =====  =============  =============================================
