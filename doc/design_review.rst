@@ -13,7 +13,7 @@ The plan was reviewed against the customer's requirements before design work beg
      - Fix
      - Covered by
    * - R1
-     - Both core clocks stopped at idle. An MSI from the emulator, a host doorbell write or a ring read of an lclk register arrives, but only rx_tvalid could wake a core, so the emu_up_ register, the receiving side of each CDC FIFO and the ring handshake sit on stopped trees and the block loses beats or hangs.
+     - Both core clocks stopped at idle. An MSI from the emulator, a host doorbell write or a ring read of an lclk register arrives, but only rx_tvalid could wake a core, so the emu_up\_ register, the receiving side of each CDC FIFO and the ring handshake sit on stopped trees and the block loses beats or hangs.
      - high
      - Port registers, CDC pointer synchronizers and ring request synchronizers sit on each domain's always-on branch and are wake sources. emu_up_tready is low while the eclk core sleeps. A core stops only when everything in it is empty.
      - Bench run idle (host write, emulator write and ring read after both cores stop); the same sequence in the netlist simulation
@@ -68,12 +68,12 @@ The plan was reviewed against the customer's requirements before design work beg
      - Locally built completions wait in a side queue, each with the position after the last complete TLP at its creation, and leave when reading reaches that position, whatever the state of a partly stored TLP.
      - Bench: retry status while an upstream 256-byte write is partly received
    * - S3
-     - The emulator's own reads have used the host's non-posted credits and the next one, at the head of the transmit buffer, blocks completions for host reads. The emulator stalls emu_dn_, posted writes back up, and the root port's completions for the emulator's reads can't pass its blocked posted writes. Every party waits for another.
+     - The emulator's own reads have used the host's non-posted credits and the next one, at the head of the transmit buffer, blocks completions for host reads. The emulator stalls emu_dn\_, posted writes back up, and the root port's completions for the emulator's reads can't pass its blocked posted writes. Every party waits for another.
      - high
      - The emulator's non-posted requests wait in their own region of the transmit buffer and go only when tx_np_credit shows credit. Posted TLPs and completions pass them, and they never pass an earlier posted TLP.
      - Bench: the emulator's read at the head with tx_np_credit low while completions and posted writes pass; protocol model
    * - S4
-     - lrst_n is pulsed alone with 100 posted writes stored. The adapter's PH count returns to 192, but fc_ carries only releases, so the controller's 100 credits never come back. The controller also continues a cut TLP after the reset, and a cut TLP on tx_ never gets tlast.
+     - lrst_n is pulsed alone with 100 posted writes stored. The adapter's PH count returns to 192, but fc\_ carries only releases, so the controller's 100 credits never come back. The controller also continues a cut TLP after the reset, and a cut TLP on tx\_ never gets tlast.
      - high
      - lrst_n must be asserted together with the controller's transaction layer reset, which discards partial TLPs on both streams and restores its credits. The interface document states this, and the bench's host model behaves so.
      - Bench: lrst_n in the middle of traffic with the host model's reset

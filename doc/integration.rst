@@ -6,7 +6,7 @@ Goral-SRA is placed twice on the chip, once for each x8 link. Each copy is the s
 Abutment and pins
 -----------------
 
-The west edge is the long edge and abuts the PCIe controller. The RX stream pins are on its lower half, the TX stream pins on its upper half, and the fc_ sideband and lclk between them. The emulator link pins are on the east edge, emu_dn_ low and emu_up_ high, with eclk. The register ring, scan, test and reset pins, rclk and tclk are on the south edge. Signal pins are on M4 to M7, and the supply pins VDD and VSS are straps on M9.
+The west edge is the long edge and abuts the PCIe controller. The RX stream pins are on its lower half, the TX stream pins on its upper half, and the fc\_ sideband and lclk between them. The emulator link pins are on the east edge, emu_dn\_ low and emu_up\_ high, with eclk. The register ring, scan, test and reset pins, rclk and tclk are on the south edge. Signal pins are on M4 to M7, and the supply pins VDD and VSS are straps on M9.
 
 Controller configuration
 ------------------------

@@ -82,9 +82,9 @@ scan_out           out  33     Chain outputs
 Transaction layer streams
 -------------------------
 
-A TLP on rx_ and tx_ starts on the first valid beat after reset or after a beat with tlast. There are no idle cycles required between TLPs. Header DW0 is in bits 31:0 of the first beat, and the payload follows the header with no gap, so with a 3 DW header the payload starts in DW3 of the first beat.
+A TLP on rx\_ and tx\_ starts on the first valid beat after reset or after a beat with tlast. There are no idle cycles required between TLPs. Header DW0 is in bits 31:0 of the first beat, and the payload follows the header with no gap, so with a 3 DW header the payload starts in DW3 of the first beat.
 
-The adapter never stalls rx_. rx_tready is high whenever the lclk domain is out of reset, including while the lclk core sleeps. Flow control is by credits only.
+The adapter never stalls rx\_. rx_tready is high whenever the lclk domain is out of reset, including while the lclk core sleeps. Flow control is by credits only.
 
 Every received TLP is classified by its Fmt and Type fields.
 
@@ -98,7 +98,7 @@ Cpl, CplD, CplLk, CplDLk                       completion      forward ring
 any other Fmt and Type                         dropped         none
 =============================================  ==============  =========================
 
-A TLP is dropped and counted in RX_DROPS when rx_tuser is set on its last beat, when its type is unknown, or when it would overflow its store (below). A dropped posted or non-posted TLP still has its header and data credits released on fc_, so that the controller's counts stay equal to the adapter's. A dropped completion releases nothing, because completion credits toward the host are infinite.
+A TLP is dropped and counted in RX_DROPS when rx_tuser is set on its last beat, when its type is unknown, or when it would overflow its store (below). A dropped posted or non-posted TLP still has its header and data credits released on fc\_, so that the controller's counts stay equal to the adapter's. A dropped completion releases nothing, because completion credits toward the host are infinite.
 
 Credits
 ~~~~~~~
@@ -129,7 +129,7 @@ Each fc_*_inc output gives the number of credits of its type released in that cy
 Transmit stream
 ~~~~~~~~~~~~~~~
 
-The transmit buffer stores each upstream TLP whole before it is sent, and then sends it at one beat per cycle while tx_tready is high. tx_tvalid is never withdrawn within a TLP. The order on tx_ is:
+The transmit buffer stores each upstream TLP whole before it is sent, and then sends it at one beat per cycle while tx_tready is high. tx_tvalid is never withdrawn within a TLP. The order on tx\_ is:
 
 1. Posted TLPs and completions leave in the order in which they were complete in the buffer.
 2. A locally built completion (retry status or Completer Abort) leaves after every TLP that was complete in the buffer when it was built, and before any TLP completed later. A partly stored TLP does not hold it up.
@@ -171,7 +171,7 @@ A control message is one beat, with an opcode in tdata[7:0]. Opcode 1 is restart
 Downstream
 ~~~~~~~~~~
 
-Every host TLP that is stored goes to the emulator once, in exactly its arrival order on rx_, as one message. Each message takes the next downstream sequence number. A non-posted request carries its tracker entry, and its handle is the pair (entry, seq). Because of the order rule, no non-posted request or completion ever passes an earlier posted write.
+Every host TLP that is stored goes to the emulator once, in exactly its arrival order on rx\_, as one message. Each message takes the next downstream sequence number. A non-posted request carries its tracker entry, and its handle is the pair (entry, seq). Because of the order rule, no non-posted request or completion ever passes an earlier posted write.
 
 A message whose TLP could not be read whole (an erst_n reset in the middle, or an lrst_n reset while dn_link sends it) ends early with tlast and abort set, and the emulator must discard it.
 
@@ -249,24 +249,24 @@ Bits     Field     Meaning
 
 The node passes every flit that is not a request addressed to it to ring_out one rclk cycle later, unchanged. It takes a request addressed to it off the ring, performs it, and later puts a response into the first free ring cycle: kind 2, its own node number, the request's address, and the read data (for a write, the written data). It handles one request at a time. A request addressed to it while one is in progress is passed on unchanged, so the ring master sees it return and may send it again. An event uses a free ring cycle in the same way, and a waiting response goes before a waiting event. An access to a register of a domain that is in reset waits until that reset ends. An rrst_n reset while an event is being handed to the ring may send that event twice, so the ring master must treat a repeated near-timeout event for the same entry as one.
 
-=========  ===================  ===  ======  =====  ======================================================
-Address    Name                 Bits Access  Reset  Meaning
-=========  ===================  ===  ======  =====  ======================================================
-0x000      RETRY_WINDOW         12   rw      0      Retry status window in timer ticks, 0 for off (lclk)
-0x001      WARN_THRESHOLD       12   rw      0      Near-timeout event threshold in ticks, 0 for off (lclk)
-0x002      TICK_DIVIDE          16   rw      1062   Timer tick every TICK_DIVIDE + 1 lclk cycles
-0x003      COMPLETER_ID         16   rw      0      Completer ID of locally built Completer Abort
-0x004      L_HOLDOFF            8    rw      16     lclk idle cycles before the core clock stops
-0x005      E_HOLDOFF            8    rw      16     eclk idle cycles before the core clock stops (eclk)
-0x008      RX_DROPS             16   ro      0      Dropped host TLPs
-0x009      UNMATCHED_DROPS      16   ro      0      Dropped unmatched completions
-0x00A      CUT_TLPS             16   ro      0      TLPs cut by an erst_n reset
-0x00B      CRS_SENT             16   ro      0      Locally built retry status completions
-0x00C      ABORTS_SENT          16   ro      0      Locally built Completer Abort completions
-0x00D      LIVE_ENTRIES         7    ro      0      Tracker entries in use
-0x010      REPLAYS              16   ro      0      Dropped upstream replays (eclk)
-0x011      LOST_MESSAGES        16   ro      0      Dropped upstream messages after a gap (eclk)
-=========  ===================  ===  ======  =====  ======================================================
+=========  ===================  ====  ======  =====  ======================================================
+Address    Name                 Bits  Access  Reset  Meaning
+=========  ===================  ====  ======  =====  ======================================================
+0x000      RETRY_WINDOW         12    rw      0      Retry status window in timer ticks, 0 for off (lclk)
+0x001      WARN_THRESHOLD       12    rw      0      Near-timeout event threshold in ticks, 0 for off (lclk)
+0x002      TICK_DIVIDE          16    rw      1062   Timer tick every TICK_DIVIDE + 1 lclk cycles
+0x003      COMPLETER_ID         16    rw      0      Completer ID of locally built Completer Abort
+0x004      L_HOLDOFF            8     rw      16     lclk idle cycles before the core clock stops
+0x005      E_HOLDOFF            8     rw      16     eclk idle cycles before the core clock stops (eclk)
+0x008      RX_DROPS             16    ro      0      Dropped host TLPs
+0x009      UNMATCHED_DROPS      16    ro      0      Dropped unmatched completions
+0x00A      CUT_TLPS             16    ro      0      TLPs cut by an erst_n reset
+0x00B      CRS_SENT             16    ro      0      Locally built retry status completions
+0x00C      ABORTS_SENT          16    ro      0      Locally built Completer Abort completions
+0x00D      LIVE_ENTRIES         7     ro      0      Tracker entries in use
+0x010      REPLAYS              16    ro      0      Dropped upstream replays (eclk)
+0x011      LOST_MESSAGES        16    ro      0      Dropped upstream messages after a gap (eclk)
+=========  ===================  ====  ======  =====  ======================================================
 
 Counters wrap at 2^16. Unused bits and unmapped addresses read as zero, and writes to them are ignored. A write to a read-only register is ignored. Registers without a domain in brackets live in the domain named, and their values survive rrst_n.
 
@@ -277,8 +277,8 @@ Clock gating and wake
 
 Each of lclk and eclk has an always-on branch and a gated core branch. A core's clock stops when it has nothing stored, no live tracker entry, nothing in either CDC FIFO, no ring access in progress, no credit release pending and no restart handshake open, for L_HOLDOFF or E_HOLDOFF cycles. The following wake it, and nothing is lost while it wakes:
 
-* lclk: a beat on rx_, an upstream message arriving through up_cdc, a ring access to an lclk register, and a change of the eclk reset state.
-* eclk: a beat on emu_up_ (emu_up_tready is low while the eclk core sleeps, so the emulator holds the beat), a downstream message arriving through dn_cdc, a ring access to an eclk register, a change of the lclk reset state, and a change of the completion grant.
+* lclk: a beat on rx\_, an upstream message arriving through up_cdc, a ring access to an lclk register, and a change of the eclk reset state.
+* eclk: a beat on emu_up\_ (emu_up_tready is low while the eclk core sleeps, so the emulator holds the beat), a downstream message arriving through dn_cdc, a ring access to an eclk register, a change of the lclk reset state, and a change of the completion grant.
 
 Test modes
 ----------

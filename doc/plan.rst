@@ -20,13 +20,13 @@ rx_decode      lclk                Header decode, class split, credit overflow c
 ingress_store  lclk                u_ds0 to u_ds3 and u_fhs, slot writes, read scheduling
 np_tracker     lclk                Entries, age order, timers, matching, u_nph, local completions
 dispatch       lclk                Arrival order, reads, sequence numbers, restart message
-credit_ctl     lclk                Free counters, fc_ releases, completion grants
+credit_ctl     lclk                Free counters, fc\_ releases, completion grants
 dn_cdc         lclk to eclk        Asynchronous FIFO of 8 words, grant handshake
-dn_link        eclk                256/128 gearbox, emu_dn_ framing
-up_link        eclk                emu_up_ register, sequence check, restart echo, 128/256 gearbox
+dn_link        eclk                256/128 gearbox, emu_dn\_ framing
+up_link        eclk                emu_up\_ register, sequence check, restart echo, 128/256 gearbox
 up_cdc         eclk to lclk        Asynchronous FIFO of 8 words
 tx_buffer      lclk                u_cb0 and u_cb1, store and forward, local completion queue
-tx_out         lclk                tx_ output stage
+tx_out         lclk                tx\_ output stage
 ring_node      rclk, lclk, eclk    Ring transport, configuration registers, counters, events
 occ, wake_ctl  lclk, eclk          Clock branches, root gates, wake control
 =============  ==================  ==================================================================
@@ -62,14 +62,14 @@ The tracker keeps its entries in age order rather than in a queue. An expired co
 Clocks
 ------
 
-=====  ======  =========  =========================  ================================
+=====  ======  =========  ==========================  ================================
 Clock  Port    Period     Setup and hold uncertainty  Test path
-=====  ======  =========  =========================  ================================
-lclk   west    941 ps     28 and 8 ps                own OCC
-eclk   east    1,250 ps   38 and 8 ps                own OCC
-rclk   south   10 ns      300 and 8 ps               test mux to tclk
-tclk   south   10 ns      300 and 8 ps               scan shift and OCC slow clock
-=====  ======  =========  =========================  ================================
+=====  ======  =========  ==========================  ================================
+lclk   west    941 ps     28 and 8 ps                 own OCC
+eclk   east    1,250 ps   38 and 8 ps                 own OCC
+rclk   south   10 ns      300 and 8 ps                test mux to tclk
+tclk   south   10 ns      300 and 8 ps                scan shift and OCC slow clock
+=====  ======  =========  ==========================  ================================
 
 The three functional clocks are asynchronous to each other. Each of lclk and eclk enters an OCC that drives two branches, a small always-on branch and the gated core. Each branch has its own clock gate on the functional clock and shares a gate on tclk that scan_en enables. A clock mux built from an AO22 cell then selects the tclk gate when scan_en and test_mode are both high, else the functional gate. The core's functional gate is also the root gate that stops the core at idle, so no second gate adds to the insertion delay.
 
@@ -88,7 +88,7 @@ Each domain has its own reset port (lrst_n, erst_n, rrst_n), asserted asynchrono
 Idle and wake
 -------------
 
-The idle figure counts the clock tree, so gating the leaves alone would not meet it. Each core's clock stops at its root gate, inside the OCC, when the core holds nothing. Everything that can start work while the core sleeps sits on the always-on branch: rx_front, the emu_up_ port register, the pointer synchronizers on the receiving side of each CDC FIFO, the ring request synchronizers, the reset-state synchronizers and the completion grant handshake. rx_front registers rx_tvalid first, and the root gate opens for the next stage, which is the first on the gated branch, so no beat is lost while the core wakes.
+The idle figure counts the clock tree, so gating the leaves alone would not meet it. Each core's clock stops at its root gate, inside the OCC, when the core holds nothing. Everything that can start work while the core sleeps sits on the always-on branch: rx_front, the emu_up\_ port register, the pointer synchronizers on the receiving side of each CDC FIFO, the ring request synchronizers, the reset-state synchronizers and the completion grant handshake. rx_front registers rx_tvalid first, and the root gate opens for the next stage, which is the first on the gated branch, so no beat is lost while the core wakes.
 
 Floorplan
 ---------
@@ -103,10 +103,10 @@ South band      u_ds0 to u_ds3 as two facing pairs, pins toward a shared channel
 North band      u_cb0 and u_cb1 as a facing pair, and u_fhs
 Middle band     u_nph (R0, pins toward the tracker), np_tracker, dispatch, credit_ctl
 West band       rx_front, rx_decode, tx_out; RX pins on the lower half of the edge, TX
-                pins on the upper half, fc_ between
-East band       dn_link, up_link and the eclk sides of the CDC FIFOs; emu_dn_ pins low,
-                emu_up_ pins high
-South edge      ring_, scan, test and reset pins, rclk and tclk
+                pins on the upper half, fc\_ between
+East band       dn_link, up_link and the eclk sides of the CDC FIFOs; emu_dn\_ pins low,
+                emu_up\_ pins high
+South edge      ring\_, scan, test and reset pins, rclk and tclk
 ==============  ==================================================================
 
 Every macro is placed R0, MX or MY, so its M4 pins stay on a vertical edge and run with M4's direction. Macros block M1 to M4 only, and buses cross them on M5 to M7. Signal routing stays on M1 to M7. The power grid has M1 and M2 rails, M3 to M7 straps and M8 and M9 top straps, with the block's supply pins on M9. Static drop must stay within 3% per rail with 5 mW in each SRAM.
@@ -142,7 +142,7 @@ dn_wr_room2        1      dn_cdc has room for two more words; dispatch claims a 
                           request only then
 =================  =====  ===================================================================
 
-dn_link splits each word into one or two beats on emu_dn_. A message of a 3 DW header with 5 DW of payload is therefore one word with both halves full (header beat, payload DW0 to DW3) and one word with only DW0 of its lower half enabled.
+dn_link splits each word into one or two beats on emu_dn\_. A message of a 3 DW header with 5 DW of payload is therefore one word with both halves full (header beat, payload DW0 to DW3) and one word with only DW0 of its lower half enabled.
 
 up_cdc to tx_buffer (lclk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,7 +152,7 @@ Signal             Width  Meaning
 =================  =====  ===================================================================
 up_rd_valid        1      A TLP word is offered
 up_rd_ready        1      tx_buffer takes it
-up_rd_data         256    TLP word as it will appear on tx_ (up_link has packed 3 DW headers)
+up_rd_data         256    TLP word as it will appear on tx\_ (up_link has packed 3 DW headers)
 up_rd_keep         8      DW enables
 up_rd_first        1      First word of a TLP
 up_rd_last         1      Last word of a TLP
@@ -236,7 +236,7 @@ ingress_busy     Stores, tracker, dispatch or credit releases are not empty, or 
                  is still to be sent (lclk)
 up_wake_l        The up_cdc write pointer, as synchronized into lclk, has moved (lclk, always on)
 tx_busy_l        The transmit buffer, its local completion queue or up_cdc holds anything (lclk)
-e_link_wake      The emu_up_ port register holds a beat, the dn_cdc write pointer as synchronized into
+e_link_wake      The emu_up\_ port register holds a beat, the dn_cdc write pointer as synchronized into
                  eclk has moved, or a new completion grant has arrived (eclk, always on)
 e_link_busy      dn_link, up_link or the eclk side of either FIFO holds anything, or the restart echo
                  is still awaited (eclk)
@@ -249,36 +249,36 @@ Tracker ports (lclk core)
 
 np_tracker meets rx_decode, dispatch and credit_ctl at these signals. Forward positions are 9 bits: the forward header store's row (8 bits) and a wrap bit.
 
-==================  =====  ======  ==============================================================
-Signal              Width  From    Meaning
-==================  =====  ======  ==============================================================
-np_entry_avail      1      tracker At least one entry is free
-np_slot_avail       2      tracker Number of free NP data slots offered, 0 to 2
-np_slot_a           6      tracker First offered free NP data slot (slot 960 + index)
-np_slot_b           6      tracker Second offered free NP data slot
-np_alloc_valid      1      decode  Pulse at the last beat of a stored non-posted TLP
-np_alloc_header     128    decode  Its header, 4 DW (DW3 zero for a 3 DW header)
-np_alloc_config     1      decode  It is a configuration request
-np_alloc_fwd_pos    9      decode  Forward write position at its arrival
-np_alloc_slots      2      decode  NP data slots it uses (0, 1 or 2: np_slot_a, then np_slot_b)
-np_head_valid       1      tracker The oldest unsent live entry exists and no claim is open
-np_head_entry       6      tracker Its entry
-np_head_fwd_pos     9      tracker Its forward position
-np_head_slots       2      tracker Its NP data slot count
-np_head_slot_a      6      tracker Its first NP data slot
-np_head_slot_b      6      tracker Its second NP data slot
-np_claim            1      dispatch Pulse: dispatch starts sending np_head_entry; the tracker will
-                                   neither expire nor remove it until np_sent or np_unclaim
-np_rd_valid         1      dispatch Read the header row of np_claim's entry (same cycle as np_claim)
-np_rd_done          1      tracker Header row read data is valid on np_rd_header (two or more
-                                   cycles after np_rd_valid)
-np_rd_header        128    tracker Header row
-np_sent             1      dispatch Pulse: the claimed entry's message was written whole
-np_sent_seq         16     dispatch Its sequence number, the second half of its handle
-np_unclaim          1      dispatch Pulse: the claimed entry's message was cut; it stays unsent
-np_slot_release     2      tracker NP data slots freed by a removal in this cycle (NPD credits)
-np_retire_count     2      tracker Entries retired or removed in this cycle (NPH credits)
-==================  =====  ======  ==============================================================
+==================  =====  ========  ==============================================================
+Signal              Width  From      Meaning
+==================  =====  ========  ==============================================================
+np_entry_avail      1      tracker   At least one entry is free
+np_slot_avail       2      tracker   Number of free NP data slots offered, 0 to 2
+np_slot_a           6      tracker   First offered free NP data slot (slot 960 + index)
+np_slot_b           6      tracker   Second offered free NP data slot
+np_alloc_valid      1      decode    Pulse at the last beat of a stored non-posted TLP
+np_alloc_header     128    decode    Its header, 4 DW (DW3 zero for a 3 DW header)
+np_alloc_config     1      decode    It is a configuration request
+np_alloc_fwd_pos    9      decode    Forward write position at its arrival
+np_alloc_slots      2      decode    NP data slots it uses (0, 1 or 2: np_slot_a, then np_slot_b)
+np_head_valid       1      tracker   The oldest unsent live entry exists and no claim is open
+np_head_entry       6      tracker   Its entry
+np_head_fwd_pos     9      tracker   Its forward position
+np_head_slots       2      tracker   Its NP data slot count
+np_head_slot_a      6      tracker   Its first NP data slot
+np_head_slot_b      6      tracker   Its second NP data slot
+np_claim            1      dispatch  Pulse: dispatch starts sending np_head_entry; the tracker will
+                                     neither expire nor remove it until np_sent or np_unclaim
+np_rd_valid         1      dispatch  Read the header row of np_claim's entry (same cycle as np_claim)
+np_rd_done          1      tracker   Header row read data is valid on np_rd_header (two or more
+                                     cycles after np_rd_valid)
+np_rd_header        128    tracker   Header row
+np_sent             1      dispatch  Pulse: the claimed entry's message was written whole
+np_sent_seq         16     dispatch  Its sequence number, the second half of its handle
+np_unclaim          1      dispatch  Pulse: the claimed entry's message was cut; it stays unsent
+np_slot_release     2      tracker   NP data slots freed by a removal in this cycle (NPD credits)
+np_retire_count     2      tracker   Entries retired or removed in this cycle (NPH credits)
+==================  =====  ========  ==============================================================
 
 Dispatch reads NP data slots itself, and reports those NPD releases to credit_ctl directly.
 

@@ -228,4 +228,127 @@ Case  Rule checked                                        Result
 Pipeline model
 --------------
 
-This model is described by its own author, who will fill in this section.
+The pipeline model follows np_tracker and its handshakes with rx_decode, dispatch and tx_buffer, one clock rule per lclk cycle. A clock rule takes the cycle's inputs (an allocation, the dispatch step, the transmit buffer step and lc_ready) and updates every register of the tracker as the RTL does. Posted writes, an entry reaching its retry window, and the four steps of an eclk reset (asserted, seen in lclk, released, release seen) are rules of their own between clock edges, so they can fall in any cycle.
+
+What it holds
+~~~~~~~~~~~~~
+
+=====================  ==========================================================================
+Part                   Behaviour in the model
+=====================  ==========================================================================
+Entries                The states free, unsent, claimed, sent, answering, stored (last word
+                       matched), answering during an eclk reset, and retiring through a local
+                       completion, with the configuration flag and the retry window flag
+Unsent queue           Places in arrival order with entry, forward position and slots, pop at
+                       np_sent, removal at any place, append at the tail, and the claimed flag
+Allocation             The spare entry and the two slot offers, refilled one a cycle with the
+                       lowest free entry or slot, and the NP data slot free list
+Removal                Select, locate and remove stages for an expired unsent configuration
+                       request, with the located place following each pop
+Completion match       Two stages with the protection of the checked entry, first-word and
+                       last-word checks, cpl_done whole or cut
+Header macro           One port: allocation writes first, then the dispatch read (held while an
+                       allocation writes), then the local completion read. The macro output
+                       stage and the capture register, each with its owner
+Local completions      Select, read, wait, capture and output stages, one entry at a time
+Surroundings           The host within its NPH and NPD credits, which come back three cycles
+                       after their release, and with a two-slot request never in the cycle after
+                       another request. Dispatch reads the forward ring or claims the head when
+                       the ring has reached its position, and sends or (during a reset) cuts it.
+                       The emulator answers a request it holds, or a stale handle arrives
+=====================  ==========================================================================
+
+Sizes
+~~~~~
+
+=============================  =====  ===================================================
+Item                           Size   Stands for
+=============================  =====  ===================================================
+Tracker entries                2      NP_ENTRIES
+NP data slots                  2      64
+Forward ring                   1      forward header store, positions with a wrap bit
+Request kinds                  3      CfgRd (no data), CfgWr (one slot), a non-posted
+                                      request with two slots
+eclk resets per run            1
+=============================  =====  ===================================================
+
+It explores 1,166,308 states in 128 s with two threads. With three entries it did not finish within the five-minute limit (over six million states, no error), so it runs with two, which is enough for a request to be removed from the head with another behind it and for two requests to compete for the slots.
+
+What it checks
+~~~~~~~~~~~~~~
+
+* Ownership. Every unsent or claimed entry is queued exactly once, the spare entry is free, the local completion pipeline serves a retiring entry, and every NP data slot has exactly one owner (the free list, an offer or a queued request) and is never freed twice.
+* Data. The header row that dispatch receives, and the row that a local completion is built from, belong to the claimed or retiring entry, and the head shows its own entry's forward position.
+* Order. The head is the oldest unsent entry, queued entries keep their arrival order, no posted write is read past a waiting request, and a claim comes only when the forward ring has been read up to the request's position.
+* No lost credit. The host's NPH and NPD credits plus the releases in flight equal the free entries and the free and offered slots, and an allocation within credit always finds an entry and enough offered slots.
+* Completions. A completion reported stored whole finds its entry stored or answering during a reset. A completion checked while its entry can match (out of an eclk reset for a first word) is matched.
+* No deadlock. From every state the tracker can drain and return every credit (a liveness property).
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* The age timers, thresholds and tick. Reaching the retry window is one event, and near-timeout events are not modelled.
+* Sequence numbers and header contents. A checked handle is either the request's own or stale, and a header row holds the number of the entry that wrote it.
+* Completions without last, so a read answered in several parts.
+* lrst_n, which resets the whole tracker, and the contents of the forward ring.
+* More than two entries and slots, and a second eclk reset.
+
+Rules under test
+~~~~~~~~~~~~~~~~
+
+Each rule below was a counterexample of an earlier version of the model. It is a boolean constant at the top of ``murphi/pipeline.m``, and setting it to false brings the counterexample back. The last two rows were fixed in the model's surroundings and have no constant.
+
+=========================  ===========================================  ==========================================
+Constant                   Counterexample                               Rule
+=========================  ===========================================  ==========================================
+CLAIM_BLOCKS_REMOVAL       Dispatch claims an expired configuration     The claim wins. The request is sent and
+                           request in the cycle of its removal, and     then retires with retry status
+                           the entry is claimed but no longer queued
+REMOVAL_FOLLOWS_POP        np_sent pops the queue between locating      The located place moves down with each
+                           an expired request and removing it, and      pop, and the removal waits for a cycle
+                           the wrong place is removed                   without one
+MATCH_PROTECTS_ENTRY       A completion checked in the cycle in which   A check holds its entry's expiry for two
+                           its entry reaches the retry window is        cycles, so the completion wins
+                           dropped
+SLOTS_FREED_WHEN_SENT      A sent entry's slots never return, and the   Slots return to the free list at np_sent,
+                           host's NPD credit outruns the free list      and dispatch reports the NPD release then
+RESET_OVERRIDES_CHECK      An unmatched completion is checked in the    Reset retirement ignores a pending check
+                           only cycle in which e_rst_seen_l is seen,
+                           and a sent read never retires
+CUT_DURING_RESET_RETIRES   A matched completion is cut in the cycle     A completion cut while the reset is seen
+                           in which the reset is seen, the entry goes   retires its entry through a local
+                           back to sent after the reset ends and        completion
+                           never retires
+(reset state)              A request in the first cycle after reset     Entry 0 and slots 0 and 1 are offered
+                           finds no entry offered                       from reset on
+(credit loop)              With one slot refill a cycle and a           The credit loop takes at least three
+                           two-cycle credit loop, a two-slot request    cycles, and a two-slot request has two
+                           finds one slot offered                       beats
+=========================  ===========================================  ==========================================
+
+An eclk reset that lclk sees for no clock edge at all left a sent read hanging. The synchronizer holds the reset view for at least one lclk edge, so the model assumes that. The rules themselves are stated in the plan (Goral-SRA plan, Tracker ports and Completion matching).
+
+Each counterexample is a directed test at the tracker's ports:
+
+==========================  ====================================================================  ==========================================================
+Test                        Inputs, in order                                                      Expected at the ports
+==========================  ====================================================================  ==========================================================
+Claim against removal       RETRY_WINDOW small, a CfgRd, np_claim held back until the window      Either the CfgRd is never sent, or it is sent and
+                            passes, then np_claim in each of the next six cycles in turn          retires. Retry status on lc_valid either way, one
+                                                                                                  np_retire_count, no assertion
+Removal against pop         An MRd claimed and held, a CfgRd behind it that expires, np_sent      Retry status for the CfgRd, np_slot_release for its
+                            in each of the six cycles around the expiry                           slots, the MRd's completion matched
+Check against expiry        A CfgRd sent, its completion's first word in each of the four         Checks up to the expiry cycle match and the completion
+                            cycles around the expiry, the last word in the cycle after the        is stored whole. Later ones do not match, and retry
+                            match                                                                 status follows
+Last word against expiry    A CfgRd sent, its completion matched and held, the last-word check    Checks up to the expiry cycle match. Later ones do not,
+                            in each of the five cycles around the expiry                          and retry status follows instead
+Reset with a stale check    An MRd sent, e_rst_seen_l high for one cycle, a check with a stale    Completer Abort on lc_valid for the MRd, UNMATCHED_DROPS
+                            handle for its entry in each of the four cycles around it             counts the check
+Reset with a cut            An MRd sent and its completion matched, e_rst_seen_l high for one     Completer Abort on lc_valid for the MRd
+                            cycle, cpl_done_cut in each of the four cycles around it
+First cycle after reset     A two-slot request in the first cycle after l_rst_n rises             Accepted into entry 0 with slots 0 and 1. np_entry_avail
+                                                                                                  in the next cycle, np_slot_avail of 2 one cycle later
+Credit loop                 All 64 slots in use, a two-slot request sent, then a two-slot         Two slots offered when it arrives
+                            request three cycles after its np_sent
+==========================  ====================================================================  ==========================================================
