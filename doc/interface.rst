@@ -86,7 +86,7 @@ A TLP on rx\_ and tx\_ starts on the first valid beat after reset or after a bea
 
 The adapter never stalls rx\_. rx_tready is high whenever the lclk domain is out of reset, including while the lclk core sleeps. Flow control is by credits only.
 
-Every received TLP is classified by its Fmt and Type fields.
+Every received TLP is classified by its Fmt and Type fields. Its payload length is taken from the Length field, so rx_tkeep is not used, and a TLP digest that follows the payload is neither stored nor sent.
 
 =============================================  ==============  =========================
 TLP types                                      Class           Store
@@ -98,7 +98,7 @@ Cpl, CplD, CplLk, CplDLk                       completion      forward ring
 any other Fmt and Type                         dropped         none
 =============================================  ==============  =========================
 
-A TLP is dropped and counted in RX_DROPS when rx_tuser is set on its last beat, when its type is unknown, or when it would overflow its store (below). A dropped posted or non-posted TLP still has its header and data credits released on fc\_, so that the controller's counts stay equal to the adapter's. A dropped completion releases nothing, because completion credits toward the host are infinite.
+A TLP is dropped and counted in RX_DROPS when rx_tuser is set on its last beat, when its type is unknown, when it is a non-posted request with more than 8 DW of payload, or when it would overflow its store (below). A dropped posted or non-posted TLP still has its header and data credits released on fc\_, so that the controller's counts stay equal to the adapter's. A dropped completion releases nothing, because completion credits toward the host are infinite.
 
 Credits
 ~~~~~~~
@@ -132,8 +132,10 @@ Transmit stream
 The transmit buffer stores each upstream TLP whole before it is sent, and then sends it at one beat per cycle while tx_tready is high. tx_tvalid is never withdrawn within a TLP. The order on tx\_ is:
 
 1. Posted TLPs and completions leave in the order in which they were complete in the buffer.
-2. A locally built completion (retry status or Completer Abort) leaves after every TLP that was complete in the buffer when it was built, and before any TLP completed later. A partly stored TLP does not hold it up.
+2. A locally built completion (retry status or Completer Abort) leaves after every posted TLP and completion that was complete in the buffer when it was built, and before any TLP completed later. A partly stored TLP does not hold it up.
 3. A non-posted request from the emulator leaves after every posted TLP and completion that was complete before it, and only when tx_np_credit is high at its first beat. Posted TLPs and completions that arrive later may pass it while it waits.
+
+The buffer holds up to 224 words in up to 32 posted TLPs and completions, which bounds a burst that leaves at line rate, and up to 16 non-posted requests of one or two words. The emulator must keep at most 16 of its own non-posted requests outstanding, each from its message until its last completion arrives on emu_dn\_ or a restart is sent. A further request would wait in front of the completions behind it. The controller must show a non-posted request on tx_np_credit no later than the second cycle after the one in which it accepts the request's first beat.
 
 Emulator link
 -------------

@@ -475,3 +475,65 @@ cut_valid, cut_class, cut_data      12     dispatch       Unread data credits of
 decode_busy, credit_busy            2      rx_decode and  Work held, joined with dispatch's own into
                                            credit_ctl     ingress_path_busy
 ==================================  =====  =============  =============================================
+
+Transmit path
+-------------
+
+tx_buffer stores each upstream TLP whole in u_cb0 and u_cb1, and tx_out sends it to the controller once its last word is stored. A word of 256 bits is one row of u_cb0 (bits 127:0) and the same row of u_cb1 (bits 255:128). Rows 0 to 223 form the main ring, which holds posted TLPs and completions, and rows 224 to 255 the non-posted ring, which holds the emulator's own requests while they wait for tx_np_credit. A non-posted request is one or two words (a 4 DW header and at most a 32-byte CAS operand), and the emulator keeps at most 16 of them outstanding, so 32 rows always have room and a request never waits in up_cdc in front of the completions behind it. The main ring keeps the other 224 rows, which hold the largest TLP (129 words with a 4 KB payload) with room for more behind it.
+
+Each ring has a descriptor queue, with 32 places for the main ring and 16 for the non-posted ring. A descriptor holds the TLP's last row, the DW count of its last word and a flag for a one-word TLP. It is pushed when the last word is stored, and only then does the read side see the TLP.
+
+Writes
+~~~~~~
+
+The macros are single-port, and a read always takes them first. Upstream words wait in one input register for a cycle without a read. up_rd_ready is a register that is high only while the input register is empty, so the write side takes at most one word every two cycles, which is more than the 0.38 words a cycle that up_cdc can bring.
+
+A completion is checked at its first word and again at its last. For each check cpl_check_valid is high in the cycle after the word is taken, and the word is written or dropped when cpl_check_match is seen in the next cycle. A first word that does not match is dropped with the rest of its message. A last word that does not match belongs to a configuration request that expired while its completion was being stored, so the whole completion is dropped. A one-word completion gets both checks, one after the other. The word is written into the macros in the cycle of the match whatever the result, and cpl_check_match only decides whether the write counts, which keeps it off the macro pins. A row written for a dropped word lies beyond the write pointer.
+
+A cut message (up_rd_abort with up_rd_last) is not written. Its ring goes back to the row after its last complete TLP, and a matched completion reports cpl_done_cut. cpl_done_valid comes in the cycle after the last word is stored or the cut is seen. The input register holds the next word until then, so it always comes before the next completion's first check.
+
+Read order
+~~~~~~~~~~
+
+The read side starts a TLP only at a TLP boundary and then reads one word a cycle until its last word. Locally built completions wait in a queue of two places. Each local completion and each non-posted descriptor holds the number of main ring TLPs that were complete but not yet started when it was queued. The number falls at every main ring start, and the entry is due when it reaches zero. At each boundary the read side starts the first of these that it finds:
+
+1. the oldest local completion, if it is due,
+2. the oldest non-posted request, if it is due, out_np_credit is high and the previous request's first beat was accepted three or more cycles before,
+3. the oldest complete main ring TLP.
+
+A local completion is one beat with tkeep 8'h07. It leaves after the posted TLPs and completions that were complete when it was taken, whatever the state of a partly stored TLP. The non-posted counts see each start one cycle late to keep the start decision off their flops. That can only let one more main TLP pass a waiting request, which the order allows. Two places are enough for the local completions, because a full queue only holds lc_ready low, and a queue of two passes on one completion a cycle. After an eclk reset the tracker hands over every sent entry's completion one a cycle, and they follow the main ring TLPs that were complete before each of them.
+
+tx_np_credit is registered at the pin in tx_out (out_np_credit). When a non-posted request starts, np_wait takes the number of beats up to and including its first beat, and counts down with out_beat_sent. The next request may start in the cycle after np_ready sees np_wait at zero, which is three cycles after that beat was accepted. out_np_credit then shows tx_np_credit from the second cycle after the acceptance, which the interface requires to show the request.
+
+These rules decide the cases that meet at one resource or in one cycle.
+
+=============================================================  ==================================
+Case                                                           Outcome
+=============================================================  ==================================
+A read and a write in the same cycle                           The read takes the macros
+A local completion taken in the cycle in which a main ring     The local completion goes first
+TLP's last word is stored
+A local completion and a non-posted request due together       The local completion goes first
+A non-posted request due and a main ring TLP complete          The non-posted request goes first
+=============================================================  ==================================
+
+Output stage
+~~~~~~~~~~~~
+
+A read issued in cycle N is captured in flops at the macro pins at the end of N + 1 and reaches tx_out in N + 2. tx_out holds four beats, in its output register and three skid entries. tx_buffer counts the beats that it has issued and tx_out has not yet sent, and issues a read only while the count is below four or out_beat_sent returns a beat in the same cycle. A beat sent in cycle N therefore frees a place for a read in N + 1, and the three skid entries cover the beats in flight when tx_tready falls. tx\_ carries one beat a cycle while tx_tready is high, with no gap inside a TLP or between complete TLPs. tx_tready goes straight to the enables of the output register, because a registered ready would lose the beat after every stall. That path has the 561 ps left after the 380 ps input budget.
+
+tx_buffer's busy flag is high while anything is stored, queued or in flight to tx_out. The top joins it with up_cdc's up_busy_l into tx_busy_l.
+
+Signals between tx_buffer and tx_out (lclk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  =====  ========  =============================================================
+Signal          Width  From      Meaning
+==============  =====  ========  =============================================================
+out_beat_valid  1      buffer    A beat is offered, and tx_out always has room for it
+out_beat_data   256    buffer    Beat data
+out_beat_keep   8      buffer    DW enables
+out_beat_last   1      buffer    Last beat of a TLP
+out_beat_sent   1      tx_out    A beat was accepted on tx\_ in the cycle before
+out_np_credit   1      tx_out    tx_np_credit, registered at the pin
+==============  =====  ========  =============================================================
