@@ -72,6 +72,13 @@ module dn_link
     end
   end
 
+  // Restart count, inserted into tdata[23:16] of each restart message
+  logic       restart_word;
+  logic [7:0] restart_number;
+
+  assign restart_word = dn_rd_valid & dn_rd_first & (dn_rd_class == CLASS_CONTROL) &
+                        (dn_rd_data[7:0] == OPCODE_RESTART);
+
   // Beat selection
   // The held upper half goes first. Otherwise the lower half of the dn_cdc word goes, and
   // the word is popped with it.
@@ -89,7 +96,7 @@ module dn_link
 
   assign upper_empty = (dn_rd_keep[7:4] == 4'b0000);
 
-  assign lower.data = dn_rd_data[127:0];
+  assign lower.data = restart_word ? {dn_rd_data[127:24], restart_number, dn_rd_data[15:0]} : dn_rd_data[127:0];
   assign lower.keep = dn_rd_keep[3:0];
   assign lower.last = dn_rd_last & upper_empty;
   assign lower.user = {dn_rd_abort & upper_empty, dn_rd_entry, dn_rd_class, dn_rd_seq};
@@ -194,23 +201,22 @@ module dn_link
 
   // Restart number and count for up_link
   // They are copied while the restart word waits and flagged when it goes.
-  logic restart_word;
-
-  assign restart_word = dn_rd_valid & dn_rd_first & (dn_rd_class == CLASS_CONTROL) &
-                        (dn_rd_data[7:0] == OPCODE_RESTART);
-
   always_ff @(posedge eclk_core) begin
     if (!e_rst_n) begin
       restart_valid <= 1'b0;
+      restart_number <= '0;
     end else begin
       restart_valid <= restart_word & push_lower;
+      if (restart_word && push_lower) begin
+        restart_number <= restart_number + 8'd1;
+      end
     end
   end
 
   always_ff @(posedge eclk_core) begin
     if (restart_word) begin
       restart_seq <= dn_rd_seq;
-      restart_count <= dn_rd_data[15:8];
+      restart_count <= restart_number;
     end
   end
 

@@ -175,7 +175,7 @@ module up_link
   for (genvar i = 0; i < 2; i++) begin : g_entry_check
     assign entry_echo[i] = (port_beat[i].user[UP_CLASS_LSB +: 2] == CLASS_CONTROL) &
                            (port_beat[i].data[7:0] == OPCODE_RESTART) &
-                           (port_beat[i].data[15:8] == restart_tag) &
+                           (port_beat[i].data[23:16] == restart_tag) &
                            (port_beat[i].user[UP_HSEQ_LSB +: 16] == restart_number);
     assign entry_in_order[i] = (port_beat[i].user[UP_SEQ_LSB +: 16] == expected);
   end
