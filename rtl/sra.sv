@@ -296,4 +296,557 @@ module sra
     .ring_e_pending       (ring_e_pending)
   );
 
+  // Signals inside the parts
+  logic [255:0] beat_data;
+  logic beat_user;
+  logic beat_last;
+  logic [7:0] free_ph;
+  logic [9:0] free_pd;
+  logic [6:0] free_nph;
+  logic [6:0] free_npd;
+  logic [6:0] free_cplh;
+  logic [7:0] free_cpld;
+  logic take_ph;
+  logic [8:0] take_pd;
+  logic take_nph;
+  logic [1:0] take_npd;
+  logic take_cplh;
+  logic [8:0] take_cpld;
+  logic drop_valid;
+  logic [1:0] drop_class;
+  logic [8:0] drop_data;
+  logic drop_taken;
+  logic np_entry_avail;
+  logic [1:0] np_slot_avail;
+  logic [5:0] np_slot_a;
+  logic [5:0] np_slot_b;
+  logic np_alloc_valid;
+  logic [127:0] np_alloc_header;
+  logic np_alloc_config;
+  logic [8:0] np_alloc_fwd_pos;
+  logic [1:0] np_alloc_slots;
+  logic [3:0] ds_wr_en;
+  logic [31:0] ds_wr_row;
+  logic [511:0] ds_wr_data;
+  logic fhs_wr_en;
+  logic [7:0] fhs_wr_row;
+  logic [127:0] fhs_wr_data;
+  logic [8:0] fwd_wr_pos;
+  logic np_wr_pending;
+  logic decode_busy;
+  logic [3:0] ds_rd_req;
+  logic [31:0] ds_rd_row;
+  logic [3:0] ds_rd_grant;
+  logic [1:0] ds_sel_lo;
+  logic [1:0] ds_sel_hi;
+  logic [127:0] ds_rd_lo;
+  logic [127:0] ds_rd_hi;
+  logic fhs_rd_req;
+  logic [7:0] fhs_rd_row;
+  logic fhs_rd_grant;
+  logic [127:0] fhs_rd_data;
+  logic np_head_valid;
+  logic [NP_INDEX_W-1:0] np_head_entry;
+  logic [8:0] np_head_fwd_pos;
+  logic [1:0] np_head_slots;
+  logic [5:0] np_head_slot_a;
+  logic [5:0] np_head_slot_b;
+  logic np_claim;
+  logic np_rd_valid;
+  logic np_rd_done;
+  logic [127:0] np_rd_header;
+  logic np_sent;
+  logic [15:0] np_sent_seq;
+  logic np_unclaim;
+  logic [1:0] np_slot_release;
+  logic [1:0] np_retire_count;
+  logic cpl_check_final;
+  logic tracker_busy;
+  logic dn_wr_room2;
+  logic rd_rel_ph;
+  logic [2:0] rd_rel_pd;
+  logic rd_rel_cplh;
+  logic [2:0] rd_rel_cpld;
+  logic [1:0] rd_rel_npd;
+  logic cut_valid;
+  logic [1:0] cut_class;
+  logic [8:0] cut_data;
+  logic credit_busy;
+  logic ingress_path_busy;
+  logic dn_busy_l;
+  logic dn_rd_valid;
+  logic dn_rd_ready;
+  logic [255:0] dn_rd_data;
+  logic [7:0] dn_rd_keep;
+  logic dn_rd_first;
+  logic dn_rd_last;
+  logic [15:0] dn_rd_seq;
+  logic [1:0] dn_rd_class;
+  logic [NP_INDEX_W-1:0] dn_rd_entry;
+  logic dn_rd_abort;
+  logic dn_rd_open;
+  logic dn_wake_e;
+  logic dn_busy_e;
+  logic [15:0] up_ack;
+  logic restart_valid;
+  logic [15:0] restart_seq;
+  logic [7:0] restart_count;
+  logic dn_link_busy;
+  logic up_wr_valid;
+  logic up_wr_ready;
+  logic [255:0] up_wr_data;
+  logic [7:0] up_wr_keep;
+  logic up_wr_first;
+  logic up_wr_last;
+  logic [1:0] up_wr_class;
+  logic [NP_INDEX_W-1:0] up_wr_entry;
+  logic [15:0] up_wr_hseq;
+  logic up_wr_cpl_last;
+  logic up_wr_open;
+  logic up_busy_e;
+  logic up_busy_l;
+  logic out_beat_valid;
+  logic [255:0] out_beat_data;
+  logic [7:0] out_beat_keep;
+  logic out_beat_last;
+  logic out_beat_sent;
+  logic out_np_credit;
+  logic tx_buffer_busy;
+
+  // Receive input register
+  rx_front u_rx_front (
+    .lclk_on   (lclk_on),
+    .l_rst_n   (l_rst_n),
+    .rx_tdata  (rx_tdata),
+    .rx_tuser  (rx_tuser),
+    .rx_tlast  (rx_tlast),
+    .rx_tvalid (rx_tvalid),
+    .rx_tready (rx_tready),
+    .rx_wake   (rx_wake),
+    .beat_data (beat_data),
+    .beat_user (beat_user),
+    .beat_last (beat_last)
+  );
+
+  // Header decode and slot writes
+  rx_decode u_rx_decode (
+    .lclk_core        (lclk_core),
+    .l_rst_n          (l_rst_n),
+    .rx_wake          (rx_wake),
+    .beat_data        (beat_data),
+    .beat_user        (beat_user),
+    .beat_last        (beat_last),
+    .free_ph          (free_ph),
+    .free_pd          (free_pd),
+    .free_nph         (free_nph),
+    .free_npd         (free_npd),
+    .free_cplh        (free_cplh),
+    .free_cpld        (free_cpld),
+    .take_ph          (take_ph),
+    .take_pd          (take_pd),
+    .take_nph         (take_nph),
+    .take_npd         (take_npd),
+    .take_cplh        (take_cplh),
+    .take_cpld        (take_cpld),
+    .drop_valid       (drop_valid),
+    .drop_class       (drop_class),
+    .drop_data        (drop_data),
+    .drop_taken       (drop_taken),
+    .np_entry_avail   (np_entry_avail),
+    .np_slot_avail    (np_slot_avail),
+    .np_slot_a        (np_slot_a),
+    .np_slot_b        (np_slot_b),
+    .np_alloc_valid   (np_alloc_valid),
+    .np_alloc_header  (np_alloc_header),
+    .np_alloc_config  (np_alloc_config),
+    .np_alloc_fwd_pos (np_alloc_fwd_pos),
+    .np_alloc_slots   (np_alloc_slots),
+    .ds_wr_en         (ds_wr_en),
+    .ds_wr_row        (ds_wr_row),
+    .ds_wr_data       (ds_wr_data),
+    .fhs_wr_en        (fhs_wr_en),
+    .fhs_wr_row       (fhs_wr_row),
+    .fhs_wr_data      (fhs_wr_data),
+    .fwd_wr_pos       (fwd_wr_pos),
+    .np_wr_pending    (np_wr_pending),
+    .stat_rx_drops    (stat_rx_drops),
+    .decode_busy      (decode_busy)
+  );
+
+  // Data and forward header stores
+  ingress_store u_ingress_store (
+    .lclk_core    (lclk_core),
+    .l_rst_n      (l_rst_n),
+    .ds_wr_en     (ds_wr_en),
+    .ds_wr_row    (ds_wr_row),
+    .ds_wr_data   (ds_wr_data),
+    .fhs_wr_en    (fhs_wr_en),
+    .fhs_wr_row   (fhs_wr_row),
+    .fhs_wr_data  (fhs_wr_data),
+    .ds_rd_req    (ds_rd_req),
+    .ds_rd_row    (ds_rd_row),
+    .ds_rd_grant  (ds_rd_grant),
+    .ds_sel_lo    (ds_sel_lo),
+    .ds_sel_hi    (ds_sel_hi),
+    .ds_rd_lo     (ds_rd_lo),
+    .ds_rd_hi     (ds_rd_hi),
+    .fhs_rd_req   (fhs_rd_req),
+    .fhs_rd_row   (fhs_rd_row),
+    .fhs_rd_grant (fhs_rd_grant),
+    .fhs_rd_data  (fhs_rd_data)
+  );
+
+  // Non-posted tracker
+  np_tracker u_np_tracker (
+    .lclk_core            (lclk_core),
+    .l_rst_n              (l_rst_n),
+    .e_rst_seen_l         (e_rst_seen_l),
+    .np_entry_avail       (np_entry_avail),
+    .np_slot_avail        (np_slot_avail),
+    .np_slot_a            (np_slot_a),
+    .np_slot_b            (np_slot_b),
+    .np_alloc_valid       (np_alloc_valid),
+    .np_alloc_header      (np_alloc_header),
+    .np_alloc_config      (np_alloc_config),
+    .np_alloc_fwd_pos     (np_alloc_fwd_pos),
+    .np_alloc_slots       (np_alloc_slots),
+    .np_head_valid        (np_head_valid),
+    .np_head_entry        (np_head_entry),
+    .np_head_fwd_pos      (np_head_fwd_pos),
+    .np_head_slots        (np_head_slots),
+    .np_head_slot_a       (np_head_slot_a),
+    .np_head_slot_b       (np_head_slot_b),
+    .np_claim             (np_claim),
+    .np_rd_valid          (np_rd_valid),
+    .np_rd_done           (np_rd_done),
+    .np_rd_header         (np_rd_header),
+    .np_sent              (np_sent),
+    .np_sent_seq          (np_sent_seq),
+    .np_unclaim           (np_unclaim),
+    .np_slot_release      (np_slot_release),
+    .np_retire_count      (np_retire_count),
+    .cpl_check_valid      (cpl_check_valid),
+    .cpl_check_entry      (cpl_check_entry),
+    .cpl_check_hseq       (cpl_check_hseq),
+    .cpl_check_final      (cpl_check_final),
+    .cpl_check_match      (cpl_check_match),
+    .cpl_done_valid       (cpl_done_valid),
+    .cpl_done_entry       (cpl_done_entry),
+    .cpl_done_retire      (cpl_done_retire),
+    .cpl_done_cut         (cpl_done_cut),
+    .lc_valid             (lc_valid),
+    .lc_ready             (lc_ready),
+    .lc_header            (lc_header),
+    .cfg_retry_window     (cfg_retry_window),
+    .cfg_warn_threshold   (cfg_warn_threshold),
+    .cfg_tick_divide      (cfg_tick_divide),
+    .cfg_completer_id     (cfg_completer_id),
+    .stat_unmatched_drops (stat_unmatched_drops),
+    .stat_crs_sent        (stat_crs_sent),
+    .stat_aborts_sent     (stat_aborts_sent),
+    .stat_live_entries    (stat_live_entries),
+    .event_valid          (event_valid),
+    .event_ready          (event_ready),
+    .event_entry          (event_entry),
+    .busy                 (tracker_busy)
+  );
+
+  // Dispatch toward the emulator
+  dispatch u_dispatch (
+    .lclk_core         (lclk_core),
+    .l_rst_n           (l_rst_n),
+    .e_rst_seen_l      (e_rst_seen_l),
+    .fwd_wr_pos        (fwd_wr_pos),
+    .np_wr_pending     (np_wr_pending),
+    .np_head_valid     (np_head_valid),
+    .np_head_entry     (np_head_entry),
+    .np_head_fwd_pos   (np_head_fwd_pos),
+    .np_head_slots     (np_head_slots),
+    .np_head_slot_a    (np_head_slot_a),
+    .np_head_slot_b    (np_head_slot_b),
+    .np_claim          (np_claim),
+    .np_rd_valid       (np_rd_valid),
+    .np_rd_done        (np_rd_done),
+    .np_rd_header      (np_rd_header),
+    .np_sent           (np_sent),
+    .np_sent_seq       (np_sent_seq),
+    .np_unclaim        (np_unclaim),
+    .ds_rd_req         (ds_rd_req),
+    .ds_rd_row         (ds_rd_row),
+    .ds_rd_grant       (ds_rd_grant),
+    .ds_sel_lo         (ds_sel_lo),
+    .ds_sel_hi         (ds_sel_hi),
+    .ds_rd_lo          (ds_rd_lo),
+    .ds_rd_hi          (ds_rd_hi),
+    .fhs_rd_req        (fhs_rd_req),
+    .fhs_rd_row        (fhs_rd_row),
+    .fhs_rd_grant      (fhs_rd_grant),
+    .fhs_rd_data       (fhs_rd_data),
+    .dn_wr_valid       (dn_wr_valid),
+    .dn_wr_ready       (dn_wr_ready),
+    .dn_wr_room2       (dn_wr_room2),
+    .dn_empty_l        (dn_empty_l),
+    .dn_wr_data        (dn_wr_data),
+    .dn_wr_keep        (dn_wr_keep),
+    .dn_wr_first       (dn_wr_first),
+    .dn_wr_last        (dn_wr_last),
+    .dn_wr_seq         (dn_wr_seq),
+    .dn_wr_class       (dn_wr_class),
+    .dn_wr_entry       (dn_wr_entry),
+    .dn_wr_abort       (dn_wr_abort),
+    .rd_rel_ph         (rd_rel_ph),
+    .rd_rel_pd         (rd_rel_pd),
+    .rd_rel_cplh       (rd_rel_cplh),
+    .rd_rel_cpld       (rd_rel_cpld),
+    .rd_rel_npd        (rd_rel_npd),
+    .cut_valid         (cut_valid),
+    .cut_class         (cut_class),
+    .cut_data          (cut_data),
+    .stat_cut_tlps     (stat_cut_tlps),
+    .decode_busy       (decode_busy),
+    .credit_busy       (credit_busy),
+    .ingress_path_busy (ingress_path_busy)
+  );
+
+  // Credit counters
+  credit_ctl u_credit_ctl (
+    .lclk_core        (lclk_core),
+    .l_rst_n          (l_rst_n),
+    .take_ph          (take_ph),
+    .take_pd          (take_pd),
+    .take_nph         (take_nph),
+    .take_npd         (take_npd),
+    .take_cplh        (take_cplh),
+    .take_cpld        (take_cpld),
+    .drop_valid       (drop_valid),
+    .drop_class       (drop_class),
+    .drop_data        (drop_data),
+    .drop_taken       (drop_taken),
+    .rd_rel_ph        (rd_rel_ph),
+    .rd_rel_pd        (rd_rel_pd),
+    .rd_rel_cplh      (rd_rel_cplh),
+    .rd_rel_cpld      (rd_rel_cpld),
+    .rd_rel_npd       (rd_rel_npd),
+    .cut_valid        (cut_valid),
+    .cut_class        (cut_class),
+    .cut_data         (cut_data),
+    .np_retire_count  (np_retire_count),
+    .np_slot_release  (np_slot_release),
+    .free_ph          (free_ph),
+    .free_pd          (free_pd),
+    .free_nph         (free_nph),
+    .free_npd         (free_npd),
+    .free_cplh        (free_cplh),
+    .free_cpld        (free_cpld),
+    .fc_ph_inc        (fc_ph_inc),
+    .fc_pd_inc        (fc_pd_inc),
+    .fc_nph_inc       (fc_nph_inc),
+    .fc_npd_inc       (fc_npd_inc),
+    .grant_cplh_limit (grant_cplh_limit),
+    .grant_cpld_limit (grant_cpld_limit),
+    .credit_busy      (credit_busy)
+  );
+
+  // Downstream FIFO
+  dn_cdc u_dn_cdc (
+    .lclk_core         (lclk_core),
+    .l_rst_n           (l_rst_n),
+    .e_rst_seen_l      (e_rst_seen_l),
+    .dn_wr_valid       (dn_wr_valid),
+    .dn_wr_ready       (dn_wr_ready),
+    .dn_wr_data        (dn_wr_data),
+    .dn_wr_keep        (dn_wr_keep),
+    .dn_wr_first       (dn_wr_first),
+    .dn_wr_last        (dn_wr_last),
+    .dn_wr_seq         (dn_wr_seq),
+    .dn_wr_class       (dn_wr_class),
+    .dn_wr_entry       (dn_wr_entry),
+    .dn_wr_abort       (dn_wr_abort),
+    .dn_empty_l        (dn_empty_l),
+    .dn_wr_room2       (dn_wr_room2),
+    .dn_busy_l         (dn_busy_l),
+    .grant_cplh_limit  (grant_cplh_limit),
+    .grant_cpld_limit  (grant_cpld_limit),
+    .eclk_core         (eclk_core),
+    .eclk_on           (eclk_on),
+    .e_rst_n           (e_rst_n),
+    .dn_rd_valid       (dn_rd_valid),
+    .dn_rd_ready       (dn_rd_ready),
+    .dn_rd_data        (dn_rd_data),
+    .dn_rd_keep        (dn_rd_keep),
+    .dn_rd_first       (dn_rd_first),
+    .dn_rd_last        (dn_rd_last),
+    .dn_rd_seq         (dn_rd_seq),
+    .dn_rd_class       (dn_rd_class),
+    .dn_rd_entry       (dn_rd_entry),
+    .dn_rd_abort       (dn_rd_abort),
+    .dn_rd_open        (dn_rd_open),
+    .dn_wake_e         (dn_wake_e),
+    .dn_busy_e         (dn_busy_e),
+    .emu_dn_cplh_limit (emu_dn_cplh_limit),
+    .emu_dn_cpld_limit (emu_dn_cpld_limit)
+  );
+
+  // Downstream link
+  dn_link u_dn_link (
+    .eclk_core     (eclk_core),
+    .e_rst_n       (e_rst_n),
+    .l_rst_seen_e  (l_rst_seen_e),
+    .dn_rd_valid   (dn_rd_valid),
+    .dn_rd_ready   (dn_rd_ready),
+    .dn_rd_data    (dn_rd_data),
+    .dn_rd_keep    (dn_rd_keep),
+    .dn_rd_first   (dn_rd_first),
+    .dn_rd_last    (dn_rd_last),
+    .dn_rd_seq     (dn_rd_seq),
+    .dn_rd_class   (dn_rd_class),
+    .dn_rd_entry   (dn_rd_entry),
+    .dn_rd_abort   (dn_rd_abort),
+    .dn_rd_open    (dn_rd_open),
+    .emu_dn_tdata  (emu_dn_tdata),
+    .emu_dn_tkeep  (emu_dn_tkeep),
+    .emu_dn_tuser  (emu_dn_tuser),
+    .emu_dn_tlast  (emu_dn_tlast),
+    .emu_dn_tvalid (emu_dn_tvalid),
+    .emu_dn_tready (emu_dn_tready),
+    .emu_dn_ack    (emu_dn_ack),
+    .up_ack        (up_ack),
+    .restart_valid (restart_valid),
+    .restart_seq   (restart_seq),
+    .restart_count (restart_count),
+    .dn_link_busy  (dn_link_busy)
+  );
+
+  // Upstream link
+  up_link u_up_link (
+    .eclk_core          (eclk_core),
+    .eclk_on            (eclk_on),
+    .e_rst_n            (e_rst_n),
+    .l_rst_seen_e       (l_rst_seen_e),
+    .e_core_en          (e_core_en),
+    .emu_up_tdata       (emu_up_tdata),
+    .emu_up_tkeep       (emu_up_tkeep),
+    .emu_up_tuser       (emu_up_tuser),
+    .emu_up_tlast       (emu_up_tlast),
+    .emu_up_tvalid      (emu_up_tvalid),
+    .emu_up_tready      (emu_up_tready),
+    .up_wr_valid        (up_wr_valid),
+    .up_wr_ready        (up_wr_ready),
+    .up_wr_data         (up_wr_data),
+    .up_wr_keep         (up_wr_keep),
+    .up_wr_first        (up_wr_first),
+    .up_wr_last         (up_wr_last),
+    .up_wr_class        (up_wr_class),
+    .up_wr_entry        (up_wr_entry),
+    .up_wr_hseq         (up_wr_hseq),
+    .up_wr_cpl_last     (up_wr_cpl_last),
+    .up_wr_open         (up_wr_open),
+    .dn_rd_open         (dn_rd_open),
+    .restart_valid      (restart_valid),
+    .restart_seq        (restart_seq),
+    .restart_count      (restart_count),
+    .up_ack             (up_ack),
+    .stat_replays       (stat_replays),
+    .stat_lost_messages (stat_lost_messages),
+    .dn_wake_e          (dn_wake_e),
+    .dn_busy_e          (dn_busy_e),
+    .dn_link_busy       (dn_link_busy),
+    .up_busy_e          (up_busy_e),
+    .e_link_wake        (e_link_wake),
+    .e_link_busy        (e_link_busy)
+  );
+
+  // Upstream FIFO
+  up_cdc u_up_cdc (
+    .eclk_core      (eclk_core),
+    .e_rst_n        (e_rst_n),
+    .l_rst_seen_e   (l_rst_seen_e),
+    .up_wr_valid    (up_wr_valid),
+    .up_wr_ready    (up_wr_ready),
+    .up_wr_data     (up_wr_data),
+    .up_wr_keep     (up_wr_keep),
+    .up_wr_first    (up_wr_first),
+    .up_wr_last     (up_wr_last),
+    .up_wr_class    (up_wr_class),
+    .up_wr_entry    (up_wr_entry),
+    .up_wr_hseq     (up_wr_hseq),
+    .up_wr_cpl_last (up_wr_cpl_last),
+    .up_wr_open     (up_wr_open),
+    .up_busy_e      (up_busy_e),
+    .lclk_core      (lclk_core),
+    .lclk_on        (lclk_on),
+    .l_rst_n        (l_rst_n),
+    .up_rd_valid    (up_rd_valid),
+    .up_rd_ready    (up_rd_ready),
+    .up_rd_data     (up_rd_data),
+    .up_rd_keep     (up_rd_keep),
+    .up_rd_first    (up_rd_first),
+    .up_rd_last     (up_rd_last),
+    .up_rd_class    (up_rd_class),
+    .up_rd_entry    (up_rd_entry),
+    .up_rd_hseq     (up_rd_hseq),
+    .up_rd_cpl_last (up_rd_cpl_last),
+    .up_rd_abort    (up_rd_abort),
+    .up_wake_l      (up_wake_l),
+    .up_busy_l      (up_busy_l)
+  );
+
+  // Transmit buffer
+  tx_buffer u_tx_buffer (
+    .lclk_core       (lclk_core),
+    .l_rst_n         (l_rst_n),
+    .up_rd_valid     (up_rd_valid),
+    .up_rd_ready     (up_rd_ready),
+    .up_rd_data      (up_rd_data),
+    .up_rd_keep      (up_rd_keep),
+    .up_rd_first     (up_rd_first),
+    .up_rd_last      (up_rd_last),
+    .up_rd_class     (up_rd_class),
+    .up_rd_entry     (up_rd_entry),
+    .up_rd_hseq      (up_rd_hseq),
+    .up_rd_cpl_last  (up_rd_cpl_last),
+    .up_rd_abort     (up_rd_abort),
+    .cpl_check_valid (cpl_check_valid),
+    .cpl_check_entry (cpl_check_entry),
+    .cpl_check_hseq  (cpl_check_hseq),
+    .cpl_check_final (cpl_check_final),
+    .cpl_check_match (cpl_check_match),
+    .cpl_done_valid  (cpl_done_valid),
+    .cpl_done_entry  (cpl_done_entry),
+    .cpl_done_retire (cpl_done_retire),
+    .cpl_done_cut    (cpl_done_cut),
+    .lc_valid        (lc_valid),
+    .lc_ready        (lc_ready),
+    .lc_header       (lc_header),
+    .out_beat_valid  (out_beat_valid),
+    .out_beat_data   (out_beat_data),
+    .out_beat_keep   (out_beat_keep),
+    .out_beat_last   (out_beat_last),
+    .out_beat_sent   (out_beat_sent),
+    .out_np_credit   (out_np_credit),
+    .busy            (tx_buffer_busy)
+  );
+
+  // Transmit output stage
+  tx_out u_tx_out (
+    .lclk_core      (lclk_core),
+    .l_rst_n        (l_rst_n),
+    .out_beat_valid (out_beat_valid),
+    .out_beat_data  (out_beat_data),
+    .out_beat_keep  (out_beat_keep),
+    .out_beat_last  (out_beat_last),
+    .out_beat_sent  (out_beat_sent),
+    .out_np_credit  (out_np_credit),
+    .tx_tdata       (tx_tdata),
+    .tx_tkeep       (tx_tkeep),
+    .tx_tlast       (tx_tlast),
+    .tx_tvalid      (tx_tvalid),
+    .tx_tready      (tx_tready),
+    .tx_np_credit   (tx_np_credit)
+  );
+
+  // Busy flags of the parts
+  assign ingress_busy = ingress_path_busy | tracker_busy;
+  assign tx_busy_l = tx_buffer_busy | dn_busy_l | up_busy_l;
+
 endmodule

@@ -2,7 +2,7 @@
 package sra_pkg;
 
   // Tracker size, set after trial synthesis (32 to 64)
-  localparam int NP_ENTRIES = 64;
+  localparam int NP_ENTRIES = 32;
   localparam int NP_INDEX_W = 6;
 
   // Data store: 1,024 slots of 128 bits, four macros of 256 rows
