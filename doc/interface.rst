@@ -16,7 +16,7 @@ Port               Dir  Width  Meaning
 =================  ===  =====  ==========================================================
 lclk               in   1      Controller clock, 1.0625 GHz
 lrst_n             in   1      lclk domain reset, active low, asserted asynchronously
-rx_tdata           in   256    Received TLP, DW0 in bits 31:0, PCIe byte order within a DW
+rx_tdata           in   256    Received TLP, DW0 in bits 31:0 (below)
 rx_tkeep           in   8      DW enables, all ones except on the last beat (contiguous from bit 0)
 rx_tuser           in   1      Discard, valid on the last beat: the TLP must be dropped
 rx_tlast           in   1      Last beat of a TLP
@@ -82,7 +82,7 @@ scan_out           out  33     Chain outputs
 Transaction layer streams
 -------------------------
 
-A TLP on rx\_ and tx\_ starts on the first valid beat after reset or after a beat with tlast. There are no idle cycles required between TLPs. Header DW0 is in bits 31:0 of the first beat, and the payload follows the header with no gap, so with a 3 DW header the payload starts in DW3 of the first beat.
+A TLP on rx\_ and tx\_ starts on the first valid beat after reset or after a beat with tlast. DW n of a beat is in bits 32n+31 to 32n, and each DW holds its bits as the PCIe specification draws them, with byte 0 of the DW in bits 31:24. Fmt is therefore in bits 31:29 of DW0, the Requester ID in bits 31:16 of DW1 and the Tag in bits 15:8 of DW1 of a request. The emulator link uses the same layout. There are no idle cycles required between TLPs. Header DW0 is in bits 31:0 of the first beat, and the payload follows the header with no gap, so with a 3 DW header the payload starts in DW3 of the first beat.
 
 The adapter never stalls rx\_. rx_tready is high whenever the lclk domain is out of reset, including while the lclk core sleeps. Flow control is by credits only.
 
@@ -184,7 +184,7 @@ The adapter accepts an upstream message only if its seq is the next expected num
 
 A completion message carries the handle of the request that it answers, and last on its final completion. The completion is sent to the host only if the handle names a live tracker entry whose request was sent with that sequence number and not yet answered or retired. Otherwise the completion is dropped and counted in UNMATCHED_DROPS. When the last completion for a handle is stored, the entry retires.
 
-Posted and non-posted messages from the emulator are the emulator's own requests and go to the host unchanged. The emulator may issue a read only if its completions fit in the granted completion space: with H header credits and D data credits issued in total so far, a read that needs h and d more may be issued only while H + h - emu_dn_cplh_limit and D + d - emu_dn_cpld_limit are not positive, modulo 256 and 4096. A read of n bytes needs ceil(n/64) + 1 header credits and ceil(n/16) data credits, which covers the host's completion boundaries. The limits start at 64 and 192 and grow as completions are read out to the emulator.
+Posted and non-posted messages from the emulator are the emulator's own requests and go to the host unchanged. The emulator may issue a read only if its completions fit in the granted completion space: with H header credits and D data credits issued in total so far, a read that needs h and d more may be issued only while H + h - emu_dn_cplh_limit and D + d - emu_dn_cpld_limit are not positive, modulo 256 and 4096. A read of n bytes needs ceil(n/64) + 1 header credits and ceil(n/16) + ceil(n/64) + 1 data credits, which covers the host's completion boundaries, since each completion's payload starts a new slot. When a read has completed, the emulator takes the part of its budget that its completions did not use off H and D. The limits start at 64 and 192 and grow as completions are read out to the emulator.
 
 Restart handshake
 ~~~~~~~~~~~~~~~~~
@@ -208,7 +208,7 @@ Each stored non-posted request holds one tracker entry from arrival until it ret
 
 When a completion's match and the expiry of the same entry fall in the same cycle, the completion wins: the entry is answered by the emulator and no retry status is sent. A configuration request whose completion has been matched but is not yet stored whole still expires. That completion is then discarded at its last beat, and the retry status completion is sent instead. Once an entry has a locally built completion, every later completion for its handle is unmatched and dropped. Dispatch starts writing a non-posted request toward the emulator only when dn_cdc has room for all of it, so a configuration request gets its retry status even while emu_dn_tready stays low. A configuration request whose window passes while its message is being written is still sent, and then gets retry status at once.
 
-After an erst_n reset, a request whose completion was being stored in the transmit buffer when the reset came gets that completion if it was stored whole with last, and a locally built one otherwise. No request gets both.
+After an erst_n reset, a request whose completion was being stored in the transmit buffer when the reset came gets that completion if it was stored whole with last, and a locally built one otherwise. A split read whose earlier completions had already been stored can therefore end with a Completer Abort, but no request gets a locally built completion after its last completion.
 
 A locally built completion has no data. Its Requester ID, Tag, Attr and TC are the request's, its Completer ID is the request's target ID for a configuration request and COMPLETER_ID otherwise, its Byte Count is 4 and its Lower Address is 0.
 
@@ -262,7 +262,7 @@ Address    Name                 Bits  Access  Reset  Meaning
 0x005      E_HOLDOFF            8     rw      16     eclk idle cycles before the core clock stops (eclk)
 0x008      RX_DROPS             16    ro      0      Dropped host TLPs
 0x009      UNMATCHED_DROPS      16    ro      0      Dropped unmatched completions
-0x00A      CUT_TLPS             16    ro      0      TLPs cut by an erst_n reset
+0x00A      CUT_TLPS             16    ro      0      Posted and completion TLPs cut by an erst_n reset
 0x00B      CRS_SENT             16    ro      0      Locally built retry status completions
 0x00C      ABORTS_SENT          16    ro      0      Locally built Completer Abort completions
 0x00D      LIVE_ENTRIES         7     ro      0      Tracker entries in use

@@ -1,0 +1,870 @@
+// Transaction-level reference model of the speed-rate adapter
+package sra_ref_pkg;
+  import sra_pkg::*;
+  import sra_tlp_pkg::*;
+
+  // Register map
+  localparam int REG_RETRY_WINDOW = 'h000;
+  localparam int REG_WARN_THRESHOLD = 'h001;
+  localparam int REG_TICK_DIVIDE = 'h002;
+  localparam int REG_COMPLETER_ID = 'h003;
+  localparam int REG_L_HOLDOFF = 'h004;
+  localparam int REG_E_HOLDOFF = 'h005;
+  localparam int REG_RX_DROPS = 'h008;
+  localparam int REG_UNMATCHED_DROPS = 'h009;
+  localparam int REG_CUT_TLPS = 'h00A;
+  localparam int REG_CRS_SENT = 'h00B;
+  localparam int REG_ABORTS_SENT = 'h00C;
+  localparam int REG_LIVE_ENTRIES = 'h00D;
+  localparam int REG_REPLAYS = 'h010;
+  localparam int REG_LOST_MESSAGES = 'h011;
+
+  localparam int EVENT_NEAR_TIMEOUT = 1;
+  localparam bit [7:0] OPCODE_RESTART = 8'd1;
+
+  // Credit types, in the order of the fc_ ports
+  localparam int CR_PH = 0;
+  localparam int CR_PD = 1;
+  localparam int CR_NPH = 2;
+  localparam int CR_NPD = 3;
+
+  localparam realtime LCLK_NS = 0.941;
+
+  // Slack on the release deadline: the fc_ output register and our own sampling
+  localparam realtime RELEASE_NS = 5 * LCLK_NS;
+
+  // Outside the stated 4 cycles, a drop is released after the header decode
+  localparam realtime DROP_RELEASE_NS = 24 * LCLK_NS;
+
+  // A TLP accepted on emu_up_ this long before erst_n may still be in flight
+  localparam realtime UP_FLIGHT_NS = 300.0;
+
+  // Time from a reset's assertion to the last message that may still end normally
+  localparam realtime RESET_GRACE_NS = 8.0;
+
+  typedef enum int {
+    NP_WAIT,
+    NP_SENT,
+    NP_ANSWERING,
+    NP_DONE
+  } np_state_e;
+
+  // One host TLP that the adapter stored
+  class HostRec;
+    Tlp tlp;
+    int index;
+    tlp_kind_e kind;
+    realtime arrival;
+    bit seen;
+    bit lost;
+    bit maybe_lost;
+    np_state_e np_state;
+    int entry = -1;
+    bit [15:0] seq;
+    bit expiry_on;
+    realtime exp_early;
+    realtime exp_late;
+    bit warn_on;
+    realtime warn_early;
+    realtime warn_late;
+    bit warn_seen;
+    bit local_expected;
+    bit local_optional;
+    bit local_seen;
+    bit answered;
+    realtime done_time;
+    realtime last_cpl_accept = -1.0;
+  endclass
+
+  // One upstream TLP on its way to tx_
+  class UpRec;
+    Tlp tlp;
+    realtime accept;
+    bit optional;
+    HostRec request;
+    bit cpl_last;
+  endclass
+
+  // One locally built completion that tx_ must show
+  class LocalExp;
+    HostRec request;
+    bit [2:0] status;
+    realtime early;
+    realtime late;
+    bit optional;
+  endclass
+
+  class Due;
+    realtime when;
+    int kind;
+    int amount;
+  endclass
+
+  class SraModel;
+    // Configuration shadow
+    int unsigned retry_window;
+    int unsigned warn_threshold;
+    int unsigned tick_divide;
+    int unsigned completer_id;
+    int unsigned l_holdoff;
+    int unsigned e_holdoff;
+
+    // Host side
+    HostRec recs[$];
+    int dn_next;
+    HostRec live_np[$];
+    HostRec by_tag[256];
+    HostRec by_entry[NP_ENTRIES];
+
+    // Downstream sequence and restart
+    bit dn_seq_valid;
+    bit [15:0] dn_seq_last;
+    bit restart_expected;
+    bit restart_after_lrst;
+    realtime reset_time;
+    bit [15:0] restart_n;
+    bit restart_n_valid;
+    bit [7:0] restart_count;
+    bit [7:0] restart_count_next;
+    bit lclk_reset_since;
+    bit erst_check_pending;
+    bit [15:0] erst_last_seq;
+    bit erst_last_valid;
+    realtime erst_time = -1.0;
+    bit window_open;
+
+    // Upstream acceptance
+    bit [15:0] up_expected;
+    bit [15:0] ack;
+    bit drop_until_echo;
+
+    // Transmit side
+    UpRec tx_pc[$];
+    UpRec tx_np[$];
+    LocalExp local_exp[$];
+
+    // Counters as ranges
+    int unsigned rx_drops;
+    int unsigned unmatched_min;
+    int unsigned unmatched_max;
+    int unsigned cut_max;
+    int unsigned crs_seen;
+    int unsigned ca_seen;
+    int unsigned replays;
+    int unsigned lost_messages;
+
+    // Credits
+    Due dues[$];
+    longint unsigned required[4];
+
+    // Completion grant
+    longint unsigned stored_cplh;
+    longint unsigned stored_cpld;
+    bit grant_valid;
+    bit [7:0] grant_h_seen;
+    bit [11:0] grant_d_seen;
+
+    // Statistics for the report
+    int unsigned dn_messages;
+    int unsigned tx_tlps;
+    int unsigned up_accepted;
+
+    function new();
+      reset_lclk_registers();
+      e_holdoff = 16;
+      dn_next = 0;
+      restart_expected = 1;
+      restart_after_lrst = 1;
+      drop_until_echo = 1;
+      window_open = 1;
+      reset_time = 0.0;
+      lclk_reset_since = 1;
+      restart_count_next = 0;
+    endfunction
+
+    function void reset_lclk_registers();
+      retry_window = 0;
+      warn_threshold = 0;
+      tick_divide = 1062;
+      completer_id = 0;
+      l_holdoff = 16;
+      rx_drops = 0;
+      unmatched_min = 0;
+      unmatched_max = 0;
+      cut_max = 0;
+      crs_seen = 0;
+      ca_seen = 0;
+    endfunction
+
+    function realtime tick_ns();
+      return (tick_divide + 1) * LCLK_NS;
+    endfunction
+
+    // Credit deadlines, kept in time order
+    function void due(realtime when, int kind, int amount);
+      Due d;
+      int i;
+      if (amount == 0)
+        return;
+      d = new();
+      d.when = when;
+      d.kind = kind;
+      d.amount = amount;
+      i = dues.size();
+      while (i > 0 && dues[i-1].when > when)
+        i--;
+      dues.insert(i, d);
+    endfunction
+
+    // Called by the host model every lclk cycle with the released totals since lrst_n
+    function void check_releases(realtime now, longint unsigned released[4]);
+      string names[4] = '{"PH", "PD", "NPH", "NPD"};
+      while (dues.size() > 0 && dues[0].when <= now) begin
+        required[dues[0].kind] += dues[0].amount;
+        void'(dues.pop_front());
+      end
+      for (int k = 0; k < 4; k++)
+        if (released[k] < required[k])
+          fail(now, $sformatf("%s credit release late: %0d released, %0d due by now", names[k],
+                              released[k], required[k]));
+    endfunction
+
+    // Host TLP whose last beat was accepted on rx_
+    function void host_tlp(Tlp t, bit discard, realtime now);
+      HostRec rec;
+      tlp_kind_e k;
+      k = t.kind();
+      if (discard || k == KIND_UNKNOWN || k == KIND_NONPOSTED && t.length_dw() > 8) begin
+        rx_drops++;
+        if (k == KIND_POSTED) begin
+          due(now + DROP_RELEASE_NS, CR_PH, 1);
+          due(now + DROP_RELEASE_NS, CR_PD, t.data_credits());
+        end else if (k == KIND_NONPOSTED) begin
+          due(now + DROP_RELEASE_NS, CR_NPH, 1);
+          due(now + DROP_RELEASE_NS, CR_NPD, t.data_credits());
+        end
+        return;
+      end
+      rec = new();
+      rec.tlp = t;
+      rec.index = recs.size();
+      rec.kind = k;
+      rec.arrival = now;
+      rec.np_state = NP_WAIT;
+      if (erst_time >= 0.0 && now < erst_time + 10 * LCLK_NS && window_open && !restart_after_lrst)
+        rec.maybe_lost = 1;
+      recs.push_back(rec);
+      if (k == KIND_NONPOSTED) begin
+        if (by_tag[t.tag()] != null)
+          fail(now, $sformatf("bench: host tag %02h reused while live", t.tag()));
+        by_tag[t.tag()] = rec;
+        live_np.push_back(rec);
+        if (t.is_config() && retry_window != 0) begin
+          rec.expiry_on = 1;
+          rec.exp_early = now + ((retry_window - 1) * tick_ns()) - 2 * LCLK_NS;
+          rec.exp_late = now + retry_window * tick_ns() + 100 * LCLK_NS;
+        end
+        if (!t.is_config() && warn_threshold != 0) begin
+          rec.warn_on = 1;
+          rec.warn_early = now + ((warn_threshold - 1) * tick_ns()) - 2 * LCLK_NS;
+          rec.warn_late = now + warn_threshold * tick_ns() + 100 * LCLK_NS;
+        end
+      end
+      if (k == KIND_COMPLETION) begin
+        stored_cplh += 1;
+        stored_cpld += t.data_credits();
+      end
+    endfunction
+
+    function void expect_local(HostRec rec, realtime early, realtime late, bit optional);
+      LocalExp le;
+      if (rec.local_expected || rec.answered)
+        return;
+      le = new();
+      le.request = rec;
+      le.status = rec.tlp.is_config() ? CPL_CRS : CPL_CA;
+      le.early = early;
+      le.late = late;
+      le.optional = optional;
+      rec.local_expected = 1;
+      rec.local_optional = optional;
+      local_exp.push_back(le);
+    endfunction
+
+    // Called every few lclk cycles: configuration requests reaching the retry window
+    function void poll(realtime now);
+      for (int i = live_np.size() - 1; i >= 0; i--) begin
+        HostRec rec;
+        rec = live_np[i];
+        if (rec.answered || rec.lost) begin
+          live_np.delete(i);
+          continue;
+        end
+        if (rec.expiry_on && !rec.local_expected && now >= rec.exp_early &&
+            (rec.np_state == NP_WAIT || rec.np_state == NP_SENT))
+          expect_local(rec, rec.exp_early, rec.exp_late, 0);
+      end
+    endfunction
+
+    // A whole message on emu_dn_ (or one cut with abort)
+    function void dn_message(Msg m);
+      int i;
+      int skipped;
+      HostRec rec;
+      realtime now;
+      now = m.last_time;
+      if (m.abort) begin
+        if (!window_open)
+          fail(now, $sformatf("aborted downstream message outside a reset: %s", m.describe()));
+        return;
+      end
+      if (m.cls == CLASS_CONTROL) begin
+        if (m.opcode != OPCODE_RESTART)
+          fail(now, $sformatf("downstream control message with opcode %0d", m.opcode));
+        if (!restart_expected)
+          fail(now, $sformatf("restart message without a reset: %s", m.describe()));
+        if (restart_after_lrst && m.seq != 0)
+          fail(now, $sformatf("restart after lrst_n has seq %0d, expected 0", m.seq));
+        if (m.lclk_reset != lclk_reset_since)
+          fail(now, $sformatf("restart with lclk reset flag %0d, expected %0d", m.lclk_reset, lclk_reset_since));
+        if (m.count != restart_count_next)
+          fail(now, $sformatf("restart count %0d, expected %0d", m.count, restart_count_next));
+        restart_count = m.count;
+        restart_count_next = 8'(m.count + 1);
+        lclk_reset_since = 0;
+        restart_expected = 0;
+        restart_n = m.seq;
+        restart_n_valid = 1;
+        erst_check_pending = !restart_after_lrst && erst_last_valid;
+        dn_seq_last = m.seq;
+        dn_seq_valid = 1;
+        dn_messages++;
+        return;
+      end
+      if (restart_expected) begin
+        // a message may still end normally while the reset is on its way to eclk
+        if (m.last_time > reset_time + RESET_GRACE_NS)
+          fail(now, $sformatf("downstream message before the restart message: %s", m.describe()));
+        return;
+      end
+      if (dn_seq_valid && m.seq != 16'(dn_seq_last + 1))
+        fail(now, $sformatf("downstream seq %0d, expected %0d", m.seq, 16'(dn_seq_last + 1)));
+      dn_seq_last = m.seq;
+      dn_seq_valid = 1;
+      dn_messages++;
+
+      // Find the stored TLP, skipping only those that may be missing
+      i = dn_next;
+      skipped = 0;
+      while (i < recs.size()) begin
+        rec = recs[i];
+        if (!rec.seen && !rec.lost && m.tlp != null && rec.tlp.same(m.tlp))
+          break;
+        if (rec.seen || rec.lost) begin
+          i++;
+          continue;
+        end
+        if (rec.maybe_lost) begin
+          rec.lost = 1;
+          skipped++;
+          if (rec.kind == KIND_NONPOSTED)
+            expect_local(rec, erst_time, erst_time + 120 * LCLK_NS, 0);
+          i++;
+          continue;
+        end
+        if (rec.expiry_on && (rec.local_expected || m.first_time >= rec.exp_early)) begin
+          // removed when its retry window ran out before it was sent
+          if (!rec.local_expected)
+            expect_local(rec, rec.exp_early, rec.exp_late, 0);
+          rec.lost = 1;
+          i++;
+          continue;
+        end
+        break;
+      end
+      if (i >= recs.size() || m.tlp == null || !recs[i].tlp.same(m.tlp)) begin
+        if (i < recs.size())
+          fail(now, $sformatf("downstream message %s, expected %s (%s)", m.describe(),
+                              recs[i].tlp.describe(), recs[i].tlp.diff(m.tlp)));
+        else
+          fail(now, $sformatf("downstream message with no stored TLP: %s", m.describe()));
+        if (i < recs.size()) begin
+          recs[i].seen = 1;
+          dn_next = i + 1;
+        end
+        return;
+      end
+      rec = recs[i];
+      if (rec.local_seen && !rec.expiry_on)
+        fail(now, $sformatf("request sent after its locally built completion: %s", rec.tlp.describe()));
+      rec.seen = 1;
+      rec.maybe_lost = 0;
+      dn_next = i + 1;
+
+      // After an erst_n reset the first message fixes which TLPs were lost
+      if (erst_check_pending) begin
+        bit [15:0] gap;
+        erst_check_pending = 0;
+        gap = 16'(restart_n - erst_last_seq - 1);
+        if (gap > skipped + 1)
+          fail(now, $sformatf("restart seq %0d after erst_n: last seen %0d, %0d TLPs lost", restart_n,
+                              erst_last_seq, skipped));
+        for (int j = dn_next; j < recs.size(); j++)
+          recs[j].maybe_lost = 0;
+        window_open = 0;
+      end else if (!restart_expected && !drop_until_echo) begin
+        window_open = 0;
+      end
+
+      if (m.cls != rec.tlp.msg_class())
+        fail(now, $sformatf("downstream class %0d for %s", m.cls, rec.tlp.describe()));
+      if (rec.kind == KIND_NONPOSTED) begin
+        if (m.entry >= NP_ENTRIES)
+          fail(now, $sformatf("downstream entry %0d out of range", m.entry));
+        else begin
+          if (by_entry[m.entry] != null && by_entry[m.entry] != rec && !by_entry[m.entry].answered)
+            fail(now, $sformatf("entry %0d given to %s while still held by %s", m.entry,
+                                rec.tlp.describe(), by_entry[m.entry].tlp.describe()));
+          by_entry[m.entry] = rec;
+        end
+        rec.entry = m.entry;
+        rec.seq = m.seq;
+        if (rec.np_state == NP_WAIT)
+          rec.np_state = NP_SENT;
+        due(m.last_time + RELEASE_NS, CR_NPD, rec.tlp.data_credits());
+      end else begin
+        if (m.entry != 0)
+          fail(now, $sformatf("downstream entry %0d on a %s", m.entry, rec.tlp.name()));
+        if (rec.kind == KIND_POSTED) begin
+          due(m.first_time + RELEASE_NS, CR_PH, 1);
+          due(m.last_time + RELEASE_NS, CR_PD, rec.tlp.data_credits());
+        end
+      end
+    endfunction
+
+    // A whole message accepted on emu_up_
+    function void up_message(Msg m);
+      UpRec u;
+      HostRec rec;
+      realtime now;
+      now = m.last_time;
+      if (drop_until_echo) begin
+        if (m.cls == CLASS_CONTROL && m.opcode == OPCODE_RESTART && restart_n_valid &&
+            !restart_expected && m.hseq == restart_n && m.count == restart_count) begin
+          drop_until_echo = 0;
+          ack = m.seq;
+          up_expected = 16'(m.seq + 1);
+          up_accepted++;
+          if (!erst_check_pending)
+            window_open = 0;
+        end
+        return;
+      end
+      if (m.seq != up_expected) begin
+        if (16'(up_expected - m.seq) >= 1 && 16'(up_expected - m.seq) <= 32768)
+          replays++;
+        else
+          lost_messages++;
+        return;
+      end
+      ack = m.seq;
+      up_expected = 16'(m.seq + 1);
+      up_accepted++;
+      if (m.cls == CLASS_CONTROL)
+        return;
+      u = new();
+      u.tlp = m.tlp;
+      u.accept = now;
+      if (m.cls == CLASS_NONPOSTED) begin
+        tx_np.push_back(u);
+        return;
+      end
+      if (m.cls == CLASS_POSTED) begin
+        tx_pc.push_back(u);
+        return;
+      end
+
+      // Completion: match its handle against the live entries
+      rec = by_entry[m.entry];
+      if (rec == null || rec.seq != m.hseq || rec.answered || rec.local_seen ||
+          !(rec.np_state == NP_SENT || rec.np_state == NP_ANSWERING) || rec.lost && !rec.seen) begin
+        unmatched_min++;
+        unmatched_max++;
+        return;
+      end
+      if (rec.local_expected || rec.expiry_on && rec.np_state == NP_SENT && now >= rec.exp_early - 40 * LCLK_NS) begin
+        if (rec.local_expected && now > rec.exp_late) begin
+          unmatched_min++;
+          unmatched_max++;
+          return;
+        end
+        // completion and retry status race: either may reach the host
+        unmatched_max++;
+        u.optional = 1;
+        if (!rec.local_expected)
+          expect_local(rec, rec.exp_early, rec.exp_late, 1);
+        else
+          mark_local_optional(rec);
+      end
+      u.request = rec;
+      u.cpl_last = m.last;
+      rec.np_state = m.last ? NP_DONE : NP_ANSWERING;
+      if (m.last)
+        rec.last_cpl_accept = now;
+      tx_pc.push_back(u);
+    endfunction
+
+    function void mark_local_optional(HostRec rec);
+      foreach (local_exp[i])
+        if (local_exp[i].request == rec)
+          local_exp[i].optional = 1;
+      rec.local_optional = 1;
+    endfunction
+
+    function void finish_request(HostRec rec, realtime now);
+      rec.answered = 1;
+      rec.done_time = now;
+      rec.np_state = NP_DONE;
+      if (by_tag[rec.tlp.tag()] == rec)
+        by_tag[rec.tlp.tag()] = null;
+      if (rec.entry >= 0 && by_entry[rec.entry] == rec)
+        by_entry[rec.entry] = null;
+    endfunction
+
+    // A whole TLP on tx_, with tx_np_credit as it was at its first beat
+    function void tx_tlp(Tlp t, realtime first, bit np_credit);
+      tlp_kind_e k;
+      int i;
+      k = t.kind();
+      tx_tlps++;
+
+      // Locally built completion
+      if (k == KIND_COMPLETION && t.cpl_requester_id() == HOST_ID &&
+          (t.status() == CPL_CRS || t.status() == CPL_CA)) begin
+        HostRec rec;
+        Tlp expected;
+        int li;
+        rec = by_tag[t.cpl_tag()];
+        if (rec != null && !rec.local_expected && rec.maybe_lost)
+          expect_local(rec, erst_time, erst_time + 120 * LCLK_NS, 0);
+        if (rec != null && !rec.local_expected && rec.expiry_on && first >= rec.exp_early)
+          expect_local(rec, rec.exp_early, rec.exp_late, 0);
+        if (rec == null || !rec.local_expected) begin
+          fail(first, $sformatf("unexpected locally built completion on tx_: %s", t.describe()));
+          return;
+        end
+        li = -1;
+        foreach (local_exp[j])
+          if (local_exp[j].request == rec)
+            li = j;
+        expected = make_local(rec.tlp, rec.tlp.is_config() ? CPL_CRS : CPL_CA, 16'(completer_id));
+        if (!expected.same(t))
+          fail(first, $sformatf("locally built completion %s, expected %s (%s)", t.describe(),
+                                expected.describe(), expected.diff(t)));
+        if (li >= 0) begin
+          foreach (tx_pc[j])
+            if (!tx_pc[j].optional && tx_pc[j].accept < local_exp[li].early - 150 * LCLK_NS)
+              fail(first, $sformatf("locally built completion for tag %02h passed %s, complete before it",
+                                    t.cpl_tag(), tx_pc[j].tlp.describe()));
+          local_exp.delete(li);
+        end
+        if (t.status() == CPL_CRS)
+          crs_seen++;
+        else
+          ca_seen++;
+        rec.local_seen = 1;
+        due(first + RELEASE_NS, CR_NPH, 1);
+        if (!rec.seen)
+          due(first + RELEASE_NS, CR_NPD, rec.tlp.data_credits());
+        finish_request(rec, first);
+        return;
+      end
+
+      // Emulator request
+      if (k == KIND_NONPOSTED) begin
+        i = 0;
+        while (i < tx_np.size() && !tx_np[i].tlp.same(t) && tx_np[i].optional)
+          i++;
+        if (i >= tx_np.size() || !tx_np[i].tlp.same(t)) begin
+          fail(first, $sformatf("TLP on tx_ that the emulator did not send: %s", t.describe()));
+          return;
+        end
+        if (!np_credit)
+          fail(first, $sformatf("request sent with tx_np_credit low: %s", t.describe()));
+        foreach (tx_pc[j])
+          if (!tx_pc[j].optional && tx_pc[j].accept < tx_np[i].accept)
+            fail(first, $sformatf("request %s passed the earlier %s", t.describe(), tx_pc[j].tlp.describe()));
+        for (int j = 0; j <= i; j++)
+          void'(tx_np.pop_front());
+        return;
+      end
+
+      // Posted TLP or emulator completion, in buffer order
+      i = 0;
+      while (i < tx_pc.size() && !tx_pc[i].tlp.same(t) && tx_pc[i].optional)
+        i++;
+      if (i >= tx_pc.size() || !tx_pc[i].tlp.same(t)) begin
+        if (tx_pc.size() > 0)
+          fail(first, $sformatf("tx_ TLP %s, expected %s (%s)", t.describe(), tx_pc[0].tlp.describe(),
+                                tx_pc[0].tlp.diff(t)));
+        else
+          fail(first, $sformatf("unexpected TLP on tx_: %s", t.describe()));
+        return;
+      end
+      foreach (local_exp[j])
+        if (!local_exp[j].optional && local_exp[j].late < tx_pc[i].accept)
+          fail(first, $sformatf("%s passed a locally built completion for tag %02h built before it",
+                                t.describe(), local_exp[j].request.tlp.tag()));
+      if (tx_pc[i].request != null) begin
+        HostRec rec;
+        rec = tx_pc[i].request;
+        if (rec.local_seen)
+          fail(first, $sformatf("completion after a locally built one for tag %02h", rec.tlp.tag()));
+        if (tx_pc[i].cpl_last) begin
+          due(first + RELEASE_NS, CR_NPH, 1);
+          for (int j = local_exp.size() - 1; j >= 0; j--)
+            if (local_exp[j].request == rec)
+              local_exp.delete(j);
+          rec.local_expected = 0;
+          finish_request(rec, first);
+        end
+      end
+      for (int j = 0; j <= i; j++)
+        void'(tx_pc.pop_front());
+    endfunction
+
+    // Near-timeout event from the ring
+    function void ring_event(bit [9:0] code, bit [31:0] data, realtime now);
+      HostRec rec;
+      if (code != EVENT_NEAR_TIMEOUT) begin
+        fail(now, $sformatf("ring event with code %0d", code));
+        return;
+      end
+      rec = by_entry[data[5:0]];
+      // an rrst_n reset may repeat an event, which counts once
+      if (rec != null && rec.warn_seen)
+        return;
+      if (rec == null || !rec.warn_on || now < rec.warn_early) begin
+        fail(now, $sformatf("near-timeout event for entry %0d not expected", data[5:0]));
+        return;
+      end
+      rec.warn_seen = 1;
+    endfunction
+
+    // Completion grant as seen on the emulator side
+    function void grant_seen(bit [7:0] h, bit [11:0] d, realtime now);
+      bit [7:0] ahead_h;
+      bit [11:0] ahead_d;
+      if (window_open)
+        return;
+      ahead_h = 8'(h - CPLH_RESERVE - stored_cplh);
+      ahead_d = 12'(d - CPLD_RESERVE - stored_cpld);
+      if (ahead_h != 0 && ahead_h < 128 || ahead_d != 0 && ahead_d < 2048)
+        fail(now, $sformatf("completion grant %0d/%0d ahead of the completions stored (%0d/%0d)", h, d,
+                            stored_cplh, stored_cpld));
+      if (grant_valid && (8'(h - grant_h_seen) >= 128 || 12'(d - grant_d_seen) >= 2048))
+        fail(now, $sformatf("completion grant went back from %0d/%0d to %0d/%0d", grant_h_seen,
+                            grant_d_seen, h, d));
+      grant_valid = 1;
+      grant_h_seen = h;
+      grant_d_seen = d;
+    endfunction
+
+    function bit grant_final(bit [7:0] h, bit [11:0] d);
+      return h == 8'(CPLH_RESERVE + stored_cplh) && d == 12'(CPLD_RESERVE + stored_cpld);
+    endfunction
+
+    // Resets
+    function void lrst_assert(realtime now);
+      for (int i = dn_next; i < recs.size(); i++)
+        recs[i].lost = 1;
+      dn_next = recs.size();
+      foreach (live_np[i])
+        live_np[i].lost = 1;
+      live_np.delete();
+      for (int i = 0; i < 256; i++)
+        by_tag[i] = null;
+      for (int i = 0; i < NP_ENTRIES; i++)
+        by_entry[i] = null;
+      tx_pc.delete();
+      tx_np.delete();
+      local_exp.delete();
+      dues.delete();
+      for (int k = 0; k < 4; k++)
+        required[k] = 0;
+      stored_cplh = 0;
+      stored_cpld = 0;
+      grant_valid = 0;
+      reset_lclk_registers();
+      restart_expected = 1;
+      restart_after_lrst = 1;
+      restart_n_valid = 0;
+      erst_check_pending = 0;
+      lclk_reset_since = 1;
+      drop_until_echo = 1;
+      window_open = 1;
+      reset_time = now;
+    endfunction
+
+    function void erst_assert(realtime now);
+      erst_time = now;
+      erst_last_seq = dn_seq_last;
+      erst_last_valid = dn_seq_valid;
+      restart_expected = 1;
+      restart_after_lrst = 0;
+      restart_n_valid = 0;
+      restart_count_next = 0;
+      drop_until_echo = 1;
+      window_open = 1;
+      reset_time = now;
+      replays = 0;
+      lost_messages = 0;
+      e_holdoff = 16;
+      cut_max++;
+      grant_valid = 0;
+      for (int i = dn_next; i < recs.size(); i++)
+        if (!recs[i].seen && !recs[i].lost)
+          recs[i].maybe_lost = 1;
+      foreach (tx_pc[i])
+        if (tx_pc[i].accept > now - UP_FLIGHT_NS)
+          tx_pc[i].optional = 1;
+      foreach (tx_np[i])
+        if (tx_np[i].accept > now - UP_FLIGHT_NS)
+          tx_np[i].optional = 1;
+      foreach (live_np[i]) begin
+        HostRec rec;
+        rec = live_np[i];
+        if (rec.answered || rec.lost || !rec.seen)
+          continue;
+        if (rec.np_state == NP_DONE && rec.last_cpl_accept > now - UP_FLIGHT_NS) begin
+          if (rec.local_expected)
+            mark_local_optional(rec);
+          else
+            expect_local(rec, now, now + 120 * LCLK_NS, 1);
+        end else if (rec.np_state == NP_SENT || rec.np_state == NP_ANSWERING) begin
+          if (rec.local_expected)
+            continue;
+          expect_local(rec, now, now + 120 * LCLK_NS, 0);
+        end
+      end
+    endfunction
+
+    // Register values, as a range for counters that depend on timing
+    function void register_range(int addr, output bit [31:0] low, output bit [31:0] high);
+      low = 0;
+      high = 0;
+      case (addr)
+        REG_RETRY_WINDOW: low = retry_window;
+        REG_WARN_THRESHOLD: low = warn_threshold;
+        REG_TICK_DIVIDE: low = tick_divide;
+        REG_COMPLETER_ID: low = completer_id;
+        REG_L_HOLDOFF: low = l_holdoff;
+        REG_E_HOLDOFF: low = e_holdoff;
+        REG_RX_DROPS: low = 16'(rx_drops);
+        REG_UNMATCHED_DROPS: begin
+          low = unmatched_min;
+          high = unmatched_max;
+        end
+        REG_CUT_TLPS: begin
+          low = 0;
+          high = cut_max;
+        end
+        REG_CRS_SENT: low = 16'(crs_seen);
+        REG_ABORTS_SENT: low = 16'(ca_seen);
+        REG_LIVE_ENTRIES: low = 0;
+        REG_REPLAYS: low = 16'(replays);
+        REG_LOST_MESSAGES: low = 16'(lost_messages);
+        default: low = 0;
+      endcase
+      if (addr != REG_UNMATCHED_DROPS && addr != REG_CUT_TLPS)
+        high = low;
+    endfunction
+
+    function void reg_written(int addr, bit [31:0] data);
+      case (addr)
+        REG_RETRY_WINDOW: retry_window = data[11:0];
+        REG_WARN_THRESHOLD: warn_threshold = data[11:0];
+        REG_TICK_DIVIDE: tick_divide = data[15:0];
+        REG_COMPLETER_ID: completer_id = data[15:0];
+        REG_L_HOLDOFF: l_holdoff = data[7:0];
+        REG_E_HOLDOFF: e_holdoff = data[7:0];
+        default: ;
+      endcase
+    endfunction
+
+    // Work that the adapter still owes
+    function int owed(output string what);
+      int n;
+      n = 0;
+      what = "";
+      for (int i = dn_next; i < recs.size(); i++)
+        if (!recs[i].seen && !recs[i].lost) begin
+          if (n == 0)
+            what = {"downstream ", recs[i].tlp.describe()};
+          n++;
+        end
+      foreach (tx_pc[i])
+        if (!tx_pc[i].optional) begin
+          if (n == 0)
+            what = {"tx_ ", tx_pc[i].tlp.describe()};
+          n++;
+        end
+      foreach (tx_np[i])
+        if (!tx_np[i].optional) begin
+          if (n == 0)
+            what = {"tx_ ", tx_np[i].tlp.describe()};
+          n++;
+        end
+      foreach (local_exp[i])
+        if (!local_exp[i].optional) begin
+          if (n == 0)
+            what = $sformatf("locally built completion for tag %02h", local_exp[i].request.tlp.tag());
+          n++;
+        end
+      if (restart_expected) begin
+        if (n == 0)
+          what = "restart message";
+        n++;
+      end
+      if (drop_until_echo) begin
+        if (n == 0)
+          what = "restart echo";
+        n++;
+      end
+      return n;
+    endfunction
+
+    // End of a drained run: leftovers that were allowed to go missing
+    function void settle(realtime now);
+      for (int i = tx_pc.size() - 1; i >= 0; i--)
+        if (tx_pc[i].optional) begin
+          if (tx_pc[i].request != null && tx_pc[i].cpl_last)
+            tx_pc[i].request.np_state = NP_SENT;
+          tx_pc.delete(i);
+        end
+      for (int i = tx_np.size() - 1; i >= 0; i--)
+        if (tx_np[i].optional)
+          tx_np.delete(i);
+      foreach (recs[i]) begin
+        HostRec rec;
+        rec = recs[i];
+        if (rec.kind != KIND_NONPOSTED || rec.lost && !rec.local_expected && !rec.seen)
+          continue;
+        if (!rec.answered && !rec.lost)
+          fail(now, $sformatf("request never answered: %s", rec.tlp.describe()));
+        if (rec.warn_on && !rec.warn_seen && rec.answered && rec.done_time > rec.warn_late + 400.0)
+          fail(now, $sformatf("no near-timeout event for %s, live %0.1f ns", rec.tlp.describe(),
+                              rec.done_time - rec.arrival));
+      end
+      foreach (local_exp[i])
+        if (!local_exp[i].request.answered)
+          fail(now, $sformatf("neither completion nor local completion for tag %02h",
+                              local_exp[i].request.tlp.tag()));
+      local_exp.delete();
+    endfunction
+  endclass
+
+  // The one model of the bench, shared by its components
+  SraModel model;
+
+endpackage

@@ -1,0 +1,900 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of the speed-rate adapter, one run per +test=NAME
+module sra_tb;
+  import sra_pkg::*;
+  import sra_tlp_pkg::*;
+  import sra_ref_pkg::*;
+
+  localparam bit [3:0] NODE_ID = 4'd5;
+
+  // Clocks at their specified periods
+  logic lclk = 0;
+  logic eclk = 0;
+  logic rclk = 0;
+  logic tclk = 0;
+  logic lrst_n = 0;
+  logic erst_n = 0;
+  logic rrst_n = 0;
+
+  initial forever begin
+    #0.470 lclk = 1;
+    #0.471 lclk = 0;
+  end
+
+  initial forever begin
+    #0.625 eclk = 1;
+    #0.625 eclk = 0;
+  end
+
+  initial forever begin
+    #5.0 rclk = 1;
+    #5.0 rclk = 0;
+  end
+
+  // Ports
+  logic [255:0]           rx_tdata;
+  logic [7:0]             rx_tkeep;
+  logic                   rx_tuser;
+  logic                   rx_tlast;
+  logic                   rx_tvalid;
+  logic                   rx_tready;
+  logic [255:0]           tx_tdata;
+  logic [7:0]             tx_tkeep;
+  logic                   tx_tlast;
+  logic                   tx_tvalid;
+  logic                   tx_tready;
+  logic                   tx_np_credit;
+  logic [1:0]             fc_ph_inc;
+  logic [5:0]             fc_pd_inc;
+  logic [1:0]             fc_nph_inc;
+  logic [1:0]             fc_npd_inc;
+  logic [127:0]           emu_dn_tdata;
+  logic [3:0]             emu_dn_tkeep;
+  logic [DN_USER_W-1:0]   emu_dn_tuser;
+  logic                   emu_dn_tlast;
+  logic                   emu_dn_tvalid;
+  logic                   emu_dn_tready;
+  logic [15:0]            emu_dn_ack;
+  logic [7:0]             emu_dn_cplh_limit;
+  logic [11:0]            emu_dn_cpld_limit;
+  logic [127:0]           emu_up_tdata;
+  logic [3:0]             emu_up_tkeep;
+  logic [UP_USER_W-1:0]   emu_up_tuser;
+  logic                   emu_up_tlast;
+  logic                   emu_up_tvalid;
+  logic                   emu_up_tready;
+  logic [RING_W-1:0]      ring_in_data;
+  logic                   ring_in_valid;
+  logic [RING_W-1:0]      ring_out_data;
+  logic                   ring_out_valid;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  sra dut (
+    .lclk              (lclk),
+    .lrst_n            (lrst_n),
+    .rx_tdata          (rx_tdata),
+    .rx_tkeep          (rx_tkeep),
+    .rx_tuser          (rx_tuser),
+    .rx_tlast          (rx_tlast),
+    .rx_tvalid         (rx_tvalid),
+    .rx_tready         (rx_tready),
+    .tx_tdata          (tx_tdata),
+    .tx_tkeep          (tx_tkeep),
+    .tx_tlast          (tx_tlast),
+    .tx_tvalid         (tx_tvalid),
+    .tx_tready         (tx_tready),
+    .tx_np_credit      (tx_np_credit),
+    .fc_ph_inc         (fc_ph_inc),
+    .fc_pd_inc         (fc_pd_inc),
+    .fc_nph_inc        (fc_nph_inc),
+    .fc_npd_inc        (fc_npd_inc),
+    .eclk              (eclk),
+    .erst_n            (erst_n),
+    .emu_dn_tdata      (emu_dn_tdata),
+    .emu_dn_tkeep      (emu_dn_tkeep),
+    .emu_dn_tuser      (emu_dn_tuser),
+    .emu_dn_tlast      (emu_dn_tlast),
+    .emu_dn_tvalid     (emu_dn_tvalid),
+    .emu_dn_tready     (emu_dn_tready),
+    .emu_dn_ack        (emu_dn_ack),
+    .emu_dn_cplh_limit (emu_dn_cplh_limit),
+    .emu_dn_cpld_limit (emu_dn_cpld_limit),
+    .emu_up_tdata      (emu_up_tdata),
+    .emu_up_tkeep      (emu_up_tkeep),
+    .emu_up_tuser      (emu_up_tuser),
+    .emu_up_tlast      (emu_up_tlast),
+    .emu_up_tvalid     (emu_up_tvalid),
+    .emu_up_tready     (emu_up_tready),
+    .rclk              (rclk),
+    .rrst_n            (rrst_n),
+    .ring_node_id      (NODE_ID),
+    .ring_in_data      (ring_in_data),
+    .ring_in_valid     (ring_in_valid),
+    .ring_out_data     (ring_out_data),
+    .ring_out_valid    (ring_out_valid),
+    .tclk              (tclk),
+    .test_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           ('0),
+    .scan_out          (scan_out)
+  );
+
+  host_model u_host (
+    .lclk         (lclk),
+    .lrst_n       (lrst_n),
+    .rx_tdata     (rx_tdata),
+    .rx_tkeep     (rx_tkeep),
+    .rx_tuser     (rx_tuser),
+    .rx_tlast     (rx_tlast),
+    .rx_tvalid    (rx_tvalid),
+    .rx_tready    (rx_tready),
+    .tx_tdata     (tx_tdata),
+    .tx_tkeep     (tx_tkeep),
+    .tx_tlast     (tx_tlast),
+    .tx_tvalid    (tx_tvalid),
+    .tx_tready    (tx_tready),
+    .tx_np_credit (tx_np_credit),
+    .fc_ph_inc    (fc_ph_inc),
+    .fc_pd_inc    (fc_pd_inc),
+    .fc_nph_inc   (fc_nph_inc),
+    .fc_npd_inc   (fc_npd_inc)
+  );
+
+  emu_model u_emu (
+    .eclk              (eclk),
+    .erst_n            (erst_n),
+    .lrst_n            (lrst_n),
+    .emu_dn_tdata      (emu_dn_tdata),
+    .emu_dn_tkeep      (emu_dn_tkeep),
+    .emu_dn_tuser      (emu_dn_tuser),
+    .emu_dn_tlast      (emu_dn_tlast),
+    .emu_dn_tvalid     (emu_dn_tvalid),
+    .emu_dn_tready     (emu_dn_tready),
+    .emu_dn_ack        (emu_dn_ack),
+    .emu_dn_cplh_limit (emu_dn_cplh_limit),
+    .emu_dn_cpld_limit (emu_dn_cpld_limit),
+    .emu_up_tdata      (emu_up_tdata),
+    .emu_up_tkeep      (emu_up_tkeep),
+    .emu_up_tuser      (emu_up_tuser),
+    .emu_up_tlast      (emu_up_tlast),
+    .emu_up_tvalid     (emu_up_tvalid),
+    .emu_up_tready     (emu_up_tready)
+  );
+
+  ring_master u_ring (
+    .rclk           (rclk),
+    .rrst_n         (rrst_n),
+    .node_id        (NODE_ID),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  port_checks u_checks (
+    .lclk              (lclk),
+    .eclk              (eclk),
+    .rclk              (rclk),
+    .lrst_n            (lrst_n),
+    .erst_n            (erst_n),
+    .rrst_n            (rrst_n),
+    .rx_tready         (rx_tready),
+    .tx_tdata          (tx_tdata),
+    .tx_tkeep          (tx_tkeep),
+    .tx_tlast          (tx_tlast),
+    .tx_tvalid         (tx_tvalid),
+    .tx_tready         (tx_tready),
+    .fc_ph_inc         (fc_ph_inc),
+    .fc_pd_inc         (fc_pd_inc),
+    .fc_nph_inc        (fc_nph_inc),
+    .fc_npd_inc        (fc_npd_inc),
+    .emu_dn_tdata      (emu_dn_tdata),
+    .emu_dn_tkeep      (emu_dn_tkeep),
+    .emu_dn_tuser      (emu_dn_tuser),
+    .emu_dn_tlast      (emu_dn_tlast),
+    .emu_dn_tvalid     (emu_dn_tvalid),
+    .emu_dn_tready     (emu_dn_tready),
+    .emu_dn_ack        (emu_dn_ack),
+    .emu_dn_cplh_limit (emu_dn_cplh_limit),
+    .emu_dn_cpld_limit (emu_dn_cpld_limit),
+    .emu_up_tready     (emu_up_tready),
+    .ring_out_data     (ring_out_data),
+    .ring_out_valid    (ring_out_valid)
+  );
+
+  // Run control
+  string test_name;
+  int unsigned seed = 1;
+  realtime limit_ns = 150000.0;
+
+  initial begin
+    model = new();
+  end
+
+  // Retry windows are checked every few cycles
+  always @(posedge lclk) begin
+    if (u_host.cycle % 8 == 0)
+      model.poll($realtime);
+  end
+
+  initial begin
+    if ($test$plusargs("progress"))
+      forever begin
+        #1000.0;
+        $display("progress %0.0f ns: host %0d sent %0d received, emulator %0d sent %0d received, errors %0d",
+                 $realtime, u_host.tlps_sent, u_host.tx_received, u_emu.up_sent, u_emu.dn_received, error_count);
+        $fflush;
+      end
+  end
+
+  initial begin
+    #(limit_ns);
+    fail($realtime, $sformatf("watchdog: run %s still going at %0.0f ns", test_name, limit_ns));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  function automatic void trace_reset(string port, bit level);
+    if ($test$plusargs("trace"))
+      $display("%0.3f ns: %s %s", $realtime, port, level ? "released" : "asserted");
+  endfunction
+
+  // Resets, asserted between clock edges
+  task automatic pulse_lrst(realtime length_ns);
+    #0.23;
+    lrst_n = 0;
+    model.lrst_assert($realtime);
+    u_host.link_reset();
+    trace_reset("lrst_n", 0);
+    #(length_ns);
+    lrst_n = 1;
+    trace_reset("lrst_n", 1);
+  endtask
+
+  task automatic pulse_erst(realtime length_ns);
+    #0.31;
+    erst_n = 0;
+    model.erst_assert($realtime);
+    trace_reset("erst_n", 0);
+    #(length_ns);
+    erst_n = 1;
+    trace_reset("erst_n", 1);
+  endtask
+
+  task automatic pulse_rrst(realtime length_ns);
+    #1.7;
+    rrst_n = 0;
+    trace_reset("rrst_n", 0);
+    #(length_ns);
+    rrst_n = 1;
+    trace_reset("rrst_n", 1);
+  endtask
+
+  // Restart handshake finished in both directions
+  task automatic wait_link(realtime timeout_ns = 5000.0);
+    realtime deadline;
+    deadline = $realtime + timeout_ns;
+    while (!(u_emu.link_up && !model.drop_until_echo && !model.restart_expected) && $realtime < deadline)
+      @(posedge eclk);
+    if (!u_emu.link_up || model.drop_until_echo || model.restart_expected)
+      fail($realtime, "restart handshake did not complete");
+  endtask
+
+  task automatic wait_lclk(int n);
+    repeat (n) @(posedge lclk);
+  endtask
+
+  task automatic wait_ns(realtime t);
+    #(t);
+  endtask
+
+  // Everything sent has arrived, every credit is home, and the registers agree
+  task automatic drain(realtime timeout_ns = 20000.0);
+    realtime deadline;
+    string what;
+    int owed;
+    deadline = $realtime + timeout_ns;
+    forever begin
+      owed = model.owed(what);
+      if (owed == 0 && u_host.idle() && u_emu.idle())
+        break;
+      if ($realtime > deadline) begin
+        if (owed != 0)
+          fail($realtime, $sformatf("not drained: %0d items owed, first %s", owed, what));
+        if (!u_host.idle())
+          fail($realtime, $sformatf("host not idle: %0d queued, %0d requests open, %0d answers",
+                                    u_host.send_q.size(), u_host.live_requests, u_host.answer_q.size()));
+        if (!u_emu.idle())
+          fail($realtime, {"emulator not idle: ", u_emu.state_text()});
+        break;
+      end
+      wait_ns(20.0);
+    end
+    model.settle($realtime);
+
+    // credits and grant settle a little after the last transfer
+    deadline = $realtime + 2000.0;
+    while ((!u_host.credits_home() || !model.grant_final(emu_dn_cplh_limit, emu_dn_cpld_limit)) &&
+           $realtime < deadline)
+      @(posedge lclk);
+    if (!u_host.credits_home())
+      fail($realtime, $sformatf("credits not returned: %s", u_host.credit_text()));
+    if (!model.grant_final(emu_dn_cplh_limit, emu_dn_cpld_limit))
+      fail($realtime, $sformatf("completion grant %0d/%0d, expected %0d/%0d", emu_dn_cplh_limit,
+                                emu_dn_cpld_limit, 8'(CPLH_RESERVE + model.stored_cplh),
+                                12'(CPLD_RESERVE + model.stored_cpld)));
+    if (emu_dn_ack != model.ack)
+      fail($realtime, $sformatf("emu_dn_ack %0d, expected %0d", emu_dn_ack, model.ack));
+    check_registers();
+  endtask
+
+  task automatic check_registers();
+    int addrs[] = '{REG_RETRY_WINDOW, REG_WARN_THRESHOLD, REG_TICK_DIVIDE, REG_COMPLETER_ID, REG_L_HOLDOFF,
+                    REG_E_HOLDOFF, REG_RX_DROPS, REG_UNMATCHED_DROPS, REG_CUT_TLPS, REG_CRS_SENT,
+                    REG_ABORTS_SENT, REG_LIVE_ENTRIES, REG_REPLAYS, REG_LOST_MESSAGES};
+    foreach (addrs[i])
+      u_ring.check(10'(addrs[i]));
+  endtask
+
+  // Timer settings that keep retry windows short
+  task automatic set_timers(int tick, int retry, int warn);
+    u_ring.write(10'(REG_TICK_DIVIDE), tick);
+    u_ring.write(10'(REG_RETRY_WINDOW), retry);
+    u_ring.write(10'(REG_WARN_THRESHOLD), warn);
+  endtask
+
+  // Traffic mixes
+  function automatic void host_random(int unsigned n);
+    int pick;
+    bit [63:0] addr;
+    bit four;
+    pick = $urandom_range(99);
+    four = $urandom_range(1);
+    addr = four ? {32'h0000_0001, $urandom} : {32'h0, $urandom};
+    addr[1:0] = 0;
+    if (pick < 45)
+      u_host.send_write(four, addr, 1 + $urandom_range(127), n);
+    else if (pick < 52)
+      u_host.send_write(four, {addr[63:6], 6'h0}, 128, n);
+    else if (pick < 70)
+      u_host.send_read(four, addr, 1 + $urandom_range(127));
+    else if (pick < 76)
+      u_host.send_config($urandom_range(1), 16'($urandom_range(65535)), 10'($urandom_range(1023)));
+    else if (pick < 81)
+      u_host.send_io($urandom_range(1), addr[31:0]);
+    else if (pick < 85)
+      u_host.send_fetch_add(addr[31:0]);
+    else if (pick < 90)
+      u_host.send_message($urandom_range(1), 1 + $urandom_range(15), n);
+    else
+      u_host.send_write(four, addr, 1 + $urandom_range(7), n);
+  endfunction
+
+  function automatic void emu_random(int unsigned n);
+    bit [63:0] addr;
+    bit four;
+    four = $urandom_range(1);
+    addr = four ? {32'h0000_0002, $urandom} : {32'h0, $urandom};
+    addr[1:0] = 0;
+    if ($urandom_range(99) < 60)
+      u_emu.queue_write(four, addr, 1 + $urandom_range(127), n);
+    else
+      u_emu.queue_read(four, addr, 1 + $urandom_range(127));
+  endfunction
+
+  function automatic int pct(longint unsigned num, longint unsigned den);
+    if (den == 0)
+      return 0;
+    return int'((num * 100 + den / 2) / den);
+  endfunction
+
+  // Runs
+  task automatic run_workload();
+    int unsigned n;
+    longint unsigned fwd_slots;
+    longint unsigned fwd_headers;
+    longint unsigned np_slots;
+    int unsigned tx_start;
+    int rx_pct;
+    int dn_pct;
+    int tx_pct;
+    realtime t0;
+
+    set_timers(63, 0, 0);
+
+    // Line rate in and out of the ingress stores
+    u_emu.dn_halt = 1;
+    u_host.rx_measure = 1;
+    for (int i = 0; i < 40; i++)
+      u_host.send_write(i % 2, 64'h1_0000 + i * 256, 64, 1000 + i);
+    while (u_host.send_q.size() > 0 || u_host.sending)
+      @(posedge lclk);
+    u_host.rx_measure = 0;
+    rx_pct = pct(u_host.rx_accepted, u_host.rx_offered);
+    wait_ns(300.0);
+    n = u_emu.dn_posted_seen;
+    u_emu.dn_measure = 1;
+    u_emu.dn_ready_pct = 100;
+    u_emu.dn_halt = 0;
+    t0 = $realtime;
+    while (u_emu.dn_posted_seen < n + 40 && $realtime < t0 + 10000.0)
+      @(posedge eclk);
+    u_emu.dn_measure = 0;
+    dn_pct = pct(u_emu.dn_beats, u_emu.dn_last_cycle - u_emu.dn_first_cycle + 1);
+    drain();
+
+    // Line rate out of the transmit buffer
+    u_host.tx_hold = 1;
+    tx_start = u_host.tx_received;
+    for (int i = 0; i < 12; i++)
+      u_emu.queue_write(i % 2, 64'h2_0000 + i * 256, 64, 2000 + i);
+    while (!u_emu.idle())
+      @(posedge eclk);
+    wait_ns(400.0);
+    u_host.tx_measure = 1;
+    u_host.tx_ready_pct = 100;
+    u_host.tx_hold = 0;
+    t0 = $realtime;
+    while (u_host.tx_received < tx_start + 12 && $realtime < t0 + 5000.0)
+      @(posedge lclk);
+    u_host.tx_measure = 0;
+    tx_pct = pct(u_host.tx_beats, u_host.tx_last_cycle - u_host.tx_first_cycle + 1);
+    drain();
+
+    // Sustained mixed traffic until every store has wrapped twice
+    u_host.set_np_credits(2);
+    u_host.tx_ready_pct = 92;
+    u_emu.dn_ready_pct = 90;
+    n = 0;
+    fwd_slots = 0;
+    fwd_headers = 0;
+    np_slots = 0;
+    while (fwd_slots < 2 * FWD_SLOTS + 64 || fwd_headers < 2 * FHS_ROWS + 16 || np_slots < 2 * NP_SLOTS + 8 ||
+           u_emu.up_sent < 700) begin
+      if (u_host.send_q.size() < 6) begin
+        host_random(n);
+        n++;
+      end
+      if (u_emu.own_q.size() < 3 && $urandom_range(99) < 30)
+        emu_random(n + 50000);
+      @(posedge lclk);
+      fwd_slots = u_host.consumed[CR_PD] + model.stored_cpld;
+      fwd_headers = u_host.consumed[CR_PH] + model.stored_cplh;
+      np_slots = u_host.consumed[CR_NPD];
+    end
+    drain();
+    $display("FIGURE rx_line_rate_pct %0d", rx_pct);
+    $display("FIGURE tx_line_rate_pct %0d", tx_pct);
+    $display("FIGURE dn_line_rate_pct %0d", dn_pct);
+    $display("workload: %0d host TLPs, %0d emulator messages, %0d downstream messages, %0d tx_ TLPs",
+             u_host.tlps_sent, u_emu.up_sent, model.dn_messages, model.tx_tlps);
+    if (rx_pct < 100 || tx_pct < 100 || dn_pct < 95)
+      fail($realtime, $sformatf("line rate below target: rx %0d tx %0d dn %0d", rx_pct, tx_pct, dn_pct));
+  endtask
+
+  task automatic run_idle();
+    bit [31:0] data;
+    int unsigned dn_before;
+    int unsigned tx_before;
+    int unsigned reads_before;
+    set_timers(63, 0, 0);
+    u_ring.write(10'(REG_L_HOLDOFF), 4);
+    u_ring.write(10'(REG_E_HOLDOFF), 4);
+    for (int i = 0; i < 8; i++)
+      host_random(i);
+    for (int i = 0; i < 4; i++)
+      emu_random(100 + i);
+    drain();
+    wait_ns(500.0);
+    $display("FIGURE idle_start_ns %0.0f", $realtime);
+    wait_ns(6000.0);
+    $display("FIGURE idle_end_ns %0.0f", $realtime);
+
+    // Each kind of wake must complete
+    dn_before = u_emu.dn_posted_seen;
+    tx_before = u_host.tx_received;
+    u_host.send_write(0, 64'h4000, 4, 77);
+    u_emu.queue_write(0, 64'h5000, 4, 78);
+    u_ring.read(10'(REG_LIVE_ENTRIES), data);
+    drain();
+    if (u_emu.dn_posted_seen != dn_before + 1)
+      fail($realtime, "host write after idle did not reach the emulator");
+    if (u_host.tx_received != tx_before + 1)
+      fail($realtime, "emulator write after idle did not reach the host");
+
+    // Single wakes: an eclk register, then an emulator read whose grant returns later
+    wait_ns(1500.0);
+    u_ring.check(10'(REG_REPLAYS));
+    wait_ns(1500.0);
+    reads_before = u_emu.own_reads_done;
+    u_emu.queue_read(0, 64'h6000, 8);
+    drain();
+    if (u_emu.own_reads_done != reads_before + 1)
+      fail($realtime, "emulator read after idle did not complete");
+  endtask
+
+  task automatic run_lrst_traffic();
+    realtime t0;
+    set_timers(31, 0, 0);
+    u_emu.dn_ready_pct = 60;
+    u_emu.hold_config_answers = 1;
+    u_host.send_config(0, 16'h0208, 10'h010);
+    for (int i = 0; i < 6; i++) begin
+      u_host.send_write(i % 2, 64'h8000 + 512 * i, 128, 300 + i);
+      u_host.send_read(i % 2, 64'h9000 + 512 * i, 16);
+      u_emu.queue_write(i % 2, 64'hA000 + 512 * i, 128, 400 + i);
+    end
+    u_emu.queue_read(0, 64'hB000, 64);
+
+    // Reset while rx_, emu_up_ and tx_ are all inside 512-byte TLPs
+    u_host.tx_ready_pct = 50;
+    t0 = $realtime;
+    while (!(u_host.sending && u_host.current.length_dw() == 128 && u_host.current_beat == 8 &&
+             u_emu.sending && u_emu.beat_index > 8 && u_emu.beat_index < 30 &&
+             u_host.tx_in_tlp && u_host.tx_beat_count > 2 && u_host.tx_beat_count < 14) && $realtime < t0 + 5000.0)
+      @(posedge lclk);
+    if ($realtime >= t0 + 5000.0)
+      fail($realtime, "bench: the streams were never inside 512-byte TLPs together");
+    pulse_lrst(30.0);
+
+    // Access in the first cycle after the reset, and the held answer offered before the echo
+    u_host.send_write(1, 64'hC000, 128, 500);
+    u_host.send_config(0, 16'h0208, 10'h010);
+    u_emu.hold_config_answers = 0;
+    u_emu.release_stale();
+    u_host.tx_ready_pct = 90;
+    wait_link();
+    u_ring.check(10'(REG_RETRY_WINDOW));
+    u_ring.check(10'(REG_TICK_DIVIDE));
+    u_ring.check(10'(REG_L_HOLDOFF));
+    set_timers(31, 0, 0);
+    for (int i = 0; i < 20; i++)
+      host_random(600 + i);
+    for (int i = 0; i < 6; i++)
+      emu_random(700 + i);
+    drain();
+  endtask
+
+  task automatic run_erst_traffic();
+    realtime t0;
+    set_timers(31, 0, 0);
+    u_emu.dn_ready_pct = 70;
+    u_emu.answer_min_ns = 400;
+    u_emu.answer_max_ns = 900;
+    u_emu.hold_config_answers = 1;
+    u_emu.stale_after_echo = 1;
+    u_host.send_config(0, 16'h0310, 10'h020);
+    for (int i = 0; i < 6; i++) begin
+      u_host.send_read(i % 2, 64'h1_9000 + 512 * i, 32);
+      u_host.send_write(i % 2, 64'h1_8000 + 512 * i, 128, 800 + i);
+      u_emu.queue_write(i % 2, 64'h1_A000 + 512 * i, 128, 900 + i);
+    end
+
+    // Reset while a 512-byte message is on emu_dn_ and another on emu_up_
+    t0 = $realtime;
+    while (!(u_emu.dn_in_msg && u_emu.dn_beats_data.size() > 8 && u_emu.dn_beats_data.size() < 24 &&
+             u_emu.sending && u_emu.beat_index > 8 && u_emu.beat_index < 30) && $realtime < t0 + 5000.0)
+      @(posedge eclk);
+    if ($realtime >= t0 + 5000.0)
+      fail($realtime, "bench: both emulator streams never inside a 512-byte message together");
+    fork
+      pulse_erst(25.0);
+      begin
+        // host TLPs keep arriving during the reset
+        wait_ns(5.0);
+        u_host.send_write(0, 64'h1_D000, 16, 950);
+        u_host.send_read(1, 64'h1_D400, 8);
+      end
+    join
+    u_emu.hold_config_answers = 0;
+    u_emu.release_stale();
+    wait_link();
+    u_ring.check(10'(REG_E_HOLDOFF));
+    u_emu.answer_min_ns = 10;
+    u_emu.answer_max_ns = 300;
+    for (int i = 0; i < 20; i++)
+      host_random(1000 + i);
+    for (int i = 0; i < 6; i++)
+      emu_random(1100 + i);
+    drain();
+    if (u_host.ca_received == 0)
+      fail($realtime, "no request was answered with Completer Abort after erst_n");
+  endtask
+
+  task automatic run_erst_full_tracker();
+    realtime t0;
+    int unsigned done;
+    bit [31:0] live;
+    set_timers(31, 0, 0);
+    u_emu.answer_on = 0;
+    for (int i = 0; i < NP_ENTRIES; i++)
+      u_host.send_read(i % 2, 64'h2_0000 + 64 * i, 4);
+    t0 = $realtime;
+    while (model.dn_messages < NP_ENTRIES + 1 && $realtime < t0 + 5000.0)
+      @(posedge eclk);
+    wait_ns(50.0);
+    u_ring.read(10'(REG_LIVE_ENTRIES), live);
+    if (live != NP_ENTRIES)
+      fail($realtime, $sformatf("LIVE_ENTRIES %0d with every entry in use", live));
+    pulse_erst(20.0);
+    wait_link();
+    u_emu.answer_on = 1;
+    wait_ns(200.0);
+    if (u_host.ca_received != NP_ENTRIES)
+      fail($realtime, $sformatf("%0d Completer Aborts after erst_n, expected %0d", u_host.ca_received, NP_ENTRIES));
+    done = u_host.requests_done;
+    for (int i = 0; i < NP_ENTRIES; i++)
+      u_host.send_read(i % 2, 64'h3_0000 + 64 * i, 16);
+    drain();
+    if (u_host.requests_done != done + NP_ENTRIES)
+      fail($realtime, $sformatf("%0d of %0d reads after erst_n completed", u_host.requests_done - done, NP_ENTRIES));
+  endtask
+
+  task automatic run_rrst_traffic();
+    bit [31:0] data;
+    bit ok;
+    set_timers(31, 0, 0);
+    u_ring.write(10'(REG_COMPLETER_ID), 32'h0000_BEEF);
+    u_ring.write(10'(REG_E_HOLDOFF), 32'h0000_0021);
+    u_ring.background_pct = 30;
+    u_ring.probe_busy = 1;
+    for (int i = 0; i < 12; i++)
+      host_random(1200 + i);
+    for (int i = 0; i < 6; i++)
+      emu_random(1300 + i);
+
+    // Reset the ring while an access is in progress
+    fork
+      u_ring.access(0, 10'(REG_RX_DROPS), 0, data, ok);
+      begin
+        repeat (2) @(posedge rclk);
+        pulse_rrst(40.0);
+      end
+    join
+    if (ok)
+      fail($realtime, "ring access in progress across rrst_n got a response");
+
+    // Access in the first cycle after the reset, then the registers must be unchanged
+    u_ring.check(10'(REG_COMPLETER_ID));
+    u_ring.check(10'(REG_E_HOLDOFF));
+    u_ring.check(10'(REG_TICK_DIVIDE));
+    for (int i = 0; i < 12; i++)
+      host_random(1400 + i);
+    drain();
+    u_ring.background_pct = 0;
+    u_ring.probe_busy = 0;
+    if (u_ring.probes == 0)
+      fail($realtime, "no request reached the node while it was busy");
+  endtask
+
+  task automatic run_halted_retry();
+    realtime t0;
+    bit [31:0] live;
+    set_timers(15, 4, 0);
+    u_emu.dn_halt = 1;
+    u_host.crs_retries = 200;
+    for (int i = 0; i < 16; i++)
+      u_host.send_config(0, 16'(16'h0100 + i), 10'(i));
+    t0 = $realtime;
+    while (u_host.crs_retries > 0 && $realtime < t0 + 40000.0)
+      @(posedge lclk);
+    while (u_host.live_requests > 0 && $realtime < t0 + 40000.0)
+      @(posedge lclk);
+    if (u_host.crs_received != 216)
+      fail($realtime, $sformatf("%0d retry status completions, expected 216", u_host.crs_received));
+    u_host.send_read(0, 64'h5_0000, 32);
+    wait_ns(300.0);
+    u_emu.dn_halt = 0;
+    drain();
+    u_ring.read(10'(REG_LIVE_ENTRIES), live);
+    if (live != 0)
+      fail($realtime, $sformatf("LIVE_ENTRIES %0d after the retries", live));
+  endtask
+
+  task automatic run_upstream_errors();
+    realtime t0;
+    HostRec rec;
+    set_timers(31, 0, 0);
+    for (int i = 0; i < 6; i++)
+      emu_random(1500 + i);
+    wait_ns(300.0);
+
+    // Replays and gaps around the expected number
+    u_emu.inject_replay_last();
+    u_emu.inject_seq_offset(-1, 1);
+    u_emu.inject_seq_offset(-32768, 2);
+    u_emu.inject_seq_offset(-32769, 3);
+    u_emu.inject_seq_offset(1, 4);
+    u_emu.inject_seq_offset(1000, 5);
+    for (int i = 0; i < 4; i++)
+      emu_random(1600 + i);
+    wait_ns(300.0);
+
+    // Stale and unmatched completions
+    u_emu.answer_min_ns = 600;
+    u_emu.answer_max_ns = 700;
+    u_host.send_read(0, 64'h6_0000, 4);
+    t0 = $realtime;
+    rec = null;
+    while (rec == null && $realtime < t0 + 3000.0) begin
+      @(posedge eclk);
+      foreach (model.by_entry[e])
+        if (model.by_entry[e] != null && model.by_entry[e].seen && !model.by_entry[e].answered)
+          rec = model.by_entry[e];
+    end
+    if (rec == null) begin
+      fail($realtime, "bench: read never reached the emulator");
+    end else begin
+      u_emu.send_stray_completion(6'(rec.entry), 16'(rec.seq + 7), rec.tlp.tag());
+      u_emu.send_stray_completion(6'(rec.entry + 1), rec.seq, rec.tlp.tag());
+      drain();
+      u_emu.send_stray_completion(6'(rec.entry), rec.seq, rec.tlp.tag());
+    end
+    u_emu.answer_min_ns = 10;
+    u_emu.answer_max_ns = 300;
+    for (int i = 0; i < 8; i++)
+      host_random(1700 + i);
+    drain();
+  endtask
+
+  task automatic run_retry_mid_upstream();
+    realtime t0;
+    int unsigned crs_before;
+    int unsigned tx_before;
+    set_timers(15, 8, 0);
+    u_emu.hold_config_answers = 1;
+
+    // Complete writes wait in the transmit buffer, the next one stops halfway
+    u_host.tx_hold = 1;
+    tx_before = u_host.tx_received;
+    u_emu.queue_write(0, 64'h7_0000, 8, 1800);
+    u_emu.queue_write(1, 64'h7_0800, 24, 1802);
+    u_emu.queue_write(1, 64'h7_1000, 64, 1801, 3, 2500.0);
+    t0 = $realtime;
+    while (!(u_emu.sending && u_emu.beat_index >= 4) && $realtime < t0 + 2000.0)
+      @(posedge eclk);
+    wait_ns(200.0);
+    crs_before = u_host.crs_received;
+    u_host.send_config(0, 16'h0420, 10'h030);
+
+    // The retry status goes after the complete write and before the cut one
+    wait_ns(600.0);
+    u_host.tx_hold = 0;
+    t0 = $realtime;
+    while (u_host.crs_received == crs_before && u_emu.sending && $realtime < t0 + 1500.0)
+      @(posedge lclk);
+    if (u_host.crs_received == crs_before || !u_emu.sending)
+      fail($realtime, "retry status did not leave while the upstream write was partly received");
+    if (u_host.tx_received != tx_before + 3)
+      fail($realtime, $sformatf("%0d TLPs on tx_ before the last write ended, expected 3",
+                                u_host.tx_received - tx_before));
+    drain();
+    u_emu.hold_config_answers = 0;
+    u_emu.late_q.delete();
+  endtask
+
+  task automatic run_np_head_blocked();
+    realtime t0;
+    int unsigned tx_before;
+    int unsigned done_before;
+    set_timers(31, 0, 0);
+    u_host.np_credit = 0;
+    wait_lclk(4);
+    u_emu.queue_read(0, 64'h8_0000, 32);
+    wait_ns(200.0);
+    tx_before = u_host.tx_received;
+    done_before = u_host.requests_done;
+    for (int i = 0; i < 4; i++) begin
+      u_emu.queue_write(i % 2, 64'h8_1000 + 256 * i, 16 + 16 * i, 1900 + i);
+      u_host.send_read(i % 2, 64'h8_2000 + 256 * i, 8 + 8 * i);
+    end
+    t0 = $realtime;
+    while ((u_host.tx_received < tx_before + 4 || u_host.requests_done < done_before + 4) && $realtime < t0 + 5000.0)
+      @(posedge lclk);
+    if (u_host.tx_received < tx_before + 4 || u_host.requests_done < done_before + 4)
+      fail($realtime, "posted writes and completions did not pass the waiting request");
+    if (u_emu.own_reads_done != 0)
+      fail($realtime, "emulator read completed while tx_np_credit was low");
+    u_host.np_credit = 1;
+    drain();
+    if (u_emu.own_reads_done != 1)
+      fail($realtime, "emulator read did not complete after tx_np_credit rose");
+  endtask
+
+  task automatic run_lrst_from_idle();
+    set_timers(31, 0, 0);
+    u_ring.write(10'(REG_L_HOLDOFF), 4);
+    u_ring.write(10'(REG_E_HOLDOFF), 4);
+    for (int i = 0; i < 6; i++)
+      host_random(2000 + i);
+    drain();
+    wait_ns(3000.0);
+    pulse_lrst(20.0);
+    wait_link();
+    u_host.send_write(0, 64'h9_0000, 16, 2100);
+    u_host.send_read(1, 64'h9_1000, 16);
+    u_emu.queue_write(0, 64'h9_2000, 8, 2101);
+    drain();
+  endtask
+
+  task automatic run_drops_and_warnings();
+    realtime t0;
+    set_timers(15, 0, 12);
+
+    // Discarded and unknown TLPs, with their credits still released
+    u_host.send_write(0, 64'hA_0000, 32, 2200, 1);
+    u_host.send_read(1, 64'hA_1000, 8, 1);
+    u_host.send_unknown(2201);
+    u_host.send_write(1, 64'hA_2000, 8, 2202);
+    u_host.send_write(0, 64'hA_3000, 128, 2203, 1);
+    u_host.send_long_atomic(32'hA_3800);
+    drain();
+
+    // A read held past the warning threshold raises one event
+    u_emu.answer_min_ns = 500;
+    u_emu.answer_max_ns = 600;
+    u_host.send_read(0, 64'hA_4000, 8);
+    u_host.send_read(1, 64'hA_5000, 8);
+    drain();
+    u_emu.answer_min_ns = 5;
+    u_emu.answer_max_ns = 10;
+    u_host.send_read(0, 64'hA_6000, 8);
+    drain();
+
+    // Register rules: width, read-only and unmapped addresses
+    u_ring.write(10'(REG_RETRY_WINDOW), 32'hFFFF_FFFF);
+    u_ring.write(10'(REG_RX_DROPS), 32'h1234);
+    u_ring.write(10'h3F0, 32'h5555_5555);
+    u_ring.check(10'(REG_RETRY_WINDOW));
+    u_ring.check(10'(REG_RX_DROPS));
+    u_ring.check(10'h3F0);
+    u_ring.check(10'h007);
+    u_ring.write(10'(REG_RETRY_WINDOW), 0);
+    u_ring.write(10'(REG_WARN_THRESHOLD), 0);
+    if (u_ring.events != 2)
+      fail($realtime, $sformatf("%0d near-timeout events, expected 2", u_ring.events));
+  endtask
+
+  // Main sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("run %s, seed %0d", test_name, seed);
+
+    #20.3 rrst_n = 1;
+    #4.1 erst_n = 1;
+    #3.7 lrst_n = 1;
+    wait_link();
+
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "lrst_traffic": run_lrst_traffic();
+      "erst_traffic": run_erst_traffic();
+      "erst_full_tracker": run_erst_full_tracker();
+      "rrst_traffic": run_rrst_traffic();
+      "halted_retry": run_halted_retry();
+      "upstream_errors": run_upstream_errors();
+      "retry_mid_upstream": run_retry_mid_upstream();
+      "np_head_blocked": run_np_head_blocked();
+      "lrst_from_idle": run_lrst_from_idle();
+      "drops_and_warnings": run_drops_and_warnings();
+      default: fail($realtime, {"unknown test ", test_name});
+    endcase
+
+    $display("run %s: %0d host TLPs, %0d emulator messages, %0d ring accesses, %0.0f ns", test_name,
+             u_host.tlps_sent, u_emu.up_sent, u_ring.accesses, $realtime);
+    $display("run %s: drops %0d, unmatched %0d..%0d, retry status %0d, aborts %0d, replays %0d, lost %0d",
+             test_name, model.rx_drops, model.unmatched_min, model.unmatched_max, model.crs_seen, model.ca_seen,
+             model.replays, model.lost_messages);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  end
+
+endmodule
