@@ -304,8 +304,8 @@ every entry at once. The tracker follows these rules at its ports, and the pipel
 * The tracker returns a sent entry's NP data slots to its free list at np_sent. Dispatch must
   report their NPD release to credit_ctl at np_sent or later, never at the data read alone,
   because a message cut by np_unclaim is read again after the eclk reset.
-* An expired, unsent configuration request leaves the queue from any place within three
-  cycles (select, locate, remove), one request at a time. When dispatch claims it in the
+* An expired, unsent configuration request leaves the queue from any place within four
+  cycles (select, locate, mark the places behind it, remove), one request at a time. When dispatch claims it in the
   cycle of its removal, the claim wins. The request is then sent, and it retires with retry
   status at once because its window has passed.
 * np_sent while e_rst_seen_l is high makes the entry retire through a local completion,
@@ -349,7 +349,7 @@ A TLP cut by an eclk reset reaches tx_buffer closed by a word from up_cdc with u
 Restart and acceptance
 ~~~~~~~~~~~~~~~~~~~~~~
 
-dn_link passes the restart message like any other and hands its number N and its count byte (tdata[15:8]) to up_link as the message leaves dn_cdc. up_link waits for the echo from its own reset on, and again whenever dn_cdc or up_cdc closes. It only trusts N and the count when they arrived after dn_cdc last opened, and it takes only an echo that carries both. Until then it drops every upstream message without counting it. The echo sets the acknowledge to the echo's own seq, and from then on each message is checked against the acknowledge plus one, as the interface document describes. A dropped message is counted as a replay or a gap one cycle after its header, which keeps the 16-bit subtraction out of the check.
+dn_link passes the restart message like any other and puts its restart count into tdata[23:16], advances the count, and hands the number N and the count to up_link as the message leaves dn_cdc. up_link waits for the echo from its own reset on, and again whenever dn_cdc or up_cdc closes. It only trusts N and the count when they arrived after dn_cdc last opened, and it takes only an echo that carries both. Until then it drops every upstream message without counting it. The echo sets the acknowledge to the echo's own seq, and from then on each message is checked against the acknowledge plus one, as the interface document describes. A dropped message is counted as a replay or a gap one cycle after its header, which keeps the 16-bit subtraction out of the check.
 
 Gearboxes
 ~~~~~~~~~
@@ -376,7 +376,7 @@ dn_busy_e             1      dn_cdc    Output word, words, flush or grant transf
 dn_link_busy          1      dn_link   A beat held, or closed after an lclk reset
 restart_valid         1      dn_link   Pulse: a restart message left dn_cdc
 restart_seq           16     dn_link   Its number N
-restart_count         8      dn_link   Its count byte, tdata[15:8]
+restart_count         8      dn_link   Its restart count, as sent in tdata[23:16]
 up_ack                16     up_link   Last accepted upstream number, registered again as emu_dn_ack
 up_wr_valid           1      up_link   A TLP word is offered
 up_wr_ready           1      up_cdc    up_cdc takes it

@@ -243,8 +243,8 @@ Unsent queue           Places in arrival order with entry, forward position and 
                        np_sent, removal at any place, append at the tail, and the claimed flag
 Allocation             The spare entry and the two slot offers, refilled one a cycle with the
                        lowest free entry or slot, and the NP data slot free list
-Removal                Select, locate and remove stages for an expired unsent configuration
-                       request, with the located place following each pop
+Removal                Select, locate, mark and remove stages for an expired unsent
+                       configuration request, with the located place following each pop
 Completion match       Two stages with the protection of the checked entry, first-word and
                        last-word checks, cpl_done whole or cut
 Header macro           One port: allocation writes first, then the dispatch read (held while an
@@ -272,7 +272,7 @@ Request kinds                  3      CfgRd (no data), CfgWr (one slot), a non-p
 eclk resets per run            1
 =============================  =====  ===================================================
 
-It explores 1,166,308 states in 128 s with two threads. With three entries it did not finish within the five-minute limit (over six million states, no error), so it runs with two, which is enough for a request to be removed from the head with another behind it and for two requests to compete for the slots.
+It explores 1,404,636 states in about 170 s with two threads. With three entries it did not finish within the five-minute limit (over six million states, no error), so it runs with two, which is enough for a request to be removed from the head with another behind it and for two requests to compete for the slots.
 
 What it checks
 ~~~~~~~~~~~~~~
