@@ -7,9 +7,18 @@ THREADS ?= 8
 all: views
 
 include tools/tools.mk
--include murphi/model.mk
--include tb/bench.mk
--include flow/flow.mk
+-include tools/testsim.mk
+include tests/unit/unit.mk
+-include tests/targets.mk
+include murphi/model.mk
+include tb/bench.mk
+include flow/flow.mk
+
+# Continuous integration: lock, design, bench and mutants, then the flow through
+# placement with its checks
+ci:
+	signoff run signoff/sra.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	bash .ci/flow.sh
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,57 @@
+# Goral-SRA layout settings for OpenROAD-flow-scripts (asap7)
+
+export DESIGN_NAME = sra
+export DESIGN_NICKNAME = sra
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+export SDC_FILE = $(PROJECT)/constraints/func.sdc
+export PROJECT
+
+# Libraries
+# Timing and repair at the slow corner. The SRAM views are typical only.
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+                         $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+                         $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+
+# Derates for every timed step
+export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/derate.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/derate.tcl
+export PRE_RESIZE_TCL = $(PROJECT)/flow/derate.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/derate.tcl
+
+# Floorplan
+# Outline 1.5 times as tall as wide at 53% utilization of the synthesized area
+# (NP_ENTRIES 32, first full synthesis):
+#   standard cells                        7,697 um2
+#   7 x fakeram_256x128 (16.72 x 84.0)    9,831 um2
+#   1 x fakeram7_64x256 (33.25 x 46.8)    1,556 um2
+#   core = 19,084 / 0.53 = 36,008 um2, width = sqrt(36,008 / 1.5) = 154.94 um
+# The core is rounded to whole sites (0.054 um) and rows (0.27 um):
+#   2,869 sites by 861 rows = 154.926 x 232.47 um (52.99%), with a 1.08 um
+#   margin to the die for the pins.
+export CORE_AREA = 1.08 1.08 156.006 233.55
+export DIE_AREA = 0 0 157.086 234.63
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/layer_rc.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/place_post.tcl
+export POST_RESIZE_TCL = $(PROJECT)/flow/place_repair.tcl
+export SKIP_REPORT_METRICS = 1

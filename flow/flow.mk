@@ -1,0 +1,100 @@
+# Flow targets: synthesis, floorplan and placement, and their checks
+
+FLOW_WORK = $(BUILD)/flow/orfs
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/sra/base
+SYNTH_DIR = $(BUILD)/flow/synth
+RTL_FILES ?= rtl/sra_pkg.sv $(filter-out rtl/sra_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FILES = $(wildcard constraints/*.sdc)
+
+# The flow reads the synthesized netlist and constraints as they stand
+FLOW_GIVEN = -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
+
+# Stages whose hook scripts are newer than their database are run again
+FLOW_HOOKS = 2_1_floorplan:flow/config.mk 2_1_floorplan:flow/derate.tcl 2_1_floorplan:flow/scan_swap.tcl \
+  3_1_place_gp_skip_io:flow/scan_stitch.tcl 3_1_place_gp_skip_io:flow/scan_trace.tcl \
+  3_2_place_iop:flow/pins.tcl 3_3_place_gp:flow/place_post.tcl 3_4_place_resized:flow/place_repair.tcl
+flow_stale = for pair in $(FLOW_HOOKS); do \
+  odb=$(FLOW_RESULTS)/$${pair%%:*}.odb; script=$${pair\#*:}; \
+  if [ -f $$odb ] && [ $$script -nt $$odb ]; then rm -f $$odb; fi; done
+
+.PHONY: synth floorplan place
+
+synth: $(SYNTH_DIR)/sra.v
+
+# A new list of sources also calls for a new netlist
+SYNTH_LIST = $(SYNTH_DIR)/sources.txt
+$(shell mkdir -p $(SYNTH_DIR); echo '$(RTL_FILES)' | cmp -s - $(SYNTH_LIST) || echo '$(RTL_FILES)' > $(SYNTH_LIST))
+
+$(SYNTH_DIR)/sra.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIST)
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/sra.v
+	$(SYNTHESIZE) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -A8 '^cells ' $(SYNTH_DIR)/synth.log
+
+# The flow sees a new netlist or constraints only as a missing database
+$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/sra.v
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FILES)
+	mkdir -p $(FLOW_RESULTS)
+	cp constraints/func.sdc $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	@$(flow_stale)
+	$(PNR_FLOW) $(FLOW_GIVEN) floorplan
+
+place: floorplan
+	@$(flow_stale)
+	$(PNR_FLOW) $(FLOW_GIVEN) place
+
+# Placed design as DEF and netlist, for the checks
+PLACED_DEF = $(BUILD)/flow/place/sra.def
+EQ_DIR = $(BUILD)/flow/eq
+
+.PHONY: place-def place-check place-equiv place-early place-report place-image place-sdc flow-ci
+
+place-def: place
+	mkdir -p $(dir $(PLACED_DEF))
+	FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$(PLACED_DEF) \
+	  $(PNR_SCRIPT) flow/write_def.tcl > $(dir $(PLACED_DEF))/write_def.log 2>&1
+	FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_NETLIST=$(dir $(PLACED_DEF))/sra.v \
+	  $(PNR_SCRIPT) flow/write_netlist.tcl >> $(dir $(PLACED_DEF))/write_def.log 2>&1
+
+# Floorplan, pin, keep-out, grid and scan targets
+place-check: place-def
+	PLACED_DEF=$(PLACED_DEF) SYNTH_STAT=$(SYNTH_DIR)/cells.txt FLOW_CONFIG=flow/config.mk \
+	  $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl > $(BUILD)/flow/place/check.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|  *placed)|failed$$' $(BUILD)/flow/place/check.log; exit $$status
+
+# The placed netlist against the RTL, in functional mode
+place-equiv: place-def
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/net
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/stages
+	sed -e '1,/);/{s/scan_out, *//;s/, *scan_out)/)/}' -e 's/^ *output \[32:0\] scan_out;/ wire [32:0] scan_out;/' \
+	  $(dir $(PLACED_DEF))/sra.v > $(EQ_DIR)/net/sra.v
+	$(call equivalence,$(EQ_DIR))
+
+# Constraints, exceptions and taps of every mode on the placed design
+place-early: place-def
+	signoff run signoff/sra.toml --early $(PLACED_DEF)
+
+place-report: place
+	mkdir -p $(BUILD)/flow/place
+	FLOW_TIMING=$(CURDIR)/$(BUILD)/flow/place/timing.txt $(PNR_FLOW) $(FLOW_GIVEN) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl > $(BUILD)/flow/place/timing.log 2>&1
+	cat $(BUILD)/flow/place/timing.txt
+
+# The picture leaves out the grid, which would hide the cells
+place-image: place-def
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(PLACED_DEF) > $(BUILD)/flow/place/cells.def
+	FLOW_HOME=$(FLOW_HOME) FLOW_DEF=$(BUILD)/flow/place/cells.def FLOW_IMAGE=$(BUILD)/flow/place/sra.png \
+	  $(OPENROAD_SCRIPT) flow/image.tcl > $(BUILD)/flow/place/image.log 2>&1
+
+flow-ci: place-sdc place-check place-equiv place-early
+
+# Constraints that the synthesis or the layout tool could not apply
+place-sdc: place
+	! grep -H -E 'SDC-002|STA-[0-9]+.*not found' $(SYNTH_DIR)/synth.log $(FLOW_WORK)/logs/asap7/sra/base/1_synth.log
