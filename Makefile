@@ -17,7 +17,7 @@ include flow/flow.mk
 # Continuous integration: lock, design, bench and mutants, then the flow through
 # placement with its checks
 ci:
-	signoff run signoff/sra.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/sra.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j 4
 	bash .ci/flow.sh
 
 clean:
