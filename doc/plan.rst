@@ -537,3 +537,10 @@ out_beat_last   1      buffer    Last beat of a TLP
 out_beat_sent   1      tx_out    A beat was accepted on tx\_ in the cycle before
 out_np_credit   1      tx_out    tx_np_credit, registered at the pin
 ==============  =====  ========  =============================================================
+
+Known limitations
+-----------------
+
+* An emulator read that up_link has accepted but that an erst_n reset flushes from up_cdc before it reaches the transmit buffer does not return its completion credits. The message model's decision D6 calls for the adapter to add them to the grant, and that part is not built. The emulator refunds only reads that emu_dn_ack had not covered, so each such loss costs the emulator the read's credits until the next lrst_n.
+* The restart count starts at zero after every erst_n. Two erst_n resets with no downstream TLP between them therefore give two restarts with the same number and count, and the interface document asks the emulator never to echo a restart that a later one has replaced.
+* The tracker builds one local completion every five cycles, so the retirement of all 32 entries after an erst_n reset takes 160 lclk cycles.
