@@ -7,7 +7,8 @@ THREADS ?= 8
 all: views
 
 include tools/tools.mk
--include tools/testsim.mk
+include tools/testsim.mk
+include tests/testmode/testmode.mk
 include tests/unit/unit.mk
 -include tests/targets.mk
 include murphi/model.mk

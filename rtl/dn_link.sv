@@ -186,11 +186,15 @@ module dn_link
     end
   end
 
+  // tlast is reset so that no control output is unknown before the first message
   always_ff @(posedge eclk_core) begin
     if (link_cut) begin
       out_beat <= closing;
     end else if (out_take && (skid_valid || push)) begin
       out_beat <= skid_valid ? skid : beat;
+    end
+    if (!e_rst_n) begin
+      out_beat.last <= 1'b0;
     end
   end
 
