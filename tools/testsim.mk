@@ -16,4 +16,3 @@ testsim_run = timeout $(TESTSIM_TIMEOUT) $(TESTSIM_TOOL) sim --threads $(TESTSIM
 TESTSIM_READ_TOOL = openroad
 TESTSIM_READ = timeout $(TESTSIM_TIMEOUT) $(TESTSIM_READ_TOOL) -no_init -threads 1 -exit
 
--include tests/testmode/testmode.mk
