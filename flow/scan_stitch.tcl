@@ -106,8 +106,9 @@ set buffer [$db findMaster BUFx4_ASAP7_75t_R]
 set scan_gate [$db findMaster AND2x2_ASAP7_75t_R]
 
 # The scan output gates share one buffer of scan_en, which stays under case
-# analysis in every mode and so gets no buffers from repair
-set gate_enable [odb::dbNet_create $::scan_block scan_out_enable]
+# analysis in every mode and so gets no buffers from repair. New nets never
+# take the name of a new cell, which a netlist reader refuses.
+set gate_enable [odb::dbNet_create $::scan_block scan_out_enable_net]
 set enable_driver [odb::dbInst_create $::scan_block $buffer scan_out_enable]
 [$enable_driver findITerm A] connect [port_net scan_en]
 [$enable_driver findITerm Y] connect $gate_enable
@@ -174,7 +175,7 @@ proc tree_level {loads size prefix master} {
   set drivers {}
   for {set k 0} {$k * $size < [llength $loads]} {incr k} {
     set group [lrange $loads [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
-    set net [odb::dbNet_create $::scan_block "${prefix}_$k"]
+    set net [odb::dbNet_create $::scan_block "${prefix}_net_$k"]
     set inst [odb::dbInst_create $::scan_block $master "${prefix}_$k"]
     [$inst findITerm Y] connect $net
     set sum_x 0
@@ -194,7 +195,43 @@ proc tree_level {loads size prefix master} {
   return $drivers
 }
 
+# Clock gates that synthesis inferred must be open in shift, or their registers
+# see no tclk. Their test pins join the tree in place of the ties, sorted by
+# place so that each leaf serves nearby gates. The OCC's own gates keep theirs.
+set gate_pins {}
+set ties {}
+foreach inst [$::scan_block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_occ_* [$inst getName]]} continue
+  set pin [$inst findITerm SE]
+  if {[$pin getNet] ne "NULL"} {
+    set tie [[$pin getNet] getFirstOutput]
+    if {$tie ne "NULL"} { lappend ties [$tie getInst] }
+  }
+  lassign [centre $inst] x y
+  lappend gate_pins [list $y $x $pin]
+}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $gate_pins]] {
+  lappend enables [lindex $entry 2]
+}
+puts "clock gate test pins on scan_en: [llength $gate_pins]"
+
 set leaves [tree_level $enables 24 scan_en_leaf $buffer]
+
+# Ties left without a load
+foreach tie [lsort -unique $ties] {
+  set loads 0
+  foreach iterm [$tie getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads [llength [[$iterm getNet] getITerms]]
+    }
+  }
+  if {$loads <= 1} {
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet]; $iterm disconnect; odb::dbNet_destroy $net }
+    }
+    odb::dbInst_destroy $tie
+  }
+}
 set trunks [tree_level $leaves 16 scan_en_trunk [$db findMaster BUFx8_ASAP7_75t_R]]
 foreach iterm $trunks { $iterm connect [port_net scan_en] }
 
