@@ -544,3 +544,5 @@ Known limitations
 * An emulator read that up_link has accepted but that an erst_n reset flushes from up_cdc before it reaches the transmit buffer does not return its completion credits. The message model's decision D6 calls for the adapter to add them to the grant, and that part is not built. The emulator refunds only reads that emu_dn_ack had not covered, so each such loss costs the emulator the read's credits until the next lrst_n.
 * The restart count starts at zero after every erst_n. Two erst_n resets with no downstream TLP between them therefore give two restarts with the same number and count, and the interface document asks the emulator never to echo a restart that a later one has replaced.
 * The tracker builds one local completion every five cycles, so the retirement of all 32 entries after an erst_n reset takes 160 lclk cycles.
+* A non-posted request with 5 to 7 DW of payload behind a 3 DW header arrives in one beat but needs two NP data slots, which the tracker's allocation does not allow. PCIe gives AtomicOps 1, 2, 4 or 8 DW of payload, so no legal request has these lengths, but the interface document accepts them. The bench run np_odd_length shows the fault.
+* A near-timeout event that is still waiting for the ring is dropped when its entry retires, so a burst of requests answered just after the threshold raises fewer events than requests. The bench run event_burst shows the fault.

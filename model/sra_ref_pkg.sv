@@ -36,6 +36,10 @@ package sra_ref_pkg;
   // Outside the stated 4 cycles, a drop is released after the header decode
   localparam realtime DROP_RELEASE_NS = 24 * LCLK_NS;
 
+  // From the threshold tick to the event's raise, and from retirement to tx_
+  localparam realtime WARN_SLACK_NS = 16 * LCLK_NS;
+  localparam realtime RETIRE_TX_NS = 24 * LCLK_NS;
+
   // A TLP accepted on emu_up_ this long before erst_n may still be in flight
   localparam realtime UP_FLIGHT_NS = 300.0;
 
@@ -68,6 +72,7 @@ package sra_ref_pkg;
     realtime warn_early;
     realtime warn_late;
     bit warn_seen;
+    bit warn_checked;
     bit local_expected;
     bit local_optional;
     bit local_seen;
@@ -267,7 +272,7 @@ package sra_ref_pkg;
         if (!t.is_config() && warn_threshold != 0) begin
           rec.warn_on = 1;
           rec.warn_early = now + ((warn_threshold - 1) * tick_ns()) - 2 * LCLK_NS;
-          rec.warn_late = now + warn_threshold * tick_ns() + 100 * LCLK_NS;
+          rec.warn_late = now + warn_threshold * tick_ns() + WARN_SLACK_NS;
         end
       end
       if (k == KIND_COMPLETION) begin
@@ -532,15 +537,14 @@ package sra_ref_pkg;
     endfunction
 
     // A whole TLP on tx_, with tx_np_credit as it was at its first beat
-    function void tx_tlp(Tlp t, realtime first, bit np_credit);
+    function void tx_tlp(Tlp t, realtime first, bit np_credit, bit credit_steady);
       tlp_kind_e k;
       int i;
       k = t.kind();
       tx_tlps++;
 
       // Locally built completion
-      if (k == KIND_COMPLETION && t.cpl_requester_id() == HOST_ID &&
-          (t.status() == CPL_CRS || t.status() == CPL_CA)) begin
+      if (k == KIND_COMPLETION && (t.status() == CPL_CRS || t.status() == CPL_CA)) begin
         HostRec rec;
         Tlp expected;
         int li;
@@ -611,6 +615,14 @@ package sra_ref_pkg;
           fail(first, $sformatf("unexpected TLP on tx_: %s", t.describe()));
         return;
       end
+      // a later TLP passes a waiting request only while the request waits for credit
+      if (credit_steady && tx_np.size() > 0) begin
+        UpRec waiting;
+        waiting = tx_np[0];
+        if (!waiting.optional && waiting.accept < tx_pc[i].accept)
+          fail(first, $sformatf("%s passed the earlier request %s while tx_np_credit was high", t.describe(),
+                                waiting.tlp.describe()));
+      end
       foreach (local_exp[j])
         if (!local_exp[j].optional && local_exp[j].late < tx_pc[i].accept)
           fail(first, $sformatf("%s passed a locally built completion for tag %02h built before it",
@@ -633,6 +645,17 @@ package sra_ref_pkg;
         void'(tx_pc.pop_front());
     endfunction
 
+    // With the adapter idle: every request that was still live after its threshold has had its event
+    function void check_warnings(realtime now);
+      foreach (recs[i])
+        if (recs[i].warn_on && recs[i].answered && !recs[i].warn_seen && !recs[i].warn_checked &&
+            recs[i].done_time > recs[i].warn_late + RETIRE_TX_NS) begin
+          recs[i].warn_checked = 1;
+          fail(now, $sformatf("no near-timeout event for %s, answered %0.1f ns after its threshold",
+                              recs[i].tlp.describe(), recs[i].done_time - recs[i].warn_late + WARN_SLACK_NS));
+        end
+    endfunction
+
     // Near-timeout event from the ring
     function void ring_event(bit [9:0] code, bit [31:0] data, realtime now);
       HostRec rec;
@@ -640,11 +663,16 @@ package sra_ref_pkg;
         fail(now, $sformatf("ring event with code %0d", code));
         return;
       end
-      rec = by_entry[data[5:0]];
+      // the latest request that held the entry; its event may arrive after it retired, since
+      // events wait for the ring one at a time
+      rec = null;
+      for (int i = recs.size() - 1; i >= 0 && rec == null; i--)
+        if (recs[i].entry == int'(data[5:0]) && recs[i].kind == KIND_NONPOSTED)
+          rec = recs[i];
       // an rrst_n reset may repeat an event, which counts once
       if (rec != null && rec.warn_seen)
         return;
-      if (rec == null || !rec.warn_on || now < rec.warn_early) begin
+      if (rec == null || !rec.warn_on || now < rec.warn_early || rec.answered && rec.done_time < rec.warn_early) begin
         fail(now, $sformatf("near-timeout event for entry %0d not expected", data[5:0]));
         return;
       end

@@ -327,6 +327,18 @@ package sra_tlp_pkg;
     return t;
   endfunction
 
+  // FetchAdd, Swap or CAS with 1 to 8 DW of operands
+  function automatic Tlp make_atomic(bit [7:0] ft, bit [15:0] req_id, bit [7:0] tag, bit [31:0] addr, int dws,
+                                     int unsigned seed);
+    Tlp t;
+    t = new();
+    t.hdr[0] = {ft, 14'h0, 10'(dws)};
+    t.hdr[1] = {req_id, tag, 8'hFF};
+    t.hdr[2] = {addr[31:2], 2'b00};
+    fill(t, dws, seed);
+    return t;
+  endfunction
+
   function automatic Tlp make_message(bit with_data, bit [15:0] req_id, bit [7:0] code, int dws,
                                       int unsigned seed);
     Tlp t;

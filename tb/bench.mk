@@ -23,7 +23,7 @@ endef
 
 .PHONY: test bench-build bench-runs sram-wrapper-test
 
-test: sram-wrapper-test bench-runs
+test: sram-wrapper-test bench-runs bench-misses
 
 $(BENCH_DIR)/obj/sra_tb: $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES)
 	@test -n "$(BENCH_CELLS)" || { echo "standard-cell models not found under FLOW_HOME"; exit 1; }
@@ -57,3 +57,20 @@ sram-wrapper-test:
 	  > $(BENCH_DIR)/sram/build.log 2>&1 || { tail -n 40 $(BENCH_DIR)/sram/build.log; exit 1; }
 	$(BENCH_DIR)/sram/sram_wrapper_tb > $(BENCH_DIR)/sram/run.log 2>&1; \
 	  cat $(BENCH_DIR)/sram/run.log; $(call bench_verdict,$(BENCH_DIR)/sram/run.log)
+
+# Listed misses: runs that show known RTL faults and stand in signoff/pending.
+# Each must still fail; one that passes means its pending row must go.
+BENCH_MISSES := np_odd_length event_burst
+
+.PHONY: bench-misses
+bench-misses: $(BENCH_DIR)/obj/sra_tb
+	@stale=""; \
+	for t in $(BENCH_MISSES); do \
+	  $(BENCH_DIR)/obj/sra_tb +test=$$t +seed=$(BENCH_SEED) > $(BENCH_DIR)/$$t.log 2>&1; \
+	  if $(call bench_verdict,$(BENCH_DIR)/$$t.log); then \
+	    printf '%-20s passes: remove its row from signoff/pending\n' $$t; stale="$$stale $$t"; \
+	  else \
+	    printf '%-20s listed miss: %s\n' $$t "$$(grep -m1 -E 'ERROR|FAIL|%Error|Assertion' $(BENCH_DIR)/$$t.log)"; \
+	  fi; \
+	done; \
+	test -z "$$stale"

@@ -28,6 +28,12 @@ module host_model
 
   localparam longint INITIAL[4] = '{PH_CREDITS, PD_CREDITS, NP_ENTRIES, NPD_CREDITS};
 
+  // A request that has waited this long with tx_np_credit high is no longer waiting for credit.
+  // The beats cover what the output stage of four beats took before the credit came.
+  localparam int NP_STEADY_CYCLES = 8;
+  localparam int NP_STEADY_BEATS = 5;
+  bit tx_in_tlp_before = 0;
+
   // One outstanding host request
   class HostReq;
     Tlp request;
@@ -97,6 +103,11 @@ module host_model
   bit tx_in_tlp;
   realtime tx_first_time;
   bit tx_first_credit;
+  bit tx_first_steady;
+
+  // Cycles and tx_ beats since tx_np_credit was last low or a request started on tx_
+  int np_credit_steady = 0;
+  int np_credit_beats = 0;
   int tx_beat_count;
 
   HostReq outstanding[256];
@@ -134,6 +145,19 @@ module host_model
     return 0;
   endfunction
 
+  // Requester ID, and for requests other than reads the traffic class and attributes, as
+  // any host function may set them
+  function automatic void vary(Tlp t);
+    t.hdr[1][31:16] = 16'($urandom);
+    if (t.kind() == KIND_NONPOSTED) begin
+      t.hdr[0][18] = 1'($urandom);
+      if (!(t.fmt_type() == FT_MRD3 || t.fmt_type() == FT_MRD4)) begin
+        t.hdr[0][22:20] = 3'($urandom);
+        t.hdr[0][13:12] = 2'($urandom);
+      end
+    end
+  endfunction
+
   function automatic void queue(Tlp t, bit discard = 0);
     send_q.push_back(t);
     discard_q.push_back(discard);
@@ -154,12 +178,16 @@ module host_model
 
   function automatic void send_write(bit four_dw, bit [63:0] addr, int dws, int unsigned seed,
                                      bit discard = 0);
-    queue(make_write(four_dw, addr, dws, HOST_ID, 3'(seed % 3), 2'(seed % 4), seed), discard);
+    Tlp t;
+    t = make_write(four_dw, addr, dws, HOST_ID, 3'(seed % 3), 2'(seed % 4), seed);
+    vary(t);
+    queue(t, discard);
   endfunction
 
   function automatic void send_read(bit four_dw, bit [63:0] addr, int dws, bit discard = 0);
     Tlp t;
     t = make_read(four_dw, addr, dws, HOST_ID, take_tag(), 3'(addr[9:7]), 2'(addr[11:10]));
+    vary(t);
     if (!discard)
       track(t, 0);
     queue(t, discard);
@@ -168,6 +196,7 @@ module host_model
   function automatic void send_config(bit write, bit [15:0] target, bit [9:0] register, int retries = 0);
     Tlp t;
     t = make_config(write, target[0], HOST_ID, take_tag(), target, register, {target, 6'h0, register});
+    vary(t);
     track(t, retries);
     queue(t);
   endfunction
@@ -175,6 +204,7 @@ module host_model
   function automatic void send_io(bit write, bit [31:0] addr);
     Tlp t;
     t = make_io(write, HOST_ID, take_tag(), addr, addr);
+    vary(t);
     track(t, 0);
     queue(t);
   endfunction
@@ -182,6 +212,25 @@ module host_model
   function automatic void send_fetch_add(bit [31:0] addr);
     Tlp t;
     t = make_fetch_add(HOST_ID, take_tag(), addr, addr);
+    vary(t);
+    track(t, 0);
+    queue(t);
+  endfunction
+
+  // AtomicOp with an operand size that PCIe allows: FetchAdd and Swap 1 or 2 DW, CAS 2, 4 or 8 DW.
+  // A CAS of 8 DW takes two NP slots.
+  function automatic void send_atomic(bit [31:0] addr);
+    case ($urandom_range(2))
+      0: send_atomic_length(FT_FETCHADD3, addr, 1 + $urandom_range(1));
+      1: send_atomic_length(FT_SWAP3, addr, 1 + $urandom_range(1));
+      default: send_atomic_length(FT_CAS3, addr, 2 << $urandom_range(2));
+    endcase
+  endfunction
+
+  function automatic void send_atomic_length(bit [7:0] ft, bit [31:0] addr, int dws);
+    Tlp t;
+    t = make_atomic(ft, HOST_ID, take_tag(), addr, dws, addr);
+    vary(t);
     track(t, 0);
     queue(t);
   endfunction
@@ -201,7 +250,10 @@ module host_model
   endfunction
 
   function automatic void send_message(bit with_data, int dws, int unsigned seed);
-    queue(make_message(with_data, HOST_ID, 8'h7E, dws, seed));
+    Tlp t;
+    t = make_message(with_data, HOST_ID, 8'h7E, dws, seed);
+    vary(t);
+    queue(t);
   endfunction
 
   function automatic void send_unknown(int unsigned seed);
@@ -291,11 +343,11 @@ module host_model
   endfunction
 
   // Received TLP on tx_
-  function automatic void take_tx(Tlp t, realtime first, bit credit);
+  function automatic void take_tx(Tlp t, realtime first, bit credit, bit steady);
     HostReq r;
     if (trace)
       $display("%0.3f ns: tx %s", first, t.describe());
-    model.tx_tlp(t, first, credit);
+    model.tx_tlp(t, first, credit, steady);
     tx_received++;
     last_tx_time = first;
     case (t.kind())
@@ -317,13 +369,14 @@ module host_model
         end
       end
       KIND_COMPLETION: begin
-        if (t.cpl_requester_id() != HOST_ID) begin
-          fail(first, $sformatf("tx_ completion for requester %04h", t.cpl_requester_id()));
-          return;
-        end
         r = outstanding[t.cpl_tag()];
         if (r == null) begin
           fail(first, $sformatf("tx_ completion with no request outstanding: %s", t.describe()));
+          return;
+        end
+        if (t.cpl_requester_id() != r.request.requester_id()) begin
+          fail(first, $sformatf("tx_ completion for requester %04h, request from %04h: %s", t.cpl_requester_id(),
+                                r.request.requester_id(), t.describe()));
           return;
         end
         if (t.status() == CPL_CRS || t.status() == CPL_CA) begin
@@ -368,6 +421,13 @@ module host_model
     outstanding[tag] = null;
     live_requests--;
     requests_done++;
+  endfunction
+
+  function automatic bit request_dw0(bit [31:0] dw0);
+    Tlp t;
+    t = new();
+    t.hdr[0] = dw0;
+    return t.kind() == KIND_NONPOSTED;
   endfunction
 
   // Clocked behaviour
@@ -457,6 +517,7 @@ module host_model
           tx_in_tlp = 1;
           tx_first_time = now;
           tx_first_credit = tx_np_credit;
+          tx_first_steady = np_credit_steady >= NP_STEADY_CYCLES && np_credit_beats >= NP_STEADY_BEATS;
           tx_beat_count = 0;
           tx_first_beats++;
         end
@@ -490,10 +551,20 @@ module host_model
             fail(now, $sformatf("tx_ TLP of %0d DWs, header says %0d: %s", rx_dws.size(), t.total_dws(),
                                 t.describe()));
           else
-            take_tx(t, tx_first_time, tx_first_credit);
+            take_tx(t, tx_first_time, tx_first_credit, tx_first_steady);
         end
       end
     end
+
+    // A request whose first beat starts here restarts the count, as tx_np_credit follows it
+    if (!lrst_n || !tx_np_credit || tx_tvalid && tx_tready && !tx_in_tlp_before && request_dw0(tx_tdata[31:0])) begin
+      np_credit_steady <= 0;
+      np_credit_beats <= 0;
+    end else begin
+      np_credit_steady <= np_credit_steady + 1;
+      np_credit_beats <= np_credit_beats + int'(tx_tvalid && tx_tready);
+    end
+    tx_in_tlp_before <= tx_in_tlp;
 
     // tx_tready and tx_np_credit for the next cycle
     tx_tready <= !tx_hold && ($urandom_range(99) < tx_ready_pct);

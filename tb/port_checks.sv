@@ -5,6 +5,7 @@ module port_checks
   import sra_pkg::*;
   import sra_tlp_pkg::*;
 (
+  input logic                 test_mode,
   input logic                 lclk,
   input logic                 eclk,
   input logic                 rclk,
@@ -45,21 +46,22 @@ module port_checks
   int r_low = 0;
   int r_high = 0;
 
+  // In test modes the domains run on tclk and capture pulses, so the counts start again after
   always @(posedge lclk) begin
-    l_low <= lrst_n ? 0 : l_low + 1;
-    l_high <= lrst_n ? l_high + 1 : 0;
+    l_low <= lrst_n || test_mode ? 0 : l_low + 1;
+    l_high <= lrst_n && !test_mode ? l_high + 1 : 0;
   end
 
   always @(posedge eclk) begin
-    e_low <= erst_n ? 0 : e_low + 1;
-    e_high <= erst_n ? e_high + 1 : 0;
-    el_low <= lrst_n ? 0 : el_low + 1;
-    el_high <= lrst_n ? el_high + 1 : 0;
+    e_low <= erst_n || test_mode ? 0 : e_low + 1;
+    e_high <= erst_n && !test_mode ? e_high + 1 : 0;
+    el_low <= lrst_n || test_mode ? 0 : el_low + 1;
+    el_high <= lrst_n && !test_mode ? el_high + 1 : 0;
   end
 
   always @(posedge rclk) begin
-    r_low <= rrst_n ? 0 : r_low + 1;
-    r_high <= rrst_n ? r_high + 1 : 0;
+    r_low <= rrst_n || test_mode ? 0 : r_low + 1;
+    r_high <= rrst_n && !test_mode ? r_high + 1 : 0;
   end
 
   // rx_ takes every beat out of reset and none in it
@@ -71,11 +73,11 @@ module port_checks
   // tx_ is an AXI4-Stream source that never pauses within a TLP
   tx_valid_in_reset: assert property (@(posedge lclk) l_low >= 2 |-> !tx_tvalid)
     else fail($realtime, "tx_tvalid not low while lrst_n is asserted");
-  tx_hold: assert property (@(posedge lclk) disable iff (!lrst_n)
+  tx_hold: assert property (@(posedge lclk) disable iff (!lrst_n || test_mode)
                             tx_tvalid && !tx_tready |=> tx_tvalid && $stable(tx_tdata) && $stable(tx_tkeep) &&
                             $stable(tx_tlast))
     else fail($realtime, "tx_ beat changed or withdrawn before it was taken");
-  tx_no_gap: assert property (@(posedge lclk) disable iff (!lrst_n)
+  tx_no_gap: assert property (@(posedge lclk) disable iff (!lrst_n || test_mode)
                               tx_tvalid && tx_tready && !tx_tlast |=> tx_tvalid)
     else fail($realtime, "tx_tvalid withdrawn within a TLP");
   tx_known: assert property (@(posedge lclk) l_high >= 4 |-> !$isunknown({tx_tvalid, rx_tready}))
@@ -90,7 +92,7 @@ module port_checks
     else fail($realtime, "fc_ outputs unknown out of reset");
 
   // emu_dn_ is an AXI4-Stream source
-  dn_hold: assert property (@(posedge eclk) disable iff (!erst_n || !lrst_n)
+  dn_hold: assert property (@(posedge eclk) disable iff (!erst_n || !lrst_n || test_mode)
                             emu_dn_tvalid && !emu_dn_tready |=> emu_dn_tvalid && $stable(emu_dn_tdata) &&
                             $stable(emu_dn_tkeep) && $stable(emu_dn_tlast) && $stable(emu_dn_tuser))
     else fail($realtime, "emu_dn_ beat changed or withdrawn before it was taken");

@@ -115,6 +115,8 @@ module ring_master
           fail(now, $sformatf("ring flit %h from nowhere", ring_out_data));
         end else if (kind == RING_EVENT) begin
           events++;
+          if ($test$plusargs("trace"))
+            $display("%0.3f ns: ring event %0d entry %0d", now, ring_out_data[41:32], ring_out_data[5:0]);
           model.ring_event(ring_out_data[41:32], ring_out_data[31:0], now);
         end else if (req_pending && req_sent && ring_out_data[41:32] == req_addr) begin
           if (req_write && ring_out_data[31:0] != req_wdata)

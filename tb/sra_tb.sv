@@ -68,6 +68,9 @@ module sra_tb;
   logic                   ring_in_valid;
   logic [RING_W-1:0]      ring_out_data;
   logic                   ring_out_valid;
+  logic                   test_mode = 0;
+  logic                   scan_en = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   sra dut (
@@ -114,15 +117,15 @@ module sra_tb;
     .ring_out_data     (ring_out_data),
     .ring_out_valid    (ring_out_valid),
     .tclk              (tclk),
-    .test_mode         (1'b0),
-    .scan_en           (1'b0),
-    .scan_in           ('0),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
     .scan_out          (scan_out)
   );
 
   host_model u_host (
     .lclk         (lclk),
-    .lrst_n       (lrst_n),
+    .lrst_n       (lrst_n && !test_mode),
     .rx_tdata     (rx_tdata),
     .rx_tkeep     (rx_tkeep),
     .rx_tuser     (rx_tuser),
@@ -173,6 +176,7 @@ module sra_tb;
   );
 
   port_checks u_checks (
+    .test_mode         (test_mode),
     .lclk              (lclk),
     .eclk              (eclk),
     .rclk              (rclk),
@@ -364,7 +368,7 @@ module sra_tb;
     else if (pick < 81)
       u_host.send_io($urandom_range(1), addr[31:0]);
     else if (pick < 85)
-      u_host.send_fetch_add(addr[31:0]);
+      u_host.send_atomic(addr[31:0]);
     else if (pick < 90)
       u_host.send_message($urandom_range(1), 1 + $urandom_range(15), n);
     else
@@ -388,6 +392,143 @@ module sra_tb;
       return 0;
     return int'((num * 100 + den / 2) / den);
   endfunction
+
+  // Rising edges of the functional clocks
+  realtime l_rise_ns = 0.0;
+  realtime e_rise_ns = 0.0;
+
+  always @(posedge lclk)
+    l_rise_ns = $realtime;
+
+  always @(posedge eclk)
+    e_rise_ns = $realtime;
+
+  // Test modes
+  // Ten bits in the order they are shifted in, which is bit 0 of the eclk OCC's pattern first
+  function automatic bit [9:0] occ_bits(bit l_enable, bit [3:0] l_pattern, bit e_enable, bit [3:0] e_pattern);
+    return {l_enable, l_pattern, e_enable, e_pattern};
+  endfunction
+
+  // Shift a setting into the OCC control chain while the previous one comes out, on a 10 ns tclk
+  task automatic occ_shift(bit [9:0] bits_in, output bit [9:0] bits_out);
+    scan_en = 1;
+    for (int i = 0; i < 10; i++) begin
+      scan_in[OCC_CHAIN] = bits_in[i];
+      #1.0;
+      bits_out[i] = scan_out[OCC_CHAIN];
+      #4.0 tclk = 1;
+      #5.0 tclk = 0;
+    end
+    scan_in[OCC_CHAIN] = 0;
+  endtask
+
+  function automatic logic [299:0] lclk_ports();
+    return {rx_tready, tx_tvalid, tx_tlast, tx_tkeep, tx_tdata[255:0], fc_ph_inc, fc_pd_inc, fc_nph_inc, fc_npd_inc};
+  endfunction
+
+  function automatic logic [199:0] eclk_ports();
+    return {emu_dn_tvalid, emu_dn_tlast, emu_dn_tkeep, emu_dn_tuser, emu_dn_tdata, emu_dn_ack, emu_dn_cplh_limit,
+            emu_dn_cpld_limit, emu_up_tready};
+  endfunction
+
+  // Port registers of one domain over edges 1 to 10 after the fall of scan_en: they may change
+  // only on the edge of a programmed pulse. Returns the edge on which rx_tready or emu_up_tready
+  // first rose, or 0.
+  task automatic capture_watch(bit lclk_side, bit [3:0] pattern, output int rose);
+    logic [299:0] last;
+    logic [299:0] now;
+    logic ready_last;
+    logic ready_now;
+    rose = 0;
+    last = lclk_side ? lclk_ports() : 300'(eclk_ports());
+    ready_last = lclk_side ? rx_tready : emu_up_tready;
+    for (int k = 1; k <= 10; k++) begin
+      if (lclk_side)
+        @(posedge lclk);
+      else
+        @(posedge eclk);
+      #0.2;
+      now = lclk_side ? lclk_ports() : 300'(eclk_ports());
+      ready_now = lclk_side ? rx_tready : emu_up_tready;
+      if (now !== last && !(k >= 4 && k <= 7 && pattern[k-4]))
+        fail($realtime, $sformatf("%s port registers changed on capture edge %0d, pattern %b",
+                                  lclk_side ? "lclk" : "eclk", k, pattern));
+      if (ready_now === 1'b1 && ready_last !== 1'b1 && rose == 0)
+        rose = k;
+      last = now;
+      ready_last = ready_now;
+    end
+  endtask
+
+  // One capture window; scan_en rises again after edge 10 of both clocks
+  task automatic capture(bit [3:0] l_pattern, bit [3:0] e_pattern, output int l_rose, output int e_rose);
+    scan_en = 0;
+    fork
+      capture_watch(1, l_pattern, l_rose);
+      capture_watch(0, e_pattern, e_rose);
+    join
+    #0.3;
+    scan_en = 1;
+    wait_ns(8.0);
+  endtask
+
+  // Capture pulses seen at the port registers. Each setting is shifted in, a window with
+  // lrst_n and erst_n low resets what its pulses reach, and windows with both high let the
+  // domains run one pulse at a time: rx_tready rises on the first lclk pulse, emu_up_tready
+  // once the restart of both domains has passed through the FIFOs. The port registers of a
+  // disabled OCC's domain must not change at all.
+  task automatic run_test_modes();
+    bit [9:0] settings[3];
+    bit [9:0] shifted;
+    int l_rose;
+    int e_rose;
+    int e_open;
+    settings[0] = occ_bits(1, 4'b0110, 1, 4'b0100);
+    settings[1] = occ_bits(1, 4'b1001, 1, 4'b1011);
+    settings[2] = occ_bits(0, 4'b1111, 1, 4'b0001);
+    test_mode = 1;
+    u_emu.dn_halt = 1;
+    for (int s = 0; s < 3; s++) begin
+      bit [3:0] l_pattern;
+      bit [3:0] e_pattern;
+      l_pattern = settings[s][9] ? settings[s][8:5] : 4'b0000;
+      e_pattern = settings[s][4] ? settings[s][3:0] : 4'b0000;
+      lrst_n = 0;
+      erst_n = 0;
+      occ_shift(settings[s], shifted);
+      if (s > 0 && shifted != settings[s-1])
+        fail($realtime, $sformatf("OCC control chain gave %b, %b was shifted in", shifted, settings[s-1]));
+      capture(l_pattern, e_pattern, l_rose, e_rose);
+      if (l_pattern != 0 && (rx_tready !== 1'b0 || tx_tvalid !== 1'b0))
+        fail($realtime, "lclk pulse with lrst_n low did not reset the port registers");
+      if (e_pattern != 0 && (emu_dn_tvalid !== 1'b0 || emu_up_tready !== 1'b0))
+        fail($realtime, "eclk pulse with erst_n low did not reset the port registers");
+      // A domain whose OCC passes no pulse keeps what the shift left in its registers, so it
+      // stays in reset, where the host and emulator models ignore its ports
+      lrst_n = l_pattern != 0;
+      erst_n = e_pattern != 0;
+      e_open = 0;
+      for (int round = 0; round < 24 && e_open == 0; round++) begin
+        capture(l_pattern, e_pattern, l_rose, e_rose);
+        if (round == 0 && l_pattern != 0 && l_rose != 4 + $clog2(l_pattern & -l_pattern))
+          fail($realtime, $sformatf("rx_tready rose on capture edge %0d, pattern %b", l_rose, l_pattern));
+        if (e_rose != 0)
+          e_open = round + 1;
+      end
+      if (e_pattern != 0 && l_pattern != 0 && e_open == 0)
+        fail($realtime, $sformatf("emu_up_tready still low after 24 capture windows, patterns %b and %b",
+                                  l_pattern, e_pattern));
+      $display("test modes: setting %b, emu_up_tready rose in window %0d", settings[s], e_open);
+    end
+    lrst_n = 0;
+    erst_n = 0;
+    scan_en = 0;
+    #1.0;
+    test_mode = 0;
+    u_emu.dn_halt = 0;
+    wait_ns(20.0);
+    model = new();
+  endtask
 
   // Runs
   task automatic run_workload();
@@ -600,6 +741,21 @@ module sra_tb;
     drain();
     if (u_host.ca_received == 0)
       fail($realtime, "no request was answered with Completer Abort after erst_n");
+
+    // Resets while requests with data are being written toward the emulator, so that some of
+    // their data slots are read again after the restart
+    u_emu.dn_ready_pct = 100;
+    for (int r = 0; r < 16; r++) begin
+      for (int i = 0; i < 10; i++) begin
+        u_host.send_atomic(32'h1_E000 + 64 * i);
+        if (i % 3 == 0)
+          u_host.send_write(i % 2, 64'h1_F000 + 256 * i, 4 + $urandom_range(60), 1200 + 10 * r + i);
+      end
+      wait_ns(15.0 + $urandom_range(40));
+      pulse_erst(8.0);
+      wait_link();
+    end
+    drain();
   endtask
 
   task automatic run_erst_full_tracker();
@@ -629,6 +785,40 @@ module sra_tb;
     drain();
     if (u_host.requests_done != done + NP_ENTRIES)
       fail($realtime, $sformatf("%0d of %0d reads after erst_n completed", u_host.requests_done - done, NP_ENTRIES));
+
+    // An erst_n pulse of 0.3 ns that no clock edge falls into still resets the eclk domain,
+    // which stays in reset for two eclk cycles after the port rises
+    begin
+      realtime next_l;
+      realtime next_e;
+      int unsigned messages;
+      messages = model.dn_messages;
+      u_emu.answer_on = 0;
+      for (int i = 0; i < NP_ENTRIES; i++)
+        u_host.send_read(i % 2, 64'h3_8000 + 64 * i, 4);
+      t0 = $realtime;
+      while (model.dn_messages < messages + NP_ENTRIES && $realtime < t0 + 5000.0)
+        @(posedge eclk);
+      wait_ns(50.0);
+      forever begin
+        @(posedge eclk);
+        #0.05;
+        next_l = l_rise_ns + 0.941;
+        next_e = e_rise_ns + 1.25;
+        if (next_l - $realtime > 0.4 && next_e - $realtime > 0.4)
+          break;
+      end
+      erst_n = 0;
+      model.erst_assert($realtime);
+      #0.3;
+      erst_n = 1;
+      done = u_host.ca_received;
+      wait_link();
+      u_emu.answer_on = 1;
+      drain();
+      if (u_host.ca_received == done)
+        fail($realtime, "no Completer Abort after a short erst_n pulse");
+    end
   endtask
 
   task automatic run_rrst_traffic();
@@ -690,6 +880,27 @@ module sra_tb;
     u_ring.read(10'(REG_LIVE_ENTRIES), live);
     if (live != 0)
       fail($realtime, $sformatf("LIVE_ENTRIES %0d after the retries", live));
+
+    // Requests with data wait behind writes that fill the way to the halted emulator. Two
+    // configuration writes among them expire and free their NP slots out of order, so that
+    // a later 8 DW CAS gets two slots in the same data store macro.
+    u_host.crs_retries = 0;
+    u_emu.dn_halt = 1;
+    for (int i = 0; i < 6; i++)
+      u_host.send_write(i % 2, 64'h5_1000 + 512 * i, 128, 2300 + i);
+    wait_ns(200.0);
+    for (int i = 0; i < 6; i++) begin
+      if (i % 4 == 0)
+        u_host.send_config(1, 16'(16'h0200 + i), 10'(i));
+      else
+        u_host.send_io(1, 32'h5_2000 + 16 * i);
+    end
+    wait_ns(400.0);
+    for (int i = 0; i < 3; i++)
+      u_host.send_atomic_length(FT_CAS3, 32'h5_3000 + 64 * i, 8);
+    wait_ns(100.0);
+    u_emu.dn_halt = 0;
+    drain();
   endtask
 
   task automatic run_upstream_errors();
@@ -800,6 +1011,84 @@ module sra_tb;
     drain();
     if (u_emu.own_reads_done != 1)
       fail($realtime, "emulator read did not complete after tx_np_credit rose");
+
+    // Sixteen requests fill the emulator's share of the buffer, each behind a write, while
+    // tx_np_credit is low and tx_ is held. Once the credit is back, each request must leave
+    // before the writes that came after it.
+    u_host.np_credit = 0;
+    u_host.tx_hold = 1;
+    for (int i = 0; i < 16; i++) begin
+      u_emu.queue_write(i % 2, 64'h8_4000 + 256 * i, 4 + i, 1950 + i);
+      u_emu.queue_read(i % 2, 64'h8_8000 + 256 * i, 1 + i % 4);
+    end
+    for (int i = 0; i < 4; i++)
+      u_emu.queue_write(i % 2, 64'h8_C000 + 256 * i, 8, 1970 + i);
+    t0 = $realtime;
+    while (u_emu.own_q.size() > 0 && $realtime < t0 + 5000.0)
+      @(posedge eclk);
+    wait_ns(300.0);
+    u_host.np_credit = 1;
+    wait_ns(50.0);
+    u_host.tx_hold = 0;
+    drain();
+    if (u_emu.own_reads_done != 17)
+      fail($realtime, $sformatf("%0d emulator reads completed, expected 17", u_emu.own_reads_done));
+
+    // One request at a time behind writes that wait for the output stage, so that every place
+    // of the request ring in turn holds a request that must not pass them
+    for (int r = 0; r < 16; r++) begin
+      u_host.tx_hold = 1;
+      for (int i = 0; i < 4; i++)
+        u_emu.queue_write(i % 2, 64'h8_E000 + 256 * i, 32, 2000 + 4 * r + i);
+      u_emu.queue_read(r % 2, 64'h8_F000 + 64 * r, 2);
+      t0 = $realtime;
+      while (u_emu.own_q.size() > 0 && $realtime < t0 + 2000.0)
+        @(posedge eclk);
+      wait_ns(100.0);
+      u_host.tx_hold = 0;
+      drain();
+    end
+    if (u_emu.own_reads_done != 33)
+      fail($realtime, $sformatf("%0d emulator reads completed, expected 33", u_emu.own_reads_done));
+  endtask
+
+  // Every entry reaches the warning threshold at once and is answered well after it, so
+  // every request raises an event, though most wait at the ring until after their entries
+  // retire. This is not one of the bench's runs.
+  task automatic run_event_burst();
+    realtime t0;
+    set_timers(15, 0, 12);
+    begin
+      int unsigned events_before;
+      u_ring.write(10'(REG_L_HOLDOFF), 2);
+      events_before = u_ring.events;
+      u_emu.answer_min_ns = 450;
+      u_emu.answer_max_ns = 470;
+      for (int i = 0; i < NP_ENTRIES; i++)
+        u_host.send_read(i % 2, 64'hA_8000 + 64 * i, 1);
+      t0 = $realtime;
+      while (u_host.live_requests > 0 && $realtime < t0 + 5000.0)
+        @(posedge lclk);
+      wait_ns(3000.0);
+      if (u_ring.events != events_before + NP_ENTRIES)
+        fail($realtime, $sformatf("%0d near-timeout events for %0d requests held past the threshold",
+                                  u_ring.events - events_before, NP_ENTRIES));
+      drain();
+      u_emu.answer_min_ns = 5;
+      u_emu.answer_max_ns = 10;
+    end
+
+  endtask
+
+  // A request with 5 DW of payload, which fills one beat and two NP slots, right after another
+  // request. This is not one of the bench's runs.
+  task automatic run_np_odd_length();
+    set_timers(31, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      u_host.send_read(0, 64'hB_0000 + 64 * i, 4);
+      u_host.send_atomic_length(FT_FETCHADD3, 32'hB_1000 + 64 * i, 5 + i % 3);
+    end
+    drain();
   endtask
 
   task automatic run_lrst_from_idle();
@@ -842,6 +1131,27 @@ module sra_tb;
     u_host.send_read(0, 64'hA_6000, 8);
     drain();
 
+    // Two reads reach the threshold together, so the second event waits while the ring sends
+    // the first, and both are answered around then. The lclk core must not stop before the
+    // waiting event has left, since nothing else would wake it. Answer times step across the
+    // window, and with the adapter idle afterwards every required event must have arrived.
+    u_ring.write(10'(REG_L_HOLDOFF), 2);
+    for (int d = 0; d < 16; d++) begin
+      u_emu.answer_min_ns = 100 + 8 * d;
+      u_emu.answer_max_ns = 100 + 8 * d;
+      u_host.send_read(0, 64'hA_8000 + 128 * d, 1);
+      u_host.send_read(1, 64'hA_8040 + 128 * d, 1);
+      t0 = $realtime;
+      while (u_host.live_requests > 0 && $realtime < t0 + 3000.0)
+        @(posedge lclk);
+      wait_ns(400.0);
+      model.check_warnings($realtime);
+    end
+    u_emu.answer_min_ns = 5;
+    u_emu.answer_max_ns = 10;
+    u_ring.write(10'(REG_L_HOLDOFF), 16);
+    drain();
+
     // Register rules: width, read-only and unmapped addresses
     u_ring.write(10'(REG_RETRY_WINDOW), 32'hFFFF_FFFF);
     u_ring.write(10'(REG_RX_DROPS), 32'h1234);
@@ -852,8 +1162,8 @@ module sra_tb;
     u_ring.check(10'h007);
     u_ring.write(10'(REG_RETRY_WINDOW), 0);
     u_ring.write(10'(REG_WARN_THRESHOLD), 0);
-    if (u_ring.events != 2)
-      fail($realtime, $sformatf("%0d near-timeout events, expected 2", u_ring.events));
+    if (u_ring.events < 2)
+      fail($realtime, $sformatf("%0d near-timeout events, expected at least 2", u_ring.events));
   endtask
 
   // Main sequence
@@ -864,6 +1174,8 @@ module sra_tb;
     void'($urandom(seed));
     $display("run %s, seed %0d", test_name, seed);
 
+    if (test_name == "lrst_from_idle")
+      run_test_modes();
     #20.3 rrst_n = 1;
     #4.1 erst_n = 1;
     #3.7 lrst_n = 1;
@@ -882,6 +1194,8 @@ module sra_tb;
       "np_head_blocked": run_np_head_blocked();
       "lrst_from_idle": run_lrst_from_idle();
       "drops_and_warnings": run_drops_and_warnings();
+      "np_odd_length": run_np_odd_length();
+      "event_burst": run_event_burst();
       default: fail($realtime, {"unknown test ", test_name});
     endcase
 
