@@ -4,12 +4,16 @@ export DESIGN_NAME = sra
 export DESIGN_NICKNAME = sra
 export PLATFORM = asap7
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
-export SDC_FILE = $(PROJECT)/constraints/func.sdc
+export SDC_FILE = $(PROJECT)/constraints/flow.sdc
 export PROJECT
 
 # Libraries
-# Timing and repair at the slow corner. The SRAM views are typical only.
+# Timing and repair at the slow and fast corners. The SRAM views are typical
+# only, so both corners read the same one.
 export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
                          $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
@@ -37,7 +41,6 @@ export DIE_AREA = 0 0 157.086 234.63
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl
-export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/layer_rc.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -55,3 +58,5 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/place_post.tcl
 export POST_RESIZE_TCL = $(PROJECT)/flow/place_repair.tcl
 export SKIP_REPORT_METRICS = 1
+
+include $(PROJECT)/flow/route.mk

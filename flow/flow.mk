@@ -11,8 +11,11 @@ FLOW_GIVEN = -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULT
 
 # Stages whose hook scripts are newer than their database are run again
 FLOW_HOOKS = 2_1_floorplan:flow/config.mk 2_1_floorplan:flow/derate.tcl 2_1_floorplan:flow/scan_swap.tcl \
+  2_2_floorplan_macro:flow/macros.tcl 2_3_floorplan_tapcell:flow/tapcell.tcl 2_4_floorplan_pdn:flow/pdn.tcl \
   3_1_place_gp_skip_io:flow/scan_stitch.tcl 3_1_place_gp_skip_io:flow/scan_trace.tcl \
-  3_2_place_iop:flow/pins.tcl 3_3_place_gp:flow/place_post.tcl 3_4_place_resized:flow/place_repair.tcl
+  3_2_place_iop:flow/pins.tcl 3_3_place_gp:flow/place_post.tcl 3_4_place_resized:flow/place_repair.tcl \
+  4_1_cts:flow/route.mk 4_1_cts:flow/cts_pre.tcl 4_1_cts:flow/cts_post.tcl \
+  5_1_grt:flow/route_pre.tcl 6_1_fill:flow/final_pre.tcl
 flow_stale = for pair in $(FLOW_HOOKS); do \
   odb=$(FLOW_RESULTS)/$${pair%%:*}.odb; script=$${pair\#*:}; \
   if [ -f $$odb ] && [ $$script -nt $$odb ]; then rm -f $$odb; fi; done
@@ -25,7 +28,8 @@ synth: $(SYNTH_DIR)/sra.v
 SYNTH_LIST = $(SYNTH_DIR)/sources.txt
 $(shell mkdir -p $(SYNTH_DIR); echo '$(RTL_FILES)' | cmp -s - $(SYNTH_LIST) || echo '$(RTL_FILES)' > $(SYNTH_LIST))
 
-$(SYNTH_DIR)/sra.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(SYNTH_LIST)
+# Synthesis reads the functional constraints, not the layout's
+$(SYNTH_DIR)/sra.v: $(RTL_FILES) $(filter-out constraints/flow.sdc,$(SDC_FILES)) tools/synth.tcl $(SYNTH_LIST)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/sra.v
 	$(SYNTHESIZE) $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -A8 '^cells ' $(SYNTH_DIR)/synth.log
@@ -38,7 +42,7 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/sra.v
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(SDC_FILES)
 	mkdir -p $(FLOW_RESULTS)
-	cp constraints/func.sdc $@
+	cp constraints/flow.sdc $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -98,3 +102,83 @@ flow-ci: place-sdc place-check place-equiv place-early
 # Constraints that the synthesis or the layout tool could not apply
 place-sdc: place
 	! grep -H -E 'SDC-002|STA-[0-9]+.*not found' $(SYNTH_DIR)/synth.log $(FLOW_WORK)/logs/asap7/sra/base/1_synth.log
+
+# Clock tree, routing and the final layout
+FINAL_DIR = $(BUILD)/final
+CTS_DIR = $(BUILD)/flow/cts
+
+.PHONY: cts cts-def cts-check stage-report grt route final final-equiv final-image signoff-timing signoff
+
+cts: place
+	@$(flow_stale)
+	$(PNR_FLOW) $(FLOW_GIVEN) cts
+
+cts-def: cts
+	mkdir -p $(CTS_DIR)
+	FLOW_DB=$(FLOW_RESULTS)/4_cts.odb FLOW_DEF=$(CTS_DIR)/sra.def \
+	  $(PNR_SCRIPT) flow/write_def.tcl > $(CTS_DIR)/write_def.log 2>&1
+
+# Insertion delay and skew of the built trees at SS, estimated at M5's resistance
+cts-check: cts-def
+	$(MAKE) --no-print-directory clock-check CLOCK_DB=$(CTS_DIR)/sra.def
+
+# Setup and hold of a saved stage at both corners (STAGE=4_cts, 5_1_grt)
+STAGE ?= 5_1_grt
+stage-report:
+	FLOW_STAGE=$(STAGE) $(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_stage.tcl
+
+# Routing starts only on a tree within the insertion and skew limits
+grt: cts-check
+	@$(flow_stale)
+	$(PNR_FLOW) $(FLOW_GIVEN) grt
+
+route: grt
+	@$(flow_stale)
+	$(PNR_FLOW) $(FLOW_GIVEN) route
+
+# The final DEF and database are written before extraction, which drops the
+# router's patches
+final: route
+	@$(flow_stale)
+	$(PNR_FLOW) $(FLOW_GIVEN) finish
+	mkdir -p $(FINAL_DIR)
+	cp $(FLOW_RESULTS)/6_final.def $(FINAL_DIR)/sra.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FINAL_DIR)/sra.gds
+	cp $(FLOW_RESULTS)/6_final.v $(FINAL_DIR)/sra.v
+	cp $(FLOW_RESULTS)/6_final.odb $(FINAL_DIR)/sra.odb
+
+# The final netlist against the RTL, in functional mode
+final-equiv: final
+	rm -rf $(BUILD)/flow/eq-final
+	mkdir -p $(BUILD)/flow/eq-final/net
+	cp -r $(SYNTH_DIR)/stages $(BUILD)/flow/eq-final/stages
+	sed -e '1,/);/{s/scan_out, *//;s/, *scan_out)/)/}' -e 's/^ *output \[32:0\] scan_out;/ wire [32:0] scan_out;/' \
+	  $(FINAL_DIR)/sra.v > $(BUILD)/flow/eq-final/net/sra.v
+	$(call equivalence,$(BUILD)/flow/eq-final)
+
+final-image: final
+	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(FINAL_DIR)/sra.def > $(FINAL_DIR)/cells.def
+	FLOW_HOME=$(FLOW_HOME) FLOW_DEF=$(FINAL_DIR)/cells.def FLOW_IMAGE=$(FINAL_DIR)/sra.png \
+	  $(OPENROAD_SCRIPT) flow/image.tcl > $(FINAL_DIR)/image.log 2>&1
+
+# Timing, slew and clock checks of the sign-off command alone, between layouts
+signoff-timing: final
+	signoff run signoff/sra.toml --only slack,electrical,clocks --out $(BUILD)/signoff/be-timing -j 8
+
+# Every stage from the RTL to the GDS, the sign-off command, and the project's
+# own checks of the targets and test modes. Each check runs even when an
+# earlier one fails, and the target fails if any did. The clock check reads
+# the slow corner's parasitics that the sign-off command extracted.
+SIGNOFF_CHECKS = clock-check slvt-check util-check idle-power occ-netlist-sim scan-sim four-state
+SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
+
+signoff: final
+	mkdir -p $(BUILD)/signoff
+	rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/sra.toml --out $(BUILD)/signoff/full -j 8 || echo "signoff run" >> $(SIGNOFF_FAILED)
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CLOCK_SPEF=$(BUILD)/signoff/full/parasitics/SS.spef \
+	    SCAN_NETLIST=$(FINAL_DIR)/sra.v OCC_NETLIST=$(FINAL_DIR)/sra.v || echo $$check >> $(SIGNOFF_FAILED); \
+	done
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: every check passed"

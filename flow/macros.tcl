@@ -43,7 +43,10 @@ set x [expr {$core_left + $west_band}]
 put_macro u_ds0 $x $core_bottom MY
 set x [expr {$x + $ram_width + $channel}]
 put_macro u_ds1 $x $core_bottom R0
-set x [expr {$x + $ram_width}]
+# The supply pins of u_ds1 reach its east edge on M4, so the back of u_ds2
+# keeps 0.2 um from it. Abutted on the site grid, the two stood 20 nm apart,
+# under the M4 spacing.
+set x [expr {$x + $ram_width + 0.2}]
 put_macro u_ds2 $x $core_bottom MY
 set x [expr {$x + $ram_width + $channel}]
 put_macro u_ds3 $x $core_bottom R0

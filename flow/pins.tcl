@@ -32,4 +32,36 @@ set_io_pin_constraint -pin_names [ports eclk] -region [span right 0.497 0.503]
 set_io_pin_constraint -pin_names [ports emu_up_*] -region [span right 0.51 1.0]
 
 # South: ring, scan and test control, resets, rclk and tclk
-set_io_pin_constraint -pin_names [ports ring_* scan_* test_mode *rst_n rclk tclk] -region bottom:*
+# The data store covers most of the edge and blocks M1 to M4 above it. Pins
+# under it crowded the strip below the macros in global routing, so they
+# stand in the spans that it leaves free: the ring west of u_ds0, and the
+# scan chains, which are numbered from west to east, in the two channels and
+# east of u_ds3.
+set block [ord::get_db_block]
+set store {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {\.u_ds[0-3]\.} [$inst getName]]} {
+    lappend store [list [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] xMax]]]
+  }
+}
+set spans {}
+set from [ord::dbu_to_microns [[$block getDieArea] xMin]]
+foreach macro [lsort -real -index 0 $store] {
+  lassign $macro left right
+  if {$left - $from > 5.0} { lappend spans [format "bottom:%.2f-%.2f" [expr {$from + 1.0}] [expr {$left - 1.0}]] }
+  set from $right
+}
+lappend spans [format "bottom:%.2f-%.2f" [expr {$from + 1.0}] [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] - 1.0}]]
+if {[llength $spans] != 4} { error "expected four free spans on the south edge, found: $spans" }
+lassign $spans west channel_a channel_b east
+
+proc chains {first last} {
+  set names {}
+  for {set k $first} {$k <= $last} {incr k} { lappend names "scan_in\[$k\]" "scan_out\[$k\]" }
+  return $names
+}
+
+set_io_pin_constraint -pin_names [ports ring_* rclk rrst_n] -region $west
+set_io_pin_constraint -pin_names [chains 0 10] -region $channel_a
+set_io_pin_constraint -pin_names [chains 11 21] -region $channel_b
+set_io_pin_constraint -pin_names [concat [chains 22 32] [ports scan_en test_mode tclk lrst_n erst_n]] -region $east

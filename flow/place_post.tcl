@@ -30,7 +30,7 @@ foreach {clock occ} {lclk u_occ_l eclk u_occ_e} {
 
 # Scan buffers that global placement had to keep
 foreach inst [$block getInsts] {
-  if {[regexp {^(scan_en_leaf_|scan_en_trunk_|scan_out_driver_|scan_out_enable)} [$inst getName]]} {
+  if {[regexp {^(scan_en_leaf_|scan_en_trunk_|scan_out_driver_|scan_out_buffer_|scan_out_enable)} [$inst getName]]} {
     $inst setDoNotTouch 0
   }
 }

@@ -116,6 +116,22 @@ set core [$::scan_block getCoreArea]
 $enable_driver setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [$core yMin]
 $enable_driver setPlacementStatus PLACED
 lappend ::scan_buffers $enable_driver
+
+# Each port gate drives its scan output through a buffer of its own, as
+# every switching port has one
+proc port_buffer {driver port_net index x y} {
+  set gated [odb::dbNet_create $::scan_block "scan_out_gated_$index"]
+  [$driver findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $::scan_block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
+  foreach inst [list $driver $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend ::scan_buffers $inst
+  }
+}
+
 set index 0
 set enables {}
 foreach chain $chains {
@@ -139,11 +155,8 @@ foreach chain $chains {
   set driver [odb::dbInst_create $::scan_block $scan_gate "scan_out_driver_$index"]
   [$driver findITerm A] connect [output_net [lindex $order end]]
   [$driver findITerm B] connect $gate_enable
-  [$driver findITerm Y] connect $net
   lassign [centre [lindex $order end]] x y
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
-  lappend ::scan_buffers $driver
+  port_buffer $driver $net $index $x $y
 
   foreach inst $order { lappend enables [$inst findITerm SE] }
   puts [format "scan chain %2d  %s  %5d registers" $index $clock [llength $order]]
@@ -163,10 +176,7 @@ $out connect $net
 set driver [odb::dbInst_create $::scan_block $scan_gate "scan_out_driver_$chain_count"]
 [$driver findITerm A] connect $occ_net
 [$driver findITerm B] connect $gate_enable
-[$driver findITerm Y] connect $net
-$driver setLocation $x $y
-$driver setPlacementStatus PLACED
-lappend ::scan_buffers $driver
+port_buffer $driver $net $chain_count $x $y
 
 # scan_en tree
 # Leaves of 24 enables in chain order, so each leaf serves nearby registers,

@@ -7,3 +7,17 @@ run,date,commit,stage,lclk_wns_ps,eclk_wns_ps,tns_ps,hold_ps,overflow,drc,cells,
 002,2026-12-20,ca938cc,placement,106.1,240.4,0.0,22.2,0.0997,,55186,21245,channel density caps removed
 002,2026-12-20,9796d73,placement,78.8,232.5,0.0,22.2,0.0999,,55019,21229,scan outputs gated by scan_en; new np_tracker (49339 cells synthesized); all three modes meet setup
 002,2026-12-20,9796d73,placement,81.6,229.9,0.0,22.0,0.0999,,55062,21233,OCC gates and muxes moved to the centre of their registers
+003,2026-12-20,21cd9f1,cts,,,,0.9,,,,,flow constraints with test_mode and scan_en free; -179.6 ps on port paths to tclk (eclk to tclk bound)
+003,2026-12-20,21cd9f1,cts,,,0.0,9.4,,,,,port paths to tclk left out; SRAM clock pins on register leaves; lclk insertion 369.1 ps over the cap
+003,2026-12-20,21cd9f1,route,,,,,33,439,,,first route; u_ds1 supply pins 20 nm from u_ds2
+003,2026-12-20,21cd9f1,cts,,,0.0,10.0,,,,,SRAM clock pins on own buffers; port buffers on lclk and eclk; lclk insertion 338.7 ps skew 41.2 ps
+003,2026-12-20,21cd9f1,route,,,,,34,0,,,u_ds2 0.2 um off u_ds1
+003,2026-12-20,21cd9f1,signoff,97.9,,0.0,-22.2,,0,,,whole run on the fourth route; hold in shift on ring ports; reset crossing; gatesim and bench items
+003,2026-12-20,21cd9f1,cts,8.0,159.4,0.0,7.5,,,,21837,south pins in the free spans; global routing reserve 15%; tclk budget on functional ports; scan output buffers
+003,2026-12-20,21cd9f1,grt,37.9,128.2,0.0,10.0,6,,,22042,six gcell edges one track over in the SRAM pin columns (free tracks left)
+003,2026-12-20,21cd9f1,route,,,,,6,0,63405,22042,router and check_drc clean; lclk insertion 316.0 ps skew 37.0 ps and eclk 266.8 ps 34.0 ps extracted; SLVT 2.2%
+003,2026-12-20,21cd9f1,signoff,,,0.0,,,0,,,whole run on the ninth route; slack and electrical pass; equiv against a synthesized netlist older than the RTL
+003,2026-12-20,21cd9f1,cts,44.6,169.2,0.0,10.0,,,,21861,repair keeps the synthesized cones; lclk insertion 338.9 ps skew 39.0 ps and eclk 279.8 ps 20.4 ps estimated
+003,2026-12-20,21cd9f1,grt,39.2,155.6,0.0,10.2,1,,,22027,one gcell edge one track over (free tracks left)
+003,2026-12-20,21cd9f1,route,,,,,1,0,63031,22027,router and check_drc clean; SLVT 3.2%
+003,2026-12-20,21cd9f1,signoff,,,0.0,8.6,1,0,63031,22027,whole run on the last route (--record); worst setup +56.3 ps over all groups; open: reset crossing (RTL) and tclk period in design.json; everything else passes

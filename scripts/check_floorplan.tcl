@@ -200,6 +200,21 @@ proc load_of {net pin} {
   }
   return $found
 }
+# Whether a net reaches a port, directly or through the port's buffers
+proc reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} { return 1 }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      if {[reaches_port [[$inst findITerm Y] getNet] $port]} { return 1 }
+    }
+  }
+  return 0
+}
+
 set chained {}
 set lengths {}
 set domain_lengths {}
@@ -217,9 +232,7 @@ for {set index 0} {$index < 32} {incr index} {
   foreach gate [load_of $net A] {
     foreach iterm [$gate getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach bterm [[$iterm getNet] getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$index\]"} { set ends_right 1 }
-      }
+      if {[reaches_port [$iterm getNet] "scan_out\[$index\]"]} { set ends_right 1 }
     }
   }
   set domains [lsort -unique [lmap inst $order { domain $inst }]]

@@ -34,3 +34,84 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Scan is swapped in after the floorplan and stitched by location after the
+# first global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every register outside the OCCs for its scan twin and stitches 32 chains by location; with scan_en low each register loads D, and the scan outputs, tied low in the RTL, are driven by gates that scan_en holds low"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_tkeep"]
+reason = "the payload length comes from the header's Length field, so the byte enables of the receive stream are not read"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["lrst_n", "erst_n", "rrst_n"]
+reason = "each reset port is asserted asynchronously and released through the two-stage rst_sync of its own domain, whose output every other register of the domain takes as a synchronous reset"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["lrst_n", "erst_n", "rrst_n"]
+reason = "in test mode each rst_sync is bypassed by its port, and the tester changes the resets only while the clocks are stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dn_cdc.rd_gray", "u_dn_cdc.wr_gray", "u_up_cdc.rd_gray", "u_up_cdc.wr_gray"]
+reason = "Gray-coded FIFO pointers, one sync_bit of three stages per bit (g_rd_gray_sync and g_wr_gray_sync in dn_cdc and up_cdc)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dn_cdc.rd_ack", "u_dn_cdc.rd_fresh", "u_dn_cdc.wr_req", "u_up_cdc.rd_ack", "u_up_cdc.rd_fresh", "u_up_cdc.wr_req"]
+reason = "level handshakes of the FIFO flush after a reset of either side, through u_rd_ack_sync, u_rd_fresh_sync and u_wr_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dn_cdc.grant_req", "u_dn_cdc.grant_ack"]
+reason = "request and acknowledge levels of the completion grant handshake, through u_grant_req_sync and u_grant_ack_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lrst_sync.stage", "u_erst_sync.stage"]
+reason = "each domain's view of the other's reset, through u_l_rst_seen_e and u_e_rst_seen_l on the always-on branches"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.l_req_r", "u_ring_node.l_ack_l", "u_ring_node.e_req_r", "u_ring_node.e_ack_e", "u_ring_node.event_req_l", "u_ring_node.event_ack_r"]
+reason = "request and acknowledge levels of the ring node's register access and event handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dn_cdc.words"]
+to = ["u_dn_cdc.dn_rd_*"]
+reason = "FIFO words, written at least three lclk cycles before the synchronized write pointer shows them and held until the read pointer passes them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_up_cdc.words"]
+to = ["u_up_cdc.up_rd_*"]
+reason = "FIFO words, written at least three eclk cycles before the synchronized write pointer shows them and held until the read pointer passes them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dn_cdc.grant_cplh_held", "u_dn_cdc.grant_cpld_held"]
+to = ["u_dn_cdc.emu_dn_cplh_limit", "u_dn_cdc.emu_dn_cpld_limit"]
+reason = "grant counts held from the request until the synchronized acknowledge returns, loaded when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_address", "u_ring_node.req_data", "u_ring_node.req_write", "u_ring_node.l_rdata", "u_ring_node.e_rdata", "u_ring_node.event_entry_l"]
+reason = "ring request and response fields, held from the request level until the synchronized acknowledge returns and loaded when the synchronized request arrives"
+
+[[crossing]]
+scheme = "static"
+modes = ["capture"]
+from = ["u_occ_l.ctrl_enable", "u_occ_l.ctrl_pattern", "u_occ_e.ctrl_enable", "u_occ_e.ctrl_pattern"]
+reason = "the OCC control registers run on tclk and change only in shift, and the pattern is loaded into the pulse logic two edges after the synchronized fall of scan_en"

@@ -1,0 +1,41 @@
+# After the clock tree: SRAM clock pins, constraints with the built tree, repair
+
+# SRAM clock pins
+# Each SRAM gets a buffer of its own beside the leaf buffer of its nearest
+# register, on the same parent net. Its clock pin loads 25 fF, as much as 40
+# register pins, which would slow a shared leaf by some 50 ps.
+set block [ord::get_db_block]
+set index 0
+foreach {macro register} $::sram_clock_leaves {
+  set leaf_buffer [[[[$block findInst $register] findITerm CLK] getNet] getFirstOutput]
+  set parent [[[$leaf_buffer getInst] findITerm A] getNet]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] "sram_clock_buffer_$index"]
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  set clock_pin [[$block findInst $macro] findITerm clk]
+  $clock_pin connect $net
+  lassign [$clock_pin getAvgXY] ok x y
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "$macro clock pin on its own buffer from [$parent getName]"
+  incr index
+}
+
+# The port budgets count from the mean arrival at the registers, which the
+# constraints read from the built tree. The flow's written constraints drop the
+# derates, and the flow constraints bring them back.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew -clock {lclk eclk}
+report_clock_min_period
+report_worst_slack -max
+report_worst_slack -min
