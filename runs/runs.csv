@@ -21,3 +21,4 @@ run,date,commit,stage,lclk_wns_ps,eclk_wns_ps,tns_ps,hold_ps,overflow,drc,cells,
 003,2026-12-20,21cd9f1,grt,39.2,155.6,0.0,10.2,1,,,22027,one gcell edge one track over (free tracks left)
 003,2026-12-20,21cd9f1,route,,,,,1,0,63031,22027,router and check_drc clean; SLVT 3.2%
 003,2026-12-20,21cd9f1,signoff,,,0.0,8.6,1,0,63031,22027,whole run on the last route (--record); worst setup +56.3 ps over all groups; open: reset crossing (RTL) and tclk period in design.json; everything else passes
+004,2026-12-20,3d9bd19,testmode,,,,,,,63031,22027,scan shift through 33 chains and OCC pulses pass on the routed netlist; four-state passes on the RTL
