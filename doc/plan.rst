@@ -546,3 +546,4 @@ Known limitations
 * The tracker builds one local completion every five cycles, so the retirement of all 32 entries after an erst_n reset takes 160 lclk cycles.
 * A non-posted request with 5 to 7 DW of payload behind a 3 DW header arrives in one beat but needs two NP data slots, which the tracker's allocation does not allow. PCIe gives AtomicOps 1, 2, 4 or 8 DW of payload, so no legal request has these lengths, but the interface document accepts them. The bench run np_odd_length shows the fault.
 * A near-timeout event that is still waiting for the ring is dropped when its entry retires, so a burst of requests answered just after the threshold raises fewer events than requests. The bench run event_burst shows the fault.
+* rst_sync asserts its output as soon as the reset port falls, and every other register takes that output as a synchronous reset. The raw reset therefore reaches every register of the domain without a synchronizer, which the sign-off command's reset crossing scheme refuses. A plain flop after the two stages of rst_sync would make assertion synchronous as well, at the cost of one more cycle before a domain leaves reset.
