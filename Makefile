@@ -3,8 +3,10 @@
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all test model synth floorplan place cts route final views signoff ci clean
-all: views
+.PHONY: all ci clean
+# The hand-off views (LEF, Liberty, SPEF) are not built yet; all stops at the
+# routed layout, its netlist and GDS
+all: final
 
 include tools/tools.mk
 include tools/testsim.mk
