@@ -19,6 +19,12 @@ source constraints/resets.sdc
 source constraints/crossings.sdc
 source constraints/test_crossings.sdc
 
+# rclk and tclk at the ring's clock mux
+# test_mode gives the rclk registers one of the two, and no other logic joins
+# them. Without this group the layout would repair hold between the two clocks
+# on paths that cannot exist (some 300 endpoints in the ring node).
+set_clock_groups -logically_exclusive -group [get_clocks rclk] -group [get_clocks tclk]
+
 # Scan ports against the functional clocks
 # The scan inputs move and the scan outputs are read only in shift, when every
 # register runs on tclk, so their paths from and to the functional clocks are

@@ -31,6 +31,9 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+source $::env(PROJECT)/flow/scan_order.tcl
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

@@ -22,3 +22,7 @@ run,date,commit,stage,lclk_wns_ps,eclk_wns_ps,tns_ps,hold_ps,overflow,drc,cells,
 003,2026-12-20,21cd9f1,route,,,,,1,0,63031,22027,router and check_drc clean; SLVT 3.2%
 003,2026-12-20,21cd9f1,signoff,,,0.0,8.6,1,0,63031,22027,whole run on the last route (--record); worst setup +56.3 ps over all groups; open: reset crossing (RTL) and tclk period in design.json; everything else passes
 004,2026-12-20,3d9bd19,testmode,,,,,,,63031,22027,scan shift through 33 chains and OCC pulses pass on the routed netlist; four-state passes on the RTL
+005,2026-12-20,f53ba33,route,,,,,0,0,63039,,flow as committed; 6736 hold buffers; wire 565898 um
+005,2026-12-20,f53ba33,route,,,,,,,,,no hold check at D of lclk and eclk scan flops on tclk; 6467 hold buffers (dropped)
+005,2026-12-20,f53ba33,route,,,,,0,0,61067,,chains reordered by falling tclk arrival after the tree; rclk and tclk exclusive; 3615 hold buffers; wire 668091 um
+005,2026-12-20,f53ba33,route,,,,,0,0,59325,,as above with leaves within 10 ps taken by place (kept); 3869 hold buffers; wire 555774 um; worst setup +60.7 ps after the tree
