@@ -4,9 +4,9 @@ BUILD ?= build
 THREADS ?= 8
 
 .PHONY: all ci clean
-# The hand-off views (LEF, Liberty, SPEF) are not built yet; all stops at the
-# routed layout, its netlist and GDS
-all: final
+# The routed layout with its GDS, and the hand-off views beside it (LEF,
+# Liberty, SPEF and netlist)
+all: views
 
 include tools/tools.mk
 include tools/testsim.mk

@@ -182,3 +182,60 @@ signoff: final
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every check passed"
+
+# Hand-off views of the routed block: abstract, parasitics, a timing model at
+# each corner, and the netlist. VIEWS_FROM names another routed block's folder
+# (sra.odb, sra.v), which is then taken as it stands, without the flow.
+VIEWS_DIR = $(BUILD)/views
+VIEWS_FROM =
+VIEWS_SOURCE = $(or $(VIEWS_FROM),$(FINAL_DIR))
+VIEWS_CORNERS = SS FF TT
+VIEWS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+views_libs = $(foreach vt,R L SL,$(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(VIEWS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
+  $(VIEWS_LIB_DIR)/fakeram_256x128.lib $(VIEWS_LIB_DIR)/fakeram7_64x256.lib
+
+.PHONY: views views-update
+
+views: $(if $(VIEWS_FROM),,final)
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/sra.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sra_$(corner).lib)
+	ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR)/sra.v: $(VIEWS_SOURCE)/sra.v
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# A functional mode without the input drivers, which the timing model would
+# otherwise count into every arc from a port
+$(VIEWS_DIR)/constraints/func.sdc: $(SDC_FILES)
+	rm -rf $(VIEWS_DIR)/constraints
+	mkdir -p $(VIEWS_DIR)/constraints
+	for file in $(SDC_FILES); do \
+	  sed -e '/^set_driving_cell /d' -e 's|^source constraints/|source $(VIEWS_DIR)/constraints/|' \
+	    $$file > $(VIEWS_DIR)/constraints/$$(basename $$file); done
+
+# The writer's version line is dropped from the LEF and Liberty, so that they
+# change only with the layout
+$(VIEWS_DIR)/sra.spef $(VIEWS_DIR)/sra.lef &: $(VIEWS_SOURCE)/sra.odb flow/views_extract.tcl
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DB=$(VIEWS_SOURCE)/sra.odb VIEWS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  VIEWS_SPEF=$(VIEWS_DIR)/sra.spef VIEWS_LEF=$(VIEWS_DIR)/sra.lef \
+	  $(PNR_SCRIPT) flow/views_extract.tcl > $(VIEWS_DIR)/extract.log 2>&1 || { tail -20 $(VIEWS_DIR)/extract.log; exit 1; }
+	sed -i '1{/generated-by/d}' $(VIEWS_DIR)/sra.lef
+
+# One session a corner: with several loaded, every model takes the slow
+# corner's clock to output
+$(VIEWS_DIR)/sra_%.lib: $(VIEWS_DIR)/sra.spef $(VIEWS_DIR)/constraints/func.sdc flow/views_timing.tcl
+	VIEWS_DB=$(VIEWS_SOURCE)/sra.odb VIEWS_LIBS="$(call views_libs,$*)" VIEWS_CORNER=$* \
+	  VIEWS_SDC=$(VIEWS_DIR)/constraints/func.sdc VIEWS_SPEF=$(VIEWS_DIR)/sra.spef VIEWS_LIB=$@ \
+	  $(PNR_SCRIPT) flow/views_timing.tcl > $(VIEWS_DIR)/timing_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/timing_$*.log; exit 1; }
+	sed -i '1{/generated-by/d}' $@
+	grep -E '^worst slack' $(VIEWS_DIR)/timing_$*.log
+
+# The committed copies in views/, which the sign-off command compares with a
+# fresh build
+views-update: views
+	cp $(VIEWS_DIR)/sra.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sra_$(corner).lib) views/
