@@ -1,282 +1,205 @@
 #!/usr/bin/env python3
-"""Idle standard-cell power against the workload's, from the testbench's runs on the final netlist."""
+"""Idle standard-cell power against the workload's, from two power runs of the sign-off command."""
 
 import argparse
+import json
+import math
 import os
 import re
 import shutil
 import signal
 import subprocess
 import sys
-
-NET_LINE = re.compile(r"^(\s*)\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)\s*$")
-DURATION_LINE = re.compile(r"^\(DURATION (\d+)\)\s*$")
-FIGURE_LINE = re.compile(r"^FIGURE (\w+) (-?[0-9.]+)\s*$")
-POWER_LINE = re.compile(r"^power: (\w+) ([0-9.eE+-]+)$")
-ANNOTATION_LINE = re.compile(r"^activity: (\d+) of (\d+) pins annotated$")
-
-# Wraps the bench so that a run can write its activity and stop at a given time. Verilator's SAIF
-# counts from time 0 whenever the dump opens, so every dump opens at 0 and a window is the
-# difference of two dumps that stop at its two ends.
-HARNESS = """`timescale 1ns/1ps
-module power_window;
-  {top} bench ();
-  string saif;
-  real stop_ns;
-  initial begin
-    if ($value$plusargs("power_saif=%s", saif)) begin
-      $dumpfile(saif);
-      $dumpvars(0, bench);
-    end
-    if ($value$plusargs("power_stop_ns=%f", stop_ns)) begin
-      #(stop_ns);
-      $finish;
-    end
-  end
-endmodule
-"""
+import tempfile
+import time
 
 
 class CheckError(Exception):
     pass
 
 
-def run(command, log, timeout, env=None):
-    """Exit status of a command; on a time-out its whole process group is stopped."""
-    with open(log, "w") as out:
+def signoff_power(args, name, out, overrides):
+    """One power-only sign-off run into its own folder; returns its report."""
+    command = ["signoff", "run", args.config, "--only", "power", "-j", str(args.threads),
+               "-D", f"build={args.build}", "--out", out]
+    for entry in overrides:
+        command += ["-D", entry]
+    log = out + ".log"
+    print(f"idle-power: {name}: {' '.join(command)}", flush=True)
+    started = time.monotonic()
+    with open(log, "w") as output:
         try:
-            process = subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT, env=env, start_new_session=True)
+            process = subprocess.Popen(command, stdout=output, stderr=subprocess.STDOUT, start_new_session=True)
         except OSError as error:
-            raise CheckError(f"cannot run {command[0]}: {error}")
+            raise CheckError(f"cannot run signoff: {error}")
         try:
-            return process.wait(timeout=timeout)
+            status = process.wait(timeout=args.timeout)
         except subprocess.TimeoutExpired:
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
-            raise CheckError(f"time-out after {timeout} s: {' '.join(command[:2])}, log {log}")
+            raise CheckError(f"{name} run timed out after {args.timeout} s, log {log}")
+    print(f"idle-power: {name}: {time.monotonic() - started:.0f} s, exit {status}", flush=True)
+
+    # An --only run ends PARTIAL when every check it ran passed
+    with open(log) as output:
+        lines = [line.strip() for line in output if line.strip()]
+    last = lines[-1] if lines else "no output"
+    if status != 0 or not re.match(r"SIGNOFF PARTIAL \S+ \(not signed off\): 1 passed; not run: ", last):
+        raise CheckError(f"{name} run ended with exit {status} and '{last}', log {log}")
+    return os.path.join(out, "report.json")
 
 
-def cell_models(kit_models, lefs, folder):
-    """Kit models of every Vt, with a clock-to-output delay, and empty modules for cells without logic."""
-    os.makedirs(folder, exist_ok=True)
-    sources = sorted(name for name in os.listdir(kit_models) if re.match(r"asap7sc7p5t_\w+_RVT_\w+\.v$", name))
-    if not sources:
-        raise CheckError(f"no kit cell models in {kit_models}")
-    files = []
-    delayed = 0
-    for name in sources:
-        with open(os.path.join(kit_models, name)) as model:
-            text = model.read()
-        # The netlist's clock tree has buffers, so a register with a deeper clock could take its
-        # neighbour's new value on the same edge. A 10 ps output delay keeps the simulation in
-        # order, as hold timing does in silicon.
-        text, count = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", r"\1buf #(0.01) (\2, \3);", text, flags=re.M)
-        delayed += count
-        for vt in ("R", "L", "SL"):
-            copy = os.path.join(folder, name.replace("_RVT_", f"_{vt}VT_"))
-            with open(copy, "w") as out:
-                out.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", text))
-            files.append(copy)
-    if delayed < 20:
-        raise CheckError(f"only {delayed} register outputs found in the kit models, expected the kit's flops")
-    physical = set()
-    for lef in lefs:
-        with open(lef) as view:
-            physical.update(re.findall(r"^MACRO ((?:TAPCELL|FILLER|DECAP)\w*)", view.read(), flags=re.M))
-    empty = os.path.join(folder, "physical.v")
-    with open(empty, "w") as out:
-        for name in sorted(physical):
-            out.write(f"module {name};\nendmodule\n")
-    files.append(empty)
-    return files
+def cell_power(report, name):
+    """Standard-cell power in mW of one report: the total less macros and pads."""
+    try:
+        with open(report) as text:
+            content = json.load(text)
+    except (OSError, ValueError) as error:
+        raise CheckError(f"cannot read the {name} report {report}: {error}")
+    if not isinstance(content, dict):
+        raise CheckError(f"the {name} report {report} is not a JSON object")
+
+    verdict = content.get("verdict")
+    if verdict != "PARTIAL":
+        raise CheckError(f"the {name} report's verdict is {verdict!r}, expected 'PARTIAL'")
+    checks = content.get("checks")
+    power = checks.get("power") if isinstance(checks, dict) else None
+    if not isinstance(power, dict) or power.get("status") != "pass":
+        status = power.get("status") if isinstance(power, dict) else "missing"
+        raise CheckError(f"the {name} report's power check is {status}")
+
+    # The total's item names the run that gave the activity
+    items = [item for item in power.get("items", []) if isinstance(item, dict) and item.get("name") == "total"]
+    found = re.search(r" on the run (\S+), ", items[0].get("text", "")) if len(items) == 1 else None
+    if not found:
+        raise CheckError(f"the {name} report's power check does not name its run")
+    run = found.group(1)
+
+    figures = content.get("figures", {})
+    values = {}
+    for figure in ("power_mw", "macro_power_mw", "pad_power_mw"):
+        value = figures.get(figure, 0.0 if figure == "pad_power_mw" else None)
+        if not isinstance(value, (int, float)) or isinstance(value, bool) or not math.isfinite(value) or value < 0:
+            raise CheckError(f"the {name} report has no usable {figure} ({value!r})")
+        values[figure] = float(value)
+    cells = values["power_mw"] - values["macro_power_mw"] - values["pad_power_mw"]
+    if cells <= 0:
+        raise CheckError(f"{name} standard-cell power is {cells:.4f} mW")
+    return run, cells, values["macro_power_mw"], figures.get("workload_ns")
 
 
-def bench_verdict(log):
-    """The bench's last line of its own is BENCH PASS and nothing failed; returns its figures."""
-    with open(log) as out:
-        lines = out.read().splitlines()
-    own = [line for line in lines if not line.startswith("- ")]
-    failed = [line for line in lines if re.search(r"BENCH FAIL|^ERROR|%Error|Assertion failed", line)]
-    if not own or own[-1].strip() != "BENCH PASS" or failed:
-        reason = failed[0] if failed else (own[-1] if own else "no output")
-        raise CheckError(f"the bench failed on the netlist ({reason}), log {log}")
-    return {m.group(1): float(m.group(2)) for m in map(FIGURE_LINE.match, lines) if m}
+def judge(workload_report, idle_report, idle_run, limit_pct):
+    """Prints the figures and the verdict line; returns True on a pass."""
+    workload_run, workload, workload_macros, workload_ns = cell_power(workload_report, "workload")
+    run, idle, idle_macros, idle_ns = cell_power(idle_report, "idle")
+    if run != idle_run or workload_run == idle_run:
+        raise CheckError(f"the reports are of the runs {workload_run} and {run}, expected a workload and {idle_run}")
+    share = 100.0 * idle / workload
+    print(f"idle-power: run {workload_run} over {workload_ns} ns, run {run} over {idle_ns} ns")
+    print(f"FIGURE workload_cell_power_mw {workload:.4f}")
+    print(f"FIGURE workload_macro_power_mw {workload_macros:.4f}")
+    print(f"FIGURE idle_cell_power_mw {idle:.4f}")
+    print(f"FIGURE idle_macro_power_mw {idle_macros:.4f}")
+    print(f"FIGURE idle_power_pct {share:.2f}")
+    passed = share <= limit_pct
+    print(f"{'PASS' if passed else 'FAIL'} idle_power_pct {share:.2f} (limit {limit_pct:g})")
+    return passed
 
 
-def simulate(args, binary, plusargs, log, saif=None, stop_ns=None):
-    command = [binary] + plusargs + ["+verilator+rand+reset+2", f"+verilator+seed+{args.seed}"]
-    if saif:
-        command.append(f"+power_saif={saif}")
-    if stop_ns is not None:
-        command.append(f"+power_stop_ns={stop_ns}")
-    status = run(command, log, args.timeout)
-    if status != 0:
-        raise CheckError(f"simulation exit {status}, log {log}")
-    if saif and not os.path.isfile(saif):
-        raise CheckError(f"the simulation wrote no activity file {saif}")
+def self_test():
+    """The judgement on made-up reports: one sane pair passes, and every broken one fails."""
+    def report(run="test=workload", power=40.0, macros=10.0, status="pass", verdict="PARTIAL"):
+        total = {"name": "total", "status": status, "text": f"{power} mW on the run {run}, mode func, corner TT"}
+        return {"verdict": verdict, "checks": {"power": {"status": status, "items": [total]}},
+                "figures": {"power_mw": power, "macro_power_mw": macros, "pad_power_mw": 0.0, "workload_ns": 1000.0}}
 
+    def idle(**change):
+        return report(**dict({"run": "test=idle", "power": 13.0, "macros": 9.0}, **change))
 
-def window(early, late, result):
-    """Activity between the ends of two dumps of the same run: late minus early, line by line."""
-    with open(early) as first, open(late) as second, open(result, "w") as out:
-        for number, (a, b) in enumerate(zip(first, second), 1):
-            net_a, net_b = NET_LINE.match(a), NET_LINE.match(b)
-            if net_a and net_b and net_a.group(2) == net_b.group(2):
-                counts = [int(y) - int(x) for x, y in zip(net_a.groups()[2:], net_b.groups()[2:])]
-                if min(counts) < 0:
-                    raise CheckError(f"{late} line {number}: counts fall between the dumps")
-                out.write("{}({} (T0 {}) (T1 {}) (TZ {}) (TX {}) (TB {}) (TC {}))\n".format(
-                    net_b.group(1), net_b.group(2), *counts))
-                continue
-            span_a, span_b = DURATION_LINE.match(a), DURATION_LINE.match(b)
-            if span_a and span_b:
-                span = int(span_b.group(1)) - int(span_a.group(1))
-                if span <= 0:
-                    raise CheckError(f"window of {span} time units between {early} and {late}")
-                out.write(f"(DURATION {span})\n")
-                continue
-            if a != b or NET_LINE.match(b) or DURATION_LINE.match(b):
-                raise CheckError(f"{late} line {number} does not match {early}: {b.strip()[:80]}")
-            out.write(b)
-        if first.readline() or second.readline():
-            raise CheckError(f"{early} and {late} differ in length")
+    def without(content, figure):
+        del content["figures"][figure]
+        return content
 
+    def without_run(content):
+        content["checks"]["power"]["items"] = []
+        return content
 
-def power(args, saif, log):
-    """Standard-cell power in watts (total less macros and pads) and the annotated pin share."""
-    env = dict(os.environ, POWER_DB=args.db, POWER_LEFS=" ".join(args.lefs), POWER_LIBS=" ".join(args.libs),
-               POWER_SDC=args.sdc, POWER_SPEF=args.spef or "", POWER_SAIF=saif, POWER_SCOPE=args.scope,
-               FLOW_HOME=args.flow_home)
-    command = ["openroad", "-no_init", "-threads", str(args.threads), "-exit", args.power_script]
-    status = run(command, log, args.timeout, env)
-    with open(log) as out:
-        lines = out.read().splitlines()
-    if status != 0:
-        errors = [line for line in lines if line.startswith("ERROR") or "Error" in line]
-        raise CheckError(f"power report exit {status} ({errors[0] if errors else 'no message'}), log {log}")
-    groups = {m.group(1): float(m.group(2)) for m in map(POWER_LINE.match, lines) if m}
-    annotated = [m for m in map(ANNOTATION_LINE.match, lines) if m]
-    if set(groups) != {"Total", "Macro", "Pad", "Clock"} or len(annotated) != 1:
-        raise CheckError(f"power report incomplete, log {log}")
-    share = 100.0 * int(annotated[0].group(1)) / int(annotated[0].group(2))
-    return groups["Total"] - groups["Macro"] - groups["Pad"], groups["Clock"], share
+    cases = [
+        ("sane pair", report(), idle(), True),
+        ("idle over the limit", report(), idle(power=20.0), False),
+        ("idle power missing", report(), without(idle(), "power_mw"), False),
+        ("macro power missing", report(), without(idle(), "macro_power_mw"), False),
+        ("idle power check failed", report(), idle(status="fail"), False),
+        ("workload run failed", report(verdict="FAIL"), idle(), False),
+        ("idle run not named", report(), without_run(idle()), False),
+        ("idle report of the workload run", report(), idle(run="test=workload"), False),
+        ("figure not a number", report(), idle(power="13.0"), False),
+        ("macros above the total", report(), idle(power=8.0), False),
+        ("no workload report", None, idle(), False),
+    ]
+    wrong = []
+    with tempfile.TemporaryDirectory() as folder:
+        for number, (name, workload_content, idle_content, expected) in enumerate(cases):
+            paths = []
+            for kind, content in (("workload", workload_content), ("idle", idle_content)):
+                path = os.path.join(folder, f"{number}_{kind}.json")
+                if content is not None:
+                    with open(path, "w") as out:
+                        json.dump(content, out)
+                paths.append(path)
+            try:
+                passed = judge(paths[0], paths[1], "test=idle", 15.0)
+            except CheckError as error:
+                print(f"idle-power: {error}")
+                passed = False
+            print(f"idle-power-selftest: {name}: {'passed' if passed else 'failed'}, "
+                  f"expected to {'pass' if expected else 'fail'}")
+            if passed != expected:
+                wrong.append(name)
+    if wrong:
+        print(f"idle-power-selftest: wrong verdict on {', '.join(wrong)}")
+    print(f"idle-power-selftest: {'FAIL' if wrong else 'PASS'}")
+    return not wrong
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--db", required=True)
-    parser.add_argument("--lefs", nargs="+", required=True)
-    parser.add_argument("--libs", nargs="+", required=True)
-    parser.add_argument("--sdc", required=True)
-    parser.add_argument("--spef", default="")
-    parser.add_argument("--kit-models", required=True)
-    parser.add_argument("--sources", nargs="+", required=True, help="packages, macro models and bench files")
-    parser.add_argument("--bench-top", required=True)
-    parser.add_argument("--scope", required=True, help="the design under test in the activity file")
-    parser.add_argument("--workload", default="+test=workload")
-    parser.add_argument("--idle", default="+test=idle")
-    parser.add_argument("--workload-from-ns", type=float)
-    parser.add_argument("--workload-to-ns", type=float)
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--compile-opt", default="-O1", help="C++ optimization of the simulation")
-    parser.add_argument("--limit-pct", type=float, required=True)
-    parser.add_argument("--min-annotated-pct", type=float, required=True)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--threads", type=int, default=2)
-    parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", ""))
-    parser.add_argument("--power-script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "idle_power.tcl"))
+    parser.add_argument("--config", default="signoff/sra.toml")
+    parser.add_argument("--build", default="build", help="the build folder that holds final/ and flow/synth/")
+    parser.add_argument("--out", help="folder for both runs")
+    parser.add_argument("--idle-run", default="test=idle")
+    parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each run")
+    parser.add_argument("--reports", nargs=2, metavar=("WORKLOAD", "IDLE"),
+                        help="judge two report.json files of earlier runs instead")
+    parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
 
+    if args.self_test:
+        return 0 if self_test() else 1
+
     try:
-        for path in [args.netlist, args.db, args.sdc, args.power_script] + args.lefs + args.libs + args.sources + \
-                ([args.spef] if args.spef else []):
-            if not os.path.isfile(path):
-                raise CheckError(f"cannot read {path}")
-        for tool in ("verilator", "openroad"):
-            if not shutil.which(tool):
-                raise CheckError(f"{tool} not found")
+        if args.reports:
+            workload_report, idle_report = args.reports
+        else:
+            if not args.out:
+                raise CheckError("no --out folder")
+            if not shutil.which("signoff"):
+                raise CheckError("signoff not found")
+            os.makedirs(args.out, exist_ok=True)
 
-        # Bench on the netlist, with activity dumps
-        shutil.rmtree(args.work, ignore_errors=True)
-        os.makedirs(args.work)
-        models = cell_models(args.kit_models, args.lefs, os.path.join(args.work, "cells"))
-        harness = os.path.join(args.work, "power_window.sv")
-        with open(harness, "w") as out:
-            out.write(HARNESS.format(top=args.bench_top))
-        binary = os.path.join(args.work, "obj", "power_window")
-        command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore",
-                   "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
-                   "--x-assign", "unique", "--x-initial", "unique", "-j", str(args.threads),
-                   "--top-module", "power_window", "-Mdir", os.path.join(args.work, "obj"), "-o", "power_window",
-                   "-MAKEFLAGS", f"OPT_FAST={args.compile_opt} OPT_SLOW={args.compile_opt} OPT_GLOBAL={args.compile_opt}"]
-        for model in models:
-            command += ["-v", model]
-        command += [args.netlist] + args.sources + [harness]
-        build_log = os.path.join(args.work, "build.log")
-        if run(command, build_log, args.timeout) != 0 or not os.path.isfile(binary):
-            raise CheckError(f"the bench did not build on the netlist, log {build_log}")
-
-        # Workload: the whole run, or the window that the sign-off configuration names
-        workload = args.workload.split()
-        whole = os.path.join(args.work, "workload_run.saif")
-        simulate(args, binary, workload, os.path.join(args.work, "workload.log"), saif=whole)
-        bench_verdict(os.path.join(args.work, "workload.log"))
-        workload_saif = whole
-        if args.workload_to_ns is not None:
-            start = os.path.join(args.work, "workload_start.saif")
-            end = os.path.join(args.work, "workload_end.saif")
-            simulate(args, binary, workload, os.path.join(args.work, "workload_start.log"), start, args.workload_from_ns or 0)
-            simulate(args, binary, workload, os.path.join(args.work, "workload_end.log"), end, args.workload_to_ns)
-            workload_saif = os.path.join(args.work, "workload.saif")
-            window(start, end, workload_saif)
-
-        # Idle: the quiet window that the idle run prints
-        idle = args.idle.split()
-        simulate(args, binary, idle, os.path.join(args.work, "idle.log"))
-        figures = bench_verdict(os.path.join(args.work, "idle.log"))
-        if "idle_start_ns" not in figures or "idle_end_ns" not in figures:
-            raise CheckError("the idle run printed no FIGURE idle_start_ns and idle_end_ns")
-        start_ns, end_ns = figures["idle_start_ns"], figures["idle_end_ns"]
-        if not 0 < start_ns < end_ns:
-            raise CheckError(f"idle window {start_ns} to {end_ns} ns is empty")
-        print(f"idle-power: idle window {start_ns:.0f} to {end_ns:.0f} ns")
-        start = os.path.join(args.work, "idle_start.saif")
-        end = os.path.join(args.work, "idle_end.saif")
-        simulate(args, binary, idle, os.path.join(args.work, "idle_start.log"), start, start_ns)
-        simulate(args, binary, idle, os.path.join(args.work, "idle_end.log"), end, end_ns)
-        with open(os.path.join(args.work, "idle_end.log")) as out:
-            again = [float(m.group(2)) for m in map(FIGURE_LINE.match, out) if m and m.group(1) == "idle_start_ns"]
-        if again != [start_ns]:
-            raise CheckError("the idle runs with activity dumps do not repeat the first one")
-        idle_saif = os.path.join(args.work, "idle.saif")
-        window(start, end, idle_saif)
-
-        # Power of both at the same corner, parasitics and constraints
-        results = {}
-        for name, saif in (("workload", workload_saif), ("idle", idle_saif)):
-            cells, clock, annotated = power(args, saif, os.path.join(args.work, f"power_{name}.log"))
-            print(f"idle-power: {name}: {annotated:.1f}% of pins annotated, clock network {1e3 * clock:.4f} mW")
-            if annotated < args.min_annotated_pct:
-                raise CheckError(f"the {name} activity annotates {annotated:.1f}% of the pins, "
-                                 f"under {args.min_annotated_pct}%")
-            if cells <= 0:
-                raise CheckError(f"{name} standard-cell power is {cells} W")
-            results[name] = cells
-    except (CheckError, OSError) as error:
+            # Workload as the sign-off configuration sets it, then the idle run
+            workload_report = signoff_power(args, "workload", os.path.join(args.out, "workload"), [])
+            idle_report = signoff_power(args, "idle", os.path.join(args.out, "idle"), [f"power_run={args.idle_run}"])
+        passed = judge(workload_report, idle_report, args.idle_run, args.limit_pct)
+    except CheckError as error:
         print(f"FAIL idle-power could not run: {error}")
         print("idle-power: FAIL")
         return 1
 
-    share = 100.0 * results["idle"] / results["workload"]
-    print(f"FIGURE workload_cell_power_mw {1e3 * results['workload']:.4f}")
-    print(f"FIGURE idle_cell_power_mw {1e3 * results['idle']:.4f}")
-    print(f"FIGURE idle_power_pct {share:.2f}")
-    verdict = "PASS" if share <= args.limit_pct else "FAIL"
-    print(f"{verdict} idle_power_pct {share:.2f} (limit {args.limit_pct:g})")
-    print(f"idle-power: {verdict}")
-    return 0 if verdict == "PASS" else 1
+    print(f"idle-power: {'PASS' if passed else 'FAIL'}")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

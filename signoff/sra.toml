@@ -1,10 +1,20 @@
 include = "signoff/sra.limits.toml"
 design = "design.json"
 
+# The build folder, so that a second layout can be judged beside the main one
+[vars]
+build = "build"
+
+# The run whose activity gives power (-D power_run=test=idle for the idle figure)
+power_run = "test=workload"
+
 [files]
-synth = "build/flow/synth/sra.v"
-def = "build/final/sra.def"
-gds = "build/final/sra.gds"
+synth = "$build/flow/synth/sra.v"
+def = "$build/final/sra.def"
+gds = "$build/final/sra.gds"
+
+[power]
+workload = "$power_run"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -115,3 +125,12 @@ scheme = "static"
 modes = ["capture"]
 from = ["u_occ_l.ctrl_enable", "u_occ_l.ctrl_pattern", "u_occ_e.ctrl_enable", "u_occ_e.ctrl_pattern"]
 reason = "the OCC control registers run on tclk and change only in shift, and the pattern is loaded into the pulse logic two edges after the synchronized fall of scan_en"
+
+# Hand-off views, copied from build/views by make views-update
+[[rebuilt]]
+committed = "views/sra.lef"
+built = "$build/views/sra.lef"
+
+[[rebuilt]]
+committed = "views/sra_*.lib"
+built = "$build/views/sra_*.lib"

@@ -74,36 +74,29 @@ util-check:
 	  $(TARGETS_OPENROAD) scripts/utilization.tcl > $(TARGETS_DIR)/util_check.log 2>&1; \
 	  $(call targets_verdict,$(TARGETS_DIR)/util_check.log,util-check)
 
-# Idle against workload standard-cell power, from the bench's two runs on the final netlist, at
-# the typical corner as in the sign-off command's power check. The workload counts over its whole
-# run unless a window is given, as in the sign-off configuration's power table.
-POWER_NETLIST ?= $(BUILD)/final/sra.v
-POWER_DB ?= $(BUILD)/final/sra.def
-POWER_SPEF ?=
-POWER_SDC ?= constraints/func.sdc
-POWER_LIBS ?= $(call targets_libs,TT)
-POWER_SOURCES ?= rtl/sra_pkg.sv $(BENCH_MACROS) $(BENCH_FILES)
-POWER_BENCH_TOP ?= sra_tb
-POWER_SCOPE ?= power_window/bench/dut
-POWER_WORKLOAD ?= +test=workload +seed=1
-POWER_IDLE ?= +test=idle +seed=1
-POWER_WORKLOAD_FROM_NS ?=
-POWER_WORKLOAD_TO_NS ?=
+# Idle against workload standard-cell power, each from a power-only run of the sign-off command
+# on the layout in $(BUILD). The workload run is the one that the sign-off configuration sets.
+# The idle run counts as a whole, start-up and the closing wakes included. Its quiet window
+# (idle_start_ns to idle_end_ns) would need a default window in the configuration that gives the
+# workload's whole run, and the bench prints no figure for that yet.
+POWER_CONFIG ?= signoff/sra.toml
+POWER_IDLE_RUN ?= test=idle
 POWER_LIMIT_PCT ?= 15
-POWER_MIN_ANNOTATED_PCT ?= 95
+POWER_THREADS ?= 4
+POWER_TIMEOUT ?= 3600
 
-# The simulation's C++ is built without optimization. At -Os a netlist of about 50,000 cells
-# with the bench had not built after 25 minutes on two cores, and -O0 builds about 1.6 times faster.
-POWER_COMPILE_OPT ?= -O0
+.PHONY: idle-power-selftest
 
 idle-power:
 	@mkdir -p $(TARGETS_DIR)
-	@python3 scripts/idle_power.py --netlist $(POWER_NETLIST) --db $(POWER_DB) --lefs $(TARGETS_LEFS) \
-	  --libs $(POWER_LIBS) --sdc $(POWER_SDC) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-	  --kit-models $(TARGETS_KIT)/verilog/stdcell --sources $(POWER_SOURCES) \
-	  --bench-top $(POWER_BENCH_TOP) --scope $(POWER_SCOPE) --workload='$(POWER_WORKLOAD)' --idle='$(POWER_IDLE)' \
-	  $(if $(POWER_WORKLOAD_TO_NS),--workload-from-ns $(or $(POWER_WORKLOAD_FROM_NS),0) --workload-to-ns $(POWER_WORKLOAD_TO_NS)) \
-	  --limit-pct $(POWER_LIMIT_PCT) --min-annotated-pct $(POWER_MIN_ANNOTATED_PCT) --compile-opt=$(POWER_COMPILE_OPT) \
-	  --work $(TARGETS_DIR)/power --threads $(TARGETS_THREADS) --timeout $(TARGETS_TIMEOUT) --flow-home $(FLOW_HOME) \
+	@python3 scripts/idle_power.py --config $(POWER_CONFIG) --build $(BUILD) --out $(TARGETS_DIR)/power \
+	  --idle-run '$(POWER_IDLE_RUN)' \
+	  --limit-pct $(POWER_LIMIT_PCT) --threads $(POWER_THREADS) --timeout $(POWER_TIMEOUT) \
 	  > $(TARGETS_DIR)/idle_power.log 2>&1; \
 	  $(call targets_verdict,$(TARGETS_DIR)/idle_power.log,idle-power)
+
+# The judgement of idle-power on made-up reports, broken ones among them
+idle-power-selftest:
+	@mkdir -p $(TARGETS_DIR)
+	@python3 scripts/idle_power.py --self-test > $(TARGETS_DIR)/idle_power_selftest.log 2>&1; \
+	  $(call targets_verdict,$(TARGETS_DIR)/idle_power_selftest.log,idle-power-selftest)
