@@ -17,10 +17,10 @@ include murphi/model.mk
 include tb/bench.mk
 include flow/flow.mk
 
-# Continuous integration: lock, design, bench and mutants, then the flow through
+# Continuous integration: lock, design, bench, coverage and mutants, then the flow through
 # placement with its checks
 ci:
-	signoff run signoff/sra.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j 4
+	signoff run signoff/sra.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 4
 	bash .ci/flow.sh
 
 clean:

@@ -16,7 +16,7 @@ The controller must advertise the adapter's initial credits: PH 192, PD 768, NPH
 Clocks and resets
 -----------------
 
-lclk comes from the controller's clock output, eclk from the transactor link and rclk from the ring. They are asynchronous to each other, and the block needs no phase relation between them. Each reset port is asserted asynchronously and may be released at any time; the block synchronizes the release. A reset of one domain alone is allowed at any time, and the interface document's reset table (Goral-SRA interface, Resets) says what the other domains see.
+lclk comes from the controller's clock output, eclk from the transactor link and rclk from the ring. They are asynchronous to each other, and the block needs no phase relation between them. Each reset port may be asserted and released at any time, and the block synchronizes both edges. A reset must stay low for at least three cycles of its domain's clock, and that clock must run while it is low. A reset of one domain alone is allowed at any time, and the interface document's reset table (Goral-SRA interface, Resets) says what the other domains see.
 
 Test
 ----

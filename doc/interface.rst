@@ -15,7 +15,7 @@ West, controller side (lclk)
 Port               Dir  Width  Meaning
 =================  ===  =====  ==========================================================
 lclk               in   1      Controller clock, 1.0625 GHz
-lrst_n             in   1      lclk domain reset, active low, asserted asynchronously
+lrst_n             in   1      lclk domain reset, active low, sampled on lclk
 rx_tdata           in   256    Received TLP, DW0 in bits 31:0 (below)
 rx_tkeep           in   8      DW enables, all ones except on the last beat (contiguous from bit 0)
 rx_tuser           in   1      Discard, valid on the last beat: the TLP must be dropped
@@ -41,7 +41,7 @@ East, emulator side (eclk)
 Port               Dir  Width  Meaning
 =================  ===  =====  ==========================================================
 eclk               in   1      Transactor link clock, 800 MHz, asynchronous to lclk
-erst_n             in   1      eclk domain reset, active low, asserted asynchronously
+erst_n             in   1      eclk domain reset, active low, sampled on eclk
 emu_dn_tdata       out  128    Downstream message beat
 emu_dn_tkeep       out  4      DW enables
 emu_dn_tuser       out  25     Message sideband (below)
@@ -184,7 +184,7 @@ The adapter accepts an upstream message only if its seq is the next expected num
 
 A completion message carries the handle of the request that it answers, and last on its final completion. The completion is sent to the host only if the handle names a live tracker entry whose request was sent with that sequence number and not yet answered or retired. Otherwise the completion is dropped and counted in UNMATCHED_DROPS. When the last completion for a handle is stored, the entry retires.
 
-Posted and non-posted messages from the emulator are the emulator's own requests and go to the host unchanged. The emulator may issue a read only if its completions fit in the granted completion space: with H header credits and D data credits issued in total so far, a read that needs h and d more may be issued only while H + h - emu_dn_cplh_limit and D + d - emu_dn_cpld_limit are not positive, modulo 256 and 4096. A read of n bytes needs ceil(n/64) + 1 header credits and ceil(n/16) + ceil(n/64) + 1 data credits, which covers the host's completion boundaries, since each completion's payload starts a new slot. When a read has completed, the emulator takes the part of its budget that its completions did not use off H and D. The limits start at 64 and 192 and grow as completions are read out to the emulator.
+Posted and non-posted messages from the emulator are the emulator's own requests and go to the host unchanged. The emulator may issue a read only if its completions fit in the granted completion space: with H header credits and D data credits issued in total so far, a read that needs h and d more may be issued only while H + h - emu_dn_cplh_limit and D + d - emu_dn_cpld_limit are not positive, modulo 256 and 4096. A read of n bytes needs ceil(n/64) + 1 header credits and ceil(n/16) + ceil(n/64) + 1 data credits, which covers the host's completion boundaries, since each completion's payload starts a new slot. Every non-posted request of the emulator counts as a read of 4 x Length bytes here, a Length of 0 standing for 1,024 DW, so an I/O write or an atomic takes the budget of a read of that length. When a read has completed, the emulator takes the part of its budget that its completions did not use off H and D. The limits start at 64 and 192 and grow as completions are read out to the emulator.
 
 Restart handshake
 ~~~~~~~~~~~~~~~~~
@@ -192,6 +192,8 @@ Restart handshake
 After lrst_n or erst_n ends, the first downstream message is a restart: class control, opcode 1, with seq N. The next TLP message takes seq N + 1. N is 0 after lrst_n, and after erst_n alone it is the next number that dispatch would have used. The emulator must then discard every request that it received before the restart, a message that the restart interrupts, and every completion that emu_dn_ack does not yet cover. It answers with one upstream control message, opcode 1, with hseq = N, the restart count in tdata[23:16] and seq S of its choice. The adapter drops every upstream message, without counting it, until it accepts an echo that matches both N and the count. The echo sets emu_dn_ack to S.
 
 At every restart the emulator treats its own open reads as failed and ignores their late completions. With tdata[8] set it also sets its issued totals H and D to zero. Otherwise it takes the credits of its reads that emu_dn_ack did not cover before the reset off H and D.
+
+An emulator read that emu_dn_ack covers but that an erst_n reset discards before it is sent to the host, in up_cdc or partly stored in the transmit buffer, never gets completions. Covered means covered by emu_dn_ack as it stood before the clock edge on which the eclk logic enters reset. The adapter adds that read's header and data credits, counted as above, to emu_dn_cplh_limit and emu_dn_cpld_limit once, as if its completions had been read out. The limits may grow by these credits before or after the restart message. A read that was sent whole is answered by the host, and its credits return with its completions.
 
 The restart count lives in the eclk domain and starts at zero after erst_n. Two erst_n resets with no downstream TLP between them give two restarts with the same N and count, so an echo of the first that is still on its way is taken for the second. The emulator must not send an echo after a later restart has reached it.
 
@@ -215,7 +217,7 @@ A locally built completion has no data. Its Requester ID, Tag, Attr and TC are t
 Resets
 ------
 
-Each domain has its own reset port, asserted asynchronously and released through a synchronizer, so a domain leaves reset two cycles of its own clock after the port rises. No port accepts a transfer while the logic behind it is in reset.
+Each domain has its own reset port, which two flops sample on the domain's clock. The logic behind a port enters reset on the third edge of its clock after the port falls and leaves it two edges after the port rises, so a reset must be held low for at least three cycles of its domain's clock. The port may change at any time. No port accepts a transfer while the logic behind it is in reset.
 
 ============  ===========================================================  ===================================================================
 Reset         Inside its domain                                            What the other domains see

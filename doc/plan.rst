@@ -83,7 +83,7 @@ The west ports have 380 ps outside the block on lclk, the east ports 625 ps on e
 Resets
 ------
 
-Each domain has its own reset port (lrst_n, erst_n, rrst_n), asserted asynchronously and released through a two-flop synchronizer in that domain. Every other flop is reset synchronously, because the kit's scan flops have no reset pin. In test mode the synchronizer is bypassed by the port. No port accepts a transfer while the logic behind it is in reset, and the interface document's reset table says what each reset alone does to the other domains. Each domain sees the other's reset state through a synchronizer on its always-on branch. A change of that state is a wake source, and both cores stay open until the FIFO flush and the restart exchange have finished.
+Each domain has its own reset port (lrst_n, erst_n, rrst_n), sampled by a two-flop synchronizer in that domain, so both assertion and release happen on the domain's clock edges. Every other flop is reset synchronously by the synchronizer's output, because the kit's scan flops have no reset pin. The synchronizer has no asynchronous clear either, since a clear would carry the raw port through its output into every synchronous reset of the domain between clock edges. In test mode the synchronizer is bypassed by the port. No port accepts a transfer while the logic behind it is in reset, and the interface document's reset table says what each reset alone does to the other domains. Each domain sees the other's reset state through a synchronizer on its always-on branch. A change of that state is a wake source, and both cores stay open until the FIFO flush and the restart exchange have finished.
 
 Idle and wake
 -------------
@@ -114,7 +114,7 @@ Every macro is placed R0, MX or MY, so its M4 pins stay on a vertical edge and r
 Test
 ----
 
-Scan chains never cross a clock domain, so they need no lockup latches. About 32 chains of balanced length are stitched by location after the first global placement, plus the OCC control chain on tclk. No chain ends on a synchronizer's first stage.
+Scan chains never cross a clock domain, so they need no lockup latches. About 32 chains of balanced length are stitched by location after the first global placement, plus the OCC control chain on tclk. Once the clock tree is built, each chain keeps its registers but is reordered leaf by leaf in falling order of tclk arrival, taking leaves whose arrivals lie within 10 ps of each other by place. A shift edge then reaches the capturing register no later than the launching one, give or take that step, which a register's clock to QN covers, so the chains need few hold buffers. No chain ends on a synchronizer's first stage.
 
 Unit boundaries
 ---------------
@@ -216,7 +216,9 @@ The tracker builds one local completion at a time, lowest entry first, from the 
 Credits toward the emulator (lclk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-grant_cplh_limit (8 bits) and grant_cpld_limit (12 bits) are credit_ctl's cumulative completion grants. dn_cdc carries them to emu_dn_cplh_limit and emu_dn_cpld_limit through a request and acknowledge handshake, so the outputs may lag but never run ahead.
+grant_cplh_limit (8 bits) and grant_cpld_limit (12 bits) are credit_ctl's cumulative completion grants. dn_cdc adds lost_cplh and lost_cpld to them and carries the sums to emu_dn_cplh_limit and emu_dn_cpld_limit through a request and acknowledge handshake, so the outputs may lag but never run ahead.
+
+lost_cplh and lost_cpld (lclk, from up_cdc) return the credits of emulator requests that emu_dn_ack covered but that an erst_n reset discarded. up_link pulses up_read_valid with the request's Length on the edge on which emu_dn_ack first covers it, and up_cdc adds the request's credits to the eclk totals taken_cplh and taken_cpld, which only an lclk reset clears. The lclk side adds each request whose last word reaches tx_buffer without abort to its own totals. Each time the read side opens again after an eclk reset, the difference between the two is added once to lost_cplh and lost_cpld, and the lclk totals are set equal to the eclk ones. The eclk totals cross only then, after the synchronized fall of wr_req, and the write side cannot move them again before the synchronized fall of rd_ack. After an lclk reset the first opening only copies the totals, because the grants start again.
 
 Registers and events
 ~~~~~~~~~~~~~~~~~~~~
@@ -287,11 +289,13 @@ sequence number are flops, because the timers, completion matching and reset ret
 every entry at once. The tracker follows these rules at its ports, and the pipeline model
 (Goral-SRA protocol models, Pipeline model) checks them cycle by cycle.
 
-* From the first cycle after reset, entry 0 and slots 0 and 1 are offered. np_slot_a and
-  np_slot_b change only after an np_alloc_valid that uses them, except that an empty offer can
-  fill in any cycle. Each cycle refills at most one offer with the lowest free slot. This is
-  enough because a request with two slots has at least two beats, so np_alloc_valid with
-  np_alloc_slots of 2 never follows another np_alloc_valid in the next cycle.
+* From the first cycle after reset, entry 0 and slots 0 and 1 are offered. np_slot_a always
+  holds the lowest free even slot and np_slot_b the lowest free odd slot, and each is refilled
+  from its own half in the cycle after an np_alloc_valid uses it. The two slots of a request
+  therefore lie in different data macros, and a one-beat request with two slots (a 3 DW header
+  with 5 DW of payload) can follow another allocation in the next cycle. Each entry holds at
+  most one slot of each half, so neither half runs dry while an entry is free, which needs
+  NP_ENTRIES of at most half the slots (an elaboration check stops a larger value).
 * An entry or slot freed in cycle t is offered again by cycle t+3. The credit loop from
   np_retire_count, np_slot_release or dispatch's NPD release to the np_alloc_valid that uses the
   credit must therefore take at least 3 cycles (it takes more through credit_ctl and the
@@ -384,6 +388,8 @@ up_wr_data and the    ...    up_link   The word and its sideband, as on up_rd\_ 
 sideband                               keep, first, last, class, entry, hseq, cpl_last)
 up_wr_open            1      up_cdc    The write side runs
 up_busy_e             1      up_cdc    Words or flush open, as seen from eclk
+up_read_valid         1      up_link   Pulse: emu_dn_ack now covers a non-posted request
+up_read_length        10     up_link   Its Length field, 0 for 1,024 DW
 ====================  =====  ========  ===============================================================
 
 Wake and busy of the link units
@@ -416,7 +422,7 @@ Later        lanes 0 to 3, lanes 4 to 7        lane 7 of the beat before with la
 
 A posted or completion beat writes consecutive ring slots, which lie in different macros. A dropped TLP leaves its slots behind, and the ring pointer returns to the TLP's first slot. The header row is written at the first beat at the forward write position, which advances (fwd_wr_pos) only at the last beat of a stored TLP.
 
-Non-posted payload is at most 8 DW, two slots, and a non-posted TLP that claims more is dropped as unknown. It is held until the last beat and written there, in the cycle of np_alloc_valid, into np_slot_a and np_slot_b as offered in that cycle. When both slots lie in one macro, the second waits in a deferred register for a cycle that leaves its macro free, at most two cycles. np_wr_pending is high meanwhile, and dispatch claims no request while it is.
+Non-posted payload is at most 8 DW, two slots, and a non-posted TLP that claims more is dropped as unknown. It is held until the last beat and written there, in the cycle of np_alloc_valid, into np_slot_a and np_slot_b as offered in that cycle. The two slots always lie in different macros, so both are written in that cycle.
 
 Store reads
 ~~~~~~~~~~~
@@ -463,7 +469,6 @@ drop_valid, class, data, taken      13     rx_decode      Pulse at the last beat
 ds_wr_en, ds_wr_row, ds_wr_data     548    rx_decode      Write of each data macro, with row and data
 fhs_wr_en, fhs_wr_row, fhs_wr_data  137    rx_decode      Header row write
 fwd_wr_pos                          9      rx_decode      Forward headers stored, with a wrap bit
-np_wr_pending                       1      rx_decode      An NP data slot is still to be written
 ds_rd_req, ds_rd_row                36     dispatch       Read request and row for each data macro
 ds_rd_grant                         4      ingress_store  Granted in this cycle (macro not written)
 ds_sel_lo, ds_sel_hi                4      dispatch       Selection among the captured rows
@@ -541,9 +546,6 @@ out_np_credit   1      tx_out    tx_np_credit, registered at the pin
 Known limitations
 -----------------
 
-* An emulator read that up_link has accepted but that an erst_n reset flushes from up_cdc before it reaches the transmit buffer does not return its completion credits. The message model's decision D6 calls for the adapter to add them to the grant, and that part is not built. The emulator refunds only reads that emu_dn_ack had not covered, so each such loss costs the emulator the read's credits until the next lrst_n.
 * The restart count starts at zero after every erst_n. Two erst_n resets with no downstream TLP between them therefore give two restarts with the same number and count, and the interface document asks the emulator never to echo a restart that a later one has replaced.
 * The tracker builds one local completion every five cycles, so the retirement of all 32 entries after an erst_n reset takes 160 lclk cycles.
-* A non-posted request with 5 to 7 DW of payload behind a 3 DW header arrives in one beat but needs two NP data slots, which the tracker's allocation does not allow. PCIe gives AtomicOps 1, 2, 4 or 8 DW of payload, so no legal request has these lengths, but the interface document accepts them. The bench run np_odd_length shows the fault.
-* A near-timeout event that is still waiting for the ring is dropped when its entry retires, so a burst of requests answered just after the threshold raises fewer events than requests. The bench run event_burst shows the fault.
-* rst_sync asserts its output as soon as the reset port falls, and every other register takes that output as a synchronous reset. The raw reset therefore reaches every register of the domain without a synchronizer, which the sign-off command's reset crossing scheme refuses. A plain flop after the two stages of rst_sync would make assertion synchronous as well, at the cost of one more cycle before a domain leaves reset.
+* Near-timeout events leave through the ring node at about one per 60 ns. A request owes its event until then, even after its entry retires, and the spare entry avoids entries that owe one. Only when every free entry owes an event is such an entry reused, and its event is then dropped, because an event names only the entry. A burst of 32 requests answered just after the threshold, followed at once by 24 new requests, lost 10 events in a directed test.

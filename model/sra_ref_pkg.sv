@@ -169,6 +169,22 @@ package sra_ref_pkg;
     bit [7:0] grant_h_seen;
     bit [11:0] grant_d_seen;
 
+    // Credits of emulator reads that emu_dn_ack covered at an erst_n reset: returned by the
+    // adapter for reads it lost, and pending while a read may still be lost or answered
+    longint unsigned returned_cplh;
+    longint unsigned returned_cpld;
+    longint pending_cplh;
+    longint pending_cpld;
+
+    // Near-timeout events by entry. An rrst_n reset may repeat the event that the ring master
+    // saw last before it, once.
+    HostRec event_holder[NP_ENTRIES];
+    int event_last_entry = -1;
+    int repeat_entry = -1;
+    int unsigned events_seen;
+    int unsigned events_repeated;
+    int event_first_rec = 0;
+
     // Statistics for the report
     int unsigned dn_messages;
     int unsigned tx_tlps;
@@ -656,27 +672,66 @@ package sra_ref_pkg;
         end
     endfunction
 
-    // Near-timeout event from the ring
+    // A request that may have raised its event by now, and one that must have raised it
+    function bit warn_possible(HostRec rec, realtime now);
+      return rec.warn_on && !rec.lost && now >= rec.warn_early && !(rec.answered && rec.done_time < rec.warn_early);
+    endfunction
+
+    function bit warn_required(HostRec rec, realtime now);
+      if (!rec.warn_on || rec.lost)
+        return 0;
+      if (rec.answered)
+        return rec.done_time > rec.warn_late + RETIRE_TX_NS;
+      return now > rec.warn_late + RETIRE_TX_NS;
+    endfunction
+
+    // Near-timeout event from the ring. An event names only the entry, so it goes to the oldest
+    // request on that entry that must have raised one and has not, or else to the latest that
+    // may have raised one. A request answered close to its threshold may raise none.
     function void ring_event(bit [9:0] code, bit [31:0] data, realtime now);
       HostRec rec;
+      HostRec possible;
+      int entry;
       if (code != EVENT_NEAR_TIMEOUT) begin
         fail(now, $sformatf("ring event with code %0d", code));
         return;
       end
-      // the latest request that held the entry; its event may arrive after it retired, since
-      // events wait for the ring one at a time
+      entry = int'(data[5:0]);
+      events_seen++;
       rec = null;
-      for (int i = recs.size() - 1; i >= 0 && rec == null; i--)
-        if (recs[i].entry == int'(data[5:0]) && recs[i].kind == KIND_NONPOSTED)
-          rec = recs[i];
-      // an rrst_n reset may repeat an event, which counts once
-      if (rec != null && rec.warn_seen)
-        return;
-      if (rec == null || !rec.warn_on || now < rec.warn_early || rec.answered && rec.done_time < rec.warn_early) begin
-        fail(now, $sformatf("near-timeout event for entry %0d not expected", data[5:0]));
+      possible = null;
+      for (int i = event_first_rec; i < recs.size(); i++)
+        if (recs[i].kind == KIND_NONPOSTED && recs[i].entry == entry && !recs[i].warn_seen) begin
+          if (rec == null && warn_required(recs[i], now))
+            rec = recs[i];
+          if (warn_possible(recs[i], now))
+            possible = recs[i];
+        end
+      if (rec == null)
+        rec = possible;
+
+      if (rec == null) begin
+        if (entry == repeat_entry && event_holder[entry] != null) begin
+          // the repeat of the event that an rrst_n reset interrupted
+          repeat_entry = -1;
+          events_repeated++;
+        end else if (event_holder[entry] != null) begin
+          fail(now, $sformatf("near-timeout event for entry %0d repeated without an rrst_n reset, first for %s",
+                              entry, event_holder[entry].tlp.describe()));
+        end else begin
+          fail(now, $sformatf("near-timeout event for entry %0d not expected", entry));
+        end
+        event_last_entry = entry;
         return;
       end
       rec.warn_seen = 1;
+      event_holder[entry] = rec;
+      event_last_entry = entry;
+    endfunction
+
+    // rrst_n asserted: the last event may come again
+    function void rrst_assert();
+      repeat_entry = event_last_entry;
     endfunction
 
     // Completion grant as seen on the emulator side
@@ -685,9 +740,9 @@ package sra_ref_pkg;
       bit [11:0] ahead_d;
       if (window_open)
         return;
-      ahead_h = 8'(h - CPLH_RESERVE - stored_cplh);
-      ahead_d = 12'(d - CPLD_RESERVE - stored_cpld);
-      if (ahead_h != 0 && ahead_h < 128 || ahead_d != 0 && ahead_d < 2048)
+      ahead_h = 8'(h - CPLH_RESERVE - stored_cplh - returned_cplh);
+      ahead_d = 12'(d - CPLD_RESERVE - stored_cpld - returned_cpld);
+      if (ahead_h > pending_cplh && ahead_h < 128 || ahead_d > pending_cpld && ahead_d < 2048)
         fail(now, $sformatf("completion grant %0d/%0d ahead of the completions stored (%0d/%0d)", h, d,
                             stored_cplh, stored_cpld));
       if (grant_valid && (8'(h - grant_h_seen) >= 128 || 12'(d - grant_d_seen) >= 2048))
@@ -699,7 +754,18 @@ package sra_ref_pkg;
     endfunction
 
     function bit grant_final(bit [7:0] h, bit [11:0] d);
-      return h == 8'(CPLH_RESERVE + stored_cplh) && d == 12'(CPLD_RESERVE + stored_cpld);
+      return h == 8'(CPLH_RESERVE + stored_cplh + returned_cplh) &&
+             d == 12'(CPLD_RESERVE + stored_cpld + returned_cpld);
+    endfunction
+
+    function void read_credit_pending(int h, int d);
+      pending_cplh += h;
+      pending_cpld += d;
+    endfunction
+
+    function void read_credit_returned(int h, int d);
+      returned_cplh += h;
+      returned_cpld += d;
     endfunction
 
     // Resets
@@ -722,7 +788,16 @@ package sra_ref_pkg;
         required[k] = 0;
       stored_cplh = 0;
       stored_cpld = 0;
+      returned_cplh = 0;
+      returned_cpld = 0;
+      pending_cplh = 0;
+      pending_cpld = 0;
       grant_valid = 0;
+      event_first_rec = recs.size();
+      for (int i = 0; i < NP_ENTRIES; i++)
+        event_holder[i] = null;
+      event_last_entry = -1;
+      repeat_entry = -1;
       reset_lclk_registers();
       restart_expected = 1;
       restart_after_lrst = 1;

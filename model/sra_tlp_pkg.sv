@@ -27,6 +27,9 @@ package sra_tlp_pkg;
   localparam bit [7:0] FT_FETCHADD3 = 8'h4C;
   localparam bit [7:0] FT_SWAP3 = 8'h4D;
   localparam bit [7:0] FT_CAS3 = 8'h4E;
+  localparam bit [7:0] FT_FETCHADD4 = 8'h6C;
+  localparam bit [7:0] FT_SWAP4 = 8'h6D;
+  localparam bit [7:0] FT_CAS4 = 8'h6E;
 
   // Requester and completer IDs used on the two sides
   localparam bit [15:0] HOST_ID = 16'h0000;
@@ -200,7 +203,9 @@ package sra_tlp_pkg;
         FT_CFGWR1: return "CfgWr1";
         FT_CPL: return "Cpl";
         FT_CPLD: return "CplD";
-        FT_FETCHADD3: return "FetchAdd";
+        FT_FETCHADD3, FT_FETCHADD4: return "FetchAdd";
+        FT_SWAP3, FT_SWAP4: return "Swap";
+        FT_CAS3, FT_CAS4: return "CAS";
         default: return $sformatf("FT%02h", fmt_type());
       endcase
     endfunction
@@ -327,14 +332,14 @@ package sra_tlp_pkg;
     return t;
   endfunction
 
-  // FetchAdd, Swap or CAS with 1 to 8 DW of operands
-  function automatic Tlp make_atomic(bit [7:0] ft, bit [15:0] req_id, bit [7:0] tag, bit [31:0] addr, int dws,
+  // FetchAdd, Swap or CAS with 1 to 8 DW of operands, with a 3 or 4 DW header as Fmt says
+  function automatic Tlp make_atomic(bit [7:0] ft, bit [15:0] req_id, bit [7:0] tag, bit [63:0] addr, int dws,
                                      int unsigned seed);
     Tlp t;
     t = new();
     t.hdr[0] = {ft, 14'h0, 10'(dws)};
     t.hdr[1] = {req_id, tag, 8'hFF};
-    t.hdr[2] = {addr[31:2], 2'b00};
+    set_address(t, ft[5], addr);
     fill(t, dws, seed);
     return t;
   endfunction

@@ -12,7 +12,6 @@ module dispatch
 
   // Forward ring, from rx_decode
   input  logic [8:0]    fwd_wr_pos,
-  input  logic          np_wr_pending,
 
   // Tracker
   input  logic          np_head_valid,
@@ -147,7 +146,7 @@ module dispatch
   assign fetch_idle = !next_valid && !fhs_rd_req && !fhs_wait && !fhs_capture && !np_wait
                    && !claim_open && !ring_advance;
   assign np_first = np_head_valid && np_head_fwd_pos == fwd_rd_pos;
-  assign np_go = fetch_idle && np_first && !np_wr_pending && !send_busy && !dn_wr_valid
+  assign np_go = fetch_idle && np_first && !send_busy && !dn_wr_valid
               && dn_wr_room2 && !restart_due && !e_rst_seen_l;
   assign fwd_go = fetch_idle && !np_first && fwd_rd_pos != fwd_wr_seen;
 

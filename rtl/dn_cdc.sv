@@ -25,6 +25,8 @@ module dn_cdc
   output logic                   dn_busy_l,
   input  logic [7:0]             grant_cplh_limit,
   input  logic [11:0]            grant_cpld_limit,
+  input  logic [7:0]             lost_cplh,
+  input  logic [11:0]            lost_cpld,
 
   // Read side, eclk
   input  logic                   eclk_core,
@@ -191,7 +193,10 @@ module dn_cdc
 
   // Completion grant, lclk side
   // The held copy only changes while no request is up and the last acknowledge has been
-  // seen low, so the eclk side always samples a settled value.
+  // seen low, so the eclk side always samples a settled value. Credits of emulator requests
+  // lost in up_cdc at an eclk reset are added as if their completions had been read out.
+  logic [7:0]  grant_cplh;
+  logic [11:0] grant_cpld;
   logic        grant_req;
   logic        grant_sent;
   logic        grant_ack_l;
@@ -200,7 +205,9 @@ module dn_cdc
   logic        grant_changed;
   logic        grant_load;
 
-  assign grant_changed = (grant_cplh_limit != grant_cplh_held) | (grant_cpld_limit != grant_cpld_held);
+  assign grant_cplh = grant_cplh_limit + lost_cplh;
+  assign grant_cpld = grant_cpld_limit + lost_cpld;
+  assign grant_changed = (grant_cplh != grant_cplh_held) | (grant_cpld != grant_cpld_held);
   assign grant_load = wr_run & ~grant_req & ~grant_ack_l & (~grant_sent | grant_changed);
 
   always_ff @(posedge lclk_core) begin
@@ -217,8 +224,8 @@ module dn_cdc
 
   always_ff @(posedge lclk_core) begin
     if (grant_load) begin
-      grant_cplh_held <= grant_cplh_limit;
-      grant_cpld_held <= grant_cpld_limit;
+      grant_cplh_held <= grant_cplh;
+      grant_cpld_held <= grant_cpld;
     end
   end
 

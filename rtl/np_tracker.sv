@@ -77,6 +77,13 @@ module np_tracker
   localparam int N = NP_ENTRIES;
   localparam int W = NP_INDEX_W;
   localparam int GROUPS = N / 8;
+  localparam int HALF = NP_SLOTS / 2;
+
+  // Each entry holds at most one even and one odd NP data slot, so a pool can only
+  // run dry while an entry is free if there are more entries than slots in a pool
+  if (NP_ENTRIES > HALF) begin : g_pool_size
+    $fatal(1, "NP_ENTRIES exceeds the even and odd NP data slot pools");
+  end
 
   // Entry states
   typedef enum logic [2:0] {
@@ -114,10 +121,10 @@ module np_tracker
     return v & ~below;
   endfunction
 
-  function automatic logic [NP_SLOTS-1:0] lowest_slot(input logic [NP_SLOTS-1:0] v);
-    logic [NP_SLOTS-1:0] below;
+  function automatic logic [HALF-1:0] lowest_half(input logic [HALF-1:0] v);
+    logic [HALF-1:0] below;
     below = v << 1;
-    for (int s = 1; s < NP_SLOTS; s = s * 2)
+    for (int s = 1; s < HALF; s = s * 2)
       below = below | (below << s);
     return v & ~below;
   endfunction
@@ -134,11 +141,11 @@ module np_tracker
     return index;
   endfunction
 
-  function automatic logic [5:0] encode_slot(input logic [NP_SLOTS-1:0] hot);
-    logic [5:0] index;
-    logic [NP_SLOTS-1:0] mask;
-    for (int b = 0; b < 6; b++) begin
-      for (int i = 0; i < NP_SLOTS; i++)
+  function automatic logic [4:0] encode_half(input logic [HALF-1:0] hot);
+    logic [4:0] index;
+    logic [HALF-1:0] mask;
+    for (int b = 0; b < 5; b++) begin
+      for (int i = 0; i < HALF; i++)
         mask[i] = ((i >> b) & 1) == 1;
       index[b] = |(hot & mask);
     end
@@ -165,6 +172,7 @@ module np_tracker
   logic [N-1:0]      reach_retry_q;
   logic [N-1:0]      reach_warn_q;
   logic [N-1:0]      warned_q;
+  logic [N-1:0]      owed_q;
   logic [11:0]       age_q [N];
   logic [15:0]       seq_q [N];
 
@@ -226,7 +234,7 @@ module np_tracker
   assign alloc_hot = do_alloc ? spare_hot_q : '0;
 
   assign np_entry_avail = spare_valid_q;
-  assign np_slot_avail  = offer_b_valid_q ? 2'd2 : {1'b0, offer_a_valid_q};
+  assign np_slot_avail  = {offer_a_valid_q & offer_b_valid_q, offer_a_valid_q & ~offer_b_valid_q};
   assign np_slot_a      = offer_a_q;
   assign np_slot_b      = offer_b_q;
 
@@ -519,15 +527,24 @@ module np_tracker
         seq_q[i] <= np_sent_seq;
     end
 
-  // Spare entry: the lowest free entry, kept out of the pool until it is used
-  assign next_free = lowest_one(free_vec & ~spare_hot_q);
+  // Spare entry: the lowest free entry, kept out of the pool until it is used. An entry
+  // that owes an event is taken only when no other is free, and is swapped for one that
+  // owes none as soon as there is one.
+  logic [N-1:0] spare_pool;
+  logic [N-1:0] spare_clear;
+  logic         spare_swap;
+
+  assign spare_pool  = free_vec & ~spare_hot_q;
+  assign spare_clear = spare_pool & ~owed_q;
+  assign next_free   = |spare_clear ? lowest_one(spare_clear) : lowest_one(spare_pool);
+  assign spare_swap  = |(spare_hot_q & owed_q) & |spare_clear;
 
   always_ff @(posedge lclk_core)
     if (!l_rst_n) begin
       spare_valid_q <= 1'b1;
       spare_q       <= '0;
       spare_hot_q   <= N'(1);
-    end else if (!spare_valid_q || do_alloc) begin
+    end else if (!spare_valid_q || do_alloc || spare_swap) begin
       spare_valid_q <= |next_free;
       spare_q       <= encode(next_free);
       spare_hot_q   <= next_free;
@@ -576,23 +593,31 @@ module np_tracker
         q_slot_b_q[p] <= q_slot_b_q[(p+1)%N];
       end
 
-  // NP data slots: two offers, refilled with the lowest free slot, one a cycle.
-  // One refill a cycle is enough because a request with two slots has two beats,
-  // so it never follows another allocation in the next cycle.
-  logic [NP_SLOTS-1:0] slot_low;
-  logic                slot_any;
+  // NP data slots. Offer a always holds an even slot and offer b an odd one, so the
+  // two slots of a request lie in different data macros and rx_decode writes both in
+  // the cycle of its allocation. Each offer is refilled from its own pool in the
+  // cycle after it is used, so one-beat requests with two slots can follow each other.
+  logic [HALF-1:0]     even_free;
+  logic [HALF-1:0]     odd_free;
+  logic [HALF-1:0]     even_low;
+  logic [HALF-1:0]     odd_low;
   logic [NP_SLOTS-1:0] slot_freed;
   logic [NP_SLOTS-1:0] slot_taken;
-  logic                keep_a_valid;
-  logic [5:0]          keep_a;
-  logic                keep_b_valid;
+  logic                take_a;
+  logic                take_b;
   logic                next_a_valid;
   logic [5:0]          next_a;
   logic                next_b_valid;
   logic [5:0]          next_b;
 
-  assign slot_low = lowest_slot(slot_free_q);
-  assign slot_any = |slot_free_q;
+  always_comb
+    for (int k = 0; k < HALF; k++) begin
+      even_free[k] = slot_free_q[2*k];
+      odd_free[k]  = slot_free_q[2*k+1];
+    end
+
+  assign even_low = lowest_half(even_free);
+  assign odd_low  = lowest_half(odd_free);
 
   always_comb begin
     slot_freed = '0;
@@ -606,35 +631,27 @@ module np_tracker
       slot_freed = slot_freed | decode_slot(remove_slot_b_q);
   end
 
-  // Offers left after this cycle's allocation
-  always_comb begin
-    keep_a_valid = offer_a_valid_q;
-    keep_a       = offer_a_q;
-    keep_b_valid = offer_b_valid_q;
-    if (do_alloc && np_alloc_slots == 2'd1) begin
-      keep_a_valid = offer_b_valid_q;
-      keep_a       = offer_b_q;
-      keep_b_valid = 1'b0;
-    end else if (do_alloc && np_alloc_slots[1]) begin
-      keep_a_valid = 1'b0;
-      keep_b_valid = 1'b0;
-    end
-  end
+  // Refill
+  assign take_a = do_alloc & np_alloc_slots != 2'd0;
+  assign take_b = do_alloc & np_alloc_slots == 2'd2;
 
   always_comb begin
-    next_a_valid = keep_a_valid;
-    next_a       = keep_a;
-    next_b_valid = keep_b_valid;
+    next_a_valid = offer_a_valid_q & ~take_a;
+    next_a       = offer_a_q;
+    next_b_valid = offer_b_valid_q & ~take_b;
     next_b       = offer_b_q;
     slot_taken   = '0;
-    if (!keep_a_valid) begin
-      next_a_valid = slot_any;
-      next_a       = encode_slot(slot_low);
-      slot_taken   = slot_low;
-    end else if (!keep_b_valid) begin
-      next_b_valid = slot_any;
-      next_b       = encode_slot(slot_low);
-      slot_taken   = slot_low;
+    if (!next_a_valid) begin
+      next_a_valid = |even_free;
+      next_a       = {encode_half(even_low), 1'b0};
+      for (int k = 0; k < HALF; k++)
+        slot_taken[2*k] = even_low[k];
+    end
+    if (!next_b_valid) begin
+      next_b_valid = |odd_free;
+      next_b       = {encode_half(odd_low), 1'b1};
+      for (int k = 0; k < HALF; k++)
+        slot_taken[2*k+1] = odd_low[k];
     end
   end
 
@@ -777,29 +794,37 @@ module np_tracker
   assign lc_valid  = local_stage_q == LC_OUT;
   assign lc_header = local_header_q;
 
-  // Near-timeout events, one per request
-  logic [N-1:0] warn_due;
+  // Near-timeout events, one per request. A request owes its event from the cycle its
+  // age reaches the threshold until the event is handed to ring_node, and the bit stays
+  // when the entry retires. Because an event names just the entry, the spare avoids
+  // entries that owe one, and reusing such an entry, when no other is free, drops the
+  // old event rather than report it against the new request.
+  logic [N-1:0] warn_new;
   logic [N-1:0] warn_pick;
+  logic         event_start;
   logic         event_valid_q;
   logic [W-1:0] event_entry_q;
 
-  assign warn_due  = reach_warn_q & ~config_q & ~warned_q & ~free_vec & ~local_vec;
-  assign warn_pick = lowest_one(warn_due);
+  assign warn_new    = reach_warn_q & ~config_q & ~warned_q & ~free_vec & ~local_vec;
+  assign warn_pick   = lowest_one(owed_q);
+  assign event_start = ~event_valid_q & |owed_q;
 
   always_ff @(posedge lclk_core)
     if (!l_rst_n) begin
       event_valid_q <= 1'b0;
       warned_q      <= '0;
+      owed_q        <= '0;
     end else begin
-      if (!event_valid_q && |warn_due)
+      if (event_start)
         event_valid_q <= 1'b1;
       else if (event_ready)
         event_valid_q <= 1'b0;
-      warned_q <= (warned_q & ~alloc_hot) | (event_valid_q ? '0 : warn_pick);
+      warned_q <= (warned_q & ~alloc_hot) | warn_new;
+      owed_q   <= (owed_q & ~alloc_hot & ~(event_start ? warn_pick : '0)) | warn_new;
     end
 
   always_ff @(posedge lclk_core)
-    if (!event_valid_q)
+    if (event_start)
       event_entry_q <= encode(warn_pick);
 
   assign event_valid = event_valid_q;
@@ -843,7 +868,7 @@ module np_tracker
   assign stat_unmatched_drops = unmatched_q;
   assign stat_crs_sent        = crs_sent_q;
   assign stat_aborts_sent     = aborts_sent_q;
-  assign busy                 = live_q != 7'd0 | alloc_q | check_valid_q | event_valid_q;
+  assign busy                 = live_q != 7'd0 | alloc_q | check_valid_q | event_valid_q | |owed_q;
 
   // Ownership and credit rules
   logic [NP_SLOTS-1:0] offered_hot;
@@ -861,8 +886,6 @@ module np_tracker
     end
   end
 
-  a_two_slot_beats: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
-    np_alloc_valid |=> !(np_alloc_valid && np_alloc_slots == 2'd2));
   a_alloc_has_entry: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
     np_alloc_valid |-> np_entry_avail && np_alloc_slots <= np_slot_avail);
   a_claim_has_head: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
@@ -873,8 +896,8 @@ module np_tracker
     spare_valid_q |-> |(spare_hot_q & free_vec));
   a_offers_free: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
     (slot_free_q & offered_hot) == '0 && (slot_free_q & held_hot) == '0 && (offered_hot & held_hot) == '0);
-  a_offer_order: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
-    offer_b_valid_q |-> offer_a_valid_q && offer_a_q != offer_b_q);
+  a_offers_ready: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+    spare_valid_q |-> offer_a_valid_q && offer_b_valid_q);
   a_slot_freed_once: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
     (slot_freed & (slot_free_q | offered_hot)) == '0);
   a_done_kind: assert property (@(posedge lclk_core) disable iff (!l_rst_n)

@@ -1,4 +1,5 @@
-// Reset synchronizer: asynchronous assertion, release on the second clock edge
+// Reset synchronizer: the port is sampled by two plain flops, so the domain
+// enters and leaves reset on its own clock edges
 module rst_sync (
   input  logic clk,
   input  logic test_mode,
@@ -8,12 +9,10 @@ module rst_sync (
 
   logic [1:0] stage;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage <= 2'b00;
-    end else begin
-      stage <= {stage[0], 1'b1};
-    end
+  // No asynchronous clear, because every register of the domain takes the
+  // output as a synchronous reset and must not see the port change between edges
+  always_ff @(posedge clk) begin
+    stage <= {stage[0], rst_in_n};
   end
 
   // Test bypass, so the tester controls the domain reset from the port

@@ -55,7 +55,6 @@ module rx_decode
 
   // Toward dispatch
   output logic [8:0]    fwd_wr_pos,
-  output logic          np_wr_pending,
 
   output logic [15:0]   stat_rx_drops,
   output logic          decode_busy
@@ -391,20 +390,13 @@ module rx_decode
     end
   end
 
-  // Non-posted allocation
-  logic         np_same_macro;
-  logic         deferred_valid;
-  logic [1:0]   deferred_macro;
-  logic [7:0]   deferred_row;
-  logic [127:0] deferred_data;
+  // Non-posted allocation. The tracker offers np_slot_a from even and np_slot_b from odd
+  // slots, so the two slots of a request always lie in different macros.
   logic         np_fire;
   logic [127:0] np_data_a;
   logic [127:0] np_data_b;
 
-  assign np_same_macro = np_slot_a[1:0] == np_slot_b[1:0];
-  assign np_fire = np_last_beat && !c_user && np_entry_avail
-                && np_slot_avail >= c_need[1:0]
-                && !(c_need[1:0] == 2'd2 && np_same_macro && deferred_valid);
+  assign np_fire = np_last_beat && !c_user && np_entry_avail && np_slot_avail >= c_need[1:0];
   assign np_data_a = c_sop ? slot_y : np_first_slot;
   assign np_data_b = c_sop ? slot_z : slot_x;
 
@@ -414,14 +406,11 @@ module rx_decode
   assign np_alloc_fwd_pos = fwd_wr_pos;
   assign np_alloc_slots = c_need[1:0];
 
-  // Per-macro write steering. The slots of one beat are consecutive ring slots or at most
-  // two NP slots, so only the second NP slot can meet another write in its macro. It then
-  // waits in the deferred register, and the tracker's next head cannot be read before the
-  // register drains (np_wr_pending).
+  // Per-macro write steering. The slots of one beat are consecutive ring slots or the NP
+  // slots of one request, which never share a macro.
   logic [3:0]   fwd_hit;
   logic [3:0]   np_a_hit;
   logic [3:0]   np_b_hit;
-  logic [3:0]   deferred_hit;
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
@@ -429,17 +418,11 @@ module rx_decode
       k = 2'(m) - ring_col;
       fwd_hit[m] = forward_beat && k < slot_count;
       np_a_hit[m] = np_last_beat && c_need[1:0] != 2'd0 && np_slot_a[1:0] == 2'(m);
-      np_b_hit[m] = np_last_beat && c_need[1:0] == 2'd2 && !np_same_macro
-                 && np_slot_b[1:0] == 2'(m);
-      deferred_hit[m] = deferred_valid && deferred_macro == 2'(m)
-                     && !fwd_hit[m] && !np_a_hit[m] && !np_b_hit[m];
+      np_b_hit[m] = np_last_beat && c_need[1:0] == 2'd2 && np_slot_b[1:0] == 2'(m);
 
-      ds_wr_en[m] = fwd_hit[m] || ((np_a_hit[m] || np_b_hit[m]) && np_fire) || deferred_hit[m];
+      ds_wr_en[m] = fwd_hit[m] || ((np_a_hit[m] || np_b_hit[m]) && np_fire);
 
-      if (deferred_hit[m]) begin
-        ds_wr_row[8*m +: 8] = deferred_row;
-        ds_wr_data[128*m +: 128] = deferred_data;
-      end else if (c_class == CLASS_NONPOSTED) begin
+      if (c_class == CLASS_NONPOSTED) begin
         ds_wr_row[8*m +: 8] = np_a_hit[m] ? {NP_ROW_BASE, np_slot_a[5:2]}
                                            : {NP_ROW_BASE, np_slot_b[5:2]};
         ds_wr_data[128*m +: 128] = np_a_hit[m] ? np_data_a : np_data_b;
@@ -454,25 +437,8 @@ module rx_decode
     end
   end
 
-  always_ff @(posedge lclk_core) begin
-    if (!l_rst_n) begin
-      deferred_valid <= 1'b0;
-    end else if (np_fire && c_need[1:0] == 2'd2 && np_same_macro) begin
-      deferred_valid <= 1'b1;
-    end else if (deferred_hit != 4'd0) begin
-      deferred_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge lclk_core) begin
-    if (np_fire && c_need[1:0] == 2'd2 && np_same_macro) begin
-      deferred_macro <= np_slot_b[1:0];
-      deferred_row <= {NP_ROW_BASE, np_slot_b[5:2]};
-      deferred_data <= np_data_b;
-    end
-  end
-
-  assign np_wr_pending = deferred_valid;
+  a_np_slots_apart: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+    np_fire && c_need[1:0] == 2'd2 |-> np_slot_a[1:0] != np_slot_b[1:0]);
 
   // Forward header rows, written at the first beat and kept when the TLP commits
   logic forward_commit;
@@ -535,6 +501,6 @@ module rx_decode
     end
   end
 
-  assign decode_busy = a_valid || b_valid || c_valid || drop_valid || deferred_valid;
+  assign decode_busy = a_valid || b_valid || c_valid || drop_valid;
 
 endmodule

@@ -105,6 +105,12 @@ module sra
   logic [7:0]   grant_cplh_limit;
   logic [11:0]  grant_cpld_limit;
 
+  // Emulator requests that emu_dn_ack covers, eclk, and the credits of those lost, lclk
+  logic         up_read_valid;
+  logic [9:0]   up_read_length;
+  logic [7:0]   lost_cplh;
+  logic [11:0]  lost_cpld;
+
   // up_cdc to tx_buffer, lclk
   logic         up_rd_valid;
   logic         up_rd_ready;
@@ -332,7 +338,6 @@ module sra
   logic [7:0] fhs_wr_row;
   logic [127:0] fhs_wr_data;
   logic [8:0] fwd_wr_pos;
-  logic np_wr_pending;
   logic decode_busy;
   logic [3:0] ds_rd_req;
   logic [31:0] ds_rd_row;
@@ -468,7 +473,6 @@ module sra
     .fhs_wr_row       (fhs_wr_row),
     .fhs_wr_data      (fhs_wr_data),
     .fwd_wr_pos       (fwd_wr_pos),
-    .np_wr_pending    (np_wr_pending),
     .stat_rx_drops    (stat_rx_drops),
     .decode_busy      (decode_busy)
   );
@@ -557,7 +561,6 @@ module sra
     .l_rst_n           (l_rst_n),
     .e_rst_seen_l      (e_rst_seen_l),
     .fwd_wr_pos        (fwd_wr_pos),
-    .np_wr_pending     (np_wr_pending),
     .np_head_valid     (np_head_valid),
     .np_head_entry     (np_head_entry),
     .np_head_fwd_pos   (np_head_fwd_pos),
@@ -667,6 +670,8 @@ module sra
     .dn_busy_l         (dn_busy_l),
     .grant_cplh_limit  (grant_cplh_limit),
     .grant_cpld_limit  (grant_cpld_limit),
+    .lost_cplh         (lost_cplh),
+    .lost_cpld         (lost_cpld),
     .eclk_core         (eclk_core),
     .eclk_on           (eclk_on),
     .e_rst_n           (e_rst_n),
@@ -741,6 +746,8 @@ module sra
     .up_wr_hseq         (up_wr_hseq),
     .up_wr_cpl_last     (up_wr_cpl_last),
     .up_wr_open         (up_wr_open),
+    .up_read_valid      (up_read_valid),
+    .up_read_length     (up_read_length),
     .dn_rd_open         (dn_rd_open),
     .restart_valid      (restart_valid),
     .restart_seq        (restart_seq),
@@ -773,6 +780,8 @@ module sra
     .up_wr_cpl_last (up_wr_cpl_last),
     .up_wr_open     (up_wr_open),
     .up_busy_e      (up_busy_e),
+    .up_read_valid  (up_read_valid),
+    .up_read_length (up_read_length),
     .lclk_core      (lclk_core),
     .lclk_on        (lclk_on),
     .l_rst_n        (l_rst_n),
@@ -788,7 +797,9 @@ module sra
     .up_rd_cpl_last (up_rd_cpl_last),
     .up_rd_abort    (up_rd_abort),
     .up_wake_l      (up_wake_l),
-    .up_busy_l      (up_busy_l)
+    .up_busy_l      (up_busy_l),
+    .lost_cplh      (lost_cplh),
+    .lost_cpld      (lost_cpld)
   );
 
   // Transmit buffer

@@ -1,7 +1,8 @@
 // Upstream CDC FIFO: eight 256-bit TLP words with their sideband, written by up_link on
 // eclk into flops and read by tx_buffer on lclk through a registered output word. Pointers
 // and the flush handshake work as in dn_cdc, with the eclk side requesting. A TLP cut by an
-// eclk reset reaches tx_buffer closed by an abort word.
+// eclk reset reaches tx_buffer closed by an abort word. The completion credits of emulator
+// requests that emu_dn_ack covers but that a flush discards are handed to dn_cdc for the grant.
 module up_cdc
   import sra_pkg::*;
 (
@@ -21,6 +22,8 @@ module up_cdc
   input  logic                   up_wr_cpl_last,
   output logic                   up_wr_open,
   output logic                   up_busy_e,
+  input  logic                   up_read_valid,
+  input  logic [9:0]             up_read_length,
 
   // Read side, lclk
   input  logic                   lclk_core,
@@ -38,7 +41,9 @@ module up_cdc
   output logic                   up_rd_cpl_last,
   output logic                   up_rd_abort,
   output logic                   up_wake_l,
-  output logic                   up_busy_l
+  output logic                   up_busy_l,
+  output logic [7:0]             lost_cplh,
+  output logic [11:0]            lost_cpld
 );
 
   localparam int DEPTH = 8;
@@ -66,6 +71,20 @@ module up_cdc
       bin[i] = bin[i+1] ^ gray[i];
     end
     return bin;
+  endfunction
+
+  // Completion credits that the emulator counts for a request of this Length field. A read
+  // of n bytes takes ceil(n/64) + 1 header credits and ceil(n/16) + ceil(n/64) + 1 data credits.
+  function automatic logic [7:0] cplh_of(input logic [9:0] length);
+    logic [10:0] dws;
+    dws = {length == 10'd0, length};
+    return 8'((dws + 11'd15) >> 4) + 8'd1;
+  endfunction
+
+  function automatic logic [11:0] cpld_of(input logic [9:0] length);
+    logic [10:0] dws;
+    dws = {length == 10'd0, length};
+    return 12'((dws + 11'd3) >> 2) + 12'((dws + 11'd15) >> 4) + 12'd1;
   endfunction
 
   // Registers that cross between the domains
@@ -171,6 +190,31 @@ module up_cdc
 
   assign up_busy_e = (wr_gray != rd_gray_e) | ~wr_run;
 
+  // Credits of covered requests, eclk
+  // The totals are kept through erst_n, so that the lclk side can still read them once the
+  // flush is over, and only an lclk reset clears them. They change only while the write side
+  // runs, and the lclk side reads them when it opens, which is before the write side can run.
+  logic        l_rst_e_n;
+  logic [7:0]  taken_cplh;
+  logic [11:0] taken_cpld;
+
+  sync_bit u_l_rst_sync (
+    .clk   (eclk_core),
+    .rst_n (1'b1),
+    .d     (l_rst_n),
+    .q     (l_rst_e_n)
+  );
+
+  always_ff @(posedge eclk_core) begin
+    if (!l_rst_e_n) begin
+      taken_cplh <= '0;
+      taken_cpld <= '0;
+    end else if (e_rst_n && up_read_valid) begin
+      taken_cplh <= taken_cplh + cplh_of(up_read_length);
+      taken_cpld <= taken_cpld + cpld_of(up_read_length);
+    end
+  end
+
   // Read side, lclk
 
   logic             rd_run;
@@ -204,11 +248,13 @@ module up_cdc
   logic rd_pop;
   logic rd_load;
   logic rd_flush;
+  logic rd_open;
   logic rd_in_msg_next;
 
   assign rd_avail = (wr_gray_l != rd_gray);
   assign rd_pop = up_rd_valid & up_rd_ready;
   assign rd_flush = rd_run & wr_req_l;
+  assign rd_open = ~rd_run & ~rd_fresh & ~wr_req_l & (wr_gray_l == '0);
   assign rd_load = rd_run & ~wr_req_l & rd_avail & (~up_rd_valid | rd_pop);
 
   always_comb begin
@@ -234,11 +280,9 @@ module up_cdc
     end else if (rd_fresh) begin
       rd_fresh <= ~wr_req_l;
       rd_ack <= wr_req_l;
-    end else if (!rd_run) begin
-      if (!wr_req_l && wr_gray_l == '0) begin
-        rd_ack <= 1'b0;
-        rd_run <= 1'b1;
-      end
+    end else if (rd_open) begin
+      rd_ack <= 1'b0;
+      rd_run <= 1'b1;
     end else if (rd_load) begin
       rd_bin <= rd_bin + 1'b1;
       rd_gray <= to_gray(rd_bin + 1'b1);
@@ -284,6 +328,56 @@ module up_cdc
       up_rd_hseq <= rd_word.hseq;
       up_rd_cpl_last <= rd_word.cpl_last;
       up_rd_abort <= 1'b0;
+    end
+  end
+
+  // Lost requests, lclk
+  // known_ counts the credits of covered requests that reached tx_buffer whole or were
+  // returned already. At each opening after an eclk reset the rest of the eclk totals belongs
+  // to requests that the flush discarded, and goes to the grant once. After an lclk reset the
+  // grant starts again, so the first opening only takes the totals over.
+  logic [9:0]  rd_length;
+  logic        sent_valid;
+  logic [9:0]  sent_length;
+  logic        known_valid;
+  logic [7:0]  known_cplh;
+  logic [11:0] known_cpld;
+
+  always_ff @(posedge lclk_core) begin
+    if (rd_pop) begin
+      if (up_rd_first) begin
+        rd_length <= up_rd_data[9:0];
+      end
+      sent_length <= up_rd_first ? up_rd_data[9:0] : rd_length;
+    end
+  end
+
+  always_ff @(posedge lclk_core) begin
+    if (!l_rst_n) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= rd_pop & up_rd_last & ~up_rd_abort & (up_rd_class == CLASS_NONPOSTED);
+    end
+  end
+
+  always_ff @(posedge lclk_core) begin
+    if (!l_rst_n) begin
+      known_valid <= 1'b0;
+      known_cplh <= '0;
+      known_cpld <= '0;
+      lost_cplh <= '0;
+      lost_cpld <= '0;
+    end else if (rd_open) begin
+      known_valid <= 1'b1;
+      known_cplh <= taken_cplh;
+      known_cpld <= taken_cpld;
+      if (known_valid) begin
+        lost_cplh <= lost_cplh + taken_cplh - known_cplh;
+        lost_cpld <= lost_cpld + taken_cpld - known_cpld;
+      end
+    end else if (sent_valid) begin
+      known_cplh <= known_cplh + cplh_of(sent_length);
+      known_cpld <= known_cpld + cpld_of(sent_length);
     end
   end
 

@@ -33,6 +33,10 @@ module up_link
   output logic                   up_wr_cpl_last,
   input  logic                   up_wr_open,
 
+  // Emulator requests that emu_dn_ack covers
+  output logic                   up_read_valid,
+  output logic [9:0]             up_read_length,
+
   // Restart and acknowledge
   input  logic                   dn_rd_open,
   input  logic                   restart_valid,
@@ -262,6 +266,23 @@ module up_link
       check_shift <= head_first ? head_shift : message_shift;
       check_side <= side_of(head.user);
       check_seq <= head_seq;
+    end
+  end
+
+  // Emulator requests
+  // up_read_valid is registered beside emu_dn_ack in dn_link, so a request counts from the
+  // same edge on which emu_dn_ack shows its number, and not at all when erst_n comes first.
+  always_ff @(posedge eclk_core) begin
+    if (!e_rst_n) begin
+      up_read_valid <= 1'b0;
+    end else begin
+      up_read_valid <= header_load & head_forward & (head_class == CLASS_NONPOSTED);
+    end
+  end
+
+  always_ff @(posedge eclk_core) begin
+    if (header_load) begin
+      up_read_length <= head.data[9:0];
     end
   end
 

@@ -64,7 +64,7 @@ reason = "the payload length comes from the header's Length field, so the byte e
 scheme = "reset"
 modes = ["func"]
 from = ["lrst_n", "erst_n", "rrst_n"]
-reason = "each reset port is asserted asynchronously and released through the two-stage rst_sync of its own domain, whose output every other register of the domain takes as a synchronous reset"
+reason = "each reset port is sampled by the two plain flops of its own domain's rst_sync, whose output every other register of the domain takes as a synchronous reset"
 
 [[crossing]]
 scheme = "other"
@@ -114,6 +114,12 @@ scheme = "qualified"
 from = ["u_dn_cdc.grant_cplh_held", "u_dn_cdc.grant_cpld_held"]
 to = ["u_dn_cdc.emu_dn_cplh_limit", "u_dn_cdc.emu_dn_cpld_limit"]
 reason = "grant counts held from the request until the synchronized acknowledge returns, loaded when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_up_cdc.taken_cplh", "u_up_cdc.taken_cpld"]
+to = ["u_up_cdc.known_*", "u_up_cdc.lost_*"]
+reason = "eclk totals of the covered emulator requests, which change only while the write side runs and are loaded into lclk only when the read side opens, after the synchronized fall of wr_req; the write side cannot run again before the synchronized fall of rd_ack"
 
 [[crossing]]
 scheme = "qualified"

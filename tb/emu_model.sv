@@ -109,6 +109,18 @@ module emu_model
 
   // emu_dn_ack as it last stood out of reset
   bit [15:0] ack_before = 0;
+  bit ack_live = 0;
+
+  // Reads that emu_dn_ack covered at an erst_n restart. Each is either sent to the host, whose
+  // completions we still count, or lost inside the adapter, which then returns its credits.
+  OwnRead orphans[256];
+  int unsigned orphans_answered = 0;
+  int unsigned lost_reads = 0;
+  int unsigned grant_checks = 0;
+
+  // Reset state of the eclk domain: an edge is a reset edge when erst_n was low two edges before
+  logic [1:0] e_sample = '0;
+  bit e_in_reset = 1;
 
   // Downstream collection
   bit dn_in_msg = 0;
@@ -243,6 +255,24 @@ module emu_model
     return (bytes + 63) / 64 + 1;
   endfunction
 
+  function automatic int unsigned budget_d(int bytes);
+    return (bytes + 15) / 16 + (bytes + 63) / 64 + 1;
+  endfunction
+
+  function automatic bit covered(OwnRead r);
+    return r.sent && 16'(ack_before - r.seq) < 16'd32768;
+  endfunction
+
+  // Our reads that up_link has taken, by the present emu_dn_ack
+  function automatic int reads_taken();
+    int n;
+    n = 0;
+    foreach (reads[i])
+      if (reads[i] != null && reads[i].sent && 16'(emu_dn_ack - reads[i].seq) < 16'd32768)
+        n++;
+    return n;
+  endfunction
+
   function automatic bit grant_allows(int h, int d);
     bit [7:0] over_h;
     bit [11:0] over_d;
@@ -263,7 +293,11 @@ module emu_model
     // our open reads have failed; those the adapter never took give their credits back
     for (int i = 0; i < 256; i++)
       if (reads[i] != null) begin
-        if (!r.lclk_reset && !(reads[i].sent && 16'(ack_before - reads[i].seq) < 16'd32768)) begin
+        if (r.lclk_reset) begin
+        end else if (covered(reads[i])) begin
+          orphans[i] = reads[i];
+          model.read_credit_pending(reads[i].budget_h, reads[i].budget_d);
+        end else begin
           issued_h -= reads[i].budget_h;
           issued_d -= reads[i].budget_d;
         end
@@ -274,8 +308,10 @@ module emu_model
     if (r.lclk_reset) begin
       issued_h = 0;
       issued_d = 0;
-      for (int i = 0; i < 256; i++)
+      for (int i = 0; i < 256; i++) begin
         stale_tag[i] = 0;
+        orphans[i] = null;
+      end
     end
     m = new();
     m.cls = CLASS_CONTROL;
@@ -319,6 +355,10 @@ module emu_model
       return;
     end
     r = reads[t.cpl_tag()];
+    if (r == null && orphans[t.cpl_tag()] != null) begin
+      take_orphan_completion(t, now);
+      return;
+    end
     if (r == null) begin
       if (!stale_tag[t.cpl_tag()])
         fail(now, $sformatf("downstream completion with no read outstanding: %s", t.describe()));
@@ -346,6 +386,59 @@ module emu_model
       live_reads--;
       own_reads_done++;
     end
+  endfunction
+
+  // A read that failed at a restart and reached the host after all: its completions are ignored,
+  // but the part of its budget that they leave unused comes back to us
+  function automatic void take_orphan_completion(Tlp t, realtime now);
+    OwnRead r;
+    r = orphans[t.cpl_tag()];
+    r.used_h++;
+    r.used_d += t.data_credits();
+    r.remaining -= 4 * t.length_dw();
+    if (r.used_h > r.budget_h || r.used_d > r.budget_d)
+      fail(now, "bench: host completions exceed the read's budget");
+    if (r.remaining <= 0) begin
+      issued_h -= r.budget_h - r.used_h;
+      issued_d -= r.budget_d - r.used_d;
+      model.read_credit_pending(-r.budget_h, -r.budget_d);
+      orphans[t.cpl_tag()] = null;
+      orphans_answered++;
+    end
+  endfunction
+
+  // At rest, a read that failed at a restart and got no completion never reached the host
+  function automatic void settle_reads();
+    foreach (orphans[i])
+      if (orphans[i] != null && orphans[i].used_h == 0) begin
+        lost_reads++;
+        model.read_credit_pending(-orphans[i].budget_h, -orphans[i].budget_d);
+        model.read_credit_returned(orphans[i].budget_h, orphans[i].budget_d);
+        orphans[i] = null;
+      end
+  endfunction
+
+  // Credit conservation. With no read open and every completion read out, the grant less what
+  // we have issued is the initial 64 and 192, because each read's credits come back once: with
+  // its completions, from our own count at a restart, or from the adapter for a read it lost.
+  function automatic void check_grant(realtime now);
+    int partial;
+    partial = 0;
+    foreach (orphans[i])
+      if (orphans[i] != null)
+        partial++;
+    if (live_reads != 0 || partial != 0) begin
+      $display("%0.3f ns: completion grant not checked, %0d reads open, %0d partly answered", now, live_reads,
+               partial);
+      return;
+    end
+    grant_checks++;
+    if (8'(emu_dn_cplh_limit - issued_h) != 8'(CPLH_RESERVE) ||
+        12'(emu_dn_cpld_limit - issued_d) != 12'(CPLD_RESERVE))
+      fail(now, $sformatf("completion grant %0d/%0d with %0d/%0d issued leaves %0d/%0d, expected %0d/%0d",
+                          emu_dn_cplh_limit, emu_dn_cpld_limit, 8'(issued_h), 12'(issued_d),
+                          8'(emu_dn_cplh_limit - issued_h), 12'(emu_dn_cpld_limit - issued_d), CPLH_RESERVE,
+                          CPLD_RESERVE));
   endfunction
 
   function automatic void take_dn(realtime now);
@@ -437,7 +530,7 @@ module emu_model
         OwnRead r;
         bytes = u.msg.tlp.length_field() * 4;
         if (now < link_up_time + 200.0 || live_reads >= OWN_READS_MAX ||
-            !grant_allows(budget_h(bytes), (bytes + 15) / 16))
+            !grant_allows(budget_h(bytes), budget_d(bytes)))
           return null;
         tag = next_tag;
         while (reads[tag] != null || stale_tag[tag])
@@ -449,7 +542,7 @@ module emu_model
         r.remaining = bytes;
         r.next_addr = u.msg.tlp.address();
         r.budget_h = budget_h(bytes);
-        r.budget_d = (bytes + 15) / 16;
+        r.budget_d = budget_d(bytes);
         reads[tag] = r;
         live_reads++;
         issued_h += r.budget_h;
@@ -470,11 +563,13 @@ module emu_model
 
   always @(posedge eclk) begin
     realtime now;
+    bit e_reset_edge;
     now = $realtime;
     cycle++;
+    e_reset_edge = !e_sample[1];
 
-    // Downstream beats
-    if (!erst_n) begin
+    // Downstream beats, which move until the eclk domain enters reset
+    if (e_reset_edge) begin
       dn_in_msg = 0;
     end else if (emu_dn_tvalid && emu_dn_tready) begin
       if (dn_measure) begin
@@ -529,12 +624,15 @@ module emu_model
       answer_pending = waiting;
     end
 
-    // Upstream beats
+    // Upstream beats. emu_dn_ack is read up to the edge on which the eclk domain enters reset,
+    // because until then the adapter may still take a message.
+    if (ack_live && !e_in_reset)
+      ack_before = emu_dn_ack;
+    if (e_reset_edge)
+      ack_live = 0;
     if (!erst_n || !lrst_n)
       link_up = 0;
-    else if (link_up)
-      ack_before = emu_dn_ack;
-    if (emu_up_tvalid && emu_up_tready) begin
+    if (emu_up_tvalid && emu_up_tready && !e_reset_edge) begin
       if (current.pause_beat == beat_index)
         paused_until = now + current.pause_ns;
       beat_index++;
@@ -555,6 +653,7 @@ module emu_model
         if (current.echo && erst_n && lrst_n) begin
           next_seq = 16'(m.seq + 1);
           link_up = 1;
+          ack_live = 1;
           link_up_time = now;
           if (stale_after_echo) begin
             foreach (late_q[i])
@@ -587,6 +686,8 @@ module emu_model
       else
         emu_up_tvalid <= 0;
     end
+    e_in_reset = e_reset_edge;
+    e_sample = {e_sample[0], erst_n};
   end
 
   // Held answers go out once the reset has ended and before the echo

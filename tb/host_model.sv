@@ -227,9 +227,9 @@ module host_model
     endcase
   endfunction
 
-  function automatic void send_atomic_length(bit [7:0] ft, bit [31:0] addr, int dws);
+  function automatic void send_atomic_length(bit [7:0] ft, bit [63:0] addr, int dws);
     Tlp t;
-    t = make_atomic(ft, HOST_ID, take_tag(), addr, dws, addr);
+    t = make_atomic(ft, HOST_ID, take_tag(), addr, dws, addr[31:0] ^ addr[63:32]);
     vary(t);
     track(t, 0);
     queue(t);

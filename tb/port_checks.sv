@@ -36,88 +36,133 @@ module port_checks
   input logic                 ring_out_valid
 );
 
-  // Cycles of each clock since its reset port last changed
-  int l_low = 0;
-  int l_high = 0;
-  int e_low = 0;
-  int e_high = 0;
-  int el_low = 0;
-  int el_high = 0;
-  int r_low = 0;
-  int r_high = 0;
+  // Reset state of each domain. The port is sampled by two flops, so an edge is a reset edge
+  // when the port was low at the edge two before it: the third edge after the port falls is
+  // the first, and the second edge after it rises is the last. A flag below tells whether the
+  // last edge was a reset edge, so the port registers it loaded must hold their reset values.
+  logic [1:0] l_sample = '0;
+  logic [1:0] e_sample = '0;
+  logic [1:0] r_sample = '0;
+  logic l_reset = 1;
+  logic e_reset = 1;
+  logic r_reset = 1;
 
-  // In test modes the domains run on tclk and capture pulses, so the counts start again after
+  // Edges since test mode ended, and whether the domain has been reset since
+  int l_func = 0;
+  int e_func = 0;
+  int r_func = 0;
+  logic l_armed = 0;
+  logic e_armed = 0;
+  logic r_armed = 0;
+
+  // eclk edges since the lclk domain entered reset, as sampled on eclk
+  int el_reset_edges = 0;
+
   always @(posedge lclk) begin
-    l_low <= lrst_n || test_mode ? 0 : l_low + 1;
-    l_high <= lrst_n && !test_mode ? l_high + 1 : 0;
+    l_reset <= !l_sample[1];
+    l_sample <= {l_sample[0], lrst_n};
+    l_func <= test_mode ? 0 : l_func + 1;
+    if (test_mode)
+      l_armed <= 0;
+    else if (l_func >= 2 && !l_sample[1])
+      l_armed <= 1;
   end
 
   always @(posedge eclk) begin
-    e_low <= erst_n || test_mode ? 0 : e_low + 1;
-    e_high <= erst_n && !test_mode ? e_high + 1 : 0;
-    el_low <= lrst_n || test_mode ? 0 : el_low + 1;
-    el_high <= lrst_n && !test_mode ? el_high + 1 : 0;
+    e_reset <= !e_sample[1];
+    e_sample <= {e_sample[0], erst_n};
+    e_func <= test_mode ? 0 : e_func + 1;
+    if (test_mode)
+      e_armed <= 0;
+    else if (e_func >= 2 && !e_sample[1])
+      e_armed <= 1;
+    el_reset_edges <= l_reset && l_armed ? el_reset_edges + 1 : 0;
   end
 
   always @(posedge rclk) begin
-    r_low <= rrst_n || test_mode ? 0 : r_low + 1;
-    r_high <= rrst_n && !test_mode ? r_high + 1 : 0;
+    r_reset <= !r_sample[1];
+    r_sample <= {r_sample[0], rrst_n};
+    r_func <= test_mode ? 0 : r_func + 1;
+    if (test_mode)
+      r_armed <= 0;
+    else if (r_func >= 2 && !r_sample[1])
+      r_armed <= 1;
   end
 
-  // rx_ takes every beat out of reset and none in it
-  rx_ready_in_reset: assert property (@(posedge lclk) l_low >= 2 |-> !rx_tready)
-    else fail($realtime, "rx_tready not low while lrst_n is asserted");
-  rx_ready_out_of_reset: assert property (@(posedge lclk) l_high >= 4 |-> rx_tready)
-    else fail($realtime, "rx_tready low out of reset");
+  // Domains entered with a port active, which the entry checks below needed to see
+  int unsigned l_entries = 0;
+  int unsigned e_entries = 0;
+  int unsigned r_entries = 0;
+
+  always @(posedge lclk)
+    if (l_armed && !l_reset && !l_sample[1] && rx_tready === 1'b1)
+      l_entries++;
+
+  always @(posedge eclk)
+    if (e_armed && !e_reset && !e_sample[1] && (emu_up_tready === 1'b1 || emu_dn_tvalid === 1'b1))
+      e_entries++;
+
+  always @(posedge rclk)
+    if (r_armed && !r_reset && !r_sample[1] && ring_out_valid === 1'b1)
+      r_entries++;
+
+  // rx_ takes every beat out of reset and none in it, so rx_tready follows the reset state exactly
+  rx_ready_in_reset: assert property (@(posedge lclk) l_armed && l_reset |-> !rx_tready)
+    else fail($realtime, "rx_tready not low while the lclk domain is in reset");
+  rx_ready_out_of_reset: assert property (@(posedge lclk) l_armed && !l_reset |-> rx_tready)
+    else fail($realtime, "rx_tready low while the lclk domain is out of reset");
 
   // tx_ is an AXI4-Stream source that never pauses within a TLP
-  tx_valid_in_reset: assert property (@(posedge lclk) l_low >= 2 |-> !tx_tvalid)
-    else fail($realtime, "tx_tvalid not low while lrst_n is asserted");
-  tx_hold: assert property (@(posedge lclk) disable iff (!lrst_n || test_mode)
-                            tx_tvalid && !tx_tready |=> tx_tvalid && $stable(tx_tdata) && $stable(tx_tkeep) &&
-                            $stable(tx_tlast))
+  tx_valid_in_reset: assert property (@(posedge lclk) l_armed && l_reset |-> !tx_tvalid)
+    else fail($realtime, "tx_tvalid not low while the lclk domain is in reset");
+  tx_hold: assert property (@(posedge lclk) disable iff (test_mode)
+                            l_armed && !l_reset && tx_tvalid && !tx_tready |=>
+                            l_reset || tx_tvalid && $stable(tx_tdata) && $stable(tx_tkeep) && $stable(tx_tlast))
     else fail($realtime, "tx_ beat changed or withdrawn before it was taken");
-  tx_no_gap: assert property (@(posedge lclk) disable iff (!lrst_n || test_mode)
-                              tx_tvalid && tx_tready && !tx_tlast |=> tx_tvalid)
+  tx_no_gap: assert property (@(posedge lclk) disable iff (test_mode)
+                              l_armed && !l_reset && tx_tvalid && tx_tready && !tx_tlast |=> l_reset || tx_tvalid)
     else fail($realtime, "tx_tvalid withdrawn within a TLP");
-  tx_known: assert property (@(posedge lclk) l_high >= 4 |-> !$isunknown({tx_tvalid, rx_tready}))
+  tx_known: assert property (@(posedge lclk) l_armed && !l_reset |-> !$isunknown({tx_tvalid, rx_tready}))
     else fail($realtime, "tx_tvalid or rx_tready unknown out of reset");
 
   // No credit release from a domain in reset
-  fc_in_reset: assert property (@(posedge lclk) l_low >= 2 |->
+  fc_in_reset: assert property (@(posedge lclk) l_armed && l_reset |->
                                 {fc_ph_inc, fc_pd_inc, fc_nph_inc, fc_npd_inc} == 0)
-    else fail($realtime, "fc_ not zero while lrst_n is asserted");
-  fc_known: assert property (@(posedge lclk) l_high >= 4 |->
+    else fail($realtime, "fc_ not zero while the lclk domain is in reset");
+  fc_known: assert property (@(posedge lclk) l_armed && !l_reset |->
                              !$isunknown({fc_ph_inc, fc_pd_inc, fc_nph_inc, fc_npd_inc}))
     else fail($realtime, "fc_ outputs unknown out of reset");
 
-  // emu_dn_ is an AXI4-Stream source
-  dn_hold: assert property (@(posedge eclk) disable iff (!erst_n || !lrst_n || test_mode)
-                            emu_dn_tvalid && !emu_dn_tready |=> emu_dn_tvalid && $stable(emu_dn_tdata) &&
-                            $stable(emu_dn_tkeep) && $stable(emu_dn_tlast) && $stable(emu_dn_tuser))
+  // emu_dn_ is an AXI4-Stream source. An lclk reset may close a held beat with the abort bit.
+  dn_hold: assert property (@(posedge eclk) disable iff (!lrst_n || test_mode)
+                            e_armed && !e_reset && emu_dn_tvalid && !emu_dn_tready |=>
+                            e_reset || emu_dn_tvalid && $stable(emu_dn_tdata) && $stable(emu_dn_tkeep) &&
+                            $stable(emu_dn_tlast) && $stable(emu_dn_tuser))
     else fail($realtime, "emu_dn_ beat changed or withdrawn before it was taken");
-  dn_known: assert property (@(posedge eclk) e_high >= 4 |->
+  dn_known: assert property (@(posedge eclk) e_armed && !e_reset |->
                              !$isunknown({emu_dn_tvalid, emu_up_tready, emu_dn_ack, emu_dn_cplh_limit,
                                           emu_dn_cpld_limit}))
     else fail($realtime, "emu_ control outputs unknown out of reset");
 
   // Neither emulator stream moves while eclk logic is in reset
-  dn_valid_in_erst: assert property (@(posedge eclk) e_low >= 2 |-> !emu_dn_tvalid)
-    else fail($realtime, "emu_dn_tvalid not low while erst_n is asserted");
-  up_ready_in_erst: assert property (@(posedge eclk) e_low >= 2 |-> !emu_up_tready)
-    else fail($realtime, "emu_up_tready not low while erst_n is asserted");
+  dn_valid_in_erst: assert property (@(posedge eclk) e_armed && e_reset |-> !emu_dn_tvalid)
+    else fail($realtime, "emu_dn_tvalid not low while the eclk domain is in reset");
+  up_ready_in_erst: assert property (@(posedge eclk) e_armed && e_reset |-> !emu_up_tready)
+    else fail($realtime, "emu_up_tready not low while the eclk domain is in reset");
 
-  // While lclk logic is in reset only the closing beat of a cut message may go down
-  up_ready_in_lrst: assert property (@(posedge eclk) el_low >= 6 |-> !emu_up_tready)
-    else fail($realtime, "emu_up_tready not low while lrst_n is asserted");
-  dn_valid_in_lrst: assert property (@(posedge eclk) el_low >= 6 && emu_dn_tvalid |->
+  // The eclk side learns of an lclk reset through a two-flop synchronizer and its port
+  // register, so from the fourth eclk edge after the lclk domain entered reset only the
+  // closing beat of a cut message may go down
+  up_ready_in_lrst: assert property (@(posedge eclk) el_reset_edges >= 4 |-> !emu_up_tready)
+    else fail($realtime, "emu_up_tready not low while the lclk domain is in reset");
+  dn_valid_in_lrst: assert property (@(posedge eclk) el_reset_edges >= 4 && emu_dn_tvalid |->
                                      emu_dn_tlast && emu_dn_tuser[DN_ABORT_BIT])
-    else fail($realtime, "emu_dn_ message sent while lrst_n is asserted");
+    else fail($realtime, "emu_dn_ message sent while the lclk domain is in reset");
 
   // The ring node is silent in reset
-  ring_in_reset: assert property (@(posedge rclk) r_low >= 2 |-> !ring_out_valid)
-    else fail($realtime, "ring_out_valid not low while rrst_n is asserted");
-  ring_known: assert property (@(posedge rclk) r_high >= 4 |-> !$isunknown(ring_out_valid))
+  ring_in_reset: assert property (@(posedge rclk) r_armed && r_reset |-> !ring_out_valid)
+    else fail($realtime, "ring_out_valid not low while the ring domain is in reset");
+  ring_known: assert property (@(posedge rclk) r_armed && !r_reset |-> !$isunknown(ring_out_valid))
     else fail($realtime, "ring_out_valid unknown out of reset");
 
 endmodule

@@ -47,6 +47,7 @@ module ring_master
   bit sent_probe = 0;
   bit sent_own = 0;
   int up_cycles = 0;
+  bit in_reset = 0;
 
   initial begin
     ring_in_valid = 0;
@@ -71,6 +72,9 @@ module ring_master
     now = $realtime;
 
     if (!rrst_n) begin
+      if (!in_reset)
+        model.rrst_assert();
+      in_reset = 1;
       up_cycles = 0;
       if (req_pending) begin
         abandoned_valid = 1;
@@ -84,6 +88,7 @@ module ring_master
       sent_own = 0;
       ring_in_valid <= 0;
     end else begin
+      in_reset = 0;
       up_cycles++;
 
       // What came out of the node

@@ -244,11 +244,34 @@ module sra_tb;
       $display("%0.3f ns: %s %s", $realtime, port, level ? "released" : "asserted");
   endfunction
 
-  // Resets, asserted between clock edges
+  // The reference model learns of a reset on the edge at which its domain enters it, which is
+  // the third edge after the port falls, since two flops sample the port
+  logic [1:0] l_sample = '0;
+  logic [1:0] e_sample = '0;
+  bit l_in_reset = 1;
+  bit e_in_reset = 1;
+
+  always @(posedge lclk) begin
+    if (!l_sample[1] && !l_in_reset && !test_mode)
+      model.lrst_assert($realtime);
+    l_in_reset = !l_sample[1];
+    l_sample = {l_sample[0], lrst_n};
+  end
+
+  always @(posedge eclk) begin
+    if (!e_sample[1] && !e_in_reset && !test_mode)
+      model.erst_assert($realtime);
+    e_in_reset = !e_sample[1];
+    e_sample = {e_sample[0], erst_n};
+  end
+
+  // Resets, asserted between clock edges. Every pulse must cover at least three edges of its
+  // domain's clock.
   task automatic pulse_lrst(realtime length_ns);
+    if (length_ns < 3 * 0.941)
+      fail($realtime, "bench: lrst_n pulse shorter than three lclk cycles");
     #0.23;
     lrst_n = 0;
-    model.lrst_assert($realtime);
     u_host.link_reset();
     trace_reset("lrst_n", 0);
     #(length_ns);
@@ -257,9 +280,10 @@ module sra_tb;
   endtask
 
   task automatic pulse_erst(realtime length_ns);
+    if (length_ns < 3 * 1.25)
+      fail($realtime, "bench: erst_n pulse shorter than three eclk cycles");
     #0.31;
     erst_n = 0;
-    model.erst_assert($realtime);
     trace_reset("erst_n", 0);
     #(length_ns);
     erst_n = 1;
@@ -267,6 +291,8 @@ module sra_tb;
   endtask
 
   task automatic pulse_rrst(realtime length_ns);
+    if (length_ns < 3 * 10.0)
+      fail($realtime, "bench: rrst_n pulse shorter than three rclk cycles");
     #1.7;
     rrst_n = 0;
     trace_reset("rrst_n", 0);
@@ -316,6 +342,7 @@ module sra_tb;
       wait_ns(20.0);
     end
     model.settle($realtime);
+    u_emu.settle_reads();
 
     // credits and grant settle a little after the last transfer
     deadline = $realtime + 2000.0;
@@ -326,8 +353,9 @@ module sra_tb;
       fail($realtime, $sformatf("credits not returned: %s", u_host.credit_text()));
     if (!model.grant_final(emu_dn_cplh_limit, emu_dn_cpld_limit))
       fail($realtime, $sformatf("completion grant %0d/%0d, expected %0d/%0d", emu_dn_cplh_limit,
-                                emu_dn_cpld_limit, 8'(CPLH_RESERVE + model.stored_cplh),
-                                12'(CPLD_RESERVE + model.stored_cpld)));
+                                emu_dn_cpld_limit, 8'(CPLH_RESERVE + model.stored_cplh + model.returned_cplh),
+                                12'(CPLD_RESERVE + model.stored_cpld + model.returned_cpld)));
+    u_emu.check_grant($realtime);
     if (emu_dn_ack != model.ack)
       fail($realtime, $sformatf("emu_dn_ack %0d, expected %0d", emu_dn_ack, model.ack));
     check_registers();
@@ -392,16 +420,6 @@ module sra_tb;
       return 0;
     return int'((num * 100 + den / 2) / den);
   endfunction
-
-  // Rising edges of the functional clocks
-  realtime l_rise_ns = 0.0;
-  realtime e_rise_ns = 0.0;
-
-  always @(posedge lclk)
-    l_rise_ns = $realtime;
-
-  always @(posedge eclk)
-    e_rise_ns = $realtime;
 
   // Test modes
   // Ten bits in the order they are shifted in, which is bit 0 of the eclk OCC's pattern first
@@ -756,6 +774,44 @@ module sra_tb;
       wait_link();
     end
     drain();
+
+    // Emulator reads that up_link has taken, so that emu_dn_ack covers them, wait in up_cdc
+    // behind writes while the transmit buffer holds its 32 posted TLPs and tx_out four more.
+    // erst_n discards them, and the adapter must return their completion credits once, or the
+    // large read after the restart never fits the grant.
+    begin
+      int unsigned reads_before;
+      int taken;
+      u_host.tx_hold = 1;
+      for (int i = 0; i < 39; i++)
+        u_emu.queue_write(i % 2, 64'h1_C000 + 64 * i, 1, 1400 + i);
+      for (int i = 0; i < 4; i++)
+        u_emu.queue_read(i % 2, 64'h1_C800 + 512 * i, 128);
+      t0 = $realtime;
+      while ((u_emu.own_q.size() > 0 || u_emu.sending) && $realtime < t0 + 3000.0)
+        @(posedge eclk);
+      wait_ns(40.0);
+      taken = u_emu.reads_taken();
+      if (taken != 4)
+        fail($realtime, $sformatf("bench: %0d of 4 emulator reads taken by up_link before erst_n", taken));
+      @(posedge eclk);
+      pulse_erst(10.0);
+      wait_link();
+      u_host.tx_hold = 0;
+      reads_before = u_emu.own_reads_done;
+      u_emu.queue_read(0, 64'h1_D800, 128);
+      t0 = $realtime;
+      while (u_emu.own_reads_done == reads_before && $realtime < t0 + 4000.0)
+        @(posedge eclk);
+      if (u_emu.own_reads_done == reads_before)
+        fail($realtime, $sformatf("emulator read after erst_n never fitted the grant %0d/%0d, %0d/%0d issued",
+                                  emu_dn_cplh_limit, emu_dn_cpld_limit, 8'(u_emu.issued_h), 12'(u_emu.issued_d)));
+      drain();
+      $display("erst_traffic: %0d emulator reads lost after emu_dn_ack covered them, %0d answered late",
+               u_emu.lost_reads, u_emu.orphans_answered);
+      if (u_emu.lost_reads == 0)
+        fail($realtime, "bench: no emulator read covered by emu_dn_ack was lost at erst_n");
+    end
   endtask
 
   task automatic run_erst_full_tracker();
@@ -786,11 +842,9 @@ module sra_tb;
     if (u_host.requests_done != done + NP_ENTRIES)
       fail($realtime, $sformatf("%0d of %0d reads after erst_n completed", u_host.requests_done - done, NP_ENTRIES));
 
-    // An erst_n pulse of 0.3 ns that no clock edge falls into still resets the eclk domain,
-    // which stays in reset for two eclk cycles after the port rises
+    // The shortest erst_n pulse allowed, three eclk cycles, still resets the eclk domain and
+    // retires every entry whose request was sent
     begin
-      realtime next_l;
-      realtime next_e;
       int unsigned messages;
       messages = model.dn_messages;
       u_emu.answer_on = 0;
@@ -800,24 +854,15 @@ module sra_tb;
       while (model.dn_messages < messages + NP_ENTRIES && $realtime < t0 + 5000.0)
         @(posedge eclk);
       wait_ns(50.0);
-      forever begin
-        @(posedge eclk);
-        #0.05;
-        next_l = l_rise_ns + 0.941;
-        next_e = e_rise_ns + 1.25;
-        if (next_l - $realtime > 0.4 && next_e - $realtime > 0.4)
-          break;
-      end
-      erst_n = 0;
-      model.erst_assert($realtime);
-      #0.3;
-      erst_n = 1;
       done = u_host.ca_received;
+      @(posedge eclk);
+      pulse_erst(3 * 1.25);
       wait_link();
       u_emu.answer_on = 1;
       drain();
-      if (u_host.ca_received == done)
-        fail($realtime, "no Completer Abort after a short erst_n pulse");
+      if (u_host.ca_received != done + NP_ENTRIES)
+        fail($realtime, $sformatf("%0d Completer Aborts after a three-cycle erst_n pulse, expected %0d",
+                                  u_host.ca_received - done, NP_ENTRIES));
     end
   endtask
 
@@ -1052,43 +1097,229 @@ module sra_tb;
       fail($realtime, $sformatf("%0d emulator reads completed, expected 33", u_emu.own_reads_done));
   endtask
 
+  // Requests from record index first on that were answered after their warning threshold
+  // must each have had a near-timeout event. The model fails a second one. Returns how many
+  // such requests there were.
+  function automatic int check_request_events(int first, string run);
+    int missing;
+    int late;
+    missing = 0;
+    late = 0;
+    for (int i = first; i < model.recs.size(); i++) begin
+      HostRec rec;
+      rec = model.recs[i];
+      if (rec.kind != KIND_NONPOSTED || !rec.warn_on || !model.warn_required(rec, $realtime))
+        continue;
+      late++;
+      if (!rec.warn_seen)
+        missing++;
+    end
+    if (missing != 0)
+      fail($realtime, $sformatf("%s: %0d of %0d requests answered after the warning threshold got no near-timeout event",
+                                run, missing, late));
+    $display("%s: %0d requests answered after the warning threshold, %0d without an event, %0d events, %0d repeated",
+             run, late, missing, model.events_seen, model.events_repeated);
+    return late;
+  endfunction
+
   // Every entry reaches the warning threshold at once and is answered well after it, so
   // every request raises an event, though most wait at the ring until after their entries
   // retire. This is not one of the bench's runs.
   task automatic run_event_burst();
     realtime t0;
+    int unsigned events_before;
+    int first;
     set_timers(15, 0, 12);
-    begin
-      int unsigned events_before;
-      u_ring.write(10'(REG_L_HOLDOFF), 2);
-      events_before = u_ring.events;
-      u_emu.answer_min_ns = 450;
-      u_emu.answer_max_ns = 470;
-      for (int i = 0; i < NP_ENTRIES; i++)
-        u_host.send_read(i % 2, 64'hA_8000 + 64 * i, 1);
-      t0 = $realtime;
-      while (u_host.live_requests > 0 && $realtime < t0 + 5000.0)
-        @(posedge lclk);
-      wait_ns(3000.0);
-      if (u_ring.events != events_before + NP_ENTRIES)
-        fail($realtime, $sformatf("%0d near-timeout events for %0d requests held past the threshold",
-                                  u_ring.events - events_before, NP_ENTRIES));
-      drain();
-      u_emu.answer_min_ns = 5;
-      u_emu.answer_max_ns = 10;
-    end
-
+    u_ring.write(10'(REG_L_HOLDOFF), 2);
+    events_before = u_ring.events;
+    first = model.recs.size();
+    u_emu.answer_min_ns = 450;
+    u_emu.answer_max_ns = 470;
+    for (int i = 0; i < NP_ENTRIES; i++)
+      u_host.send_read(i % 2, 64'hA_8000 + 64 * i, 1);
+    t0 = $realtime;
+    while (u_host.live_requests > 0 && $realtime < t0 + 5000.0)
+      @(posedge lclk);
+    wait_ns(3000.0);
+    if (u_ring.events != events_before + NP_ENTRIES)
+      fail($realtime, $sformatf("%0d near-timeout events for %0d requests held past the threshold",
+                                u_ring.events - events_before, NP_ENTRIES));
+    if (check_request_events(first, "event_burst") != NP_ENTRIES)
+      fail($realtime, $sformatf("bench: not all %0d requests were answered after the warning threshold", NP_ENTRIES));
+    model.check_warnings($realtime);
+    drain();
+    u_emu.answer_min_ns = 5;
+    u_emu.answer_max_ns = 10;
   endtask
 
-  // A request with 5 DW of payload, which fills one beat and two NP slots, right after another
-  // request. This is not one of the bench's runs.
+  // Every entry owes its event when its request is answered, just after the threshold, and
+  // 24 new requests follow at once, while most of those events still wait for the ring. The
+  // new requests are answered well before the threshold. Every request of the first group
+  // must still get its event. This is not one of the bench's runs.
+  task automatic run_event_reuse();
+    realtime t0;
+    int unsigned events_before;
+    int unsigned dn_before;
+    int first;
+    set_timers(15, 0, 12);
+    u_ring.write(10'(REG_L_HOLDOFF), 2);
+    events_before = u_ring.events;
+    first = model.recs.size();
+    dn_before = u_emu.dn_received;
+    u_emu.answer_min_ns = 200;
+    u_emu.answer_max_ns = 220;
+    for (int i = 0; i < NP_ENTRIES; i++)
+      u_host.send_read(i % 2, 64'hA_C000 + 64 * i, 1);
+    for (int i = 0; i < 24; i++)
+      u_host.send_read(i % 2, 64'hA_E000 + 64 * i, 1);
+
+    // The new requests can only arrive once the first group retires
+    t0 = $realtime;
+    while (u_emu.dn_received < dn_before + NP_ENTRIES && $realtime < t0 + 3000.0)
+      @(posedge eclk);
+    u_emu.answer_min_ns = 5;
+    u_emu.answer_max_ns = 10;
+    while (u_host.live_requests > 0 && $realtime < t0 + 5000.0)
+      @(posedge lclk);
+    wait_ns(3000.0);
+    if (u_ring.events != events_before + NP_ENTRIES)
+      fail($realtime, $sformatf("%0d near-timeout events for %0d requests held past the threshold",
+                                u_ring.events - events_before, NP_ENTRIES));
+    if (check_request_events(first, "event_reuse") != NP_ENTRIES)
+      fail($realtime, $sformatf("bench: not exactly %0d requests were answered after the warning threshold",
+                                NP_ENTRIES));
+    model.check_warnings($realtime);
+    drain();
+  endtask
+
+  // One-beat non-posted requests with payload accepted on rx_ in consecutive cycles, one of
+  // the two at least with two NP slots
+  int unsigned np_beat_pairs = 0;
+  bit rx_in_tlp = 0;
+  int rx_np_slots_last = 0;
+
+  function automatic int one_beat_np_slots(bit [31:0] dw0);
+    Tlp t;
+    t = new();
+    t.hdr[0] = dw0;
+    if (t.kind() != KIND_NONPOSTED || !t.has_data())
+      return 0;
+    return t.data_credits();
+  endfunction
+
+  always @(posedge lclk) begin
+    int slots;
+    slots = 0;
+    if (!lrst_n) begin
+      rx_in_tlp = 0;
+    end else if (rx_tvalid && rx_tready) begin
+      if (!rx_in_tlp && rx_tlast)
+        slots = one_beat_np_slots(rx_tdata[31:0]);
+      rx_in_tlp = !rx_tlast;
+    end
+    if (slots != 0 && rx_np_slots_last != 0 && (slots == 2 || rx_np_slots_last == 2))
+      np_beat_pairs++;
+    rx_np_slots_last = slots;
+  end
+
+  // Atomic request with a 3 or 4 DW header and a FetchAdd, Swap or CAS type
+  task automatic send_np_payload(bit four_dw, int dws, bit [63:0] addr);
+    bit [7:0] types[3] = '{FT_FETCHADD3, FT_SWAP3, FT_CAS3};
+    bit [7:0] ft;
+    ft = types[$urandom_range(2)];
+    ft[5] = four_dw;
+    u_host.send_atomic_length(ft, four_dw ? {32'h0000_0001, addr[31:0]} : addr, dws);
+  endtask
+
+  // Non-posted requests with one and two NP slots, many of them back to back in one beat, so
+  // that the two slots of a request pair up across rows and macros in many ways. First every
+  // entry and slot is taken at once, behind a posted write that the halted emulator holds up.
+  // Then a mix with random answer times keeps the even and odd slots in use unevenly. The
+  // reference model checks each payload on emu_dn_. This is not one of the bench's runs.
   task automatic run_np_odd_length();
+    int first;
+    int requests;
+    bit [31:0] live;
+    bit entry_seen[NP_ENTRIES];
+    int entries;
+    realtime t0;
     set_timers(31, 0, 0);
-    for (int i = 0; i < 4; i++) begin
-      u_host.send_read(0, 64'hB_0000 + 64 * i, 4);
-      u_host.send_atomic_length(FT_FETCHADD3, 32'hB_1000 + 64 * i, 5 + i % 3);
+
+    // Every entry and NP slot in use
+    first = model.recs.size();
+    u_emu.dn_halt = 1;
+    u_host.send_write(0, 64'hB_0000, 128, 2400);
+    u_host.send_write(1, 64'hB_0800, 128, 2401);
+    for (int i = 0; i < NP_ENTRIES; i++)
+      case (i % 4)
+        0, 1: send_np_payload(0, 5, 64'hB_1000 + 64 * i);
+        2: send_np_payload(0, 6 + i % 3, 64'hB_1000 + 64 * i);
+        default: send_np_payload(1, 5 + i % 4, 64'hB_1000 + 64 * i);
+      endcase
+    t0 = $realtime;
+    while ((u_host.send_q.size() > 0 || u_host.sending) && $realtime < t0 + 3000.0)
+      @(posedge lclk);
+    wait_ns(100.0);
+    if (u_host.avail[CR_NPH] != 0 || u_host.avail[CR_NPD] != 0)
+      fail($realtime, $sformatf("bench: NP credits not all taken: %s", u_host.credit_text()));
+    for (int i = first; i < model.recs.size(); i++)
+      if (model.recs[i].kind == KIND_NONPOSTED && model.recs[i].seen)
+        fail($realtime, "bench: a request reached the emulator before every NP slot was taken");
+    u_ring.read(10'(REG_LIVE_ENTRIES), live);
+    if (live != NP_ENTRIES)
+      fail($realtime, $sformatf("LIVE_ENTRIES %0d with every entry in use", live));
+    u_emu.dn_halt = 0;
+    drain();
+    foreach (entry_seen[e])
+      entry_seen[e] = 0;
+    for (int i = first; i < model.recs.size(); i++)
+      if (model.recs[i].kind == KIND_NONPOSTED && model.recs[i].entry >= 0)
+        entry_seen[model.recs[i].entry] = 1;
+    entries = 0;
+    foreach (entry_seen[e])
+      entries += entry_seen[e];
+    if (entries != NP_ENTRIES)
+      fail($realtime, $sformatf("%0d of %0d entries seen on emu_dn_ with every entry in use", entries, NP_ENTRIES));
+
+    // Rounds of one-beat requests with two slots (3 DW header, 5 DW payload) in threes, then
+    // one-beat requests with one slot, two-beat requests and requests without payload
+    u_emu.dn_ready_pct = 50;
+    u_emu.answer_min_ns = 10;
+    u_emu.answer_max_ns = 600;
+    requests = 0;
+    for (int round = 0; round < 8; round++) begin
+      t0 = $realtime;
+      while (u_host.send_q.size() > 0 && $realtime < t0 + 5000.0)
+        @(posedge lclk);
+      for (int i = 0; i < 12; i++) begin
+        bit [63:0] addr;
+        addr = 64'hB_4000 + 64 * (12 * round + i);
+        case (i % 8)
+          0, 1, 2: send_np_payload(0, 5, addr);
+          3: send_np_payload(0, 1 + $urandom_range(3), addr);
+          4: send_np_payload(1, 1 + $urandom_range(3), addr);
+          5: send_np_payload(1, 5 + $urandom_range(3), addr);
+          6: send_np_payload(0, 6 + $urandom_range(2), addr);
+          default:
+            case ($urandom_range(2))
+              0: u_host.send_read(addr[6], addr, 1 + $urandom_range(15));
+              1: u_host.send_io(1, addr[31:0]);
+              default: u_host.send_config(1, 16'(16'h0300 + i), 10'(round));
+            endcase
+        endcase
+        requests++;
+      end
+      wait_ns($urandom_range(300));
     end
     drain();
+    u_emu.dn_ready_pct = 100;
+    u_emu.answer_min_ns = 10;
+    u_emu.answer_max_ns = 300;
+    $display("np_odd_length: %0d requests in the mix, %0d entries seen, %0d one-beat request pairs", requests,
+             entries, np_beat_pairs);
+    if (np_beat_pairs < 24)
+      fail($realtime, $sformatf("bench: %0d one-beat request pairs with two NP slots on rx_, expected 24 or more",
+                                np_beat_pairs));
   endtask
 
   task automatic run_lrst_from_idle();
@@ -1176,7 +1407,8 @@ module sra_tb;
 
     if (test_name == "lrst_from_idle")
       run_test_modes();
-    #20.3 rrst_n = 1;
+    // rclk rises at 5, 15 and 25 ns, so rrst_n covers three edges
+    #30.3 rrst_n = 1;
     #4.1 erst_n = 1;
     #3.7 lrst_n = 1;
     wait_link();
@@ -1196,6 +1428,7 @@ module sra_tb;
       "drops_and_warnings": run_drops_and_warnings();
       "np_odd_length": run_np_odd_length();
       "event_burst": run_event_burst();
+      "event_reuse": run_event_reuse();
       default: fail($realtime, {"unknown test ", test_name});
     endcase
 
@@ -1204,6 +1437,8 @@ module sra_tb;
     $display("run %s: drops %0d, unmatched %0d..%0d, retry status %0d, aborts %0d, replays %0d, lost %0d",
              test_name, model.rx_drops, model.unmatched_min, model.unmatched_max, model.crs_seen, model.ca_seen,
              model.replays, model.lost_messages);
+    $display("run %s: reset entries with a port active: lclk %0d, eclk %0d, rclk %0d; grant checked %0d times",
+             test_name, u_checks.l_entries, u_checks.e_entries, u_checks.r_entries, u_emu.grant_checks);
     if (error_count == 0)
       $display("BENCH PASS");
     else
