@@ -3,7 +3,7 @@ Protocol models
 
 The adapter's main job is to keep host traffic in order across a slow, lossy emulator link, to answer configuration requests that the emulator leaves too long, and to recover from a reset of either clock domain without letting an old completion reach the host. We check those rules with two small Murphi models before the RTL is written. The message model (``murphi/messages.m``) follows whole messages between the host, the adapter and the emulator. The pipeline model (``murphi/pipeline.m``) follows dispatch and the tracker cycle by cycle.
 
-``make model`` runs both outside CI (``include murphi/model.mk``). It translates every ``murphi/*.m`` with rumur (Debian package ``rumur``, version 2025.02.02), compiles the C with ``cc -O2 -mcx16`` and pthreads, and runs each checker in ``build/murphi/NAME/`` with two threads and a limit of 300 s. Deadlock detection is set to ``stuck``, so a state in which no rule can fire is an error, while a rule that leaves the state as it is counts as a move. A model passes only when its checker exits cleanly and prints "No error found". A missing tool, a translation or compile error, a crash or a time-out fails the target.
+``make model`` runs both outside CI (``include murphi/model.mk``). It translates every ``murphi/*.m`` with rumur (Debian package ``rumur``, version 2025.02.02), compiles the C with ``cc -O2 -mcx16`` and pthreads, and runs each checker in ``murphi/NAME/`` under the build folder (``BUILD``, ``build`` by default) with two threads and a limit of 300 s. Deadlock detection is set to ``stuck``, so a state in which no rule can fire is an error, while a rule that leaves the state as it is counts as a move. A model passes only when its checker exits cleanly and prints "No error found". A missing tool, a translation or compile error, a crash or a time-out fails the target.
 
 Message model
 -------------
@@ -241,8 +241,10 @@ Entries                The states free, unsent, claimed, sent, answering, stored
                        completion, with the configuration flag and the retry window flag
 Unsent queue           Places in arrival order with entry, forward position and slots, pop at
                        np_sent, removal at any place, append at the tail, and the claimed flag
-Allocation             The spare entry and the two slot offers, refilled one a cycle with the
-                       lowest free entry or slot, and the NP data slot free list
+Allocation             The spare entry, refilled with the lowest free entry, and the NP data slot
+                       free list. Offer a holds the lowest free even slot and offer b the lowest
+                       free odd slot, and each is refilled from its own half in the cycle after
+                       it is used. A request with one slot takes offer a and leaves offer b
 Removal                Select, locate, mark and remove stages for an expired unsent
                        configuration request, with the located place following each pop
 Completion match       Two stages with the protection of the checked entry, first-word and
@@ -251,10 +253,10 @@ Header macro           One port: allocation writes first, then the dispatch read
                        allocation writes), then the local completion read. The macro output
                        stage and the capture register, each with its owner
 Local completions      Select, read, wait, capture and output stages, one entry at a time
-Surroundings           The host within its NPH and NPD credits, which come back three cycles
-                       after their release, and with a two-slot request never in the cycle after
-                       another request. Dispatch reads the forward ring or claims the head when
-                       the ring has reached its position, and sends or (during a reset) cuts it.
+Surroundings           The host within its NPH and NPD credits, with a request of any kind in
+                       any cycle, so requests with two slots can follow each other. Dispatch
+                       reads the forward ring or claims the head when the ring has reached its
+                       position, and sends or (during a reset) cuts it.
                        The emulator answers a request it holds, or a stale handle arrives
 =====================  ==========================================================================
 
@@ -265,19 +267,24 @@ Sizes
 Item                           Size   Stands for
 =============================  =====  ===================================================
 Tracker entries                2      NP_ENTRIES
-NP data slots                  2      64
+NP data slots                  4      64, two even and two odd
 Forward ring                   1      forward header store, positions with a wrap bit
 Request kinds                  3      CfgRd (no data), CfgWr (one slot), a non-posted
                                       request with two slots
+NPH credit loop                2      cycles from np_retire_count to the first use
+NPD credit loop                1      cycle from a slot release to the first use
 eclk resets per run            1
 =============================  =====  ===================================================
 
-It explores 1,404,636 states in about 170 s with two threads. With three entries it did not finish within the five-minute limit (over six million states, no error), so it runs with two, which is enough for a request to be removed from the head with another behind it and for two requests to compete for the slots.
+Two entries are enough for a request to be removed from the head with another behind it and for two requests to compete for the slots. Four slots are the fewest that two entries allow, because NP_ENTRIES may be at most half of NP_SLOTS. Forward positions are stored relative to dispatch's read position, which halves the states and changes nothing else, since positions are only compared with each other.
+
+The credit loops are the shortest with which the model passes (see the credit loop row under Rules under test). The design's loops are longer, and a longer loop only makes the host wait, which it may do in any cycle of the model anyway. The model explores 963,952 states in 128 s with two threads. With both loops at three cycles it explores 1,261,928 states in 166 s, also with no error.
 
 What it checks
 ~~~~~~~~~~~~~~
 
 * Ownership. Every unsent or claimed entry is queued exactly once, the spare entry is free, the local completion pipeline serves a retiring entry, and every NP data slot has exactly one owner (the free list, an offer or a queued request) and is never freed twice.
+* Offers. Offer a only ever holds an even slot and offer b an odd one, and both are offered whenever the spare entry is valid.
 * Data. The header row that dispatch receives, and the row that a local completion is built from, belong to the claimed or retiring entry, and the head shows its own entry's forward position.
 * Order. The head is the oldest unsent entry, queued entries keep their arrival order, no posted write is read past a waiting request, and a claim comes only when the forward ring has been read up to the request's position.
 * No lost credit. The host's NPH and NPD credits plus the releases in flight equal the free entries and the free and offered slots, and an allocation within credit always finds an entry and enough offered slots.
@@ -287,16 +294,16 @@ What it checks
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-* The age timers, thresholds and tick. Reaching the retry window is one event, and near-timeout events are not modelled.
+* The age timers, thresholds and tick. Reaching the retry window is one event, and near-timeout events are not modelled. The spare entry is therefore always the lowest free entry, and the RTL's preference for an entry that owes no event is left out.
 * Sequence numbers and header contents. A checked handle is either the request's own or stale, and a header row holds the number of the entry that wrote it.
 * Completions without last, so a read answered in several parts.
 * lrst_n, which resets the whole tracker, and the contents of the forward ring.
-* More than two entries and slots, and a second eclk reset.
+* More than two entries and four slots, and a second eclk reset.
 
 Rules under test
 ~~~~~~~~~~~~~~~~
 
-Each rule below was a counterexample of an earlier version of the model. It is a boolean constant at the top of ``murphi/pipeline.m``, and setting it to false brings the counterexample back. The last two rows were fixed in the model's surroundings and have no constant.
+Each rule below was a counterexample of an earlier version of the model. It is a boolean constant at the top of ``murphi/pipeline.m``, and setting it to false brings the counterexample back. The last two rows have no such constant. The reset state is part of the model's start state, and the credit loops are the sizes NPH_LOOP and NPD_LOOP.
 
 =========================  ===========================================  ==========================================
 Constant                   Counterexample                               Rule
@@ -312,6 +319,12 @@ MATCH_PROTECTS_ENTRY       A completion checked in the cycle in which   A check 
                            dropped
 SLOTS_FREED_WHEN_SENT      A sent entry's slots never return, and the   Slots return to the free list at np_sent,
                            host's NPD credit outruns the free list      and dispatch reports the NPD release then
+SLOT_POOLS_BY_PARITY       One refill a cycle from a shared free        Offer a holds the lowest free even slot
+                           list, and two requests with two slots in     and offer b the lowest free odd slot, and
+                           consecutive cycles after reset. The first    each is refilled in the cycle after it is
+                           takes slots 0 and 1, only offer a is         used. Each entry then holds at most one
+                           refilled (slot 2), and the second finds one  slot of each half
+                           slot offered
 RESET_OVERRIDES_CHECK      An unmatched completion is checked in the    Reset retirement ignores a pending check
                            only cycle in which e_rst_seen_l is seen,
                            and a sent read never retires
@@ -321,9 +334,13 @@ CUT_DURING_RESET_RETIRES   A matched completion is cut in the cycle     A comple
                            never retires
 (reset state)              A request in the first cycle after reset     Entry 0 and slots 0 and 1 are offered
                            finds no entry offered                       from reset on
-(credit loop)              With one slot refill a cycle and a           The credit loop takes at least three
-                           two-cycle credit loop, a two-slot request    cycles, and a two-slot request has two
-                           finds one slot offered                       beats
+(credit loop)              With a one-cycle NPH loop, a CfgRd is        The NPH credit loop takes at least two
+                           removed unsent and retires while a new       cycles, because the spare entry is
+                           request takes the other entry. The host      refilled in the cycle after a retirement.
+                           uses the returned credit in the next cycle,  The NPD loop needs no bound of its own,
+                           before the retired entry is offered          because with NP_ENTRIES at most half of
+                                                                        NP_SLOTS both offers are ready whenever
+                                                                        the spare entry is
 =========================  ===========================================  ==========================================
 
 An eclk reset that lclk sees for no clock edge at all left a sent read hanging. The synchronizer holds the reset view for at least one lclk edge, so the model assumes that. The rules themselves are stated in the plan (Goral-SRA plan, Tracker ports and Completion matching).
@@ -348,7 +365,10 @@ Reset with a stale check    An MRd sent, e_rst_seen_l high for one cycle, a chec
 Reset with a cut            An MRd sent and its completion matched, e_rst_seen_l high for one     Completer Abort on lc_valid for the MRd
                             cycle, cpl_done_cut in each of the four cycles around it
 First cycle after reset     A two-slot request in the first cycle after l_rst_n rises             Accepted into entry 0 with slots 0 and 1. np_entry_avail
-                                                                                                  in the next cycle, np_slot_avail of 2 one cycle later
-Credit loop                 All 64 slots in use, a two-slot request sent, then a two-slot         Two slots offered when it arrives
-                            request three cycles after its np_sent
+                                                                                                  and np_slot_avail of 2 in the next cycle
+Parity pools                Two-slot requests (a 3 DW header with 5 DW of payload) in             Every request accepted in its cycle, np_slot_a even and
+                            consecutive cycles from reset, then after CfgWr requests that hold    np_slot_b odd
+                            several even slots
+Credit loop                 All 32 entries in use, one retires, then a request two cycles after   Accepted into the retired entry, np_slot_avail of 2
+                            its np_retire_count
 ==========================  ====================================================================  ==========================================================

@@ -1,5 +1,6 @@
 # Protocol models, run by `make model` outside CI
 
+BUILD ?= build
 MODEL_SOURCES := $(sort $(wildcard murphi/*.m))
 MODEL_THREADS ?= 2
 MODEL_TIME_LIMIT ?= 300
@@ -13,7 +14,7 @@ model:
 	@failed=0; \
 	for source in $(MODEL_SOURCES); do \
 	  name=$$(basename $$source .m); \
-	  folder=build/murphi/$$name; \
+	  folder=$(BUILD)/murphi/$$name; \
 	  mkdir -p $$folder; \
 	  echo "model: $$name"; \
 	  if ! rumur --threads $(MODEL_THREADS) --deadlock-detection stuck \

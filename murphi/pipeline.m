@@ -3,9 +3,14 @@
 -- Sizes
 const
   ENTRIES: 2;
-  SLOTS: 2;
+  -- every entry holds at most one even and one odd slot, as NP_ENTRIES is at
+  -- most half of NP_SLOTS
+  SLOTS: 4;
   RING_ROWS: 1;
   RESETS: 1;
+  -- cycles from a credit release to the first allocation that can use it
+  NPH_LOOP: 2;
+  NPD_LOOP: 1;
 
 -- Rules under test
 -- Each is true for the current design. Setting one to false restores the
@@ -17,6 +22,7 @@ const
   MATCH_PROTECTS_ENTRY: true;
   RESET_OVERRIDES_CHECK: true;
   SLOTS_FREED_WHEN_SENT: true;
+  SLOT_POOLS_BY_PARITY: true;
 
 type
   EntryId: 0..ENTRIES-1;
@@ -24,6 +30,8 @@ type
   PlaceCount: 0..ENTRIES;
   SlotId: 0..SLOTS-1;
   SlotCount: 0..2;
+  NphStage: 1..NPH_LOOP;
+  NpdStage: 1..NPD_LOOP;
   RingPos: 0..2*RING_ROWS-1;
   -- a row holds the index of the entry that wrote it
   Header: 0..ENTRIES-1;
@@ -83,9 +91,9 @@ var
   local_entry: EntryId;
   local_header: Header;
 
-  -- Surroundings
+  -- Surroundings. Forward positions are kept relative to dispatch's read
+  -- position, which is therefore always 0.
   fwd_wr: RingPos;
-  fwd_rd: RingPos;
   dispatch: DispatchState;
   buffer: BufferState;
   buffer_entry: EntryId;
@@ -95,13 +103,10 @@ var
   emulator_holds: array [EntryId] of boolean;
   nph_credits: 0..ENTRIES;
   npd_credits: 0..SLOTS;
-  nph_return: 0..2;
-  npd_return: 0..4;
-  nph_return_late: 0..2;
-  npd_return_late: 0..4;
+  nph_return: array [NphStage] of 0..2;
+  npd_return: array [NpdStage] of 0..4;
   resets_left: 0..RESETS;
   reset_clocked: boolean;
-  alloc_last: boolean;
 
   -- Reference values
   ref_fwd: array [EntryId] of RingPos;
@@ -111,7 +116,7 @@ var
 -- Helpers
 function ring_used(): 0..2*RING_ROWS;
 begin
-  return (fwd_wr + 2*RING_ROWS - fwd_rd) % (2*RING_ROWS);
+  return fwd_wr;
 end;
 
 function head_valid(): boolean;
@@ -125,6 +130,29 @@ begin
   n := 0;
   if offer_a_valid then n := n + 1; endif;
   if offer_b_valid then n := n + 1; endif;
+  return n;
+end;
+
+-- np_slot_avail: offer b counts only together with offer a
+function slot_avail(): SlotCount;
+begin
+  if !offer_a_valid then return 0; endif;
+  return (offer_b_valid ? 2 : 1);
+end;
+
+function nph_in_flight(): 0..2*NPH_LOOP;
+var n: 0..2*NPH_LOOP;
+begin
+  n := 0;
+  for i: NphStage do n := n + nph_return[i]; endfor;
+  return n;
+end;
+
+function npd_in_flight(): 0..4*NPD_LOOP;
+var n: 0..4*NPD_LOOP;
+begin
+  n := 0;
+  for i: NpdStage do n := n + npd_return[i]; endfor;
   return n;
 end;
 
@@ -215,6 +243,8 @@ var
   freed: array [SlotId] of boolean;
   lowest: SlotId;
   any_free: boolean;
+  take_a: boolean;
+  take_b: boolean;
   picked: boolean;
   head: QueuePlace;
   read_done: boolean;
@@ -259,17 +289,17 @@ begin
   -- Ownership and order at the ports
   if do_alloc then
     assert spare_valid "credit allowed a request but no entry is offered";
-    assert offered() >= alloc_slots "credit allowed a request but too few slots are offered";
+    assert slot_avail() >= alloc_slots "credit allowed a request but too few slots are offered";
     assert queue_count < ENTRIES "queue full with an entry offered";
   endif;
   if claim then
-    assert fwd_rd = ref_fwd[head.entry] "claim before the forward ring reached the request";
+    assert ref_fwd[head.entry] = 0 "claim before the forward ring reached the request";
     assert head.fwd = ref_fwd[head.entry] "head shows another entry's forward position";
     assert state[head.entry] = Unsent "claimed entry is not unsent";
   endif;
   if fwd_read then
     for e: EntryId do
-      assert !(ref_waiting[e] & ref_fwd[e] = fwd_rd) "posted write passes an earlier request";
+      assert !(ref_waiting[e] & ref_fwd[e] = 0) "posted write passes an earlier request";
     endfor;
   endif;
   if read_done then
@@ -544,7 +574,7 @@ begin
     claimed := false;
   endif;
 
-  -- NP data slots: release, then refill one offer with the lowest free slot
+  -- NP data slots: release, then refill
   for s: SlotId do freed[s] := false; endfor;
   release_slots := 0;
   if sent & SLOTS_FREED_WHEN_SENT then
@@ -556,31 +586,56 @@ begin
     if old_remove_slots > 0 then freed[old_remove_slot_a] := true; endif;
     if old_remove_slots > 1 then freed[old_remove_slot_b] := true; endif;
   endif;
-  any_free := false;
-  for s: SlotId do
-    if slot_free[s] & !any_free then
-      lowest := s;
-      any_free := true;
+  if SLOT_POOLS_BY_PARITY then
+    -- offer a from the even slots and offer b from the odd ones, each refilled
+    -- at the edge that uses it
+    take_a := alloc_slots > 0;
+    take_b := alloc_slots = 2;
+    if take_a then offer_a_valid := false; undefine offer_a; endif;
+    if take_b then offer_b_valid := false; undefine offer_b; endif;
+    if !offer_a_valid then
+      any_free := false;
+      for s: SlotId do
+        if s % 2 = 0 & slot_free[s] & !any_free then lowest := s; any_free := true; endif;
+      endfor;
+      if any_free then
+        offer_a_valid := true; offer_a := lowest; slot_free[lowest] := false;
+      endif;
     endif;
-  endfor;
-  if alloc_slots = 1 then
-    offer_a_valid := offer_b_valid;
-    if offer_b_valid then offer_a := offer_b; else undefine offer_a; endif;
-    offer_b_valid := false;
-    undefine offer_b;
-  elsif alloc_slots = 2 then
-    offer_a_valid := false;
-    offer_b_valid := false;
-    undefine offer_a;
-    undefine offer_b;
-  endif;
-  if !offer_a_valid then
-    if any_free then
-      offer_a_valid := true; offer_a := lowest; slot_free[lowest] := false;
+    if !offer_b_valid then
+      any_free := false;
+      for s: SlotId do
+        if s % 2 = 1 & slot_free[s] & !any_free then lowest := s; any_free := true; endif;
+      endfor;
+      if any_free then
+        offer_b_valid := true; offer_b := lowest; slot_free[lowest] := false;
+      endif;
     endif;
-  elsif !offer_b_valid then
-    if any_free then
-      offer_b_valid := true; offer_b := lowest; slot_free[lowest] := false;
+  else
+    -- earlier rule: one shared pool, one offer refilled a cycle
+    any_free := false;
+    for s: SlotId do
+      if slot_free[s] & !any_free then lowest := s; any_free := true; endif;
+    endfor;
+    if alloc_slots = 1 then
+      offer_a_valid := offer_b_valid;
+      if offer_b_valid then offer_a := offer_b; else undefine offer_a; endif;
+      offer_b_valid := false;
+      undefine offer_b;
+    elsif alloc_slots = 2 then
+      offer_a_valid := false;
+      offer_b_valid := false;
+      undefine offer_a;
+      undefine offer_b;
+    endif;
+    if !offer_a_valid then
+      if any_free then
+        offer_a_valid := true; offer_a := lowest; slot_free[lowest] := false;
+      endif;
+    elsif !offer_b_valid then
+      if any_free then
+        offer_b_valid := true; offer_b := lowest; slot_free[lowest] := false;
+      endif;
     endif;
   endif;
   for s: SlotId do
@@ -652,7 +707,6 @@ begin
   switch dispatch
   case DispatchIdle:
     if claim then dispatch := DispatchWait; endif;
-    if fwd_read then fwd_rd := (fwd_rd + 1) % (2*RING_ROWS); endif;
   case DispatchWait:
     if read_done then dispatch := DispatchHave; endif;
   case DispatchHave:
@@ -705,17 +759,41 @@ begin
     endif;
   endswitch;
 
-  if e_rst_seen then reset_clocked := true; endif;
-  alloc_last := do_alloc;
+  -- A forward read moves every position down by one
+  if fwd_read then
+    fwd_wr := (fwd_wr + 2*RING_ROWS - 1) % (2*RING_ROWS);
+    for p: Place do
+      if p < queue_count then
+        queue[p].fwd := (queue[p].fwd + 2*RING_ROWS - 1) % (2*RING_ROWS);
+      endif;
+    endfor;
+    for e: EntryId do
+      if ref_waiting[e] then
+        ref_fwd[e] := (ref_fwd[e] + 2*RING_ROWS - 1) % (2*RING_ROWS);
+      endif;
+    endfor;
+  endif;
 
-  -- Credits: a release can be used by the host three cycles later
-  nph_credits := nph_credits + nph_return_late;
-  npd_credits := npd_credits + npd_return_late;
-  nph_return_late := nph_return;
-  npd_return_late := npd_return;
-  nph_return := retire_count;
-  npd_return := release_slots;
-  if sent then npd_return := npd_return + head.slots; endif;
+  if e_rst_seen then reset_clocked := true; endif;
+
+  -- Credits: a release can be used NPH_LOOP or NPD_LOOP cycles later
+  for i: NphStage do
+    if NPH_LOOP + 1 - i > 1 then
+      nph_return[NPH_LOOP + 1 - i] := nph_return[NPH_LOOP - i];
+    endif;
+  endfor;
+  for i: NpdStage do
+    if NPD_LOOP + 1 - i > 1 then
+      npd_return[NPD_LOOP + 1 - i] := npd_return[NPD_LOOP - i];
+    endif;
+  endfor;
+  nph_return[1] := retire_count;
+  npd_return[1] := release_slots;
+  if sent then npd_return[1] := npd_return[1] + head.slots; endif;
+  nph_credits := nph_credits + nph_return[NPH_LOOP];
+  npd_credits := npd_credits + npd_return[NPD_LOOP];
+  nph_return[NPH_LOOP] := 0;
+  npd_return[NPD_LOOP] := 0;
   if do_alloc then
     nph_credits := nph_credits - 1;
     npd_credits := npd_credits - alloc_slots;
@@ -738,7 +816,7 @@ begin
   undefine queue;
   queue_count := 0;
   claimed := false;
-  -- the first entry and the lowest and highest slots are offered from reset on
+  -- entry 0 and slots 0 and 1 are offered from reset on
   spare_valid := true;
   spare := 0;
   for s: SlotId do slot_free[s] := s > 1; endfor;
@@ -770,7 +848,6 @@ begin
   undefine local_entry;
   undefine local_header;
   fwd_wr := 0;
-  fwd_rd := 0;
   dispatch := DispatchIdle;
   buffer := BufferIdle;
   undefine buffer_entry;
@@ -779,13 +856,10 @@ begin
   e_rst_seen := false;
   nph_credits := ENTRIES;
   npd_credits := SLOTS;
-  nph_return := 0;
-  npd_return := 0;
-  nph_return_late := 0;
-  npd_return_late := 0;
+  for i: NphStage do nph_return[i] := 0; endfor;
+  for i: NpdStage do npd_return[i] := 0; endfor;
   resets_left := RESETS;
   reset_clocked := false;
-  alloc_last := false;
 end;
 
 -- The clock
@@ -794,17 +868,15 @@ ruleset alloc: 0..4; act: 0..2; buf: 0..2; pick: EntryId; ready: boolean do
     -- the host sends only within its credits, one TLP end per cycle
     (ready | local_stage = LocalOut) &
     (alloc != 3) &
-    -- a request with two slots has two beats
-    (alloc != 4 | !alloc_last) &
     (alloc = 0 | (nph_credits >= 1 &
                   npd_credits >= (alloc = 2 ? 1 : (alloc = 4 ? 2 : 0)))) &
     -- dispatch: claim or read the forward ring when idle, send or cut when it
     -- holds a header; it stops while the eclk domain is in reset
     (act = 0 |
      (dispatch = DispatchIdle & act = 1 & head_valid() & !e_rst_seen & !erst_on &
-        fwd_rd = queue[0].fwd) |
+        queue[0].fwd = 0) |
      (dispatch = DispatchIdle & act = 2 & !e_rst_seen & !erst_on & ring_used() > 0 &
-        !(head_valid() & queue[0].fwd = fwd_rd)) |
+        !(head_valid() & queue[0].fwd = 0)) |
      (dispatch = DispatchHave & act = 1) |
      (dispatch = DispatchHave & act = 2 & (erst_on | e_rst_seen))) &
     -- transmit buffer: check a completion's first word when idle, then check
@@ -869,7 +941,6 @@ rule "eclk reset release seen in lclk"
 begin
   e_rst_seen := false;
   reset_clocked := false;
-  alloc_last := false;
 end;
 
 -- Ownership: every entry is free, spare, queued, claimed or retiring exactly once
@@ -902,10 +973,18 @@ invariant "every slot has exactly one owner"
 
 -- No lost credit: the host's counts plus releases in flight match the free pools
 invariant "NPH credits match free entries"
-  nph_credits + nph_return + nph_return_late = free_entries();
+  nph_credits + nph_in_flight() = free_entries();
 
 invariant "NPD credits match free slots"
-  npd_credits + npd_return + npd_return_late = free_slots() + offered();
+  npd_credits + npd_in_flight() = free_slots() + offered();
+
+-- Offers: even and odd, and both ready whenever an entry is
+invariant "offers hold their own parity"
+  SLOT_POOLS_BY_PARITY ->
+    ((offer_a_valid -> offer_a % 2 = 0) & (offer_b_valid -> offer_b % 2 = 1));
+
+invariant "offers ready with the spare entry"
+  SLOT_POOLS_BY_PARITY -> (spare_valid -> offer_a_valid & offer_b_valid);
 
 -- Order: the head is the oldest unsent entry, with its own fields
 invariant "head is the oldest unsent entry"
