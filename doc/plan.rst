@@ -93,7 +93,20 @@ The idle figure counts the clock tree, so gating the leaves alone would not meet
 Floorplan
 ---------
 
-The outline is a rectangle 1.5 times as tall as it is wide, so that the west edge, which abuts the controller, is the long one. Its area is fixed at RTL freeze from the measured cell area and the 11,387 um2 of macros at 53% utilization.
+The outline is a rectangle 1.5 times as tall as it is wide, so that the west edge, which abuts the controller, is the long one. Its area was fixed at RTL freeze from the measured cell area and the macros at 53% utilization:
+
+=================================  ==================
+Item                               Value
+=================================  ==================
+Standard cells, synthesized        8,054.0 um2 (50,480 cells)
+Macros (7 x 16.72 x 84.0 um,       11,387.5 um2
+1 x 33.25 x 46.8 um)
+Core at 53%                        36,682 um2
+Core, whole sites and rows         156.384 x 234.63 um (2,896 sites, 869 rows), 52.99%
+Die, 1.08 um margin for the pins   158.544 x 236.79 um, 37,541.6 um2
+=================================  ==================
+
+The cell area is synthesis's Liberty area without the macros, before scan, the clock tree and repair, which add about 8 points of utilization.
 
 ==============  ==================================================================
 Region          Contents
@@ -548,4 +561,4 @@ Known limitations
 
 * The restart count starts at zero after every erst_n. Two erst_n resets with no downstream TLP between them therefore give two restarts with the same number and count, and the interface document asks the emulator never to echo a restart that a later one has replaced.
 * The tracker builds one local completion every five cycles, so the retirement of all 32 entries after an erst_n reset takes 160 lclk cycles.
-* Near-timeout events leave through the ring node at about one per 60 ns. A request owes its event until then, even after its entry retires, and the spare entry avoids entries that owe one. Only when every free entry owes an event is such an entry reused, and its event is then dropped, because an event names only the entry. A burst of 32 requests answered just after the threshold, followed at once by 24 new requests, lost 10 events in a directed test.
+* Near-timeout events leave through the ring node at about one per 60 ns, lowest entry first. Each entry counts the events it owes, up to three, from the cycle a request reaches the threshold until its event is handed to the ring node, and the count survives retirement and reuse. The spare entry avoids entries that owe events, so a count above one needs every free entry to owe one. A fourth event owed by one entry is dropped. In a directed test outside the bench, four waves of 32 requests answered just after the threshold lost 26 of 128 events this way, and two waves of 28 lost none.

@@ -172,7 +172,7 @@ module np_tracker
   logic [N-1:0]      reach_retry_q;
   logic [N-1:0]      reach_warn_q;
   logic [N-1:0]      warned_q;
-  logic [N-1:0]      owed_q;
+  logic [1:0]        owed_q [N];
   logic [11:0]       age_q [N];
   logic [15:0]       seq_q [N];
 
@@ -530,14 +530,15 @@ module np_tracker
   // Spare entry: the lowest free entry, kept out of the pool until it is used. An entry
   // that owes an event is taken only when no other is free, and is swapped for one that
   // owes none as soon as there is one.
+  logic [N-1:0] owed_vec;
   logic [N-1:0] spare_pool;
   logic [N-1:0] spare_clear;
   logic         spare_swap;
 
   assign spare_pool  = free_vec & ~spare_hot_q;
-  assign spare_clear = spare_pool & ~owed_q;
+  assign spare_clear = spare_pool & ~owed_vec;
   assign next_free   = |spare_clear ? lowest_one(spare_clear) : lowest_one(spare_pool);
-  assign spare_swap  = |(spare_hot_q & owed_q) & |spare_clear;
+  assign spare_swap  = |(spare_hot_q & owed_vec) & |spare_clear;
 
   always_ff @(posedge lclk_core)
     if (!l_rst_n) begin
@@ -794,34 +795,51 @@ module np_tracker
   assign lc_valid  = local_stage_q == LC_OUT;
   assign lc_header = local_header_q;
 
-  // Near-timeout events, one per request. A request owes its event from the cycle its
-  // age reaches the threshold until the event is handed to ring_node, and the bit stays
-  // when the entry retires. Because an event names just the entry, the spare avoids
-  // entries that owe one, and reusing such an entry, when no other is free, drops the
-  // old event rather than report it against the new request.
+  // Near-timeout events, one per request. Each entry counts the events it owes, from the
+  // cycle a request's age reaches the threshold until the event is handed to ring_node,
+  // and the count survives retirement and reuse, so an entry reused with an event owed
+  // still sends one event per request. The count saturates at 3 and a fourth event for
+  // the entry is dropped. Because the spare avoids entries that owe events, that takes
+  // three reuses of the entry, each while every free entry owed one.
   logic [N-1:0] warn_new;
   logic [N-1:0] warn_pick;
+  logic [N-1:0] warn_sent;
   logic         event_start;
   logic         event_valid_q;
   logic [W-1:0] event_entry_q;
 
+  always_comb
+    for (int i = 0; i < N; i++)
+      owed_vec[i] = owed_q[i] != 2'd0;
+
   assign warn_new    = reach_warn_q & ~config_q & ~warned_q & ~free_vec & ~local_vec;
-  assign warn_pick   = lowest_one(owed_q);
-  assign event_start = ~event_valid_q & |owed_q;
+  assign warn_pick   = lowest_one(owed_vec);
+  assign event_start = ~event_valid_q & |owed_vec;
+  assign warn_sent   = event_start ? warn_pick : '0;
 
   always_ff @(posedge lclk_core)
     if (!l_rst_n) begin
       event_valid_q <= 1'b0;
       warned_q      <= '0;
-      owed_q        <= '0;
     end else begin
       if (event_start)
         event_valid_q <= 1'b1;
       else if (event_ready)
         event_valid_q <= 1'b0;
       warned_q <= (warned_q & ~alloc_hot) | warn_new;
-      owed_q   <= (owed_q & ~alloc_hot & ~(event_start ? warn_pick : '0)) | warn_new;
     end
+
+  // Owed event counts
+  always_ff @(posedge lclk_core)
+    if (!l_rst_n) begin
+      for (int i = 0; i < N; i++)
+        owed_q[i] <= 2'd0;
+    end else
+      for (int i = 0; i < N; i++)
+        if (warn_new[i] && !warn_sent[i] && owed_q[i] != 2'd3)
+          owed_q[i] <= owed_q[i] + 2'd1;
+        else if (!warn_new[i] && warn_sent[i])
+          owed_q[i] <= owed_q[i] - 2'd1;
 
   always_ff @(posedge lclk_core)
     if (event_start)
@@ -868,7 +886,7 @@ module np_tracker
   assign stat_unmatched_drops = unmatched_q;
   assign stat_crs_sent        = crs_sent_q;
   assign stat_aborts_sent     = aborts_sent_q;
-  assign busy                 = live_q != 7'd0 | alloc_q | check_valid_q | event_valid_q | |owed_q;
+  assign busy                 = live_q != 7'd0 | alloc_q | check_valid_q | event_valid_q | |owed_vec;
 
   // Ownership and credit rules
   logic [NP_SLOTS-1:0] offered_hot;

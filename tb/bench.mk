@@ -8,7 +8,7 @@ BENCH_RUNS := workload idle lrst_traffic erst_traffic erst_full_tracker rrst_tra
 BENCH_SEED ?= 1
 
 # Runs beyond the twelve that the sign-off configuration allows, which must pass as well
-BENCH_EXTRA := np_odd_length event_burst
+BENCH_EXTRA := np_odd_length event_burst event_reuse
 
 # RTL in the order of the design description, leaving out files not yet written
 BENCH_RTL ?= $(wildcard $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
@@ -63,7 +63,7 @@ sram-wrapper-test:
 
 # Listed misses: runs that show known RTL faults and stand in signoff/pending.
 # Each must still fail; one that passes means its pending row must go.
-BENCH_MISSES := event_reuse
+BENCH_MISSES :=
 
 .PHONY: bench-misses
 bench-misses: $(BENCH_DIR)/obj/sra_tb
