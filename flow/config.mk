@@ -28,16 +28,16 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/derate.tcl
 
 # Floorplan
 # Outline 1.5 times as tall as wide at 53% utilization of the synthesized area
-# (NP_ENTRIES 32, first full synthesis):
-#   standard cells                        7,697 um2
-#   7 x fakeram_256x128 (16.72 x 84.0)    9,831 um2
-#   1 x fakeram7_64x256 (33.25 x 46.8)    1,556 um2
-#   core = 19,084 / 0.53 = 36,008 um2, width = sqrt(36,008 / 1.5) = 154.94 um
+# at RTL freeze (NP_ENTRIES 32):
+#   standard cells (synthesis, Liberty area)  8,054.0 um2
+#   7 x fakeram_256x128 (16.72 x 84.0)        9,831.4 um2
+#   1 x fakeram7_64x256 (33.25 x 46.8)        1,556.1 um2
+#   core = 19,441.5 / 0.53 = 36,682 um2, width = sqrt(36,682 / 1.5) = 156.38 um
 # The core is rounded to whole sites (0.054 um) and rows (0.27 um):
-#   2,869 sites by 861 rows = 154.926 x 232.47 um (52.99%), with a 1.08 um
-#   margin to the die for the pins.
-export CORE_AREA = 1.08 1.08 156.006 233.55
-export DIE_AREA = 0 0 157.086 234.63
+#   2,896 sites by 869 rows = 156.384 x 234.63 um (52.99%), with a 1.08 um
+#   margin to the die for the pins: die 158.544 x 236.79 um (37,541.6 um2).
+export CORE_AREA = 1.08 1.08 157.464 235.71
+export DIE_AREA = 0 0 158.544 236.79
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl

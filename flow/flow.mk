@@ -165,17 +165,20 @@ final-image: final
 signoff-timing: final
 	signoff run signoff/sra.toml --only slack,electrical,clocks --out $(BUILD)/signoff/be-timing -j 8
 
-# Every stage from the RTL to the GDS, the sign-off command, and the project's
-# own checks of the targets and test modes. Each check runs even when an
-# earlier one fails, and the target fails if any did. The clock check reads
-# the slow corner's parasitics that the sign-off command extracted.
+# Every stage from the RTL to the GDS and the hand-off views, the sign-off
+# command, and the project's own checks of the targets and test modes. Each
+# check runs even when an earlier one fails, and the target fails if any did.
+# The clock check reads the slow corner's parasitics that the sign-off command
+# extracted. SIGNOFF_FLAGS=--record writes the run's figures to runs/.
 SIGNOFF_CHECKS = clock-check slvt-check util-check idle-power occ-netlist-sim scan-sim four-state
 SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
 
-signoff: final
+SIGNOFF_FLAGS ?=
+
+signoff: views
 	mkdir -p $(BUILD)/signoff
 	rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/sra.toml --out $(BUILD)/signoff/full -j 8 || echo "signoff run" >> $(SIGNOFF_FAILED)
+	signoff run signoff/sra.toml --out $(BUILD)/signoff/full -j 8 $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CLOCK_SPEF=$(BUILD)/signoff/full/parasitics/SS.spef \
 	    SCAN_NETLIST=$(FINAL_DIR)/sra.v OCC_NETLIST=$(FINAL_DIR)/sra.v || echo $$check >> $(SIGNOFF_FAILED); \
