@@ -93,17 +93,19 @@ The idle figure counts the clock tree, so gating the leaves alone would not meet
 Floorplan
 ---------
 
+The RTL is frozen from commit b6f7934 on. A later RTL change needs a reason from a report, a review or a failing test, and is named with it in the commit that makes it.
+
 The outline is a rectangle 1.5 times as tall as it is wide, so that the west edge, which abuts the controller, is the long one. Its area was fixed at RTL freeze from the measured cell area and the macros at 53% utilization:
 
 =================================  ==================
 Item                               Value
 =================================  ==================
-Standard cells, synthesized        8,054.0 um2 (50,480 cells)
+Standard cells, synthesized        8,011.8 um2 (49,764 cells)
 Macros (7 x 16.72 x 84.0 um,       11,387.5 um2
 1 x 33.25 x 46.8 um)
-Core at 53%                        36,682 um2
-Core, whole sites and rows         156.384 x 234.63 um (2,896 sites, 869 rows), 52.99%
-Die, 1.08 um margin for the pins   158.544 x 236.79 um, 37,541.6 um2
+Core at 53%                        36,602 um2
+Core, whole sites and rows         156.222 x 234.36 um (2,893 sites, 868 rows), 52.99%
+Die, 1.08 um margin for the pins   158.382 x 236.52 um, 37,460.5 um2
 =================================  ==================
 
 The cell area is synthesis's Liberty area without the macros, before scan, the clock tree and repair, which add about 8 points of utilization.

@@ -29,15 +29,15 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/derate.tcl
 # Floorplan
 # Outline 1.5 times as tall as wide at 53% utilization of the synthesized area
 # at RTL freeze (NP_ENTRIES 32):
-#   standard cells (synthesis, Liberty area)  8,054.0 um2
+#   standard cells (synthesis, Liberty area)  8,011.8 um2
 #   7 x fakeram_256x128 (16.72 x 84.0)        9,831.4 um2
 #   1 x fakeram7_64x256 (33.25 x 46.8)        1,556.1 um2
-#   core = 19,441.5 / 0.53 = 36,682 um2, width = sqrt(36,682 / 1.5) = 156.38 um
+#   core = 19,399.3 / 0.53 = 36,602 um2, width = sqrt(36,602 / 1.5) = 156.21 um
 # The core is rounded to whole sites (0.054 um) and rows (0.27 um):
-#   2,896 sites by 869 rows = 156.384 x 234.63 um (52.99%), with a 1.08 um
-#   margin to the die for the pins: die 158.544 x 236.79 um (37,541.6 um2).
-export CORE_AREA = 1.08 1.08 157.464 235.71
-export DIE_AREA = 0 0 158.544 236.79
+#   2,893 sites by 868 rows = 156.222 x 234.36 um (52.99%), with a 1.08 um
+#   margin to the die for the pins: die 158.382 x 236.52 um (37,460.5 um2).
+export CORE_AREA = 1.08 1.08 157.302 235.44
+export DIE_AREA = 0 0 158.382 236.52
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl

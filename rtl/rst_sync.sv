@@ -8,6 +8,7 @@ module rst_sync (
 );
 
   logic [1:0] stage;
+  logic       test_mode_n;
 
   // No asynchronous clear, because every register of the domain takes the
   // output as a synchronous reset and must not see the port change between edges
@@ -15,7 +16,17 @@ module rst_sync (
     stage <= {stage[0], rst_in_n};
   end
 
-  // Test bypass, so the tester controls the domain reset from the port
-  assign rst_out_n = test_mode ? rst_in_n : stage[1];
+  // Test bypass, so the tester controls the domain reset from the port. It is
+  // one AND-OR cell, because synthesis built the mux with a consensus term
+  // that joined the port to the output whatever test_mode was.
+  assign test_mode_n = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (rst_in_n),
+    .A2 (test_mode),
+    .B1 (stage[1]),
+    .B2 (test_mode_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule
