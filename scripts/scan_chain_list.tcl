@@ -16,12 +16,14 @@ set block [ord::get_db_block]
 set occ_chain 32
 set occ_chain_length 10
 
-# A net that the port drives, directly or through buffers
+# A net that the port drives with its own polarity, directly or through
+# buffers and the inverter pairs of repair
 proc from_port {net port} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  set inversions 0
+  for {set depth 0} {$depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
-        return 1
+        return [expr {$inversions % 2 == 0}]
       }
     }
     set driver ""
@@ -30,8 +32,11 @@ proc from_port {net port} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
       return 0
+    }
+    if {[regexp {^INV} [[$driver getMaster] getName]]} {
+      incr inversions
     }
     set net [[$driver findITerm A] getNet]
     if {$net eq "NULL"} {

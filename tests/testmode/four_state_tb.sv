@@ -285,8 +285,13 @@ module four_state_tb;
     void'($value$plusargs("shift_cycles=%d", shift_cycles));
     ring_in_data = idle_unknown ? 'x : '0;
 
-    // All three resets from power-up, released one after another
-    #RESET_WAIT;
+    // All three resets from power-up, released one after another. The reset
+    // synchronizers hold X until their second clock edge, and the RTL's
+    // assertions, disabled by reset, would meanwhile judge X state.
+    $assertoff(0, dut);
+    #(RESET_WAIT / 2);
+    $asserton(0, dut);
+    #(RESET_WAIT / 2);
     check_func = 1'b1;
     #(2 * RCLK_HALF);
     phase = "after power-up reset";
