@@ -19,11 +19,14 @@ erst_traffic            erst_n under traffic, the restart handshake, and an emul
                         in up_cdc after emu_dn_ack covered it, whose credits must return
 erst_full_tracker       erst_n with all 32 tracker entries sent, at the shortest legal pulse
 rrst_traffic            rrst_n with ring accesses in flight
-halted_retry            Configuration requests that expire unsent while the emulator is halted
+halted_retry            Configuration requests that expire unsent while the emulator is halted,
+                        with timer ticks of 16 and 17 cycles
 upstream_errors         Replays and gaps in the emulator's sequence numbers
 retry_mid_upstream      Retry status while an upstream TLP is partly received
 np_head_blocked         Completions passing the emulator's own reads in the transmit buffer
-lrst_from_idle          lrst_n reaching a sleeping core
+lrst_from_idle          Test mode on tclk alone with lclk and eclk stopped high: the reset
+                        bypasses, both domains leaving reset and passing the restart, capture
+                        pulses, then lrst_n reaching a sleeping core
 drops_and_warnings      Dropped and unknown TLPs, near-timeout events
 np_odd_length           One-beat requests with two NP data slots back to back, every entry and
                         slot in use, atomics of 1 to 8 DW with 3 and 4 DW headers (outside the
@@ -40,6 +43,10 @@ Known weaknesses
 ----------------
 
 These gaps were found by review of the bench and by probes with altered RTL. None of them hides a known fault.
+
+* Three mutants of the sign-off command's draw survive that no port shows. The dn_link tlast term differs only for a word with an empty upper half that is not a message's last word, which dispatch never writes. The event_valid_q term of the tracker's busy flag changes no clock enable, because the cycle before an event hand-off is always busy or woken by the ring handshake. A third cycle before cut_valid delays the credits and the CUT_TLPS count of a cut TLP by one lclk cycle, for which the interface document gives no bound.
+* A netlist with scan chains is checked in the shift phase of lrst_from_idle only for chains that pass ones and zeros, since its flops then shift instead of running. The test-mode reset bypass of rrst_n is checked on every netlist, before the shift, and those of lrst_n and erst_n only where no chains are found. The release of erst_n in test mode is held only to a bound of 2,000 tclk edges, because the emulator ports wait for the restart exchange.
+* After test mode the port checks of lclk and eclk arm only once the reset port has been low for eight edges, since a shift leaves the wake control at any value and the reset opens a stopped core a few edges later.
 
 * np_odd_length, event_burst and event_reuse are not among the twelve runs, so the sign-off command's coverage and mutant checks do not see them. Of the twelve, only erst_traffic uses the upper half of the NP data slots: an RTL copy that aliased slots 32 to 63 onto 0 to 31 passed the other eleven.
 * No run makes an entry owe more than one near-timeout event at once, so the tracker's owed counts above one, and the drop at the fourth, are exercised only by directed tests outside the bench.

@@ -76,6 +76,7 @@ package sra_ref_pkg;
     bit local_expected;
     bit local_optional;
     bit local_seen;
+    bit npd_due;
     bit answered;
     realtime done_time;
     realtime last_cpl_accept = -1.0;
@@ -452,7 +453,11 @@ package sra_ref_pkg;
         rec.seq = m.seq;
         if (rec.np_state == NP_WAIT)
           rec.np_state = NP_SENT;
-        due(m.last_time + RELEASE_NS, CR_NPD, rec.tlp.data_credits());
+        // A request that expired on its way to a halted emulator had its data credits due at
+        // its retry status already
+        if (!rec.npd_due)
+          due(m.last_time + RELEASE_NS, CR_NPD, rec.tlp.data_credits());
+        rec.npd_due = 1;
       end else begin
         if (m.entry != 0)
           fail(now, $sformatf("downstream entry %0d on a %s", m.entry, rec.tlp.name()));
@@ -594,8 +599,10 @@ package sra_ref_pkg;
           ca_seen++;
         rec.local_seen = 1;
         due(first + RELEASE_NS, CR_NPH, 1);
-        if (!rec.seen)
+        if (!rec.seen && !rec.npd_due) begin
           due(first + RELEASE_NS, CR_NPD, rec.tlp.data_credits());
+          rec.npd_due = 1;
+        end
         finish_request(rec, first);
         return;
       end

@@ -47,13 +47,21 @@ module port_checks
   logic e_reset = 1;
   logic r_reset = 1;
 
-  // Edges since test mode ended, and whether the domain has been reset since
+  // Edges since test mode ended, and whether the domain has been reset since. After a shift the
+  // wake control of lclk and eclk may hold a stopped core, which the reset opens a few edges
+  // later, so those two arm only once the port has been low for eight edges.
   int l_func = 0;
   int e_func = 0;
   int r_func = 0;
-  logic l_armed = 0;
-  logic e_armed = 0;
-  logic r_armed = 0;
+  logic l_armed_q = 0;
+  logic e_armed_q = 0;
+  logic r_armed_q = 0;
+
+  // Test mode disarms at once, since a stopped clock may not take its next edge for a while,
+  // and a shift of the scan chains leaves the port registers at any value
+  wire l_armed = l_armed_q && !test_mode;
+  wire e_armed = e_armed_q && !test_mode;
+  wire r_armed = r_armed_q && !test_mode;
 
   // eclk edges since the lclk domain entered reset, as sampled on eclk
   int el_reset_edges = 0;
@@ -63,9 +71,9 @@ module port_checks
     l_sample <= {l_sample[0], lrst_n};
     l_func <= test_mode ? 0 : l_func + 1;
     if (test_mode)
-      l_armed <= 0;
-    else if (l_func >= 2 && !l_sample[1])
-      l_armed <= 1;
+      l_armed_q <= 0;
+    else if (l_func >= 8 && !l_sample[1])
+      l_armed_q <= 1;
   end
 
   always @(posedge eclk) begin
@@ -73,9 +81,9 @@ module port_checks
     e_sample <= {e_sample[0], erst_n};
     e_func <= test_mode ? 0 : e_func + 1;
     if (test_mode)
-      e_armed <= 0;
-    else if (e_func >= 2 && !e_sample[1])
-      e_armed <= 1;
+      e_armed_q <= 0;
+    else if (e_func >= 8 && !e_sample[1])
+      e_armed_q <= 1;
     el_reset_edges <= l_reset && l_armed ? el_reset_edges + 1 : 0;
   end
 
@@ -84,9 +92,9 @@ module port_checks
     r_sample <= {r_sample[0], rrst_n};
     r_func <= test_mode ? 0 : r_func + 1;
     if (test_mode)
-      r_armed <= 0;
+      r_armed_q <= 0;
     else if (r_func >= 2 && !r_sample[1])
-      r_armed <= 1;
+      r_armed_q <= 1;
   end
 
   // Domains entered with a port active, which the entry checks below needed to see

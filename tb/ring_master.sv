@@ -49,6 +49,10 @@ module ring_master
   int up_cycles = 0;
   bit in_reset = 0;
 
+  // Flit put on ring_in while the master is in reset, for the test-mode checks
+  bit hold_valid = 0;
+  bit [RING_W-1:0] hold_data = '0;
+
   initial begin
     ring_in_valid = 0;
     ring_in_data = '0;
@@ -86,7 +90,9 @@ module ring_master
       sent_probe = 0;
       prev_probe = 0;
       sent_own = 0;
-      ring_in_valid <= 0;
+      ring_in_valid <= hold_valid;
+      if (hold_valid)
+        ring_in_data <= hold_data;
     end else begin
       in_reset = 0;
       up_cycles++;

@@ -17,14 +17,18 @@ module sra_tb;
   logic erst_n = 0;
   logic rrst_n = 0;
 
+  // A hold stops its clock high, as a tester may leave it before shift
+  bit lclk_hold = 0;
+  bit eclk_hold = 0;
+
   initial forever begin
     #0.470 lclk = 1;
-    #0.471 lclk = 0;
+    #0.471 lclk = lclk_hold;
   end
 
   initial forever begin
     #0.625 eclk = 1;
-    #0.625 eclk = 0;
+    #0.625 eclk = eclk_hold;
   end
 
   initial forever begin
@@ -167,7 +171,7 @@ module sra_tb;
 
   ring_master u_ring (
     .rclk           (rclk),
-    .rrst_n         (rrst_n),
+    .rrst_n         (rrst_n && !test_mode),
     .node_id        (NODE_ID),
     .ring_in_data   (ring_in_data),
     .ring_in_valid  (ring_in_valid),
@@ -488,6 +492,139 @@ module sra_tb;
     #0.3;
     scan_en = 1;
     wait_ns(8.0);
+  endtask
+
+  // Test clock cycles, starting and ending low
+  task automatic tclk_cycles(int n);
+    repeat (n) begin
+      #4.0 tclk = 1;
+      #5.0 tclk = 0;
+    end
+  endtask
+
+  // Shift puts every flop on tclk, whatever the functional clocks do. Both stop high here,
+  // with the core gates open from reset, so a core branch that kept its functional gate would
+  // miss the tclk edges. The RTL has no scan chains, so with lrst_n and erst_n high on tclk alone
+  // rx_tready must rise and the restart must reach emu_dn_ through both domains. A netlist with
+  // chains shifts instead, which shows as a change on scan_out. Each of its chains is then
+  // filled with ones and then with zeros, and must give out the two at opposite levels, since a
+  // chain may invert.
+  //
+  // In test mode the reset synchronizers are bypassed, so a domain enters and leaves reset on
+  // the first tclk edge after its port changes. The ring is checked before shift, with scan_en
+  // low, where its flops load D on every netlist. lrst_n and erst_n are checked at the end of
+  // shift, and only without chains.
+  task automatic run_shift_clocks();
+    int l_rose;
+    int restart_edge;
+    int e_rose;
+    bit chains;
+    logic ring_rose;
+    logic [OCC_CHAIN-1:0] first_out;
+    logic [OCC_CHAIN-1:0] ones_out;
+    u_emu.dn_halt = 1;
+    wait_ns(12.0);
+    lclk_hold = 1;
+    eclk_hold = 1;
+    wait_ns(2.0);
+    if (lclk !== 1'b1 || eclk !== 1'b1)
+      fail($realtime, "bench: lclk and eclk not held high before shift");
+    test_mode = 1;
+    #1.0;
+
+    // Ring reset on tclk, with a flit for another node held on ring_in
+    u_ring.hold_data = {RING_READ, 4'(NODE_ID + 1), 10'h2A5, 32'h5A5A_0F0F};
+    u_ring.hold_valid = 1;
+    wait_ns(12.0);
+    tclk_cycles(2);
+    if (ring_out_valid !== 1'b0)
+      fail($realtime, "shift: ring_out_valid not low after tclk edges with rrst_n low");
+    rrst_n = 1;
+    tclk_cycles(1);
+    ring_rose = ring_out_valid;
+    if (ring_out_valid !== 1'b1 || ring_out_data !== u_ring.hold_data)
+      fail($realtime, $sformatf("shift: ring flit not passed on the first tclk edge after rrst_n rose (valid %b)",
+                                ring_out_valid));
+    tclk_cycles(2);
+    rrst_n = 0;
+    tclk_cycles(1);
+    if (ring_out_valid !== 1'b0)
+      fail($realtime, "shift: ring_out_valid still high on the first tclk edge after rrst_n fell");
+    $display("shift: ring_out_valid %b on the first tclk edge after rrst_n rose, %b after it fell", ring_rose,
+             ring_out_valid);
+    u_ring.hold_valid = 0;
+    wait_ns(12.0);
+
+    scan_en = 1;
+    scan_in[OCC_CHAIN-1:0] = '1;
+    tclk_cycles(3);
+    lrst_n = 1;
+    erst_n = 1;
+    l_rose = 0;
+    restart_edge = 0;
+    e_rose = 0;
+    chains = 0;
+    first_out = scan_out[OCC_CHAIN-1:0];
+    ones_out = '0;
+    for (int k = 1; k <= 2000; k++) begin
+      if (k == 1001) begin
+        ones_out = scan_out[OCC_CHAIN-1:0];
+        scan_in[OCC_CHAIN-1:0] = '0;
+      end
+      #4.0 tclk = 1;
+      #1.0;
+      if (rx_tready === 1'b1 && l_rose == 0)
+        l_rose = k;
+      if (emu_dn_tvalid === 1'b1 && emu_dn_tuser[17:16] === 2'd3 && emu_dn_tdata[7:0] === 8'd1 &&
+          restart_edge == 0)
+        restart_edge = k;
+      if (emu_up_tready === 1'b1 && e_rose == 0)
+        e_rose = k;
+      if (scan_out[OCC_CHAIN-1:0] !== first_out)
+        chains = 1;
+      #4.0 tclk = 0;
+      if (!chains && l_rose != 0 && restart_edge != 0 && e_rose != 0)
+        break;
+    end
+    if (chains) begin
+      if ((ones_out ^ scan_out[OCC_CHAIN-1:0]) !== '1)
+        fail($realtime, $sformatf("shift: chains gave %h after ones and %h after zeros", ones_out,
+                                  scan_out[OCC_CHAIN-1:0]));
+      $display("shift: scan chains present, each gave ones and zeros at opposite levels");
+    end else begin
+      if (l_rose != 1)
+        fail($realtime, $sformatf("shift: rx_tready rose on tclk edge %0d after lrst_n, expected the first", l_rose));
+      if (restart_edge == 0)
+        fail($realtime, "shift: no restart on emu_dn_ within 2000 tclk edges");
+      if (e_rose == 0)
+        fail($realtime, "shift: emu_up_tready still low after 2000 tclk edges");
+      $display("shift: rx_tready rose on tclk edge %0d, restart on emu_dn_ on edge %0d, emu_up_tready on edge %0d",
+               l_rose, restart_edge, e_rose);
+    end
+
+    // Both domains back into reset before the functional clocks run again, erst_n first. The
+    // restart beat is still held on emu_dn_, because the emulator is halted.
+    scan_in[OCC_CHAIN-1:0] = '0;
+    if (!chains && (emu_dn_tvalid !== 1'b1 || emu_up_tready !== 1'b1))
+      fail($realtime, "shift: emu_dn_tvalid or emu_up_tready low before erst_n fell");
+    erst_n = 0;
+    tclk_cycles(1);
+    if (!chains && (emu_dn_tvalid !== 1'b0 || emu_up_tready !== 1'b0))
+      fail($realtime, $sformatf("shift: emu_dn_tvalid %b and emu_up_tready %b on the first tclk edge after erst_n fell",
+                                emu_dn_tvalid, emu_up_tready));
+    if (!chains && rx_tready !== 1'b1)
+      fail($realtime, "shift: rx_tready fell with erst_n");
+    lrst_n = 0;
+    tclk_cycles(1);
+    if (!chains && (rx_tready !== 1'b0 || tx_tvalid !== 1'b0))
+      fail($realtime, "shift: rx_tready or tx_tvalid high on the first tclk edge after lrst_n fell");
+    if (!chains)
+      $display("shift: on the first tclk edge after its port fell, emu_up_tready %b, rx_tready %b",
+               emu_up_tready, rx_tready);
+    tclk_cycles(2);
+    lclk_hold = 0;
+    eclk_hold = 0;
+    wait_ns(2.0);
   endtask
 
   // Capture pulses seen at the port registers. Each setting is shifted in, a window with
@@ -906,6 +1043,7 @@ module sra_tb;
   task automatic run_halted_retry();
     realtime t0;
     bit [31:0] live;
+    int unsigned crs_before;
     set_timers(15, 4, 0);
     u_emu.dn_halt = 1;
     u_host.crs_retries = 200;
@@ -925,6 +1063,29 @@ module sra_tb;
     u_ring.read(10'(REG_LIVE_ENTRIES), live);
     if (live != 0)
       fail($realtime, $sformatf("LIVE_ENTRIES %0d after the retries", live));
+
+    // The same with a tick of 17 cycles, so that windows end in every cycle of the four that
+    // removing one request takes, and a retry in a reused lower entry can expire while a
+    // higher one is being removed
+    set_timers(16, 4, 0);
+    u_emu.dn_halt = 1;
+    crs_before = u_host.crs_received;
+    u_host.crs_retries = 120;
+    for (int i = 0; i < 16; i++)
+      u_host.send_config(i % 2, 16'(16'h0180 + i), 10'(i));
+    t0 = $realtime;
+    while (u_host.crs_retries > 0 && $realtime < t0 + 40000.0)
+      @(posedge lclk);
+    while (u_host.live_requests > 0 && $realtime < t0 + 40000.0)
+      @(posedge lclk);
+    if (u_host.crs_received - crs_before != 136)
+      fail($realtime, $sformatf("%0d retry status completions with a 17-cycle tick, expected 136",
+                                u_host.crs_received - crs_before));
+    u_host.send_read(0, 64'h5_0400, 32);
+    wait_ns(300.0);
+    u_emu.dn_halt = 0;
+    drain();
+    set_timers(15, 4, 0);
 
     // Requests with data wait behind writes that fill the way to the halted emulator. Two
     // configuration writes among them expire and free their NP slots out of order, so that
@@ -1405,8 +1566,10 @@ module sra_tb;
     void'($urandom(seed));
     $display("run %s, seed %0d", test_name, seed);
 
-    if (test_name == "lrst_from_idle")
+    if (test_name == "lrst_from_idle") begin
+      run_shift_clocks();
       run_test_modes();
+    end
     // rclk rises at 5, 15 and 25 ns, so rrst_n covers three edges
     #30.3 rrst_n = 1;
     #4.1 erst_n = 1;
