@@ -93,7 +93,7 @@ The idle figure counts the clock tree, so gating the leaves alone would not meet
 Floorplan
 ---------
 
-The RTL is frozen from commit b6f7934 on. A later RTL change needs a reason from a report, a review or a failing test, and is named with it in the commit that makes it.
+The RTL is frozen from commit c1c1ae7 on. A later RTL change needs a reason from a report, a review or a failing test, and is named with it in the commit that makes it.
 
 The outline is a rectangle 1.5 times as tall as it is wide, so that the west edge, which abuts the controller, is the long one. Its area was fixed at RTL freeze from the measured cell area and the macros at 53% utilization:
 
@@ -108,7 +108,7 @@ Core, whole sites and rows         156.222 x 234.36 um (2,893 sites, 868 rows), 
 Die, 1.08 um margin for the pins   158.382 x 236.52 um, 37,460.5 um2
 =================================  ==================
 
-The cell area is synthesis's Liberty area without the macros, before scan, the clock tree and repair, which add about 8 points of utilization.
+The cell area is synthesis's Liberty area without the macros, before scan, the clock tree and repair, which brought the routed block to 59.2% (layout run 006).
 
 ==============  ==================================================================
 Region          Contents

@@ -26,3 +26,6 @@ run,date,commit,stage,lclk_wns_ps,eclk_wns_ps,tns_ps,hold_ps,overflow,drc,cells,
 005,2026-12-20,f53ba33,route,,,,,,,,,no hold check at D of lclk and eclk scan flops on tclk; 6467 hold buffers (dropped)
 005,2026-12-20,f53ba33,route,,,,,0,0,61067,,chains reordered by falling tclk arrival after the tree; rclk and tclk exclusive; 3615 hold buffers; wire 668091 um
 005,2026-12-20,f53ba33,route,,,,,0,0,59325,,as above with leaves within 10 ps taken by place (kept); 3869 hold buffers; wire 555774 um; worst setup +60.7 ps after the tree
+006,2026-12-20,9214516,route,,,,,0,0,59951,,RTL fixes before freeze; sign-off slack +42.7 ps hold +6.8 ps
+006,2026-12-20,b6f7934,signoff,,,,,0,0,60374,,outline of the first freeze; whole run failed crossings (bypass built with a consensus term), scan-sim and four-state
+006,2026-12-20,116c5a0,signoff,84.5,,0.0,10.2,0,0,58487,21371,clean checkout; SIGNOFF PASS; every own check passes; 563942 um of wire
