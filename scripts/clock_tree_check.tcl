@@ -85,12 +85,13 @@ if {[catch {
   set skew_limit [need CLOCK_SKEW_LIMIT_PS]
   set fanout_limit [need CLOCK_LEAF_FANOUT_LIMIT]
 
+  set macros_clocked 0
   foreach name [need CLOCKS] {
     set clock [get_clocks -quiet $name]
     if {[llength $clock] != 1} { error "the constraints define no clock $name" }
 
-    # Rising-edge registers of the clock. Macros are no sinks of the register tree, and the
-    # design has no falling-edge register, so one found here stops the check.
+    # Rising-edge sinks of the clock, SRAM clock pins included, since the read paths launch
+    # from them. The design has no falling-edge register, so one found here stops the check.
     set falling [all_registers -fall_clock $clock -edge_triggered -clock_pins]
     if {[llength $falling] > 0} {
       error "[llength $falling] registers take the falling edge of $name, [get_full_name [lindex $falling 0]] first"
@@ -98,11 +99,18 @@ if {[catch {
     set arrivals {}
     set names {}
     set leaf_nets {}
-    set macros 0
+    set macro_arrivals {}
+    set macro_names {}
     set occ_registers 0
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
       if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-        incr macros
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+          error "[get_full_name $pin] has no arrival of $name"
+        }
+        lappend macro_arrivals [expr {[sta::time_ui_sta $arrival] * 1e12}]
+        lappend macro_names [get_full_name $pin]
+        incr macros_clocked
         continue
       }
       # The OCC's own pulse registers sit ahead of its gates on the raw clock and drive only
@@ -124,20 +132,42 @@ if {[catch {
     puts "FIGURE ${name}_registers $registers"
     # A leaf net that drives more registers than a tree builder's cluster means that no tree was built.
     set widest [tcl::mathfunc::max {*}[dict values $leaf_nets]]
-    puts "$name: $registers registers, $macros macro clock pins and $occ_registers OCC registers apart, on [dict size $leaf_nets] leaf nets, at most $widest on one"
+    puts "$name: $registers registers on [dict size $leaf_nets] leaf nets, at most $widest on one, [llength $macro_arrivals] macro clock pins, $occ_registers OCC registers apart"
     if {$widest > $fanout_limit} {
       error "a clock net of $name drives $widest registers, more than $fanout_limit: no clock tree was built"
     }
 
-    # Skew is the spread of the late arrivals, so that the derate does not count twice
+    # Skew is the spread of the late arrivals, so that the derate does not count twice. The
+    # registers alone are reported too, and the limits hold over every sink.
     set order [lsort -real -indices $arrivals]
     set earliest [lindex $arrivals [lindex $order 0]]
     set latest [lindex $arrivals [lindex $order end]]
-    puts [format "%s: earliest %.1f ps at %s, latest %.1f ps at %s" $name \
+    puts [format "%s registers: earliest %.1f ps at %s, latest %.1f ps at %s" $name \
       $earliest [lindex $names [lindex $order 0]] $latest [lindex $names [lindex $order end]]]
+    puts [format "FIGURE %s_register_insertion_ps %.1f" $name $latest]
+    puts [format "FIGURE %s_register_skew_ps %.1f" $name [expr {$latest - $earliest}]]
+    if {[llength $macro_arrivals] > 0} {
+      set macro_order [lsort -real -indices $macro_arrivals]
+      set macro_first [lindex $macro_arrivals [lindex $macro_order 0]]
+      set macro_last [lindex $macro_arrivals [lindex $macro_order end]]
+      puts [format "%s macros: earliest %.1f ps at %s, latest %.1f ps at %s" $name \
+        $macro_first [lindex $macro_names [lindex $macro_order 0]] \
+        $macro_last [lindex $macro_names [lindex $macro_order end]]]
+      set earliest [expr {min($earliest, $macro_first)}]
+      set latest [expr {max($latest, $macro_last)}]
+    }
     figure ${name}_insertion_ps [format %.1f $latest] $insertion_limit [expr {$latest <= $insertion_limit}]
     figure ${name}_skew_ps [format %.1f [expr {$latest - $earliest}]] $skew_limit \
       [expr {$latest - $earliest <= $skew_limit}]
+  }
+
+  # Every SRAM must be a sink of one of the checked clocks
+  set macros_placed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { incr macros_placed }
+  }
+  if {$macros_clocked != $macros_placed} {
+    error "$macros_clocked macro clock pins are reached by [need CLOCKS], of $macros_placed macros"
   }
 } message]} {
   puts "FAIL clock-check could not run: $message"
