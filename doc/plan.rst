@@ -110,6 +110,28 @@ Die, 1.08 um margin for the pins   158.382 x 236.52 um, 37,460.5 um2
 
 The cell area is synthesis's Liberty area without the macros, before scan, the clock tree and repair, which brought the routed block to 59.2% (layout run 006).
 
+Cell count
+~~~~~~~~~~
+
+NP_ENTRIES is 32, the smallest value allowed, and the block still comes out above the specification's estimate of about 50,000 instances once it is laid out. Synthesis gives 49,756 standard cells, and the routed block of layout run 006 has 58,487 (tap, filler and decap cells and the 8 SRAMs aside). The corrected estimate is that figure, made up as follows:
+
+=========================================  ========  =====================================
+Part                                       Cells     Source in the routed block
+=========================================  ========  =====================================
+Logic from synthesis                       49,644    49,756 synthesized, 112 removed by repair
+Scan enable tree and scan outputs          425       scan_en_leaf, scan_en_trunk, scan_out
+Clock trees                                801       793 tree buffers, 8 SRAM clock buffers
+Hold buffers                               2,625     hold
+Setup repair                               3,884     rebuffer
+Port buffers                               1,042     input, output
+Slew repair                                66        load_slew
+Total                                      58,487
+=========================================  ========  =====================================
+
+Scan adds few cells because every register is swapped for its scan twin in place. The counts come from the instance names in the routed DEF, which the flow gives by the step that adds a cell.
+
+Nothing is padded or cut to reach the estimate. Where area could be recovered in a later revision, the hold buffers come first. In the routed DEF of run 006 they end at 580 register D pins, 454 gate inputs, 307 scan inputs and 58 SRAM pins, many of them in chains of two or more. The kit's hold delay cells, which the platform now keeps out of repair, would replace such a chain with one cell, and the flow's 10 ps hold margin could be narrowed toward what sign-off needs. The setup repair buffers come next, since the block closes with 84.5 ps of setup margin at SS and some of them may no longer be needed. Neither is done on the frozen design.
+
 ==============  ==================================================================
 Region          Contents
 ==============  ==================================================================
