@@ -73,7 +73,7 @@ tclk   south   10 ns      300 and 8 ps                scan shift and OCC slow cl
 
 The three functional clocks are asynchronous to each other. Each of lclk and eclk enters an OCC that drives two branches, a small always-on branch and the gated core. Each branch has its own clock gate on the functional clock and shares a gate on tclk that scan_en enables. A clock mux built from an AO22 cell then selects the tclk gate when scan_en and test_mode are both high, else the functional gate. The core's functional gate is also the root gate that stops the core at idle, so no second gate adds to the insertion delay.
 
-The insertion cap is 350 ps at SS with the 5% late derate, from the clock pin through the OCC to the registers. The port buffer, the functional gate and the mux are SLVT cells, chosen by instance, and take about 90 ps with the trunk from the pin on M5 to M7. That leaves 220 ps for the tree below the mux, with 40 ps of margin, and the flow estimates clock wires at M5's resistance so that the tree is built for that figure. Skew must stay within 80 ps on lclk and eclk, over every sink. The SRAMs are taken off the tree before it is built and then hung on it, each by a buffer of its own beside the leaf buffer of its nearest register, so that their clock pins arrive with the registers rather than ahead of them, and no offset is planned. The read paths launch from those pins, so the clock check counts them with the registers. In layout run 006 the SRAM pins arrived at 259.0 to 271.4 ps and the lclk registers at 261.8 to 306.4 ps (SS, extracted), a skew of 47.4 ps over every sink and 44.6 ps over the registers alone.
+The insertion cap is 350 ps at SS with the 5% late derate, from the clock pin through the OCC to the registers. The port buffer, the functional gate and the mux are SLVT cells, chosen by instance, and take about 90 ps with the trunk, which leaves the M4 pin and runs on M5 to M7. That leaves 220 ps for the tree below the mux, with 40 ps of margin, and the flow estimates clock wires at M5's resistance so that the tree is built for that figure. Skew must stay within 80 ps on lclk and eclk, over every sink. The SRAMs are taken off the tree before it is built and then hung on it, each by a buffer of its own beside the leaf buffer of its nearest register, so that their clock pins arrive with the registers rather than ahead of them, and no offset is planned. The read paths launch from those pins, so the clock check counts them with the registers. In layout run 006 the SRAM pins arrived at 259.0 to 271.4 ps and the lclk registers at 261.8 to 306.4 ps (SS, extracted), a skew of 47.4 ps over every sink and 44.6 ps over the registers alone.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -146,7 +146,7 @@ East band       dn_link, up_link and the eclk sides of the CDC FIFOs; emu_dn\_ p
 South edge      ring\_, scan, test and reset pins, rclk and tclk
 ==============  ==================================================================
 
-Every macro is placed R0, MX or MY, so its M4 pins stay on a vertical edge and run with M4's direction. Macros block M1 to M4 only, and buses cross them on M5 to M7. Signal routing stays on M1 to M7. The power grid has M1 and M2 rails, M3 to M7 straps and M8 and M9 top straps, with the block's supply pins on M9. Static drop must stay within 3% per rail with 5 mW in each SRAM.
+Every macro is placed R0, MX or MY, so its M4 pins stay on a vertical edge and run with M4's direction. Macros block M1 to M4 only, and buses cross them on M5 to M7. Signal routing stays on M2 to M7, and the pins are on M4 (west and east edges) and M5 (south edge). The power grid has M1 and M2 rails, M3 to M7 straps and M8 and M9 top straps, with the block's supply pins on M9. Static drop must stay within 3% per rail with 5 mW in each SRAM.
 
 Test
 ----

@@ -186,13 +186,16 @@ signoff: views
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every check passed"
 
-# Hand-off views of the routed block: abstract, parasitics, a timing model at
-# each corner, and the netlist. VIEWS_FROM names another routed block's folder
-# (sra.odb, sra.v), which is then taken as it stands, without the flow.
+# Hand-off views of the routed block: abstract, parasitics, the netlist, and a
+# timing model and standalone constraints of each mode at each corner.
+# VIEWS_FROM names another routed block's folder (sra.odb, sra.v), which is
+# then taken as it stands, without the flow.
 VIEWS_DIR = $(BUILD)/views
 VIEWS_FROM =
 VIEWS_SOURCE = $(or $(VIEWS_FROM),$(FINAL_DIR))
 VIEWS_CORNERS = SS FF TT
+VIEWS_MODES = func shift capture
+VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sra_$(mode)_$(corner).sdc))
 VIEWS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 views_libs = $(foreach vt,R L SL,$(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(VIEWS_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
@@ -201,10 +204,10 @@ views_libs = $(foreach vt,R L SL,$(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nl
   $(VIEWS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz) \
   $(VIEWS_LIB_DIR)/fakeram_256x128.lib $(VIEWS_LIB_DIR)/fakeram7_64x256.lib
 
-.PHONY: views views-update
+.PHONY: views views-update views-sdc-check
 
 views: $(if $(VIEWS_FROM),,final)
-	$(MAKE) --no-print-directory $(VIEWS_DIR)/sra.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sra_$(corner).lib)
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/sra.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sra_$(corner).lib) $(VIEWS_SDC)
 	ls -l $(VIEWS_DIR)
 
 $(VIEWS_DIR)/sra.v: $(VIEWS_SOURCE)/sra.v
@@ -238,7 +241,50 @@ $(VIEWS_DIR)/sra_%.lib: $(VIEWS_DIR)/sra.spef $(VIEWS_DIR)/constraints/func.sdc 
 	sed -i '1{/generated-by/d}' $@
 	grep -E '^worst slack' $(VIEWS_DIR)/timing_$*.log
 
+# One session a mode and corner, from the mode's own constraints. The port
+# budgets come out as numbers against the clock edge at the clock pin, and they
+# differ by corner because the tree's arrival does.
+$(VIEWS_DIR)/sra_%.sdc: $(VIEWS_DIR)/sra.spef $(SDC_FILES) flow/views_sdc.tcl
+	VIEWS_DB=$(VIEWS_SOURCE)/sra.odb VIEWS_LIBS="$(call views_libs,$(lastword $(subst _, ,$*)))" \
+	  VIEWS_MODE=$(firstword $(subst _, ,$*)) VIEWS_CORNER=$(lastword $(subst _, ,$*)) \
+	  VIEWS_SPEF=$(VIEWS_DIR)/sra.spef VIEWS_OUT=$@ \
+	  $(PNR_SCRIPT) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+
+# Each mode's standalone constraints at the slow and fast corners, read with
+# the routed netlist in a plain timer session, against the sign-off slack.
+# VIEWS_CHECK_SPEF=$(VIEWS_DIR)/sra.spef reads the views' own parasitics instead.
+VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+VIEWS_CHECK_CORNERS = SS FF
+VIEWS_CHECK_SPEF = $(BUILD)/signoff/full/parasitics/$${corner}.spef
+VIEWS_SIGNOFF_REPORT = $(BUILD)/signoff/full/report.json
+VIEWS_SDC_TOLERANCE = 3
+views_check_libs = $(foreach lib,$(call views_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(VIEWS_CHECK_DIR)/$(notdir $(lib)),$(lib)))
+
+# The timer drops an arc without a condition whenever another arc between the
+# same pins has a condition that constants make true. The kit's clock gate has
+# a fall-only arc from CLK to GCLK under "(ENA) + (!ENA * SE)", so in shift,
+# where scan_en holds ENA or SE high, tclk's rising edge would stop at every
+# gate. The check reads the sequential libraries without that condition.
+$(VIEWS_CHECK_DIR)/%.lib: $(VIEWS_LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+
+views-sdc-check: $(filter $(VIEWS_CHECK_DIR)/%,$(foreach corner,$(VIEWS_CHECK_CORNERS),$(call views_check_libs,$(corner))))
+	mkdir -p $(VIEWS_CHECK_DIR)
+	failed=0; \
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CHECK_CORNERS); do \
+	  VIEWS_LIBS="$(call views_check_libs,$${corner})" VIEWS_NETLIST=$(VIEWS_DIR)/sra.v \
+	    VIEWS_SPEF=$(VIEWS_CHECK_SPEF) VIEWS_SDC=$(VIEWS_DIR)/sra_$${mode}_$${corner}.sdc \
+	    VIEWS_REPORT=$(VIEWS_SIGNOFF_REPORT) VIEWS_SDC_TOLERANCE=$(VIEWS_SDC_TOLERANCE) \
+	    VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+	    sta -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/views_sdc_check.tcl \
+	    > $(VIEWS_CHECK_DIR)/sdc_$${mode}_$${corner}.log 2>&1 || failed=1; \
+	  grep -E '^(ok|FAIL|Warning|Error)' $(VIEWS_CHECK_DIR)/sdc_$${mode}_$${corner}.log \
+	    || { echo "FAIL $$mode $$corner: no result"; tail -5 $(VIEWS_CHECK_DIR)/sdc_$${mode}_$${corner}.log; failed=1; }; \
+	done; done; \
+	exit $$failed
+
 # The committed copies in views/, which the sign-off command compares with a
 # fresh build
 views-update: views
-	cp $(VIEWS_DIR)/sra.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sra_$(corner).lib) views/
+	cp $(VIEWS_DIR)/sra.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sra_$(corner).lib) $(VIEWS_SDC) views/

@@ -140,3 +140,7 @@ built = "$build/views/sra.lef"
 [[rebuilt]]
 committed = "views/sra_*.lib"
 built = "$build/views/sra_*.lib"
+
+[[rebuilt]]
+committed = "views/sra_*.sdc"
+built = "$build/views/sra_*.sdc"
