@@ -226,6 +226,34 @@ module sra_tb;
       model.poll($realtime);
   end
 
+  // Most NP data slots held at once, in the run and in the current phase. The NPD credits taken
+  // on rx_ less those returned are counted only once rx_ has been idle for 40 lclk cycles and
+  // fc_npd_inc zero for 8. Every request taken is then stored, and every slot freed four cycles
+  // before has been released, so the count equals the slots in use then. More than NP_SLOTS / 2
+  // means that one of the upper slots is in use, whatever order the slots are given out in.
+  int np_held_run = 0;
+  int np_held_phase = 0;
+  int unsigned rx_quiet_cycles = 0;
+  int unsigned npd_quiet_cycles = 0;
+
+  always @(negedge lclk) begin
+    int held;
+    if (!lrst_n || test_mode) begin
+      rx_quiet_cycles = 0;
+      npd_quiet_cycles = 0;
+    end else begin
+      rx_quiet_cycles = rx_tvalid ? 0 : rx_quiet_cycles + 1;
+      npd_quiet_cycles = fc_npd_inc != 0 ? 0 : npd_quiet_cycles + 1;
+      if (rx_quiet_cycles >= 40 && npd_quiet_cycles >= 8) begin
+        held = int'(u_host.consumed[CR_NPD] - u_host.released[CR_NPD]);
+        if (held > np_held_run)
+          np_held_run = held;
+        if (held > np_held_phase)
+          np_held_phase = held;
+      end
+    end
+  end
+
   initial begin
     if ($test$plusargs("progress"))
       forever begin
@@ -1285,7 +1313,7 @@ module sra_tb;
 
   // Every entry reaches the warning threshold at once and is answered well after it, so
   // every request raises an event, though most wait at the ring until after their entries
-  // retire. This is not one of the bench's runs.
+  // retire. A phase of drops_and_warnings.
   task automatic run_event_burst();
     realtime t0;
     int unsigned events_before;
@@ -1316,7 +1344,7 @@ module sra_tb;
   // Every entry owes its event when its request is answered, just after the threshold, and
   // 24 new requests follow at once, while most of those events still wait for the ring. The
   // new requests are answered well before the threshold. Every request of the first group
-  // must still get its event. This is not one of the bench's runs.
+  // must still get its event. A phase of drops_and_warnings.
   task automatic run_event_reuse();
     realtime t0;
     int unsigned events_before;
@@ -1396,15 +1424,18 @@ module sra_tb;
   // that the two slots of a request pair up across rows and macros in many ways. First every
   // entry and slot is taken at once, behind a posted write that the halted emulator holds up.
   // Then a mix with random answer times keeps the even and odd slots in use unevenly. The
-  // reference model checks each payload on emu_dn_. This is not one of the bench's runs.
+  // reference model checks each payload on emu_dn_. A phase of halted_retry.
   task automatic run_np_odd_length();
     int first;
     int requests;
+    int unsigned pairs_before;
     bit [31:0] live;
     bit entry_seen[NP_ENTRIES];
     int entries;
     realtime t0;
     set_timers(31, 0, 0);
+    pairs_before = np_beat_pairs;
+    np_held_phase = 0;
 
     // Every entry and NP slot in use
     first = model.recs.size();
@@ -1476,11 +1507,14 @@ module sra_tb;
     u_emu.dn_ready_pct = 100;
     u_emu.answer_min_ns = 10;
     u_emu.answer_max_ns = 300;
-    $display("np_odd_length: %0d requests in the mix, %0d entries seen, %0d one-beat request pairs", requests,
-             entries, np_beat_pairs);
-    if (np_beat_pairs < 24)
+    $display("np_odd_length: %0d requests in the mix, %0d entries seen, %0d one-beat request pairs, %0d slots held",
+             requests, entries, np_beat_pairs - pairs_before, np_held_phase);
+    if (np_beat_pairs - pairs_before < 24)
       fail($realtime, $sformatf("bench: %0d one-beat request pairs with two NP slots on rx_, expected 24 or more",
-                                np_beat_pairs));
+                                np_beat_pairs - pairs_before));
+    if (np_held_phase <= NP_SLOTS / 2)
+      fail($realtime, $sformatf("bench: at most %0d NP data slots held at once, too few to show slots %0d to %0d used",
+                                np_held_phase, NP_SLOTS / 2, NP_SLOTS - 1));
   endtask
 
   task automatic run_lrst_from_idle();
@@ -1583,15 +1617,19 @@ module sra_tb;
       "erst_traffic": run_erst_traffic();
       "erst_full_tracker": run_erst_full_tracker();
       "rrst_traffic": run_rrst_traffic();
-      "halted_retry": run_halted_retry();
+      "halted_retry": begin
+        run_halted_retry();
+        run_np_odd_length();
+      end
       "upstream_errors": run_upstream_errors();
       "retry_mid_upstream": run_retry_mid_upstream();
       "np_head_blocked": run_np_head_blocked();
       "lrst_from_idle": run_lrst_from_idle();
-      "drops_and_warnings": run_drops_and_warnings();
-      "np_odd_length": run_np_odd_length();
-      "event_burst": run_event_burst();
-      "event_reuse": run_event_reuse();
+      "drops_and_warnings": begin
+        run_drops_and_warnings();
+        run_event_burst();
+        run_event_reuse();
+      end
       default: fail($realtime, {"unknown test ", test_name});
     endcase
 
@@ -1602,6 +1640,7 @@ module sra_tb;
              model.replays, model.lost_messages);
     $display("run %s: reset entries with a port active: lclk %0d, eclk %0d, rclk %0d; grant checked %0d times",
              test_name, u_checks.l_entries, u_checks.e_entries, u_checks.r_entries, u_emu.grant_checks);
+    $display("run %s: at most %0d NP data slots held at once", test_name, np_held_run);
     if (error_count == 0)
       $display("BENCH PASS");
     else
