@@ -76,23 +76,37 @@ util-check:
 
 # Idle against workload standard-cell power, each from a power-only run of the sign-off command
 # on the layout in $(BUILD). The workload run is the one that the sign-off configuration sets.
-# The idle run counts as a whole, start-up and the closing wakes included. Its quiet window
-# (idle_start_ns to idle_end_ns) would need a default window in the configuration that gives the
-# workload's whole run, and the bench prints no figure for that yet.
+# The idle run is judged whole, start-up and the closing wakes included, and its quiet window
+# (idle_start_ns to idle_end_ns, as the bench prints them) is run and reported beside it.
+# Every instance is grouped by the clock and OCC branch that reach it, and the root gates'
+# enables are traced in the RTL idle run, which must agree with the power runs' activity.
 POWER_CONFIG ?= signoff/sra.toml
 POWER_IDLE_RUN ?= test=idle
+POWER_QUIET_FROM ?= idle_start_ns
+POWER_QUIET_TO ?= idle_end_ns
 POWER_LIMIT_PCT ?= 15
 POWER_THREADS ?= 4
 POWER_TIMEOUT ?= 3600
+POWER_DIR = $(TARGETS_DIR)/power
 
 .PHONY: idle-power-selftest
 
 idle-power:
-	@mkdir -p $(TARGETS_DIR)
-	@python3 scripts/idle_power.py --config $(POWER_CONFIG) --build $(BUILD) --out $(TARGETS_DIR)/power \
-	  --idle-run '$(POWER_IDLE_RUN)' \
-	  --limit-pct $(POWER_LIMIT_PCT) --threads $(POWER_THREADS) --timeout $(POWER_TIMEOUT) \
-	  > $(TARGETS_DIR)/idle_power.log 2>&1; \
+	@mkdir -p $(POWER_DIR)/trace
+	@{ { GROUPS_LIBS="$(call targets_libs,TT)" GROUPS_LEFS="$(TARGETS_LEFS)" GROUPS_DB=$(BUILD)/final/sra.def \
+	       GROUPS_SDC=constraints/func.sdc GROUPS_OUT=$(POWER_DIR)/groups.tsv \
+	       $(TARGETS_OPENROAD) scripts/power_groups.tcl > $(POWER_DIR)/groups.log 2>&1 || \
+	       { echo "idle-power: instance groups failed, log $(POWER_DIR)/groups.log"; false; }; } && \
+	   { verilator $(BENCH_FLAGS) --top-module sra_tb -Mdir $(POWER_DIR)/trace/obj -o sra_tb \
+	       $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_FILES) scripts/root_gate_trace.sv \
+	       > $(POWER_DIR)/trace/build.log 2>&1 || \
+	       { echo "idle-power: gate trace build failed, log $(POWER_DIR)/trace/build.log"; false; }; } && \
+	   { timeout $(TARGETS_TIMEOUT) $(POWER_DIR)/trace/obj/sra_tb +$(POWER_IDLE_RUN) > $(POWER_DIR)/trace/idle.log 2>&1; \
+	     python3 scripts/idle_power.py --config $(POWER_CONFIG) --build $(BUILD) --out $(POWER_DIR) \
+	       --idle-run '$(POWER_IDLE_RUN)' --quiet-from $(POWER_QUIET_FROM) --quiet-to $(POWER_QUIET_TO) \
+	       --groups $(POWER_DIR)/groups.tsv --trace $(POWER_DIR)/trace/idle.log --summary $(POWER_DIR)/summary.json \
+	       --limit-pct $(POWER_LIMIT_PCT) --threads $(POWER_THREADS) --timeout $(POWER_TIMEOUT); }; \
+	 } > $(TARGETS_DIR)/idle_power.log 2>&1; \
 	  $(call targets_verdict,$(TARGETS_DIR)/idle_power.log,idle-power)
 
 # The judgement of idle-power on made-up reports, broken ones among them
