@@ -13,6 +13,7 @@ include tools/testsim.mk
 include tests/testmode/testmode.mk
 include tests/unit/unit.mk
 -include tests/targets.mk
+include tests/integration.mk
 include murphi/model.mk
 include tb/bench.mk
 include flow/flow.mk

@@ -1,29 +1,142 @@
 Integration notes
 =================
 
-Goral-SRA is placed twice on the chip, once for each x8 link. Each copy is the same hardened block, so everything that differs between the copies comes in through ports: the ring node number is the static strap ring_node_id.
+Goral-SRA is placed twice on the chip, once for each x8 link. Both copies are the same hardened block with the same GDS, abstract, timing models and netlist, so whatever differs between them comes in through ports. The only such port is the ring node number, which is strapped on ring_node_id. Each copy has its own controller, transactor link, clocks, resets and scan ports.
+
+The figures below come from the routed layout of run 006 (commit 116c5a0) and the parasitics that the sign-off command extracted from it.
+
+The two copies
+--------------
+
+ring_node_id[3:0] is the copy's address on the register ring. The node takes a request whose node field (flit bits 45:42) equals it and puts it into its own responses and events (Goral-SRA interface, Register ring). The two copies must therefore be tied to two different values that no other node on the ring uses, for example 4'd1 for the copy on link 0 and 4'd2 for the copy on link 1. The strap must only change while rrst_n is asserted. It is timed like the other ring inputs, with 5 ns on rclk, so tie cells anywhere near the south edge will do.
 
 Abutment and pins
 -----------------
 
-The west edge is the long edge and abuts the PCIe controller. The RX stream pins are on its lower half, the TX stream pins on its upper half, and the fc\_ sideband and lclk between them. The emulator link pins are on the east edge, emu_dn\_ low and emu_up\_ high, with eclk. The register ring, scan, test and reset pins, rclk and tclk are on the south edge. Signal pins are on M4 to M7, and the supply pins VDD and VSS are straps on M9.
+The outline is 158.382 x 236.52 um. The west edge is the long edge and abuts the PCIe controller. The RX stream pins are on its lower half, the TX stream pins on its upper half, and the fc\_ sideband and lclk between them. The emulator link pins are on the east edge, emu_dn\_ low and emu_up\_ high, with eclk. The register ring, scan, test and reset pins, rclk and tclk are on the south edge. The north edge has no pins.
+
+=====  ===========  =====  ==========================================================
+Edge   Signal pins  Layer  Ports
+=====  ===========  =====  ==========================================================
+West   549          M4     lclk, rx\_, tx\_, fc\_
+East   373          M4     eclk, emu_dn\_, emu_up\_
+South  175          M5     rclk, tclk, resets, ring\_, test_mode, scan_en, scan_in, scan_out
+=====  ===========  =====  ==========================================================
+
+The abstract blocks M1 to M9 over the whole outline, so no chip wiring may cross the block.
 
 Controller configuration
 ------------------------
 
 The controller must advertise the adapter's initial credits: PH 192, PD 768, NPH equal to NP_ENTRIES, NPD 64, and infinite completion credits. It then adds each fc_*_inc value to its credit limit in the cycle it is seen. lrst_n must be asserted together with the controller's transaction layer reset, which discards partial TLPs on both streams and restores these initial credits. tx_np_credit must be high only while the controller can accept one more non-posted request from this adapter without waiting.
 
-Clocks and resets
------------------
+Clocks
+------
 
-lclk comes from the controller's clock output, eclk from the transactor link and rclk from the ring. They are asynchronous to each other, and the block needs no phase relation between them. Each reset port may be asserted and released at any time, and the block synchronizes both edges. A reset must stay low for at least three cycles of its domain's clock, and that clock must run while it is low. A reset of one domain alone is allowed at any time, and the interface document's reset table (Goral-SRA interface, Resets) says what the other domains see.
+lclk comes from the controller's clock output, eclk from the transactor link and rclk from the ring. They are asynchronous to each other, and the block needs no phase relation between them. tclk is used in the test modes only and is held low in functional mode. During capture, lclk and eclk must run at their functional rates, because each OCC takes its pulses from its own clock.
+
+The table gives the insertion delay of each clock from its pin to the clock pins of the registers and SRAMs, as ``make clock-insertion`` measured it on the layout of run 006. Each sink's arrival is taken midway between its early and late arrival, so the 5% derates cancel. The last column is the latest arrival with the late derate, the figure that the specification's 350 ps cap on lclk and eclk applies to. lclk, eclk and rclk are measured in functional mode, tclk in shift, where it clocks every register. The register counts include the OCCs' own pulse registers on the ungated clock and, for tclk, the OCC control registers.
+
+=====  =====  ======  =================  =====  =====  =====  =========
+Clock  Mode   Corner  Sinks              Min    Mean   Max    Late, max
+=====  =====  ======  =================  =====  =====  =====  =========
+lclk   func   SS      11,517 registers   242.0  260.0  282.5  306.4
+lclk   func   SS      8 SRAMs            240.9  247.1  252.1  271.4
+lclk   func   TT      11,517 registers   184.8  198.2  214.7  231.3
+lclk   func   TT      8 SRAMs            183.6  189.4  194.7  209.3
+lclk   func   FF      11,517 registers   154.6  165.8  179.5  192.9
+lclk   func   FF      8 SRAMs            153.5  159.3  165.1  177.2
+eclk   func   SS      4,371 registers    215.8  223.3  236.9  257.8
+eclk   func   TT      4,371 registers    163.7  169.8  181.1  193.4
+eclk   func   FF      4,371 registers    134.5  142.0  151.4  161.7
+rclk   func   SS      105 registers      119.5  121.0  122.7  132.2
+rclk   func   TT      105 registers      90.5   91.4   92.7   99.6
+rclk   func   FF      105 registers      74.9   75.9   77.0   82.6
+tclk   shift  SS      15,989 registers   272.3  301.4  323.8  349.9
+tclk   shift  SS      8 SRAMs            282.2  288.4  293.4  314.9
+tclk   shift  TT      15,989 registers   207.3  229.5  245.9  264.3
+tclk   shift  TT      8 SRAMs            214.9  220.7  226.0  242.3
+tclk   shift  FF      15,989 registers   171.6  191.7  205.1  220.3
+tclk   shift  FF      8 SRAMs            179.4  185.2  191.0  204.5
+=====  =====  ======  =================  =====  =====  =====  =========
+
+All figures are in ps. The register means agree with the sign-off command's clock arrival figures of run 006 within their rounding. At the chip level the block counts as one sink of each clock at its mean arrival, because the port budgets below are counted from there. The mean moves with the corner (lclk from 166 ps at FF to 260 ps at SS), so the chip must balance against it at every corner and not at one alone.
+
+Port budgets
+------------
+
+Each budget is the time that the outside of the block takes, counted from the clock's mean arrival at the block's registers from the table above, not from the clock pin. The timer does this by taking as reference pin the clock pin of the register nearest the mean at every corner. The registers next to the ports are all close to the mean, so they can be treated as clocked at it.
+
+==================  ======  =====  ============  =================  ======  ====  ===============
+Ports               Mode    Clock  Input delay   Output delay       Driver  Load  Port registers
+                                   max / min     max / min                  (fF)  off the mean, SS
+==================  ======  =====  ============  =================  ======  ====  ===============
+rx\_, tx\_, fc\_    func    lclk   380 / 0       380 / 0            BUFx4   5     15.2
+emu\_               func    eclk   625 / 0       625 / 0            BUFx4   10    13.6
+ring\_              func    rclk   5000 / 0      5000 / 0           BUFx4   10    1.8
+scan_in, scan_out   shift   tclk   2000 / 0      2000 / 0           BUFx4   10    29.1
+==================  ======  =====  ============  =================  ======  ====  ===============
+
+Delays are in ps. Capture uses the functional budgets on lclk and eclk, and puts the ring ports on tclk with 2000 ps. In shift every functional port is on tclk with 2000 ps, since the tester holds the inputs and ignores the outputs. The last column is the largest distance of a port register's arrival from the mean, from the sign-off command's clock check of run 006.
+
+As an example, at SS an lclk input must settle at its pin no later than 380 ps after lclk rises at the registers, which is 640 ps after the edge at the lclk pin. It must not change earlier than 260 ps after that edge, when the registers capture. The chip meets both when the controller's launching registers are balanced to the block's mean arrival.
+
+Resets
+------
+
+Each domain has its own reset port, sampled by two plain flops on the domain's clock, so both assertion and release are synchronous. The logic behind a port enters reset on the third rising edge of its clock after the port falls, and leaves it two edges after the port rises (Goral-SRA interface, Resets).
+
+======  =====  ================
+Port    Clock  Low for at least
+======  =====  ================
+lrst_n  lclk   3 lclk cycles
+erst_n  eclk   3 eclk cycles
+rrst_n  rclk   3 rclk cycles
+======  =====  ================
+
+The clock must run while its reset is low, or the domain never enters reset. At power-up all three ports must be held low until each clock has given three edges. The ports may change at any time and in any order, and a reset of one domain alone is allowed. The chip should drive each port from a register or its own reset synchronizer, so that it carries no glitch. Inside the block a reset port reaches its synchronizer within 941 ps, and it has no hold requirement.
+
+In test mode (test_mode high) each synchronizer is bypassed by one AND-OR cell, and the port drives its domain's reset directly. The tester then holds the reset ports steady while clocks are pulsed.
 
 Test
 ----
 
-In shift mode (test_mode 1, scan_en 1) every flop is on tclk. In capture mode (test_mode 1, scan_en 0) the tester loads each OCC's pattern through the OCC control chain (scan_in[32] to scan_out[32]) and holds tclk still, and each enabled OCC then passes its programmed pulses of its own functional clock. The two OCCs of one copy are independent, so each domain can be tested at speed alone while the other stays quiet.
+The modes are set by test_mode and scan_en (Goral-SRA interface, Test modes). There are 33 scan chains. Chains 0 to 31 are the core chains, stitched from the 15,979 scan registers, and chain 32 is the OCC control chain. No chain crosses a clock domain. The kit's scan flop shifts through its inverted output, so a core chain of odd length inverts between scan_in and scan_out. The pattern generator must take each chain's length and parity from the chain listing, which ``make scan-sim`` writes from the routed netlist. The figures below come from that listing on the netlist of run 006.
+
+================================  =====  ==========  =======================
+Chains                            Clock  Length      Inverting
+================================  =====  ==========  =======================
+0                                 rclk   105         yes
+4, 7, 9, 10, 12, 14, 16, 18, 21   eclk   484 to 485  all but 4
+the other 22 of 1 to 31           lclk   523 to 524  all but 8, 19, 26 and 31
+32 (OCC control chain)            tclk   10          no
+================================  =====  ==========  =======================
+
+A load takes 524 shift cycles, which is 5.24 us at 100 MHz on tclk. Every chain shifts on tclk in shift mode.
+
+The OCC control chain runs from scan_in[32] through the lclk OCC and then the eclk OCC to scan_out[32]. It shifts with the core chains, so it receives all 524 bits of a load and only the last ten stay. In the order in which they are shifted in, these ten bits are the eclk OCC's pattern bits 0 to 3 and enable bit, then the lclk OCC's pattern bits 0 to 3 and enable bit. For a launch and capture pair on lclk (pattern 0011) with the eclk OCC disabled, the last ten bits are therefore 0, 0, 0, 0, 0, 1, 1, 0, 0, 1. After the load, scan_en falls while tclk is low, and each enabled OCC passes one pulse of its own clock for each set pattern bit, from the fourth edge after the fall on. scan_en may rise again once each enabled OCC's clock has reached its eighth edge. The two copies' OCCs are independent, so each domain of each copy can be tested at speed alone while the others stay quiet.
 
 Power
 -----
 
-The static drop inside the block is held within 3% of the supply per rail, measured from the M9 pins with 5 mW in each SRAM. The chip's own drop down to those pins adds to it, so the chip grid must keep its share within the chip's budget less the block's measured figure, which the README gives.
+The supply pins are straps on M9 that run over the whole height of the block (y from 1.071 to 235.449 um). They are 1.6 um wide, and VSS and VDD alternate 3.2 um apart, one of each every 21.6 um across the width.
+
+=====  ======  =======================================
+Pin    Straps  x of the left edges (um)
+=====  ======  =======================================
+VSS    8       4.28, then every 21.6 up to 155.48
+VDD    7       7.48, then every 21.6 up to 137.08
+=====  ======  =======================================
+
+Inside the block the grid has M1 and M2 rails, straps on M3 to M7 and M8 straps under the M9 pins. Because the abstract blocks M9 over the outline, the chip grid reaches the pins from the Pad layer through V9.
+
+The specification allows a static drop of 3% per rail, and the drops of the chip grid and of the block add up. The block's own drop was measured from its M9 pins with every pin shape held at the ideal supply, for the workload at TT with 5 mW in each SRAM, which draws 80.7 mW (115 mA at 0.70 V) per copy. What is left is the chip grid's share.
+
+=====  ==================  =====  ===================
+Rail   Block, run 006      Limit  Left for the chip
+=====  ==================  =====  ===================
+VDD    1.18% (8.26 mV)     3%     1.82% (12.7 mV)
+VSS    1.21% (8.50 mV)     3%     1.79% (12.5 mV)
+=====  ==================  =====  ===================
+
+The chip grid must therefore keep every M9 pin shape of each copy within 12.5 mV of the supply on both rails, with both copies drawing. The spread between the pin shapes of one copy counts in this share, since the block's figure assumed them all at the same voltage.
