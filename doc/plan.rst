@@ -146,6 +146,12 @@ East band       dn_link, up_link and the eclk sides of the CDC FIFOs; emu_dn\_ p
 South edge      ring\_, scan, test and reset pins, rclk and tclk
 ==============  ==================================================================
 
+.. image:: images/sra_units.png
+   :width: 480
+   :alt: Placement of the routed block, cells coloured by unit
+
+The picture shows the routed block of layout run 006 with every standard cell coloured by its unit, the SRAMs outlined and the routing left out (``make units-image``). Registers carry their unit's name, and the logic cells that synthesis numbered take the unit of most of their neighbours. Clock tree cells are dark, and repair, port and scan buffers grey. The bands follow the table, except that np_tracker spreads from the middle band north between u_cb1 and u_fhs.
+
 Every macro is placed R0, MX or MY, so its M4 pins stay on a vertical edge and run with M4's direction. Macros block M1 to M4 only, and buses cross them on M5 to M7. Signal routing stays on M2 to M7, and the pins are on M4 (west and east edges) and M5 (south edge). The power grid has M1 and M2 rails, M3 to M7 straps and M8 and M9 top straps, with the block's supply pins on M9. Static drop must stay within 3% per rail with 5 mW in each SRAM.
 
 Test

@@ -23,7 +23,20 @@ proc unannotated_loaded_drivers {} {
   with_output_to_variable text { report_parasitic_annotation -report_unannotated }
   set found {}
   foreach line [split $text "\n"] {
-    if {![regexp {^\s+(\S+/\S+)\s*$} $line -> name]} continue
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+    if {[string first / $name] < 0} {
+      # An input port drives the net: the timer gives no net for the port's own
+      # pin, so the database is asked for its loads
+      set port [[ord::get_db_block] findBTerm $name]
+      if {$port eq "NULL"} { error "unknown driver $name in the annotation report" }
+      foreach term [[$port getNet] getITerms] {
+        if {[$term isInputSignal]} {
+          lappend found $name
+          break
+        }
+      }
+      continue
+    }
     set net [get_nets -quiet -of_objects [get_pins $name]]
     if {$net eq "" || $net eq "NULL"} continue
     if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 ||
