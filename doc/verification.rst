@@ -79,3 +79,31 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 * The emulator's reads in the bench are one-word memory reads. No run cuts a two-word emulator request between its words, or sends lrst_n and then erst_n before the restart.
 * The reference model takes an emulator write that erst_n discards from up_cdc as missing if up_link took it more than 300 ns before the reset.
 * Two runs fail with some seeds other than seed 1, which ``make test`` and every check of the sign-off command use. halted_retry fails with seeds 17, 18, 22, 28 and 32 of 1 to 40 in its first phase, where drain reads emu_dn_ack one short. There, the emulator's answer to an expired configuration request, which nothing waits for, is taken just before the check, and its acknowledgement has not yet come back to emu_dn_ack. erst_traffic fails with seeds 4, 7, 14, 16 and 20 of 1 to 20, where UNMATCHED_DROPS reads 2 and the reference model expects 1. In each case up_link took a completion 2 to 4 ns before erst_n fell. The reference model expects the reset to discard it in up_cdc, but it reached the tracker after its entry had retired with a Completer Abort and was counted as unmatched, which the interface document also allows.
+
+Planted faults
+--------------
+
+Each of the project's own checks has been seen to fail on a fault planted for it. The faults are entries of the sign-off configuration, so the sign-off command's faults check copies the project and its build, runs the check once on the clean copy, where it must pass, and once with the fault, where it must fail and print the named line. Only the RTL fault runs in every faults check. The others need the placed or routed layout and run with ``--release``. The scripts and patches are in tests/faults, and each begins by saying that it plants a deliberate test bug.
+
+The copy holds no parasitics from a sign-off run, so clock-check there estimates the clock wires from placement, as it does after the tree.
+
+=================  ==================  =================================================================
+Fault              Check               What it plants
+=================  ==================  =================================================================
+slow_clock_buffer  clock-check         The lclk leaf buffer with the most registers becomes a hold
+                                       buffer (HB1xp67) in the routed DEF
+slvt_registers     slvt-check          Every RVT register of the routed DEF is swapped for its SLVT twin
+wide_die           util-check          The die of the routed DEF is 10% wider, with the core unchanged
+core_gate_open     idle-power          The SE pin of the lclk core clock gate moves to a tie-high net
+occ_pulse_long     occ-netlist-sim     The last pulse register of the lclk OCC is ORed with its value of
+                                       the cycle before, so every run of pulses is one pulse long
+scan_link_cut      scan-sim            The first scan register of the routed netlist takes its scan
+                                       input from a tie-low cell
+scan_enable_cut    scan-sim            The same register has its scan enable tied low, so the chain
+                                       still traces but the register loads D in shift
+tx_tlast_no_reset  four-state          tx_tlast leaves the reset of the output register in the RTL
+tx_tlast_hold      four-state-netlist  The tx_tlast register of the routed netlist only holds its value
+macro_turned       place-check         The macro script places u_ds0 in R0 instead of MY
+placed_scan_cut    place-check         The stitching leaves the scan input of one register of chain 5
+                                       unconnected
+=================  ==================  =================================================================

@@ -170,7 +170,7 @@ signoff-timing: final
 # check runs even when an earlier one fails, and the target fails if any did.
 # The clock check reads the slow corner's parasitics that the sign-off command
 # extracted. SIGNOFF_FLAGS=--record writes the run's figures to runs/.
-SIGNOFF_CHECKS = clock-check slvt-check util-check idle-power occ-netlist-sim scan-sim four-state
+SIGNOFF_CHECKS = clock-check slvt-check util-check idle-power occ-netlist-sim scan-sim four-state four-state-netlist
 SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
 
 SIGNOFF_FLAGS ?=
@@ -181,7 +181,8 @@ signoff: views
 	signoff run signoff/sra.toml --out $(BUILD)/signoff/full -j 8 $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CLOCK_SPEF=$(BUILD)/signoff/full/parasitics/SS.spef \
-	    SCAN_NETLIST=$(FINAL_DIR)/sra.v OCC_NETLIST=$(FINAL_DIR)/sra.v || echo $$check >> $(SIGNOFF_FAILED); \
+	    SCAN_NETLIST=$(FINAL_DIR)/sra.v OCC_NETLIST=$(FINAL_DIR)/sra.v FOUR_STATE_NETLIST=$(FINAL_DIR)/sra.v \
+	    || echo $$check >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every check passed"

@@ -144,3 +144,91 @@ built = "$build/views/sra_*.lib"
 [[rebuilt]]
 committed = "views/sra_*.sdc"
 built = "$build/views/sra_*.sdc"
+
+# Faults of the project's own checks. Each plants a defect in the copy and runs the
+# check with the netlist that make signoff gives it. The layout's faults run with
+# --release. The copy has no extracted parasitics, so clock-check estimates the wires
+# as after the tree.
+[[fault]]
+name = "slow_clock_buffer"
+build = "openroad -no_init -threads 1 -exit tests/faults/slow_clock_buffer.tcl"
+command = "make clock-check"
+says = "FAIL lclk_insertion_ps"
+needs = ["build/final/sra.def"]
+release = true
+
+[[fault]]
+name = "slvt_registers"
+build = "tclsh tests/faults/slvt_registers.tcl"
+command = "make slvt-check"
+says = "FAIL slvt_share_pct"
+needs = ["build/final/sra.def"]
+release = true
+
+[[fault]]
+name = "wide_die"
+build = "tclsh tests/faults/wide_die.tcl"
+command = "make util-check"
+says = "FAIL outline_ratio"
+needs = ["build/final/sra.def"]
+release = true
+
+[[fault]]
+name = "core_gate_open"
+build = "tclsh tests/faults/core_gate_open.tcl"
+command = "make idle-power"
+says = "FAIL idle_power_pct"
+needs = ["build/final/sra.def", "build/final/sra.gds", "build/flow/synth/sra.v"]
+release = true
+
+[[fault]]
+name = "occ_pulse_long"
+build = "tclsh tests/faults/occ_pulse_long.tcl"
+command = "make occ-netlist-sim OCC_NETLIST=build/final/sra.v"
+says = "pulsed on edges"
+needs = ["build/final/sra.v"]
+release = true
+
+[[fault]]
+name = "scan_link_cut"
+build = "tclsh tests/faults/scan_link_cut.tcl"
+command = "make scan-sim SCAN_NETLIST=build/final/sra.v"
+says = "0 next stages after"
+needs = ["build/final/sra.v"]
+release = true
+
+[[fault]]
+name = "scan_enable_cut"
+build = "tclsh tests/faults/scan_enable_cut.tcl"
+command = "make scan-sim SCAN_NETLIST=build/final/sra.v"
+says = "registers wrong in"
+needs = ["build/final/sra.v"]
+release = true
+
+[[fault]]
+name = "tx_tlast_no_reset"
+patch = "tests/faults/tx_tlast_no_reset.patch"
+command = "make four-state"
+says = "tx_tlast unknown in"
+
+[[fault]]
+name = "tx_tlast_hold"
+build = "tclsh tests/faults/tx_tlast_hold.tcl"
+command = "make four-state-netlist FOUR_STATE_NETLIST=build/final/sra.v"
+says = "tx_tlast unknown in"
+needs = ["build/final/sra.v"]
+release = true
+
+[[fault]]
+name = "macro_turned"
+patch = "tests/faults/macro_turned.patch"
+command = "make place-check FLOW_THREADS=4"
+says = "FAIL macro/u_ds0"
+release = true
+
+[[fault]]
+name = "placed_scan_cut"
+patch = "tests/faults/placed_scan_cut.patch"
+command = "make place-check FLOW_THREADS=4"
+says = "FAIL chains"
+release = true
