@@ -80,6 +80,42 @@ Port budgets
 
 The west ports have 380 ps outside the block on lclk, the east ports 625 ps on eclk and the ring 5 ns on rclk, counted from the mean clock arrival at the registers. Every port has a register next to its pin. An lclk input then has 941 - 380 - 28 = 533 ps, less the register's setup time, from the pin to its register, which covers a port buffer and the wire across the 18 um west band with a wide margin. The same holds for outputs, so the port registers can sit anywhere in the west band.
 
+Root-gate enable
+~~~~~~~~~~~~~~~~
+
+Each root gate sits between the port buffer and its branch mux, so its clock pin sees the clock about 42 ps after the pin at SS, while the registers that compute its enable sit at the leaves of the tree. The lclk core gate's enable is core_en from wake_ctl (the registered wake flags, the reset views, the busy flags of the core and wake_ctl's own state), and in capture also on_en from the OCC's pulse register, which the tree builder balanced to the same depth on the trunk. The timer checks the enable as the ICG's own setup and hold against its clock pin. That clock gating check is launched at a leaf, with the whole insertion delay below the gate, and captured at the gate, with almost none of it, so the enable has that difference less of the cycle than a path between two registers, whose clock arrivals differ only by the skew.
+
+On lclk at SS, the signed-off layout of layout run 006 (commit 116c5a0), with its extracted parasitics, gives this budget for the latest launch:
+
+=============================================  ========
+Item                                           ps
+=============================================  ========
+Period                                         941.0
+Setup uncertainty                              -28.0
+Common clock path (CRPR)                       +6.0
+Launch at a leaf (u_occ_l pulse_shift[0])      -296.8
+Capture at the gate's clock pin                +42.1
+ICGx4 setup                                    -30.8
+Left for clock to Q and logic                  633.5
+=============================================  ========
+
+The enable therefore has 254.7 ps less of the cycle than a register path whose launch and capture arrive together. In func the latest launch is rx_front's rx_wake at 285.7 ps, which gives 243.6 ps. The 263 ps found in layout run 003 came from an earlier layout, where u_wake_l.reset_view_last arrived at 307.9 ps. The worst enable path starts at rx_wake and takes 118.8 ps of clock to Q and 377.7 ps of logic against the 644.6 ps that its leaf leaves. A term added to core_en must therefore fit in about 515 ps of logic at SS behind a register at the latest leaf, of which the present cone uses 378 ps. On eclk the core gate loses 210.2 ps of 1,250 ps. In capture each always-on gate is enabled by on_en alone, from a pulse register at a trunk leaf, and its clock pin sits behind four trunk buffers (119.1 ps on lclk), so it loses 177.7 ps.
+
+The setup slack of each enable, from the timing report's root-gate table:
+
+========================  =======  =======  =======  =======
+Root gate                 Mode     SS       TT       FF
+========================  =======  =======  =======  =======
+u_occ_l.u_core_gate       func     148.1    378.2    506.1
+u_occ_l.u_core_gate       capture  148.0    378.2    506.0
+u_occ_l.u_on_gate         capture  563.0    658.8    711.5
+u_occ_e.u_core_gate       func     497.7    721.7    847.7
+u_occ_e.u_core_gate       capture  497.6    690.2    757.0
+u_occ_e.u_on_gate         capture  697.9    851.7    939.3
+========================  =======  =======  =======  =======
+
+In capture the reset ports bypass their synchronizers and reach core_en through wake_ctl, under their 941 ps bound, and erst_n sets the eclk core gate's worst figure at TT and FF. In func the always-on gates are held open by test_mode, and in shift scan_en holds every root gate enable, so those have no check. Hold is never close, because the launch is late and the capture early. The least hold slack of a root-gate enable is 157.0 ps (u_occ_l.u_on_gate in capture at FF), and 214.6 ps for a core gate.
+
 Resets
 ------
 
@@ -157,7 +193,7 @@ Every macro is placed R0, MX or MY, so its M4 pins stay on a vertical edge and r
 Test
 ----
 
-Scan chains never cross a clock domain, so they need no lockup latches. About 32 chains of balanced length are stitched by location after the first global placement, plus the OCC control chain on tclk. Once the clock tree is built, each chain keeps its registers but is reordered leaf by leaf in falling order of tclk arrival, taking leaves whose arrivals lie within 10 ps of each other by place. A shift edge then reaches the capturing register no later than the launching one, give or take that step, which a register's clock to QN covers, so the chains need few hold buffers. No chain ends on a synchronizer's first stage.
+Scan chains never cross a clock domain, so they need no lockup latches. About 32 chains of balanced length are stitched by location after the first global placement, plus the OCC control chain on tclk. Once the clock tree is built, each chain keeps its registers but is reordered leaf by leaf in falling order of tclk arrival, taking leaves whose arrivals lie within 10 ps of each other by place. A shift edge then reaches the capturing register no later than the launching one, give or take that step, which a register's clock to QN covers, so the chains need few hold buffers. No chain should end on a synchronizer's first stage, but in the routed block chain 7 does (Known limitations).
 
 Unit boundaries
 ---------------
@@ -592,3 +628,5 @@ Known limitations
 * The restart count starts at zero after every erst_n. Two erst_n resets with no downstream TLP between them therefore give two restarts with the same number and count, and the interface document asks the emulator never to echo a restart that a later one has replaced.
 * The tracker builds one local completion every five cycles, so the retirement of all 32 entries after an erst_n reset takes 160 lclk cycles.
 * Near-timeout events leave through the ring node at about one per 60 ns, lowest entry first. Each entry counts the events it owes, up to three, from the cycle a request reaches the threshold until its event is handed to the ring node, and the count survives retirement and reuse. The spare entry avoids entries that owe events, so a count above one needs every free entry to owe one. A fourth event owed by one entry is dropped. In a directed test outside the bench, four waves of 32 requests answered just after the threshold lost 26 of 128 events this way, and two waves of 28 lost none.
+* In the routed block of layout run 006, scan chain 7 ends on u_ring_node.u_e_req_sync.stage[0], the first stage of a synchronizer from rclk to eclk, so that register also drives scan_out[7]'s gate. The stitching and the reorder after the clock tree look for such a register by tracing its D input back through at most three cells, and at the reorder a slew buffer still stood between the stage's inverter and the rclk register, so the trace ended one cell short. Repair later removed that buffer, and the floorplan check, run on the routed DEF, finds the fault. The placed design that CI checks is not affected. The output gate is held by scan_en in func and capture, so no unsynchronized value leaves the block, and the sign-off command's crossing check passes. The stage's output carries one more gate input, which shortens its resolution time slightly. A later layout will trace through buffers and inverters without counting them.
+* In the routed block the widest leaf of the scan enable tree drives 48 registers, where the floorplan check allows 32 on the placed design. Which step of the flow widened it has not been traced. The sign-off command's fanout, slew and capacitance checks pass on it.
