@@ -168,9 +168,11 @@ signoff-timing: final
 # Every stage from the RTL to the GDS and the hand-off views, the sign-off
 # command, and the project's own checks of the targets and test modes. Each
 # check runs even when an earlier one fails, and the target fails if any did.
-# The clock check reads the slow corner's parasitics that the sign-off command
-# extracted. SIGNOFF_FLAGS=--record writes the run's figures to runs/.
-SIGNOFF_CHECKS = clock-check slvt-check util-check idle-power occ-netlist-sim scan-sim four-state four-state-netlist
+# The clock check and the standalone constraints' check read the parasitics and
+# the report of the sign-off command's run. SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/, and SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_CHECKS = clock-check slvt-check util-check idle-power occ-netlist-sim scan-sim four-state four-state-netlist \
+  views-sdc-check
 SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
 
 SIGNOFF_FLAGS ?=
