@@ -40,6 +40,32 @@ Every run ends with BENCH PASS only if no check failed. A run that must provoke 
 
 Every run also prints the most NP data slots that it held at once. The bench counts the NPD credits taken on rx\_ less those returned on fc_npd_inc, but only after rx\_ has been idle for 40 lclk cycles and fc_npd_inc zero for 8. Every request is then stored and every freed slot released, so the count equals the slots that were in use a few cycles before. More than 32 means that one of slots 32 to 63 was in use, whatever order the adapter gives them out in. The np_odd_length phase fails unless it holds more than 32, and it holds all 64. With seed 1, erst_traffic holds 36 and workload 13, and the runs other than these and halted_retry hold at most one. The check was seen to fail on a copy of the bench whose np_odd_length phase gave every request one slot, so that it held exactly 32.
 
+Other seeds
+~~~~~~~~~~~
+
+``make test`` and every check of the sign-off command use seed 1. ``make bench-seeds SEEDS="1 2 3"`` runs the twelve runs with each seed of the list, outside CI, and fails if any run fails, if the list is empty or if a seed is not a number. It was seen to fail on the bench as it stood before the two fixes below. All 480 runs with seeds 1 to 40 now pass.
+
+==============  ==================================  ==================
+Run             Seeds of 1 to 40 failing before     Failing after
+==============  ==================================  ==================
+halted_retry    17, 18, 22, 28, 32                  none
+erst_traffic    4, 7, 14, 16, 20, 25, 33, 37        none
+The other ten   none                                none
+==============  ==================================  ==================
+
+In halted_retry the emulator's answer to an expired configuration request, which nothing waits for, could be taken on emu_up\_ just before drain compared emu_dn_ack with the last accepted number. emu_dn_ack follows a header through the port register, the check stage and its own register, so with seed 17 it was one eclk edge behind. Drain now waits for emu_dn_ack to reach the number of the last message that the emulator had accepted, and fails if it has not done so 16 eclk cycles after that message's last beat. The bound covers those edges and the time up_cdc needs to make room for a word that up_link holds, which is a read on lclk followed by the read pointer's three synchronizer stages and the registered ready on eclk. The emulator model holds the adapter to the same bound while traffic runs. A copy of the RTL that delays emu_dn_ack by 20 eclk cycles fails this check at three drains of halted_retry with seed 1.
+
+In erst_traffic, UNMATCHED_DROPS read one more than the reference model allowed after one of the short erst_n pulses. Each time, up_link had taken a completion a few eclk cycles before the reset. up_cdc still passed its first word to the transmit buffer, but the tracker had already seen the reset and set the entry to owe a Completer Abort, so the check missed and the completion was counted as unmatched. The model expected up_cdc to discard it. Both outcomes are allowed. erst_n empties up_cdc (Goral-SRA interface, Resets), but the read side stops only once the flush request has crossed to lclk (Goral-SRA plan, Flush handshake), while the tracker retires every sent entry once it sees the reset, whether or not a completion is being checked (Goral-SRA plan, Completion matching). A completion checked after that is dropped and counted (Goral-SRA interface, Non-posted tracking and Upstream and deduplication). The model now allows one more unmatched drop for each completion that the reset can catch this way, and takes it back if the completion reaches tx\_ after all. Outside that window the expectation is exact, as before.
+
+We derive the window from the plan's registers and synchronizers (Goral-SRA plan, Resets, Gearboxes, Flush handshake, Writes and Completion matching). R is the eclk edge on which the eclk logic enters reset, the third after erst_n falls, and W the eclk edge on which the completion's first TLP word enters up_cdc.
+
+* W is the third eclk edge after the beat that completes the word, which passes the port register, the check stage and the word register. It is the fourth when a 3 DW header and a last beat of two to four DWs end the word with a tail beat, and one later again when the check stage is held for a cycle, for example behind the tail beat of the message before.
+* The write side drops a word written on R, and the read side loads a word only once its Gray pointer has crossed three lclk stages. The flush request rises on R and crosses in two, so W is at least one edge before R.
+* The word is loaded on the fourth lclk edge after W, or the fifth if a synchronizer takes a cycle more, and tx_buffer takes it on the next. cpl_check_valid follows, and cpl_check_match is decided on the tracker state after the sixth or seventh edge.
+* The eclk reset state changes on the edge before R and crosses in two lclk stages, so a sent entry can retire on the third lclk edge after it at the earliest.
+
+The check can therefore miss only if at most four lclk edges fall between W and the edge before R. A span of 3.75 ns holds three or four lclk edges and one of 5 ns at least five, so W lies 1 to 4 eclk edges before R. The model counts from the nominal W, three or four edges after the completing beat, and allows 1 to 5 edges for the held check stage. For a completion with one DW of data that is a last beat 4 to 8 eclk edges before R, or 1.25 to 7.5 ns before erst_n fell. The failures were at 2 to 4 ns. In a copy of the bench with probes on the completion checks, seeds 1 to 200 of erst_traffic counted completions at 1 to 3 edges, discarded them at 1 or fewer and delivered them from 3 on. A copy of the RTL whose up_cdc crosses the pointer in ten stages and the flush request in nine failed 16 of seeds 1 to 60 on UNMATCHED_DROPS, while one with six and five stages still passed.
+
 Sign-off figures
 ----------------
 
@@ -56,7 +82,7 @@ Gate simulation, elapsed                   442 s                466 s
 Gate simulation, sum of the 96 run times   686 s                844 s
 =========================================  ===================  ===================
 
-The uncovered lines and branches and the three surviving mutants are the same as before, so the new phases reach no line or branch that the twelve runs missed. What they add lies in data and order, such as the upper NP data slots, which coverage does not count.
+The uncovered lines and branches and the three surviving mutants are the same as before, so the new phases reach no line or branch that the twelve runs missed. What they add lies in data and order, such as the upper NP data slots, which coverage does not count. The fixes for other seeds (below) then left coverage as it was and lowered the control mutants caught to 17 of 20, since one of them had been caught only through a false failure (Known weaknesses).
 
 Known weaknesses
 ----------------
@@ -78,7 +104,10 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 * The credit conservation check of the emulator's completion grant is skipped, with a printed note, when a covered read is only partly answered. A covered read that reached the host but lost every completion to a later erst_n would be counted as a lost read. Neither occurs in the current runs.
 * The emulator's reads in the bench are one-word memory reads. No run cuts a two-word emulator request between its words, or sends lrst_n and then erst_n before the restart.
 * The reference model takes an emulator write that erst_n discards from up_cdc as missing if up_link took it more than 300 ns before the reset.
-* Two runs fail with some seeds other than seed 1, which ``make test`` and every check of the sign-off command use. halted_retry fails with seeds 17, 18, 22, 28 and 32 of 1 to 40 in its first phase, where drain reads emu_dn_ack one short. There, the emulator's answer to an expired configuration request, which nothing waits for, is taken just before the check, and its acknowledgement has not yet come back to emu_dn_ack. erst_traffic fails with seeds 4, 7, 14, 16 and 20 of 1 to 20, where UNMATCHED_DROPS reads 2 and the reference model expects 1. In each case up_link took a completion 2 to 4 ns before erst_n fell. The reference model expects the reset to discard it in up_cdc, but it reached the tracker after its entry had retired with a Completer Abort and was counted as unmatched, which the interface document also allows.
+* The window in which the reference model allows an erst_n reset to count a completion as unmatched assumes that tx_buffer takes the completion's first word as soon as up_cdc offers it. A word held up behind a long TLP being read out could be checked later, and the run would then fail on UNMATCHED_DROPS although the interface document allows the count.
+* The model always expects the count of a completion that it already takes as unmatched on emu_up\_, though an erst_n reset just after could discard it in up_cdc. It also expects no count for a completion that erst_n cuts, though its first word may already have been checked and missed. No run sends either.
+* With seeds 41 to 100, three runs fail for reasons of the bench. workload fails with seeds 46 and 94 because an emulator TLP passed a waiting emulator read while tx_np_credit was high. Each time exactly one later TLP left right behind the last TLP that was ahead of the read. The plan allows that, because the non-posted counts see each start one cycle late (Goral-SRA plan, Read order), but the model allows a pass only while the read waits for credit. lrst_traffic fails with seed 43 because its stimulus never finds rx\_, emu_up\_ and tx\_ inside 512-byte TLPs together within 5 us.
+* A fourth control mutant of the sign-off command's draw has survived since the reference model allows the flush race in erst_traffic. It lets dn_cdc's write side run without waiting for the read side's acknowledge to fall. Before, erst_traffic caught it with seed 1 only because the mutant moved a completion into the flush race, 2.3 ns before erst_n fell, where the old model wrongly expected no count. No run with seeds 1 to 40 shows it. It is probably hidden at the ports, because the write side writes nothing until the completion grant has been copied, a handshake that crosses both ways twice, and by then the read side has long seen the request fall.
 
 Planted faults
 --------------

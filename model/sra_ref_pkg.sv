@@ -29,6 +29,7 @@ package sra_ref_pkg;
   localparam int CR_NPD = 3;
 
   localparam realtime LCLK_NS = 0.941;
+  localparam realtime ECLK_NS = 1.25;
 
   // Slack on the release deadline: the fc_ output register and our own sampling
   localparam realtime RELEASE_NS = 5 * LCLK_NS;
@@ -42,6 +43,15 @@ package sra_ref_pkg;
 
   // A TLP accepted on emu_up_ this long before erst_n may still be in flight
   localparam realtime UP_FLIGHT_NS = 300.0;
+
+  // emu_dn_ack covers a message by this many eclk cycles after its last beat
+  localparam int ACK_SETTLE_CYCLES = 16;
+
+  // A completion whose first word entered up_cdc 1 to 4 eclk edges before the eclk logic
+  // entered reset may be read out after lclk has seen the reset, and is then unmatched. The
+  // edges are counted from the nominal entry, so the last one allows for a held check stage.
+  localparam int FLUSH_RACE_FIRST = 1;
+  localparam int FLUSH_RACE_LAST = 5;
 
   // Time from a reset's assertion to the last message that may still end normally
   localparam realtime RESET_GRACE_NS = 8.0;
@@ -86,7 +96,9 @@ package sra_ref_pkg;
   class UpRec;
     Tlp tlp;
     realtime accept;
+    realtime word_time;
     bit optional;
+    bit flush_race;
     HostRec request;
     bit cpl_last;
   endclass
@@ -468,8 +480,36 @@ package sra_ref_pkg;
       end
     endfunction
 
-    // A whole message accepted on emu_up_
-    function void up_message(Msg m);
+    // up_link packs a TLP into 256-bit words, shifting the payload by one DW after a 3 DW
+    // header. The first word is complete at beat 1 after a 4 DW header and at beat 2 after a
+    // 3 DW one, or at the last beat of a shorter message.
+    function int first_word_beat(Tlp t);
+      int last_beat;
+      if (t == null)
+        return 0;
+      last_beat = (t.data.size() + 3) / 4;
+      if (t.hdr_dws() == 4)
+        return last_beat < 1 ? last_beat : 1;
+      return last_beat < 2 ? last_beat : 2;
+    endfunction
+
+    // Port register, check stage and word register: the first word enters up_cdc on the third
+    // eclk edge after the beat that completes it. A 3 DW header with a last beat of two DWs or
+    // more ends the word with a tail beat from the hold, one edge later.
+    function int first_word_edges(Tlp t);
+      if (t != null && t.hdr_dws() == 3 && t.data.size() >= 2 && t.data.size() <= 4)
+        return 4;
+      return 3;
+    endfunction
+
+    function bit flush_race(UpRec u, realtime reset_edge);
+      int ahead;
+      ahead = $rtoi((reset_edge - u.word_time) / ECLK_NS + 0.5) - first_word_edges(u.tlp);
+      return ahead >= FLUSH_RACE_FIRST && ahead <= FLUSH_RACE_LAST;
+    endfunction
+
+    // A whole message accepted on emu_up_, with the time of the beat that completed its first word
+    function void up_message(Msg m, realtime word_time);
       UpRec u;
       HostRec rec;
       realtime now;
@@ -501,6 +541,7 @@ package sra_ref_pkg;
       u = new();
       u.tlp = m.tlp;
       u.accept = now;
+      u.word_time = word_time;
       if (m.cls == CLASS_NONPOSTED) begin
         tx_np.push_back(u);
         return;
@@ -650,6 +691,9 @@ package sra_ref_pkg;
         if (!local_exp[j].optional && local_exp[j].late < tx_pc[i].accept)
           fail(first, $sformatf("%s passed a locally built completion for tag %02h built before it",
                                 t.describe(), local_exp[j].request.tlp.tag()));
+      // delivered after all, so not counted
+      if (tx_pc[i].flush_race)
+        unmatched_max--;
       if (tx_pc[i].request != null) begin
         HostRec rec;
         rec = tx_pc[i].request;
@@ -841,6 +885,13 @@ package sra_ref_pkg;
       foreach (tx_np[i])
         if (tx_np[i].accept > now - UP_FLIGHT_NS)
           tx_np[i].optional = 1;
+
+      // A completion in the flush race is either discarded in up_cdc or counted as unmatched
+      foreach (tx_pc[i])
+        if (tx_pc[i].request != null && flush_race(tx_pc[i], now)) begin
+          tx_pc[i].flush_race = 1;
+          unmatched_max++;
+        end
       foreach (live_np[i]) begin
         HostRec rec;
         rec = live_np[i];

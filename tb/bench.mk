@@ -50,6 +50,29 @@ bench-runs: $(BENCH_DIR)/obj/sra_tb
 	grep -h '^FIGURE' $(BENCH_DIR)/*.log || true; \
 	test -z "$$failed" || { echo "failing runs:$$failed"; exit 1; }
 
+# The twelve runs over a list of seeds, outside CI: make bench-seeds SEEDS="1 2 3"
+SEEDS ?=
+
+.PHONY: bench-seeds
+bench-seeds: $(BENCH_DIR)/obj/sra_tb
+	@test -n "$(strip $(SEEDS))" || { echo "bench-seeds: no seeds given (SEEDS=\"1 2 ...\")"; exit 1; }
+	@for s in $(SEEDS); do \
+	  case $$s in *[!0-9]*) echo "bench-seeds: seed '$$s' is not a number"; exit 1;; esac; \
+	done
+	@mkdir -p $(BENCH_DIR)/seeds; failed=""; runs=0; \
+	for s in $(SEEDS); do \
+	  for t in $(BENCH_RUNS); do \
+	    log=$(BENCH_DIR)/seeds/$$t.$$s.log; runs=$$((runs + 1)); \
+	    $(BENCH_DIR)/obj/sra_tb +test=$$t +seed=$$s > $$log 2>&1; \
+	    if ! { $(call bench_verdict,$$log); }; then \
+	      printf '%-20s seed %-4s FAIL  %s\n' $$t $$s "$$(grep -m1 -E 'ERROR|FAIL|%Error|Assertion' $$log)"; \
+	      failed="$$failed $$t/$$s"; \
+	    fi; \
+	  done; \
+	done; \
+	echo "bench-seeds: $$runs runs, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"
+
 sram-wrapper-test:
 	@mkdir -p $(BENCH_DIR)/sram
 	verilator $(BENCH_FLAGS) --top-module sram_wrapper_tb -Mdir $(BENCH_DIR)/sram -o sram_wrapper_tb \

@@ -94,6 +94,8 @@ module emu_model
   bit [127:0] beat_data[$];
   bit [3:0] beat_keep[$];
   int beat_index;
+  int word_beat;
+  realtime word_time;
   bit sending = 0;
   realtime paused_until = 0.0;
   Msg last_accepted;
@@ -605,7 +607,7 @@ module emu_model
     grant_d_last = emu_dn_cpld_limit;
 
     // emu_dn_ack settles on the last accepted number
-    if (link_up && erst_n && lrst_n && !model.drop_until_echo && cycle > last_up_cycle + 16 &&
+    if (link_up && erst_n && lrst_n && !model.drop_until_echo && cycle > last_up_cycle + ACK_SETTLE_CYCLES &&
         !(sending && beat_index > 0) &&
         emu_dn_ack != model.ack && !ack_reported) begin
       fail(now, $sformatf("emu_dn_ack %0d, last accepted %0d", emu_dn_ack, model.ack));
@@ -635,6 +637,8 @@ module emu_model
     if (emu_up_tvalid && emu_up_tready && !e_reset_edge) begin
       if (current.pause_beat == beat_index)
         paused_until = now + current.pause_ns;
+      if (beat_index == word_beat)
+        word_time = now;
       beat_index++;
       if (beat_index == beat_data.size()) begin
         Msg m;
@@ -646,7 +650,7 @@ module emu_model
           reads[m.tlp.tag()].seq = m.seq;
           reads[m.tlp.tag()].sent = 1;
         end
-        model.up_message(m);
+        model.up_message(m, word_time);
         up_sent++;
         last_up_cycle = cycle;
         sending = 0;
@@ -678,6 +682,7 @@ module emu_model
           current.msg.first_time = now;
           build_beats(current.msg);
           beat_index = 0;
+          word_beat = model.first_word_beat(current.msg.tlp);
           sending = 1;
         end
       end

@@ -388,6 +388,10 @@ module sra_tb;
                                 emu_dn_cpld_limit, 8'(CPLH_RESERVE + model.stored_cplh + model.returned_cplh),
                                 12'(CPLD_RESERVE + model.stored_cpld + model.returned_cpld)));
     u_emu.check_grant($realtime);
+
+    // The emulator may have finished a message just now, which nothing above waits for
+    while (emu_dn_ack != model.ack && u_emu.cycle <= u_emu.last_up_cycle + ACK_SETTLE_CYCLES)
+      @(posedge eclk);
     if (emu_dn_ack != model.ack)
       fail($realtime, $sformatf("emu_dn_ack %0d, expected %0d", emu_dn_ack, model.ack));
     check_registers();
