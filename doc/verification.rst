@@ -107,7 +107,7 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 * The window in which the reference model allows an erst_n reset to count a completion as unmatched assumes that tx_buffer takes the completion's first word as soon as up_cdc offers it. A word held up behind a long TLP being read out could be checked later, and the run would then fail on UNMATCHED_DROPS although the interface document allows the count.
 * The model always expects the count of a completion that it already takes as unmatched on emu_up\_, though an erst_n reset just after could discard it in up_cdc. It also expects no count for a completion that erst_n cuts, though its first word may already have been checked and missed. No run sends either.
 * With seeds 41 to 100, three runs fail for reasons of the bench. workload fails with seeds 46 and 94 because an emulator TLP passed a waiting emulator read while tx_np_credit was high. Each time exactly one later TLP left right behind the last TLP that was ahead of the read. The plan allows that, because the non-posted counts see each start one cycle late (Goral-SRA plan, Read order), but the model allows a pass only while the read waits for credit. lrst_traffic fails with seed 43 because its stimulus never finds rx\_, emu_up\_ and tx\_ inside 512-byte TLPs together within 5 us.
-* A fourth control mutant of the sign-off command's draw has survived since the reference model allows the flush race in erst_traffic. It lets dn_cdc's write side run without waiting for the read side's acknowledge to fall. Before, erst_traffic caught it with seed 1 only because the mutant moved a completion into the flush race, 2.3 ns before erst_n fell, where the old model wrongly expected no count. No run with seeds 1 to 40 shows it. It is probably hidden at the ports, because the write side writes nothing until the completion grant has been copied, a handshake that crosses both ways twice, and by then the read side has long seen the request fall.
+* A fourth control mutant of the sign-off command's draw survives because no port shows it at the interface's clock periods. It drops the acknowledge term from dn_cdc's run condition, so the write side starts its grant handshake as soon as its request falls. Nothing is written until the grant has been copied, a handshake that crosses both ways twice, while the read side leaves the acknowledge state three eclk edges after the request falls and keeps its core clock running until then. The only shortcut is an lrst_n that arrives while that early grant request is up. The eclk side may then acknowledge the old request after the reset, but at 800 MHz that acknowledge reaches lclk well before the write side loads its next grant, so the load waits for it to fall. A directed simulation of dn_cdc alone with lrst_n and erst_n pulses in that window, not kept in the repository, found no error with the mutant at eclk periods of 1.25 to 2.4 ns, and stale grants and writes before the read side opened from 2.8 ns on. The interface fixes eclk at 800 MHz, so no run within the specification can catch it. Before the bench fix for other seeds, erst_traffic caught the mutant with seed 1 only through a false failure.
 
 Planted faults
 --------------
