@@ -17,6 +17,7 @@ include tests/integration.mk
 include murphi/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include flow/timing.mk
 
 # Continuous integration: lock, design, bench, coverage and mutants, then the flow through
 # placement with its checks

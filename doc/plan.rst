@@ -83,7 +83,7 @@ The west ports have 380 ps outside the block on lclk, the east ports 625 ps on e
 Root-gate enable
 ~~~~~~~~~~~~~~~~
 
-Each root gate sits between the port buffer and its branch mux, so its clock pin sees the clock about 42 ps after the pin at SS, while the registers that compute its enable sit at the leaves of the tree. The lclk core gate's enable is core_en from wake_ctl (the registered wake flags, the reset views, the busy flags of the core and wake_ctl's own state), and in capture also on_en from the OCC's pulse register, which the tree builder balanced to the same depth on the trunk. The timer checks the enable as the ICG's own setup and hold against its clock pin. That clock gating check is launched at a leaf, with the whole insertion delay below the gate, and captured at the gate, with almost none of it, so the enable has that difference less of the cycle than a path between two registers, whose clock arrivals differ only by the skew.
+The core gate of each OCC sits right behind the port buffer, ahead of its branch mux, so its clock pin sees the clock about 42 ps after the pin at SS, while the registers that compute its enable sit at the leaves of the tree. Its enable is core_en from wake_ctl (the registered wake flags, the reset views, the busy flags of the core and wake_ctl's own state), and in capture also on_en from the OCC's pulse register, which the tree builder balanced to the depth of the leaves on the trunk. The timer checks the enable as the ICG's own setup and hold against its clock pin. That clock gating check is launched at a leaf, with the whole insertion delay below the gate, and captured at the gate, with almost none of it, so the enable has that difference less of the cycle than a path between two registers, whose clock arrivals differ only by the skew.
 
 On lclk at SS, the signed-off layout of layout run 006 (commit 116c5a0), with its extracted parasitics, gives this budget for the latest launch:
 
@@ -101,16 +101,16 @@ Left for clock to Q and logic                  633.5
 
 The enable therefore has 254.7 ps less of the cycle than a register path whose launch and capture arrive together. In func the latest launch is rx_front's rx_wake at 285.7 ps, which gives 243.6 ps. The 263 ps found in layout run 003 came from an earlier layout, where u_wake_l.reset_view_last arrived at 307.9 ps. The worst enable path starts at rx_wake and takes 118.8 ps of clock to Q and 377.7 ps of logic against the 644.6 ps that its leaf leaves. A term added to core_en must therefore fit in about 515 ps of logic at SS behind a register at the latest leaf, of which the present cone uses 378 ps. On eclk the core gate loses 210.2 ps of 1,250 ps. In capture each always-on gate is enabled by on_en alone, from a pulse register at a trunk leaf, and its clock pin sits behind four trunk buffers (119.1 ps on lclk), so it loses 177.7 ps.
 
-The setup slack of each enable, from the timing report's root-gate table:
+The setup slack of each enable (Goral-SRA timing, Root gates):
 
 ========================  =======  =======  =======  =======
 Root gate                 Mode     SS       TT       FF
 ========================  =======  =======  =======  =======
 u_occ_l.u_core_gate       func     148.1    378.2    506.1
-u_occ_l.u_core_gate       capture  148.0    378.2    506.0
+u_occ_l.u_core_gate       capture  148.1    378.2    506.1
 u_occ_l.u_on_gate         capture  563.0    658.8    711.5
 u_occ_e.u_core_gate       func     497.7    721.7    847.7
-u_occ_e.u_core_gate       capture  497.6    690.2    757.0
+u_occ_e.u_core_gate       capture  497.7    690.2    757.0
 u_occ_e.u_on_gate         capture  697.9    851.7    939.3
 ========================  =======  =======  =======  =======
 
