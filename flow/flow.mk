@@ -166,26 +166,31 @@ signoff-timing: final
 	signoff run signoff/sra.toml --only slack,electrical,clocks --out $(BUILD)/signoff/be-timing -j 8
 
 # Every stage from the RTL to the GDS and the hand-off views, the sign-off
-# command, and the project's own checks of the targets and test modes. Each
-# check runs even when an earlier one fails, and the target fails if any did.
-# The clock check and the standalone constraints' check read the parasitics and
-# the report of the sign-off command's run. SIGNOFF_FLAGS=--record writes the
-# run's figures to runs/, and SIGNOFF_FLAGS=--release applies the release bars.
+# command, and the project's own checks of the targets, test modes, views and
+# timing. The own checks run side by side once the sign-off command has
+# finished, since several read its parasitics and report, and each writes its
+# output to a log of its own. Every check runs even when another fails, and the
+# target fails if any did. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/, and SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_CHECKS = clock-check slvt-check util-check idle-power occ-netlist-sim scan-sim four-state four-state-netlist \
-  views-sdc-check
+  views-sdc-check timing-report
 SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
+SIGNOFF_LOGS = $(BUILD)/signoff/checks
 
 SIGNOFF_FLAGS ?=
 
 signoff: views
 	mkdir -p $(BUILD)/signoff
-	rm -f $(SIGNOFF_FAILED)
+	rm -rf $(SIGNOFF_FAILED) $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/sra.toml --out $(BUILD)/signoff/full -j 8 $(SIGNOFF_FLAGS) || echo "signoff run" >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory testmode-cells || echo testmode-cells >> $(SIGNOFF_FAILED)
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CLOCK_SPEF=$(BUILD)/signoff/full/parasitics/SS.spef \
-	    SCAN_NETLIST=$(FINAL_DIR)/sra.v OCC_NETLIST=$(FINAL_DIR)/sra.v FOUR_STATE_NETLIST=$(FINAL_DIR)/sra.v \
-	    || echo $$check >> $(SIGNOFF_FAILED); \
-	done
+	  { $(MAKE) --no-print-directory $$check CLOCK_SPEF=$(BUILD)/signoff/full/parasitics/SS.spef \
+	      SCAN_NETLIST=$(FINAL_DIR)/sra.v OCC_NETLIST=$(FINAL_DIR)/sra.v FOUR_STATE_NETLIST=$(FINAL_DIR)/sra.v \
+	      > $(SIGNOFF_LOGS)/$$check.log 2>&1 || echo $$check >> $(SIGNOFF_FAILED); } & \
+	done; wait
+	for check in $(SIGNOFF_CHECKS); do echo "== $$check"; cat $(SIGNOFF_LOGS)/$$check.log; done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every check passed"
 
