@@ -25,6 +25,7 @@ FOUR_STATE_SHIFT_CYCLES ?= 1000
 OCC_SIM_DIR = $(TESTMODE_DIR)/occ
 SCAN_SIM_DIR = $(TESTMODE_DIR)/scan
 FOUR_STATE_DIR = $(TESTMODE_DIR)/four_state
+FOUR_STATE_NETLIST_DIR = $(TESTMODE_DIR)/four_state_netlist
 
 # A run passes on exit 0 with a count of checks, none failed, and PASS as the
 # last line of its output. The simulator's own messages go to LOG.err, and
@@ -118,9 +119,10 @@ four-state: testmode-cells
 four-state-netlist: testmode-cells
 	$(testmode_need)
 	@test -f "$(FOUR_STATE_NETLIST)" || { echo "$@: no netlist $(FOUR_STATE_NETLIST)"; exit 1; }
-	mkdir -p $(FOUR_STATE_DIR)
+	rm -rf $(FOUR_STATE_NETLIST_DIR)
+	mkdir -p $(FOUR_STATE_NETLIST_DIR)
 	@echo '$(call testsim_run,$(TESTMODE_CELL_FILES) $(TESTMODE_MACROS),,rtl/sra_pkg.sv $(FOUR_STATE_NETLIST) \
 	  tests/testmode/four_state_tb.sv,four_state_tb,+shift_cycles=$(FOUR_STATE_SHIFT_CYCLES) +idle_data=0)' \
-	  > $(FOUR_STATE_DIR)/netlist.cmd
-	@sh $(FOUR_STATE_DIR)/netlist.cmd > $(FOUR_STATE_DIR)/netlist.log 2> $(FOUR_STATE_DIR)/netlist.log.err; \
-	  $(call testmode_verdict,$(FOUR_STATE_DIR)/netlist.log,$@ on $(FOUR_STATE_NETLIST))
+	  > $(FOUR_STATE_NETLIST_DIR)/netlist.cmd
+	@sh $(FOUR_STATE_NETLIST_DIR)/netlist.cmd > $(FOUR_STATE_NETLIST_DIR)/netlist.log 2> $(FOUR_STATE_NETLIST_DIR)/netlist.log.err; \
+	  $(call testmode_verdict,$(FOUR_STATE_NETLIST_DIR)/netlist.log,$@ on $(FOUR_STATE_NETLIST))
