@@ -29,3 +29,5 @@ run,date,commit,stage,lclk_wns_ps,eclk_wns_ps,tns_ps,hold_ps,overflow,drc,cells,
 006,2026-12-20,9214516,route,,,,,0,0,59951,,RTL fixes before freeze; sign-off slack +42.7 ps hold +6.8 ps
 006,2026-12-20,b6f7934,signoff,,,,,0,0,60374,,outline of the first freeze; whole run failed crossings (bypass built with a consensus term), scan-sim and four-state
 006,2026-12-20,116c5a0,signoff,84.5,,0.0,10.2,0,0,58487,21371,clean checkout; SIGNOFF PASS; every own check passes; 563942 um of wire
+007,2026-12-20,7bb3d18,signoff,84.5,,0.0,10.2,0,0,58487,21371,clean checkout; SIGNOFF PASS with --record; four-state-netlist failed (its folder emptied by the RTL run beside it)
+007,2026-12-20,85f9d43,signoff,84.5,,0.0,10.2,0,0,58487,21371,release 1.0; clean checkout; SIGNOFF PASS with --record and then with --release (11 planted faults caught); ten own checks pass; DEF identical to run 006
