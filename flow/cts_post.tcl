@@ -34,6 +34,13 @@ estimate_parasitics -placement
 source $::env(PROJECT)/flow/scan_order.tcl
 estimate_parasitics -placement
 
+# Repair takes out buffers on nets with slack to spare, which scan_en has in
+# the flow's constraints, so its tree is held from here on. Without that, half
+# of its leaves were removed and the rest drove up to 48 registers each.
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_en_(leaf|trunk)_} [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

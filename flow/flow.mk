@@ -107,7 +107,7 @@ place-sdc: place
 FINAL_DIR = $(BUILD)/final
 CTS_DIR = $(BUILD)/flow/cts
 
-.PHONY: cts cts-def cts-check stage-report grt route final final-equiv final-image signoff-timing signoff
+.PHONY: cts cts-def cts-check stage-report grt route final final-equiv route-check final-image signoff-timing signoff
 
 cts: place
 	@$(flow_stale)
@@ -156,6 +156,14 @@ final-equiv: final
 	  $(FINAL_DIR)/sra.v > $(BUILD)/flow/eq-final/net/sra.v
 	$(call equivalence,$(BUILD)/flow/eq-final)
 
+# The floorplan and scan targets again on the routed block, where repair after
+# the tree can have moved a chain's end or a scan enable leaf
+route-check:
+	mkdir -p $(BUILD)/flow/route-check
+	PLACED_DEF=$(FINAL_DIR)/sra.def SYNTH_STAT=$(SYNTH_DIR)/cells.txt FLOW_CONFIG=flow/config.mk \
+	  $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl > $(BUILD)/flow/route-check/check.log 2>&1; \
+	  status=$$?; grep -E '^(ok|FAIL|  *placed)|failed$$' $(BUILD)/flow/route-check/check.log; exit $$status
+
 final-image: final
 	sed '/^SPECIALNETS/,/^END SPECIALNETS/d' $(FINAL_DIR)/sra.def > $(FINAL_DIR)/cells.def
 	FLOW_HOME=$(FLOW_HOME) FLOW_DEF=$(FINAL_DIR)/cells.def FLOW_IMAGE=$(FINAL_DIR)/sra.png \
@@ -172,7 +180,7 @@ signoff-timing: final
 # output to a log of its own. Every check runs even when another fails, and the
 # target fails if any did. SIGNOFF_FLAGS=--record writes the run's figures to
 # runs/, and SIGNOFF_FLAGS=--release applies the release bars.
-SIGNOFF_CHECKS = clock-check slvt-check util-check idle-power occ-netlist-sim scan-sim four-state four-state-netlist \
+SIGNOFF_CHECKS = route-check clock-check slvt-check util-check idle-power occ-netlist-sim scan-sim four-state four-state-netlist \
   views-sdc-check timing-report
 SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
 SIGNOFF_LOGS = $(BUILD)/signoff/checks

@@ -38,29 +38,33 @@ proc domain {inst} {
 }
 
 # A register that samples a register of another domain within a few gates,
-# as a synchronizer's first stage does through its reset gate
+# as a synchronizer's first stage does through its reset gate. Buffers and
+# inverters don't count as gates, because repair adds and removes them after
+# the trace.
 proc first_stage {inst} {
   set own [domain $inst]
-  set nets [list [[$inst findITerm D] getNet]]
-  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL"} continue
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        set cell [[$driver getMaster] getName]
-        if {[regexp {^(DFF|SDF)} $cell]} {
-          if {[functional_clocks_of $driver] ne $own} { return 1 }
-          continue
-        }
-        if {[$driver isBlock]} continue
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal]} { lappend next [$input getNet] }
-        }
+  set work [list [list [[$inst findITerm D] getNet] 0]]
+  set seen {}
+  while {[llength $work] && [dict size $seen] < 128} {
+    set work [lassign $work item]
+    lassign $item net gates
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set cell [[$driver getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $cell]} {
+        if {[functional_clocks_of $driver] ne $own} { return 1 }
+        continue
+      }
+      if {[$driver isBlock]} continue
+      set depth [expr {[regexp {^(BUF|INV|HB)} $cell] ? $gates : $gates + 1}]
+      if {$depth > 2} continue
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} { lappend work [list [$input getNet] $depth] }
       }
     }
-    set nets [lrange $next 0 63]
   }
   return 0
 }

@@ -1,4 +1,4 @@
-# Floorplan and scan targets of the placed design
+# Floorplan and scan targets of the placed or routed design
 # Reads PLACED_DEF, SYNTH_STAT (the synthesis cell report) and FLOW_CONFIG from the
 # environment, and exits 1 on any miss or error.
 

@@ -227,6 +227,14 @@ says = "FAIL macro/u_ds0"
 release = true
 
 [[fault]]
+name = "enable_leaves_merged"
+build = "tclsh tests/faults/enable_leaves_merged.tcl"
+command = "make route-check FLOW_THREADS=4"
+says = "FAIL scan_en_tree"
+needs = ["build/final/sra.def", "build/flow/synth/cells.txt"]
+release = true
+
+[[fault]]
 name = "placed_scan_cut"
 patch = "tests/faults/placed_scan_cut.patch"
 command = "make place-check FLOW_THREADS=4"
