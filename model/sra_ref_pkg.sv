@@ -159,6 +159,7 @@ package sra_ref_pkg;
     // Transmit side
     UpRec tx_pc[$];
     UpRec tx_np[$];
+    UpRec due_pass;
     LocalExp local_exp[$];
 
     // Counters as ranges
@@ -664,6 +665,7 @@ package sra_ref_pkg;
             fail(first, $sformatf("request %s passed the earlier %s", t.describe(), tx_pc[j].tlp.describe()));
         for (int j = 0; j <= i; j++)
           void'(tx_np.pop_front());
+        due_pass = null;
         return;
       end
 
@@ -679,13 +681,21 @@ package sra_ref_pkg;
           fail(first, $sformatf("unexpected TLP on tx_: %s", t.describe()));
         return;
       end
-      // a later TLP passes a waiting request only while the request waits for credit
-      if (credit_steady && tx_np.size() > 0) begin
+      // A later TLP passes a waiting request only while the request waits for credit, or as the one
+      // TLP right behind the last TLP ahead of it, because the read side sees each start a cycle late.
+      if (tx_np.size() > 0) begin
         UpRec waiting;
         waiting = tx_np[0];
-        if (!waiting.optional && waiting.accept < tx_pc[i].accept)
+        if (credit_steady && !waiting.optional && waiting.accept < tx_pc[i].accept && due_pass != waiting)
           fail(first, $sformatf("%s passed the earlier request %s while tx_np_credit was high", t.describe(),
                                 waiting.tlp.describe()));
+        due_pass = null;
+        if (tx_pc[i].accept < waiting.accept) begin
+          due_pass = waiting;
+          for (int j = i + 1; j < tx_pc.size(); j++)
+            if (!tx_pc[j].optional && tx_pc[j].accept < waiting.accept)
+              due_pass = null;
+        end
       end
       foreach (local_exp[j])
         if (!local_exp[j].optional && local_exp[j].late < tx_pc[i].accept)

@@ -844,6 +844,8 @@ module sra_tb;
 
   task automatic run_lrst_traffic();
     realtime t0;
+    int extra_host;
+    int extra_emu;
     set_timers(31, 0, 0);
     u_emu.dn_ready_pct = 60;
     u_emu.hold_config_answers = 1;
@@ -856,14 +858,29 @@ module sra_tb;
     u_emu.queue_read(0, 64'hB000, 64);
 
     // Reset while rx_, emu_up_ and tx_ are all inside 512-byte TLPs
+    // The three streams line up only by chance, so each side gets another 512-byte write whenever
+    // its queue runs dry before they do.
     u_host.tx_ready_pct = 50;
     t0 = $realtime;
+    extra_host = 0;
+    extra_emu = 0;
     while (!(u_host.sending && u_host.current.length_dw() == 128 && u_host.current_beat == 8 &&
              u_emu.sending && u_emu.beat_index > 8 && u_emu.beat_index < 30 &&
-             u_host.tx_in_tlp && u_host.tx_beat_count > 2 && u_host.tx_beat_count < 14) && $realtime < t0 + 5000.0)
+             u_host.tx_in_tlp && u_host.tx_beat_count > 2 && u_host.tx_beat_count < 14) && $realtime < t0 + 20000.0) begin
+      if (u_host.send_q.size() == 0 && !u_host.sending) begin
+        u_host.send_write(extra_host % 2, 64'h2_8000 + 512 * (extra_host % 16), 128, 1300 + extra_host);
+        extra_host++;
+      end
+      if (u_emu.own_q.size() == 0 && !u_emu.sending) begin
+        u_emu.queue_write(extra_emu % 2, 64'h2_A000 + 512 * (extra_emu % 16), 128, 1400 + extra_emu);
+        extra_emu++;
+      end
       @(posedge lclk);
-    if ($realtime >= t0 + 5000.0)
+    end
+    if ($realtime >= t0 + 20000.0)
       fail($realtime, "bench: the streams were never inside 512-byte TLPs together");
+    $display("lrst_traffic: streams lined up after %0.0f ns, with %0d more host and %0d more emulator writes",
+             $realtime - t0, extra_host, extra_emu);
     pulse_lrst(30.0);
 
     // Access in the first cycle after the reset, and the held answer offered before the echo
