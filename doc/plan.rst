@@ -193,7 +193,7 @@ Every macro is placed R0, MX or MY, so its M4 pins stay on a vertical edge and r
 Test
 ----
 
-Scan chains never cross a clock domain, so they need no lockup latches. About 32 chains of balanced length are stitched by location after the first global placement, plus the OCC control chain on tclk. Once the clock tree is built, each chain keeps its registers but is reordered leaf by leaf in falling order of tclk arrival, taking leaves whose arrivals lie within 10 ps of each other by place. A shift edge then reaches the capturing register no later than the launching one, give or take that step, which a register's clock to QN covers, so the chains need few hold buffers. No chain should end on a synchronizer's first stage, but in the routed block chain 7 does (Known limitations).
+Scan chains never cross a clock domain, so they need no lockup latches. About 32 chains of balanced length are stitched by location after the first global placement, plus the OCC control chain on tclk. Once the clock tree is built, each chain keeps its registers but is reordered leaf by leaf in falling order of tclk arrival, taking leaves whose arrivals lie within 10 ps of each other by place. A shift edge then reaches the capturing register no later than the launching one, give or take that step, which a register's clock to QN covers, so the chains need few hold buffers. No chain ends on a synchronizer's first stage, which is any register whose D input comes from a register of another domain through at most two gates. Buffers and inverters are traced through without counting, since repair adds and removes them after the chains are ordered. The scan enable reaches the registers and the clock gates' test pins through leaves of 24 loads and trunks of 16 leaves, and the repair after the clock tree may resize but not remove them. route-check runs the floorplan and scan targets again on the routed DEF.
 
 Unit boundaries
 ---------------
@@ -628,5 +628,4 @@ Known limitations
 * The restart count starts at zero after every erst_n. Two erst_n resets with no downstream TLP between them therefore give two restarts with the same number and count, and the interface document asks the emulator never to echo a restart that a later one has replaced.
 * The tracker builds one local completion every five cycles, so the retirement of all 32 entries after an erst_n reset takes 160 lclk cycles.
 * Near-timeout events leave through the ring node at about one per 60 ns, lowest entry first. Each entry counts the events it owes, up to three, from the cycle a request reaches the threshold until its event is handed to the ring node, and the count survives retirement and reuse. The spare entry avoids entries that owe events, so a count above one needs every free entry to owe one. A fourth event owed by one entry is dropped. In a directed test outside the bench, four waves of 32 requests answered just after the threshold lost 26 of 128 events this way, and two waves of 28 lost none.
-* In the routed block of layout run 006, scan chain 7 ends on u_ring_node.u_e_req_sync.stage[0], the first stage of a synchronizer from rclk to eclk, so that register also drives scan_out[7]'s gate. The stitching and the reorder after the clock tree look for such a register by tracing its D input back through at most three cells, and at the reorder a slew buffer still stood between the stage's inverter and the rclk register, so the trace ended one cell short. Repair later removed that buffer, and the floorplan check, run on the routed DEF, finds the fault. The placed design that CI checks is not affected. The output gate is held by scan_en in func and capture, so no unsynchronized value leaves the block, and the sign-off command's crossing check passes. The stage's output carries one more gate input, which shortens its resolution time slightly. A later layout will trace through buffers and inverters without counting them.
-* In the routed block the widest leaf of the scan enable tree drives 48 registers, where the floorplan check allows 32 on the placed design. Which step of the flow widened it has not been traced. The sign-off command's fanout, slew and capacitance checks pass on it.
+* The layout of release 1.0 (layout run 006) has two scan faults that route-check finds and later layouts do not have. Scan chain 7 ends on u_ring_node.u_e_req_sync.stage[0], the first stage of a synchronizer from rclk to eclk, because the trace then counted a slew buffer that repair later removed. The widest scan enable leaf drives 48 registers, because the repair after the clock tree removed half of the leaves. The output gate of chain 7 is held by scan_en in func and capture, so no unsynchronized value leaves the block, and the sign-off command's crossing, fanout, slew and capacitance checks pass on that layout.

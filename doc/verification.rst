@@ -117,23 +117,25 @@ Each of the project's own checks has been seen to fail on a fault planted for it
 
 The copy holds no parasitics from a sign-off run, so clock-check there estimates the clock wires from placement, as it does after the tree. For the same reason the two own checks that compare against the sign-off command's report, views-sdc-check and timing-report, have no entry. Each was seen to fail by hand instead: views-sdc-check on a port renamed in a standalone SDC and on the SS file read at FF, timing-report on a missing SPEF, on constraints naming a port that does not exist and on a sign-off figure moved by 5 ps (views/README.rst and doc/timing.rst).
 
-=================  ==================  =================================================================
-Fault              Check               What it plants
-=================  ==================  =================================================================
-slow_clock_buffer  clock-check         The lclk leaf buffer with the most registers becomes a hold
-                                       buffer (HB1xp67) in the routed DEF
-slvt_registers     slvt-check          Every RVT register of the routed DEF is swapped for its SLVT twin
-wide_die           util-check          The die of the routed DEF is 10% wider, with the core unchanged
-core_gate_open     idle-power          The SE pin of the lclk core clock gate moves to a tie-high net
-occ_pulse_long     occ-netlist-sim     The last pulse register of the lclk OCC is ORed with its value of
-                                       the cycle before, so every run of pulses is one pulse long
-scan_link_cut      scan-sim            The first scan register of the routed netlist takes its scan
-                                       input from a tie-low cell
-scan_enable_cut    scan-sim            The same register has its scan enable tied low, so the chain
-                                       still traces but the register loads D in shift
-tx_tlast_no_reset  four-state          tx_tlast leaves the reset of the output register in the RTL
-tx_tlast_hold      four-state-netlist  The tx_tlast register of the routed netlist only holds its value
-macro_turned       place-check         The macro script places u_ds0 in R0 instead of MY
-placed_scan_cut    place-check         The stitching leaves the scan input of one register of chain 5
-                                       unconnected
-=================  ==================  =================================================================
+====================  ==================  =================================================================
+Fault                 Check               What it plants
+====================  ==================  =================================================================
+slow_clock_buffer     clock-check         The lclk leaf buffer with the most registers becomes a hold
+                                          buffer (HB1xp67) in the routed DEF
+slvt_registers        slvt-check          Every RVT register of the routed DEF is swapped for its SLVT twin
+wide_die              util-check          The die of the routed DEF is 10% wider, with the core unchanged
+core_gate_open        idle-power          The SE pin of the lclk core clock gate moves to a tie-high net
+occ_pulse_long        occ-netlist-sim     The last pulse register of the lclk OCC is ORed with its value of
+                                          the cycle before, so every run of pulses is one pulse long
+scan_link_cut         scan-sim            The first scan register of the routed netlist takes its scan
+                                          input from a tie-low cell
+scan_enable_cut       scan-sim            The same register has its scan enable tied low, so the chain
+                                          still traces but the register loads D in shift
+tx_tlast_no_reset     four-state          tx_tlast leaves the reset of the output register in the RTL
+tx_tlast_hold         four-state-netlist  The tx_tlast register of the routed netlist only holds its value
+enable_leaves_merged  route-check         The registers of one scan enable leaf of the routed DEF move to
+                                          another leaf
+macro_turned          place-check         The macro script places u_ds0 in R0 instead of MY
+placed_scan_cut       place-check         The stitching leaves the scan input of one register of chain 5
+                                          unconnected
+====================  ==================  =================================================================
