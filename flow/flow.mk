@@ -204,7 +204,7 @@ signoff: views
 
 # Hand-off views of the routed block: abstract, parasitics, the netlist, and a
 # timing model and standalone constraints of each mode at each corner.
-# VIEWS_FROM names another routed block's folder (sra.odb, sra.v), which is
+# VIEWS_FROM names another routed block's folder (sra.odb, sra.def, sra.v), which is
 # then taken as it stands, without the flow.
 VIEWS_DIR = $(BUILD)/views
 VIEWS_FROM =
@@ -223,7 +223,7 @@ views_libs = $(foreach vt,R L SL,$(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nl
 .PHONY: views views-update views-sdc-check
 
 views: $(if $(VIEWS_FROM),,final)
-	$(MAKE) --no-print-directory $(VIEWS_DIR)/sra.v $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sra_$(corner).lib) $(VIEWS_SDC)
+	$(MAKE) --no-print-directory $(VIEWS_DIR)/sra.v $(VIEWS_DIR)/sra.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sra_$(corner).lib) $(VIEWS_SDC)
 	ls -l $(VIEWS_DIR)
 
 $(VIEWS_DIR)/sra.v: $(VIEWS_SOURCE)/sra.v
@@ -239,14 +239,21 @@ $(VIEWS_DIR)/constraints/func.sdc: $(SDC_FILES)
 	  sed -e '/^set_driving_cell /d' -e 's|^source constraints/|source $(VIEWS_DIR)/constraints/|' \
 	    $$file > $(VIEWS_DIR)/constraints/$$(basename $$file); done
 
+# The router's own extraction gave clock arrivals up to 4 ps away from those of
+# the sign-off parasitics at FF, enough to move a port budget's reference
+# register, so the SPEF comes from OpenROAD's extractor on the routed DEF.
+$(VIEWS_DIR)/sra.spef: $(VIEWS_SOURCE)/sra.def flow/views_extract.tcl
+	mkdir -p $(VIEWS_DIR)
+	FLOW_HOME=$(FLOW_HOME) VIEWS_DEF=$< VIEWS_SPEF=$@ \
+	  $(OPENROAD_SCRIPT) flow/views_extract.tcl > $(VIEWS_DIR)/extract.log 2>&1 || { tail -20 $(VIEWS_DIR)/extract.log; exit 1; }
+
 # The writer's version line is dropped from the LEF and Liberty, so that they
 # change only with the layout
-$(VIEWS_DIR)/sra.spef $(VIEWS_DIR)/sra.lef &: $(VIEWS_SOURCE)/sra.odb flow/views_extract.tcl
+$(VIEWS_DIR)/sra.lef: $(VIEWS_SOURCE)/sra.odb flow/views_abstract.tcl
 	mkdir -p $(VIEWS_DIR)
-	VIEWS_DB=$(VIEWS_SOURCE)/sra.odb VIEWS_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
-	  VIEWS_SPEF=$(VIEWS_DIR)/sra.spef VIEWS_LEF=$(VIEWS_DIR)/sra.lef \
-	  $(PNR_SCRIPT) flow/views_extract.tcl > $(VIEWS_DIR)/extract.log 2>&1 || { tail -20 $(VIEWS_DIR)/extract.log; exit 1; }
-	sed -i '1{/generated-by/d}' $(VIEWS_DIR)/sra.lef
+	VIEWS_DB=$< VIEWS_LEF=$@ $(PNR_SCRIPT) flow/views_abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/abstract.log; exit 1; }
+	sed -i '1{/generated-by/d}' $@
 
 # One session a corner: with several loaded, every model takes the slow
 # corner's clock to output
