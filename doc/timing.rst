@@ -1,14 +1,14 @@
 Goral-SRA timing
 ================
 
-Goral-SRA is timed in its three modes at the SS, TT and FF corners. In func, lclk (941 ps), eclk (1,250 ps) and rclk (10 ns) run the design. In shift every register is on tclk, and in capture each OCC passes launch and capture pulses of its own functional clock while the rclk domain sits on tclk. The signed-off layout meets setup and hold in every mode at every corner. The least setup slack is 84.5 ps (lclk at SS, in func and capture) and the least hold slack 10.2 ps (a scan link at FF).
+Goral-SRA is timed in its three modes at the SS, TT and FF corners. In func, lclk (941 ps), eclk (1,250 ps) and rclk (10 ns) run the design. In shift every register is on tclk, and in capture each OCC passes launch and capture pulses of its own functional clock while the rclk domain sits on tclk. The signed-off layout meets setup and hold in every mode at every corner. The least setup slack is 100.3 ps (an lclk input port at SS, in func and capture) and the least hold slack 9.3 ps (a scan link at FF).
 
-All figures are in ps and come from the layout of commit 116c5a0, which the sign-off run of layout run 006 judged SIGNOFF PASS (run record "RTL freeze and sign-off"). The routed layout of the current commit is the same file, byte for byte: its DEF has the SHA-256 that the sign-off report records for that run.
+All figures are in ps and come from layout run 008, which run 008 built from a clean checkout of commit 848e1c4 and the sign-off command judged SIGNOFF PASS (run record "Scan chain ends, scan enable leaves and the hand-off parasitics"). Later commits build this layout unchanged. The DEF that commit 15e3259 built in run 009 has the SHA-256 that run 008's sign-off report records (480677be...), and its timing report gave the same tables.
 
 How the figures are made
 ------------------------
 
-``make timing-report`` runs one OpenSTA session (in OpenROAD) for each mode and corner and writes the tables below. ``make timing-update`` copies them into doc/timing_tables.rst, which this document includes. The tables here were made with ``make -j2 timing-report TIMING_THREADS=2``, with TIMING_SIGNOFF naming the folder of that sign-off run. Each session took 218 to 248 s on two threads, with two sessions at a time, and the nine took 20 minutes.
+``make timing-report`` runs one OpenSTA session (in OpenROAD) for each mode and corner and writes the tables below. ``make timing-update`` copies them into doc/timing_tables.rst, which this document includes. The tables here were made by ``make signoff`` in run 008, whose timing-report step ran the nine sessions one after another on two threads each (TIMING_THREADS=2), beside the other own checks. Each session took 188 to 270 s, and the nine took 33 minutes.
 
 Each session reads:
 
@@ -62,7 +62,7 @@ The worst setup and hold of each mode and corner, against the figures of the sig
    :start-after: .. summary start
    :end-before: .. summary end
 
-Every worst slack agrees with the sign-off command's within 0.1 ps, and so does every output port row except one. In shift at TT the output ports differ by 1.1 ps (hold 82.3 against 81.2 ps, setup 7,464.1 against 7,463.0 ps), because the constraints pick another register nearest the mean tclk arrival as the reference of the tester's budgets (u_rx_decode.header_hold[65] instead of u_up_link.check_side[13]). While they measure that mean, the functional root gates that shift holds closed are still open to this timer (above), and we take that to move the mean by a fraction of a ps. At SS the same register is picked and the rows agree, and at FF a neighbour of the sign-off command's register is picked with no change in the rows. The cause was not confirmed at TT.
+Every worst slack agrees with the sign-off command's within 0.1 ps, and so does every output port row except two. In shift at SS the output ports differ by 3.0 ps (hold 119.3 against 122.3 ps, setup 7,282.8 against 7,285.8 ps), because the constraints pick another register nearest the mean tclk arrival as the reference of the tester's budgets (u_np_tracker.seq_q[0][12] instead of u_tx_out.skid[2][6]). At FF they differ by 0.7 ps (hold 52.4 against 53.1 ps, setup 7,505.4 against 7,506.1 ps), with u_np_tracker.age_q[30][3] picked instead of u_dn_cdc.words[3][28]. While the constraints measure that mean, the functional root gates that shift holds closed are still open to this timer (above), and we take that to move the mean. At TT the same register is picked and the rows agree. The cause was not confirmed. The table step compares the worst slacks alone, so these rows do not fail it.
 
 Functional mode
 ---------------
@@ -76,7 +76,7 @@ tclk is held low in func and is no clock, so its row is empty.
 Scan shift
 ----------
 
-Every register is on tclk. lclk and eclk reach only the OCC pulse registers, which sit ahead of the gates on the raw clocks. The worst setup is the lrst_n bypass into the lclk domain under its 941 ps bound (236.1 ps at SS).
+Every register is on tclk. lclk and eclk reach only the OCC pulse registers, which sit ahead of the gates on the raw clocks. The worst setup is the lrst_n bypass into the lclk domain under its 941 ps bound (258.4 ps at SS).
 
 .. include:: timing_tables.rst
    :start-after: .. shift start
@@ -94,46 +94,50 @@ The OCCs pass pulses of lclk and eclk at their functional periods, so those rows
 Worst paths
 -----------
 
-The worst setup path of func at SS is the transmit buffer's read start, which is none of the risks that the specification names. np_head selects the next non-posted request's keep code from the TLP table, and the result loads rd_keep. It also loses 54.2 ps to skew between its two leaves, of which clock reconvergence pessimism returns 17.4 ps:
+The worst setup path of func at SS is an input port path, from rx_tvalid to rx_front's beat register. Its budget counts from the clock arrival at u_np_tracker.check_valid_q, the register nearest the mean lclk arrival, plus the controller's 380 ps. The beat register sits on the always-on branch, where the capture edge arrives 41.7 ps ahead of the launch, and five hold buffers take 192.0 ps of the 380.1 ps inside the block:
 
 ::
 
-    Startpoint: u_tx_buffer.np_head[1]$_SDFFE_PP0P_ (clocked by lclk)
-    Endpoint: u_tx_buffer.rd_keep[0]$_SDFFE_PP0P_ (clocked by lclk)
+    Startpoint: rx_tvalid (input port clocked by lclk)
+    Endpoint: u_rx_front.beat_data[15]$_DFFE_PP_ (clocked by lclk)
+    Path Group: input_ports
+     Delay   Time   Description
+       1.7  294.2 ^ u_np_tracker.check_valid_q$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+     380.0  674.2 v input external delay
+       2.6  676.8 v rx_tvalid (in)
+      29.8  706.5 v input513/Y (BUFx6f_ASAP7_75t_R)
+      50.2  756.8 v hold8047/Y (BUFx2_ASAP7_75t_R)
+      86.3  843.1 v rebuffer3440/Y (BUFx4_ASAP7_75t_R)
+      69.3  912.4 v _054886_/Y (AO32x1_ASAP7_75t_R)
+           ...      (BUF, BUF, BUF)
+      28.7 1054.2 v hold10154/Y (BUFx2_ASAP7_75t_R)
+       0.1 1054.3 v u_rx_front.beat_data[15]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+       1.9 1193.5 ^ u_rx_front.beat_data[15]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+     -28.0 1165.5   clock uncertainty
+       0.0 1165.5   clock reconvergence pessimism
+     -10.9 1154.6   library setup time
+             100.3   slack (MET)
+
+The worst setup path of capture at SS is the same path with the same slack (100.3 ps), because capture times lclk at its own period through the same gates and trees.
+
+The worst hold path at FF is a scan link in tx_out's skid registers, 9.3 ps in every mode. In func and capture it is checked on lclk at the scan input although scan_en is low, and in shift on tclk. Its two leaves hang below different leaf gates, and the capturing one arrives 30.6 ps later:
+
+::
+
+    Startpoint: u_tx_out.skid[1][7]$_DFFE_PP_ (clocked by lclk)
+    Endpoint: u_tx_out.skid[0][7]$_DFFE_PP_ (clocked by lclk)
     Path Group: lclk
      Delay   Time   Description
-       2.0  280.9 ^ u_tx_buffer.np_head[1]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
-     136.9  417.8 v u_tx_buffer.np_head[1]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_R)
-      78.4  496.1 ^ _060152_/Y (INVx1_ASAP7_75t_R)
-           ...      (OR2, OR2, OA22, OA331, AND5, AND3, AND4, INV, OR5)
-      69.4 1056.4 v _060694_/Y (AO33x2_ASAP7_75t_R)
-       0.1 1056.5 v u_tx_buffer.rd_keep[0]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R)
-       1.1 1167.7 ^ u_tx_buffer.rd_keep[0]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
-     -28.0 1139.7   clock uncertainty
-      17.4 1157.1   clock reconvergence pessimism
-     -16.1 1141.0   library setup time
-              84.5   slack (MET)
-
-The worst setup path of capture at SS is the same path with the same slack (84.5 ps), because capture times lclk at its own period through the same gate and tree.
-
-The worst hold path at FF is a scan link in up_cdc, 10.2 ps in every mode. In func and capture it is checked on eclk at the scan input although scan_en is low, and in shift on tclk. Its two leaves hang below different leaf gates, and the capturing one arrives 22.7 ps later:
-
-::
-
-    Startpoint: u_up_cdc.words[1][24]$_DFFE_PP_ (clocked by eclk)
-    Endpoint: u_up_cdc.words[0][24]$_DFFE_PP_ (clocked by eclk)
-    Path Group: eclk
-     Delay   Time   Description
-      18.4  109.4 ^ clockgate$_224/GCLK (ICGx1_ASAP7_75t_R)
-       2.9  126.5 ^ u_up_cdc.words[1][24]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-      37.8  164.4 v u_up_cdc.words[1][24]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
-       0.1  164.5 v u_up_cdc.words[0][24]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
-      26.1  128.6 ^ clockgate$_214/GCLK (ICGx1_ASAP7_75t_R)
-       3.9  149.2 ^ u_up_cdc.words[0][24]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-       8.0  157.2   clock uncertainty
-     -10.1  147.2   clock reconvergence pessimism
-       7.1  154.3   library hold time
-              10.2   slack (MET)
+      17.3  141.7 ^ clockgate$_141/GCLK (ICGx1_ASAP7_75t_R)
+       2.3  158.0 ^ u_tx_out.skid[1][7]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+      37.2  195.2 v u_tx_out.skid[1][7]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+       0.1  195.3 v u_tx_out.skid[0][7]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
+      23.1  169.0 ^ clockgate$_132/GCLK (ICGx1_ASAP7_75t_R)
+       3.0  188.6 ^ u_tx_out.skid[0][7]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+       8.0  196.6   clock uncertainty
+     -17.6  179.1   clock reconvergence pessimism
+       6.9  186.0   library hold time
+               9.3   slack (MET)
 
 The worst path of each type that the specification lists as a risk:
 
@@ -141,12 +145,12 @@ The worst path of each type that the specification lists as a risk:
    :start-after: .. path types start
    :end-before: .. path types end
 
-Each type is selected by its registers: the read mux from ds_held and the data SRAMs of ingress_store (worst: ds_held to dispatch's dn_wr_data), the credit counter loop from credit_ctl's free counters (worst: the free_pd update), and the timer array from np_tracker's age_q, group_tick_q, group_window_q and group_warn_q (worst: the age_q increment). The root-gate enable ends at a root gate's ENA, and the port paths start at an input or end at an output. The hold figures of the first three types are scan links between their own registers, at the scan input. Of the three logic types the timer array's increment comes closest to the worst path, at 100.0 ps. The input port path from rx_tvalid to the enables of rx_front's beat register is closer still, at 94.8 ps.
+Each type is selected by its registers: the read mux from ds_held and the data SRAMs of ingress_store (worst: ds_held to dispatch's dn_wr_data), the credit counter loop from credit_ctl's free counters (worst: the free_pd update), and the timer array from np_tracker's age_q, group_tick_q, group_window_q and group_warn_q (worst: the age_q increment). The root-gate enable ends at a root gate's ENA, and the port paths start at an input or end at an output. The hold figures of the first three types are scan links between their own registers, at the scan input. Of the three logic types the timer array's increment comes closest to the worst path, at 151.1 ps. The input port path from rx_tvalid to rx_front's beat register is the worst path itself, and the worst path between two registers (108.8 ps, between np_tracker's state_q registers) is of none of these types.
 
 Root gates
 ----------
 
-The root gates are the ICG cells whose clock pin is reached from a clock port through buffers alone: the core, always-on and tclk gates of each OCC. The enable's budget is derived in the plan (Goral-SRA plan, Clocks, Root-gate enable). In func the always-on gates are held open by test_mode, in shift scan_en holds every root gate enable, and the tclk gates' enable is scan_en itself, so those have no check. In capture the reset ports bypass their synchronizers and reach core_en through wake_ctl under their 941 ps bound, and erst_n sets the eclk core gate's worst setup at TT and FF.
+The root gates are the ICG cells whose clock pin is reached from a clock port through buffers alone: the core, always-on and tclk gates of each OCC. The enable's budget is derived in the plan (Goral-SRA plan, Clocks, Root-gate enable). In func the always-on gates are held open by test_mode, in shift scan_en holds every root gate enable, and the tclk gates' enable is scan_en itself, so those have no check. In capture the reset ports bypass their synchronizers and reach core_en through wake_ctl under their 941 ps bound, and erst_n sets the eclk core gate's worst setup at every corner.
 
 .. include:: timing_tables.rst
    :start-after: .. root gates start
@@ -166,18 +170,18 @@ The worst root-gate enable at SS, on the lclk core gate in func:
     Endpoint: u_occ_l.u_core_gate.u_icg (rising clock gating-check end-point clocked by lclk)
     Path Group: clock_gating
      Delay   Time   Description
-      17.1   41.7 ^ lclk_port_buffer/Y (BUFx12f_ASAP7_75t_SL)
-           ...      (four trunk buffers, always-on gate and mux, three tree levels)
-       5.8  285.7 ^ u_rx_front.rx_wake$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-     118.8  404.5 ^ u_rx_front.rx_wake$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
+      17.1   41.6 ^ lclk_port_buffer/Y (BUFx12f_ASAP7_75t_SL)
+           ...      (five trunk buffers, always-on gate and mux, three tree levels)
+       5.5  302.2 ^ u_rx_front.rx_wake$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+      98.4  400.6 ^ u_rx_front.rx_wake$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
            ...      (INV, INV, BUF, AND5, AND4, INV)
-      33.7  781.8 v _054138_/Y (AND2x2_ASAP7_75t_R)
-       0.5  782.2 v u_occ_l.u_core_gate.u_icg/ENA (ICGx4_ASAP7_75t_SL)
-       6.5  983.1 ^ u_occ_l.u_core_gate.u_icg/CLK (ICGx4_ASAP7_75t_SL)
-     -28.0  955.1   clock uncertainty
-       6.0  961.1   clock reconvergence pessimism
-     -30.8  930.3   library setup time
-             148.1   slack (MET)
+      35.0  742.8 v _054138_/Y (AND2x2_ASAP7_75t_R)
+       0.8  743.5 v u_occ_l.u_core_gate.u_icg/ENA (ICGx4_ASAP7_75t_SL)
+       6.1  982.7 ^ u_occ_l.u_core_gate.u_icg/CLK (ICGx4_ASAP7_75t_SL)
+     -28.0  954.7   clock uncertainty
+       6.0  960.7   clock reconvergence pessimism
+     -31.0  929.7   library setup time
+             186.1   slack (MET)
 
 Not covered
 -----------
