@@ -585,7 +585,7 @@ The read side starts a TLP only at a TLP boundary and then reads one word a cycl
 2. the oldest non-posted request, if it is due, out_np_credit is high and the previous request's first beat was accepted three or more cycles before,
 3. the oldest complete main ring TLP.
 
-A local completion is one beat with tkeep 8'h07. It leaves after the posted TLPs and completions that were complete when it was taken, whatever the state of a partly stored TLP. The non-posted counts see each start one cycle late to keep the start decision off their flops. That can only let one more main TLP pass a waiting request, which the order allows. Two places are enough for the local completions, because a full queue only holds lc_ready low, and a queue of two passes on one completion a cycle. After an eclk reset the tracker hands over every sent entry's completion one a cycle, and they follow the main ring TLPs that were complete before each of them.
+A local completion is one beat with tkeep 8'h07. It leaves after the posted TLPs and completions that were complete when it was taken, whatever the state of a partly stored TLP. The non-posted counts see each start one cycle late to keep the start decision off their flops, and a request becomes ready only three cycles after the start that makes it due. One-word main TLPs can start in the two cycles between, so up to two more main TLPs can pass a waiting request, which the order allows. That needs the request to be stored behind a TLP that has not started, which happens only while tx_tready holds the read side. ``make unit-tx-order`` measures it on tx_buffer and tx_out alone. Two places are enough for the local completions, because a full queue only holds lc_ready low, and a queue of two passes on one completion a cycle. After an eclk reset the tracker hands over every sent entry's completion one a cycle, and they follow the main ring TLPs that were complete before each of them.
 
 tx_np_credit is registered at the pin in tx_out (out_np_credit). When a non-posted request starts, np_wait takes the number of beats up to and including its first beat, and counts down with out_beat_sent. The next request may start in the cycle after np_ready sees np_wait at zero, which is three cycles after that beat was accepted. out_np_credit then shows tx_np_credit from the second cycle after the acceptance, which the interface requires to show the request.
 

@@ -24,6 +24,14 @@ UNIT_RING_FILES := \
   rtl/ring_node.sv \
   tests/unit/ring_node_tb.sv
 
+UNIT_TX_ORDER_FILES := \
+  rtl/sra_pkg.sv \
+  rtl/sram_256x128.sv \
+  tb/macros/fakeram_256x128.v \
+  rtl/tx_buffer.sv \
+  rtl/tx_out.sv \
+  tests/unit/tx_order_tb.sv
+
 # Build and run one bench; it passes only on exit 0 with PASS as a line of its own
 define unit_run
 	@mkdir -p $(UNIT_BUILD)
@@ -32,7 +40,7 @@ define unit_run
 	$(UNIT_BUILD)/$(1)/V$(1) > $(UNIT_BUILD)/$(1).log 2>&1; status=$$?; cat $(UNIT_BUILD)/$(1).log; test $$status -eq 0 && grep -qx PASS $(UNIT_BUILD)/$(1).log
 endef
 
-.PHONY: unit unit-occ unit-ring unit-cells
+.PHONY: unit unit-occ unit-ring unit-cells unit-tx-order
 
 unit: unit-occ unit-ring
 
@@ -44,3 +52,8 @@ unit-occ: unit-cells
 
 unit-ring:
 	$(call unit_run,ring_node_tb,$(UNIT_RING_FILES))
+
+# Transmit read order, run on its own: it reports how many main ring TLPs passed a waiting
+# request, and fails only when the bench itself goes wrong
+unit-tx-order:
+	$(call unit_run,tx_order_tb,$(UNIT_TX_ORDER_FILES))
