@@ -1,7 +1,7 @@
 Scan chain ends, scan enable leaves and the hand-off parasitics
 ===============================================================
 
-Runs 008 and 009 signed off a new layout from clean checkouts. The RTL and
+Runs 008 and 009 signed off a new layout from clean checkouts, and run 010 applied the release bars to it. The RTL and
 constraints are those of release 1.0. Two scan faults of the release 1.0
 layout were traced and fixed in the flow, and a gap between the hand-off
 parasitics and the sign-off parasitics was closed.
@@ -90,6 +90,29 @@ The testbench in both runs has the reference model and lrst_traffic fixes of
 commit f4857c0, with which all twelve runs passed with seeds 1 to 300. The
 mutant and coverage figures are those of run 007.
 
+Release 1.1 (run 010)
+---------------------
+
+``signoff run signoff/sra.toml --release`` then ran on the build of run 009
+with the checkout moved to commit 7ace9d7, which adds only this record,
+the documents' figures and runs/signoff.csv to commit 15e3259. It took 95
+minutes and gave SIGNOFF PASS with the release bars, the twelve planted
+faults of the own checks caught and the twenty recorded figures matched:
+
+::
+
+    PASS  rebuilt      13 of 13 items passed, 3 s
+    PASS  slack        54 of 54 items passed, 542 s
+    PASS  mutants      2 of 2 items passed, 1694 s
+    PASS  clocks       27 of 27 items passed, 1892 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 3784 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sra: 31 passed; not applicable: frozen, antenna, levels
+
+Commit 7ace9d7 is release 1.1. ``make signoff`` itself ran on commit 15e3259,
+whose build inputs are the same.
+
 Own checks
 ----------
 
@@ -114,11 +137,10 @@ timing-report             nine sessions within 0.1 ps of the sign-off slack     
 ========================  ==========================================================  =========
 
 route-check, run by hand on the routed DEF of release 1.0, fails with the two
-lines above. Its planted fault, which merges two scan enable leaves, was not
-run by the faults check here, since layout faults run only with
-``--release``. It was run once by hand on a copy of this layout's DEF, where it
-moved 24 enables and the check failed with ``FAIL scan_en_tree ... widest leaf
-48``, its only failure.
+lines above. Its planted fault merges two scan enable leaves. Run once by hand
+on a copy of this layout's DEF, it moved 24 enables and the check failed with
+``FAIL scan_en_tree ... widest leaf 48``, its only failure, and the release
+run's faults check caught it as well.
 
 Before and after
 ----------------
@@ -140,13 +162,13 @@ Workload power                 80.71 mW                80.75 mW
 Idle power, whole run          10.35%                  10.47%
 Views against sign-off         within 1.3 ps           within 1.5 ps
 Own checks                     10                      11
+Faults caught at release       11 of 11                12 of 12
 =============================  ======================  ======================
 
 Open
 ----
 
-Nothing that the sign-off command or the own checks judge. The release bars
-were not applied to this layout in these runs. The known limitations of the
+Nothing that the sign-off command or the own checks judge. The known limitations of the
 plan and the known weaknesses of the testbench stand. The block needs 816 more
 hold buffers than release 1.0, and its 59,369 cells stay above the
 specification's estimate of about 50,000 (Goral-SRA plan, Cell count).

@@ -33,3 +33,4 @@ run,date,commit,stage,lclk_wns_ps,eclk_wns_ps,tns_ps,hold_ps,overflow,drc,cells,
 007,2026-12-20,85f9d43,signoff,84.5,,0.0,10.2,0,0,58487,21371,release 1.0; clean checkout; SIGNOFF PASS with --record and then with --release (11 planted faults caught); ten own checks pass; DEF identical to run 006
 008,2026-12-20,848e1c4,signoff,100.3,,0.0,9.3,0,0,59369,21484,clean checkout; new layout (chain ends off synchronizer first stages; scan enable leaves held); SIGNOFF PASS with --record; views-sdc-check failed (func and capture FF setup 4.06 ps off)
 009,2026-12-20,15e3259,signoff,100.3,,0.0,9.3,0,0,59369,21484,clean checkout; hand-off SPEF from OpenROAD's extractor; SIGNOFF PASS with --record; DEF identical to run 008
+010,2026-12-21,7ace9d7,signoff,100.3,,0.0,9.3,0,0,59369,21484,release 1.1; --release on run 009's build (7ace9d7 adds documents and the record to 15e3259); SIGNOFF PASS; 12 planted faults caught; record 20 of 20
