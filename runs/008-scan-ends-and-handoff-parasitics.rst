@@ -145,25 +145,25 @@ run's faults check caught it as well.
 Before and after
 ----------------
 
-=============================  ======================  ======================
-Figure                         Run 007 (release 1.0)   Run 009
-=============================  ======================  ======================
-Chains ending on a first stage 1 (chain 7)             0
-Widest scan enable leaf        48 registers            24 registers
-Worst setup, hold              +84.5 ps, +10.2 ps      +100.3 ps, +9.3 ps
-Placed cells                   58,487                  59,369
-Hold buffers                   2,625                   3,441
-lclk insertion, skew           306.4 ps, 47.4 ps       310.5 ps, 27.7 ps
-eclk insertion, skew           257.8 ps, 24.4 ps       278.0 ps, 42.0 ps
-Utilization                    59.2%                   59.5%
-SLVT share                     3.10%                   2.94%
-Static IR drop                 1.21%                   1.07%
-Workload power                 80.71 mW                80.75 mW
-Idle power, whole run          10.35%                  10.47%
-Views against sign-off         within 1.3 ps           within 1.5 ps
-Own checks                     10                      11
-Faults caught at release       11 of 11                12 of 12
-=============================  ======================  ======================
+================================  ======================  ======================
+Figure                            Run 007 (release 1.0)   Runs 009 and 010
+================================  ======================  ======================
+Chains ending on a first stage    1 (chain 7)             0
+Widest scan enable leaf           48 registers            24 registers
+Worst setup, hold                 +84.5 ps, +10.2 ps      +100.3 ps, +9.3 ps
+Placed cells                      58,487                  59,369
+Hold buffers                      2,625                   3,441
+lclk insertion, skew              306.4 ps, 47.4 ps       310.5 ps, 27.7 ps
+eclk insertion, skew              257.8 ps, 24.4 ps       278.0 ps, 42.0 ps
+Utilization                       59.2%                   59.5%
+SLVT share                        3.10%                   2.94%
+Static IR drop                    1.21%                   1.07%
+Workload power                    80.71 mW                80.75 mW
+Idle power, whole run             10.35%                  10.47%
+Views against sign-off            within 1.3 ps           within 1.5 ps
+Own checks                        10                      11
+Faults caught at release          11 of 11                12 of 12
+================================  ======================  ======================
 
 Open
 ----
