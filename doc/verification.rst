@@ -106,8 +106,8 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 * The reference model takes an emulator write that erst_n discards from up_cdc as missing if up_link took it more than 300 ns before the reset.
 * The window in which the reference model allows an erst_n reset to count a completion as unmatched assumes that tx_buffer takes the completion's first word as soon as up_cdc offers it. A word held up behind a long TLP being read out could be checked later, and the run would then fail on UNMATCHED_DROPS although the interface document allows the count.
 * The model always expects the count of a completion that it already takes as unmatched on emu_up\_, though an erst_n reset just after could discard it in up_cdc. It also expects no count for a completion that erst_n cuts, though its first word may already have been checked and missed. No run sends either.
-* With seeds 41 to 100, three runs used to fail for reasons of the bench, and both causes are now fixed. workload failed with seeds 46 and 94 because an emulator TLP passed a waiting emulator read while tx_np_credit was high. Each time it was the one TLP right behind the last TLP that was ahead of the read. The plan allows that, because the non-posted counts see each start one cycle late (Goral-SRA plan, Read order), but the model allowed a pass only while the read waited for credit. The model now lets exactly that one main ring TLP pass, and any other TLP that passes a waiting read while tx_np_credit is high still fails the run. In a probe copy of the model, the allowance was used over seeds 1 to 100 only at the two failures. It does not look at TLP lengths or cycles, so it also accepts that one pass where the late count could not have caused it. RTL copies whose counts start one or two TLPs high failed every workload run with seeds 1 to 20, 46 and 94 on the order check, but one whose counts see each start two cycles late passed all twelve runs with those seeds. lrst_traffic failed with seed 43 because the host had sent its six 512-byte writes before rx\_, emu_up\_ and tx\_ were inside 512-byte TLPs together, so the 5 us window could not be met. The run now queues another 512-byte write on rx\_ or emu_up\_ whenever that side runs dry, for up to 20 us, and still fails if the streams never line up, as a copy of the bench that waits for a beat beyond the end of the host's TLP did with seeds 1 and 43. Over seeds 1 to 300, seed 43 and five others (105, 111, 117, 276 and 284) line up after one more host write, and the rest before any is added. All 3,600 runs with seeds 1 to 300 now pass.
-* A due request starts no sooner than three cycles after the main ring start that made it due, because main_started, np_due and np_ready are each a register. If that TLP and the next are each one word long, two main ring TLPs then pass the waiting request. The plan allows that (Goral-SRA plan, Read order), but the model allows one, so a run in which it happens would fail on the order check although the design is right. The directed unit test ``make unit-tx-order`` found two passes in 693 of 22,032 timings with a tx_tready stall, and none with tx\_ always ready, where a request is never stored behind a TLP that has not started. None of the 3,600 bench runs with seeds 1 to 300 reached it. The model still allows one.
+* With seeds 41 to 100, three runs used to fail for reasons of the bench, and both causes are now fixed. workload failed with seeds 46 and 94 because an emulator TLP passed a waiting emulator read while tx_np_credit was high. Each time it was the one TLP right behind the last TLP that was ahead of the read. The plan allows that, because the non-posted counts see each start one cycle late (Goral-SRA plan, Read order), but the model allowed a pass only while the read waited for credit. The model then let exactly that one main ring TLP pass; it now bounds the passes by words instead (next item). RTL copies whose counts start one or two TLPs high failed every workload run with seeds 1 to 20, 46 and 94 on the order check, but one whose counts see each start two cycles late passed all twelve runs with those seeds. lrst_traffic failed with seed 43 because the host had sent its six 512-byte writes before rx\_, emu_up\_ and tx\_ were inside 512-byte TLPs together, so the 5 us window could not be met. The run now queues another 512-byte write on rx\_ or emu_up\_ whenever that side runs dry, for up to 20 us, and still fails if the streams never line up, as a copy of the bench that waits for a beat beyond the end of the host's TLP did with seeds 1 and 43. Over seeds 1 to 300, seed 43 and five others (105, 111, 117, 276 and 284) line up after one more host write, and the rest before any is added. All 3,600 runs with seeds 1 to 300 now pass.
+* A due request starts no sooner than three cycles after the main ring start that made it due, because main_started, np_due and np_ready are each a register. If that TLP and the next are each one word long, two main ring TLPs then pass the waiting request. The plan allows that (Goral-SRA plan, Read order). The directed unit test ``make unit-tx-order`` found two passes in 693 of 22,032 timings with a tx_tready stall, and none with tx\_ always ready, where a request is never stored behind a TLP that has not started. The model used to allow one pass, so a run that reached two would have failed on the order check although the design is right. It now counts the words read from the start of the last main ring TLP ahead of the waiting request, and lets a later TLP pass only if it starts at most two words after that start: a one-word TLP ahead lets up to two pass, a two-word TLP one, and a longer one none. A stall on tx\_ only delays the next start, and locally built completions, which take the read side for a word, are not counted, so the bound can be too wide but never rejects an order that the plan allows. All 3,600 runs with seeds 1 to 300 pass with it. In a probe copy of the model, a TLP passed a waiting read with tx_np_credit high in seven of them, all workload runs (seeds 46, 94, 163, 208, 218, 225 and 247), each time one TLP at a word offset of one; no run reached two passes. An RTL copy whose counts start one TLP high failed workload with seeds 1, 2, 46 and 94 on the order check. The copy whose counts see each start two cycles late, which lets a TLP start three words after the start that makes a request due, still passed the twelve runs with seeds 1 to 8, 46 and 94, because no run stores a request behind a TLP that has not started while the main ring TLPs are that short.
 * A fourth control mutant of the sign-off command's draw survives because no port shows it at the interface's clock periods. It drops the acknowledge term from dn_cdc's run condition, so the write side starts its grant handshake as soon as its request falls. Nothing is written until the grant has been copied, a handshake that crosses both ways twice, while the read side leaves the acknowledge state three eclk edges after the request falls and keeps its core clock running until then. The only shortcut is an lrst_n that arrives while that early grant request is up. The eclk side may then acknowledge the old request after the reset, but at 800 MHz that acknowledge reaches lclk well before the write side loads its next grant, so the load waits for it to fall. A directed simulation of dn_cdc alone with lrst_n and erst_n pulses in that window, not kept in the repository, found no error with the mutant at eclk periods of 1.25 to 2.4 ns, and stale grants and writes before the read side opened from 2.8 ns on. The interface fixes eclk at 800 MHz, so no run within the specification can catch it. Before the bench fix for other seeds, erst_traffic caught the mutant with seed 1 only through a false failure.
 
 Planted faults

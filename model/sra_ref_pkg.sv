@@ -160,6 +160,7 @@ package sra_ref_pkg;
     UpRec tx_pc[$];
     UpRec tx_np[$];
     UpRec due_pass;
+    int due_pass_words;
     LocalExp local_exp[$];
 
     // Counters as ranges
@@ -681,20 +682,32 @@ package sra_ref_pkg;
           fail(first, $sformatf("unexpected TLP on tx_: %s", t.describe()));
         return;
       end
-      // A later TLP passes a waiting request only while the request waits for credit, or as the one
-      // TLP right behind the last TLP ahead of it, because the read side sees each start a cycle late.
+      // A later TLP passes a waiting request only while the request waits for credit, or when it
+      // starts within two words of the start of the last TLP ahead of the request: the read side
+      // sees each start a cycle late and takes the request three cycles after that start at the
+      // earliest (Goral-SRA plan, Read order). due_pass_words counts the words read since that
+      // start. A stall on tx_ only delays the next start, and locally built completions are not
+      // counted, so the bound never rejects an order that the plan allows.
       if (tx_np.size() > 0) begin
         UpRec waiting;
+        int words;
         waiting = tx_np[0];
-        if (credit_steady && !waiting.optional && waiting.accept < tx_pc[i].accept && due_pass != waiting)
-          fail(first, $sformatf("%s passed the earlier request %s while tx_np_credit was high", t.describe(),
-                                waiting.tlp.describe()));
-        due_pass = null;
-        if (tx_pc[i].accept < waiting.accept) begin
-          due_pass = waiting;
-          for (int j = i + 1; j < tx_pc.size(); j++)
-            if (!tx_pc[j].optional && tx_pc[j].accept < waiting.accept)
-              due_pass = null;
+        words = (t.total_dws() + 7) / 8;
+        if (!waiting.optional && waiting.accept < tx_pc[i].accept) begin
+          if (credit_steady && !(due_pass == waiting && due_pass_words <= 2))
+            fail(first, $sformatf("%s passed the earlier request %s while tx_np_credit was high", t.describe(),
+                                  waiting.tlp.describe()));
+          if (due_pass == waiting)
+            due_pass_words += words;
+        end else begin
+          due_pass = null;
+          if (tx_pc[i].accept < waiting.accept) begin
+            due_pass = waiting;
+            due_pass_words = words;
+            for (int j = i + 1; j < tx_pc.size(); j++)
+              if (!tx_pc[j].optional && tx_pc[j].accept < waiting.accept)
+                due_pass = null;
+          end
         end
       end
       foreach (local_exp[j])
