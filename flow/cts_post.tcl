@@ -41,6 +41,15 @@ foreach inst [$block getInsts] {
   if {[regexp {^scan_en_(leaf|trunk)_} [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 
+# Hold repair may use the kit's hold delay cells, which the platform keeps out
+# with every *xp* cell. At FF one of them delays 13 to 38 ps in the area of a
+# BUFx2 to BUFx4, which delay 14 to 22 ps, so an end that needs 20 to 40 ps
+# takes one cell instead of a chain. The margin is wider here than the flow's
+# HOLD_SLACK_MARGIN, which the earlier steps read, to cover the wire estimate's
+# error as well as the margin kept at sign-off: the repair at global routing
+# mends only the ends that fail (route_pre.tcl).
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+set ::env(HOLD_SLACK_MARGIN) 15
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
