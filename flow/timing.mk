@@ -16,6 +16,13 @@ TIMING_TABLES = $(TIMING_DIR)/timing_tables.rst
 TIMING_LEFS = $(TARGETS_LEFS)
 TIMING_OPENROAD = timeout $(TIMING_TIMEOUT) openroad -no_init -no_splash -threads $(TIMING_THREADS) -exit
 
+# Clock gates that each mode holds closed: the OCCs' tclk gates outside shift, and their
+# functional gates in shift
+TIMING_CLOSED_func = u_occ_e.u_tclk_gate.u_icg u_occ_l.u_tclk_gate.u_icg
+TIMING_CLOSED_capture = $(TIMING_CLOSED_func)
+TIMING_CLOSED_shift = u_occ_e.u_core_gate.u_icg u_occ_e.u_on_gate.u_icg u_occ_l.u_core_gate.u_icg \
+  u_occ_l.u_on_gate.u_icg
+
 # SPEF of a corner: TIMING_SPEF_SS and so on, else the sign-off command's
 timing_spef = $(or $(TIMING_SPEF_$(1)),$(TIMING_SPEF_DIR)/$(1).spef)
 
@@ -34,6 +41,7 @@ $(TIMING_DIR)/$(1)_$(2)/groups.txt: scripts/timing_report.tcl $(SDC_FILES) $(wil
 	@TIMING_MODE=$(1) TIMING_CORNER=$(2) TIMING_OUT=$(TIMING_DIR)/$(1)_$(2) TIMING_DB=$(TIMING_DB) \
 	  TIMING_LIBS="$(call targets_libs,$(2))" TIMING_LEFS="$(TIMING_LEFS)" \
 	  TIMING_SDC=$(TIMING_SDC_DIR)/$(1).sdc TIMING_SPEF=$(call timing_spef,$(2)) \
+	  TIMING_CLOSED_GATES="$(TIMING_CLOSED_$(1))" \
 	  $(TIMING_OPENROAD) scripts/timing_report.tcl > $(TIMING_DIR)/$(1)_$(2).log 2>&1 \
 	  && ! grep -E '^\[(WARNING|ERROR) STA-[0-9]+\].* not found' $(TIMING_DIR)/$(1)_$(2).log \
 	  || { tail -3 $(TIMING_DIR)/$(1)_$(2).log; rm -rf $(TIMING_DIR)/$(1)_$(2); \

@@ -144,12 +144,18 @@ if {[catch {
   # OpenSTA drops the unconditional rising arc of a clock gate whose enable or test enable
   # the mode holds at 1 (the always-on branch gates in func, the tclk gates and, through
   # scan_en, every leaf gate in shift), and the registers behind it would see no rising
-  # edge. Both pins of every gate are set to don't-care, so each gate times as open. This
-  # comes before the constraints, because the port budgets count from the mean arrival at
-  # the registers, which is measured as they are read.
+  # edge. Both pins of every gate are set to don't-care, so each gate times as open, except
+  # the gates that the mode holds closed (TIMING_CLOSED_GATES), whose pins are set to 0.
+  # This comes before the constraints, because the port budgets count from the mean arrival
+  # at the registers, which is measured as they are read. With the closed gates open there,
+  # shift took another register as the tclk reference than the sign-off command, 2.2 ps
+  # off at TT.
+  if {![info exists ::env(TIMING_CLOSED_GATES)]} { error "TIMING_CLOSED_GATES is not set" }
+  set closed_names [lsort [string trim $::env(TIMING_CLOSED_GATES)]]
   foreach gate $gates {
-    set_logic_dc [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
-    set_logic_dc [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+    set value [expr {[get_full_name $gate] in $closed_names ? "zero" : "dc"}]
+    set_logic_$value [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]
+    set_logic_$value [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
   }
 
   # Mode constraints on the built tree
@@ -168,13 +174,18 @@ if {[catch {
   # A gate that the mode holds closed (the functional root gates in shift, the tclk gates
   # otherwise) gets its enables back at 0. With its output unknown, the timer would pick
   # the branch mux's conditional arcs as if both of its clock inputs could switch.
+  set held {}
   foreach gate $gates {
     set enables [list [get_pins -of_objects $gate -filter "lib_pin_name == ENA"] \
       [get_pins -of_objects $gate -filter "lib_pin_name == SE"]]
     if {[lmap pin $enables { driver_value $pin }] eq {0 0}} {
       set_logic_zero $enables
+      lappend held [get_full_name $gate]
       puts "clock gate held closed: [get_full_name $gate]"
     }
+  }
+  if {[lsort $held] ne $closed_names} {
+    error "the mode holds closed {[lsort $held]}, but TIMING_CLOSED_GATES names {$closed_names}"
   }
 
   foreach {clock pin} [array get ::clock_arrival::chosen] {
