@@ -3,7 +3,7 @@ Integration notes
 
 Goral-SRA is placed twice on the chip, once for each x8 link. Both copies are the same hardened block with the same GDS, abstract, timing models and netlist, so whatever differs between them comes in through ports. The only such port is the ring node number, which is strapped on ring_node_id. Each copy has its own controller, transactor link, clocks, resets and scan ports.
 
-The figures below come from the routed block of layout run 008 (commit 96f4b02) and the parasitics that the sign-off command extracted from it.
+The figures below come from the routed block of layout run 011 (commit e0f11ca) and the parasitics that the sign-off command extracted from it.
 
 The two copies
 --------------
@@ -35,32 +35,32 @@ Clocks
 
 lclk comes from the controller's clock output, eclk from the transactor link and rclk from the ring. They are asynchronous to each other, and the block needs no phase relation between them. tclk is used in the test modes only and is held low in functional mode. During capture, lclk and eclk must run at their functional rates, because each OCC takes its pulses from its own clock.
 
-The table gives the insertion delay of each clock from its pin to the clock pins of the registers and SRAMs, as ``make clock-insertion`` measured it on the routed block of layout run 008. Each sink's arrival is taken midway between its early and late arrival, so the 5% derates cancel. The last column is the latest arrival with the late derate, the figure that the specification's 350 ps cap on lclk and eclk applies to. lclk, eclk and rclk are measured in functional mode, tclk in shift, where it clocks every register. The register counts include the OCCs' own pulse registers on the ungated clock and, for tclk, the OCC control registers.
+The table gives the insertion delay of each clock from its pin to the clock pins of the registers and SRAMs, as ``make clock-insertion`` measured it on the routed block of layout run 011. Each sink's arrival is taken midway between its early and late arrival, so the 5% derates cancel. The last column is the latest arrival with the late derate, the figure that the specification's 350 ps cap on lclk and eclk applies to. lclk, eclk and rclk are measured in functional mode, tclk in shift, where it clocks every register. The register counts include the OCCs' own pulse registers on the ungated clock and, for tclk, the OCC control registers.
 
 =====  =====  ======  =================  =====  =====  =====  =========
 Clock  Mode   Corner  Sinks              Min    Mean   Max    Late, max
 =====  =====  ======  =================  =====  =====  =====  =========
-lclk   func   SS      11,517 registers   261.1  271.3  283.1  307.9
-lclk   func   SS      8 SRAMs            271.2  278.7  288.3  310.5
-lclk   func   TT      11,517 registers   199.2  207.2  216.8  234.7
-lclk   func   TT      8 SRAMs            206.6  213.3  220.3  236.6
-lclk   func   FF      11,517 registers   164.3  173.6  182.6  197.0
-lclk   func   FF      8 SRAMs            172.6  179.1  184.6  198.1
-eclk   func   SS      4,371 registers    218.2  240.2  254.6  278.0
-eclk   func   TT      4,371 registers    166.6  182.7  195.6  211.8
-eclk   func   FF      4,371 registers    139.5  152.5  163.6  176.4
-rclk   func   SS      105 registers      167.1  169.3  171.0  184.2
-rclk   func   TT      105 registers      131.6  133.4  135.2  145.0
-rclk   func   FF      105 registers      113.0  114.6  116.4  124.5
-tclk   shift  SS      15,989 registers   291.4  316.8  334.1  361.9
-tclk   shift  SS      8 SRAMs            316.1  323.5  333.2  357.8
-tclk   shift  TT      15,989 registers   223.4  241.6  254.7  274.9
-tclk   shift  TT      8 SRAMs            240.6  247.3  254.3  272.6
-tclk   shift  FF      15,989 registers   186.3  201.9  212.6  229.0
-tclk   shift  FF      8 SRAMs            200.7  207.2  212.7  227.7
+lclk   func   SS      11,517 registers   261.7  272.5  285.2  309.4
+lclk   func   SS      8 SRAMs            272.9  280.4  290.9  313.2
+lclk   func   TT      11,517 registers   199.5  208.2  219.4  237.4
+lclk   func   TT      8 SRAMs            208.1  215.0  222.7  239.2
+lclk   func   FF      11,517 registers   165.1  174.7  184.7  199.4
+lclk   func   FF      8 SRAMs            174.0  180.8  187.1  200.7
+eclk   func   SS      4,371 registers    218.5  239.6  254.6  277.2
+eclk   func   TT      4,371 registers    166.9  182.1  194.4  210.5
+eclk   func   FF      4,371 registers    139.7  151.9  163.0  175.1
+rclk   func   SS      105 registers      166.6  168.9  171.4  184.3
+rclk   func   TT      105 registers      131.2  133.1  134.8  144.6
+rclk   func   FF      105 registers      112.7  114.4  116.1  124.2
+tclk   shift  SS      15,989 registers   291.4  315.5  334.4  361.6
+tclk   shift  SS      8 SRAMs            315.2  322.7  333.2  357.8
+tclk   shift  TT      15,989 registers   222.5  240.8  254.0  273.9
+tclk   shift  TT      8 SRAMs            240.1  247.0  254.7  273.1
+tclk   shift  FF      15,989 registers   185.4  201.4  212.0  228.3
+tclk   shift  FF      8 SRAMs            200.5  207.3  213.6  228.7
 =====  =====  ======  =================  =====  =====  =====  =========
 
-All figures are in ps. The register means agree with the sign-off command's clock arrival figures of layout run 008 within their rounding. At the chip level the block counts as one sink of each clock at its mean arrival, because the port budgets below are counted from there. The mean moves with the corner (lclk from 174 ps at FF to 271 ps at SS), so the chip must balance against it at every corner and not at one alone.
+All figures are in ps. The register means agree with the sign-off command's clock arrival figures of layout run 011 within their rounding. At the chip level the block counts as one sink of each clock at its mean arrival, because the port budgets below are counted from there. The mean moves with the corner (lclk from 174.7 ps at FF to 272.5 ps at SS), so the chip must balance against it at every corner and not at one alone.
 
 Port budgets
 ------------
@@ -71,15 +71,15 @@ Each budget is the time that the outside of the block takes, counted from the cl
 Ports               Mode    Clock  Input delay   Output delay       Driver  Load  Port registers
                                    max / min     max / min                  (fF)  off the mean, SS
 ==================  ======  =====  ============  =================  ======  ====  ===============
-rx\_, tx\_, fc\_    func    lclk   380 / 0       380 / 0            BUFx4   5     11.7
-emu\_               func    eclk   625 / 0       625 / 0            BUFx4   10    21.9
-ring\_              func    rclk   5000 / 0      5000 / 0           BUFx4   10    2.1
-scan_in, scan_out   shift   tclk   2000 / 0      2000 / 0           BUFx4   10    25.4
+rx\_, tx\_, fc\_    func    lclk   380 / 0       380 / 0            BUFx4   5     10.1
+emu\_               func    eclk   625 / 0       625 / 0            BUFx4   10    21.0
+ring\_              func    rclk   5000 / 0      5000 / 0           BUFx4   10    2.3
+scan_in, scan_out   shift   tclk   2000 / 0      2000 / 0           BUFx4   10    24.1
 ==================  ======  =====  ============  =================  ======  ====  ===============
 
-Delays are in ps. Capture uses the functional budgets on lclk and eclk, and puts the ring ports on tclk with 2000 ps. In shift every functional port is on tclk with 2000 ps, since the tester holds the inputs and ignores the outputs. The last column is the largest distance of a port register's arrival from the mean, from the sign-off command's clock check of layout run 008.
+Delays are in ps. Capture uses the functional budgets on lclk and eclk, and puts the ring ports on tclk with 2000 ps. In shift every functional port is on tclk with 2000 ps, since the tester holds the inputs and ignores the outputs. The last column is the largest distance of a port register's arrival from the mean, from the sign-off command's clock check of layout run 011.
 
-As an example, at SS an lclk input must settle at its pin no later than 380 ps after lclk rises at the registers, which is 651 ps after the edge at the lclk pin. It must not change earlier than 271 ps after that edge, when the registers capture. The chip meets both when the controller's launching registers are balanced to the block's mean arrival.
+As an example, at SS an lclk input must settle at its pin no later than 380 ps after lclk rises at the registers, which is 652.5 ps after the edge at the lclk pin. It must not change earlier than 272.5 ps after that edge, when the registers capture. The chip meets both when the controller's launching registers are balanced to the block's mean arrival.
 
 Resets
 ------
@@ -101,7 +101,7 @@ In test mode (test_mode high) each synchronizer is bypassed by one AND-OR cell, 
 Test
 ----
 
-The modes are set by test_mode and scan_en (Goral-SRA interface, Test modes). There are 33 scan chains. Chains 0 to 31 are the core chains, stitched from the 15,979 scan registers, and chain 32 is the OCC control chain. No chain crosses a clock domain. The kit's scan flop shifts through its inverted output, so a core chain of odd length inverts between scan_in and scan_out. The pattern generator must take each chain's length and parity from the chain listing, which ``make scan-sim`` writes from the routed netlist. The figures below come from that listing on the netlist of layout run 008.
+The modes are set by test_mode and scan_en (Goral-SRA interface, Test modes). There are 33 scan chains. Chains 0 to 31 are the core chains, stitched from the 15,979 scan registers, and chain 32 is the OCC control chain. No chain crosses a clock domain. The kit's scan flop shifts through its inverted output, so a core chain of odd length inverts between scan_in and scan_out. The pattern generator must take each chain's length and parity from the chain listing, which ``make scan-sim`` writes from the routed netlist. The figures below come from that listing on the netlist of layout run 011.
 
 ================================  =====  ==========  =======================
 Chains                            Clock  Length      Inverting
@@ -130,13 +130,13 @@ VDD    7       7.48, then every 21.6 up to 137.08
 
 Inside the block the grid has M1 and M2 rails, straps on M3 to M7 and M8 straps under the M9 pins. Because the abstract blocks M9 over the outline, the chip grid reaches the pins from the Pad layer through V9.
 
-The specification allows a static drop of 3% per rail, and the drops of the chip grid and of the block add up. The block's own drop was measured from its M9 pins with every pin shape held at the ideal supply, for the workload at TT with 5 mW in each SRAM, which draws 80.8 mW (115 mA at 0.70 V) per copy. What is left is the chip grid's share.
+The specification allows a static drop of 3% per rail, and the drops of the chip grid and of the block add up. The block's own drop was measured from its M9 pins with every pin shape held at the ideal supply, for the workload at TT with 5 mW in each SRAM, which draws 80.6 mW (115 mA at 0.70 V) per copy. What is left is the chip grid's share.
 
 =====  ==================  =====  ===================
-Rail   Block, run 008      Limit  Left for the chip
+Rail   Block, run 011      Limit  Left for the chip
 =====  ==================  =====  ===================
-VDD    1.07% (7.51 mV)     3%     1.93% (13.5 mV)
-VSS    1.04% (7.29 mV)     3%     1.96% (13.7 mV)
+VDD    1.04% (7.25 mV)     3%     1.96% (13.8 mV)
+VSS    1.00% (7.03 mV)     3%     2.00% (14.0 mV)
 =====  ==================  =====  ===================
 
-The chip grid must therefore keep every M9 pin shape of each copy within 13.5 mV of the supply on both rails, with both copies drawing. The spread between the pin shapes of one copy counts in this share, since the block's figure assumed them all at the same voltage.
+The chip grid must therefore keep every M9 pin shape of each copy within 13.8 mV of the supply on both rails, with both copies drawing. The spread between the pin shapes of one copy counts in this share, since the block's figure assumed them all at the same voltage.
