@@ -1,7 +1,8 @@
 Hold repair with delay cells, and the timing report's tclk reference
 ====================================================================
 
-Runs 011 and 012 signed off a new layout from clean checkouts. The RTL and
+Runs 011 and 012 signed off a new layout from clean checkouts, and run 013
+applied the release bars to it. The RTL and
 constraints are those of release 1.1. Only the hold repair changed, and it
 halved the hold cells. Run 011 also showed that the project's timing report
 measured the shift port budgets from another register than the sign-off
@@ -113,7 +114,32 @@ above. The record changed in five figures against run 009: setup slack
 to 574,391 um. The documents take their figures from run 011, and the timing
 tables from the rerun of the fixed report on its layout.
 
-Both runs also carry the reference model's new bound on the TLPs that pass a
+Release 1.2 (run 013)
+---------------------
+
+``signoff run signoff/sra.toml --release`` then ran on the build of run 012
+with the checkout moved to commit 20a0a9c, which adds only the documents'
+figures, this record and runs/signoff.csv to commit e669dae. It took 87
+minutes and gave SIGNOFF PASS with the release bars, the twelve planted faults
+of the own checks caught and the twenty recorded figures matched:
+
+::
+
+    PASS  rebuilt      13 of 13 items passed, 4 s
+    PASS  slack        54 of 54 items passed, 755 s
+    PASS  mutants      2 of 2 items passed, 1583 s
+    PASS  clocks       27 of 27 items passed, 1872 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 3299 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sra: 31 passed; not applicable: frozen, antenna, levels
+
+Commit 20a0a9c is release 1.2.
+
+Testbench
+---------
+
+Runs 011 to 013 also carry the reference model's new bound on the TLPs that pass a
 waiting read (commit 78d47e0), with which all twelve runs pass with seeds 1
 to 300.
 
@@ -144,7 +170,7 @@ Before and after
 ----------------
 
 ================================  ======================  ======================
-Figure                            Run 009 (release 1.1)   Runs 011 and 012
+Figure                            Run 009 (release 1.1)   Runs 011 to 013
 ================================  ======================  ======================
 Worst setup, hold                 +100.3 ps, +9.3 ps      +102.9 ps, +8.9 ps
 Placed cells                      59,369                  57,594
