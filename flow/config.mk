@@ -53,6 +53,10 @@ export IO_PLACER_V = M5
 # Placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement only weights nets. Its repair passes, made while the
+# cells are still bunched, left 3,421 buffers and inverters of which most were
+# not needed once the cells were spread (layout run 014).
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/place_post.tcl

@@ -14,6 +14,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/cts_post.tcl
 export FLOW_SDC = $(PROJECT)/constraints/flow.sdc
 export HOLD_SLACK_MARGIN = 10
+# The estimate after the tree reads about 30 ps worse than sign-off, and the
+# hold cells take some of the slack back, so setup repair aims 50 ps high.
+export SETUP_SLACK_MARGIN = 50
 # Repair keeps the logic as synthesized, as at placement
 export SKIP_PIN_SWAP = 1
 
