@@ -26,7 +26,10 @@ halted_retry            Configuration requests that expire unsent while the emul
                         and 4 DW headers
 upstream_errors         Replays and gaps in the emulator's sequence numbers
 retry_mid_upstream      Retry status while an upstream TLP is partly received
-np_head_blocked         Completions passing the emulator's own reads in the transmit buffer
+np_head_blocked         Completions passing the emulator's own reads in the transmit buffer.
+                        Then the np_two_passes phase: bursts of one-word emulator writes with a
+                        read among them, stored while tx\_ is held, so that two writes pass the
+                        waiting read with tx_np_credit high
 lrst_from_idle          Test mode on tclk alone with lclk and eclk stopped high: the reset
                         bypasses, both domains leaving reset and passing the restart, capture
                         pulses, then lrst_n reaching a sleeping core
@@ -37,6 +40,8 @@ drops_and_warnings      Dropped and unknown TLPs, near-timeout events, register 
 ======================  ==========================================================================
 
 Every run ends with BENCH PASS only if no check failed. A run that must provoke a case prints a count of it and fails if the count is zero (for example the lost emulator reads in erst_traffic).
+
+The np_two_passes phase reaches the largest pass that the read order allows, two main ring TLPs ahead of a waiting emulator read (Goral-SRA plan, Read order). Each of its 16 bursts holds tx_tready low while the emulator sends seven one-word posted writes, a one-DW memory read and three more one-word writes. The read is then stored behind writes that have not started. tx_tready rises 0 to 32 lclk cycles after the last upstream beat, and every second burst holds it low again for one to four cycles shortly after. The reference model counts, for each emulator read, the later TLPs that reach tx\_ ahead of it while tx_np_credit has been high, with no request starting, for at least 8 cycles and 5 beats, so that the read is not waiting for credit. The phase prints the count of each burst and fails unless some read was passed by two. Two passes need every write behind the read to be stored before the last write ahead of it starts. The bursts released 7 or more cycles after the last beat, with no second stall, always give that. With seeds 1 to 300 the outcome does not change: 7 reads are passed by two writes, 8 by one and one by none. The check was seen to fail on a copy of the bench that never holds tx_tready in the phase, where no read was passed at all.
 
 Every run also prints the most NP data slots that it held at once. The bench counts the NPD credits taken on rx\_ less those returned on fc_npd_inc, but only after rx\_ has been idle for 40 lclk cycles and fc_npd_inc zero for 8. Every request is then stored and every freed slot released, so the count equals the slots that were in use a few cycles before. More than 32 means that one of slots 32 to 63 was in use, whatever order the adapter gives them out in. The np_odd_length phase fails unless it holds more than 32, and it holds all 64. With seed 1, erst_traffic holds 36 and workload 13, and the runs other than these and halted_retry hold at most one. The check was seen to fail on a copy of the bench whose np_odd_length phase gave every request one slot, so that it held exactly 32.
 
@@ -84,6 +89,8 @@ Gate simulation, sum of the 96 run times   686 s                844 s
 
 The uncovered lines and branches and the three surviving mutants are the same as before, so the new phases reach no line or branch that the twelve runs missed. What they add lies in data and order, such as the upper NP data slots, which coverage does not count. The fixes for other seeds (below) then left coverage as it was and lowered the control mutants caught to 17 of 20, since one of them had been caught only through a false failure (Known weaknesses).
 
+The np_two_passes phase, added after these figures, leaves them as they were. With it, ``--only coverage -j 6`` gives 98.6% of lines and 96.9% of branches with the same uncovered points, and ``--only mutants -j 6`` catches 29 of 30 and 17 of 20 with the same survivors. The phase adds 2.1 us to the 24.6 us that np_head_blocked simulates with seed 1, which is 1.5% of the simulated time of the twelve runs. ``--only gatesim -j 6`` on the netlists of run 012 passes all 24 items, and each of the eight np_head_blocked runs there gives the phase's counts of the RTL runs.
+
 Known weaknesses
 ----------------
 
@@ -106,8 +113,8 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 * The reference model takes an emulator write that erst_n discards from up_cdc as missing if up_link took it more than 300 ns before the reset.
 * The window in which the reference model allows an erst_n reset to count a completion as unmatched assumes that tx_buffer takes the completion's first word as soon as up_cdc offers it. A word held up behind a long TLP being read out could be checked later, and the run would then fail on UNMATCHED_DROPS although the interface document allows the count.
 * The model always expects the count of a completion that it already takes as unmatched on emu_up\_, though an erst_n reset just after could discard it in up_cdc. It also expects no count for a completion that erst_n cuts, though its first word may already have been checked and missed. No run sends either.
-* With seeds 41 to 100, three runs used to fail for reasons of the bench, and both causes are now fixed. workload failed with seeds 46 and 94 because an emulator TLP passed a waiting emulator read while tx_np_credit was high. Each time it was the one TLP right behind the last TLP that was ahead of the read. The plan allows that, because the non-posted counts see each start one cycle late (Goral-SRA plan, Read order), but the model allowed a pass only while the read waited for credit. The model then let exactly that one main ring TLP pass; it now bounds the passes by words instead (next item). RTL copies whose counts start one or two TLPs high failed every workload run with seeds 1 to 20, 46 and 94 on the order check, but one whose counts see each start two cycles late passed all twelve runs with those seeds. lrst_traffic failed with seed 43 because the host had sent its six 512-byte writes before rx\_, emu_up\_ and tx\_ were inside 512-byte TLPs together, so the 5 us window could not be met. The run now queues another 512-byte write on rx\_ or emu_up\_ whenever that side runs dry, for up to 20 us, and still fails if the streams never line up, as a copy of the bench that waits for a beat beyond the end of the host's TLP did with seeds 1 and 43. Over seeds 1 to 300, seed 43 and five others (105, 111, 117, 276 and 284) line up after one more host write, and the rest before any is added. All 3,600 runs with seeds 1 to 300 now pass.
-* A due request starts no sooner than three cycles after the main ring start that made it due, because main_started, np_due and np_ready are each a register. If that TLP and the next are each one word long, two main ring TLPs then pass the waiting request. The plan allows that (Goral-SRA plan, Read order). The directed unit test ``make unit-tx-order`` found two passes in 693 of 22,032 timings with a tx_tready stall, and none with tx\_ always ready, where a request is never stored behind a TLP that has not started. The model used to allow one pass, so a run that reached two would have failed on the order check although the design is right. It now counts the words read from the start of the last main ring TLP ahead of the waiting request, and lets a later TLP pass only if it starts at most two words after that start: a one-word TLP ahead lets up to two pass, a two-word TLP one, and a longer one none. A stall on tx\_ only delays the next start, and locally built completions, which take the read side for a word, are not counted, so the bound can be too wide but never rejects an order that the plan allows. All 3,600 runs with seeds 1 to 300 pass with it. In a probe copy of the model, a TLP passed a waiting read with tx_np_credit high in seven of them, all workload runs (seeds 46, 94, 163, 208, 218, 225 and 247), each time one TLP at a word offset of one; no run reached two passes. An RTL copy whose counts start one TLP high failed workload with seeds 1, 2, 46 and 94 on the order check. The copy whose counts see each start two cycles late, which lets a TLP start three words after the start that makes a request due, still passed the twelve runs with seeds 1 to 8, 46 and 94, because no run stores a request behind a TLP that has not started while the main ring TLPs are that short.
+* With seeds 41 to 100, three runs used to fail for reasons of the bench, and both causes are fixed. workload failed with seeds 46 and 94 because an emulator TLP passed a waiting emulator read while tx_np_credit was high. Each time it was the one TLP right behind the last TLP that was ahead of the read. The plan allows that, because the non-posted counts see each start one cycle late (Goral-SRA plan, Read order), but the model allowed a pass only while the read waited for credit. It now bounds the passes by words (next item). RTL copies whose counts start one or two TLPs high failed every workload run with seeds 1 to 20, 46 and 94 on the order check. lrst_traffic failed with seed 43 because the host had sent its six 512-byte writes before rx\_, emu_up\_ and tx\_ were inside 512-byte TLPs together, so the 5 us window could not be met. The run now queues another 512-byte write on rx\_ or emu_up\_ whenever that side runs dry, for up to 20 us, and still fails if the streams never line up, as a copy of the bench that waits for a beat beyond the end of the host's TLP did with seeds 1 and 43. Over seeds 1 to 300, seed 43 and five others (105, 111, 117, 276 and 284) line up after one more host write, and the rest before any is added. All 3,600 runs with seeds 1 to 300 passed with both fixes, and pass again with the np_two_passes phase.
+* A due request starts no sooner than three cycles after the main ring start that made it due, because main_started, np_due and np_ready are each a register. If that TLP and the next are each one word long, two main ring TLPs then pass the waiting request, which the plan allows (Goral-SRA plan, Read order). That needs the request to be stored behind a TLP that has not started, which happens only while tx_tready holds the read side. The directed unit test ``make unit-tx-order`` found two passes in 693 of 22,032 timings with a tx_tready stall, and none with tx\_ always ready. The model counts the words read from the start of the last main ring TLP ahead of the waiting request, and lets a later TLP pass while tx_np_credit is high only if it starts at most two words after that start. A one-word TLP ahead therefore lets up to two pass, a two-word TLP one, and a longer one none. A stall on tx\_ only delays the next start, and locally built completions, which take the read side for a word, are not counted, so the bound can be too wide but never rejects an order that the plan allows. The np_two_passes phase of np_head_blocked now reaches two passes and fails if it does not. With seeds 1 to 300 it gives 7 reads passed by two writes and 8 by one in every run. An RTL copy whose counts see each start two cycles late, which lets a third one-word TLP pass, fails np_head_blocked with each of seeds 1 to 8, where the third write behind the read passes it in six bursts and the order check fails. It still passes the other eleven runs with those seeds, so the phase is the only check of that bound. A copy whose counts are loaded one TLP high, so that a request waits for one more main ring start, fails workload, idle, erst_traffic and np_head_blocked with each of seeds 1 to 8, and lrst_traffic, rrst_traffic and upstream_errors with some of them. The other eleven runs are unchanged and reach at most one pass. In a probe copy of the model, a TLP passed a waiting read with tx_np_credit high in seven runs of seeds 1 to 300, all workload runs (seeds 46, 94, 163, 208, 218, 225 and 247), each time one TLP at a word offset of one. The phase's bursts have fixed timings that the seed does not change, so every seed repeats the same 16 cases. They pass with posted writes only, behind a one-word TLP, so two passes by emulator completions, and the single pass that a two-word TLP ahead allows, are not reached.
 * A fourth control mutant of the sign-off command's draw survives because no port shows it at the interface's clock periods. It drops the acknowledge term from dn_cdc's run condition, so the write side starts its grant handshake as soon as its request falls. Nothing is written until the grant has been copied, a handshake that crosses both ways twice, while the read side leaves the acknowledge state three eclk edges after the request falls and keeps its core clock running until then. The only shortcut is an lrst_n that arrives while that early grant request is up. The eclk side may then acknowledge the old request after the reset, but at 800 MHz that acknowledge reaches lclk well before the write side loads its next grant, so the load waits for it to fall. A directed simulation of dn_cdc alone with lrst_n and erst_n pulses in that window, not kept in the repository, found no error with the mutant at eclk periods of 1.25 to 2.4 ns, and stale grants and writes before the read side opened from 2.8 ns on. The interface fixes eclk at 800 MHz, so no run within the specification can catch it. Before the bench fix for other seeds, erst_traffic caught the mutant with seed 1 only through a false failure.
 
 Planted faults

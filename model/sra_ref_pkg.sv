@@ -101,6 +101,7 @@ package sra_ref_pkg;
     bit flush_race;
     HostRec request;
     bit cpl_last;
+    int passes;
   endclass
 
   // One locally built completion that tx_ must show
@@ -204,6 +205,11 @@ package sra_ref_pkg;
     int unsigned dn_messages;
     int unsigned tx_tlps;
     int unsigned up_accepted;
+
+    // Emulator requests that left tx_ after one or after two later TLPs passed them with
+    // tx_np_credit high
+    int unsigned passed_once;
+    int unsigned passed_twice;
 
     function new();
       reset_lclk_registers();
@@ -664,6 +670,10 @@ package sra_ref_pkg;
         foreach (tx_pc[j])
           if (!tx_pc[j].optional && tx_pc[j].accept < tx_np[i].accept)
             fail(first, $sformatf("request %s passed the earlier %s", t.describe(), tx_pc[j].tlp.describe()));
+        if (tx_np[i].passes == 1)
+          passed_once++;
+        if (tx_np[i].passes >= 2)
+          passed_twice++;
         for (int j = 0; j <= i; j++)
           void'(tx_np.pop_front());
         due_pass = null;
@@ -697,6 +707,8 @@ package sra_ref_pkg;
           if (credit_steady && !(due_pass == waiting && due_pass_words <= 2))
             fail(first, $sformatf("%s passed the earlier request %s while tx_np_credit was high", t.describe(),
                                   waiting.tlp.describe()));
+          if (credit_steady)
+            waiting.passes++;
           if (due_pass == waiting)
             due_pass_words += words;
         end else begin

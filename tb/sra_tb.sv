@@ -1307,6 +1307,69 @@ module sra_tb;
       fail($realtime, $sformatf("%0d emulator reads completed, expected 33", u_emu.own_reads_done));
   endtask
 
+  // Bursts of one-word emulator writes with a read behind the seventh, stored while tx_ is held.
+  // Once tx_tready rises the read side starts a TLP every cycle, and the two writes behind the
+  // read may pass it before it becomes ready. Each burst releases tx_ at another point after the
+  // last upstream beat, and half of them stall tx_ again for a few cycles, so that the read is
+  // stored behind writes that have not started whatever the clock phases.
+  task automatic run_np_two_passes();
+    localparam int AHEAD = 7;
+    localparam int BEHIND = 3;
+    localparam int BURSTS = 16;
+    int release_cycles[BURSTS / 2] = '{0, 2, 4, 7, 10, 14, 20, 32};
+    int unsigned once_before;
+    int unsigned twice_before;
+    int unsigned once_burst;
+    int unsigned twice_burst;
+    int unsigned tx_before;
+    string passes;
+    realtime t0;
+
+    u_host.np_credit = 1;
+    u_host.tx_ready_pct = 100;
+    once_before = model.passed_once;
+    twice_before = model.passed_twice;
+    passes = "";
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      u_host.tx_hold = 1;
+      tx_before = u_host.tx_received;
+      once_burst = model.passed_once;
+      twice_burst = model.passed_twice;
+      for (int i = 0; i < AHEAD + BEHIND; i++) begin
+        u_emu.queue_write(i % 2, 64'h9_0000 + 64 * i, 1 + (burst + i) % 4, 2100 + i);
+        if (i == AHEAD - 1)
+          u_emu.queue_read(burst % 2, 64'h9_8000 + 64 * burst, 1);
+      end
+      t0 = $realtime;
+      while ((u_emu.own_q.size() > 0 || u_emu.sending) && $realtime < t0 + 2000.0)
+        @(posedge eclk);
+      wait_lclk(release_cycles[burst / 2]);
+      u_host.tx_hold = 0;
+
+      // Odd bursts stall tx_ again for one to four cycles, one to four cycles after the release
+      if (burst % 2 == 1) begin
+        wait_lclk(1 + burst / 4);
+        u_host.tx_hold = 1;
+        wait_lclk(1 + burst / 2 % 4);
+        u_host.tx_hold = 0;
+      end
+
+      t0 = $realtime;
+      while (u_host.tx_received < tx_before + AHEAD + BEHIND + 1 && $realtime < t0 + 2000.0)
+        @(posedge lclk);
+      if (u_host.tx_received < tx_before + AHEAD + BEHIND + 1)
+        fail($realtime, $sformatf("np_two_passes: burst %0d left %0d of %0d TLPs on tx_", burst,
+                                  u_host.tx_received - tx_before, AHEAD + BEHIND + 1));
+      passes = {passes, $sformatf("%0d", model.passed_twice != twice_burst ? 2 : model.passed_once != once_burst)};
+    end
+    drain();
+
+    $display("np_two_passes: %0d reads, passed by one TLP %0d times, by two %0d times (by burst %s)", BURSTS,
+             model.passed_once - once_before, model.passed_twice - twice_before, passes);
+    if (model.passed_twice == twice_before)
+      fail($realtime, "np_two_passes: no emulator read was passed by two TLPs with tx_np_credit high");
+  endtask
+
   // Requests from record index first on that were answered after their warning threshold
   // must each have had a near-timeout event. The model fails a second one. Returns how many
   // such requests there were.
@@ -1644,7 +1707,10 @@ module sra_tb;
       end
       "upstream_errors": run_upstream_errors();
       "retry_mid_upstream": run_retry_mid_upstream();
-      "np_head_blocked": run_np_head_blocked();
+      "np_head_blocked": begin
+        run_np_head_blocked();
+        run_np_two_passes();
+      end
       "lrst_from_idle": run_lrst_from_idle();
       "drops_and_warnings": begin
         run_drops_and_warnings();
