@@ -1,6 +1,6 @@
 # Unit tests of the OCC and the ring node, run from the repository root
 
-UNIT_BUILD := build/unit
+UNIT_BUILD = $(BUILD)/unit
 UNIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 UNIT_VERILATOR := verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-SPECIFYIGN
 
