@@ -37,3 +37,5 @@ run,date,commit,stage,lclk_wns_ps,eclk_wns_ps,tns_ps,hold_ps,overflow,drc,cells,
 011,2026-12-21,dd61136,signoff,102.9,,0.0,8.9,0,0,57594,21296,clean checkout; hold repair with the kit's delay cells (15 ps after the tree; only failing ends at global routing); 1720 hold cells; SIGNOFF PASS with --record; timing-report failed (shift TT hold 18.8 against 21.0 ps; another tclk reference register)
 012,2026-12-21,e669dae,signoff,102.9,,0.0,8.9,0,0,57594,21296,clean checkout; timing report holds each mode's closed clock gates while the budgets are measured; SIGNOFF PASS with --record; every own check passes; DEF identical to run 011
 013,2026-12-21,20a0a9c,signoff,102.9,,0.0,8.9,0,0,57594,21296,release 1.2; --release on run 012's build (20a0a9c adds documents and the record to e669dae); SIGNOFF PASS; 12 planted faults caught; record 20 of 20
+014,2026-12-21,838b101,signoff,111.4,,0.0,4.0,0,0,55645,21205,clean checkout; placement keeps no repair cells (GPL_KEEP_OVERFLOW 0); setup repair aims 50 ps high; 775 setup repair buffers (3421 before); SIGNOFF FAIL only in rebuilt (committed views of run 011); every own check passes
+015,2026-12-21,c4b574c,signoff,111.4,,0.0,4.0,0,0,55645,21205,clean checkout; views rebuilt from run 014; SIGNOFF PASS with --record; every own check passes; rebuilt views equal run 014's
