@@ -3,7 +3,7 @@ Integration notes
 
 Goral-SRA is placed twice on the chip, once for each x8 link. Both copies are the same hardened block with the same GDS, abstract, timing models and netlist, so whatever differs between them comes in through ports. The only such port is the ring node number, which is strapped on ring_node_id. Each copy has its own controller, transactor link, clocks, resets and scan ports.
 
-The figures below come from the routed block of layout run 011 (commit e0f11ca) and the parasitics that the sign-off command extracted from it.
+The figures below come from the routed block of layout run 014 (commit 838b101) and the parasitics that the sign-off command extracted from it in run 015.
 
 The two copies
 --------------
@@ -35,32 +35,32 @@ Clocks
 
 lclk comes from the controller's clock output, eclk from the transactor link and rclk from the ring. They are asynchronous to each other, and the block needs no phase relation between them. tclk is used in the test modes only and is held low in functional mode. During capture, lclk and eclk must run at their functional rates, because each OCC takes its pulses from its own clock.
 
-The table gives the insertion delay of each clock from its pin to the clock pins of the registers and SRAMs, as ``make clock-insertion`` measured it on the routed block of layout run 011. Each sink's arrival is taken midway between its early and late arrival, so the 5% derates cancel. The last column is the latest arrival with the late derate, the figure that the specification's 350 ps cap on lclk and eclk applies to. lclk, eclk and rclk are measured in functional mode, tclk in shift, where it clocks every register. The register counts include the OCCs' own pulse registers on the ungated clock and, for tclk, the OCC control registers.
+The table gives the insertion delay of each clock from its pin to the clock pins of the registers and SRAMs, as ``make clock-insertion`` measured it on the routed block of layout run 014 with the parasitics of run 015. Each sink's arrival is taken midway between its early and late arrival, so the 5% derates cancel. The last column is the latest arrival with the late derate, the figure that the specification's 350 ps cap on lclk and eclk applies to. lclk, eclk and rclk are measured in functional mode, tclk in shift, where it clocks every register. The register counts include the OCCs' own pulse registers on the ungated clock and, for tclk, the OCC control registers.
 
 =====  =====  ======  =================  =====  =====  =====  =========
 Clock  Mode   Corner  Sinks              Min    Mean   Max    Late, max
 =====  =====  ======  =================  =====  =====  =====  =========
-lclk   func   SS      11,517 registers   261.7  272.5  285.2  309.4
-lclk   func   SS      8 SRAMs            272.9  280.4  290.9  313.2
-lclk   func   TT      11,517 registers   199.5  208.2  219.4  237.4
-lclk   func   TT      8 SRAMs            208.1  215.0  222.7  239.2
-lclk   func   FF      11,517 registers   165.1  174.7  184.7  199.4
-lclk   func   FF      8 SRAMs            174.0  180.8  187.1  200.7
-eclk   func   SS      4,371 registers    218.5  239.6  254.6  277.2
-eclk   func   TT      4,371 registers    166.9  182.1  194.4  210.5
-eclk   func   FF      4,371 registers    139.7  151.9  163.0  175.1
-rclk   func   SS      105 registers      166.6  168.9  171.4  184.3
-rclk   func   TT      105 registers      131.2  133.1  134.8  144.6
-rclk   func   FF      105 registers      112.7  114.4  116.1  124.2
-tclk   shift  SS      15,989 registers   291.4  315.5  334.4  361.6
-tclk   shift  SS      8 SRAMs            315.2  322.7  333.2  357.8
-tclk   shift  TT      15,989 registers   222.5  240.8  254.0  273.9
-tclk   shift  TT      8 SRAMs            240.1  247.0  254.7  273.1
-tclk   shift  FF      15,989 registers   185.4  201.4  212.0  228.3
-tclk   shift  FF      8 SRAMs            200.5  207.3  213.6  228.7
+lclk   func   SS      11,517 registers   234.6  251.8  278.2  303.3
+lclk   func   SS      8 SRAMs            232.3  240.9  250.8  270.2
+lclk   func   TT      11,517 registers   178.9  191.5  212.4  229.9
+lclk   func   TT      8 SRAMs            176.0  184.1  194.4  209.1
+lclk   func   FF      11,517 registers   147.4  159.8  178.4  192.7
+lclk   func   FF      8 SRAMs            145.6  154.3  165.3  177.6
+eclk   func   SS      4,371 registers    225.7  232.0  251.4  268.3
+eclk   func   TT      4,371 registers    169.2  175.3  193.7  205.7
+eclk   func   FF      4,371 registers    138.1  145.6  162.2  172.1
+rclk   func   SS      105 registers      148.3  150.0  152.2  163.9
+rclk   func   TT      105 registers      114.3  116.0  118.7  127.5
+rclk   func   FF      105 registers      96.7   98.5   101.6  108.8
+tclk   shift  SS      15,989 registers   274.1  291.0  317.8  345.5
+tclk   shift  SS      8 SRAMs            271.8  280.5  290.3  312.4
+tclk   shift  TT      15,989 registers   211.5  223.9  244.9  264.4
+tclk   shift  TT      8 SRAMs            208.5  216.7  227.0  243.7
+tclk   shift  FF      15,989 registers   176.0  188.4  207.0  222.9
+tclk   shift  FF      8 SRAMs            174.1  182.9  193.9  207.9
 =====  =====  ======  =================  =====  =====  =====  =========
 
-All figures are in ps. The register means agree with the sign-off command's clock arrival figures of layout run 011 within their rounding. At the chip level the block counts as one sink of each clock at its mean arrival, because the port budgets below are counted from there. The mean moves with the corner (lclk from 174.7 ps at FF to 272.5 ps at SS), so the chip must balance against it at every corner and not at one alone.
+All figures are in ps. The register means agree with the clock arrival figures of run 015's sign-off report within their rounding. At the chip level the block counts as one sink of each clock at its mean arrival, because the port budgets below are counted from there. The mean moves with the corner (lclk from 159.8 ps at FF to 251.8 ps at SS), so the chip must balance against it at every corner and not at one alone.
 
 Port budgets
 ------------
@@ -71,15 +71,15 @@ Each budget is the time that the outside of the block takes, counted from the cl
 Ports               Mode    Clock  Input delay   Output delay       Driver  Load  Port registers
                                    max / min     max / min                  (fF)  off the mean, SS
 ==================  ======  =====  ============  =================  ======  ====  ===============
-rx\_, tx\_, fc\_    func    lclk   380 / 0       380 / 0            BUFx4   5     10.1
-emu\_               func    eclk   625 / 0       625 / 0            BUFx4   10    21.0
-ring\_              func    rclk   5000 / 0      5000 / 0           BUFx4   10    2.3
-scan_in, scan_out   shift   tclk   2000 / 0      2000 / 0           BUFx4   10    24.1
+rx\_, tx\_, fc\_    func    lclk   380 / 0       380 / 0            BUFx4   5     17.2
+emu\_               func    eclk   625 / 0       625 / 0            BUFx4   10    8.7
+ring\_              func    rclk   5000 / 0      5000 / 0           BUFx4   10    2.2
+scan_in, scan_out   shift   tclk   2000 / 0      2000 / 0           BUFx4   10    25.5
 ==================  ======  =====  ============  =================  ======  ====  ===============
 
-Delays are in ps. Capture uses the functional budgets on lclk and eclk, and puts the ring ports on tclk with 2000 ps. In shift every functional port is on tclk with 2000 ps, since the tester holds the inputs and ignores the outputs. The last column is the largest distance of a port register's arrival from the mean, from the sign-off command's clock check of layout run 011.
+Delays are in ps. Capture uses the functional budgets on lclk and eclk, and puts the ring ports on tclk with 2000 ps. In shift every functional port is on tclk with 2000 ps, since the tester holds the inputs and ignores the outputs. The last column is the largest distance of a port register's arrival from the mean, from the sign-off command's clock check in run 015.
 
-As an example, at SS an lclk input must settle at its pin no later than 380 ps after lclk rises at the registers, which is 652.5 ps after the edge at the lclk pin. It must not change earlier than 272.5 ps after that edge, when the registers capture. The chip meets both when the controller's launching registers are balanced to the block's mean arrival.
+As an example, at SS an lclk input must settle at its pin no later than 380 ps after lclk rises at the registers, which is 631.8 ps after the edge at the lclk pin. It must not change earlier than 251.8 ps after that edge, when the registers capture. The chip meets both when the controller's launching registers are balanced to the block's mean arrival.
 
 Resets
 ------
@@ -101,14 +101,14 @@ In test mode (test_mode high) each synchronizer is bypassed by one AND-OR cell, 
 Test
 ----
 
-The modes are set by test_mode and scan_en (Goral-SRA interface, Test modes). There are 33 scan chains. Chains 0 to 31 are the core chains, stitched from the 15,979 scan registers, and chain 32 is the OCC control chain. No chain crosses a clock domain. The kit's scan flop shifts through its inverted output, so a core chain of odd length inverts between scan_in and scan_out. The pattern generator must take each chain's length and parity from the chain listing, which ``make scan-sim`` writes from the routed netlist. The figures below come from that listing on the netlist of layout run 011.
+The modes are set by test_mode and scan_en (Goral-SRA interface, Test modes). There are 33 scan chains. Chains 0 to 31 are the core chains, stitched from the 15,979 scan registers, and chain 32 is the OCC control chain. No chain crosses a clock domain. The kit's scan flop shifts through its inverted output, so a core chain of odd length inverts between scan_in and scan_out. The pattern generator must take each chain's length and parity from the chain listing, which ``make scan-sim`` writes from the routed netlist. The figures below come from that listing on the netlist of layout run 014, as run 015 wrote it.
 
 ================================  =====  ==========  =======================
 Chains                            Clock  Length      Inverting
 ================================  =====  ==========  =======================
 0                                 rclk   105         yes
-4, 7, 9, 10, 12, 14, 16, 18, 21   eclk   484 to 485  all but 4
-the other 22 of 1 to 31           lclk   523 to 524  all but 8, 19, 26 and 31
+3, 7, 9, 11, 13, 15, 17, 19, 22   eclk   484 to 485  all but 3
+the other 22 of 1 to 31           lclk   523 to 524  all but 8, 18, 26 and 31
 32 (OCC control chain)            tclk   10          no
 ================================  =====  ==========  =======================
 
@@ -133,10 +133,10 @@ Inside the block the grid has M1 and M2 rails, straps on M3 to M7 and M8 straps 
 The specification allows a static drop of 3% per rail, and the drops of the chip grid and of the block add up. The block's own drop was measured from its M9 pins with every pin shape held at the ideal supply, for the workload at TT with 5 mW in each SRAM, which draws 80.6 mW (115 mA at 0.70 V) per copy. What is left is the chip grid's share.
 
 =====  ==================  =====  ===================
-Rail   Block, run 011      Limit  Left for the chip
+Rail   Block, run 015      Limit  Left for the chip
 =====  ==================  =====  ===================
-VDD    1.04% (7.25 mV)     3%     1.96% (13.8 mV)
-VSS    1.00% (7.03 mV)     3%     2.00% (14.0 mV)
+VDD    1.16% (8.12 mV)     3%     1.84% (12.9 mV)
+VSS    1.27% (8.91 mV)     3%     1.73% (12.1 mV)
 =====  ==================  =====  ===================
 
-The chip grid must therefore keep every M9 pin shape of each copy within 13.8 mV of the supply on both rails, with both copies drawing. The spread between the pin shapes of one copy counts in this share, since the block's figure assumed them all at the same voltage.
+The chip grid must therefore keep every M9 pin shape of each copy within 12.1 mV of the supply on both rails, with both copies drawing. The spread between the pin shapes of one copy counts in this share, since the block's figure assumed them all at the same voltage.

@@ -73,7 +73,9 @@ tclk   south   10 ns      300 and 8 ps                scan shift and OCC slow cl
 
 The three functional clocks are asynchronous to each other. Each of lclk and eclk enters an OCC that drives two branches, a small always-on branch and the gated core. Each branch has its own clock gate on the functional clock and shares a gate on tclk that scan_en enables. A clock mux built from an AO22 cell then selects the tclk gate when scan_en and test_mode are both high, else the functional gate. The core's functional gate is also the root gate that stops the core at idle, so no second gate adds to the insertion delay.
 
-The insertion cap is 350 ps at SS with the 5% late derate, from the clock pin through the OCC to the registers. The port buffer, the functional gate and the mux are SLVT cells, chosen by instance, and take about 90 ps with the trunk, which leaves the M4 pin and runs on M5 to M7. That leaves 220 ps for the tree below the mux, with 40 ps of margin, and the flow estimates clock wires at M5's resistance so that the tree is built for that figure. Skew must stay within 80 ps on lclk and eclk, over every sink. The SRAMs are taken off the tree before it is built and then hung on it, each by a buffer of its own beside the leaf buffer of its nearest register, so that their clock pins arrive with the registers rather than ahead of them, and no offset is planned. The read paths launch from those pins, so the clock check counts them with the registers. In layout run 011 the SRAM pins arrived at 294.1 to 313.2 ps and the lclk registers at 283.4 to 309.4 ps (SS, extracted), a skew of 29.7 ps over every sink and 25.9 ps over the registers alone.
+The insertion cap is 350 ps at SS with the 5% late derate, from the clock pin through the OCC to the registers. The port buffer, the functional gate and the mux are SLVT cells, chosen by instance, and take about 90 ps with the trunk, which leaves the M4 pin and runs on M5 to M7. That leaves 220 ps for the tree below the mux, with 40 ps of margin, and the flow estimates clock wires at M5's resistance so that the tree is built for that figure. Skew must stay within 80 ps on lclk and eclk, over every sink. The SRAMs are taken off the tree before it is built and then hung on it, each by a buffer of its own beside the leaf buffer of its nearest register, so that their clock pins arrive with the registers rather than ahead of them, and no offset is planned. The read paths launch from those pins, so the clock check counts them with the registers. In layout run 014 the SRAM pins arrived at 251.1 to 270.2 ps and the lclk registers at 254.5 to 303.3 ps (SS, extracted, run 015), a skew of 52.2 ps over every sink and 48.8 ps over the registers alone, against 29.7 and 25.9 ps in layout run 011.
+
+The registers behind the 201 leaf clock gates set the late end of that spread. The earliest register, the tx\_ port register u_tx_out.tx_tdata[228] at 254.5 ps, hangs five buffers below the core mux with no gate. The latest, u_dn_cdc.words[0][165] at 303.3 ps, hangs below three buffers, the leaf gate clockgate$_6 and two buffers of that gate's own subtree. Of the registers five buffers deep, the 5,148 behind a leaf gate arrive at 285.7 ps on average and the 5,259 without one at 263.5 ps. Against layout run 011 the earliest register arrives 28.9 ps earlier and the latest 6.1 ps earlier, so the skew grew mainly at the early end. The tree of layout run 011 was not kept, so which of its stages changed was not traced.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -85,36 +87,36 @@ Root-gate enable
 
 The core gate of each OCC sits right behind the port buffer, ahead of its branch mux, so its clock pin sees the clock about 42 ps after the pin at SS, while the registers that compute its enable sit at the leaves of the tree. Its enable is core_en from wake_ctl (the registered wake flags, the reset views, the busy flags of the core and wake_ctl's own state), and in capture also on_en from the OCC's pulse register, which the tree builder balanced to the depth of the leaves on the trunk. The timer checks the enable as the ICG's own setup and hold against its clock pin. That clock gating check is launched at a leaf, with the whole insertion delay below the gate, and captured at the gate, with almost none of it, so the enable has that difference less of the cycle than a path between two registers, whose clock arrivals differ only by the skew.
 
-On lclk at SS, the routed layout of layout run 011 (commit e0f11ca), with its extracted parasitics, gives this budget for the latest launch:
+On lclk at SS, the routed layout of layout run 014 (commit 838b101), with the parasitics that the sign-off command extracted in run 015, gives this budget for the latest launch:
 
 =============================================  ========
 Item                                           ps
 =============================================  ========
 Period                                         941.0
 Setup uncertainty                              -28.0
-Common clock path (CRPR)                       +6.0
-Launch at a leaf (u_rx_front rx_wake)          -301.7
-Capture at the gate's clock pin                +42.3
-ICGx4 setup                                    -31.3
-Left for clock to Q and logic                  628.3
+Common clock path (CRPR)                       +6.1
+Launch at a leaf (u_occ_l pulse_shift[0])      -280.9
+Capture at the gate's clock pin                +42.5
+ICGx4 setup                                    -30.5
+Left for clock to Q and logic                  650.2
 =============================================  ========
 
-The enable therefore has 259.4 ps less of the cycle than a register path whose launch and capture arrive together. The latest launch is rx_front's rx_wake in func and capture alike, and in capture u_occ_l pulse_shift[0] comes next at 297.3 ps. The 263 ps found in layout run 003 came from an earlier layout, where u_wake_l.reset_view_last arrived at 307.9 ps. The worst enable path starts at rx_wake and takes 95.0 ps of clock to Q and 330.3 ps of logic of those 628.3 ps. A term added to core_en must therefore fit in about 533 ps of logic at SS behind a register at the latest leaf, of which the present cone uses 330 ps. On eclk the core gate loses 228.4 ps of 1,250 ps. In capture each always-on gate is enabled by on_en alone, from a pulse register at a trunk leaf, and its clock pin sits behind five trunk buffers (121.8 ps on lclk), so it loses 175.5 ps.
+The enable therefore has 238.4 ps less of the cycle than a register path whose launch and capture arrive together. The latest launch is that pulse register in capture, and in func u_e_rst_seen_l stage[1] (the synchronizer of the eclk reset state) at 276.4 ps. In layout run 011 it was rx_wake at 301.7 ps, and in layout run 003 u_wake_l.reset_view_last at 307.9 ps. The worst enable path in func starts at u_lrst_sync stage[1] (272.9 ps) and takes 64.0 ps of clock to Q and 406.6 ps of logic, of which three slew buffers on the lclk reset net take 235.8 ps. In capture the reset synchronizer is bypassed, and the worst path starts at rx_wake. A term added to core_en must therefore fit in about 580 ps of logic at SS behind a register at the latest leaf with a clock to Q of about 70 ps, of which the present cone uses up to 407 ps. On eclk the core gate loses 226.0 ps of 1,250 ps. In capture each always-on gate is enabled by on_en alone, from a pulse register at a trunk leaf, and its clock pin sits behind five trunk buffers (106.7 ps on lclk), so it loses 174.2 ps.
 
 The setup slack of each enable (Goral-SRA timing, Root gates):
 
 ========================  =======  =======  =======  =======
 Root gate                 Mode     SS       TT       FF
 ========================  =======  =======  =======  =======
-u_occ_l.u_core_gate       func     203.0    406.7    520.4
-u_occ_l.u_core_gate       capture  203.0    406.7    520.4
-u_occ_l.u_on_gate         capture  448.7    579.7    654.6
-u_occ_e.u_core_gate       func     510.4    725.1    840.0
-u_occ_e.u_core_gate       capture  510.4    650.5    727.8
-u_occ_e.u_on_gate         capture  729.3    872.5    951.3
+u_occ_l.u_core_gate       func     187.7    407.2    529.2
+u_occ_l.u_core_gate       capture  210.1    420.5    535.9
+u_occ_l.u_on_gate         capture  500.9    614.3    676.7
+u_occ_e.u_core_gate       func     502.6    719.4    839.3
+u_occ_e.u_core_gate       capture  502.6    649.5    723.5
+u_occ_e.u_on_gate         capture  790.8    909.9    976.2
 ========================  =======  =======  =======  =======
 
-In capture the reset ports bypass their synchronizers and reach core_en through wake_ctl, under their 941 ps bound, and erst_n sets the eclk core gate's worst figure at TT and FF. At SS a register path sets it, in capture as in func. In func the always-on gates are held open by test_mode, and in shift scan_en holds every root gate enable, so those have no check. Hold is never close, because the launch is late and the capture early. The least hold slack of a root-gate enable is 205.4 ps (u_occ_l.u_on_gate in capture at FF), and 231.8 ps for a core gate.
+In capture the reset ports bypass their synchronizers and reach core_en through wake_ctl, under their 941 ps bound, and erst_n sets the eclk core gate's worst figure at TT and FF. At SS a register path sets it, in capture as in func. In func the always-on gates are held open by test_mode, and in shift scan_en holds every root gate enable, so those have no check. Hold is never close, because the launch is late and the capture early. The least hold slack of a root-gate enable is 186.6 ps (u_occ_l.u_on_gate in capture at FF), and 215.2 ps for a core gate.
 
 Resets
 ------
@@ -144,33 +146,33 @@ Core, whole sites and rows         156.222 x 234.36 um (2,893 sites, 868 rows), 
 Die, 1.08 um margin for the pins   158.382 x 236.52 um, 37,460.5 um2
 =================================  ==================
 
-The cell area is synthesis's Liberty area without the macros, before scan, the clock tree and repair, which brought the routed block to 59.0% (layout run 011).
+The cell area is synthesis's Liberty area without the macros, before scan, the clock tree and repair, which brought the routed block to 58.7% (layout run 014).
 
 Cell count
 ~~~~~~~~~~
 
-NP_ENTRIES is 32, the smallest value allowed, and the block still comes out above the specification's estimate of about 50,000 instances once it is laid out. Synthesis gives 49,756 standard cells, and the routed block of layout run 011 has 57,594 (tap, filler and decap cells and the 8 SRAMs aside). The corrected estimate is that figure, made up as follows:
+NP_ENTRIES is 32, the smallest value allowed, and the block still comes out above the specification's estimate of about 50,000 instances once it is laid out. Synthesis gives 49,756 standard cells, and the routed block of layout run 014 has 55,645 (tap, filler and decap cells and the 8 SRAMs aside). The corrected estimate is that figure, made up as follows:
 
-=========================================  ========  =====================================
+=========================================  ========  ==========================================
 Part                                       Cells     Source in the routed block
-=========================================  ========  =====================================
-Logic from synthesis                       49,580    49,756 synthesized, 176 removed by repair
+=========================================  ========  ==========================================
+Logic from synthesis                       49,826    49,756 synthesized, 193 added, 123 removed
 Scan enable tree and scan outputs          788       scan_en_leaf, scan_en_trunk, scan_out
-Clock trees                                979       971 tree buffers, 8 SRAM clock buffers
-Hold cells                                 1,720     hold
-Setup repair                               3,421     rebuffer
-Port buffers                               1,043     input, output
-Slew repair                                63        load_slew
-Total                                      57,594
-=========================================  ========  =====================================
+Clock trees                                881       873 tree buffers, 8 SRAM clock buffers
+Hold cells                                 1,245     hold
+Setup repair                               775       rebuffer
+Port buffers                               1,051     input, output
+Slew repair                                1,079     load_slew
+Total                                      55,645
+=========================================  ========  ==========================================
 
-Scan adds few cells because every register is swapped for its scan twin in place. The counts come from the instance names in the routed DEF, which the flow gives by the step that adds a cell.
+Scan adds few cells because every register is swapped for its scan twin in place. The counts come from the instance names in the routed DEF, which the flow gives by the step that adds a cell. The logic row keeps the synthesized names. Repair removed 123 of those buffers and inverters and split the tie cells into 190 more, and the flow adds the two clock port buffers and the scan output enable.
 
-Hold takes the largest share after the logic. Most of it is set by the ports and the scan links rather than by the logic: an input port's hold budget is 0 ps from the mean clock arrival, so a port register whose clock comes later than the mean needs the difference plus its hold time, and a scan link has no logic at all. The repair after the clock tree uses the kit's hold delay cells (HB1xp67 to HB4xp67), which the platform otherwise keeps out, with a 15 ps margin. At FF each delays 13 to 38 ps in the area of a BUFx2 to BUFx4, so an end that needs 20 to 40 ps takes one cell instead of a chain of buffers. The repair at global routing mends only the ends that fail, since with a positive margin it also pads ends that meet hold narrowly. In layout run 011 the 1,720 hold cells end at 651 scan inputs, 439 register D pins, 382 SRAM pins and 195 gate inputs, 1,552 of these ends behind one cell and 115 behind two or three.
+Hold takes the largest share after the logic. Most of it is set by the ports and the scan links rather than by the logic: an input port's hold budget is 0 ps from the mean clock arrival, so a port register whose clock comes later than the mean needs the difference plus its hold time, and a scan link has no logic at all. The repair after the clock tree uses the kit's hold delay cells (HB1xp67 to HB4xp67), which the platform otherwise keeps out, with a 15 ps margin. At FF each delays 13 to 38 ps in the area of a BUFx2 to BUFx4, so an end that needs 20 to 40 ps takes one cell instead of a chain of buffers. The repair at global routing mends only the ends that fail, since with a positive margin it also pads ends that meet hold narrowly. In layout run 014 the 1,245 hold cells end at 512 scan inputs, 399 register D pins, 136 SRAM pins and 196 gate inputs, 1,170 of these ends behind one cell and 73 behind two or three. Layout run 011 of release 1.2, with the same hold repair, had 1,720.
 
 The layout of release 1.1 (layout run 008) repaired hold with BUFx2 and BUFx4 alone at a 10 ps margin at both steps. It needed 3,441 hold buffers, 915 of its ends behind two to seven of them, and 59,369 cells, and the repair at global routing added 1,229 buffers for 151 ends. Release 1.0 (layout run 006) had 58,487 cells, with 2,625 hold buffers and 343 scan enable leaves removed by repair, which are now held.
 
-Nothing is padded or cut to reach the estimate. The setup repair buffers are where area could be recovered next, since the block closes with 102.9 ps of setup margin at SS and some of them may no longer be needed. That is not done on the frozen design.
+Nothing is padded or cut to reach the estimate. Layout run 011 had 57,594 cells, with 3,421 setup repair buffers and inverters (2,051 inverters). They came from the two repair passes of timing-driven placement, which ran at overflows of 0.3 and 0.18 while the cells were still bunched, and whose cells the placer kept. The flow now keeps none of those cells (GPL_KEEP_OVERFLOW = 0), and the repair after placement buffers the spread cells instead. It adds 1,233 slew buffers, of which 1,079 stay in the routed block against 63 in layout run 011, and setup repair keeps only 775 buffers. Without a margin the setup slack then fell to +48.3 ps in a trial judged by the sign-off command's slack checks, so the setup repair after the clock tree and at global routing aims 50 ps high (SETUP_SLACK_MARGIN). The trials are listed in the run record "Placement repair and the setup margin". Layout run 014 closes with +111.4 ps of setup at SS and +4.0 ps of hold at FF (run 015) on 1,949 fewer cells. What is left above the estimate is mainly hold cells, slew buffers and port buffers. The ports and the scan links set the hold cells and port buffers, and whether the slew repair needs all of its buffers has not been tried.
 
 ==============  ==================================================================
 Region          Contents
@@ -190,7 +192,7 @@ South edge      ring\_, scan, test and reset pins, rclk and tclk
    :width: 480
    :alt: Placement of the routed block, cells coloured by unit
 
-The picture shows the routed block of layout run 011 with every standard cell coloured by its unit, the SRAMs outlined and the routing left out (``make units-image``). Registers carry their unit's name, and the logic cells that synthesis numbered take the unit of most of their neighbours. Clock tree cells are dark, and repair, port and scan buffers grey. The bands follow the table, except that np_tracker spreads from the middle band north between u_cb1 and u_fhs.
+The picture shows the routed block of layout run 014 with every standard cell coloured by its unit, the SRAMs outlined and the routing left out (``make units-image``). Registers carry their unit's name, and the logic cells that synthesis numbered take the unit of most of their neighbours. Clock tree cells are dark, and repair, port and scan buffers grey. The bands follow the table, except that np_tracker spreads from the middle band north between u_cb1 and u_fhs, and south-west into the south band around u_ds0, below the RX pins. rx_front and rx_decode sit at the height of the RX pins (68 to 111 um), and 54 of rx_front's 260 registers lie beyond the 18 um west band, the farthest 58 um from the edge.
 
 Every macro is placed R0, MX or MY, so its M4 pins stay on a vertical edge and run with M4's direction. Macros block M1 to M4 only, and buses cross them on M5 to M7. Signal routing stays on M2 to M7, and the pins are on M4 (west and east edges) and M5 (south edge). The power grid has M1 and M2 rails, M3 to M7 straps and M8 and M9 top straps, with the block's supply pins on M9. Static drop must stay within 3% per rail with 5 mW in each SRAM.
 

@@ -11,12 +11,12 @@ Result
 ==========  ==========================  ====================  ==================  ========================
 Run         Counted                     Standard-cell power   Share of workload   Limit
 ==========  ==========================  ====================  ==================  ========================
-workload    whole run, 32,965 ns        17.908 mW             100%
-idle        whole run, 13,505 ns        1.892 mW              10.57%              15%, passes
-idle        quiet window, 6,000 ns      0.961 mW              5.37%               none, reported beside it
+workload    whole run, 32,965 ns        17.949 mW             100%
+idle        whole run, 13,505 ns        1.917 mW              10.68%              15%, passes
+idle        quiet window, 6,000 ns      0.982 mW              5.47%               none, reported beside it
 ==========  ==========================  ====================  ==================  ========================
 
-The whole idle run is what ``make idle-power`` judges against the limit. It contains the start-up traffic and the closing wakes, so it is the harder of the two figures. The quiet window, from idle_start_ns to idle_end_ns as the testbench prints them (2,225 to 8,225 ns), is the state that the specification describes, in which both cores stay stopped. From the two figures, the rest of the idle run (start-up and wake together, 7,505 ns) averages 2.637 mW, or 14.73% of the workload. The whole-run figure therefore depends on how long the testbench stays quiet, and a longer quiet window would only lower it.
+The whole idle run is what ``make idle-power`` judges against the limit. It contains the start-up traffic and the closing wakes, so it is the harder of the two figures. The quiet window, from idle_start_ns to idle_end_ns as the testbench prints them (2,225 to 8,225 ns), is the state that the specification describes, in which both cores stay stopped. From the two figures, the rest of the idle run (start-up and wake together, 7,505 ns) averages 2.665 mW, or 14.85% of the workload. The whole-run figure therefore depends on how long the testbench stays quiet, and a longer quiet window would only lower it.
 
 How the figures are made
 ------------------------
@@ -28,7 +28,7 @@ How the figures are made
 #. The sign-off command's power check runs three times: on test=workload as the sign-off configuration sets it, on test=idle whole, and on test=idle counted only from idle_start_ns to idle_end_ns. A window is not a variable of the configuration, so the third run uses a configuration that scripts/idle_power.py writes next to the runs, which includes the sign-off configuration and adds the window to its power table.
 #. scripts/idle_power.py judges the whole idle run against 15%, reports the quiet window, and sums each run's instance power by group, clock and branch. Every sum must reproduce the power report's own clock, sequential, combinational, macro and leakage figures, and every instance must have a label. The gate shares from the RTL trace must agree within 0.5 points with the share of time that each gate's enable is high in the power runs' own netlist activity, for the whole run and for the quiet window. Anything that cannot be read or does not agree fails the target.
 
-The figures in this report come from that target in run 011, the ``make signoff`` of commit dd61136 that built layout run 011. With four threads, and beside the other own checks, the target took about 1,752 s in all. By the times of their files the grouping took 102 s and the traced RTL build 223 s, and the workload, idle and quiet power runs took 514, 455 and 453 s. The workload figures equal those of run 011's sign-off report to the last digit.
+The figures in this report come from that target in run 015, the ``make signoff`` of commit c4b574c that rebuilt layout run 014. With four threads, and beside the other own checks, the target took about 1,708 s in all. By the times of their files the grouping took 93 s and the traced RTL build 236 s, and the workload, idle and quiet power runs took 463, 433 and 478 s. The workload figures equal those of run 015's sign-off report to the last digit.
 
 Power by group
 --------------
@@ -38,14 +38,14 @@ Leakage is part of each group's figure and is also given on its own. The macros 
 ==============================================  ==========  ===========  ===========
 Group (mW)                                      Workload    Idle, whole  Idle, quiet
 ==============================================  ==========  ===========  ===========
-Clock tree                                      5.156       0.767        0.474
-Sequential                                      9.962       1.031        0.467
-Combinational                                   2.790       0.094        0.019
-Standard cells                                  17.908      1.892        0.961
-Standard-cell leakage, included above           0.065       0.075        0.078
-Macros, from their Liberty views                22.647      2.566        1.031
+Clock tree                                      5.255       0.795        0.497
+Sequential                                      9.966       1.032        0.468
+Combinational                                   2.728       0.091        0.018
+Standard cells                                  17.949      1.917        0.982
+Standard-cell leakage, included above           0.060       0.071        0.073
+Macros, from their Liberty views                22.675      2.566        1.031
 Macros, the specification's 5 mW per SRAM       40.000      40.000       40.000
-Total                                           80.556      44.458       41.992
+Total                                           80.624      44.483       42.013
 ==============================================  ==========  ===========  ===========
 
 In the quiet window the combinational logic is almost silent, and what remains is the clock tree and the registers on the always-on branches and the trunks, which see every edge. The macros' Liberty figure in the quiet window (1.031 mW) is their leakage alone.
@@ -53,21 +53,21 @@ In the quiet window the combinational logic is almost silent, and what remains i
 Power by clock
 --------------
 
-Combinational cells take the clocks of the paths through their outputs, and the 3,434 cells that lie on paths from two clocks are counted apart. "None" holds the OCC control registers, which run on tclk alone and stand still in functional mode, the tie cells and the test logic that the functional constraints hold constant.
+Combinational cells take the clocks of the paths through their outputs, and the 3,431 cells that lie on paths from two clocks are counted apart. "None" holds the OCC control registers, which run on tclk alone and stand still in functional mode, the tie cells and the test logic that the functional constraints hold constant.
 
 ==================  ==============  ==========  ===========  ===========
 Clock               Group (mW)      Workload    Idle, whole  Idle, quiet
 ==================  ==============  ==========  ===========  ===========
-lclk                Clock tree      4.028       0.542        0.295
-lclk                Sequential      8.027       0.867        0.387
-lclk                Combinational   1.830       0.065        0.016
-lclk                All             13.885      1.474        0.699
-eclk                Clock tree      1.114       0.210        0.164
-eclk                Sequential      1.923       0.152        0.067
-eclk                Combinational   0.772       0.021        0.001
-eclk                All             3.808       0.383        0.233
-rclk                All             0.028       0.029        0.027
-Between clocks      Combinational   0.187       0.006        0.001
+lclk                Clock tree      3.986       0.544        0.299
+lclk                Sequential      8.022       0.866        0.387
+lclk                Combinational   1.801       0.062        0.014
+lclk                All             13.809      1.473        0.700
+eclk                Clock tree      1.252       0.233        0.181
+eclk                Sequential      1.930       0.152        0.068
+eclk                Combinational   0.764       0.021        0.002
+eclk                All             3.947       0.407        0.250
+rclk                All             0.031       0.031        0.030
+Between clocks      Combinational   0.161       0.005        0.001
 None                All             0.001       0.001        0.001
 ==================  ==============  ==========  ===========  ===========
 
@@ -76,21 +76,21 @@ The clock tree and the registers of lclk and eclk split by branch as below. The 
 ======  ============  ====================  ========  ===========  ===========
 Clock   Branch        Instances             Workload  Idle, whole  Idle, quiet
 ======  ============  ====================  ========  ===========  ===========
-lclk    Trunk         17 clock cells        0.085     0.083        0.083
+lclk    Trunk         15 clock cells        0.072     0.070        0.069
 lclk    Trunk         7 registers           0.009     0.009        0.009
-lclk    Always-on     12 clock cells        0.176     0.176        0.176
-lclk    Always-on     291 registers         0.414     0.357        0.373
-lclk    Core          867 clock cells       3.767     0.283        0.037
-lclk    Core          11,219 registers      7.604     0.501        0.005
-eclk    Trunk         14 clock cells        0.051     0.049        0.049
+lclk    Always-on     14 clock cells        0.197     0.197        0.197
+lclk    Always-on     291 registers         0.415     0.357        0.374
+lclk    Core          750 clock cells       3.717     0.278        0.033
+lclk    Core          11,219 registers      7.598     0.500        0.004
+eclk    Trunk         15 clock cells        0.056     0.055        0.055
 eclk    Trunk         7 registers           0.007     0.007        0.007
-eclk    Always-on     75 clock cells        0.247     0.110        0.103
-eclk    Always-on     409 registers         0.235     0.067        0.060
-eclk    Core          274 clock cells       0.815     0.051        0.012
-eclk    Core          3,955 registers       1.681     0.078        0.001
+eclk    Always-on     54 clock cells        0.232     0.118        0.112
+eclk    Always-on     409 registers         0.236     0.067        0.060
+eclk    Core          307 clock cells       0.964     0.060        0.014
+eclk    Core          3,955 registers       1.688     0.079        0.001
 ======  ============  ====================  ========  ===========  ===========
 
-The largest single part of the quiet figure is the beat register of rx_front (260 registers on the lclk always-on branch, 0.333 mW in the quiet window), which takes every lclk edge whether rx_tvalid is high or not. Its load enable is built as a mux in front of each register rather than as a clock gate, so it costs about as much in the quiet window as under load. The always-on eclk branch, by contrast, has 12 leaf gates, and the emu_up\_ port buffer in up_link (356 registers) stands still behind them while the core sleeps. Its power falls to less than half of the workload's.
+The largest single part of the quiet figure is the beat register of rx_front (258 registers on the lclk always-on branch, 0.331 mW in the quiet window), which takes every lclk edge whether rx_tvalid is high or not. Its load enable is built as a mux in front of each register rather than as a clock gate, so it costs about as much in the quiet window as under load. The always-on eclk branch, by contrast, has 12 leaf gates, and the emu_up\_ port buffer in up_link (356 registers) stands still behind them while the core sleeps. Its power falls to less than half of the workload's.
 
 Root gates
 ----------
@@ -114,7 +114,7 @@ Estimates and what was not run
 * The power check adds the specification's 5 mW for each SRAM, a figure for full access, to every run, the idle ones included, on top of the SRAMs' Liberty power. It sets the totals and the load of the IR-drop check but not the judged idle share, which leaves the macros out. At idle the SRAMs are not accessed, so the idle totals are pessimistic by most of the 40 mW.
 * The SRAM Liberty views exist for a typical corner only, so the macro figures from them are estimates.
 * The activity comes from zero-delay simulation of the netlist, so glitch power is not counted. Glitches arise mostly in combinational logic under load, so counting them would most likely raise the workload figure more than the idle one.
-* Only TT was run. Leakage at SS is several times higher, and at idle it would be a larger share of the standard-cell power. The quiet window's standard-cell leakage at TT is 0.078 mW.
+* Only TT was run. Leakage at SS is several times higher, and at idle it would be a larger share of the standard-cell power. The quiet window's standard-cell leakage at TT is 0.073 mW.
 * The start-up and wake shares of the root gates come from the RTL trace alone, since only the whole run and the quiet window were run through the power check. The power of those two windows together is derived from the energy of the whole run less that of the quiet window.
 * The idle run programs a hold-off of 4 cycles. At the reset value of 16 each opening would last up to 12 cycles longer. With 79 lclk and 26 eclk openings that is up to 948 lclk and 312 eclk core edges more, about as many again as the run passed, so the whole-run figure would rise noticeably while the quiet window stays the same. The testbench has no option for another hold-off, and this case was not run.
 

@@ -1,14 +1,24 @@
 Goral-SRA timing
 ================
 
-Goral-SRA is timed in its three modes at the SS, TT and FF corners. In func, lclk (941 ps), eclk (1,250 ps) and rclk (10 ns) run the design. In shift every register is on tclk, and in capture each OCC passes launch and capture pulses of its own functional clock while the rclk domain sits on tclk. The signed-off layout meets setup and hold in every mode at every corner. The least setup slack is 102.9 ps (a register path in credit_ctl at SS, in func and capture) and the least hold slack 8.9 ps (a scan link in shift at FF).
+Goral-SRA is timed in its three modes at the SS, TT and FF corners. In func, lclk (941 ps), eclk (1,250 ps) and rclk (10 ns) run the design. In shift every register is on tclk, and in capture each OCC passes launch and capture pulses of its own functional clock while the rclk domain sits on tclk. The signed-off layout meets setup and hold in every mode at every corner. The least setup slack is 111.4 ps (the input path from tx_tready into tx_out's output registers at SS, in func and capture) and the least hold slack 4.0 ps (the input path from scan_in[3] into a scan input in dn_link, in shift at FF).
 
-All figures are in ps and come from layout run 011, which run 011 built from a clean checkout of commit dd61136 (the flow of commit e0f11ca) and the sign-off command judged SIGNOFF PASS (run record "Hold repair with delay cells, and the timing report's tclk reference"). It differs from layout run 008 of release 1.1 only in the hold repair, which now uses the kit's hold delay cells. Run 012 built the same layout from a clean checkout of commit e669dae, and its routed DEF has the same SHA-256 as run 011's (b3487f38...).
+All figures are in ps and come from run 015, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit c4b574c, which gave SIGNOFF PASS (run record "Placement repair and the setup margin"). Run 015 rebuilt layout run 014, which the flow of commit 838b101 made, and its rebuilt views equal those that commit c4b574c took from run 014. Layout run 014 differs from the layout of runs 011 and 012 in two settings of the flow. Timing-driven placement keeps none of its repair cells (GPL_KEEP_OVERFLOW = 0), and the setup repair after the clock tree and at global routing aims 50 ps above zero slack (SETUP_SLACK_MARGIN = 50). The block has 1,949 fewer placed cells, its worst setup slack grew and its worst hold slack shrank:
+
+==================================  ================  =======
+Figure                              Runs 011 and 012  Run 015
+==================================  ================  =======
+Worst setup, func and capture, SS   102.9             111.4
+Worst setup, shift, SS              269.1             223.6
+Worst hold, func and capture, FF    9.9               7.5
+Worst hold, shift, FF               8.9               4.0
+Placed cells                        57,594            55,645
+==================================  ================  =======
 
 How the figures are made
 ------------------------
 
-``make timing-report`` runs one OpenSTA session (in OpenROAD) for each mode and corner and writes the tables below. ``make timing-update`` copies them into doc/timing_tables.rst, which this document includes. The tables here come from the timing report step of commit e669dae, run on run 011's layout with the parasitics that the sign-off command extracted in run 011. The nine sessions ran side by side and took 225 to 260 s each.
+``make timing-report`` runs one OpenSTA session (in OpenROAD) for each mode and corner and writes the tables below. ``make timing-update`` copies them into doc/timing_tables.rst, which this document includes. The tables here come from the timing report step of run 015, on that run's layout and with the parasitics that the sign-off command extracted in it. The nine sessions ran one after another and took 200 to 239 s each.
 
 Each session reads:
 
@@ -63,9 +73,9 @@ The worst setup and hold of each mode and corner, against the figures of the sig
    :start-after: .. summary start
    :end-before: .. summary end
 
-Every worst slack agrees with the sign-off command's within 0.1 ps, and every session takes the sign-off command's reference registers for the port budgets. This was not so in run 011's own timing report, whose worst hold in shift at TT read 18.8 ps (the input path from scan_in[4] to u_dn_link.upper[73]) against the sign-off command's 21.0 ps. That session had every clock gate open while the constraints measured the mean tclk arrival, the functional root gates that shift holds closed included. The mean moved, and u_dn_cdc.words[0][256] became the tclk reference instead of the sign-off command's u_np_tracker.age_q[20][1]. The report now holds the mode's closed gates closed while the constraints measure (above).
+Every worst slack agrees with the sign-off command's within 0.1 ps, and every session takes the sign-off command's reference registers for the port budgets. In run 011 the report opened every clock gate while the constraints measured the mean tclk arrival, so in shift at TT it took another reference register and read 18.8 ps of hold against the sign-off command's 21.0 ps. It now holds the mode's closed gates closed while the constraints measure (above).
 
-The table step compares the worst slacks alone. We also compared the group rows against the sign-off report of run 011, which gives the worst slack of every endpoint with its startpoint. A row can be checked that way wherever its worst path is also the worst path into its endpoint. That holds for every row in every mode and corner, setup and hold, except the register setup rows of the ring's clock (rclk in func, tclk in shift and capture). Their worst path, from u_ring_node.access_state[0] to u_ring_node.ring_out_data[45], ends at a register whose worst path at sign-off comes from the ring_in_data[47] port, so the sign-off report does not give it. Every row that could be checked agrees within 0.1 ps, and so does every figure of the root-gate table. Of the 102 figures of the type table that have a path, 87 could be checked in the same way and agree within 0.1 ps. The other 15 are the setup figures of the read mux in func and capture and of the credit counter loop in every mode, whose endpoints are reached with less slack from registers outside the type (Worst paths, below).
+The table step compares the worst slacks alone. We also compared the group rows against the sign-off report of run 015, which gives the worst slack of every endpoint with its startpoint, and a second slack and startpoint for the endpoints that a crossing from another clock also reaches. A row can be checked that way wherever the startpoint of its worst path is listed for its endpoint. That holds for every row in every mode and corner, setup and hold, except the register setup rows of the ring's clock (rclk in func, tclk in shift and capture). Their worst path, from u_ring_node.access_state[1] to u_ring_node.ring_out_data[45], ends at a register whose worst path at sign-off comes from a ring port (ring_in_data[47] at SS and TT, ring_in_data[43] at FF), so the sign-off report does not give it. The other 108 rows with a path agree within 0.1 ps, and so do all 36 figures of the root-gate table. Of the 102 figures of the type table that have a path, 93 could be checked in the same way and agree within 0.1 ps. The other 9 are the setup figures of the read mux in every mode and corner, whose endpoints are reached with less slack from dispatch's own registers (Worst paths, below).
 
 Functional mode
 ---------------
@@ -79,7 +89,7 @@ tclk is held low in func and is no clock, so its row is empty.
 Scan shift
 ----------
 
-Every register is on tclk. lclk and eclk reach only the OCC pulse registers, which sit ahead of the gates on the raw clocks. The worst setup is the lrst_n bypass into the lclk domain under its 941 ps bound (269.1 ps at SS, into u_rx_front.rx_wake).
+Every register is on tclk. lclk and eclk reach only the OCC pulse registers, which sit ahead of the gates on the raw clocks. The worst setup is the lrst_n bypass into the lclk domain under its 941 ps bound (223.6 ps at SS, into u_np_tracker.age_q[0][1]).
 
 .. include:: timing_tables.rst
    :start-after: .. shift start
@@ -97,70 +107,75 @@ The OCCs pass pulses of lclk and eclk at their functional periods, so those rows
 Worst paths
 -----------
 
-The worst setup path of func at SS is of none of the types below. It is the posted data release backlog in credit_ctl (pd_backlog), which collects the credits of dropped and cut TLPs and passes them to fc_pd_inc at up to 32 a cycle. Its update, the remaining backlog plus the new credits, is a 10-bit add through 21 cells. The free counter loop of the same unit has 222.8 ps. Launch and capture share the tree down to its last buffer, so clock reconvergence pessimism removal gives back 37.3 ps:
+The worst setup path of func at SS is of the input port type. tx_tready goes straight to the enables of tx_out's output registers, because a registered ready would cost a beat after every stall, so it is buffered out to all of them. Its 380 ps budget counts from the late lclk arrival at the reference register (274.2 ps), and the path starts with a hold delay cell at the port:
 
 ::
 
-    Startpoint: u_credit_ctl.pd_backlog[5]$_SDFF_PP0_ (clocked by lclk)
-    Endpoint: u_credit_ctl.pd_backlog[9]$_SDFF_PP0_ (clocked by lclk)
-    Path Group: lclk
+    Startpoint: tx_tready (input port clocked by lclk)
+    Endpoint: u_tx_out.tx_tdata[230]$_DFFE_PP_ (clocked by lclk)
+    Path Group: input_ports
      Delay   Time   Description
-      27.7   69.2 ^ u_occ_l.u_core_gate.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
-           ...      (core mux and six tree levels)
-       2.2  295.8 ^ u_credit_ctl.pd_backlog[5]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-     109.7  405.5 ^ u_credit_ctl.pd_backlog[5]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
-           ...      (AND3, AND3, NOR2, AND2, INV, MAJ, MAJ and 13 more)
-      27.9 1072.1 ^ _054371_/Y (AND2x2_ASAP7_75t_R)
-       0.0 1072.2 ^ u_credit_ctl.pd_backlog[9]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R)
-       0.9 1190.5 ^ u_credit_ctl.pd_backlog[9]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-     -28.0 1162.5   clock uncertainty
-      37.3 1199.7   clock reconvergence pessimism
-     -24.7 1175.0   library setup time
-             102.9   slack (MET)
+      26.6   68.9 ^ u_occ_l.u_core_gate.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+           ...      (core mux, four tree levels, leaf gate and its buffer)
+       1.6  274.2 ^ u_tx_out.skid[1][210]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+     380.0  654.2 ^ input external delay
+       1.7  655.9 ^ tx_tready (in)
+      44.8  700.7 ^ hold17012/Y (HB2xp67_ASAP7_75t_R)
+      18.6  719.4 ^ input661/Y (BUFx3_ASAP7_75t_SL)
+           ...      (OR2, OA21, INV, two buffers, OA332, INV)
+      18.6  990.7 ^ _071099_/Y (AO21x1_ASAP7_75t_L)
+       0.0  990.8 ^ u_tx_out.tx_tdata[230]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_R)
+       1.0 1156.4 ^ u_tx_out.tx_tdata[230]$_DFFE_PP_/CLK (SDFHx2_ASAP7_75t_R)
+     -28.0 1128.4   clock uncertainty
+       0.0 1128.4   clock reconvergence pessimism
+     -26.2 1102.2   library setup time
+             111.4   slack (MET)
 
-The worst setup path of capture at SS is the same path with the same slack (102.9 ps), because capture times lclk at its own period through the same gates and trees. At TT and FF the worst setup in func and capture is the input port path from tx_tready into tx_out's output registers (242.9 and 303.3 ps).
+The worst register path follows 0.8 ps behind (112.2 ps) and is of none of the types. It updates up_cdc's count of the completion data credits of requests that have reached tx_buffer whole (known_cpld), which adds the credits of each finished request's length through 21 cells. The worst setup path of capture at SS is the same input path with the same slack (111.4 ps), because capture times lclk at its own period through the same gates and trees. At TT and FF the worst setup in func and capture is that input path too (235.8 and 300.8 ps).
 
-The worst hold paths at FF are scan links, of none of the types. In func and capture it is a link in tx_out's skid registers (9.9 ps), checked on lclk at the scan input although scan_en is low. The launching register hangs below a leaf gate and the capturing one directly below the core tree, whose edge arrives 32.2 ps later:
+The worst hold path at FF in func and capture is a scan link of none of the types, between two words of dn_cdc's FIFO (7.5 ps). It is checked on lclk at the scan input although scan_en is low. The two registers hang below different leaf gates, and the capturing edge arrives 33.6 ps later:
 
 ::
 
-    Startpoint: u_tx_out.skid[1][262]$_DFFE_PP_ (clocked by lclk)
-    Endpoint: u_tx_out.skid_tail[0]$_SDFFE_PP0P_ (clocked by lclk)
+    Startpoint: u_dn_cdc.words[6][154]$_DFFE_PP_ (clocked by lclk)
+    Endpoint: u_dn_cdc.words[7][153]$_DFFE_PP_ (clocked by lclk)
     Path Group: lclk
      Delay   Time   Description
-      19.6  127.6 ^ clockgate$_149/GCLK (ICGx1_ASAP7_75t_R)
+      19.8  123.1 ^ clockgate$_66/GCLK (ICGx1_ASAP7_75t_R)
            ...      (two buffers)
-       1.1  159.5 ^ u_tx_out.skid[1][262]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-      39.7  199.2 v u_tx_out.skid[1][262]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
-       0.2  199.4 v u_tx_out.skid_tail[0]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_R)
-      21.7  187.7 ^ clkbuf_leaf_70__017156_/Y (BUFx6f_ASAP7_75t_SL)
-       4.0  191.7 ^ u_tx_out.skid_tail[0]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
-       8.0  199.7   clock uncertainty
-     -17.5  182.2   clock reconvergence pessimism
-       7.3  189.5   library hold time
-               9.9   slack (MET)
+       2.9  154.0 ^ u_dn_cdc.words[6][154]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+      37.5  191.5 v u_dn_cdc.words[6][154]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+       0.1  191.6 v u_dn_cdc.words[7][153]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
+      27.5  147.7 ^ clockgate$_76/GCLK (ICGx1_ASAP7_75t_R)
+           ...      (two buffers)
+       0.4  187.6 ^ u_dn_cdc.words[7][153]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+       8.0  195.6   clock uncertainty
+     -16.8  178.8   clock reconvergence pessimism
+       5.3  184.1   library hold time
+               7.5   slack (MET)
 
-In shift the worst hold (8.9 ps) runs from up_link's port register for emu_up_tdata, on eclk's always-on branch, into a register on the eclk core branch, both on tclk through the two branch muxes. The capturing edge arrives 40.4 ps later, and the link holds one hold delay cell:
+In shift the worst hold (4.0 ps) is of the input port type, from scan_in[3] into the scan input of an output register of dn_link. Its 0 ps budget counts from the early tclk arrival at the reference register (174.0 ps), which sits below the lclk core mux. The capturing register sits below the eclk core mux, and its edge arrives 34.6 ps later. The timer takes no reconvergence credit between the reference register and a port path, and the path holds one hold delay cell:
 
 ::
 
-    Startpoint: u_up_link.port_beat[1][173]$_DFFE_PP_ (clocked by tclk)
-    Endpoint: u_up_link.check_data[127]$_DFFE_PP_ (clocked by tclk)
-    Path Group: tclk
+    Startpoint: scan_in[3] (input port clocked by tclk)
+    Endpoint: u_dn_link.out_beat[79]$_DFFE_PP_ (clocked by tclk)
+    Path Group: input_ports
      Delay   Time   Description
-      13.4  109.5 ^ u_occ_e.u_on_mux.u_ao22/Y (AO22x2_ASAP7_75t_SL)
-           ...      (buffer, leaf gate, buffer)
-       4.9  171.3 ^ u_up_link.port_beat[1][173]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-      39.0  210.3 v u_up_link.port_beat[1][173]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
-      16.1  226.4 v hold7856/Y (HB1xp67_ASAP7_75t_R)
-       0.0  226.4 v u_up_link.check_data[127]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
-      19.3  114.2 ^ u_occ_e.u_core_mux.u_ao22/Y (AO22x2_ASAP7_75t_SL)
-           ...      (four buffers)
-       1.6  211.7 ^ u_up_link.check_data[127]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-       8.0  219.7   clock uncertainty
-     -11.5  208.1   clock reconvergence pessimism
-       9.4  217.6   library hold time
-               8.9   slack (MET)
+      11.3   64.6 ^ u_occ_l.u_tclk_gate.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+           ...      (lclk core mux, four tree levels, leaf gate and its buffer)
+       1.7  174.0 ^ u_tx_out.skid[2][208]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+       0.0  174.0 v input external delay
+      22.0  195.9 v scan_in[3] (in)
+      30.8  226.8 v input652/Y (HB1xp67_ASAP7_75t_R)
+       0.9  227.6 v u_dn_link.out_beat[79]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
+      25.5   88.2 ^ u_occ_e.u_tclk_gate.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+           ...      (eclk core mux, five tree levels)
+       2.2  208.6 ^ u_dn_link.out_beat[79]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+       8.0  216.6   clock uncertainty
+       0.0  216.6   clock reconvergence pessimism
+       7.0  223.6   library hold time
+               4.0   slack (MET)
 
 The worst path of each type that the specification lists as a risk:
 
@@ -168,14 +183,14 @@ The worst path of each type that the specification lists as a risk:
    :start-after: .. path types start
    :end-before: .. path types end
 
-Each type is selected by its launching registers: the read mux from ds_held and the data SRAMs of ingress_store (worst: ds_held to dispatch's dn_wr_data), the credit counter loop from credit_ctl's free counters (worst: the free_pd update), and the timer array from np_tracker's age_q, group_tick_q, group_window_q and group_warn_q (worst: the age_q increment). The root-gate enable ends at a root gate's ENA, and the port paths start at an input or end at an output. The hold figures of the first three types are scan links from their own registers, at the scan input. Of the three logic types the timer array's increment comes closest to the worst path, at 152.4 ps.
+Each type is selected by its launching registers: the read mux from ds_held and the data SRAMs of ingress_store (worst: ds_held to dispatch's dn_wr_data), the credit counter loop from credit_ctl's free counters (worst: the free_nph update), and the timer array from np_tracker's age_q, group_tick_q, group_window_q and group_warn_q (worst: the warning threshold from group_warn_q into reach_warn_q). The root-gate enable ends at a root gate's ENA, and the port paths start at an input or end at an output. The hold figures of the first three types are scan links from their own registers, at the scan input. Of the three logic types the timer array's warning threshold comes closest to the worst path, at 167.5 ps.
 
-A path that starts outside a type's registers is not counted, even where it ends at the same register. In func and capture at SS the sign-off report shows two such paths with less slack than the type's own. The read mux's macro select in dispatch (macro_a) reaches dn_wr_data[22] with 181.6 ps, and the prepared difference of the credit counter loop (diff_pd) reaches free_pd[9] with 221.2 ps.
+A path that starts outside a type's registers is not counted, even where it ends at the same register. In func and capture at SS the sign-off report shows one such path with less slack than the type's own. The count of slots left in the TLP that dispatch sends (send_left) reaches dn_wr_data[199] with 150.0 ps, against the read mux's 308.2 ps.
 
 Root gates
 ----------
 
-The root gates are the ICG cells whose clock pin is reached from a clock port through buffers alone: the core, always-on and tclk gates of each OCC. The enable's budget is derived in the plan (Goral-SRA plan, Clocks, Root-gate enable). In func the always-on gates are held open by test_mode, in shift scan_en holds every root gate enable, and the tclk gates' enable is scan_en itself, so those have no check. In capture the reset ports bypass their synchronizers and reach core_en through wake_ctl under their 941 ps bound, and erst_n sets the eclk core gate's worst setup at TT and FF. At SS a register path from the ring's eclk request synchronizer is 5.9 ps worse (510.4 against 516.3 ps).
+The root gates are the ICG cells whose clock pin is reached from a clock port through buffers alone: the core, always-on and tclk gates of each OCC. The enable's budget is derived in the plan (Goral-SRA plan, Clocks, Root-gate enable). In func the always-on gates are held open by test_mode, in shift scan_en holds every root gate enable, and the tclk gates' enable is scan_en itself, so those have no check. In capture the reset ports bypass their synchronizers and reach core_en through wake_ctl under their 941 ps bound, and erst_n sets the eclk core gate's worst setup at TT and FF. At SS a register path from the ring's eclk acknowledge (u_ring_node.e_ack_e) is 18.3 ps worse (502.6 against 520.9 ps).
 
 .. include:: timing_tables.rst
    :start-after: .. root gates start
@@ -187,28 +202,28 @@ The budget of the worst setup path from a register, with the latest launch into 
    :start-after: .. root gate budget start
    :end-before: .. root gate budget end
 
-The worst root-gate enable at SS, on the lclk core gate in func:
+The worst root-gate enable at SS, on the lclk core gate in func, starts at the lclk reset synchronizer on the always-on branch and passes its test-mode bypass:
 
 ::
 
-    Startpoint: u_rx_front.rx_wake$_SDFF_PP0_ (clocked by lclk)
+    Startpoint: u_lrst_sync.stage[1]$_DFF_P_ (clocked by lclk)
     Endpoint: u_occ_l.u_core_gate.u_icg (rising clock gating-check end-point clocked by lclk)
     Path Group: clock_gating
      Delay   Time   Description
-      16.9   41.5 ^ lclk_port_buffer/Y (BUFx12f_ASAP7_75t_SL)
-           ...      (five trunk buffers, always-on gate and mux, three tree levels)
-       5.1  301.7 ^ u_rx_front.rx_wake$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
-      95.0  396.7 ^ u_rx_front.rx_wake$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_R)
-           ...      (INV, INV, BUF, AND5, AND4, INV)
-      36.1  726.3 v _054138_/Y (AND2x2_ASAP7_75t_R)
-       0.7  727.0 v u_occ_l.u_core_gate.u_icg/ENA (ICGx4_ASAP7_75t_SL)
-       6.8  983.3 ^ u_occ_l.u_core_gate.u_icg/CLK (ICGx4_ASAP7_75t_SL)
-     -28.0  955.3   clock uncertainty
-       6.0  961.3   clock reconvergence pessimism
-     -31.3  930.0   library setup time
-             203.0   slack (MET)
+      17.4   42.4 ^ lclk_port_buffer/Y (BUFx12f_ASAP7_75t_SL)
+           ...      (three trunk buffers, always-on gate and mux, three tree levels)
+       1.4  272.9 ^ u_lrst_sync.stage[1]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      64.0  336.9 v u_lrst_sync.stage[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+           ...      (INV, bypass AO22, three buffers, AND4, INV)
+      33.0  743.1 v _054138_/Y (AND2x2_ASAP7_75t_R)
+       0.3  743.5 v u_occ_l.u_core_gate.u_icg/ENA (ICGx4_ASAP7_75t_SL)
+       6.2  983.5 ^ u_occ_l.u_core_gate.u_icg/CLK (ICGx4_ASAP7_75t_SL)
+     -28.0  955.5   clock uncertainty
+       6.1  961.6   clock reconvergence pessimism
+     -30.5  931.2   library setup time
+             187.7   slack (MET)
 
 Not covered
 -----------
 
-The sessions take the sign-off command's extracted parasitics and extract none of their own. No crosstalk analysis was run. The SRAM paths rest on typical views at every corner, as above. The table step checks the worst slacks alone, so a group row or a type figure that drifts from the sign-off report does not fail it. The rows were compared once, for run 011 (Summary), and the ring's register setup rows could not be compared.
+The sessions take the sign-off command's extracted parasitics and extract none of their own. No crosstalk analysis was run. The SRAM paths rest on typical views at every corner, as above. The table step checks the worst slacks alone, so a group row or a type figure that drifts from the sign-off report does not fail it. The rows were compared once, for run 015 (Summary), and the ring's register setup rows and the read mux's setup figures could not be compared.
