@@ -81,6 +81,28 @@ The record changed in five figures against run 012: setup slack 0.102858 to
 9,817.69 um2, power 80.5555 to 80.6242 mW and wire length 574,391 to 573,684
 um. The documents take their figures from run 015.
 
+Release 1.3 (run 016)
+---------------------
+
+``signoff run signoff/sra.toml --release`` then ran on the build of run 015
+with the checkout moved to commit 786ca7d, which adds only documents and this
+record to commit c4b574c. It took 96 minutes and gave SIGNOFF PASS with the
+release bars, the twelve planted faults of the own checks caught and the
+twenty recorded figures matched:
+
+::
+
+    PASS  rebuilt      13 of 13 items passed, 4 s
+    PASS  slack        54 of 54 items passed, 454 s
+    PASS  mutants      2 of 2 items passed, 1750 s
+    PASS  clocks       27 of 27 items passed, 1833 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 3965 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sra: 31 passed; not applicable: frozen, antenna, levels
+
+Commit 786ca7d is release 1.3.
+
 Own checks
 ----------
 
