@@ -29,7 +29,10 @@ retry_mid_upstream      Retry status while an upstream TLP is partly received
 np_head_blocked         Completions passing the emulator's own reads in the transmit buffer.
                         Then the np_two_passes phase: bursts of one-word emulator writes with a
                         read among them, stored while tx\_ is held, so that two writes pass the
-                        waiting read with tx_np_credit high
+                        waiting read with tx_np_credit high. Then the np_pass_mix phase: the
+                        same bursts with a two-word write as the last TLP ahead of the read
+                        and writes or completions behind it, so that one of them passes, and
+                        with completions behind a one-word write, so that two of them pass
 lrst_from_idle          Test mode on tclk alone with lclk and eclk stopped high: the reset
                         bypasses, both domains leaving reset and passing the restart, capture
                         pulses, then lrst_n reaching a sleeping core
@@ -42,6 +45,10 @@ drops_and_warnings      Dropped and unknown TLPs, near-timeout events, register 
 Every run ends with BENCH PASS only if no check failed. A run that must provoke a case prints a count of it and fails if the count is zero (for example the lost emulator reads in erst_traffic).
 
 The np_two_passes phase reaches the largest pass that the read order allows, two main ring TLPs ahead of a waiting emulator read (Goral-SRA plan, Read order). Each of its 16 bursts holds tx_tready low while the emulator sends seven one-word posted writes, a one-DW memory read and three more one-word writes. The read is then stored behind writes that have not started. tx_tready rises 0 to 32 lclk cycles after the last upstream beat, and every second burst holds it low again for one to four cycles shortly after. The reference model counts, for each emulator read, the later TLPs that reach tx\_ ahead of it while tx_np_credit has been high, with no request starting, for at least 8 cycles and 5 beats, so that the read is not waiting for credit. The phase prints the count of each burst and fails unless some read was passed by two. Two passes need every write behind the read to be stored before the last write ahead of it starts. The bursts released 7 or more cycles after the last beat, with no second stall, always give that. With seeds 1 to 300 the outcome does not change: 7 reads are passed by two writes, 8 by one and one by none. The check was seen to fail on a copy of the bench that never holds tx_tready in the phase, where no read was passed at all.
+
+The np_pass_mix phase repeats these bursts in three parts of 16, with the same releases and stalls. In the first two parts the last TLP ahead of the read is a write of 9 to 16 DWs, which takes two words on the read side, so only the first TLP behind the read may pass it. The first part puts three one-word writes behind the read and the second three completions of 1 to 5 DWs. The third part puts the completions behind the seven one-word writes of np_two_passes, so that two of them may pass. Because the emulator sends a due completion ahead of its own traffic, the host sends the three reads only once the emulator has sent its read, and the emulator answers each 10 ns after it arrives. The model also records the length of the last TLP ahead of each read and how many completions passed it. The phase prints the pattern of each part and fails unless some read of the first two parts was passed by exactly one TLP behind a two-word TLP, some read of the last two parts by a completion, and some read of the third part by two completions. With seed 1 the patterns are 0001111110101010, 1111111110101010 and 1112222221202121, which is 9 and 12 reads passed once and 9 passed by two completions. Every burst of the first part released 4 or more cycles after the last beat with no second stall passes one write, while after an earlier release the writes behind the read may not yet be stored. The bench waits for the completions, so they are stored before every release. In the odd bursts released 10 or more cycles after the last beat, the second stall begins three or four cycles after the release, about when the two-word write starts, so the read is ready before the TLP behind it can start, and none passes.
+
+With seeds 1 to 300 the second part gives 12 single passes in every run, and the third 9 double passes in every run but 21, which give 8. The first part gives 9 to 11 single passes (9 with 46 seeds, 10 with 96 and 11 with 158). The seed changes the random timing of earlier traffic, and with it the phase of lclk against eclk at which each burst starts. Only the bursts released up to 2 cycles after the last beat change their outcome. In all 300 runs every two-word TLP ahead let at most one TLP pass, as the model requires. The check was seen to fail on two copies of the bench. With the two-word write cut to 1 to 4 DWs, 7 or 8 reads of the first part and 9 of the second were passed by two TLPs and none once behind a two-word TLP, with each of seeds 1 to 8. A copy that never holds tx_tready in the phase passed no read at all and failed all five conditions. The twelve runs pass with seeds 1 to 50 after the phase was added, and the other eleven give the same logs as before.
 
 Every run also prints the most NP data slots that it held at once. The bench counts the NPD credits taken on rx\_ less those returned on fc_npd_inc, but only after rx\_ has been idle for 40 lclk cycles and fc_npd_inc zero for 8. Every request is then stored and every freed slot released, so the count equals the slots that were in use a few cycles before. More than 32 means that one of slots 32 to 63 was in use, whatever order the adapter gives them out in. The np_odd_length phase fails unless it holds more than 32, and it holds all 64. With seed 1, erst_traffic holds 36 and workload 13, and the runs other than these and halted_retry hold at most one. The check was seen to fail on a copy of the bench whose np_odd_length phase gave every request one slot, so that it held exactly 32.
 
@@ -91,6 +98,8 @@ The uncovered lines and branches and the three surviving mutants are the same as
 
 The np_two_passes phase, added after these figures, leaves them as they were. With it, ``--only coverage -j 6`` gives 98.6% of lines and 96.9% of branches with the same uncovered points, and ``--only mutants -j 6`` catches 29 of 30 and 17 of 20 with the same survivors. The phase adds 2.1 us to the 24.6 us that np_head_blocked simulates with seed 1, which is 1.5% of the simulated time of the twelve runs. ``--only gatesim -j 6`` on the netlists of run 012 passes all 24 items, and each of the eight np_head_blocked runs there gives the phase's counts of the RTL runs.
 
+The np_pass_mix phase adds 7.5 us, so np_head_blocked simulates 34.2 us with seed 1 instead of 26.7 us, and the twelve runs 152.4 us instead of 144.9 us. Coverage, mutants and gate simulation have not been run again since it was added.
+
 Known weaknesses
 ----------------
 
@@ -114,7 +123,7 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 * The window in which the reference model allows an erst_n reset to count a completion as unmatched assumes that tx_buffer takes the completion's first word as soon as up_cdc offers it. A word held up behind a long TLP being read out could be checked later, and the run would then fail on UNMATCHED_DROPS although the interface document allows the count.
 * The model always expects the count of a completion that it already takes as unmatched on emu_up\_, though an erst_n reset just after could discard it in up_cdc. It also expects no count for a completion that erst_n cuts, though its first word may already have been checked and missed. No run sends either.
 * With seeds 41 to 100, three runs used to fail for reasons of the bench, and both causes are fixed. workload failed with seeds 46 and 94 because an emulator TLP passed a waiting emulator read while tx_np_credit was high. Each time it was the one TLP right behind the last TLP that was ahead of the read. The plan allows that, because the non-posted counts see each start one cycle late (Goral-SRA plan, Read order), but the model allowed a pass only while the read waited for credit. It now bounds the passes by words (next item). RTL copies whose counts start one or two TLPs high failed every workload run with seeds 1 to 20, 46 and 94 on the order check. lrst_traffic failed with seed 43 because the host had sent its six 512-byte writes before rx\_, emu_up\_ and tx\_ were inside 512-byte TLPs together, so the 5 us window could not be met. The run now queues another 512-byte write on rx\_ or emu_up\_ whenever that side runs dry, for up to 20 us, and still fails if the streams never line up, as a copy of the bench that waits for a beat beyond the end of the host's TLP did with seeds 1 and 43. Over seeds 1 to 300, seed 43 and five others (105, 111, 117, 276 and 284) line up after one more host write, and the rest before any is added. All 3,600 runs with seeds 1 to 300 passed with both fixes, and pass again with the np_two_passes phase.
-* A due request starts no sooner than three cycles after the main ring start that made it due, because main_started, np_due and np_ready are each a register. If that TLP and the next are each one word long, two main ring TLPs then pass the waiting request, which the plan allows (Goral-SRA plan, Read order). That needs the request to be stored behind a TLP that has not started, which happens only while tx_tready holds the read side. The directed unit test ``make unit-tx-order`` found two passes in 693 of 22,032 timings with a tx_tready stall, and none with tx\_ always ready. The model counts the words read from the start of the last main ring TLP ahead of the waiting request, and lets a later TLP pass while tx_np_credit is high only if it starts at most two words after that start. A one-word TLP ahead therefore lets up to two pass, a two-word TLP one, and a longer one none. A stall on tx\_ only delays the next start, and locally built completions, which take the read side for a word, are not counted, so the bound can be too wide but never rejects an order that the plan allows. The np_two_passes phase of np_head_blocked now reaches two passes and fails if it does not. With seeds 1 to 300 it gives 7 reads passed by two writes and 8 by one in every run. An RTL copy whose counts see each start two cycles late, which lets a third one-word TLP pass, fails np_head_blocked with each of seeds 1 to 8, where the third write behind the read passes it in six bursts and the order check fails. It still passes the other eleven runs with those seeds, so the phase is the only check of that bound. A copy whose counts are loaded one TLP high, so that a request waits for one more main ring start, fails workload, idle, erst_traffic and np_head_blocked with each of seeds 1 to 8, and lrst_traffic, rrst_traffic and upstream_errors with some of them. The other eleven runs are unchanged and reach at most one pass. In a probe copy of the model, a TLP passed a waiting read with tx_np_credit high in seven runs of seeds 1 to 300, all workload runs (seeds 46, 94, 163, 208, 218, 225 and 247), each time one TLP at a word offset of one. The phase's bursts have fixed timings that the seed does not change, so every seed repeats the same 16 cases. They pass with posted writes only, behind a one-word TLP, so two passes by emulator completions, and the single pass that a two-word TLP ahead allows, are not reached.
+* A due request starts no sooner than three cycles after the main ring start that made it due, because main_started, np_due and np_ready are each a register. If that TLP and the next are each one word long, two main ring TLPs then pass the waiting request, which the plan allows (Goral-SRA plan, Read order). That needs the request to be stored behind a TLP that has not started, which happens only while tx_tready holds the read side. The directed unit test ``make unit-tx-order`` found two passes in 693 of 22,032 timings with a tx_tready stall, and none with tx\_ always ready. The model counts the words read from the start of the last main ring TLP ahead of the waiting request, and lets a later TLP pass while tx_np_credit is high only if it starts at most two words after that start. A one-word TLP ahead therefore lets up to two pass, a two-word TLP one, and a longer one none. A stall on tx\_ only delays the next start, and locally built completions, which take the read side for a word, are not counted, so the bound can be too wide but never rejects an order that the plan allows. The np_two_passes phase of np_head_blocked now reaches two passes and fails if it does not. With seeds 1 to 300 it gives 7 reads passed by two writes and 8 by one in every run. An RTL copy whose counts see each start two cycles late, which lets a third one-word TLP pass, fails np_head_blocked with each of seeds 1 to 8, where the third write behind the read passes it in six bursts and the order check fails. It also fails the np_pass_mix phase with each of those seeds. Behind a two-word TLP, the second write passes the read in 7 or 8 bursts and the second completion in 9, and behind a one-word TLP the third completion passes in 4 or 5. The copy still passes the other eleven runs with those seeds, so np_head_blocked is the only run that checks that bound. A copy whose counts are loaded one TLP high, so that a request waits for one more main ring start, fails workload, idle, erst_traffic and np_head_blocked with each of seeds 1 to 8, and lrst_traffic, rrst_traffic and upstream_errors with some of them. The other eleven runs are unchanged and reach at most one pass. In a probe copy of the model, a TLP passed a waiting read with tx_np_credit high in seven runs of seeds 1 to 300, all workload runs (seeds 46, 94, 163, 208, 218, 225 and 247), each time one TLP at a word offset of one. The bursts of both phases have fixed timings, and the seed moves only their clock phase, which changes the outcome of a few np_pass_mix bursts released early. The two phases reach two passes by writes or by completions behind a one-word write, and a single pass by a write or a completion behind a two-word write. No read in them waits behind a completion, or behind a TLP of three or more words, past which the model lets no TLP go, and no read is passed by both a write and a completion.
 * A fourth control mutant of the sign-off command's draw survives because no port shows it at the interface's clock periods. It drops the acknowledge term from dn_cdc's run condition, so the write side starts its grant handshake as soon as its request falls. Nothing is written until the grant has been copied, a handshake that crosses both ways twice, while the read side leaves the acknowledge state three eclk edges after the request falls and keeps its core clock running until then. The only shortcut is an lrst_n that arrives while that early grant request is up. The eclk side may then acknowledge the old request after the reset, but at 800 MHz that acknowledge reaches lclk well before the write side loads its next grant, so the load waits for it to fall. A directed simulation of dn_cdc alone with lrst_n and erst_n pulses in that window, not kept in the repository, found no error with the mutant at eclk periods of 1.25 to 2.4 ns, and stale grants and writes before the read side opened from 2.8 ns on. The interface fixes eclk at 800 MHz, so no run within the specification can catch it. Before the bench fix for other seeds, erst_traffic caught the mutant with seed 1 only through a false failure.
 
 Planted faults

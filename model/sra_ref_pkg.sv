@@ -102,6 +102,8 @@ package sra_ref_pkg;
     HostRec request;
     bit cpl_last;
     int passes;
+    int ahead_words;
+    int completion_passes;
   endclass
 
   // One locally built completion that tx_ must show
@@ -207,9 +209,13 @@ package sra_ref_pkg;
     int unsigned up_accepted;
 
     // Emulator requests that left tx_ after one or after two later TLPs passed them with
-    // tx_np_credit high
+    // tx_np_credit high. Of these, the ones passed once behind a two-word TLP, and the ones
+    // passed by at least one and by at least two completions.
     int unsigned passed_once;
     int unsigned passed_twice;
+    int unsigned passed_once_two_words;
+    int unsigned passed_by_completion;
+    int unsigned passed_twice_by_completions;
 
     function new();
       reset_lclk_registers();
@@ -674,6 +680,12 @@ package sra_ref_pkg;
           passed_once++;
         if (tx_np[i].passes >= 2)
           passed_twice++;
+        if (tx_np[i].passes == 1 && tx_np[i].ahead_words == 2)
+          passed_once_two_words++;
+        if (tx_np[i].completion_passes >= 1)
+          passed_by_completion++;
+        if (tx_np[i].completion_passes >= 2)
+          passed_twice_by_completions++;
         for (int j = 0; j <= i; j++)
           void'(tx_np.pop_front());
         due_pass = null;
@@ -707,6 +719,8 @@ package sra_ref_pkg;
           if (credit_steady && !(due_pass == waiting && due_pass_words <= 2))
             fail(first, $sformatf("%s passed the earlier request %s while tx_np_credit was high", t.describe(),
                                   waiting.tlp.describe()));
+          if (credit_steady && k == KIND_COMPLETION)
+            waiting.completion_passes++;
           if (credit_steady)
             waiting.passes++;
           if (due_pass == waiting)
@@ -716,6 +730,7 @@ package sra_ref_pkg;
           if (tx_pc[i].accept < waiting.accept) begin
             due_pass = waiting;
             due_pass_words = words;
+            waiting.ahead_words = words;
             for (int j = i + 1; j < tx_pc.size(); j++)
               if (!tx_pc[j].optional && tx_pc[j].accept < waiting.accept)
                 due_pass = null;

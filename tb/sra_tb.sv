@@ -1370,6 +1370,122 @@ module sra_tb;
       fail($realtime, "np_two_passes: no emulator read was passed by two TLPs with tx_np_credit high");
   endtask
 
+  // The bursts of np_two_passes in three parts. In the first two the last TLP ahead of the read is a
+  // two-word write, so that only the first TLP behind the read may pass it, and one-word writes
+  // or completions follow the read. The third part puts completions behind a one-word write, so
+  // that two of them may pass. A completion answers a host read that is sent only once the
+  // emulator has sent its own read, because the emulator sends a due completion ahead of its
+  // own traffic.
+  task automatic run_np_pass_mix();
+    localparam int AHEAD = 7;
+    localparam int BEHIND = 3;
+    localparam int BURSTS = 16;
+    int release_cycles[BURSTS / 2] = '{0, 2, 4, 7, 10, 14, 20, 32};
+    string part_names[3] = '{"writes behind a two-word TLP", "completions behind a two-word TLP",
+                            "completions behind a one-word TLP"};
+    bit behind_cpl;
+    bit two_words;
+    int unsigned once_before;
+    int unsigned twice_before;
+    int unsigned two_words_before;
+    int unsigned cpl_before;
+    int unsigned cpl_twice_before;
+    int unsigned once_burst;
+    int unsigned twice_burst;
+    int unsigned tx_before;
+    int unsigned up_before;
+    int answer_min_before;
+    int answer_max_before;
+    string passes;
+    string report;
+    realtime t0;
+
+    u_host.np_credit = 1;
+    u_host.tx_ready_pct = 100;
+    answer_min_before = u_emu.answer_min_ns;
+    answer_max_before = u_emu.answer_max_ns;
+    u_emu.answer_min_ns = 10;
+    u_emu.answer_max_ns = 10;
+    for (int part = 0; part < 3; part++) begin
+      behind_cpl = part > 0;
+      two_words = part < 2;
+      once_before = model.passed_once;
+      twice_before = model.passed_twice;
+      two_words_before = model.passed_once_two_words;
+      cpl_before = model.passed_by_completion;
+      cpl_twice_before = model.passed_twice_by_completions;
+      passes = "";
+      for (int burst = 0; burst < BURSTS; burst++) begin
+        u_host.tx_hold = 1;
+        tx_before = u_host.tx_received;
+        up_before = u_emu.up_sent;
+        once_burst = model.passed_once;
+        twice_burst = model.passed_twice;
+
+        // One-word writes, the last of 9 to 16 DWs with its header in the first two parts
+        for (int i = 0; i < AHEAD; i++)
+          u_emu.queue_write(i % 2, 64'hA_0000 + 64 * i,
+                            two_words && i == AHEAD - 1 ? 6 + burst % 7 : 1 + (burst + i) % 4, 2200 + i);
+        u_emu.queue_read(burst % 2, 64'hA_8000 + 64 * burst, 1);
+        if (!behind_cpl)
+          for (int i = 0; i < BEHIND; i++)
+            u_emu.queue_write(i % 2, 64'hA_4000 + 64 * i, 1 + (burst + i) % 4, 2210 + i);
+        t0 = $realtime;
+        while ((u_emu.own_q.size() > 0 || u_emu.sending) && $realtime < t0 + 2000.0)
+          @(posedge eclk);
+
+        // One completion of 1 to 5 DWs for each host read
+        if (behind_cpl) begin
+          for (int i = 0; i < BEHIND; i++)
+            u_host.send_read(0, 64'hA_C000 + 64 * i, 1 + (burst + i) % 5);
+          t0 = $realtime;
+          while ((u_emu.up_sent < up_before + AHEAD + 1 + BEHIND || u_emu.sending) && $realtime < t0 + 2000.0)
+            @(posedge eclk);
+          if (u_emu.up_sent < up_before + AHEAD + 1 + BEHIND)
+            fail($realtime, $sformatf("np_pass_mix: burst %0d sent %0d of %0d completions", burst,
+                                      u_emu.up_sent - up_before - AHEAD - 1, BEHIND));
+        end
+        wait_lclk(release_cycles[burst / 2]);
+        u_host.tx_hold = 0;
+
+        // Odd bursts stall tx_ again for one to four cycles, one to four cycles after the release
+        if (burst % 2 == 1) begin
+          wait_lclk(1 + burst / 4);
+          u_host.tx_hold = 1;
+          wait_lclk(1 + burst / 2 % 4);
+          u_host.tx_hold = 0;
+        end
+
+        t0 = $realtime;
+        while (u_host.tx_received < tx_before + AHEAD + BEHIND + 1 && $realtime < t0 + 2000.0)
+          @(posedge lclk);
+        if (u_host.tx_received < tx_before + AHEAD + BEHIND + 1)
+          fail($realtime, $sformatf("np_pass_mix: burst %0d left %0d of %0d TLPs on tx_", burst,
+                                    u_host.tx_received - tx_before, AHEAD + BEHIND + 1));
+        passes = {passes, $sformatf("%0d", model.passed_twice != twice_burst ? 2 : model.passed_once != once_burst)};
+      end
+      drain();
+
+      report = $sformatf("np_pass_mix: %0d reads, %s, passed by one TLP %0d times (%0d behind a two-word TLP)",
+                         BURSTS, part_names[part], model.passed_once - once_before,
+                         model.passed_once_two_words - two_words_before);
+      $display("%s and by two %0d times, by completions %0d times (%0d by two) (by burst %s)", report,
+               model.passed_twice - twice_before, model.passed_by_completion - cpl_before,
+               model.passed_twice_by_completions - cpl_twice_before, passes);
+      if (two_words && model.passed_once_two_words == two_words_before)
+        fail($realtime, $sformatf("np_pass_mix: %s, no read was passed by exactly one TLP with tx_np_credit high",
+                                  part_names[part]));
+      if (behind_cpl && model.passed_by_completion == cpl_before)
+        fail($realtime, $sformatf("np_pass_mix: %s, no completion passed a waiting read with tx_np_credit high",
+                                  part_names[part]));
+      if (!two_words && model.passed_twice_by_completions == cpl_twice_before)
+        fail($realtime, $sformatf("np_pass_mix: %s, no read was passed by two completions with tx_np_credit high",
+                                  part_names[part]));
+    end
+    u_emu.answer_min_ns = answer_min_before;
+    u_emu.answer_max_ns = answer_max_before;
+  endtask
+
   // Requests from record index first on that were answered after their warning threshold
   // must each have had a near-timeout event. The model fails a second one. Returns how many
   // such requests there were.
@@ -1710,6 +1826,7 @@ module sra_tb;
       "np_head_blocked": begin
         run_np_head_blocked();
         run_np_two_passes();
+        run_np_pass_mix();
       end
       "lrst_from_idle": run_lrst_from_idle();
       "drops_and_warnings": begin
