@@ -98,7 +98,7 @@ The uncovered lines and branches and the three surviving mutants are the same as
 
 The np_two_passes phase, added after these figures, leaves them as they were. With it, ``--only coverage -j 6`` gives 98.6% of lines and 96.9% of branches with the same uncovered points, and ``--only mutants -j 6`` catches 29 of 30 and 17 of 20 with the same survivors. The phase adds 2.1 us to the 24.6 us that np_head_blocked simulates with seed 1, which is 1.5% of the simulated time of the twelve runs. ``--only gatesim -j 6`` on the netlists of run 012 passes all 24 items, and each of the eight np_head_blocked runs there gives the phase's counts of the RTL runs.
 
-The np_pass_mix phase adds 7.5 us, so np_head_blocked simulates 34.2 us with seed 1 instead of 26.7 us, and the twelve runs 152.4 us instead of 144.9 us. Coverage, mutants and gate simulation have not been run again since it was added.
+The np_pass_mix phase adds 7.5 us, so np_head_blocked simulates 34.2 us with seed 1 instead of 26.7 us, and the twelve runs 152.4 us instead of 144.9 us. Run 017, ``make signoff`` on the commit that added it, gave 98.6% of lines and 96.9% of branches as before, caught 29 of 30 and 17 of 20 mutants with the same survivors, and passed all 24 gate simulation items. The np_head_blocked run on the routed netlist with seed 2 there gives the same per-burst patterns as the RTL run with seed 1 (9 single passes behind a two-word write, 12 by completions and 9 double passes).
 
 Known weaknesses
 ----------------

@@ -103,6 +103,16 @@ twenty recorded figures matched:
 
 Commit 786ca7d is release 1.3.
 
+Run 017
+-------
+
+``make signoff SIGNOFF_FLAGS=--record`` then ran in the same checkout moved to
+commit f62c23a, which adds the np_pass_mix phase to the testbench's
+np_head_blocked run and changes no RTL, constraint or flow file. It reused the
+layout of run 015 and gave SIGNOFF PASS, with every own check passing. The
+recorded figures, coverage (98.6% and 96.9%) and mutants (29 of 30 and 17 of
+20, the same four survivors) are unchanged.
+
 Own checks
 ----------
 

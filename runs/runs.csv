@@ -40,3 +40,4 @@ run,date,commit,stage,lclk_wns_ps,eclk_wns_ps,tns_ps,hold_ps,overflow,drc,cells,
 014,2026-12-21,838b101,signoff,111.4,,0.0,4.0,0,0,55645,21205,clean checkout; placement keeps no repair cells (GPL_KEEP_OVERFLOW 0); setup repair aims 50 ps high; 775 setup repair buffers (3421 before); SIGNOFF FAIL only in rebuilt (committed views of run 011); every own check passes
 015,2026-12-21,c4b574c,signoff,111.4,,0.0,4.0,0,0,55645,21205,clean checkout; views rebuilt from run 014; SIGNOFF PASS with --record; every own check passes; rebuilt views equal run 014's
 016,2026-12-21,786ca7d,signoff,111.4,,0.0,4.0,0,0,55645,21205,release 1.3; --release on run 015's build (786ca7d adds documents and the record to c4b574c); SIGNOFF PASS; 12 planted faults caught; record 20 of 20
+017,2026-12-21,f62c23a,signoff,111.4,,0.0,4.0,0,0,55645,21205,same checkout moved to f62c23a (np_pass_mix phase in the testbench; no RTL or flow change); layout of run 015 reused; SIGNOFF PASS with --record; every own check passes; coverage and mutants unchanged
