@@ -15,7 +15,8 @@ FLOW_HOOKS = 2_1_floorplan:flow/config.mk 2_1_floorplan:flow/derate.tcl 2_1_floo
   3_1_place_gp_skip_io:flow/scan_stitch.tcl 3_1_place_gp_skip_io:flow/scan_trace.tcl \
   3_2_place_iop:flow/pins.tcl 3_3_place_gp:flow/place_post.tcl 3_4_place_resized:flow/place_repair.tcl \
   4_1_cts:flow/route.mk 4_1_cts:flow/cts_pre.tcl 4_1_cts:flow/cts_post.tcl 4_1_cts:flow/scan_order.tcl \
-  5_1_grt:flow/route_pre.tcl 6_1_fill:flow/final_pre.tcl
+  5_1_grt:flow/route_pre.tcl 5_2_route:flow/route_post.tcl \
+  6_1_fill:flow/final_pre.tcl
 flow_stale = for pair in $(FLOW_HOOKS); do \
   odb=$(FLOW_RESULTS)/$${pair%%:*}.odb; script=$${pair\#*:}; \
   if [ -f $$odb ] && [ $$script -nt $$odb ]; then rm -f $$odb; fi; done

@@ -25,3 +25,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/route_pre.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/final_pre.tcl
+
+# Hold cells after detailed routing (route_post.tcl). The margin is that of
+# the repair after the tree, and the fast corner's extraction reads within
+# 1.5 ps of sign-off on the ends under it.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/route_post.tcl
+export ROUTE_HOLD_MARGIN = 15
+export ROUTE_HOLD_CELL = HB1xp67_ASAP7_75t_R
+export ROUTE_HOLD_SETUP_KEEP = 60
