@@ -521,7 +521,7 @@ Dispatch has a fetch stage, which reads the next header, and a send stage, which
 
 A message takes the sequence number at which dispatch stands, and the number advances when dn_cdc takes the message's last word. np_sent follows one cycle later with that number. After lrst_n, and after each time e_rst_seen_l has been high, the first message is the restart (tdata[7:0] = 1). Its tdata[8] is set from lrst_n until dn_cdc has taken a restart that carries it. It is set again if e_rst_seen_l rises while that restart may still be in dn_cdc, that is before dn_empty_l has been seen. dn_link adds the count.
 
-While e_rst_seen_l is high dispatch writes nothing and drops the word in its output register, since dn_cdc flushes what it holds. A forward TLP whose message was started is dropped: its unread slots are released through cut_valid two cycles later, and CUT_TLPS counts it. A non-posted request is given back with np_unclaim and sent whole after the restart. A forward header that was fetched but not started waits and follows the restart. dn_wr_abort is therefore never set.
+While e_rst_seen_l is high dispatch writes nothing and drops the word in its output register, since dn_cdc flushes what it holds. A forward TLP whose message was started is dropped: its unread slots are released through cut_valid two lclk cycles after the edge on which dispatch first sees e_rst_seen_l, and CUT_TLPS counts it in the same cycle. A non-posted request is given back with np_unclaim and sent whole after the restart. A forward header that was fetched but not started waits and follows the restart. dn_wr_abort is therefore never set.
 
 Credit releases
 ~~~~~~~~~~~~~~~

@@ -1,6 +1,9 @@
-# Unit tests of the OCC and the ring node, run from the repository root
+# Unit tests, run from the repository root
 
 UNIT_BUILD = $(BUILD)/unit
+
+# RTL folder, which the mutant probe points at a changed copy
+UNIT_RTL ?= rtl
 UNIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 UNIT_VERILATOR := verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-SPECIFYIGN
 
@@ -40,9 +43,21 @@ define unit_run
 	$(UNIT_BUILD)/$(1)/V$(1) > $(UNIT_BUILD)/$(1).log 2>&1; status=$$?; cat $(UNIT_BUILD)/$(1).log; test $$status -eq 0 && grep -qx PASS $(UNIT_BUILD)/$(1).log
 endef
 
-.PHONY: unit unit-occ unit-ring unit-cells unit-tx-order
+# Four-state run of one bench in the team's simulator, with the same verdict
+# $(call unit_sim_run,TOP,LIBRARY_FILES,SOURCES)
+define unit_sim_run
+	@mkdir -p $(UNIT_BUILD)
+	$(call testsim_run,$(2),,$(3),$(1)) > $(UNIT_BUILD)/$(1).sim.log 2>&1; status=$$?; \
+	  cat $(UNIT_BUILD)/$(1).sim.log; test $$status -eq 0 && grep -qx PASS $(UNIT_BUILD)/$(1).sim.log
+endef
 
-unit: unit-occ unit-ring
+.PHONY: unit unit-occ unit-ring unit-cells unit-tx-order unit-mutant-probe
+
+unit: unit-occ unit-ring unit-dn-cdc unit-dn-link unit-dispatch-cut unit-np-tracker-busy
+
+# Each mutant of the probe's table must fail its unit test, which must pass on clean RTL
+unit-mutant-probe:
+	BUILD=$(abspath $(BUILD)) bash tests/unit/mutant_probe.sh
 
 unit-cells:
 	@test -n "$(FLOW_HOME)" && test -d "$(UNIT_CELLS)" || { echo "unit: no kit cell models under FLOW_HOME ($(FLOW_HOME))"; exit 1; }
@@ -57,3 +72,6 @@ unit-ring:
 # request, and fails only when the bench itself goes wrong
 unit-tx-order:
 	$(call unit_run,tx_order_tb,$(UNIT_TX_ORDER_FILES))
+
+include tests/unit/dn.mk
+include tests/unit/control.mk
