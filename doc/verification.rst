@@ -32,7 +32,11 @@ np_head_blocked         Completions passing the emulator's own reads in the tran
                         waiting read with tx_np_credit high. Then the np_pass_mix phase: the
                         same bursts with a two-word write as the last TLP ahead of the read
                         and writes or completions behind it, so that one of them passes, and
-                        with completions behind a one-word write, so that two of them pass
+                        with completions behind a one-word write, so that two of them pass.
+                        Then the np_pass_long phase: reads behind writes and completions of
+                        three or more words, which nothing may pass, behind completions of one
+                        or two words with a write and a completion behind, and behind a retry
+                        status completion, with lengths and timings drawn from the seed
 lrst_from_idle          Test mode on tclk alone with lclk and eclk stopped high: the reset
                         bypasses, both domains leaving reset and passing the restart, capture
                         pulses, then lrst_n reaching a sleeping core
@@ -49,6 +53,32 @@ The np_two_passes phase reaches the largest pass that the read order allows, two
 The np_pass_mix phase repeats these bursts in three parts of 16, with the same releases and stalls. In the first two parts the last TLP ahead of the read is a write of 9 to 16 DWs, which takes two words on the read side, so only the first TLP behind the read may pass it. The first part puts three one-word writes behind the read and the second three completions of 1 to 5 DWs. The third part puts the completions behind the seven one-word writes of np_two_passes, so that two of them may pass. Because the emulator sends a due completion ahead of its own traffic, the host sends the three reads only once the emulator has sent its read, and the emulator answers each 10 ns after it arrives. The model also records the length of the last TLP ahead of each read and how many completions passed it. The phase prints the pattern of each part and fails unless some read of the first two parts was passed by exactly one TLP behind a two-word TLP, some read of the last two parts by a completion, and some read of the third part by two completions. With seed 1 the patterns are 0001111110101010, 1111111110101010 and 1112222221202121, which is 9 and 12 reads passed once and 9 passed by two completions. Every burst of the first part released 4 or more cycles after the last beat with no second stall passes one write, while after an earlier release the writes behind the read may not yet be stored. The bench waits for the completions, so they are stored before every release. In the odd bursts released 10 or more cycles after the last beat, the second stall begins three or four cycles after the release, about when the two-word write starts, so the read is ready before the TLP behind it can start, and none passes.
 
 With seeds 1 to 300 the second part gives 12 single passes in every run, and the third 9 double passes in every run but 21, which give 8. The first part gives 9 to 11 single passes (9 with 46 seeds, 10 with 96 and 11 with 158). The seed changes the random timing of earlier traffic, and with it the phase of lclk against eclk at which each burst starts. Only the bursts released up to 2 cycles after the last beat change their outcome. In all 300 runs every two-word TLP ahead let at most one TLP pass, as the model requires. The check was seen to fail on two copies of the bench. With the two-word write cut to 1 to 4 DWs, 7 or 8 reads of the first part and 9 of the second were passed by two TLPs and none once behind a two-word TLP, with each of seeds 1 to 8. A copy that never holds tx_tready in the phase passed no read at all and failed all five conditions. The twelve runs pass with seeds 1 to 50 after the phase was added, and the other eleven give the same logs as before.
+
+The np_pass_long phase puts other TLPs than one-word writes right ahead of the read. In each burst tx\_ is held while four to seven one-word emulator writes fill the output stage, and then the last TLP ahead of the read, the read itself and one to three one-word writes or completions behind it are stored. The three parts differ in the last TLP ahead.
+
+* In the first part (16 bursts) it is a write of 14 to 44 DWs, which takes three to six words, or in every second burst a completion of 14 to 29 DWs, three or four words. The read is ready by the time the read side has finished that TLP, so no later TLP may pass.
+* In the second part (16 bursts) it is a completion of one word (1 to 5 DWs), or of two words in about a quarter of the bursts. A one-word write and a one-word completion follow the read in either order, so that behind a one-word completion both may pass it.
+* In the third part (12 bursts) the emulator leaves a configuration read unanswered, and its retry status completion is built after a write of two words (even bursts) or one word (odd bursts) has been stored and before the read is. The local completion takes the read side for one of the two words after the write's start in which a later TLP may start, so none may pass behind the two-word write and one behind the one-word write.
+
+The seed draws how many writes go ahead, every length within these ranges, how many TLPs follow the read and of which kind, the release of tx\_ (12 to 60 lclk cycles after the last upstream beat, or 0 to 7 in one burst in eight) and, in half the bursts, a second stall of one to four cycles that begins one to eight cycles after the release. The emulator answers each host read in one completion, 10 ns after the read arrives, and the retry window is four ticks of 16 cycles.
+
+The model counts a locally built completion that leaves between the last TLP ahead of a read and the read as one word toward the bound of two words. It also counts a wait when a read leaves tx\_ after the last TLP ahead of it with tx_np_credit steady, and either a later TLP passed it or a later TLP still queued had been taken on emu_up\_ at least 20 ns before the TLP ahead reached tx\_. That later TLP was then stored before the read side started the TLP ahead (about 5 eclk and 7 lclk edges to the write, and up to 6 cycles from the start to the first beat on tx\_), so the order check had a TLP to judge. A wait is closed when the TLP ahead and the local completions after it take three or more words, so that the check lets nothing pass. The phase prints the waits of each part with a pattern by burst, and fails unless the first part has 3 waits behind a long write and 3 behind a long completion, the second 8 waits behind a completion and 2 reads passed by both a write and a completion, and the third 4 waits behind a retry status completion, one of them closed.
+
+===================================================  ======  =============  ==============
+np_pass_long                                         Seed 1  Seeds 1 to 20  Seeds 1 to 300
+===================================================  ======  =============  ==============
+Waits behind a write of 3 to 6 words, closed         7       6 to 8         4 to 8
+Waits behind a completion of 3 or 4 words, closed    8       6 to 8         5 to 8
+Waits behind a completion of 1 or 2 words            14      14 to 16       13 to 16
+Reads passed by a write and a completion             9       7 to 12        5 to 15
+Waits behind a retry status completion               11      9 to 12        8 to 12
+Of these closed                                      5       5 to 6         3 to 6
+Of these passed by one TLP                           5       4 to 6         2 to 6
+===================================================  ======  =============  ==============
+
+The figures of seeds 1 to 20 come from ``make bench-seeds``, and those of seeds 1 to 300 from np_head_blocked alone. No closed wait was passed, no read behind a retry status completion was passed twice, and every read of the second part that was passed twice was passed by a write and a completion. The twelve runs pass with each of seeds 1 to 60, and with seed 1 the other eleven give the same logs as before the phase was added.
+
+The checks were seen to fail on two copies of the RTL, kept outside the repository, with each of seeds 1 to 8. In the first, the non-posted counts see a main ring TLP when its last word is read instead of its first. np_pass_mix fails first with it, and the run stops at the 20th error there, so a copy of the bench that runs np_pass_long alone was used as well. Its first part fails at once with 20 errors, where writes and completions pass reads that wait behind TLPs of three or more words. In the second copy the counts see the start of a completion two cycles late, which no earlier phase can show, because none puts a completion ahead of a read. np_two_passes and np_pass_mix give the same patterns as on the frozen RTL and the other eleven runs pass, but np_pass_long fails in its first two parts. There 0 to 4 writes and completions pass reads behind a completion of three or four words, and 2 to 10 pass reads behind a completion of one or two words beyond the bound.
 
 Every run also prints the most NP data slots that it held at once. The bench counts the NPD credits taken on rx\_ less those returned on fc_npd_inc, but only after rx\_ has been idle for 40 lclk cycles and fc_npd_inc zero for 8. Every request is then stored and every freed slot released, so the count equals the slots that were in use a few cycles before. More than 32 means that one of slots 32 to 63 was in use, whatever order the adapter gives them out in. The np_odd_length phase fails unless it holds more than 32, and it holds all 64. With seed 1, erst_traffic holds 36 and workload 13, and the runs other than these and halted_retry hold at most one. The check was seen to fail on a copy of the bench whose np_odd_length phase gave every request one slot, so that it held exactly 32.
 
@@ -100,6 +130,8 @@ The np_two_passes phase, added after these figures, leaves them as they were. Wi
 
 The np_pass_mix phase adds 7.5 us, so np_head_blocked simulates 34.2 us with seed 1 instead of 26.7 us, and the twelve runs 152.4 us instead of 144.9 us. Run 017, ``make signoff`` on the commit that added it, gave 98.6% of lines and 96.9% of branches as before, caught 29 of 30 and 17 of 20 mutants with the same survivors, and passed all 24 gate simulation items. The np_head_blocked run on the routed netlist with seed 2 there gives the same per-burst patterns as the RTL run with seed 1 (9 single passes behind a two-word write, 12 by completions and 9 double passes).
 
+The np_pass_long phase adds 11.2 us, so np_head_blocked simulates 45.4 us with seed 1 instead of 34.2 us, and the twelve runs 163.6 us instead of 152.4 us. ``make bench-runs`` takes 2.0 to 2.8 s for the twelve runs in Verilator before the phase and 1.9 to 3.3 s after it, in seven tries each on a shared machine, against the 40 s that the sign-off command allows, and np_head_blocked alone about 0.45 s instead of 0.35 s. Coverage, mutants and gate simulation have not been run with the phase. In the simulator, ``make sim SIM_RUNS=np_head_blocked`` builds the bench and runs it to BENCH PASS, with the phase's counts above its limits, but the run fails there before and after the phase alike, because seven RTL assertions are judged at the first lclk edge while the reset synchronizers still hold X.
+
 Known weaknesses
 ----------------
 
@@ -123,7 +155,9 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 * The window in which the reference model allows an erst_n reset to count a completion as unmatched assumes that tx_buffer takes the completion's first word as soon as up_cdc offers it. A word held up behind a long TLP being read out could be checked later, and the run would then fail on UNMATCHED_DROPS although the interface document allows the count.
 * The model always expects the count of a completion that it already takes as unmatched on emu_up\_, though an erst_n reset just after could discard it in up_cdc. It also expects no count for a completion that erst_n cuts, though its first word may already have been checked and missed. No run sends either.
 * With seeds 41 to 100, three runs used to fail for reasons of the bench, and both causes are fixed. workload failed with seeds 46 and 94 because an emulator TLP passed a waiting emulator read while tx_np_credit was high. Each time it was the one TLP right behind the last TLP that was ahead of the read. The plan allows that, because the non-posted counts see each start one cycle late (Goral-SRA plan, Read order), but the model allowed a pass only while the read waited for credit. It now bounds the passes by words (next item). RTL copies whose counts start one or two TLPs high failed every workload run with seeds 1 to 20, 46 and 94 on the order check. lrst_traffic failed with seed 43 because the host had sent its six 512-byte writes before rx\_, emu_up\_ and tx\_ were inside 512-byte TLPs together, so the 5 us window could not be met. The run now queues another 512-byte write on rx\_ or emu_up\_ whenever that side runs dry, for up to 20 us, and still fails if the streams never line up, as a copy of the bench that waits for a beat beyond the end of the host's TLP did with seeds 1 and 43. Over seeds 1 to 300, seed 43 and five others (105, 111, 117, 276 and 284) line up after one more host write, and the rest before any is added. All 3,600 runs with seeds 1 to 300 passed with both fixes, and pass again with the np_two_passes phase.
-* A due request starts no sooner than three cycles after the main ring start that made it due, because main_started, np_due and np_ready are each a register. If that TLP and the next are each one word long, two main ring TLPs then pass the waiting request, which the plan allows (Goral-SRA plan, Read order). That needs the request to be stored behind a TLP that has not started, which happens only while tx_tready holds the read side. The directed unit test ``make unit-tx-order`` found two passes in 693 of 22,032 timings with a tx_tready stall, and none with tx\_ always ready. The model counts the words read from the start of the last main ring TLP ahead of the waiting request, and lets a later TLP pass while tx_np_credit is high only if it starts at most two words after that start. A one-word TLP ahead therefore lets up to two pass, a two-word TLP one, and a longer one none. A stall on tx\_ only delays the next start, and locally built completions, which take the read side for a word, are not counted, so the bound can be too wide but never rejects an order that the plan allows. The np_two_passes phase of np_head_blocked now reaches two passes and fails if it does not. With seeds 1 to 300 it gives 7 reads passed by two writes and 8 by one in every run. An RTL copy whose counts see each start two cycles late, which lets a third one-word TLP pass, fails np_head_blocked with each of seeds 1 to 8, where the third write behind the read passes it in six bursts and the order check fails. It also fails the np_pass_mix phase with each of those seeds. Behind a two-word TLP, the second write passes the read in 7 or 8 bursts and the second completion in 9, and behind a one-word TLP the third completion passes in 4 or 5. The copy still passes the other eleven runs with those seeds, so np_head_blocked is the only run that checks that bound. A copy whose counts are loaded one TLP high, so that a request waits for one more main ring start, fails workload, idle, erst_traffic and np_head_blocked with each of seeds 1 to 8, and lrst_traffic, rrst_traffic and upstream_errors with some of them. The other eleven runs are unchanged and reach at most one pass. In a probe copy of the model, a TLP passed a waiting read with tx_np_credit high in seven runs of seeds 1 to 300, all workload runs (seeds 46, 94, 163, 208, 218, 225 and 247), each time one TLP at a word offset of one. The bursts of both phases have fixed timings, and the seed moves only their clock phase, which changes the outcome of a few np_pass_mix bursts released early. The two phases reach two passes by writes or by completions behind a one-word write, and a single pass by a write or a completion behind a two-word write. No read in them waits behind a completion, or behind a TLP of three or more words, past which the model lets no TLP go, and no read is passed by both a write and a completion.
+* A due request starts no sooner than three cycles after the main ring start that made it due, because main_started, np_due and np_ready are each a register. If that TLP and the next are each one word long, two main ring TLPs then pass the waiting request, which the plan allows (Goral-SRA plan, Read order). That needs the request to be stored behind a TLP that has not started, which happens only while tx_tready holds the read side. The directed unit test ``make unit-tx-order`` found two passes in 693 of 22,032 timings with a tx_tready stall, and none with tx\_ always ready. The model counts the words read from the start of the last main ring TLP ahead of the waiting request, and lets a later TLP pass while tx_np_credit is high only if it starts at most two words after that start. A one-word TLP ahead therefore lets up to two pass, a two-word TLP one, and a longer one none. A locally built completion that leaves between that TLP and the request counts as one word, since it takes the read side for a cycle. A stall on tx\_ only delays the next start, so the bound can be too wide but never rejects an order that the plan allows. The np_two_passes phase of np_head_blocked now reaches two passes and fails if it does not. With seeds 1 to 300 it gives 7 reads passed by two writes and 8 by one in every run. An RTL copy whose counts see each start two cycles late, which lets a third one-word TLP pass, fails np_head_blocked with each of seeds 1 to 8, where the third write behind the read passes it in six bursts and the order check fails. It also fails the np_pass_mix phase with each of those seeds. Behind a two-word TLP, the second write passes the read in 7 or 8 bursts and the second completion in 9, and behind a one-word TLP the third completion passes in 4 or 5. The copy still passes the other eleven runs with those seeds, so np_head_blocked is the only run that checks that bound. A copy whose counts are loaded one TLP high, so that a request waits for one more main ring start, fails workload, idle, erst_traffic and np_head_blocked with each of seeds 1 to 8, and lrst_traffic, rrst_traffic and upstream_errors with some of them. The other eleven runs are unchanged and reach at most one pass. In a probe copy of the model, a TLP passed a waiting read with tx_np_credit high in seven runs of seeds 1 to 300, all workload runs (seeds 46, 94, 163, 208, 218, 225 and 247), each time one TLP at a word offset of one. The bursts of np_two_passes and np_pass_mix have fixed timings, and the seed moves only their clock phase, which changes the outcome of a few np_pass_mix bursts released early. np_pass_long draws its lengths and timings from the seed, and puts reads behind completions, behind TLPs of three or more words and behind a retry status completion, with writes and completions behind them. No run puts a Completer Abort or two local completions ahead of a waiting read, or a write longer than six words or a completion longer than four.
+* The model used to hold a tracker entry until the request's completion reached tx\_, while the tracker retires the entry when its last completion is stored or a locally built completion is queued (Goral-SRA interface, Credits). np_pass_long found the difference with seed 1: with tx\_ held, a host read got the entry of a configuration read whose retry status completion was still queued, and the entry check failed. The model now takes an entry as free once its last completion has been taken on emu_up\_ or its locally built completion is expected. An RTL that gave an entry away up to a timer tick before the retry window ended, or while the last completion was still on its way from emu_up\_ to the transmit buffer, would pass that check.
+* The waits that np_pass_long counts rest on an estimate of 20 ns from a TLP's last beat on emu_up\_ to its write into the transmit buffer, taken from the plan's registers and synchronizers rather than seen at a port. A wait may therefore be counted in which the later TLP was not yet stored. The estimate decides only what is counted, never what may pass.
 * A fourth control mutant of the sign-off command's draw survives because no port shows it at the interface's clock periods. It drops the acknowledge term from dn_cdc's run condition, so the write side starts its grant handshake as soon as its request falls. Nothing is written until the grant has been copied, a handshake that crosses both ways twice, while the read side leaves the acknowledge state three eclk edges after the request falls and keeps its core clock running until then. The only shortcut is an lrst_n that arrives while that early grant request is up. The eclk side may then acknowledge the old request after the reset, but at 800 MHz that acknowledge reaches lclk well before the write side loads its next grant, so the load waits for it to fall. A directed simulation of dn_cdc alone with lrst_n and erst_n pulses in that window, not kept in the repository, found no error with the mutant at eclk periods of 1.25 to 2.4 ns, and stale grants and writes before the read side opened from 2.8 ns on. The interface fixes eclk at 800 MHz, so no run within the specification can catch it. Before the bench fix for other seeds, erst_traffic caught the mutant with seed 1 only through a false failure.
 
 Planted faults

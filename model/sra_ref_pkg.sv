@@ -44,6 +44,12 @@ package sra_ref_pkg;
   // A TLP accepted on emu_up_ this long before erst_n may still be in flight
   localparam realtime UP_FLIGHT_NS = 300.0;
 
+  // A TLP accepted on emu_up_ this long before another TLP's first beat on tx_ was stored before
+  // the read side started that TLP. It takes about 5 eclk and 7 lclk edges to the write while
+  // tx_ is held, and the start comes up to 6 lclk cycles before the first beat. Used only to
+  // count waits, never to judge an order.
+  localparam realtime STORED_BEFORE_NS = 20.0;
+
   // emu_dn_ack covers a message by this many eclk cycles after its last beat
   localparam int ACK_SETTLE_CYCLES = 16;
 
@@ -104,6 +110,9 @@ package sra_ref_pkg;
     int passes;
     int ahead_words;
     int completion_passes;
+    bit ahead_completion;
+    realtime ahead_time;
+    int ahead_local;
   endclass
 
   // One locally built completion that tx_ must show
@@ -216,6 +225,21 @@ package sra_ref_pkg;
     int unsigned passed_once_two_words;
     int unsigned passed_by_completion;
     int unsigned passed_twice_by_completions;
+    int unsigned passed_by_write_and_completion;
+
+    // Emulator requests that waited at the head of their ring, with tx_np_credit steady, while the
+    // last TLP ahead of them left tx_ and a later TLP was already stored behind them. Of these,
+    // the ones behind an emulator completion, behind a write or a completion of three or more
+    // words, and behind a locally built completion that left between that TLP and the request.
+    // Closed waits are those in which the TLP ahead and the local completions after it took
+    // three or more words, so that no later TLP may pass.
+    int unsigned waited;
+    int unsigned waited_closed;
+    int unsigned waited_behind_completion;
+    int unsigned waited_behind_long_write;
+    int unsigned waited_behind_long_completion;
+    int unsigned waited_behind_local;
+    int unsigned waited_behind_local_closed;
 
     function new();
       reset_lclk_registers();
@@ -470,7 +494,7 @@ package sra_ref_pkg;
         if (m.entry >= NP_ENTRIES)
           fail(now, $sformatf("downstream entry %0d out of range", m.entry));
         else begin
-          if (by_entry[m.entry] != null && by_entry[m.entry] != rec && !by_entry[m.entry].answered)
+          if (by_entry[m.entry] != null && by_entry[m.entry] != rec && !entry_retired(by_entry[m.entry]))
             fail(now, $sformatf("entry %0d given to %s while still held by %s", m.entry,
                                 rec.tlp.describe(), by_entry[m.entry].tlp.describe()));
           by_entry[m.entry] = rec;
@@ -492,6 +516,13 @@ package sra_ref_pkg;
           due(m.last_time + RELEASE_NS, CR_PD, rec.tlp.data_credits());
         end
       end
+    endfunction
+
+    // The tracker retires an entry when the last completion is stored or a locally built one is
+    // queued, which can be long before tx_ shows it while tx_ is held. The model takes the entry
+    // as free once the last completion was taken on emu_up_ or the local completion is expected.
+    function bit entry_retired(HostRec rec);
+      return rec.answered || rec.np_state == NP_DONE || rec.local_expected;
     endfunction
 
     // up_link packs a TLP into 256-bit words, shifting the payload by one DW after a 3 DW
@@ -624,6 +655,12 @@ package sra_ref_pkg;
         HostRec rec;
         Tlp expected;
         int li;
+
+        // It takes the read side for one word, which counts toward the pass bound below
+        if (tx_np.size() > 0 && due_pass == tx_np[0]) begin
+          due_pass_words++;
+          tx_np[0].ahead_local++;
+        end
         rec = by_tag[t.cpl_tag()];
         if (rec != null && !rec.local_expected && rec.maybe_lost)
           expect_local(rec, erst_time, erst_time + 120 * LCLK_NS, 0);
@@ -686,6 +723,10 @@ package sra_ref_pkg;
           passed_by_completion++;
         if (tx_np[i].completion_passes >= 2)
           passed_twice_by_completions++;
+        if (tx_np[i].completion_passes >= 1 && tx_np[i].passes > tx_np[i].completion_passes)
+          passed_by_write_and_completion++;
+        if (due_pass == tx_np[i] && credit_steady)
+          count_wait(tx_np[i]);
         for (int j = 0; j <= i; j++)
           void'(tx_np.pop_front());
         due_pass = null;
@@ -708,8 +749,8 @@ package sra_ref_pkg;
       // starts within two words of the start of the last TLP ahead of the request: the read side
       // sees each start a cycle late and takes the request three cycles after that start at the
       // earliest (Goral-SRA plan, Read order). due_pass_words counts the words read since that
-      // start. A stall on tx_ only delays the next start, and locally built completions are not
-      // counted, so the bound never rejects an order that the plan allows.
+      // start, a locally built completion's one word included. A stall on tx_ only delays the
+      // next start, so the bound never rejects an order that the plan allows.
       if (tx_np.size() > 0) begin
         UpRec waiting;
         int words;
@@ -731,6 +772,9 @@ package sra_ref_pkg;
             due_pass = waiting;
             due_pass_words = words;
             waiting.ahead_words = words;
+            waiting.ahead_completion = k == KIND_COMPLETION;
+            waiting.ahead_time = first;
+            waiting.ahead_local = 0;
             for (int j = i + 1; j < tx_pc.size(); j++)
               if (!tx_pc[j].optional && tx_pc[j].accept < waiting.accept)
                 due_pass = null;
@@ -760,6 +804,34 @@ package sra_ref_pkg;
       end
       for (int j = 0; j <= i; j++)
         void'(tx_pc.pop_front());
+    endfunction
+
+    // A request leaving tx_ after the last TLP ahead of it: a wait counts if it was passed, or if a
+    // later TLP still queued had been stored before that TLP started
+    function void count_wait(UpRec request);
+      bit stored;
+      bit closed;
+      stored = request.passes > 0;
+      foreach (tx_pc[j])
+        if (!tx_pc[j].optional && tx_pc[j].accept > request.accept &&
+            tx_pc[j].accept <= request.ahead_time - STORED_BEFORE_NS)
+          stored = 1;
+      if (!stored)
+        return;
+      closed = request.ahead_words + request.ahead_local >= 3;
+      waited++;
+      if (closed)
+        waited_closed++;
+      if (request.ahead_completion)
+        waited_behind_completion++;
+      if (request.ahead_words >= 3 && request.ahead_completion)
+        waited_behind_long_completion++;
+      if (request.ahead_words >= 3 && !request.ahead_completion)
+        waited_behind_long_write++;
+      if (request.ahead_local > 0)
+        waited_behind_local++;
+      if (request.ahead_local > 0 && closed)
+        waited_behind_local_closed++;
     endfunction
 
     // With the adapter idle: every request that was still live after its threshold has had its event

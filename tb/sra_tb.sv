@@ -1486,6 +1486,227 @@ module sra_tb;
     u_emu.answer_max_ns = answer_max_before;
   endtask
 
+  // Emulator messages sent whole since a count, within 2 us
+  task automatic wait_emu_sent(int unsigned target, string what);
+    realtime t0;
+    t0 = $realtime;
+    while ((u_emu.up_sent < target || u_emu.sending) && $realtime < t0 + 2000.0)
+      @(posedge eclk);
+    if (u_emu.up_sent < target)
+      fail($realtime, $sformatf("np_pass_long: %s, %0d messages short on emu_up_", what, target - u_emu.up_sent));
+  endtask
+
+  // One emulator write, or one emulator completion that answers a host read, sent before the
+  // task returns. A completion holds all the DWs read in one TLP, since reads are not split here.
+  task automatic long_send(bit completion, int dws, bit [63:0] addr, int unsigned seed);
+    int unsigned target;
+    target = u_emu.up_sent + 1;
+    if (completion)
+      u_host.send_read($urandom_range(1), addr, dws);
+    else
+      u_emu.queue_write($urandom_range(1), addr, dws, seed);
+    wait_emu_sent(target, completion ? "completion" : "write");
+  endtask
+
+  // Reads behind a completion or a long TLP, stored while tx_ is held. In the first part the last
+  // TLP ahead of the read is a write of three to six words or a completion of three or four, so
+  // no later TLP may pass. In the second it is a completion of one or two words, with a write and
+  // a completion behind the read in either order, so that both may pass it. In the third a retry
+  // status completion is built after a write of two words or one and before the read is stored.
+  // It takes the read side for one of the two words in which a later TLP may start, so none may
+  // pass behind the two-word write and one behind the other. The seed draws how many writes go
+  // ahead, every length within these classes, the order behind the read, the release of tx_ and
+  // a second stall.
+  task automatic run_np_pass_long();
+    int bursts[3] = '{16, 16, 12};
+    string part_names[3] = '{"behind a TLP of three or more words", "behind a completion of one or two words",
+                            "behind a retry status completion"};
+    int ahead;
+    int dws;
+    int behind;
+    int tlps;
+    bit behind_cpl[$];
+    int first_rec;
+    int unsigned tx_before;
+    int unsigned up_before;
+    int unsigned once_burst;
+    int unsigned twice_burst;
+    int unsigned waited_burst;
+    int unsigned waited_before;
+    int unsigned closed_before;
+    int unsigned cpl_before;
+    int unsigned long_write_before;
+    int unsigned long_cpl_before;
+    int unsigned local_before;
+    int unsigned local_closed_before;
+    int unsigned mixed_before;
+    int unsigned once_before;
+    int unsigned twice_before;
+    int answer_min_before;
+    int answer_max_before;
+    bit split_before;
+    HostRec config_read;
+    string passes;
+    string report;
+    realtime t0;
+    realtime part_start;
+
+    set_timers(15, 4, 0);
+    u_host.np_credit = 1;
+    u_host.tx_ready_pct = 100;
+    u_host.crs_retries = 0;
+    answer_min_before = u_emu.answer_min_ns;
+    answer_max_before = u_emu.answer_max_ns;
+    split_before = u_emu.split_reads;
+    u_emu.answer_min_ns = 10;
+    u_emu.answer_max_ns = 10;
+    u_emu.split_reads = 0;
+    u_emu.hold_config_answers = 1;
+    for (int part = 0; part < 3; part++) begin
+      waited_before = model.waited;
+      closed_before = model.waited_closed;
+      cpl_before = model.waited_behind_completion;
+      long_write_before = model.waited_behind_long_write;
+      long_cpl_before = model.waited_behind_long_completion;
+      local_before = model.waited_behind_local;
+      local_closed_before = model.waited_behind_local_closed;
+      mixed_before = model.passed_by_write_and_completion;
+      once_before = model.passed_once;
+      twice_before = model.passed_twice;
+      part_start = $realtime;
+      passes = "";
+      for (int burst = 0; burst < bursts[part]; burst++) begin
+        u_host.tx_hold = 1;
+        tx_before = u_host.tx_received;
+        up_before = u_emu.up_sent;
+        once_burst = model.passed_once;
+        twice_burst = model.passed_twice;
+        waited_burst = model.waited;
+
+        // One-word writes that fill the output stage and the ring ahead
+        ahead = 4 + $urandom_range(3);
+        for (int i = 0; i < ahead; i++)
+          u_emu.queue_write(i % 2, 64'hB_0000 + 64 * i, 1 + $urandom_range(3), 2400 + i);
+        wait_emu_sent(up_before + ahead, "writes ahead");
+        tlps = ahead + 2;
+
+        // The last TLP ahead of the read
+        case (part)
+          0: if (burst % 2 == 0)
+               long_send(0, 14 + $urandom_range(30), 64'hB_1000, 2410);
+             else
+               long_send(1, 14 + $urandom_range(15), 64'hB_2000 + 128 * burst, 0);
+          1: begin
+            dws = $urandom_range(3) == 0 ? 6 + $urandom_range(7) : 1 + $urandom_range(4);
+            long_send(1, dws, 64'hB_3000 + 64 * burst, 0);
+          end
+          default: begin
+            long_send(0, burst % 2 == 0 ? 6 + $urandom_range(6) : 1 + $urandom_range(3), 64'hB_4000, 2411);
+
+            // A configuration read that the emulator leaves unanswered gets its retry status
+            // once the TLP ahead is stored and before the read is
+            wait_ns(30.0);
+            first_rec = model.recs.size();
+            u_host.send_config(0, 16'(16'h0300 + burst), 10'(burst));
+            config_read = null;
+            t0 = $realtime;
+            while (config_read == null && $realtime < t0 + 1000.0) begin
+              @(posedge lclk);
+              for (int i = first_rec; i < model.recs.size(); i++)
+                if (model.recs[i].tlp.is_config())
+                  config_read = model.recs[i];
+            end
+            if (config_read == null || !config_read.expiry_on)
+              fail($realtime, $sformatf("np_pass_long: burst %0d has no configuration read with a retry window",
+                                        burst));
+            else
+              while ($realtime <= config_read.exp_late)
+                @(posedge lclk);
+            tlps++;
+          end
+        endcase
+
+        // The read, then one-word writes and completions behind it
+        u_emu.queue_read($urandom_range(1), 64'hB_8000 + 64 * burst, 1);
+        wait_emu_sent(u_emu.up_sent + 1, "read");
+        behind_cpl.delete();
+        behind = 1 + $urandom_range(2);
+        for (int i = 0; i < behind; i++)
+          behind_cpl.push_back($urandom_range(1));
+        if (part == 1) begin
+          if (behind == 1)
+            behind_cpl.push_back(!behind_cpl[0]);
+          else
+            behind_cpl[1] = !behind_cpl[0];
+        end
+        foreach (behind_cpl[i])
+          long_send(behind_cpl[i], behind_cpl[i] ? 1 + $urandom_range(4) : 1 + $urandom_range(3),
+                    64'hB_C000 + 64 * i, 2420 + i);
+        tlps += behind_cpl.size();
+
+        // Release after a drawn gap, and stall tx_ again for a few cycles in half the bursts. The
+        // model counts a wait only when a TLP behind the read was taken 20 ns before the TLP ahead
+        // reached tx_, so only one burst in eight is released early.
+        wait_lclk($urandom_range(7) == 0 ? $urandom_range(7) : 12 + $urandom_range(48));
+        u_host.tx_hold = 0;
+        if ($urandom_range(1)) begin
+          wait_lclk(1 + $urandom_range(7));
+          u_host.tx_hold = 1;
+          wait_lclk(1 + $urandom_range(3));
+          u_host.tx_hold = 0;
+        end
+
+        t0 = $realtime;
+        while (u_host.tx_received < tx_before + tlps && $realtime < t0 + 2000.0)
+          @(posedge lclk);
+        if (u_host.tx_received < tx_before + tlps)
+          fail($realtime, $sformatf("np_pass_long: burst %0d left %0d of %0d TLPs on tx_", burst,
+                                    u_host.tx_received - tx_before, tlps));
+        if (model.waited == waited_burst)
+          passes = {passes, "-"};
+        else
+          passes = {passes, $sformatf("%0d", model.passed_twice != twice_burst ? 2 : model.passed_once != once_burst)};
+      end
+      drain();
+
+      report = $sformatf("np_pass_long: %0d reads %s in %0.0f ns, %0d waited with a TLP stored behind, %0d closed (by burst %s)",
+                         bursts[part], part_names[part], $realtime - part_start, model.waited - waited_before,
+                         model.waited_closed - closed_before, passes);
+      $display("%s, behind a completion %0d, a long write %0d, a long completion %0d, a local completion %0d (%0d closed), passed once %0d, twice %0d, by a write and a completion %0d",
+               report, model.waited_behind_completion - cpl_before, model.waited_behind_long_write - long_write_before,
+               model.waited_behind_long_completion - long_cpl_before, model.waited_behind_local - local_before,
+               model.waited_behind_local_closed - local_closed_before, model.passed_once - once_before,
+               model.passed_twice - twice_before, model.passed_by_write_and_completion - mixed_before);
+
+      // Enough waits of each kind, where the order check had something to judge
+      case (part)
+        0: begin
+          if (model.waited_behind_long_write - long_write_before < 3)
+            fail($realtime, "np_pass_long: fewer than 3 reads waited behind a write of three or more words");
+          if (model.waited_behind_long_completion - long_cpl_before < 3)
+            fail($realtime, "np_pass_long: fewer than 3 reads waited behind a completion of three or more words");
+        end
+        1: begin
+          if (model.waited_behind_completion - cpl_before < 8)
+            fail($realtime, "np_pass_long: fewer than 8 reads waited behind a completion of one or two words");
+          if (model.passed_by_write_and_completion - mixed_before < 2)
+            fail($realtime, "np_pass_long: fewer than 2 reads were passed by both a write and a completion");
+        end
+        default: begin
+          if (model.waited_behind_local - local_before < 4)
+            fail($realtime, "np_pass_long: fewer than 4 reads waited behind a retry status completion");
+          if (model.waited_behind_local_closed - local_closed_before < 1)
+            fail($realtime, "np_pass_long: no read waited behind a two-word write and a retry status completion");
+        end
+      endcase
+    end
+    u_emu.hold_config_answers = 0;
+    u_emu.late_q.delete();
+    u_emu.split_reads = split_before;
+    u_emu.answer_min_ns = answer_min_before;
+    u_emu.answer_max_ns = answer_max_before;
+  endtask
+
   // Requests from record index first on that were answered after their warning threshold
   // must each have had a near-timeout event. The model fails a second one. Returns how many
   // such requests there were.
@@ -1827,6 +2048,7 @@ module sra_tb;
         run_np_head_blocked();
         run_np_two_passes();
         run_np_pass_mix();
+        run_np_pass_long();
       end
       "lrst_from_idle": run_lrst_from_idle();
       "drops_and_warnings": begin
