@@ -20,10 +20,11 @@ include flow/flow.mk
 include flow/timing.mk
 
 # Continuous integration: lock, design, bench, coverage and mutants, the unit tests with
-# their mutant probe, then the flow through placement with its checks
+# their mutant probe, the testbench in the four-state simulator, then the flow through
+# placement with its checks
 ci:
 	signoff run signoff/sra.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 4
-	$(MAKE) --no-print-directory unit unit-mutant-probe
+	$(MAKE) --no-print-directory unit unit-mutant-probe sim
 	bash .ci/flow.sh
 
 clean:

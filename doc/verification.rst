@@ -130,7 +130,7 @@ The np_two_passes phase, added after these figures, leaves them as they were. Wi
 
 The np_pass_mix phase adds 7.5 us, so np_head_blocked simulates 34.2 us with seed 1 instead of 26.7 us, and the twelve runs 152.4 us instead of 144.9 us. Run 017, ``make signoff`` on the commit that added it, gave 98.6% of lines and 96.9% of branches as before, caught 29 of 30 and 17 of 20 mutants with the same survivors, and passed all 24 gate simulation items. The np_head_blocked run on the routed netlist with seed 2 there gives the same per-burst patterns as the RTL run with seed 1 (9 single passes behind a two-word write, 12 by completions and 9 double passes).
 
-The np_pass_long phase adds 11.2 us, so np_head_blocked simulates 45.4 us with seed 1 instead of 34.2 us, and the twelve runs 163.6 us instead of 152.4 us. ``make bench-runs`` takes 2.0 to 2.8 s for the twelve runs in Verilator before the phase and 1.9 to 3.3 s after it, in seven tries each on a shared machine, against the 40 s that the sign-off command allows, and np_head_blocked alone about 0.45 s instead of 0.35 s. Coverage, mutants and gate simulation have not been run with the phase. In the simulator, ``make sim SIM_RUNS=np_head_blocked`` builds the bench and runs it to BENCH PASS, with the phase's counts above its limits, but the run fails there before and after the phase alike, because seven RTL assertions are judged at the first lclk edge while the reset synchronizers still hold X.
+The np_pass_long phase adds 11.2 us, so np_head_blocked simulates 45.4 us with seed 1 instead of 34.2 us, and the twelve runs 163.6 us instead of 152.4 us. ``make bench-runs`` takes 2.0 to 2.8 s for the twelve runs in Verilator before the phase and 1.9 to 3.3 s after it, in seven tries each on a shared machine, against the 40 s that the sign-off command allows, and np_head_blocked alone about 0.45 s instead of 0.35 s. Coverage, mutants and gate simulation have not been run with the phase. ``make sim`` runs the twelve runs in the four-state simulator. It used to fail every run although each reached BENCH PASS, because seven RTL assertions in np_tracker and credit_ctl were judged at the first lclk edge while the reset synchronizers still held X, and ``disable iff (!l_rst_n)`` does not hold a check off for an unknown reset. Every RTL assertion now reads ``disable iff (l_rst_n !== 1'b1)``, which synthesis ignores, so the netlist is unchanged, and all twelve runs pass there with seed 1 in 7 s.
 
 Known weaknesses
 ----------------

@@ -246,18 +246,19 @@ module credit_ctl
 
   // A read or retirement reaches fc_ within three cycles of its pulse here (PH, PD and NPH
   // in the next cycle). Dispatch pulses one cycle after the read, and the tracker in the
-  // cycle of the retirement.
-  release_within_bound_pd: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  // cycle of the retirement. The checks are off while l_rst_n is low, or still unknown in a
+  // four-state run.
+  release_within_bound_pd: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     fc_pd_inc >= 6'($past(rd_rel_pd)));
-  release_within_bound_ph: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  release_within_bound_ph: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     fc_ph_inc >= 2'($past(rd_rel_ph)));
-  release_within_bound_nph: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  release_within_bound_nph: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     fc_nph_inc >= $past(np_retire_count));
-  release_within_bound_npd: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  release_within_bound_npd: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     npd_read_backlog <= 7'($past(npd_read_in)));
 
   // Counters stay between zero and their initial values (a negative count wraps above)
-  counters_in_range: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  counters_in_range: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     free_ph <= 8'(PH_CREDITS) && free_pd <= 10'(PD_CREDITS) && free_nph <= 7'(NP_ENTRIES)
     && free_npd <= 7'(NPD_CREDITS) && free_cplh <= 7'(CPLH_RESERVE)
     && free_cpld <= 8'(CPLD_RESERVE));

@@ -904,31 +904,32 @@ module np_tracker
     end
   end
 
-  a_alloc_has_entry: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  // Checks are off while l_rst_n is low, or still unknown in a four-state run
+  a_alloc_has_entry: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     np_alloc_valid |-> np_entry_avail && np_alloc_slots <= np_slot_avail);
-  a_claim_has_head: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  a_claim_has_head: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     np_claim |-> np_head_valid);
-  a_sent_after_claim: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  a_sent_after_claim: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     np_sent || np_unclaim |-> claimed_q && !read_pending_q);
-  a_spare_free: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  a_spare_free: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     spare_valid_q |-> |(spare_hot_q & free_vec));
-  a_offers_free: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  a_offers_free: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     (slot_free_q & offered_hot) == '0 && (slot_free_q & held_hot) == '0 && (offered_hot & held_hot) == '0);
-  a_offers_ready: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  a_offers_ready: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     spare_valid_q |-> offer_a_valid_q && offer_b_valid_q);
-  a_slot_freed_once: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  a_slot_freed_once: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     (slot_freed & (slot_free_q | offered_hot)) == '0);
-  a_done_kind: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  a_done_kind: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     cpl_done_valid |-> !(cpl_done_retire && cpl_done_cut));
-  a_done_stored: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  a_done_stored: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     cpl_done_valid && cpl_done_retire |-> |(decode(cpl_done_entry) & (stored_vec | resetting_vec)));
-  a_local_entry: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  a_local_entry: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     local_stage_q != LC_IDLE |-> |(local_hot_q & local_vec));
-  a_live_count: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  a_live_count: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     32'(live_q) + 32'(alloc_q) - 32'(retire_q) == N - $countones(free_vec));
-  a_check_kind: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  a_check_kind: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     cpl_check_final |-> cpl_check_valid);
-  a_queue_unsent: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  a_queue_unsent: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     $countones(q_valid_q) == $countones(unsent_vec | claimed_vec));
 
 endmodule

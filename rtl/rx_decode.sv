@@ -437,7 +437,8 @@ module rx_decode
     end
   end
 
-  a_np_slots_apart: assert property (@(posedge lclk_core) disable iff (!l_rst_n)
+  // Checks are off while l_rst_n is low, or still unknown in a four-state run
+  a_np_slots_apart: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     np_fire && c_need[1:0] == 2'd2 |-> np_slot_a[1:0] != np_slot_b[1:0]);
 
   // Forward header rows, written at the first beat and kept when the TLP commits
