@@ -1,24 +1,26 @@
 Goral-SRA timing
 ================
 
-Goral-SRA is timed in its three modes at the SS, TT and FF corners. In func, lclk (941 ps), eclk (1,250 ps) and rclk (10 ns) run the design. In shift every register is on tclk, and in capture each OCC passes launch and capture pulses of its own functional clock while the rclk domain sits on tclk. The signed-off layout meets setup and hold in every mode at every corner. The least setup slack is 111.4 ps (the input path from tx_tready into tx_out's output registers at SS, in func and capture) and the least hold slack 4.0 ps (the input path from scan_in[3] into a scan input in dn_link, in shift at FF).
+Goral-SRA is timed in its three modes at the SS, TT and FF corners. In func, lclk (941 ps), eclk (1,250 ps) and rclk (10 ns) run the design. In shift every register is on tclk, and in capture each OCC passes launch and capture pulses of its own functional clock while the rclk domain sits on tclk. The signed-off layout meets setup and hold in every mode at every corner. The least setup slack is 111.4 ps (the input path from tx_tready into tx_out's output registers at SS, in func and capture) and the least hold slack 13.4 ps (a register path from up_cdc's read data into tx_buffer's input register, at FF in every mode).
 
-All figures are in ps and come from run 015, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit c4b574c, which gave SIGNOFF PASS (run record "Placement repair and the setup margin"). Run 015 rebuilt layout run 014, which the flow of commit 838b101 made, and its rebuilt views equal those that commit c4b574c took from run 014. Layout run 014 differs from the layout of runs 011 and 012 in two settings of the flow. Timing-driven placement keeps none of its repair cells (GPL_KEEP_OVERFLOW = 0), and the setup repair after the clock tree and at global routing aims 50 ps above zero slack (SETUP_SLACK_MARGIN = 50). The block has 1,949 fewer placed cells, its worst setup slack grew and its worst hold slack shrank:
+All figures are in ps and come from run 019, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit a007dda, which gave SIGNOFF PASS (run record "Hold cells after detailed routing"). Run 019 built layout run 018, which the flow of commit a5d7653 first made in run 018 and which differs from layout run 014 of release 1.3 in one step. After detailed routing the flow extracts the block and puts one hold cell in front of each end with less than 15 ps of hold at the fast corner, 91 cells in all (Goral-SRA plan, Cell count). The worst hold slack at FF rose in every mode, and setup did not move:
 
-==================================  ================  =======
-Figure                              Runs 011 and 012  Run 015
-==================================  ================  =======
-Worst setup, func and capture, SS   102.9             111.4
-Worst setup, shift, SS              269.1             223.6
-Worst hold, func and capture, FF    9.9               7.5
-Worst hold, shift, FF               8.9               4.0
-Placed cells                        57,594            55,645
-==================================  ================  =======
+==================================  =======  =======
+Figure                              Run 015  Run 019
+==================================  =======  =======
+Worst setup, func and capture, SS   111.4    111.4
+Worst setup, shift, SS              223.6    223.6
+Worst hold, func and capture, FF    7.5      13.4
+Worst hold, shift, FF               4.0      13.4
+Worst hold, func and capture, TT    20.3     22.2
+Worst hold, shift, TT               15.6     22.2
+Placed cells                        55,645   55,736
+==================================  =======  =======
 
 How the figures are made
 ------------------------
 
-``make timing-report`` runs one OpenSTA session (in OpenROAD) for each mode and corner and writes the tables below. ``make timing-update`` copies them into doc/timing_tables.rst, which this document includes. The tables here come from the timing report step of run 015, on that run's layout and with the parasitics that the sign-off command extracted in it. The nine sessions ran one after another and took 200 to 239 s each.
+``make timing-report`` runs one OpenSTA session (in OpenROAD) for each mode and corner and writes the tables below. ``make timing-update`` copies them into doc/timing_tables.rst, which this document includes. The tables here come from the timing report step of run 019, on that run's layout and with the parasitics that the sign-off command extracted in it. The nine sessions ran one after another and took 200 to 239 s each.
 
 Each session reads:
 
@@ -133,49 +135,29 @@ The worst setup path of func at SS is of the input port type. tx_tready goes str
 
 The worst register path follows 0.8 ps behind (112.2 ps) and is of none of the types. It updates up_cdc's count of the completion data credits of requests that have reached tx_buffer whole (known_cpld), which adds the credits of each finished request's length through 21 cells. The worst setup path of capture at SS is the same input path with the same slack (111.4 ps), because capture times lclk at its own period through the same gates and trees. At TT and FF the worst setup in func and capture is that input path too (235.8 and 300.8 ps).
 
-The worst hold path at FF in func and capture is a scan link of none of the types, between two words of dn_cdc's FIFO (7.5 ps). It is checked on lclk at the scan input although scan_en is low. The two registers hang below different leaf gates, and the capturing edge arrives 33.6 ps later:
+The worst hold path at FF is the same register path in all three modes (13.4 ps), on lclk in func and capture and on tclk in shift. It is of none of the types. up_cdc's read data register feeds tx_buffer's input register through one inverter, and the capturing register hangs below a leaf gate of its own, so its edge arrives 45.8 ps later. The step after detailed routing gave it no hold cell, because it read 15.0 ps there (Goral-SRA plan, Cell count):
 
 ::
 
-    Startpoint: u_dn_cdc.words[6][154]$_DFFE_PP_ (clocked by lclk)
-    Endpoint: u_dn_cdc.words[7][153]$_DFFE_PP_ (clocked by lclk)
+    Startpoint: u_up_cdc.up_rd_data[171]$_DFFE_PP_ (clocked by lclk)
+    Endpoint: u_tx_buffer.in_data[171]$_DFFE_PP_ (clocked by lclk)
     Path Group: lclk
      Delay   Time   Description
-      19.8  123.1 ^ clockgate$_66/GCLK (ICGx1_ASAP7_75t_R)
-           ...      (two buffers)
-       2.9  154.0 ^ u_dn_cdc.words[6][154]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-      37.5  191.5 v u_dn_cdc.words[6][154]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
-       0.1  191.6 v u_dn_cdc.words[7][153]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
-      27.5  147.7 ^ clockgate$_76/GCLK (ICGx1_ASAP7_75t_R)
-           ...      (two buffers)
-       0.4  187.6 ^ u_dn_cdc.words[7][153]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-       8.0  195.6   clock uncertainty
-     -16.8  178.8   clock reconvergence pessimism
-       5.3  184.1   library hold time
-               7.5   slack (MET)
+      16.9   39.3 ^ u_occ_l.u_core_gate.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+           ...      (core mux, five tree levels)
+       2.1  142.5 ^ u_up_cdc.up_rd_data[171]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+      39.8  182.4 ^ u_up_cdc.up_rd_data[171]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+      12.1  194.5 v _057881_/Y (INVx1_ASAP7_75t_R)
+       0.9  195.4 v u_tx_buffer.in_data[171]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+      19.7   45.4 ^ u_occ_l.u_core_gate.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
+           ...      (core mux, four tree levels, leaf gate and its buffer)
+       3.7  188.3 ^ u_tx_buffer.in_data[171]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+       8.0  196.3   clock uncertainty
+     -16.4  179.9   clock reconvergence pessimism
+       2.1  182.0   library hold time
+              13.4   slack (MET)
 
-In shift the worst hold (4.0 ps) is of the input port type, from scan_in[3] into the scan input of an output register of dn_link. Its 0 ps budget counts from the early tclk arrival at the reference register (174.0 ps), which sits below the lclk core mux. The capturing register sits below the eclk core mux, and its edge arrives 34.6 ps later. The timer takes no reconvergence credit between the reference register and a port path, and the path holds one hold delay cell:
-
-::
-
-    Startpoint: scan_in[3] (input port clocked by tclk)
-    Endpoint: u_dn_link.out_beat[79]$_DFFE_PP_ (clocked by tclk)
-    Path Group: input_ports
-     Delay   Time   Description
-      11.3   64.6 ^ u_occ_l.u_tclk_gate.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
-           ...      (lclk core mux, four tree levels, leaf gate and its buffer)
-       1.7  174.0 ^ u_tx_out.skid[2][208]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-       0.0  174.0 v input external delay
-      22.0  195.9 v scan_in[3] (in)
-      30.8  226.8 v input652/Y (HB1xp67_ASAP7_75t_R)
-       0.9  227.6 v u_dn_link.out_beat[79]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)
-      25.5   88.2 ^ u_occ_e.u_tclk_gate.u_icg/GCLK (ICGx4_ASAP7_75t_SL)
-           ...      (eclk core mux, five tree levels)
-       2.2  208.6 ^ u_dn_link.out_beat[79]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
-       8.0  216.6   clock uncertainty
-       0.0  216.6   clock reconvergence pessimism
-       7.0  223.6   library hold time
-               4.0   slack (MET)
+In shift the input ports now come to 15.5 ps at FF, and the path from scan_in[3] into a scan input of dn_link, which was the worst hold of layout run 014 at 4.0 ps, carries a hold cell after routing.
 
 The worst path of each type that the specification lists as a risk:
 
@@ -226,4 +208,4 @@ The worst root-gate enable at SS, on the lclk core gate in func, starts at the l
 Not covered
 -----------
 
-The sessions take the sign-off command's extracted parasitics and extract none of their own. No crosstalk analysis was run. The SRAM paths rest on typical views at every corner, as above. The table step checks the worst slacks alone, so a group row or a type figure that drifts from the sign-off report does not fail it. The rows were compared once, for run 015 (Summary), and the ring's register setup rows and the read mux's setup figures could not be compared.
+The sessions take the sign-off command's extracted parasitics and extract none of their own. No crosstalk analysis was run. The SRAM paths rest on typical views at every corner, as above. The table step checks the worst slacks alone, so a group row or a type figure that drifts from the sign-off report does not fail it. The rows were compared once, for run 015 on layout run 014 (Summary), and not again for run 019. The ring's register setup rows and the read mux's setup figures could not be compared.

@@ -108,6 +108,56 @@ We derive the window from the plan's registers and synchronizers (Goral-SRA plan
 
 The check can therefore miss only if at most four lclk edges fall between W and the edge before R. A span of 3.75 ns holds three or four lclk edges and one of 5 ns at least five, so W lies 1 to 4 eclk edges before R. The model counts from the nominal W, three or four edges after the completing beat, and allows 1 to 5 edges for the held check stage. For a completion with one DW of data that is a last beat 4 to 8 eclk edges before R, or 1.25 to 7.5 ns before erst_n fell. The failures were at 2 to 4 ns. In a copy of the bench with probes on the completion checks, seeds 1 to 200 of erst_traffic counted completions at 1 to 3 edges, discarded them at 1 or fewer and delivered them from 3 on. A copy of the RTL whose up_cdc crosses the pointer in ten stages and the flush request in nine failed 16 of seeds 1 to 60 on UNMATCHED_DROPS, while one with six and five stages still passed.
 
+Unit tests
+----------
+
+Directed tests of single units cover what the twelve runs cannot reach at the block's ports. They run from ``make unit`` in Verilator and, for the four newest, in the four-state simulator as well, and each passes only with PASS as a line of its own and no error. ``make unit-tx-order`` runs on its own, because it reports a count rather than a verdict.
+
+==========================  =============================================================================
+Target                      What it checks
+==========================  =============================================================================
+unit-occ                    The OCC's control chain shift, the capture pulses of every pattern and
+                            functional mode, with the kit's gate and mux cells
+unit-ring                   The ring node: pass-through, one request at a time, responses and events in
+                            free cycles, and register values across each reset
+unit-dn-cdc                 dn_cdc at clock ratios from about 0.15 to 7 (eclk of 0.97 to 6.7 ns against
+                            lclk at 941 ps, and lclk of 3.3 and 6.1 ns against eclk at 1,250 ps), with
+                            resets of either domain in random bursts and swept in pairs across the flush
+                            and grant handshakes. Every word taken comes out once and in order, nothing is
+                            taken before the read side's first opening after the last reset, and the
+                            completion grant is copied before the first write after each opening
+                            (Goral-SRA plan, Flush handshake)
+unit-dn-link                dn_link on legal messages: beats, tlast, the restart count, cut messages and
+                            the line rate on emu_dn\_
+unit-dispatch-cut           dispatch with ingress_store and credit_ctl through 64 rounds of erst_n cuts
+                            (407 messages). A cut TLP's unread slots reach cut_valid, and CUT_TLPS counts
+                            it, by the second lclk edge after the edge that drops it (Goral-SRA plan,
+                            Dispatch), and every credit and grant comes back exactly
+unit-np-tracker-busy        np_tracker behind the lclk OCC, wake_ctl and the ring node, with completions
+                            swept across the cycle that raises a near-timeout event (550 trials, L_HOLDOFF
+                            0 to 16). Every event reaches the ring once and in time, and the core clock
+                            stops after every trial
+unit-tx-order               tx_buffer and tx_out: how many main ring TLPs pass a waiting request
+==========================  =============================================================================
+
+A clock-domain crossing FIFO with a flush handshake is expected to stay correct for any ratio of its clocks, so unit-dn-cdc runs well outside the interface's 800 MHz. With seeds 1 to 100 every run passed in both simulators. A stricter first version of its check, which allowed no word to be taken while the read side was closed, failed with seeds 20 and 28 at an eclk period of 6.7 ns. Two resets close together had made the read side flush twice, and a word taken between the flushes came out in order with the right grant, so the check now holds the plan's rule instead.
+
+``make unit-mutant-probe`` copies rtl/ once for each entry of its table, applies the entry's mutant as a text replacement and runs the entry's unit test on the copy, which must fail with a FAIL line of its own, and on a clean copy, which must pass. It fails when the original text is not found exactly once. It was seen to fail on a table with a mutant that no test catches (#8) and an entry whose original text does not exist. CI runs ``make unit`` and the probe.
+
+==========  ==================  ========================================================================
+Mutant      Test                Result
+==========  ==================  ========================================================================
+#102        unit-dispatch-cut   Caught: cut_valid comes a third cycle after the cut
+#109        unit-dn-cdc         Caught from an eclk period of about 2.5 ns on, where a word is read while
+                                the grant still shows its value from before an lclk reset. All 100
+                                seeds fail in both simulators.
+#8          unit-dn-link        Not caught, and no legal input can catch it (Known weaknesses)
+#110        unit-np-tracker-    Not caught, and no legal input can catch it (Known weaknesses). The same
+            busy                events and 64,796 core clock edges come out with and without the term
+==========  ==================  ========================================================================
+
+The numbers are those of the sign-off command's mutant draw. The probe covers the two that its tests catch. unit-dn-link and unit-np-tracker-busy were seen to fail on other changed copies: unit-dn-link on six altered dn_link terms (the low beat's tlast, the closing keep, the restart count, the link's reopening, the skid register and the acknowledge register), and unit-np-tracker-busy on a copy without live_q in the busy flag and on one that drops both event_valid_q and the event terms of ring_l_pending.
+
 Sign-off figures
 ----------------
 
@@ -130,14 +180,14 @@ The np_two_passes phase, added after these figures, leaves them as they were. Wi
 
 The np_pass_mix phase adds 7.5 us, so np_head_blocked simulates 34.2 us with seed 1 instead of 26.7 us, and the twelve runs 152.4 us instead of 144.9 us. Run 017, ``make signoff`` on the commit that added it, gave 98.6% of lines and 96.9% of branches as before, caught 29 of 30 and 17 of 20 mutants with the same survivors, and passed all 24 gate simulation items. The np_head_blocked run on the routed netlist with seed 2 there gives the same per-burst patterns as the RTL run with seed 1 (9 single passes behind a two-word write, 12 by completions and 9 double passes).
 
-The np_pass_long phase adds 11.2 us, so np_head_blocked simulates 45.4 us with seed 1 instead of 34.2 us, and the twelve runs 163.6 us instead of 152.4 us. ``make bench-runs`` takes 2.0 to 2.8 s for the twelve runs in Verilator before the phase and 1.9 to 3.3 s after it, in seven tries each on a shared machine, against the 40 s that the sign-off command allows, and np_head_blocked alone about 0.45 s instead of 0.35 s. Coverage, mutants and gate simulation have not been run with the phase. ``make sim`` runs the twelve runs in the four-state simulator. It used to fail every run although each reached BENCH PASS, because seven RTL assertions in np_tracker and credit_ctl were judged at the first lclk edge while the reset synchronizers still held X, and ``disable iff (!l_rst_n)`` does not hold a check off for an unknown reset. Every RTL assertion now reads ``disable iff (l_rst_n !== 1'b1)``, which synthesis ignores, so the netlist is unchanged, and all twelve runs pass there with seed 1 in 7 s.
+The np_pass_long phase adds 11.2 us, so np_head_blocked simulates 45.4 us with seed 1 instead of 34.2 us, and the twelve runs 163.6 us instead of 152.4 us. ``make bench-runs`` takes 2.0 to 2.8 s for the twelve runs in Verilator before the phase and 1.9 to 3.3 s after it, in seven tries each on a shared machine, against the 40 s that the sign-off command allows, and np_head_blocked alone about 0.45 s instead of 0.35 s. Run 019, ``make signoff`` on a clean checkout of commit a007dda, which holds the phase, gave 98.6% of lines and 96.9% of branches with the same uncovered points, caught 29 of 30 and 17 of 20 mutants with the same survivors, and passed all 24 gate simulation items, in which every np_head_blocked run met the phase's minimums. ``make sim`` runs the twelve runs in the four-state simulator. It used to fail every run although each reached BENCH PASS, because seven RTL assertions in np_tracker and credit_ctl were judged at the first lclk edge while the reset synchronizers still held X, and ``disable iff (!l_rst_n)`` does not hold a check off for an unknown reset. Every RTL assertion now reads ``disable iff (l_rst_n !== 1'b1)``, which synthesis ignores, so the netlist is unchanged, and all twelve runs pass there with seed 1 in 7 s.
 
 Known weaknesses
 ----------------
 
 These gaps were found by review of the bench, by probes with altered RTL and by runs with other seeds. None of them hides a known fault.
 
-* Three mutants of the sign-off command's draw survive that no port shows. The dn_link tlast term differs only for a word with an empty upper half that is not a message's last word, which dispatch never writes. The event_valid_q term of the tracker's busy flag changes no clock enable, because the cycle before an event hand-off is always busy or woken by the ring handshake. A third cycle before cut_valid delays the credits and the CUT_TLPS count of a cut TLP by one lclk cycle, for which the interface document gives no bound.
+* Four mutants of the sign-off command's draw survive the testbench, because no port shows them. Unit tests catch two (Unit tests). A third cycle before dispatch's cut_valid (#102) delays the credits and the CUT_TLPS count of a cut TLP by one lclk cycle, for which the interface document gives no bound, while the plan gives the two cycles that unit-dispatch-cut holds. The acknowledge term of dn_cdc's run condition (#109) matters only at eclk periods of about 2.5 ns and more, and the interface fixes eclk at 800 MHz. The other two stay survivors, since only input that the plan rules out could show them. The dn_link tlast term (#8) differs only for a word with an empty upper half that is not a message's last word. Dispatch packs a message's beats two to a word from the header on, only its last beat may be partly filled, and dn_cdc passes words on unchanged, so such a word never reaches dn_link (Goral-SRA plan, Dispatch). The event_valid_q term of the tracker's busy flag (#110) changes no clock enable. The ring node holds event_ready low only while its previous handshake is open, and ring_l_pending then keeps the core awake, so the cycle before an event hand-off always has the event owed, which keeps busy high, or that handshake open (Goral-SRA plan, Wake and busy). unit-np-tracker-busy also passes on a copy without the event terms of ring_l_pending, as long as event_valid_q stays in the busy flag, and fails only when both are gone, so each of the two covers the other and neither is checked alone.
 * A netlist with scan chains is checked in the shift phase of lrst_from_idle only for chains that pass ones and zeros, since its flops then shift instead of running. The test-mode reset bypass of rrst_n is checked on every netlist, before the shift, and those of lrst_n and erst_n only where no chains are found. The release of erst_n in test mode is held only to a bound of 2,000 tclk edges, because the emulator ports wait for the restart exchange.
 * After test mode the port checks of lclk and eclk arm only once the reset port has been low for eight edges, since a shift leaves the wake control at any value and the reset opens a stopped core a few edges later.
 
@@ -158,7 +208,6 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 * A due request starts no sooner than three cycles after the main ring start that made it due, because main_started, np_due and np_ready are each a register. If that TLP and the next are each one word long, two main ring TLPs then pass the waiting request, which the plan allows (Goral-SRA plan, Read order). That needs the request to be stored behind a TLP that has not started, which happens only while tx_tready holds the read side. The directed unit test ``make unit-tx-order`` found two passes in 693 of 22,032 timings with a tx_tready stall, and none with tx\_ always ready. The model counts the words read from the start of the last main ring TLP ahead of the waiting request, and lets a later TLP pass while tx_np_credit is high only if it starts at most two words after that start. A one-word TLP ahead therefore lets up to two pass, a two-word TLP one, and a longer one none. A locally built completion that leaves between that TLP and the request counts as one word, since it takes the read side for a cycle. A stall on tx\_ only delays the next start, so the bound can be too wide but never rejects an order that the plan allows. The np_two_passes phase of np_head_blocked now reaches two passes and fails if it does not. With seeds 1 to 300 it gives 7 reads passed by two writes and 8 by one in every run. An RTL copy whose counts see each start two cycles late, which lets a third one-word TLP pass, fails np_head_blocked with each of seeds 1 to 8, where the third write behind the read passes it in six bursts and the order check fails. It also fails the np_pass_mix phase with each of those seeds. Behind a two-word TLP, the second write passes the read in 7 or 8 bursts and the second completion in 9, and behind a one-word TLP the third completion passes in 4 or 5. The copy still passes the other eleven runs with those seeds, so np_head_blocked is the only run that checks that bound. A copy whose counts are loaded one TLP high, so that a request waits for one more main ring start, fails workload, idle, erst_traffic and np_head_blocked with each of seeds 1 to 8, and lrst_traffic, rrst_traffic and upstream_errors with some of them. The other eleven runs are unchanged and reach at most one pass. In a probe copy of the model, a TLP passed a waiting read with tx_np_credit high in seven runs of seeds 1 to 300, all workload runs (seeds 46, 94, 163, 208, 218, 225 and 247), each time one TLP at a word offset of one. The bursts of np_two_passes and np_pass_mix have fixed timings, and the seed moves only their clock phase, which changes the outcome of a few np_pass_mix bursts released early. np_pass_long draws its lengths and timings from the seed, and puts reads behind completions, behind TLPs of three or more words and behind a retry status completion, with writes and completions behind them. No run puts a Completer Abort or two local completions ahead of a waiting read, or a write longer than six words or a completion longer than four.
 * The model used to hold a tracker entry until the request's completion reached tx\_, while the tracker retires the entry when its last completion is stored or a locally built completion is queued (Goral-SRA interface, Credits). np_pass_long found the difference with seed 1: with tx\_ held, a host read got the entry of a configuration read whose retry status completion was still queued, and the entry check failed. The model now takes an entry as free once its last completion has been taken on emu_up\_ or its locally built completion is expected. An RTL that gave an entry away up to a timer tick before the retry window ended, or while the last completion was still on its way from emu_up\_ to the transmit buffer, would pass that check.
 * The waits that np_pass_long counts rest on an estimate of 20 ns from a TLP's last beat on emu_up\_ to its write into the transmit buffer, taken from the plan's registers and synchronizers rather than seen at a port. A wait may therefore be counted in which the later TLP was not yet stored. The estimate decides only what is counted, never what may pass.
-* A fourth control mutant of the sign-off command's draw survives because no port shows it at the interface's clock periods. It drops the acknowledge term from dn_cdc's run condition, so the write side starts its grant handshake as soon as its request falls. Nothing is written until the grant has been copied, a handshake that crosses both ways twice, while the read side leaves the acknowledge state three eclk edges after the request falls and keeps its core clock running until then. The only shortcut is an lrst_n that arrives while that early grant request is up. The eclk side may then acknowledge the old request after the reset, but at 800 MHz that acknowledge reaches lclk well before the write side loads its next grant, so the load waits for it to fall. A directed simulation of dn_cdc alone with lrst_n and erst_n pulses in that window, not kept in the repository, found no error with the mutant at eclk periods of 1.25 to 2.4 ns, and stale grants and writes before the read side opened from 2.8 ns on. The interface fixes eclk at 800 MHz, so no run within the specification can catch it. Before the bench fix for other seeds, erst_traffic caught the mutant with seed 1 only through a false failure.
 
 Planted faults
 --------------

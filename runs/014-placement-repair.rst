@@ -46,7 +46,16 @@ the 8 SRAMs. The third trial still had 3,288 rebuffer cells at global routing
 and 51.5 ps of estimated setup slack there, so it was not routed. The fourth
 took the placement of the second and ran only the later steps with the
 margin. Run 014 ran the whole flow, and its setup slack came out 20.6 ps above
-the fourth trial's. The difference was not analysed.
+the fourth trial's. The floorplan step's setup repair, which sizes the
+synthesized netlist before placement, reads SETUP_SLACK_MARGIN too, and the
+fourth trial had taken the placement that the second made with no margin.
+Run again on run 018's inputs, that repair found 2 failing ends with no
+margin and resized 8,833 cells to a worst slack of +43.4 ps on ideal clocks,
+and with the 50 ps margin it found 193, resized 9,616 and inserted 133
+buffers to reach +64.7 ps. Those 21.3 ps are close to the 20.6 ps that run
+014 kept over the fourth trial, so the floorplan step's repair is the likely
+cause. The later steps were not run again from the floorplan without the
+margin to confirm it.
 
 Run 014 carries 775 setup repair buffers, against 3,421 in layout run 011,
 and 1,079 slew buffers, against 63. Its 1,245 hold cells are 475 fewer.
