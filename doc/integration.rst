@@ -3,7 +3,7 @@ Integration notes
 
 Goral-SRA is placed twice on the chip, once for each x8 link. Both copies are the same hardened block with the same GDS, abstract, timing models and netlist, so whatever differs between them comes in through ports. The only such port is the ring node number, which is strapped on ring_node_id. Each copy has its own controller, transactor link, clocks, resets and scan ports.
 
-The figures below come from the routed block of layout run 014 (commit 838b101) and the parasitics that the sign-off command extracted from it in run 015.
+The figures below come from the routed block of layout run 018, as run 019 built it from commit a007dda, and the parasitics that the sign-off command extracted from it in run 019.
 
 The two copies
 --------------
@@ -35,7 +35,7 @@ Clocks
 
 lclk comes from the controller's clock output, eclk from the transactor link and rclk from the ring. They are asynchronous to each other, and the block needs no phase relation between them. tclk is used in the test modes only and is held low in functional mode. During capture, lclk and eclk must run at their functional rates, because each OCC takes its pulses from its own clock.
 
-The table gives the insertion delay of each clock from its pin to the clock pins of the registers and SRAMs, as ``make clock-insertion`` measured it on the routed block of layout run 014 with the parasitics of run 015. Each sink's arrival is taken midway between its early and late arrival, so the 5% derates cancel. The last column is the latest arrival with the late derate, the figure that the specification's 350 ps cap on lclk and eclk applies to. lclk, eclk and rclk are measured in functional mode, tclk in shift, where it clocks every register. The register counts include the OCCs' own pulse registers on the ungated clock and, for tclk, the OCC control registers.
+The table gives the insertion delay of each clock from its pin to the clock pins of the registers and SRAMs, as ``make clock-insertion`` measured it on the routed block of layout run 018 with the parasitics of run 019. Each sink's arrival is taken midway between its early and late arrival, so the 5% derates cancel. The last column is the latest arrival with the late derate, the figure that the specification's 350 ps cap on lclk and eclk applies to. lclk, eclk and rclk are measured in functional mode, tclk in shift, where it clocks every register. The register counts include the OCCs' own pulse registers on the ungated clock and, for tclk, the OCC control registers.
 
 =====  =====  ======  =================  =====  =====  =====  =========
 Clock  Mode   Corner  Sinks              Min    Mean   Max    Late, max
@@ -60,7 +60,7 @@ tclk   shift  FF      15,989 registers   176.0  188.4  207.0  222.9
 tclk   shift  FF      8 SRAMs            174.1  182.9  193.9  207.9
 =====  =====  ======  =================  =====  =====  =====  =========
 
-All figures are in ps. The register means agree with the clock arrival figures of run 015's sign-off report within their rounding. At the chip level the block counts as one sink of each clock at its mean arrival, because the port budgets below are counted from there. The mean moves with the corner (lclk from 159.8 ps at FF to 251.8 ps at SS), so the chip must balance against it at every corner and not at one alone.
+All figures are in ps. The register means agree with the clock arrival figures of run 019's sign-off report within their rounding. At the chip level the block counts as one sink of each clock at its mean arrival, because the port budgets below are counted from there. The mean moves with the corner (lclk from 159.8 ps at FF to 251.8 ps at SS), so the chip must balance against it at every corner and not at one alone.
 
 Port budgets
 ------------
@@ -77,7 +77,7 @@ ring\_              func    rclk   5000 / 0      5000 / 0           BUFx4   10  
 scan_in, scan_out   shift   tclk   2000 / 0      2000 / 0           BUFx4   10    25.5
 ==================  ======  =====  ============  =================  ======  ====  ===============
 
-Delays are in ps. Capture uses the functional budgets on lclk and eclk, and puts the ring ports on tclk with 2000 ps. In shift every functional port is on tclk with 2000 ps, since the tester holds the inputs and ignores the outputs. The last column is the largest distance of a port register's arrival from the mean, from the sign-off command's clock check in run 015.
+Delays are in ps. Capture uses the functional budgets on lclk and eclk, and puts the ring ports on tclk with 2000 ps. In shift every functional port is on tclk with 2000 ps, since the tester holds the inputs and ignores the outputs. The last column is the largest distance of a port register's arrival from the mean, from the sign-off command's clock check in run 019.
 
 As an example, at SS an lclk input must settle at its pin no later than 380 ps after lclk rises at the registers, which is 631.8 ps after the edge at the lclk pin. It must not change earlier than 251.8 ps after that edge, when the registers capture. The chip meets both when the controller's launching registers are balanced to the block's mean arrival.
 
@@ -101,7 +101,7 @@ In test mode (test_mode high) each synchronizer is bypassed by one AND-OR cell, 
 Test
 ----
 
-The modes are set by test_mode and scan_en (Goral-SRA interface, Test modes). There are 33 scan chains. Chains 0 to 31 are the core chains, stitched from the 15,979 scan registers, and chain 32 is the OCC control chain. No chain crosses a clock domain. The kit's scan flop shifts through its inverted output, so a core chain of odd length inverts between scan_in and scan_out. The pattern generator must take each chain's length and parity from the chain listing, which ``make scan-sim`` writes from the routed netlist. The figures below come from that listing on the netlist of layout run 014, as run 015 wrote it.
+The modes are set by test_mode and scan_en (Goral-SRA interface, Test modes). There are 33 scan chains. Chains 0 to 31 are the core chains, stitched from the 15,979 scan registers, and chain 32 is the OCC control chain. No chain crosses a clock domain. The kit's scan flop shifts through its inverted output, so a core chain of odd length inverts between scan_in and scan_out. The pattern generator must take each chain's length and parity from the chain listing, which ``make scan-sim`` writes from the routed netlist. The figures below come from that listing on the netlist of layout run 018, as run 019 wrote it.
 
 ================================  =====  ==========  =======================
 Chains                            Clock  Length      Inverting
@@ -133,7 +133,7 @@ Inside the block the grid has M1 and M2 rails, straps on M3 to M7 and M8 straps 
 The specification allows a static drop of 3% per rail, and the drops of the chip grid and of the block add up. The block's own drop was measured from its M9 pins with every pin shape held at the ideal supply, for the workload at TT with 5 mW in each SRAM, which draws 80.6 mW (115 mA at 0.70 V) per copy. What is left is the chip grid's share.
 
 =====  ==================  =====  ===================
-Rail   Block, run 015      Limit  Left for the chip
+Rail   Block, run 019      Limit  Left for the chip
 =====  ==================  =====  ===================
 VDD    1.16% (8.12 mV)     3%     1.84% (12.9 mV)
 VSS    1.27% (8.91 mV)     3%     1.73% (12.1 mV)

@@ -73,9 +73,9 @@ tclk   south   10 ns      300 and 8 ps                scan shift and OCC slow cl
 
 The three functional clocks are asynchronous to each other. Each of lclk and eclk enters an OCC that drives two branches, a small always-on branch and the gated core. Each branch has its own clock gate on the functional clock and shares a gate on tclk that scan_en enables. A clock mux built from an AO22 cell then selects the tclk gate when scan_en and test_mode are both high, else the functional gate. The core's functional gate is also the root gate that stops the core at idle, so no second gate adds to the insertion delay.
 
-The insertion cap is 350 ps at SS with the 5% late derate, from the clock pin through the OCC to the registers. The port buffer, the functional gate and the mux are SLVT cells, chosen by instance, and take about 90 ps with the trunk, which leaves the M4 pin and runs on M5 to M7. That leaves 220 ps for the tree below the mux, with 40 ps of margin, and the flow estimates clock wires at M5's resistance so that the tree is built for that figure. Skew must stay within 80 ps on lclk and eclk, over every sink. The SRAMs are taken off the tree before it is built and then hung on it, each by a buffer of its own beside the leaf buffer of its nearest register, so that their clock pins arrive with the registers rather than ahead of them, and no offset is planned. The read paths launch from those pins, so the clock check counts them with the registers. In layout run 014 the SRAM pins arrived at 251.1 to 270.2 ps and the lclk registers at 254.5 to 303.3 ps (SS, extracted, run 015), a skew of 52.2 ps over every sink and 48.8 ps over the registers alone, against 29.7 and 25.9 ps in layout run 011.
+The insertion cap is 350 ps at SS with the 5% late derate, from the clock pin through the OCC to the registers. The port buffer, the functional gate and the mux are SLVT cells, chosen by instance, and take about 90 ps with the trunk, which leaves the M4 pin and runs on M5 to M7. That leaves 220 ps for the tree below the mux, with 40 ps of margin, and the flow estimates clock wires at M5's resistance so that the tree is built for that figure. Skew must stay within 80 ps on lclk and eclk, over every sink. The SRAMs are taken off the tree before it is built and then hung on it, each by a buffer of its own beside the leaf buffer of its nearest register, so that their clock pins arrive with the registers rather than ahead of them, and no offset is planned. The read paths launch from those pins, so the clock check counts them with the registers. In layout run 018 the SRAM pins arrive at 251.1 to 270.2 ps and the lclk registers at 254.5 to 303.3 ps (SS, extracted, clock check of run 019), a skew of 52.2 ps over every sink and 48.8 ps over the registers alone, against 29.7 and 25.9 ps in layout run 011. Layout run 018 keeps the tree of layout run 014, and these figures are the same in both.
 
-The registers behind the 201 leaf clock gates set the late end of that spread. The earliest register, the tx\_ port register u_tx_out.tx_tdata[228] at 254.5 ps, hangs five buffers below the core mux with no gate. The latest, u_dn_cdc.words[0][165] at 303.3 ps, hangs below three buffers, the leaf gate clockgate$_6 and two buffers of that gate's own subtree. Of the registers five buffers deep, the 5,148 behind a leaf gate arrive at 285.7 ps on average and the 5,259 without one at 263.5 ps. Against layout run 011 the earliest register arrives 28.9 ps earlier and the latest 6.1 ps earlier, so the skew grew mainly at the early end. The tree of layout run 011 was not kept, so which of its stages changed was not traced.
+The registers behind the 201 leaf clock gates set the late end of that spread, as a trace of the tree of layout run 018 with the same arrivals shows. The earliest register, the tx\_ port register u_tx_out.tx_tdata[228] at 254.5 ps, hangs five buffers below the core mux with no gate. The latest, u_dn_cdc.words[0][165] at 303.3 ps, hangs below three buffers, the leaf gate clockgate$_6 and two buffers of that gate's own subtree. Of the registers five buffers deep, the 5,148 behind a leaf gate arrive at 285.7 ps on average and the 5,259 without one at 263.5 ps. Against layout run 011 the earliest register arrives 28.9 ps earlier and the latest 6.1 ps earlier, so the skew grew mainly at the early end. The tree of layout run 011 was not kept, so which of its stages changed was not traced.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -87,7 +87,7 @@ Root-gate enable
 
 The core gate of each OCC sits right behind the port buffer, ahead of its branch mux, so its clock pin sees the clock about 42 ps after the pin at SS, while the registers that compute its enable sit at the leaves of the tree. Its enable is core_en from wake_ctl (the registered wake flags, the reset views, the busy flags of the core and wake_ctl's own state), and in capture also on_en from the OCC's pulse register, which the tree builder balanced to the depth of the leaves on the trunk. The timer checks the enable as the ICG's own setup and hold against its clock pin. That clock gating check is launched at a leaf, with the whole insertion delay below the gate, and captured at the gate, with almost none of it, so the enable has that difference less of the cycle than a path between two registers, whose clock arrivals differ only by the skew.
 
-On lclk at SS, the routed layout of layout run 014 (commit 838b101), with the parasitics that the sign-off command extracted in run 015, gives this budget for the latest launch:
+On lclk at SS, the routed block of layout run 018, as run 019 built it from commit a007dda, gives this budget for the latest launch, with the parasitics that the sign-off command extracted. The figures come from the root-gate budget table and the root-gate paths of the timing report (``make timing-report``) in run 019, and they equal those of layout run 014:
 
 =============================================  ========
 Item                                           ps
@@ -146,12 +146,12 @@ Core, whole sites and rows         156.222 x 234.36 um (2,893 sites, 868 rows), 
 Die, 1.08 um margin for the pins   158.382 x 236.52 um, 37,460.5 um2
 =================================  ==================
 
-The cell area is synthesis's Liberty area without the macros, before scan, the clock tree and repair, which brought the routed block to 58.7% (layout run 014).
+The cell area is synthesis's Liberty area without the macros, before scan, the clock tree and repair, which brought the routed block to 58.8% (layout run 018, util-check in run 019).
 
 Cell count
 ~~~~~~~~~~
 
-NP_ENTRIES is 32, the smallest value allowed, and the block still comes out above the specification's estimate of about 50,000 instances once it is laid out. Synthesis gives 49,756 standard cells, and the routed block of layout run 014 has 55,645 (tap, filler and decap cells and the 8 SRAMs aside). The corrected estimate is that figure, made up as follows:
+NP_ENTRIES is 32, the smallest value allowed, and the block still comes out above the specification's estimate of about 50,000 instances once it is laid out. Synthesis gives 49,756 standard cells, and the routed block of layout run 018 has 55,736 (tap, filler and decap cells and the 8 SRAMs aside), counted in the DEF that run 019 built. The corrected estimate is that figure, made up as follows:
 
 =========================================  ========  ==========================================
 Part                                       Cells     Source in the routed block
@@ -159,20 +159,25 @@ Part                                       Cells     Source in the routed block
 Logic from synthesis                       49,826    49,756 synthesized, 193 added, 123 removed
 Scan enable tree and scan outputs          788       scan_en_leaf, scan_en_trunk, scan_out
 Clock trees                                881       873 tree buffers, 8 SRAM clock buffers
-Hold cells                                 1,245     hold
+Hold cells before detailed routing         1,245     hold
+Hold cells after detailed routing          91        hold_route
 Setup repair                               775       rebuffer
 Port buffers                               1,051     input, output
 Slew repair                                1,079     load_slew
-Total                                      55,645
+Total                                      55,736
 =========================================  ========  ==========================================
 
 Scan adds few cells because every register is swapped for its scan twin in place. The counts come from the instance names in the routed DEF, which the flow gives by the step that adds a cell. The logic row keeps the synthesized names. Repair removed 123 of those buffers and inverters and split the tie cells into 190 more, and the flow adds the two clock port buffers and the scan output enable.
 
-Hold takes the largest share after the logic. Most of it is set by the ports and the scan links rather than by the logic: an input port's hold budget is 0 ps from the mean clock arrival, so a port register whose clock comes later than the mean needs the difference plus its hold time, and a scan link has no logic at all. The repair after the clock tree uses the kit's hold delay cells (HB1xp67 to HB4xp67), which the platform otherwise keeps out, with a 15 ps margin. At FF each delays 13 to 38 ps in the area of a BUFx2 to BUFx4, so an end that needs 20 to 40 ps takes one cell instead of a chain of buffers. The repair at global routing mends only the ends that fail, since with a positive margin it also pads ends that meet hold narrowly. In layout run 014 the 1,245 hold cells end at 512 scan inputs, 399 register D pins, 136 SRAM pins and 196 gate inputs, 1,170 of these ends behind one cell and 73 behind two or three. Layout run 011 of release 1.2, with the same hold repair, had 1,720.
+Hold takes the largest share after the logic. Most of it is set by the ports and the scan links rather than by the logic: an input port's hold budget is 0 ps from the mean clock arrival, so a port register whose clock comes later than the mean needs the difference plus its hold time, and a scan link has no logic at all. The repair after the clock tree uses the kit's hold delay cells (HB1xp67 to HB4xp67), which the platform otherwise keeps out, with a 15 ps margin. At FF each delays 13 to 38 ps in the area of a BUFx2 to BUFx4, so an end that needs 20 to 40 ps takes one cell instead of a chain of buffers. The repair at global routing mends only the ends that fail, since with a positive margin it also pads ends that meet hold narrowly.
+
+Once the block is routed and extracted, a few ends still fall under that margin, mostly scan links and scan input paths. In layout run 014 the worst hold at FF was +4.0 ps in shift and +7.5 ps in func (run 015). A step after detailed routing therefore extracts the routed block and puts one HB1xp67 in front of each end whose hold slack at FF is under 15 ps, the margin of the repair after the clock tree, as long as its setup slack at SS is at least 60 ps. It then routes the changed nets incrementally and extracts again, in two passes at most. These ends miss the margin by a few ps, which one cell covers, and a cell at the pin delays that end alone. On the route of layout run 014 the resizer's hold repair at the same margin found 90 ends, as many as the step's first pass, and inserted 2,124 cells, mostly at the input port buffers and on nets far from the ends (run record "Hold cells after detailed routing"). In layout run 018 the step added 91 cells, 90 in the first pass and 1 in the second, and the worst hold at FF rose to +13.4 ps in every mode (run 019).
+
+In layout run 018 the 1,336 hold cells end at 572 scan inputs, 404 register D pins, 153 SRAM pins and 196 gate inputs, 1,243 of these ends behind one cell and 82 behind two or three. The 91 cells after routing end at 66 scan inputs, 17 SRAM pins and 8 register D pins, and 9 of them follow a hold cell from before routing. Layout run 014, without the step, had 1,245 hold cells, and layout run 011 of release 1.2 had 1,720.
 
 The layout of release 1.1 (layout run 008) repaired hold with BUFx2 and BUFx4 alone at a 10 ps margin at both steps. It needed 3,441 hold buffers, 915 of its ends behind two to seven of them, and 59,369 cells, and the repair at global routing added 1,229 buffers for 151 ends. Release 1.0 (layout run 006) had 58,487 cells, with 2,625 hold buffers and 343 scan enable leaves removed by repair, which are now held.
 
-Nothing is padded or cut to reach the estimate. Layout run 011 had 57,594 cells, with 3,421 setup repair buffers and inverters (2,051 inverters). They came from the two repair passes of timing-driven placement, which ran at overflows of 0.3 and 0.18 while the cells were still bunched, and whose cells the placer kept. The flow now keeps none of those cells (GPL_KEEP_OVERFLOW = 0), and the repair after placement buffers the spread cells instead. It adds 1,233 slew buffers, of which 1,079 stay in the routed block against 63 in layout run 011, and setup repair keeps only 775 buffers. Without a margin the setup slack then fell to +48.3 ps in a trial judged by the sign-off command's slack checks, so the setup repair after the clock tree and at global routing aims 50 ps high (SETUP_SLACK_MARGIN). The trials are listed in the run record "Placement repair and the setup margin". Layout run 014 closes with +111.4 ps of setup at SS and +4.0 ps of hold at FF (run 015) on 1,949 fewer cells. What is left above the estimate is mainly hold cells, slew buffers and port buffers. The ports and the scan links set the hold cells and port buffers, and whether the slew repair needs all of its buffers has not been tried.
+Nothing is padded or cut to reach the estimate. Layout run 011 had 57,594 cells, with 3,421 setup repair buffers and inverters (2,051 inverters). They came from the two repair passes of timing-driven placement, which ran at overflows of 0.3 and 0.18 while the cells were still bunched, and whose cells the placer kept. The flow now keeps none of those cells (GPL_KEEP_OVERFLOW = 0), and the repair after placement buffers the spread cells instead. It adds 1,233 slew buffers, of which 1,079 stay in the routed block against 63 in layout run 011, and setup repair keeps only 775 buffers. Without a margin the setup slack then fell to +48.3 ps in a trial judged by the sign-off command's slack checks, so the setup repair after the clock tree and at global routing aims 50 ps high (SETUP_SLACK_MARGIN). The trials are listed in the run record "Placement repair and the setup margin". Layout run 014 closes with +111.4 ps of setup at SS and +4.0 ps of hold at FF (run 015) on 1,949 fewer cells. Layout run 018 adds the 91 hold cells after routing and closes with +111.4 ps of setup and +13.4 ps of hold (run 019). What is left above the estimate is mainly hold cells, slew buffers and port buffers. The ports and the scan links set the hold cells and port buffers, and whether the slew repair needs all of its buffers has not been tried.
 
 ==============  ==================================================================
 Region          Contents
@@ -192,7 +197,7 @@ South edge      ring\_, scan, test and reset pins, rclk and tclk
    :width: 480
    :alt: Placement of the routed block, cells coloured by unit
 
-The picture shows the routed block of layout run 014 with every standard cell coloured by its unit, the SRAMs outlined and the routing left out (``make units-image``). Registers carry their unit's name, and the logic cells that synthesis numbered take the unit of most of their neighbours. Clock tree cells are dark, and repair, port and scan buffers grey. The bands follow the table, except that np_tracker spreads from the middle band north between u_cb1 and u_fhs, and south-west into the south band around u_ds0, below the RX pins. rx_front and rx_decode sit at the height of the RX pins (68 to 111 um), and 54 of rx_front's 260 registers lie beyond the 18 um west band, the farthest 58 um from the edge.
+The picture shows the routed block of layout run 018 with every standard cell coloured by its unit, the SRAMs outlined and the routing left out (``make units-image``). Its cells stand at the same sites as in layout run 014, apart from the 91 hold cells after routing, which fill gaps between them. Registers carry their unit's name, and the logic cells that synthesis numbered take the unit of most of their neighbours. Clock tree cells are dark, and repair, port and scan buffers grey. The bands follow the table, except that np_tracker spreads from the middle band north between u_cb1 and u_fhs, and south-west into the south band around u_ds0, below the RX pins. rx_front and rx_decode sit at the height of the RX pins (68 to 111 um), and 54 of rx_front's 260 registers lie beyond the 18 um west band, the farthest 58 um from the edge.
 
 Every macro is placed R0, MX or MY, so its M4 pins stay on a vertical edge and run with M4's direction. Macros block M1 to M4 only, and buses cross them on M5 to M7. Signal routing stays on M2 to M7, and the pins are on M4 (west and east edges) and M5 (south edge). The power grid has M1 and M2 rails, M3 to M7 straps and M8 and M9 top straps, with the block's supply pins on M9. Static drop must stay within 3% per rail with 5 mW in each SRAM.
 

@@ -3,7 +3,7 @@ Goral-SRA idle power
 
 Hosts leave the adapter idle for hours during an emulation run, so the specification holds idle standard-cell power to 15% of the power under full load. Idle means that the link is up, no TLPs arrive, the emulator side is idle and the ring is clocked. The design stops each core at its root gate, the functional clock gate of the core branch inside the lclk and eclk OCCs, as the Goral-SRA plan describes under Idle and wake. What must still see every edge stays on the small always-on branch of each OCC. rclk has no root gate, because the ring stays clocked.
 
-All figures below are at TT, from the power check of the sign-off command on the routed layout with its extracted parasitics.
+All figures below are at TT, from the power check of the sign-off command on the routed block of layout run 018 with its extracted parasitics.
 
 Result
 ------
@@ -11,7 +11,7 @@ Result
 ==========  ==========================  ====================  ==================  ========================
 Run         Counted                     Standard-cell power   Share of workload   Limit
 ==========  ==========================  ====================  ==================  ========================
-workload    whole run, 32,965 ns        17.949 mW             100%
+workload    whole run, 32,965 ns        17.950 mW             100%
 idle        whole run, 13,505 ns        1.917 mW              10.68%              15%, passes
 idle        quiet window, 6,000 ns      0.982 mW              5.47%               none, reported beside it
 ==========  ==========================  ====================  ==================  ========================
@@ -28,7 +28,7 @@ How the figures are made
 #. The sign-off command's power check runs three times: on test=workload as the sign-off configuration sets it, on test=idle whole, and on test=idle counted only from idle_start_ns to idle_end_ns. A window is not a variable of the configuration, so the third run uses a configuration that scripts/idle_power.py writes next to the runs, which includes the sign-off configuration and adds the window to its power table.
 #. scripts/idle_power.py judges the whole idle run against 15%, reports the quiet window, and sums each run's instance power by group, clock and branch. Every sum must reproduce the power report's own clock, sequential, combinational, macro and leakage figures, and every instance must have a label. The gate shares from the RTL trace must agree within 0.5 points with the share of time that each gate's enable is high in the power runs' own netlist activity, for the whole run and for the quiet window. Anything that cannot be read or does not agree fails the target.
 
-The figures in this report come from that target in run 015, the ``make signoff`` of commit c4b574c that rebuilt layout run 014. With four threads, and beside the other own checks, the target took about 1,708 s in all. By the times of their files the grouping took 93 s and the traced RTL build 236 s, and the workload, idle and quiet power runs took 463, 433 and 478 s. The workload figures equal those of run 015's sign-off report to the last digit.
+The figures in this report come from that target in run 019, the ``make signoff`` of commit a007dda that rebuilt layout run 018. With four threads, and beside the other own checks, the target took about 2,107 s in all. By the times of their files the grouping took 106 s and the traced RTL build 340 s, and the workload, idle and quiet power runs took 624, 526 and 501 s. Other runs shared the machine during the run, so these times are about a quarter longer than those of run 015. The workload figures equal those of run 019's sign-off report to the last digit. Against layout run 014 the workload's standard-cell power rose by 0.001 mW, all of it combinational, and the idle figures stayed as they were.
 
 Power by group
 --------------
@@ -40,12 +40,12 @@ Group (mW)                                      Workload    Idle, whole  Idle, q
 ==============================================  ==========  ===========  ===========
 Clock tree                                      5.255       0.795        0.497
 Sequential                                      9.966       1.032        0.468
-Combinational                                   2.728       0.091        0.018
-Standard cells                                  17.949      1.917        0.982
+Combinational                                   2.729       0.091        0.018
+Standard cells                                  17.950      1.917        0.982
 Standard-cell leakage, included above           0.060       0.071        0.073
 Macros, from their Liberty views                22.675      2.566        1.031
 Macros, the specification's 5 mW per SRAM       40.000      40.000       40.000
-Total                                           80.624      44.483       42.013
+Total                                           80.625      44.483       42.013
 ==============================================  ==========  ===========  ===========
 
 In the quiet window the combinational logic is almost silent, and what remains is the clock tree and the registers on the always-on branches and the trunks, which see every edge. The macros' Liberty figure in the quiet window (1.031 mW) is their leakage alone.
@@ -60,8 +60,8 @@ Clock               Group (mW)      Workload    Idle, whole  Idle, quiet
 ==================  ==============  ==========  ===========  ===========
 lclk                Clock tree      3.986       0.544        0.299
 lclk                Sequential      8.022       0.866        0.387
-lclk                Combinational   1.801       0.062        0.014
-lclk                All             13.809      1.473        0.700
+lclk                Combinational   1.802       0.062        0.014
+lclk                All             13.810      1.473        0.700
 eclk                Clock tree      1.252       0.233        0.181
 eclk                Sequential      1.930       0.152        0.068
 eclk                Combinational   0.764       0.021        0.002

@@ -69,8 +69,9 @@ Power, workload at TT                   80.624 mW           80.625 mW
 The new worst end at FF, u_tx_buffer.in_data[171] from
 u_up_cdc.up_rd_data[171], read 15.0 ps in the step's view and reads 13.4 ps
 at sign-off, so near the margin the view reads up to 1.6 ps high. The
-clock arrivals of the sign-off report moved by less than 0.1 ps, because
-legalization shifted a few cells beside the new ones.
+clock arrivals of the sign-off report moved by less than 0.1 ps. No
+existing cell moved, as a comparison of the two DEFs shows, so that change
+comes from the wiring around the new cells.
 
 Sign-off
 --------
