@@ -105,5 +105,16 @@ The record changed in four figures against run 015: hold slack 0.004025 to
 0.013372 ns, cell area 9,817.69 to 9,823 um2, power 80.6242 to 80.6254 mW
 and wire length 573,684 to 573,748 um.
 
+Run 020, ``signoff run signoff/sra.toml --release`` on run 019's build at
+commit 0025b41, which adds only documents and run records to a007dda, gave
+SIGNOFF PASS with the release bars in 94 minutes. It caught all twelve
+planted faults and matched all twenty recorded figures:
+
+::
+
+    PASS  faults       12 of 12 items passed, 3562 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS sra: 31 passed; not applicable: frozen, antenna, levels
+
 What was not checked: no crosstalk analysis was run, and the hold figures at
 the SRAM data pins rest on the typical SRAM views, as before.
