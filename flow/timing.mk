@@ -28,7 +28,7 @@ timing_spef = $(or $(TIMING_SPEF_$(1)),$(TIMING_SPEF_DIR)/$(1).spef)
 
 TIMING_SESSIONS = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(mode)_$(corner)))
 
-.PHONY: timing-report timing-update
+.PHONY: timing-report timing-sessions timing-update
 
 # One session a mode and corner, with that corner's libraries alone. The SRAM views are
 # typical at every corner. A missing layout or SPEF is left to the session, which fails on it,
@@ -49,7 +49,14 @@ $(TIMING_DIR)/$(1)_$(2)/groups.txt: scripts/timing_report.tcl $(SDC_FILES) $(wil
 endef
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_session,$(mode),$(corner)))))
 
-timing-report: $(foreach session,$(TIMING_SESSIONS),$(TIMING_DIR)/$(session)/groups.txt) scripts/timing_tables.tcl
+# Three sessions at a time: each takes about four minutes on two threads and 2 GB or less,
+# and make signoff starts this beside its other own checks.
+TIMING_JOBS ?= 3
+
+timing-sessions: $(foreach session,$(TIMING_SESSIONS),$(TIMING_DIR)/$(session)/groups.txt)
+
+timing-report: scripts/timing_tables.tcl
+	@$(MAKE) --no-print-directory -j $(TIMING_JOBS) timing-sessions
 	@TIMING_DIR=$(TIMING_DIR) TIMING_SESSIONS="$(TIMING_SESSIONS)" TIMING_SIGNOFF_REPORT=$(TIMING_SIGNOFF_REPORT) \
 	  TIMING_TOLERANCE_PS=$(TIMING_TOLERANCE_PS) TIMING_TABLES=$(TIMING_TABLES) \
 	  tclsh scripts/timing_tables.tcl
