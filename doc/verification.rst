@@ -14,11 +14,12 @@ Run                     What it exercises
 workload                Host traffic of every class at line rate, emulator traffic, line rate
                         figures
 idle                    Start-up, then a quiet window with both cores stopped, then a wake
-lrst_traffic            lrst_n with the controller's transaction layer reset, under traffic
+lrst_traffic            lrst_n with the controller's transaction layer reset, under traffic. Then
+                        the lrst_shortest phase: the same at the shortest pulse allowed
 erst_traffic            erst_n under traffic, the restart handshake, and an emulator read lost
                         in up_cdc after emu_dn_ack covered it, whose credits must return
 erst_full_tracker       erst_n with all 32 tracker entries sent, at the shortest legal pulse
-rrst_traffic            rrst_n with ring accesses in flight
+rrst_traffic            rrst_n with ring accesses in flight, then at the shortest pulse allowed
 halted_retry            Configuration requests that expire unsent while the emulator is halted,
                         with timer ticks of 16 and 17 cycles. Then the np_odd_length phase:
                         every entry and all 64 NP data slots in use at once, one-beat requests
@@ -36,14 +37,19 @@ np_head_blocked         Completions passing the emulator's own reads in the tran
                         Then the np_pass_long phase: reads behind writes and completions of
                         three or more words, which nothing may pass, behind completions of one
                         or two words with a write and a completion behind, and behind a retry
-                        status completion, with lengths and timings drawn from the seed
+                        status completion, with lengths and timings drawn from the seed. Then the
+                        np_pass_local phase: reads behind one or two Completer Aborts and behind
+                        writes of 7 to 20 words and completions of 5 to 12
 lrst_from_idle          Test mode on tclk alone with lclk and eclk stopped high: the reset
                         bypasses, both domains leaving reset and passing the restart, capture
-                        pulses, then lrst_n reaching a sleeping core
+                        pulses, then lrst_n reaching a sleeping core, at 20 ns and at the
+                        shortest pulse allowed
 drops_and_warnings      Dropped and unknown TLPs, near-timeout events, register rules. Then the
                         event_burst phase, 32 requests answered just after the threshold with
                         one event each, and the event_reuse phase, the same followed at once by
-                        24 new requests, so that entries owing events are reused
+                        24 new requests, so that entries owing events are reused. Then the
+                        event_owed phase: three and four waves of requests past the threshold
+                        while the ring has no free cycle, so that entries owe up to three events
 ======================  ==========================================================================
 
 Every run ends with BENCH PASS only if no check failed. A run that must provoke a case prints a count of it and fails if the count is zero (for example the lost emulator reads in erst_traffic).
@@ -79,6 +85,33 @@ Of these passed by one TLP                           5       4 to 6         2 to
 The figures of seeds 1 to 20 come from ``make bench-seeds``, and those of seeds 1 to 300 from np_head_blocked alone. No closed wait was passed, no read behind a retry status completion was passed twice, and every read of the second part that was passed twice was passed by a write and a completion. The twelve runs pass with each of seeds 1 to 60, and with seed 1 the other eleven give the same logs as before the phase was added.
 
 The checks were seen to fail on two copies of the RTL, kept outside the repository, with each of seeds 1 to 8. In the first, the non-posted counts see a main ring TLP when its last word is read instead of its first. np_pass_mix fails first with it, and the run stops at the 20th error there, so a copy of the bench that runs np_pass_long alone was used as well. Its first part fails at once with 20 errors, where writes and completions pass reads that wait behind TLPs of three or more words. In the second copy the counts see the start of a completion two cycles late, which no earlier phase can show, because none puts a completion ahead of a read. np_two_passes and np_pass_mix give the same patterns as on the frozen RTL and the other eleven runs pass, but np_pass_long fails in its first two parts. There 0 to 4 writes and completions pass reads behind a completion of three or four words, and 2 to 10 pass reads behind a completion of one or two words beyond the bound.
+
+The np_pass_local phase puts locally built completions and the longest TLPs right ahead of a read, in bursts built as in np_pass_long. In the first two parts (12 bursts each) the host sends one or two reads, which the emulator leaves unanswered, once the last TLP ahead of the read is stored. We wait 320 ns, so that the model takes no emulator TLP as possibly lost, and an erst_n pulse of 3.75 to 15.75 ns then retires the reads with Completer Abort. The emulator's read is sent after the restart, with one to three one-word writes and completions behind it.
+
+* In the first part the last TLP ahead is a one-word write in even bursts and a two-word write in odd ones, followed by one abort. One TLP may pass the read in even bursts and none in odd ones.
+* In the second part it is a one-word write or completion followed by two aborts, so none may pass.
+* In the third part (12 bursts, no reset) it is a write of 7 to 20 words or a completion of 5 to 12 words.
+
+The phase fails unless the first part has 4 waits behind an abort and one of them closed, the second 4 waits behind two aborts, and the third 3 waits behind each kind of long TLP. Each burst of the first two parts must also bring its aborts to tx\_. The model used to hold a read only to the posted TLPs and completions ahead of it. It now also fails a read that leaves tx\_ ahead of a locally built completion whose window for being built had closed before the read was taken on emu_up\_ (Goral-SRA interface, Transmit stream, rule 2).
+
+=====================================================  ======  =============
+np_pass_local                                          Seed 1  Seeds 1 to 20
+=====================================================  ======  =============
+Waits behind one abort                                 11      10 to 12
+Of these behind a one-word write and passed once       4       4 to 6
+Of these behind a two-word write, closed               6       4 to 6
+Waits behind two aborts, closed                        11      10 to 12
+Waits behind a write of 7 to 20 words, closed          5       4 to 6
+Waits behind a completion of 5 to 12 words, closed     4       4 to 6
+=====================================================  ======  =============
+
+No closed wait was passed and no read behind one abort was passed twice, with any of the 20 seeds. The figures of seeds 1 to 20 come from ``make bench-seeds``.
+
+The checks were seen to fail on a copy of the RTL, kept outside the repository, in which a plusarg switches on one of two faults, with seed 1. With the first, a non-posted request that is ready starts ahead of a due local completion. np_pass_local fails 6 times on the new order check, where a read leaves ahead of an abort built before it was stored, and the earlier phases and the other eleven runs pass, because no other run stalls tx\_ while a local completion and a request are due together. With the second, a local completion counts one main ring TLP fewer ahead of it. np_pass_long then fails only on its minimums, because the retry status completion leaves ahead of the write that it should follow and no longer counts as ahead of the read, and the model's allowance of 150 cycles before a completion's window hides the wrong order. np_pass_local fails the order check in every burst of its first part, where each abort passes the last write ahead, stored 320 ns before the reset.
+
+The event_owed phase makes tracker entries owe several near-timeout events at once. The ring master fills every ring cycle with flits for other nodes, so the node has no free cycle for an event, and the host sends waves of 32 reads, which the emulator answers 200 to 220 ns after they arrive, past the threshold of 12 ticks of 16 cycles. Each wave is sent once the one before has retired, so every entry takes one request of each wave. The ring is then freed, and the events leave at about one per 60 ns. With three waves every request must get its event. With four, an entry that already owes three events when its fourth request reaches the threshold drops that event (Goral-SRA plan, Known limitations). The first events can leave the counts before the ring fills, so the bench allows two entries to give all four events and requires exactly three from every other. The owed counts are not seen at a port, and the phase judges only the events. With seed 1, three waves give all 96 events and four give 98 of 128, with 30 entries dropping the fourth. The check was seen to fail on the same RTL copy with two more faults. Counts that stop at two fail the three waves at once (entry 2 gives 2 events for 3 requests), and counts that go up to seven fail the four waves (all 32 entries give four events). Both pass every other phase and run.
+
+lrst_traffic, lrst_from_idle and rrst_traffic now also reset their domain with the shortest pulse that the interface allows, three cycles of its clock (2.823 ns on lrst_n, 30 ns on rrst_n). In the lrst_shortest phase of lrst_traffic the pulse comes while rx\_ and emu_up\_ are inside 512-byte TLPs and a configuration read waits for an answer that the emulator offers before the echo. A write is queued on rx\_ for the first cycle after the reset, and the checks of the first reset follow. lrst_from_idle sends the same pulse to a sleeping core after its 20 ns pulse. rrst_traffic ends with a 30 ns pulse across a read of LOST_MESSAGES, which must get no response, and reads registers in the first cycle after it. For that pulse the ring master holds a flit for another node on ring_in while it is in reset itself, so a node that left reset early would pass the flit on and fail the ring_out_valid port check. With seeds 7, 9 and 19 lrst_shortest first failed the port check that a held emu_dn\_ beat stays until it is taken, and in the four-state simulator with seeds 11, 17, 23 and 24. After a three-cycle pulse the eclk side sees the lclk reset only once lrst_n has risen again. dn_link then drops a held beat that it has not handed over, or closes a started message with tlast and abort (Goral-SRA plan, Cut messages), and the check allowed either only while lrst_n was low. It now allows them within 8 eclk edges of the lclk domain's reset, or later if the beat has been held since then. In the four-state simulator lrst_traffic then passes with each of seeds 1 to 40. A fifth fault of the RTL copy holds a three-edge pulse of lrst_n and rrst_n for one cycle instead of three and leaves longer pulses alone. With it, lrst_traffic and lrst_from_idle fail in their new phases on the rx_tready port check, and rrst_traffic in its new phase on the ring_out_valid check, each with two errors, while the other runs and the earlier phases pass. The same fault is switched off in every other probe above, and with no fault on the copy passes all twelve runs.
 
 Every run also prints the most NP data slots that it held at once. The bench counts the NPD credits taken on rx\_ less those returned on fc_npd_inc, but only after rx\_ has been idle for 40 lclk cycles and fc_npd_inc zero for 8. Every request is then stored and every freed slot released, so the count equals the slots that were in use a few cycles before. More than 32 means that one of slots 32 to 63 was in use, whatever order the adapter gives them out in. The np_odd_length phase fails unless it holds more than 32, and it holds all 64. With seed 1, erst_traffic holds 36 and workload 13, and the runs other than these and halted_retry hold at most one. The check was seen to fail on a copy of the bench whose np_odd_length phase gave every request one slot, so that it held exactly 32.
 
@@ -182,6 +215,8 @@ The np_pass_mix phase adds 7.5 us, so np_head_blocked simulates 34.2 us with see
 
 The np_pass_long phase adds 11.2 us, so np_head_blocked simulates 45.4 us with seed 1 instead of 34.2 us, and the twelve runs 163.6 us instead of 152.4 us. ``make bench-runs`` takes 2.0 to 2.8 s for the twelve runs in Verilator before the phase and 1.9 to 3.3 s after it, in seven tries each on a shared machine, against the 40 s that the sign-off command allows, and np_head_blocked alone about 0.45 s instead of 0.35 s. Run 019, ``make signoff`` on a clean checkout of commit a007dda, which holds the phase, gave 98.6% of lines and 96.9% of branches with the same uncovered points, caught 29 of 30 and 17 of 20 mutants with the same survivors, and passed all 24 gate simulation items, in which every np_head_blocked run met the phase's minimums. ``make sim`` runs the twelve runs in the four-state simulator. It used to fail every run although each reached BENCH PASS, because seven RTL assertions in np_tracker and credit_ctl were judged at the first lclk edge while the reset synchronizers still held X, and ``disable iff (!l_rst_n)`` does not hold a check off for an unknown reset. Every RTL assertion now reads ``disable iff (l_rst_n !== 1'b1)``, which synthesis ignores, so the netlist is unchanged, and all twelve runs pass there with seed 1 in 7 s.
 
+The np_pass_local phase adds 26.3 us, so np_head_blocked simulates 71.7 us with seed 1 instead of 45.4 us, and with event_owed and the three-cycle resets the twelve runs simulate 217.5 us instead of 163.6 us. ``make bench-runs`` takes 1.8 s for the twelve runs in Verilator in three tries. On the working tree after commit c2f97f0, ``signoff run signoff/sra.toml --only bench,coverage,mutants -D build=BUILD -j 4`` gave 98.6% of lines and 96.9% of branches with the same uncovered points as before, caught 29 of 30 and 17 of 20 mutants with the same four survivors (#8, #102, #109, #110), and measured 2.3 s of RTL simulation for the twelve runs. It took 421 s, with 137 s for bench, 140 s for coverage and 420 s for mutants, run side by side. On the same tree ``make bench-seeds`` passes all 240 runs of seeds 1 to 20, and ``make sim`` passes the twelve runs in the four-state simulator with seed 1.
+
 Known weaknesses
 ----------------
 
@@ -192,12 +227,12 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 * After test mode the port checks of lclk and eclk arm only once the reset port has been low for eight edges, since a shift leaves the wake control at any value and the reset opens a stopped core a few edges later.
 
 * Only the np_odd_length phase of halted_retry must show the upper half of the NP data slots in use. erst_traffic reaches it by the chance of its random traffic (33 to 38 slots held over seeds 1 to 11), which nothing checks. An RTL copy that aliased slots 32 to 63 onto 0 to 31 fails both runs and passes the other ten. The count of slots held is taken only in quiet moments, so a run that fills the upper slots only in a burst is not credited.
-* No run makes an entry owe more than one near-timeout event at once, so the tracker's owed counts above one, and the drop at the fourth, are exercised only by directed tests outside the bench.
+* Entries owe more than one near-timeout event at once only in the event_owed phase, where the ring has no free cycle and every entry is reused in step with the others. The counts are judged only through the events that come out once the ring is free, and the bench allows any two entries to give all four events of four waves. No run lets counts above one build up while the ring is merely busy, or mixes them with an rrst_n reset, a retry or an lclk reset.
 * In the event_burst phase every entry reaches the threshold in the same cycle, and the interface document gives no order across entries, so two late entries whose events were swapped would pass. The order is checked per entry.
 * No run exercises the repeat of an event that rrst_n allows, because rrst_traffic runs with warnings off. The ring master ignores ring_out while rrst_n is low, so an event that leaves as rrst_n falls counts as lost.
 * The bench learns a request's entry only from emu_dn\_, so an event for a request that reaches the threshold before it is sent would be reported as unexpected. No run does that.
-* The interface document gives no bound on how soon an lclk reset closes the eclk ports. The bench allows four eclk edges after the lclk logic enters reset, from the plan's synchronizer depth.
-* Only erst_n is tested at the three-cycle minimum pulse. The lrst_n and rrst_n pulses are 20 to 40 ns.
+* The interface document gives no bound on how soon an lclk reset closes the eclk ports. The bench allows four eclk edges after the lclk logic enters reset, from the plan's synchronizer depth. For the same reason a held emu_dn\_ beat may be withdrawn or closed up to 8 eclk edges after the lclk logic left reset, which only the three-cycle pulses need.
+* Every reset port is tested at the three-cycle minimum pulse, but only at the phase against its clock at which the run happens to start it. In lrst_shortest the streams line up 11 ns after the writes are queued with every seed of 1 to 20, so the seed changes only the traffic around the pulse. The shortest rrst_n pulse comes only in rrst_traffic, where warnings are off, so no event is cut by it.
 * Entering reset too early is checked exactly only through rx_tready, the one output that must be high whenever its domain is out of reset.
 * The credit conservation check of the emulator's completion grant is skipped, with a printed note, when a covered read is only partly answered. A covered read that reached the host but lost every completion to a later erst_n would be counted as a lost read. Neither occurs in the current runs.
 * The emulator's reads in the bench are one-word memory reads. No run cuts a two-word emulator request between its words, or sends lrst_n and then erst_n before the restart.
@@ -205,8 +240,9 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 * The window in which the reference model allows an erst_n reset to count a completion as unmatched assumes that tx_buffer takes the completion's first word as soon as up_cdc offers it. A word held up behind a long TLP being read out could be checked later, and the run would then fail on UNMATCHED_DROPS although the interface document allows the count.
 * The model always expects the count of a completion that it already takes as unmatched on emu_up\_, though an erst_n reset just after could discard it in up_cdc. It also expects no count for a completion that erst_n cuts, though its first word may already have been checked and missed. No run sends either.
 * With seeds 41 to 100, three runs used to fail for reasons of the bench, and both causes are fixed. workload failed with seeds 46 and 94 because an emulator TLP passed a waiting emulator read while tx_np_credit was high. Each time it was the one TLP right behind the last TLP that was ahead of the read. The plan allows that, because the non-posted counts see each start one cycle late (Goral-SRA plan, Read order), but the model allowed a pass only while the read waited for credit. It now bounds the passes by words (next item). RTL copies whose counts start one or two TLPs high failed every workload run with seeds 1 to 20, 46 and 94 on the order check. lrst_traffic failed with seed 43 because the host had sent its six 512-byte writes before rx\_, emu_up\_ and tx\_ were inside 512-byte TLPs together, so the 5 us window could not be met. The run now queues another 512-byte write on rx\_ or emu_up\_ whenever that side runs dry, for up to 20 us, and still fails if the streams never line up, as a copy of the bench that waits for a beat beyond the end of the host's TLP did with seeds 1 and 43. Over seeds 1 to 300, seed 43 and five others (105, 111, 117, 276 and 284) line up after one more host write, and the rest before any is added. All 3,600 runs with seeds 1 to 300 passed with both fixes, and pass again with the np_two_passes phase.
-* A due request starts no sooner than three cycles after the main ring start that made it due, because main_started, np_due and np_ready are each a register. If that TLP and the next are each one word long, two main ring TLPs then pass the waiting request, which the plan allows (Goral-SRA plan, Read order). That needs the request to be stored behind a TLP that has not started, which happens only while tx_tready holds the read side. The directed unit test ``make unit-tx-order`` found two passes in 693 of 22,032 timings with a tx_tready stall, and none with tx\_ always ready. The model counts the words read from the start of the last main ring TLP ahead of the waiting request, and lets a later TLP pass while tx_np_credit is high only if it starts at most two words after that start. A one-word TLP ahead therefore lets up to two pass, a two-word TLP one, and a longer one none. A locally built completion that leaves between that TLP and the request counts as one word, since it takes the read side for a cycle. A stall on tx\_ only delays the next start, so the bound can be too wide but never rejects an order that the plan allows. The np_two_passes phase of np_head_blocked now reaches two passes and fails if it does not. With seeds 1 to 300 it gives 7 reads passed by two writes and 8 by one in every run. An RTL copy whose counts see each start two cycles late, which lets a third one-word TLP pass, fails np_head_blocked with each of seeds 1 to 8, where the third write behind the read passes it in six bursts and the order check fails. It also fails the np_pass_mix phase with each of those seeds. Behind a two-word TLP, the second write passes the read in 7 or 8 bursts and the second completion in 9, and behind a one-word TLP the third completion passes in 4 or 5. The copy still passes the other eleven runs with those seeds, so np_head_blocked is the only run that checks that bound. A copy whose counts are loaded one TLP high, so that a request waits for one more main ring start, fails workload, idle, erst_traffic and np_head_blocked with each of seeds 1 to 8, and lrst_traffic, rrst_traffic and upstream_errors with some of them. The other eleven runs are unchanged and reach at most one pass. In a probe copy of the model, a TLP passed a waiting read with tx_np_credit high in seven runs of seeds 1 to 300, all workload runs (seeds 46, 94, 163, 208, 218, 225 and 247), each time one TLP at a word offset of one. The bursts of np_two_passes and np_pass_mix have fixed timings, and the seed moves only their clock phase, which changes the outcome of a few np_pass_mix bursts released early. np_pass_long draws its lengths and timings from the seed, and puts reads behind completions, behind TLPs of three or more words and behind a retry status completion, with writes and completions behind them. No run puts a Completer Abort or two local completions ahead of a waiting read, or a write longer than six words or a completion longer than four.
+* A due request starts no sooner than three cycles after the main ring start that made it due, because main_started, np_due and np_ready are each a register. If that TLP and the next are each one word long, two main ring TLPs then pass the waiting request, which the plan allows (Goral-SRA plan, Read order). That needs the request to be stored behind a TLP that has not started, which happens only while tx_tready holds the read side. The directed unit test ``make unit-tx-order`` found two passes in 693 of 22,032 timings with a tx_tready stall, and none with tx\_ always ready. The model counts the words read from the start of the last main ring TLP ahead of the waiting request, and lets a later TLP pass while tx_np_credit is high only if it starts at most two words after that start. A one-word TLP ahead therefore lets up to two pass, a two-word TLP one, and a longer one none. A locally built completion that leaves between that TLP and the request counts as one word, since it takes the read side for a cycle. A stall on tx\_ only delays the next start, so the bound can be too wide but never rejects an order that the plan allows. The np_two_passes phase of np_head_blocked now reaches two passes and fails if it does not. With seeds 1 to 300 it gives 7 reads passed by two writes and 8 by one in every run. An RTL copy whose counts see each start two cycles late, which lets a third one-word TLP pass, fails np_head_blocked with each of seeds 1 to 8, where the third write behind the read passes it in six bursts and the order check fails. It also fails the np_pass_mix phase with each of those seeds. Behind a two-word TLP, the second write passes the read in 7 or 8 bursts and the second completion in 9, and behind a one-word TLP the third completion passes in 4 or 5. The copy still passes the other eleven runs with those seeds, so np_head_blocked is the only run that checks that bound. A copy whose counts are loaded one TLP high, so that a request waits for one more main ring start, fails workload, idle, erst_traffic and np_head_blocked with each of seeds 1 to 8, and lrst_traffic, rrst_traffic and upstream_errors with some of them. The other eleven runs are unchanged and reach at most one pass. In a probe copy of the model, a TLP passed a waiting read with tx_np_credit high in seven runs of seeds 1 to 300, all workload runs (seeds 46, 94, 163, 208, 218, 225 and 247), each time one TLP at a word offset of one. The bursts of np_two_passes and np_pass_mix have fixed timings, and the seed moves only their clock phase, which changes the outcome of a few np_pass_mix bursts released early. np_pass_long draws its lengths and timings from the seed, and puts reads behind completions, behind TLPs of three or more words and behind a retry status completion, with writes and completions behind them. np_pass_local puts one or two Completer Aborts ahead of a read, and writes of up to 20 words and completions of up to 12. No run puts two retry status completions, or a retry status completion and an abort, ahead of a read, or a TLP longer than 20 words.
 * The model used to hold a tracker entry until the request's completion reached tx\_, while the tracker retires the entry when its last completion is stored or a locally built completion is queued (Goral-SRA interface, Credits). np_pass_long found the difference with seed 1: with tx\_ held, a host read got the entry of a configuration read whose retry status completion was still queued, and the entry check failed. The model now takes an entry as free once its last completion has been taken on emu_up\_ or its locally built completion is expected. An RTL that gave an entry away up to a timer tick before the retry window ended, or while the last completion was still on its way from emu_up\_ to the transmit buffer, would pass that check.
+* The model takes a locally built completion as built by the end of its window, 100 lclk cycles after the retry window or 120 cycles after erst_n, so a read taken on emu_up\_ within that window may leave ahead of it unchecked. np_pass_long stores its reads after the window and np_pass_local 200 ns after the restart, well after it.
 * The waits that np_pass_long counts rest on an estimate of 20 ns from a TLP's last beat on emu_up\_ to its write into the transmit buffer, taken from the plan's registers and synchronizers rather than seen at a port. A wait may therefore be counted in which the later TLP was not yet stored. The estimate decides only what is counted, never what may pass.
 
 Planted faults

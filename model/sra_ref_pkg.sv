@@ -113,6 +113,7 @@ package sra_ref_pkg;
     bit ahead_completion;
     realtime ahead_time;
     int ahead_local;
+    bit ahead_abort;
   endclass
 
   // One locally built completion that tx_ must show
@@ -240,6 +241,14 @@ package sra_ref_pkg;
     int unsigned waited_behind_long_completion;
     int unsigned waited_behind_local;
     int unsigned waited_behind_local_closed;
+
+    // Waits behind a Completer Abort (and of these, the reads passed once), behind two locally
+    // built completions, and behind a write of seven or more words or a completion of five or more
+    int unsigned waited_behind_abort;
+    int unsigned waited_behind_abort_passed;
+    int unsigned waited_behind_two_local;
+    int unsigned waited_behind_longest_write;
+    int unsigned waited_behind_longest_completion;
 
     function new();
       reset_lclk_registers();
@@ -660,6 +669,8 @@ package sra_ref_pkg;
         if (tx_np.size() > 0 && due_pass == tx_np[0]) begin
           due_pass_words++;
           tx_np[0].ahead_local++;
+          if (t.status() == CPL_CA)
+            tx_np[0].ahead_abort = 1;
         end
         rec = by_tag[t.cpl_tag()];
         if (rec != null && !rec.local_expected && rec.maybe_lost)
@@ -713,6 +724,10 @@ package sra_ref_pkg;
         foreach (tx_pc[j])
           if (!tx_pc[j].optional && tx_pc[j].accept < tx_np[i].accept)
             fail(first, $sformatf("request %s passed the earlier %s", t.describe(), tx_pc[j].tlp.describe()));
+        foreach (local_exp[j])
+          if (!local_exp[j].optional && local_exp[j].late < tx_np[i].accept)
+            fail(first, $sformatf("request %s passed a locally built completion for tag %02h built before it",
+                                  t.describe(), local_exp[j].request.tlp.tag()));
         if (tx_np[i].passes == 1)
           passed_once++;
         if (tx_np[i].passes >= 2)
@@ -775,6 +790,7 @@ package sra_ref_pkg;
             waiting.ahead_completion = k == KIND_COMPLETION;
             waiting.ahead_time = first;
             waiting.ahead_local = 0;
+            waiting.ahead_abort = 0;
             for (int j = i + 1; j < tx_pc.size(); j++)
               if (!tx_pc[j].optional && tx_pc[j].accept < waiting.accept)
                 due_pass = null;
@@ -832,6 +848,16 @@ package sra_ref_pkg;
         waited_behind_local++;
       if (request.ahead_local > 0 && closed)
         waited_behind_local_closed++;
+      if (request.ahead_abort)
+        waited_behind_abort++;
+      if (request.ahead_abort && request.passes == 1)
+        waited_behind_abort_passed++;
+      if (request.ahead_local >= 2)
+        waited_behind_two_local++;
+      if (request.ahead_words >= 7 && !request.ahead_completion)
+        waited_behind_longest_write++;
+      if (request.ahead_words >= 5 && request.ahead_completion)
+        waited_behind_longest_completion++;
     endfunction
 
     // With the adapter idle: every request that was still live after its threshold has had its event

@@ -141,11 +141,27 @@ module port_checks
                              !$isunknown({fc_ph_inc, fc_pd_inc, fc_nph_inc, fc_npd_inc}))
     else fail($realtime, "fc_ outputs unknown out of reset");
 
-  // emu_dn_ is an AXI4-Stream source. An lclk reset may close a held beat with the abort bit.
+  // emu_dn_ is an AXI4-Stream source. An lclk reset may withdraw a held beat, or close it with
+  // the abort bit. A three-cycle lrst_n pulse has ended before the eclk side sees the reset, so
+  // either is allowed within 8 eclk edges of the lclk domain's reset, or later if the beat has
+  // been held since then.
+  int unsigned e_since_l_reset = 1000;
+  logic dn_held_lrst = 0;
+
+  always @(posedge eclk) begin
+    e_since_l_reset <= l_reset ? 0 : e_since_l_reset + 1;
+    if (!emu_dn_tvalid || emu_dn_tready)
+      dn_held_lrst <= 0;
+    else if (e_since_l_reset < 8)
+      dn_held_lrst <= 1;
+  end
+
   dn_hold: assert property (@(posedge eclk) disable iff (!lrst_n || test_mode)
                             e_armed && !e_reset && emu_dn_tvalid && !emu_dn_tready |=>
                             e_reset || emu_dn_tvalid && $stable(emu_dn_tdata) && $stable(emu_dn_tkeep) &&
-                            $stable(emu_dn_tlast) && $stable(emu_dn_tuser))
+                            $stable(emu_dn_tlast) && $stable(emu_dn_tuser) ||
+                            (dn_held_lrst || e_since_l_reset < 8) &&
+                            (!emu_dn_tvalid || emu_dn_tlast && emu_dn_tuser[DN_ABORT_BIT]))
     else fail($realtime, "emu_dn_ beat changed or withdrawn before it was taken");
   dn_known: assert property (@(posedge eclk) e_armed && !e_reset |->
                              !$isunknown({emu_dn_tvalid, emu_up_tready, emu_dn_ack, emu_dn_cplh_limit,

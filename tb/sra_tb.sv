@@ -899,6 +899,61 @@ module sra_tb;
     for (int i = 0; i < 6; i++)
       emu_random(700 + i);
     drain();
+    run_lrst_shortest();
+  endtask
+
+  // The shortest lrst_n pulse allowed, three lclk cycles, while rx_ and emu_up_ are inside
+  // 512-byte TLPs and a configuration read waits for an answer that comes after the reset. A
+  // phase of lrst_traffic.
+  task automatic run_lrst_shortest();
+    realtime t0;
+    realtime line_up_ns;
+    int extra;
+    set_timers(31, 0, 0);
+    u_emu.dn_ready_pct = 60;
+    u_host.tx_ready_pct = 50;
+    u_emu.hold_config_answers = 1;
+    u_host.send_config(0, 16'h0208, 10'h018);
+    for (int i = 0; i < 3; i++) begin
+      u_host.send_write(i % 2, 64'h3_8000 + 512 * i, 128, 1500 + i);
+      u_emu.queue_write(i % 2, 64'h3_A000 + 512 * i, 128, 1510 + i);
+    end
+    t0 = $realtime;
+    extra = 0;
+    while (!(u_host.sending && u_host.current.length_dw() == 128 && u_host.current_beat > 2 &&
+             u_host.current_beat < 14 && u_emu.sending && u_emu.beat_index > 4 && u_emu.beat_index < 30) &&
+           $realtime < t0 + 10000.0) begin
+      if (u_host.send_q.size() == 0 && !u_host.sending) begin
+        u_host.send_write(extra % 2, 64'h3_C000 + 512 * (extra % 8), 128, 1520 + extra);
+        extra++;
+      end
+      if (u_emu.own_q.size() == 0 && !u_emu.sending)
+        u_emu.queue_write(extra % 2, 64'h3_E000 + 512 * (extra % 8), 128, 1540 + extra);
+      @(posedge lclk);
+    end
+    if ($realtime >= t0 + 10000.0)
+      fail($realtime, "bench: rx_ and emu_up_ were never inside 512-byte TLPs together");
+    line_up_ns = $realtime - t0;
+    pulse_lrst(3 * 0.941);
+
+    // Access in the first cycle after the reset, and the held answer offered before the echo
+    u_host.send_write(0, 64'h3_F000, 16, 1560);
+    u_host.send_config(0, 16'h0208, 10'h018);
+    u_emu.hold_config_answers = 0;
+    u_emu.release_stale();
+    u_host.tx_ready_pct = 90;
+    wait_link();
+    u_ring.check(10'(REG_RETRY_WINDOW));
+    u_ring.check(10'(REG_TICK_DIVIDE));
+    u_ring.check(10'(REG_L_HOLDOFF));
+    set_timers(31, 0, 0);
+    for (int i = 0; i < 12; i++)
+      host_random(1570 + i);
+    for (int i = 0; i < 4; i++)
+      emu_random(1590 + i);
+    drain();
+    $display("lrst_shortest: rx_ and emu_up_ lined up %0.0f ns after the writes were queued, with %0d more",
+             line_up_ns, extra);
   endtask
 
   task automatic run_erst_traffic();
@@ -1083,10 +1138,37 @@ module sra_tb;
     for (int i = 0; i < 12; i++)
       host_random(1400 + i);
     drain();
-    u_ring.background_pct = 0;
-    u_ring.probe_busy = 0;
     if (u_ring.probes == 0)
       fail($realtime, "no request reached the node while it was busy");
+
+    // The shortest rrst_n pulse allowed, three rclk cycles, across an access to an eclk register.
+    // The ring master holds a flit for another node on ring_in while it is in reset itself, so
+    // that the node would pass it on in any cycle of its own reset that it missed.
+    set_timers(31, 0, 0);
+    for (int i = 0; i < 8; i++)
+      host_random(1440 + i);
+    for (int i = 0; i < 4; i++)
+      emu_random(1460 + i);
+    u_ring.hold_data = {RING_READ, 4'(NODE_ID + 1), 10'h155, 32'hA5A5_5A5A};
+    u_ring.hold_valid = 1;
+    fork
+      u_ring.access(0, 10'(REG_LOST_MESSAGES), 0, data, ok);
+      begin
+        repeat (2) @(posedge rclk);
+        pulse_rrst(3 * 10.0);
+      end
+    join
+    u_ring.hold_valid = 0;
+    if (ok)
+      fail($realtime, "ring access in progress across a three-cycle rrst_n pulse got a response");
+    u_ring.check(10'(REG_COMPLETER_ID));
+    u_ring.check(10'(REG_E_HOLDOFF));
+    u_ring.check(10'(REG_LOST_MESSAGES));
+    for (int i = 0; i < 8; i++)
+      host_random(1470 + i);
+    drain();
+    u_ring.background_pct = 0;
+    u_ring.probe_busy = 0;
   endtask
 
   task automatic run_halted_retry();
@@ -1707,6 +1789,212 @@ module sra_tb;
     u_emu.answer_max_ns = answer_max_before;
   endtask
 
+  // An emulator's TLP whose last beat came in the last 300 ns may be lost at erst_n, so the
+  // model takes it as optional. Every queued TLP must be older than that before a reset here.
+  task automatic wait_up_settled();
+    wait_ns(UP_FLIGHT_NS + 20.0);
+  endtask
+
+  // Host reads from record index first on that the emulator has taken
+  function automatic int reads_seen(int first);
+    int n;
+    n = 0;
+    for (int i = first; i < model.recs.size(); i++)
+      if (model.recs[i].kind == KIND_NONPOSTED && model.recs[i].seen)
+        n++;
+    return n;
+  endfunction
+
+  // Reads behind locally built completions and behind the longest TLPs, stored while tx_ is held.
+  // In the first part an erst_n reset retires a host read with a Completer Abort once the last TLP
+  // ahead of the read is stored, a write of one word (even bursts) or two. One TLP behind may pass
+  // the read after a one-word write and none after a two-word write. In the second part the reset
+  // retires two host reads behind a one-word write or completion, so none may pass. The read is
+  // stored after the restart, with one to three one-word writes and completions behind it. In the
+  // third part the last TLP ahead is a write of 7 to 20 words or a completion of 5 to 12 words.
+  task automatic run_np_pass_local();
+    int bursts[3] = '{12, 12, 12};
+    string part_names[3] = '{"behind a Completer Abort", "behind two Completer Aborts",
+                            "behind a write of 7 or more words or a completion of 5 or more"};
+    int ahead;
+    int aborts;
+    int behind;
+    int tlps;
+    int first_rec;
+    bit behind_cpl[$];
+    int unsigned tx_before;
+    int unsigned up_before;
+    int unsigned ca_before;
+    int unsigned once_burst;
+    int unsigned twice_burst;
+    int unsigned waited_burst;
+    int unsigned waited_before;
+    int unsigned closed_before;
+    int unsigned abort_before;
+    int unsigned abort_passed_before;
+    int unsigned two_local_before;
+    int unsigned long_write_before;
+    int unsigned long_cpl_before;
+    int unsigned once_before;
+    int unsigned twice_before;
+    int unsigned ca_part;
+    int answer_min_before;
+    int answer_max_before;
+    bit split_before;
+    string passes;
+    string report;
+    realtime t0;
+    realtime part_start;
+
+    set_timers(31, 0, 0);
+    u_host.np_credit = 1;
+    u_host.tx_ready_pct = 100;
+    u_host.crs_retries = 0;
+    answer_min_before = u_emu.answer_min_ns;
+    answer_max_before = u_emu.answer_max_ns;
+    split_before = u_emu.split_reads;
+    u_emu.answer_min_ns = 10;
+    u_emu.answer_max_ns = 10;
+    u_emu.split_reads = 0;
+    for (int part = 0; part < 3; part++) begin
+      waited_before = model.waited;
+      closed_before = model.waited_closed;
+      abort_before = model.waited_behind_abort;
+      abort_passed_before = model.waited_behind_abort_passed;
+      two_local_before = model.waited_behind_two_local;
+      long_write_before = model.waited_behind_longest_write;
+      long_cpl_before = model.waited_behind_longest_completion;
+      once_before = model.passed_once;
+      twice_before = model.passed_twice;
+      ca_part = u_host.ca_received;
+      part_start = $realtime;
+      passes = "";
+      for (int burst = 0; burst < bursts[part]; burst++) begin
+        // Nothing open that a reset could cut
+        t0 = $realtime;
+        while (!(u_host.idle() && u_emu.idle()) && $realtime < t0 + 3000.0)
+          @(posedge lclk);
+        if (!(u_host.idle() && u_emu.idle()))
+          fail($realtime, $sformatf("np_pass_local: burst %0d found the host or the emulator busy", burst));
+
+        u_host.tx_hold = 1;
+        tx_before = u_host.tx_received;
+        up_before = u_emu.up_sent;
+        once_burst = model.passed_once;
+        twice_burst = model.passed_twice;
+        waited_burst = model.waited;
+
+        // One-word writes that fill the output stage and the ring ahead
+        ahead = 4 + $urandom_range(3);
+        for (int i = 0; i < ahead; i++)
+          u_emu.queue_write(i % 2, 64'hD_0000 + 64 * i, 1 + $urandom_range(3), 2500 + i);
+        wait_emu_sent(up_before + ahead, "writes ahead");
+        tlps = ahead + 2;
+
+        // The last TLP ahead of the read
+        case (part)
+          0: long_send(0, burst % 2 == 0 ? 1 + $urandom_range(3) : 6 + $urandom_range(6), 64'hD_1000, 2510);
+          1: long_send(burst % 2, 1 + $urandom_range(3), 64'hD_2000 + 64 * burst, 2511);
+          default:
+            if (burst % 2 == 0)
+              long_send(0, 46 + $urandom_range(110), 64'hD_3000, 2512);
+            else
+              long_send(1, 30 + $urandom_range(59), 64'hD_4000 + 512 * burst, 0);
+        endcase
+
+        // Host reads that the emulator leaves unanswered, retired by erst_n with Completer Abort
+        if (part < 2) begin
+          aborts = part + 1;
+          first_rec = model.recs.size();
+          u_emu.answer_on = 0;
+          for (int i = 0; i < aborts; i++)
+            u_host.send_read($urandom_range(1), 64'hD_5000 + 64 * i, 1);
+          t0 = $realtime;
+          while (reads_seen(first_rec) < aborts && $realtime < t0 + 1000.0)
+            @(posedge eclk);
+          u_emu.answer_on = 1;
+          if (reads_seen(first_rec) < aborts)
+            fail($realtime, $sformatf("np_pass_local: burst %0d, %0d of %0d host reads reached the emulator", burst,
+                                      reads_seen(first_rec), aborts));
+          wait_up_settled();
+          ca_before = u_host.ca_received;
+          pulse_erst(3 * 1.25 + $urandom_range(12));
+          wait_link();
+          tlps += aborts;
+        end
+
+        // The read, then one-word writes and completions behind it
+        u_emu.queue_read($urandom_range(1), 64'hD_8000 + 64 * burst, 1);
+        wait_emu_sent(u_emu.up_sent + 1, "read");
+        behind_cpl.delete();
+        behind = 1 + $urandom_range(2);
+        for (int i = 0; i < behind; i++)
+          behind_cpl.push_back($urandom_range(1));
+        foreach (behind_cpl[i])
+          long_send(behind_cpl[i], behind_cpl[i] ? 1 + $urandom_range(4) : 1 + $urandom_range(3),
+                    64'hD_C000 + 64 * i, 2520 + i);
+        tlps += behind_cpl.size();
+
+        // Release as in np_pass_long
+        wait_lclk($urandom_range(7) == 0 ? $urandom_range(7) : 12 + $urandom_range(48));
+        u_host.tx_hold = 0;
+        if ($urandom_range(1)) begin
+          wait_lclk(1 + $urandom_range(7));
+          u_host.tx_hold = 1;
+          wait_lclk(1 + $urandom_range(3));
+          u_host.tx_hold = 0;
+        end
+
+        t0 = $realtime;
+        while (u_host.tx_received < tx_before + tlps && $realtime < t0 + 2000.0)
+          @(posedge lclk);
+        if (u_host.tx_received < tx_before + tlps)
+          fail($realtime, $sformatf("np_pass_local: burst %0d left %0d of %0d TLPs on tx_", burst,
+                                    u_host.tx_received - tx_before, tlps));
+        if (part < 2 && u_host.ca_received != ca_before + aborts)
+          fail($realtime, $sformatf("np_pass_local: burst %0d, %0d Completer Aborts after erst_n, expected %0d", burst,
+                                    u_host.ca_received - ca_before, aborts));
+        if (model.waited == waited_burst)
+          passes = {passes, "-"};
+        else
+          passes = {passes, $sformatf("%0d", model.passed_twice != twice_burst ? 2 : model.passed_once != once_burst)};
+      end
+      drain();
+
+      report = $sformatf("np_pass_local: %0d reads %s in %0.0f ns, %0d Completer Aborts, %0d waited with a TLP stored behind, %0d closed (by burst %s)",
+                         bursts[part], part_names[part], $realtime - part_start, u_host.ca_received - ca_part,
+                         model.waited - waited_before, model.waited_closed - closed_before, passes);
+      $display("%s, behind an abort %0d (%0d passed once), two local completions %0d, a write of 7 or more words %0d, a completion of 5 or more %0d, passed once %0d, twice %0d",
+               report, model.waited_behind_abort - abort_before, model.waited_behind_abort_passed - abort_passed_before,
+               model.waited_behind_two_local - two_local_before, model.waited_behind_longest_write - long_write_before,
+               model.waited_behind_longest_completion - long_cpl_before, model.passed_once - once_before,
+               model.passed_twice - twice_before);
+
+      // Enough waits of each kind, where the order check had something to judge
+      case (part)
+        0: begin
+          if (model.waited_behind_abort - abort_before < 4)
+            fail($realtime, "np_pass_local: fewer than 4 reads waited behind a Completer Abort");
+          if (model.waited_closed - closed_before < 1)
+            fail($realtime, "np_pass_local: no read waited behind a two-word write and a Completer Abort");
+        end
+        1: begin
+          if (model.waited_behind_two_local - two_local_before < 4)
+            fail($realtime, "np_pass_local: fewer than 4 reads waited behind two Completer Aborts");
+        end
+        default: begin
+          if (model.waited_behind_longest_write - long_write_before < 3)
+            fail($realtime, "np_pass_local: fewer than 3 reads waited behind a write of 7 or more words");
+          if (model.waited_behind_longest_completion - long_cpl_before < 3)
+            fail($realtime, "np_pass_local: fewer than 3 reads waited behind a completion of 5 or more words");
+        end
+      endcase
+    end
+    u_emu.split_reads = split_before;
+    u_emu.answer_min_ns = answer_min_before;
+    u_emu.answer_max_ns = answer_max_before;
+  endtask
+
   // Requests from record index first on that were answered after their warning threshold
   // must each have had a near-timeout event. The model fails a second one. Returns how many
   // such requests there were.
@@ -1800,6 +2088,107 @@ module sra_tb;
                                 NP_ENTRIES));
     model.check_warnings($realtime);
     drain();
+  endtask
+
+  // Near-timeout events of requests from record index first on, by entry, once the held ring has
+  // let every owed event through. Each entry must have had one request of each wave past the
+  // threshold. Up to three waves every request gets its event. With four, an entry that owed
+  // three events when its fourth request reached the threshold drops that event, which leaves its
+  // newest request without one. Only an entry whose first event was handed on before the ring
+  // filled can deliver all four, and the ring node and the tracker hold one such event each.
+  function automatic void check_owed_events(int first, int waves);
+    int requests[NP_ENTRIES];
+    int events[NP_ENTRIES];
+    HostRec newest[NP_ENTRIES];
+    int uneven;
+    int dropped;
+    int whole;
+    foreach (requests[e]) begin
+      requests[e] = 0;
+      events[e] = 0;
+      newest[e] = null;
+    end
+    for (int i = first; i < model.recs.size(); i++) begin
+      HostRec rec;
+      rec = model.recs[i];
+      if (rec.kind != KIND_NONPOSTED || rec.entry < 0 || !model.warn_required(rec, $realtime))
+        continue;
+      requests[rec.entry]++;
+      if (rec.warn_seen)
+        events[rec.entry]++;
+      else
+        newest[rec.entry] = rec;
+    end
+    uneven = 0;
+    dropped = 0;
+    whole = 0;
+    foreach (requests[e]) begin
+      if (requests[e] != waves)
+        uneven++;
+      if (events[e] == requests[e]) begin
+        whole++;
+      end else if (waves >= 4 && events[e] == 3) begin
+        dropped++;
+        newest[e].warn_seen = 1;
+      end else begin
+        fail($realtime, $sformatf("event_owed: entry %0d gave %0d near-timeout events for %0d requests past the threshold",
+                                  e, events[e], requests[e]));
+      end
+    end
+    if (uneven != 0)
+      fail($realtime, $sformatf("bench: %0d entries did not take one request of each of %0d waves", uneven, waves));
+    if (waves >= 4 && whole > 2)
+      fail($realtime, $sformatf("event_owed: %0d entries gave all four events, at most 2 may have handed one on early",
+                                whole));
+    $display("event_owed: %0d waves held at the ring, %0d entries gave every event, %0d dropped the fourth",
+             waves, whole, dropped);
+  endfunction
+
+  // Entries that owe several near-timeout events at once. The ring master fills every ring cycle
+  // with flits for other nodes, so no event can leave, while waves of one request per entry are
+  // answered just after the threshold. Each wave starts once the one before has retired, so every
+  // entry is reused with its events still owed. The ring is then freed, and every owed event must
+  // come out. The first part holds three waves and the second four. A phase of drops_and_warnings.
+  task automatic run_event_owed();
+    realtime t0;
+    int unsigned events_before;
+    int unsigned events_last;
+    int first;
+    set_timers(15, 0, 12);
+    u_ring.write(10'(REG_L_HOLDOFF), 2);
+    for (int waves = 3; waves <= 4; waves++) begin
+      events_before = u_ring.events;
+      first = model.recs.size();
+      u_ring.background_pct = 100;
+      repeat (4) @(posedge rclk);
+      u_emu.answer_min_ns = 200;
+      u_emu.answer_max_ns = 220;
+      for (int w = 0; w < waves; w++) begin
+        for (int i = 0; i < NP_ENTRIES; i++)
+          u_host.send_read(i % 2, 64'hC_0000 + 64 * (NP_ENTRIES * w + i), 1);
+        t0 = $realtime;
+        while ((u_host.send_q.size() > 0 || u_host.live_requests > 0) && $realtime < t0 + 5000.0)
+          @(posedge lclk);
+      end
+      wait_ns(200.0);
+      if (u_ring.events != events_before)
+        fail($realtime, "event_owed: a near-timeout event left while every ring cycle was taken");
+      u_ring.background_pct = 0;
+
+      // Events leave about one per 60 ns once the ring is free
+      t0 = $realtime;
+      do begin
+        events_last = u_ring.events;
+        wait_ns(500.0);
+      end while (u_ring.events != events_last && $realtime < t0 + 20000.0);
+      $display("event_owed: %0d events for %0d requests, the last %0.0f ns after the ring was freed",
+               u_ring.events - events_before, waves * NP_ENTRIES, $realtime - t0 - 500.0);
+      check_owed_events(first, waves);
+      model.check_warnings($realtime);
+      u_emu.answer_min_ns = 5;
+      u_emu.answer_max_ns = 10;
+      drain();
+    end
   endtask
 
   // One-beat non-posted requests with payload accepted on rx_ in consecutive cycles, one of
@@ -1952,6 +2341,17 @@ module sra_tb;
     u_host.send_read(1, 64'h9_1000, 16);
     u_emu.queue_write(0, 64'h9_2000, 8, 2101);
     drain();
+
+    // The shortest pulse allowed, three lclk cycles, reaching a sleeping core again
+    u_ring.write(10'(REG_L_HOLDOFF), 4);
+    wait_ns(3000.0);
+    pulse_lrst(3 * 0.941);
+    u_host.send_write(1, 64'h9_3000, 16, 2102);
+    wait_link();
+    u_ring.check(10'(REG_L_HOLDOFF));
+    u_host.send_read(0, 64'h9_4000, 16);
+    u_emu.queue_write(1, 64'h9_5000, 8, 2103);
+    drain();
   endtask
 
   task automatic run_drops_and_warnings();
@@ -2049,12 +2449,14 @@ module sra_tb;
         run_np_two_passes();
         run_np_pass_mix();
         run_np_pass_long();
+        run_np_pass_local();
       end
       "lrst_from_idle": run_lrst_from_idle();
       "drops_and_warnings": begin
         run_drops_and_warnings();
         run_event_burst();
         run_event_reuse();
+        run_event_owed();
       end
       default: fail($realtime, {"unknown test ", test_name});
     endcase
