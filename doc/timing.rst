@@ -66,6 +66,8 @@ Recovery and removal              OpenSTA's asynchronous group
 
 A path from a reset port to a clock gate's enable counts under clock gating. Every port has a register next to its pin, so no path runs from an input to an output. WNS is the worst slack of a row, TNS the sum of its negative slacks, and "violating" the number of its endpoints with negative slack. A row without paths reads "none". The design has no asynchronous set or clear, so recovery and removal read "none" everywhere.
 
+Each session also writes the worst setup and hold of the input ports and of the output ports of each clock, taken by the clock of their budget (``find_timing_paths -from`` or ``-to`` the clock, within the port groups). The reset ports' bounds have no clock and count only in the input port row. The tables leave these rows out, and the check of the standalone constraints compares them with its own, so that every budget in the hand-off views is held to this report (views/README.rst).
+
 Summary
 -------
 

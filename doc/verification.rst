@@ -250,7 +250,7 @@ Planted faults
 
 Each of the project's own checks has been seen to fail on a fault planted for it. The faults are entries of the sign-off configuration, so the sign-off command's faults check copies the project and its build, runs the check once on the clean copy, where it must pass, and once with the fault, where it must fail and print the named line. Only the RTL fault runs in every faults check. The others need the placed or routed layout and run with ``--release``. The scripts and patches are in tests/faults, and each begins by saying that it plants a deliberate test bug.
 
-The copy holds no parasitics from a sign-off run, so clock-check there estimates the clock wires from placement, as it does after the tree. For the same reason the two own checks that compare against the sign-off command's report, views-sdc-check and timing-report, have no entry. Each was seen to fail by hand instead: views-sdc-check on a port renamed in a standalone SDC and on the SS file read at FF, timing-report on a missing SPEF, on constraints naming a port that does not exist and on a sign-off figure moved by 5 ps (views/README.rst and doc/timing.rst).
+The copy holds no parasitics from a sign-off run, so clock-check there estimates the clock wires from placement, as it does after the tree. For the same reason the two own checks that compare against the sign-off command's report, views-sdc-check and timing-report, have no entry. Each was seen to fail by hand instead. views-sdc-check failed on a port renamed in a standalone SDC, on the SS file read at FF, on a copy of the func SS file whose eclk input hold budget was moved by 10 ps (which only the row of eclk's input ports caught, since lclk's ports hold the worst input path), on a copy without the eclk output budgets, on timing report rows with a row missing, a row too many or a line that it could not read, on a missing rows file, and on run 019's views, whose reference registers came from the router's timer. timing-report failed on a missing SPEF, on constraints naming a port that does not exist and on a sign-off figure moved by 5 ps (views/README.rst and doc/timing.rst).
 
 ====================  ==================  =================================================================
 Fault                 Check               What it plants

@@ -178,11 +178,13 @@ signoff-timing: final
 # command, and the project's own checks of the targets, test modes, views and
 # timing. The own checks run side by side once the sign-off command has
 # finished, since several read its parasitics and report, and each writes its
-# output to a log of its own. Every check runs even when another fails, and the
-# target fails if any did. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/, and SIGNOFF_FLAGS=--release applies the release bars.
+# output to a log of its own. The views check compares with the timing report's
+# rows, so it runs after the others. Every check runs even when another fails,
+# and the target fails if any did. SIGNOFF_FLAGS=--record writes the run's
+# figures to runs/, and SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_CHECKS = route-check clock-check slvt-check util-check idle-power occ-netlist-sim scan-sim four-state four-state-netlist \
-  views-sdc-check timing-report
+  timing-report
+SIGNOFF_LATE_CHECKS = views-sdc-check
 SIGNOFF_FAILED = $(BUILD)/signoff/failed.txt
 SIGNOFF_LOGS = $(BUILD)/signoff/checks
 
@@ -199,7 +201,10 @@ signoff: views
 	      SCAN_NETLIST=$(FINAL_DIR)/sra.v OCC_NETLIST=$(FINAL_DIR)/sra.v FOUR_STATE_NETLIST=$(FINAL_DIR)/sra.v \
 	      > $(SIGNOFF_LOGS)/$$check.log 2>&1 || echo $$check >> $(SIGNOFF_FAILED); } & \
 	done; wait
-	for check in $(SIGNOFF_CHECKS); do echo "== $$check"; cat $(SIGNOFF_LOGS)/$$check.log; done
+	for check in $(SIGNOFF_LATE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1 || echo $$check >> $(SIGNOFF_FAILED); \
+	done
+	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_LATE_CHECKS); do echo "== $$check"; cat $(SIGNOFF_LOGS)/$$check.log; done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "signoff: every check passed"
 
@@ -212,6 +217,7 @@ VIEWS_FROM =
 VIEWS_SOURCE = $(or $(VIEWS_FROM),$(FINAL_DIR))
 VIEWS_CORNERS = SS FF TT
 VIEWS_MODES = func shift capture
+VIEWS_JOBS ?= 3
 VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sra_$(mode)_$(corner).sdc))
 VIEWS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 views_libs = $(foreach vt,R L SL,$(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -224,7 +230,7 @@ views_libs = $(foreach vt,R L SL,$(VIEWS_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nl
 .PHONY: views views-update views-sdc-check
 
 views: $(if $(VIEWS_FROM),,final)
-	$(MAKE) --no-print-directory $(VIEWS_DIR)/sra.v $(VIEWS_DIR)/sra.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sra_$(corner).lib) $(VIEWS_SDC)
+	$(MAKE) --no-print-directory -j $(VIEWS_JOBS) $(VIEWS_DIR)/sra.v $(VIEWS_DIR)/sra.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/sra_$(corner).lib) $(VIEWS_SDC)
 	ls -l $(VIEWS_DIR)
 
 $(VIEWS_DIR)/sra.v: $(VIEWS_SOURCE)/sra.v
@@ -267,21 +273,29 @@ $(VIEWS_DIR)/sra_%.lib: $(VIEWS_DIR)/sra.spef $(VIEWS_DIR)/constraints/func.sdc 
 
 # One session a mode and corner, from the mode's own constraints. The port
 # budgets come out as numbers against the clock edge at the clock pin, and they
-# differ by corner because the tree's arrival does.
+# differ by corner because the tree's arrival does. The session runs in the
+# timer that sign-off uses, so that it counts each budget from the same
+# register, and it holds closed the same clock gates as the timing report.
 $(VIEWS_DIR)/sra_%.sdc: $(VIEWS_DIR)/sra.spef $(SDC_FILES) flow/views_sdc.tcl
-	VIEWS_DB=$(VIEWS_SOURCE)/sra.odb VIEWS_LIBS="$(call views_libs,$(lastword $(subst _, ,$*)))" \
+	FLOW_HOME=$(FLOW_HOME) VIEWS_DEF=$(VIEWS_SOURCE)/sra.def \
+	  VIEWS_LIBS="$(call views_libs,$(lastword $(subst _, ,$*)))" \
 	  VIEWS_MODE=$(firstword $(subst _, ,$*)) VIEWS_CORNER=$(lastword $(subst _, ,$*)) \
+	  VIEWS_CLOSED_GATES="$(TIMING_CLOSED_$(firstword $(subst _, ,$*)))" \
 	  VIEWS_SPEF=$(VIEWS_DIR)/sra.spef VIEWS_OUT=$@ \
-	  $(PNR_SCRIPT) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
+	  $(OPENROAD_SCRIPT) flow/views_sdc.tcl > $(VIEWS_DIR)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$*.log; exit 1; }
 
-# Each mode's standalone constraints at the slow and fast corners, read with
-# the routed netlist in a plain timer session, against the sign-off slack.
+# Each standalone constraint file, read with the routed netlist in a plain
+# timer session, against the sign-off command's worst slack and against every
+# row of the timing report in the same mode and corner: its path groups, and
+# the input and output ports of each clock.
 # VIEWS_CHECK_SPEF=$(VIEWS_DIR)/sra.spef reads the views' own parasitics instead.
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
-VIEWS_CHECK_CORNERS = SS FF
+VIEWS_CHECK_CORNERS = SS TT FF
 VIEWS_CHECK_SPEF = $(BUILD)/signoff/full/parasitics/$${corner}.spef
 VIEWS_SIGNOFF_REPORT = $(BUILD)/signoff/full/report.json
-VIEWS_SDC_TOLERANCE = 3
+VIEWS_GROUPS = $(TIMING_DIR)/$${mode}_$${corner}/groups.txt
+VIEWS_SDC_TOLERANCE = 0.2
+VIEWS_ROW_TOLERANCE = 0.2
 views_check_libs = $(foreach lib,$(call views_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(VIEWS_CHECK_DIR)/$(notdir $(lib)),$(lib)))
 
 # The timer drops an arc without a condition whenever another arc between the
@@ -300,6 +314,7 @@ views-sdc-check: $(filter $(VIEWS_CHECK_DIR)/%,$(foreach corner,$(VIEWS_CHECK_CO
 	  VIEWS_LIBS="$(call views_check_libs,$${corner})" VIEWS_NETLIST=$(VIEWS_DIR)/sra.v \
 	    VIEWS_SPEF=$(VIEWS_CHECK_SPEF) VIEWS_SDC=$(VIEWS_DIR)/sra_$${mode}_$${corner}.sdc \
 	    VIEWS_REPORT=$(VIEWS_SIGNOFF_REPORT) VIEWS_SDC_TOLERANCE=$(VIEWS_SDC_TOLERANCE) \
+	    VIEWS_GROUPS=$(VIEWS_GROUPS) VIEWS_ROW_TOLERANCE=$(VIEWS_ROW_TOLERANCE) \
 	    VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
 	    sta -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/views_sdc_check.tcl \
 	    > $(VIEWS_CHECK_DIR)/sdc_$${mode}_$${corner}.log 2>&1 || failed=1; \

@@ -226,6 +226,20 @@ if {[catch {
     puts $table $line
   }
 
+  # Port paths by the clock of their budget, one row for each budget, which the check of
+  # the standalone constraints compares. The reset ports' bounds have no clock and stay
+  # in the input row alone.
+  foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    foreach {direction group key} {input input_ports -from output output_ports -to} {
+      set line "ports $direction $clock"
+      foreach {side name} {max setup min hold} {
+        set end [worst_end -path_delay $side $key [get_clocks $clock] -path_group [list $group]]
+        append line " $name [expr {$end eq "" ? "none" : [ps [$end slack]]}]"
+      }
+      puts $table $line
+    }
+  }
+
   # Endpoints timed, over every group
   foreach {side name} {max setup min hold} {
     set endpoints {}

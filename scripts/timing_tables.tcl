@@ -84,6 +84,7 @@ if {[catch {
         endpoints { dict set endpoints $session [lindex $words 1] [lindex $words 2] }
         gate { dict set gates $session [lindex $words 1] [lrange $words 2 end] }
         type { dict set types $session [lindex $words 1] [lrange $words 2 end] }
+        ports {}
         default { error "$session: cannot read '$line'" }
       }
     }
