@@ -20,7 +20,7 @@ Placed cells                        55,645   55,736
 How the figures are made
 ------------------------
 
-``make timing-report`` runs one OpenSTA session (in OpenROAD) for each mode and corner and writes the tables below. ``make timing-update`` copies them into doc/timing_tables.rst, which this document includes. The tables here come from the timing report step of run 019, on that run's layout and with the parasitics that the sign-off command extracted in it. In that run the nine sessions ran one after another and took 200 to 239 s each. The target now runs three at a time (TIMING_JOBS). On the layout and parasitics of run 019, with the working tree after commit c2f97f0 on an otherwise idle machine, the nine sessions took 150 to 177 s each and 8.4 minutes in all, at most 1.6 GB each, and wrote the same tables.
+``make timing-report`` runs one OpenSTA session (in OpenROAD) for each mode and corner and writes the tables below. ``make timing-update`` copies them into doc/timing_tables.rst, which this document includes. The tables here come from the timing report step of run 019, on that run's layout and with the parasitics that the sign-off command extracted in it. In that run the nine sessions ran one after another and took 200 to 239 s each. The target now runs three at a time (TIMING_JOBS). On the layout and parasitics of run 019, with the working tree after commit c2f97f0 on an otherwise idle machine, the nine sessions took 150 to 177 s each and 8.4 minutes in all, at most 1.6 GB each, and wrote the same tables. In run 021, ``make signoff`` on a clean checkout of commit da2f3d0, which built the same layout, the sessions ran three at a time beside the other own checks, took 143 to 194 s each, and wrote the same tables again.
 
 Each session reads:
 

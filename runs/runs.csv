@@ -44,3 +44,4 @@ run,date,commit,stage,lclk_wns_ps,eclk_wns_ps,tns_ps,hold_ps,overflow,drc,cells,
 018,2026-12-21,a5d7653,signoff,111.4,,0.0,13.4,0,0,55736,21210,clean checkout; one hold cell after detailed routing at each end under 15 ps at FF (91 cells); SIGNOFF PASS with --record; every own check passes; committed views equal the rebuilt ones
 019,2026-12-21,a007dda,signoff,111.4,,0.0,13.4,0,0,55736,21210,clean checkout; unit tests with mutant probe; np_pass_long phase; RTL assertions held off while the reset is unknown (same netlist); DEF equal to run 018's; SIGNOFF PASS with --record; every own check passes; coverage and mutants unchanged
 020,2026-12-21,0025b41,signoff,111.4,,0.0,13.4,0,0,55736,21210,release 1.4; --release on run 019's build (0025b41 adds documents and records to a007dda); SIGNOFF PASS; 12 planted faults caught; record 20 of 20; 94 minutes
+021,2026-12-21,da2f3d0,signoff,111.4,,0.0,13.4,0,0,55736,21210,clean checkout; testbench phases np_pass_local, event_owed and shortest lrst_n and rrst_n pulses; standalone constraints from the sign-off timer with a per-group check; DEF and netlist equal to run 019's; SIGNOFF PASS with --record; every own check passes; coverage and mutants unchanged; 61 minutes
