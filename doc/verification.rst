@@ -17,9 +17,13 @@ idle                    Start-up, then a quiet window with both cores stopped, t
 lrst_traffic            lrst_n with the controller's transaction layer reset, under traffic. Then
                         the lrst_shortest phase: the same at the shortest pulse allowed
 erst_traffic            erst_n under traffic, the restart handshake, and an emulator read lost
-                        in up_cdc after emu_dn_ack covered it, whose credits must return
+                        in up_cdc after emu_dn_ack covered it, whose credits must return. Then
+                        the erst_two_word phase: emulator requests of two TLP words cut by
+                        erst_n between their words and on their way to the transmit buffer
 erst_full_tracker       erst_n with all 32 tracker entries sent, at the shortest legal pulse
-rrst_traffic            rrst_n with ring accesses in flight, then at the shortest pulse allowed
+rrst_traffic            rrst_n with ring accesses in flight, then at the shortest pulse allowed.
+                        Then the rrst_events phase: rrst_n falling around the hand-offs of 32
+                        near-timeout events, and with no event in flight
 halted_retry            Configuration requests that expire unsent while the emulator is halted,
                         with timer ticks of 16 and 17 cycles. Then the np_odd_length phase:
                         every entry and all 64 NP data slots in use at once, one-beat requests
@@ -49,7 +53,9 @@ drops_and_warnings      Dropped and unknown TLPs, near-timeout events, register 
                         one event each, and the event_reuse phase, the same followed at once by
                         24 new requests, so that entries owing events are reused. Then the
                         event_owed phase: three and four waves of requests past the threshold
-                        while the ring has no free cycle, so that entries owe up to three events
+                        while the ring has no free cycle, so that entries owe up to three events.
+                        Then the event_unsent phase: 16 reads that pass the threshold before
+                        they are sent, while the emulator holds emu_dn\_
 ======================  ==========================================================================
 
 Every run ends with BENCH PASS only if no check failed. A run that must provoke a case prints a count of it and fails if the count is zero (for example the lost emulator reads in erst_traffic).
@@ -110,6 +116,16 @@ No closed wait was passed and no read behind one abort was passed twice, with an
 The checks were seen to fail on a copy of the RTL, kept outside the repository, in which a plusarg switches on one of two faults, with seed 1. With the first, a non-posted request that is ready starts ahead of a due local completion. np_pass_local fails 6 times on the new order check, where a read leaves ahead of an abort built before it was stored, and the earlier phases and the other eleven runs pass, because no other run stalls tx\_ while a local completion and a request are due together. With the second, a local completion counts one main ring TLP fewer ahead of it. np_pass_long then fails only on its minimums, because the retry status completion leaves ahead of the write that it should follow and no longer counts as ahead of the read, and the model's allowance of 150 cycles before a completion's window hides the wrong order. np_pass_local fails the order check in every burst of its first part, where each abort passes the last write ahead, stored 320 ns before the reset.
 
 The event_owed phase makes tracker entries owe several near-timeout events at once. The ring master fills every ring cycle with flits for other nodes, so the node has no free cycle for an event, and the host sends waves of 32 reads, which the emulator answers 200 to 220 ns after they arrive, past the threshold of 12 ticks of 16 cycles. Each wave is sent once the one before has retired, so every entry takes one request of each wave. The ring is then freed, and the events leave at about one per 60 ns. With three waves every request must get its event. With four, an entry that already owes three events when its fourth request reaches the threshold drops that event (Goral-SRA plan, Known limitations). The first events can leave the counts before the ring fills, so the bench allows two entries to give all four events and requires exactly three from every other. The owed counts are not seen at a port, and the phase judges only the events. With seed 1, three waves give all 96 events and four give 98 of 128, with 30 entries dropping the fourth. The check was seen to fail on the same RTL copy with two more faults. Counts that stop at two fail the three waves at once (entry 2 gives 2 events for 3 requests), and counts that go up to seven fail the four waves (all 32 entries give four events). Both pass every other phase and run.
+
+The rrst_events phase of rrst_traffic resets the ring while near-timeout events are handed to it. The interface document allows an rrst_n reset in a hand-off to send that event twice (Goral-SRA interface, Register ring), and the ring master must take a repeat as one. With a threshold of 12 ticks of 16 cycles, 32 reads are answered 450 to 470 ns after they arrive, so all 32 entries owe an event at once and the events leave at about one per 60 ns. After each of the first 16 events that the ring master sees, rrst_n falls for 30, 40 or 50 ns at a delay that steps by 2.9 ns through 0 to 70 ns, from a start that the seed moves, so that the ring logic enters reset before, during and after the next hand-off. One reset comes before the reads and one 500 ns after the last event, with no event in flight. The ring master now takes events from ring_out while rrst_n is low, until the third rclk edge after it fell, on which the node's logic enters reset (Goral-SRA interface, Resets). The model takes a hand-off as open for 60 ns after its event was seen, the plan's spacing of events. A reset whose ring logic enters reset within that time may repeat that event once, and only as the next event. Any other repeat, an event that matches no request and a request without its event fail. The phase also fails unless every read gets its event, unless at least 8 of the 16 resets come within 60 ns of an event and 2 outside it, and unless some event leaves while rrst_n is low. With seeds 1 to 20 it gives 18 resets, 16 of them within 60 ns of an event, 9 or 10 events taken while rrst_n was low and no repeat, so the frozen RTL sent no event twice there.
+
+The checks were seen to fail on a copy of the RTL, kept outside the repository, with a plusarg for each fault and seed 1. A ring node whose reset acknowledges an event that it has not yet sent loses 4 of the 32 events. A node that sends its last event again after every rrst_n reset, once it has sent one, fails at the reset that follows the last event and at resets outside a hand-off (entry 10 repeated without an rrst_n reset in its hand-off). A third fault sends the last event again only when the ring logic enters reset within three rclk edges of sending it, which the interface document allows. The phase then passes with 7 events repeated, so the model takes an allowed repeat as one. The earlier phases of rrst_traffic pass with every fault, since warnings are off there.
+
+The erst_two_word phase of erst_traffic cuts the emulator's own requests of two TLP words with erst_n. The emulator sends a compare-and-swap with 8 DW of data, which takes two words with either header size, and the host answers it with one completion. The completion grant counts it as a read of 32 bytes, 2 header and 4 data credits (Goral-SRA interface, Upstream and deduplication). In the first part (6 rounds) the emulator sends a 4 DW header and pauses for 150 ns after the beat that completes the first word, and erst_n falls 10 to 50 ns into the pause, so the first word can be stored and the second never comes. In the second part (24 rounds) erst_n falls 0 to 15 ns after the header beat, in steps of 0.65 ns, with 3 and 4 DW headers in turn, so the reset finds the request in up_link, in up_cdc, between its words in the transmit buffer or stored whole. The emulator model now takes a request as covered by emu_dn_ack from its sequence number, which it knows from the header beat on, rather than only once its last beat was taken, since up_link accepts a message at its header. At each restart it counts its open requests that emu_dn_ack covered and those it did not. A request that emu_dn_ack covered must either reach tx\_ whole, and get its completion, which the emulator ignores, or have its credits added to the grant by the adapter. One that it did not cover must not reach tx\_, and the emulator takes its credits off its own count. A partial request on tx\_ fails the order check as a TLP that the emulator did not send, and the drain at the end checks the grant against the credits issued and the registers. The phase fails unless all 6 paused requests were cut between their words, and unless some covered request was lost in the adapter and some answered. With seed 1 all 30 requests were covered at their restart, 15 were lost in the adapter and 15 reached tx\_. With seeds 1 to 20, 15 to 17 were lost and 13 to 15 answered. The check was seen to fail on the RTL copy with a fault that counts a request as delivered when its first word leaves up_cdc instead of its last. The grant then ended 20 header and 40 data credits short (154/480 against 174/520), which is ten requests cut between their words, while the earlier parts of erst_traffic passed.
+
+The event_unsent phase of drops_and_warnings sends 16 reads of 1 to 4 DW behind two 512-byte writes while the emulator holds emu_dn_tready low, so that the reads wait in the tracker unsent while they pass the threshold of 12 ticks of 16 cycles and the ring is free. The bench learns a request's entry only when the request reaches emu_dn\_, so the model holds an event for an entry that no request seen on emu_dn\_ holds, as long as some unsent request may have raised it by then, and gives it to that request once it is sent with that entry. An event that no later request takes fails at the drain. The phase fails unless all 16 events come within 3 us while the reads are held, and unless each of them is later matched this way. With each of seeds 1 to 20, all 16 events came before their requests were sent. The check was seen to fail on the RTL copy with a fault that raises events only for entries that have been sent. No event came while the reads were held, and 6 of the 16 reads never got one.
+
+The lrst_then_erst run, outside the twelve, resets eclk after lclk before the restart that follows the lclk reset has been taken. Each of its rounds has host traffic and an emulator write, a two-word compare-and-swap and a read in flight when lrst_n falls for three lclk cycles or 12 ns. In the first 12 rounds erst_n falls 0 to 55 ns after lrst_n rises, in steps of 5 ns, so that it finds the restart not yet written, in dn_cdc or already taken. In the last 5 rounds the emulator takes every emu_dn\_ beat but control messages, so the restart waits on emu_dn\_ when erst_n falls. The restart that the emulator takes first after the lclk reset must carry the lclk reset flag, because no restart was sent since that reset (Goral-SRA interface, Messages). The model now keeps the flag owed across such an erst_n reset and allows N to be 0, or 1 where the flushed restart took 0. The interface document does not say which. Every round ends with a drain, which checks the grant against what the emulator has issued. The first 12 rounds pass with each of seeds 1 to 20 when the emulator takes every beat at once. The last 5 fail with every seed. There the RTL sends the next restart without the flag, so the emulator keeps its issued totals although the grant has started again at 64 and 192, and the grant ends 4/8 to 12/18 short. With seed 1 the restart with seq 0, the flag and count 1 waits on emu_dn\_ at 17,491.9 ns, erst_n falls at 17,495.2 ns and the next restart, at 17,533.1 ns, has seq 1, count 0 and no flag. The plan's dispatch clears its mark once dn_cdc is seen empty (Goral-SRA plan, Dispatch), although dn_link still holds the restart. The same fault showed in 5 of seeds 1 to 20 when the first 12 rounds ran inside lrst_traffic, whose emulator takes 60% of beats, so the run stays outside the twelve as a listed miss in signoff/pending, which ``make bench-misses`` requires to fail. The RTL is frozen and was not changed.
 
 lrst_traffic, lrst_from_idle and rrst_traffic now also reset their domain with the shortest pulse that the interface allows, three cycles of its clock (2.823 ns on lrst_n, 30 ns on rrst_n). In the lrst_shortest phase of lrst_traffic the pulse comes while rx\_ and emu_up\_ are inside 512-byte TLPs and a configuration read waits for an answer that the emulator offers before the echo. A write is queued on rx\_ for the first cycle after the reset, and the checks of the first reset follow. lrst_from_idle sends the same pulse to a sleeping core after its 20 ns pulse. rrst_traffic ends with a 30 ns pulse across a read of LOST_MESSAGES, which must get no response, and reads registers in the first cycle after it. For that pulse the ring master holds a flit for another node on ring_in while it is in reset itself, so a node that left reset early would pass the flit on and fail the ring_out_valid port check. With seeds 7, 9 and 19 lrst_shortest first failed the port check that a held emu_dn\_ beat stays until it is taken, and in the four-state simulator with seeds 11, 17, 23 and 24. After a three-cycle pulse the eclk side sees the lclk reset only once lrst_n has risen again. dn_link then drops a held beat that it has not handed over, or closes a started message with tlast and abort (Goral-SRA plan, Cut messages), and the check allowed either only while lrst_n was low. It now allows them within 8 eclk edges of the lclk domain's reset, or later if the beat has been held since then. In the four-state simulator lrst_traffic then passes with each of seeds 1 to 40. A fifth fault of the RTL copy holds a three-edge pulse of lrst_n and rrst_n for one cycle instead of three and leaves longer pulses alone. With it, lrst_traffic and lrst_from_idle fail in their new phases on the rx_tready port check, and rrst_traffic in its new phase on the ring_out_valid check, each with two errors, while the other runs and the earlier phases pass. The same fault is switched off in every other probe above, and with no fault on the copy passes all twelve runs.
 
@@ -217,6 +233,8 @@ The np_pass_long phase adds 11.2 us, so np_head_blocked simulates 45.4 us with s
 
 The np_pass_local phase adds 26.3 us, so np_head_blocked simulates 71.7 us with seed 1 instead of 45.4 us, and with event_owed and the three-cycle resets the twelve runs simulate 217.5 us instead of 163.6 us. ``make bench-runs`` takes 1.8 s for the twelve runs in Verilator in three tries. On the working tree after commit c2f97f0, ``signoff run signoff/sra.toml --only bench,coverage,mutants -D build=BUILD -j 4`` gave 98.6% of lines and 96.9% of branches with the same uncovered points as before, caught 29 of 30 and 17 of 20 mutants with the same four survivors (#8, #102, #109, #110), and measured 2.3 s of RTL simulation for the twelve runs. It took 421 s, with 137 s for bench, 140 s for coverage and 420 s for mutants, run side by side. On the same tree ``make bench-seeds`` passes all 240 runs of seeds 1 to 20, and ``make sim`` passes the twelve runs in the four-state simulator with seed 1.
 
+The rrst_events, erst_two_word and event_unsent phases add 4.9 us, 9.3 us and 3.3 us with seed 1, so the twelve runs simulate 235.0 us instead of 217.5 us. ``make bench-runs`` took 3.3 s for the twelve runs in Verilator on a loaded machine. On the working tree after commit da2f3d0, ``signoff run signoff/sra.toml --only bench,coverage,mutants -D build=BUILD -j 4`` gave 98.8% of lines (1,827 of 1,850) and 97.0% of branches (866 of 893), against 98.6% and 96.9% before. The uncovered points are the same as before, except that the branch at tx_buffer line 339 is now covered. It caught 29 of 30 and 17 of 20 mutants with the same four survivors (#8, #102, #109, #110), and took 466 s, with 157 s for bench, 160 s for coverage and 465 s for mutants, run side by side. On the same tree ``make test`` passes the twelve runs and finds lrst_then_erst failing as listed, ``make bench-seeds`` passes all 240 runs of seeds 1 to 20, and ``make sim`` passes the twelve runs in the four-state simulator with seed 1.
+
 Known weaknesses
 ----------------
 
@@ -229,13 +247,14 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 * Only the np_odd_length phase of halted_retry must show the upper half of the NP data slots in use. erst_traffic reaches it by the chance of its random traffic (33 to 38 slots held over seeds 1 to 11), which nothing checks. An RTL copy that aliased slots 32 to 63 onto 0 to 31 fails both runs and passes the other ten. The count of slots held is taken only in quiet moments, so a run that fills the upper slots only in a burst is not credited.
 * Entries owe more than one near-timeout event at once only in the event_owed phase, where the ring has no free cycle and every entry is reused in step with the others. The counts are judged only through the events that come out once the ring is free, and the bench allows any two entries to give all four events of four waves. No run lets counts above one build up while the ring is merely busy, or mixes them with an rrst_n reset, a retry or an lclk reset.
 * In the event_burst phase every entry reaches the threshold in the same cycle, and the interface document gives no order across entries, so two late entries whose events were swapped would pass. The order is checked per entry.
-* No run exercises the repeat of an event that rrst_n allows, because rrst_traffic runs with warnings off. The ring master ignores ring_out while rrst_n is low, so an event that leaves as rrst_n falls counts as lost.
-* The bench learns a request's entry only from emu_dn\_, so an event for a request that reaches the threshold before it is sent would be reported as unexpected. No run does that.
+* The rrst_events phase checks that no near-timeout event is lost or sent twice across rrst_n resets, at most one repeat for each reset that finds a hand-off open, as the next event, and none after a reset with no event in flight. The frozen RTL never repeats an event, so the repeat is accepted only on an RTL copy. The hand-off is taken as open for 60 ns after its event was seen on ring_out, which the interface document does not give, so a repeat after a reset 60 ns or more after the event fails, and a design that may repeat later would fail there. The ring master takes events while rrst_n is low only until the node's logic enters reset. The phase has every entry owe one event and no retry or lclk reset.
+* The event_unsent phase checks events of requests that pass the threshold before they are sent, matching each event with its request once the request reaches emu_dn\_. An event whose request is later lost to an lrst_n reset is dropped unchecked. No run mixes such events with reused entries that owe events, where an event could be matched to the wrong request.
 * The interface document gives no bound on how soon an lclk reset closes the eclk ports. The bench allows four eclk edges after the lclk logic enters reset, from the plan's synchronizer depth. For the same reason a held emu_dn\_ beat may be withdrawn or closed up to 8 eclk edges after the lclk logic left reset, which only the three-cycle pulses need.
-* Every reset port is tested at the three-cycle minimum pulse, but only at the phase against its clock at which the run happens to start it. In lrst_shortest the streams line up 11 ns after the writes are queued with every seed of 1 to 20, so the seed changes only the traffic around the pulse. The shortest rrst_n pulse comes only in rrst_traffic, where warnings are off, so no event is cut by it.
+* Every reset port is tested at the three-cycle minimum pulse, but only at the phase against its clock at which the run happens to start it. In lrst_shortest the streams line up 11 ns after the writes are queued with every seed of 1 to 20, so the seed changes only the traffic around the pulse. The shortest rrst_n pulse comes in rrst_traffic, and with warnings on only in its rrst_events phase, at the delays after an event that the phase steps through.
 * Entering reset too early is checked exactly only through rx_tready, the one output that must be high whenever its domain is out of reset.
 * The credit conservation check of the emulator's completion grant is skipped, with a printed note, when a covered read is only partly answered. A covered read that reached the host but lost every completion to a later erst_n would be counted as a lost read. Neither occurs in the current runs.
-* The emulator's reads in the bench are one-word memory reads. No run cuts a two-word emulator request between its words, or sends lrst_n and then erst_n before the restart.
+* The erst_two_word phase cuts the emulator's two-word requests between their words and on their way to the transmit buffer, and checks what reaches tx\_ and that every request's credits come back once. Whether a cut request was partly stored in the transmit buffer is not seen at a port, so the second part only steps the reset through the request's way and cannot show which rounds cut it there. Its emulator's requests are compare-and-swaps of 8 DW. No run cuts a two-word request with lrst_n alone.
+* The lrst_then_erst run sends erst_n after lrst_n before the restart and checks the lclk reset flag, the restart's number, the grant and the registers. It fails on the frozen RTL (above) and is a listed miss outside the twelve, so the sign-off command does not judge its 12 passing rounds either. The restart's number in this case is allowed to be 0 or 1.
 * The reference model takes an emulator write that erst_n discards from up_cdc as missing if up_link took it more than 300 ns before the reset.
 * The window in which the reference model allows an erst_n reset to count a completion as unmatched assumes that tx_buffer takes the completion's first word as soon as up_cdc offers it. A word held up behind a long TLP being read out could be checked later, and the run would then fail on UNMATCHED_DROPS although the interface document allows the count.
 * The model always expects the count of a completion that it already takes as unmatched on emu_up\_, though an erst_n reset just after could discard it in up_cdc. It also expects no count for a completion that erst_n cuts, though its first word may already have been checked and missed. No run sends either.

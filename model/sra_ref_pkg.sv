@@ -62,6 +62,10 @@ package sra_ref_pkg;
   // Time from a reset's assertion to the last message that may still end normally
   localparam realtime RESET_GRACE_NS = 8.0;
 
+  // An event's hand-off to the ring is taken as open for this long after the event was seen on
+  // ring_out, which is the plan's spacing of events from one entry to the next
+  localparam realtime HANDOFF_NS = 60.0;
+
   typedef enum int {
     NP_WAIT,
     NP_SENT,
@@ -204,14 +208,23 @@ package sra_ref_pkg;
     longint pending_cplh;
     longint pending_cpld;
 
-    // Near-timeout events by entry. An rrst_n reset may repeat the event that the ring master
-    // saw last before it, once.
+    // Near-timeout events by entry. An rrst_n reset whose ring logic enters reset while the
+    // last event seen may still be in its hand-off may repeat that event, once, as the next
+    // event.
     HostRec event_holder[NP_ENTRIES];
     int event_last_entry = -1;
+    realtime event_last_time = -1.0;
     int repeat_entry = -1;
     int unsigned events_seen;
     int unsigned events_repeated;
+    int unsigned ring_resets;
+    int unsigned ring_resets_in_handoff;
     int event_first_rec = 0;
+
+    // Events for an entry whose request has not yet reached emu_dn_, held until it does
+    int parked_entry[$];
+    realtime parked_time[$];
+    int unsigned events_before_sent;
 
     // Statistics for the report
     int unsigned dn_messages;
@@ -510,6 +523,7 @@ package sra_ref_pkg;
         end
         rec.entry = m.entry;
         rec.seq = m.seq;
+        resolve_parked(rec);
         if (rec.np_state == NP_WAIT)
           rec.np_state = NP_SENT;
         // A request that expired on its way to a halted emulator had its data credits due at
@@ -912,25 +926,72 @@ package sra_ref_pkg;
       if (rec == null) begin
         if (entry == repeat_entry && event_holder[entry] != null) begin
           // the repeat of the event that an rrst_n reset interrupted
-          repeat_entry = -1;
           events_repeated++;
+        end else if (park_event(entry, now)) begin
         end else if (event_holder[entry] != null) begin
-          fail(now, $sformatf("near-timeout event for entry %0d repeated without an rrst_n reset, first for %s",
+          fail(now, $sformatf("near-timeout event for entry %0d repeated without an rrst_n reset in its hand-off, first for %s",
                               entry, event_holder[entry].tlp.describe()));
         end else begin
           fail(now, $sformatf("near-timeout event for entry %0d not expected", entry));
         end
-        event_last_entry = entry;
-        return;
+      end else begin
+        rec.warn_seen = 1;
+        event_holder[entry] = rec;
       end
-      rec.warn_seen = 1;
-      event_holder[entry] = rec;
+      repeat_entry = -1;
       event_last_entry = entry;
+      event_last_time = now;
     endfunction
 
-    // rrst_n asserted: the last event may come again
-    function void rrst_assert();
-      repeat_entry = event_last_entry;
+    // An event for an entry that no request seen on emu_dn_ holds. It waits for a request that
+    // has not been sent yet and may have raised its event by now, one event for each.
+    function bit park_event(int entry, realtime now);
+      int candidates;
+      candidates = 0;
+      for (int i = event_first_rec; i < recs.size(); i++)
+        if (recs[i].kind == KIND_NONPOSTED && recs[i].entry < 0 && !recs[i].seen && !recs[i].warn_seen &&
+            warn_possible(recs[i], now))
+          candidates++;
+      if (candidates <= parked_entry.size())
+        return 0;
+      parked_entry.push_back(entry);
+      parked_time.push_back(now);
+      return 1;
+    endfunction
+
+    // A request reached emu_dn_ with its entry: it takes the first event held for that entry
+    // that it may have raised
+    function void resolve_parked(HostRec rec);
+      if (rec.kind != KIND_NONPOSTED || rec.warn_seen)
+        return;
+      foreach (parked_entry[i])
+        if (parked_entry[i] == rec.entry && warn_possible(rec, parked_time[i])) begin
+          rec.warn_seen = 1;
+          event_holder[rec.entry] = rec;
+          events_before_sent++;
+          parked_entry.delete(i);
+          parked_time.delete(i);
+          return;
+        end
+    endfunction
+
+    // The ring logic entered reset: the last event may come again if its hand-off was open
+    function void rrst_assert(realtime now);
+      ring_resets++;
+      repeat_entry = -1;
+      if (event_last_entry >= 0 && now - event_last_time <= HANDOFF_NS) begin
+        repeat_entry = event_last_entry;
+        ring_resets_in_handoff++;
+      end
+    endfunction
+
+    // Events of earlier requests are no longer expected
+    function void events_fresh();
+      event_first_rec = recs.size();
+      for (int i = 0; i < NP_ENTRIES; i++)
+        event_holder[i] = null;
+      event_last_entry = -1;
+      repeat_entry = -1;
     endfunction
 
     // Completion grant as seen on the emulator side
@@ -997,6 +1058,8 @@ package sra_ref_pkg;
         event_holder[i] = null;
       event_last_entry = -1;
       repeat_entry = -1;
+      parked_entry.delete();
+      parked_time.delete();
       reset_lclk_registers();
       restart_expected = 1;
       restart_after_lrst = 1;
@@ -1008,10 +1071,15 @@ package sra_ref_pkg;
       reset_time = now;
     endfunction
 
+    // An erst_n reset before the restart that follows an lrst_n reset has been taken leaves the
+    // lclk reset flag owed. No TLP can have been sent since the lrst_n reset, so N is 0, or 1 if
+    // the flushed restart took 0.
     function void erst_assert(realtime now);
+      bit lrst_open;
+      lrst_open = restart_expected && restart_after_lrst;
       erst_time = now;
-      erst_last_seq = dn_seq_last;
-      erst_last_valid = dn_seq_valid;
+      erst_last_seq = lrst_open ? 16'hFFFF : dn_seq_last;
+      erst_last_valid = dn_seq_valid || lrst_open;
       restart_expected = 1;
       restart_after_lrst = 0;
       restart_n_valid = 0;
@@ -1170,6 +1238,11 @@ package sra_ref_pkg;
           fail(now, $sformatf("neither completion nor local completion for tag %02h",
                               local_exp[i].request.tlp.tag()));
       local_exp.delete();
+      foreach (parked_entry[i])
+        fail(now, $sformatf("near-timeout event for entry %0d at %0.1f ns matched no request sent later",
+                            parked_entry[i], parked_time[i]));
+      parked_entry.delete();
+      parked_time.delete();
     endfunction
   endclass
 

@@ -42,6 +42,7 @@ module emu_model
   class OwnRead;
     Tlp request;
     bit [15:0] seq;
+    bit started;
     bit sent;
     int remaining;
     bit [63:0] next_addr;
@@ -60,6 +61,7 @@ module emu_model
   bit split_reads = 1;
   bit hold_config_answers = 0;
   bit stale_after_echo = 0;
+  bit hold_control = 0;
 
   // Results, read by the test
   int unsigned dn_received = 0;
@@ -119,6 +121,13 @@ module emu_model
   int unsigned orphans_answered = 0;
   int unsigned lost_reads = 0;
   int unsigned grant_checks = 0;
+
+  // Open reads at restarts after erst_n alone, by whether emu_dn_ack covered them
+  int unsigned restart_covered = 0;
+  int unsigned restart_uncovered = 0;
+
+  // Restarts offered on emu_dn_ and not taken when the eclk logic entered reset
+  int unsigned restarts_cut = 0;
 
   // Reset state of the eclk domain: an edge is a reset edge when erst_n was low two edges before
   logic [1:0] e_sample = '0;
@@ -210,6 +219,16 @@ module emu_model
                                  CLASS_NONPOSTED)));
   endfunction
 
+  // A compare-and-swap of our own, which counts against the grant as a read of its length
+  function automatic void queue_cas(bit four_dw, bit [63:0] addr, int dws, int unsigned seed,
+                                    int pause_beat = -1, realtime pause_ns = 0.0);
+    UpMsg u;
+    u = wrap(tlp_msg(make_atomic(four_dw ? FT_CAS4 : FT_CAS3, EMU_ID, 0, addr, dws, seed), CLASS_NONPOSTED));
+    u.pause_beat = pause_beat;
+    u.pause_ns = pause_ns;
+    own_q.push_back(u);
+  endfunction
+
   // A posted write sent with a sequence number offset from the expected one
   function automatic void inject_seq_offset(int offset, int unsigned seed);
     UpMsg u;
@@ -261,8 +280,9 @@ module emu_model
     return (bytes + 15) / 16 + (bytes + 63) / 64 + 1;
   endfunction
 
+  // emu_dn_ack may cover a message from its header beat on, so a cut message counts too
   function automatic bit covered(OwnRead r);
-    return r.sent && 16'(ack_before - r.seq) < 16'd32768;
+    return (r.started || r.sent) && 16'(ack_before - r.seq) < 16'd32768;
   endfunction
 
   // Our reads that up_link has taken, by the present emu_dn_ack
@@ -299,9 +319,11 @@ module emu_model
         end else if (covered(reads[i])) begin
           orphans[i] = reads[i];
           model.read_credit_pending(reads[i].budget_h, reads[i].budget_d);
+          restart_covered++;
         end else begin
           issued_h -= reads[i].budget_h;
           issued_d -= reads[i].budget_d;
+          restart_uncovered++;
         end
         reads[i] = null;
         stale_tag[i] = 1;
@@ -366,11 +388,15 @@ module emu_model
         fail(now, $sformatf("downstream completion with no read outstanding: %s", t.describe()));
       return;
     end
-    if (t.status() != CPL_SC || t.byte_count() != 12'(r.remaining) || t.lower_address() != r.next_addr[6:0])
+    if (!is_memory_read(r.request)) begin
+      if (t.status() != CPL_SC || t.byte_count() != 12'd4)
+        fail(now, $sformatf("completion %s for %s", t.describe(), r.request.describe()));
+      r.remaining = 4 * t.length_dw();
+    end else if (t.status() != CPL_SC || t.byte_count() != 12'(r.remaining) || t.lower_address() != r.next_addr[6:0])
       fail(now, $sformatf("completion %s for a read with %0d bytes left at %0h", t.describe(), r.remaining,
                           r.next_addr));
     foreach (t.data[i])
-      if (t.data[i] != host_memory(r.next_addr + 4 * i)) begin
+      if (is_memory_read(r.request) && t.data[i] != host_memory(r.next_addr + 4 * i)) begin
         fail(now, $sformatf("host data DW%0d %08h, expected %08h", i, t.data[i],
                             host_memory(r.next_addr + 4 * i)));
         break;
@@ -390,6 +416,11 @@ module emu_model
     end
   endfunction
 
+  // Any other request is answered by one completion
+  function automatic bit is_memory_read(Tlp t);
+    return t.fmt_type() == FT_MRD3 || t.fmt_type() == FT_MRD4;
+  endfunction
+
   // A read that failed at a restart and reached the host after all: its completions are ignored,
   // but the part of its budget that they leave unused comes back to us
   function automatic void take_orphan_completion(Tlp t, realtime now);
@@ -397,6 +428,8 @@ module emu_model
     r = orphans[t.cpl_tag()];
     r.used_h++;
     r.used_d += t.data_credits();
+    if (!is_memory_read(r.request))
+      r.remaining = 4 * t.length_dw();
     r.remaining -= 4 * t.length_dw();
     if (r.used_h > r.budget_h || r.used_d > r.budget_d)
       fail(now, "bench: host completions exceed the read's budget");
@@ -572,6 +605,8 @@ module emu_model
 
     // Downstream beats, which move until the eclk domain enters reset
     if (e_reset_edge) begin
+      if (!e_in_reset && emu_dn_tvalid && emu_dn_tuser[DN_CLASS_LSB +: 2] == CLASS_CONTROL)
+        restarts_cut++;
       dn_in_msg = 0;
     end else if (emu_dn_tvalid && emu_dn_tready) begin
       if (dn_measure) begin
@@ -598,7 +633,12 @@ module emu_model
         take_dn(now);
       end
     end
-    emu_dn_tready <= !dn_halt && ($urandom_range(99) < dn_ready_pct);
+    // Holding control messages, each other beat is taken in the cycle after it is seen, so that
+    // a restart is never taken
+    if (hold_control)
+      emu_dn_tready <= !emu_dn_tready && emu_dn_tvalid && emu_dn_tuser[DN_CLASS_LSB +: 2] != CLASS_CONTROL;
+    else
+      emu_dn_tready <= !dn_halt && ($urandom_range(99) < dn_ready_pct);
 
     // Completion grant
     if (erst_n && lrst_n && link_up && (emu_dn_cplh_limit != grant_h_last || emu_dn_cpld_limit != grant_d_last))
@@ -635,6 +675,11 @@ module emu_model
     if (!erst_n || !lrst_n)
       link_up = 0;
     if (emu_up_tvalid && emu_up_tready && !e_reset_edge) begin
+      if (beat_index == 0 && current.msg.cls == CLASS_NONPOSTED && reads[current.msg.tlp.tag()] != null &&
+          reads[current.msg.tlp.tag()].request == current.msg.tlp) begin
+        reads[current.msg.tlp.tag()].seq = current.msg.seq;
+        reads[current.msg.tlp.tag()].started = 1;
+      end
       if (current.pause_beat == beat_index)
         paused_until = now + current.pause_ns;
       if (beat_index == word_beat)

@@ -24,6 +24,7 @@ module ring_master
   int unsigned accesses = 0;
   int unsigned resends = 0;
   int unsigned events = 0;
+  int unsigned events_port_low = 0;
   int unsigned passed = 0;
 
   // The one access in progress
@@ -49,6 +50,10 @@ module ring_master
   int up_cycles = 0;
   bit in_reset = 0;
 
+  // The node's ring logic enters reset on the third rclk edge after rrst_n falls
+  bit [1:0] node_sample = '0;
+  bit node_in_reset = 1;
+
   // Flit put on ring_in while the master is in reset, for the test-mode checks
   bit hold_valid = 0;
   bit [RING_W-1:0] hold_data = '0;
@@ -60,6 +65,13 @@ module ring_master
 
   function automatic bit to_node(bit [RING_W-1:0] f);
     return (f[47:46] == RING_READ || f[47:46] == RING_WRITE) && f[45:42] == node_id;
+  endfunction
+
+  function automatic void take_event(realtime now);
+    events++;
+    if ($test$plusargs("trace"))
+      $display("%0.3f ns: ring event %0d entry %0d", now, ring_out_data[41:32], ring_out_data[5:0]);
+    model.ring_event(ring_out_data[41:32], ring_out_data[31:0], now);
   endfunction
 
   function automatic bit [RING_W-1:0] background_flit();
@@ -76,8 +88,12 @@ module ring_master
     now = $realtime;
 
     if (!rrst_n) begin
-      if (!in_reset)
-        model.rrst_assert();
+      // The node runs until its logic enters reset, so an event may still leave after rrst_n falls
+      if (!node_in_reset && ring_out_valid === 1'b1 && ring_out_data[47:46] == RING_EVENT &&
+          ring_out_data[45:42] == node_id) begin
+        events_port_low++;
+        take_event(now);
+      end
       in_reset = 1;
       up_cycles = 0;
       if (req_pending) begin
@@ -125,10 +141,7 @@ module ring_master
         end else if (ring_out_data[45:42] != node_id || kind == RING_READ || kind == RING_WRITE) begin
           fail(now, $sformatf("ring flit %h from nowhere", ring_out_data));
         end else if (kind == RING_EVENT) begin
-          events++;
-          if ($test$plusargs("trace"))
-            $display("%0.3f ns: ring event %0d entry %0d", now, ring_out_data[41:32], ring_out_data[5:0]);
-          model.ring_event(ring_out_data[41:32], ring_out_data[31:0], now);
+          take_event(now);
         end else if (req_pending && req_sent && ring_out_data[41:32] == req_addr) begin
           if (req_write && ring_out_data[31:0] != req_wdata)
             fail(now, $sformatf("write response data %h for %h", ring_out_data[31:0], req_wdata));
@@ -177,6 +190,11 @@ module ring_master
         sent_valid = 0;
       end
     end
+
+    if (!node_sample[1] && !node_in_reset)
+      model.rrst_assert(now);
+    node_in_reset = !node_sample[1];
+    node_sample = {node_sample[0], rrst_n};
   end
 
   // One register access, with a write also recorded in the model

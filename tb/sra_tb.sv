@@ -1107,6 +1107,126 @@ module sra_tb;
     end
   endtask
 
+  // Compare-and-swap requests of the emulator with 8 DW of data, which take two TLP words, cut by
+  // erst_n. In the first part the emulator pauses after the beat that completes the first word,
+  // so the reset finds the request between its words. In the second part erst_n falls at a delay
+  // after the header beat that steps through the request's way from emu_up_ to the transmit
+  // buffer. A partial request must never reach tx_, and every request's credits must come back
+  // once: from the adapter if emu_dn_ack covered the request and it never reached the host, and
+  // from our own count if emu_dn_ack did not cover it. A phase of erst_traffic.
+  task automatic run_erst_two_word();
+    localparam int PAUSED = 6;
+    localparam int SWEEP = 24;
+    int unsigned covered_before;
+    int unsigned uncovered_before;
+    int unsigned lost_before;
+    int unsigned answered_before;
+    int unsigned tx_before;
+    int cut_between;
+    realtime t0;
+    set_timers(31, 0, 0);
+    u_emu.dn_ready_pct = 100;
+    u_host.tx_ready_pct = 100;
+    covered_before = u_emu.restart_covered;
+    uncovered_before = u_emu.restart_uncovered;
+    lost_before = u_emu.lost_reads;
+    answered_before = u_emu.orphans_answered;
+    tx_before = u_host.tx_received;
+
+    // Reset while the emulator pauses between the two words
+    cut_between = 0;
+    for (int i = 0; i < PAUSED; i++) begin
+      u_emu.queue_cas(1, 64'h2_0000_E000 + 64 * i, 8, 3000 + i, 1, 150.0);
+      t0 = $realtime;
+      while (!(u_emu.sending && u_emu.beat_index == 2) && $realtime < t0 + 3000.0)
+        @(posedge eclk);
+      wait_ns(10.0 + 8.0 * i);
+      if (u_emu.sending && u_emu.beat_index == 2 && $realtime < u_emu.paused_until)
+        cut_between++;
+      pulse_erst(3.75 + 2.0 * i);
+      wait_link();
+    end
+
+    // Reset at a delay after the header beat, 3 DW and 4 DW headers in turn
+    for (int i = 0; i < SWEEP; i++) begin
+      u_emu.queue_cas(i % 2, (i % 2 ? 64'h2_0000_E800 : 64'hE800) + 64 * i, 8, 3100 + i);
+      t0 = $realtime;
+      while (!(u_emu.sending && u_emu.beat_index >= 1) && $realtime < t0 + 3000.0)
+        @(posedge eclk);
+      wait_ns(0.65 * i);
+      pulse_erst(3.75);
+      wait_link();
+    end
+    drain();
+    $display("erst_two_word: %0d of %0d paused requests cut between their words, %0d covered by emu_dn_ack at the restart and %0d not, %0d of the covered lost in the adapter and %0d answered, %0d TLPs on tx_",
+             cut_between, PAUSED, u_emu.restart_covered - covered_before, u_emu.restart_uncovered - uncovered_before,
+             u_emu.lost_reads - lost_before, u_emu.orphans_answered - answered_before, u_host.tx_received - tx_before);
+    if (cut_between != PAUSED)
+      fail($realtime, $sformatf("bench: %0d of %0d paused requests cut between their words", cut_between, PAUSED));
+    if (u_emu.lost_reads - lost_before == 0 || u_emu.orphans_answered - answered_before == 0)
+      fail($realtime, "bench: no covered request lost in the adapter, or none answered");
+    if (u_emu.grant_checks == 0)
+      fail($realtime, "bench: completion grant never checked");
+  endtask
+
+  // One round of erst_n after lrst_n, before the restart that follows the lclk reset has been
+  // taken on emu_dn_. Host and emulator traffic, with a two-word request of the emulator, is in
+  // flight at the lclk reset. erst_n falls at the given delay after lrst_n rises or, with the
+  // restart held, once the restart waits on emu_dn_, which the emulator does not take. The first
+  // restart that the emulator takes must carry the lclk reset flag, and the grant must start again
+  // at 64 and 192. Returns whether the restart was held when erst_n fell.
+  task automatic lrst_erst_round(int r, bit hold, realtime delay_ns, output bit held);
+    realtime t0;
+    set_timers(31, 0, 0);
+    for (int i = 0; i < 3; i++)
+      host_random(3300 + 10 * r + i);
+    u_emu.queue_write(r % 2, 64'h4_A000 + 256 * r, 16, 3400 + r);
+    u_emu.queue_cas(r % 2, (r % 2 ? 64'h2_0000_F000 : 64'hF000) + 64 * r, 8, 3450 + r);
+    u_emu.queue_read(r % 2, 64'h4_C000 + 256 * r, 8);
+    wait_ns(40.0 + $urandom_range(200));
+    u_emu.hold_control = hold;
+    pulse_lrst(r % 2 ? 3 * 0.941 : 12.0);
+    held = 0;
+    if (hold) begin
+      t0 = $realtime;
+      while (!(emu_dn_tvalid && emu_dn_tuser[17:16] == CLASS_CONTROL) && $realtime < t0 + 3000.0)
+        @(posedge eclk);
+      held = emu_dn_tvalid && emu_dn_tuser[17:16] == CLASS_CONTROL;
+      if (held)
+        $display("%0.3f ns: restart seq %0d, lclk reset flag %0d, count %0d held on emu_dn_", $realtime,
+                 emu_dn_tuser[15:0], emu_dn_tdata[8], emu_dn_tdata[23:16]);
+    end
+    wait_ns(delay_ns);
+    pulse_erst(3.75 + 1.25 * (r % 4));
+    u_emu.hold_control = 0;
+    wait_link();
+    drain();
+  endtask
+
+  // erst_n at delays that step from the release of lrst_n to past the restart, then five rounds
+  // with the restart held on emu_dn_ when erst_n falls. A run of its own, outside the twelve.
+  task automatic run_lrst_then_erst();
+    localparam int ROUNDS = 12;
+    localparam int HELD_ROUNDS = 5;
+    int unsigned restarts_before;
+    int count;
+    bit held;
+    restarts_before = u_emu.restarts;
+    for (int r = 0; r < ROUNDS; r++)
+      lrst_erst_round(r, 0, 5.0 * r, held);
+    $display("lrst_then_erst: %0d rounds with erst_n 0 to %0.0f ns after lrst_n rose, %0d restarts taken, %0d restarts on emu_dn_ not taken when the eclk logic entered reset",
+             ROUNDS, 5.0 * (ROUNDS - 1), u_emu.restarts - restarts_before, u_emu.restarts_cut);
+    count = 0;
+    for (int r = 0; r < HELD_ROUNDS; r++) begin
+      lrst_erst_round(r, 1, 3.0 + 2.0 * r, held);
+      count += held;
+    end
+    $display("lrst_then_erst: %0d rounds, %0d with the restart held on emu_dn_ when erst_n fell, %0d restarts on emu_dn_ not taken when the eclk logic entered reset",
+             HELD_ROUNDS, count, u_emu.restarts_cut);
+    if (count != HELD_ROUNDS)
+      fail($realtime, $sformatf("bench: restart held on emu_dn_ in %0d of %0d rounds", count, HELD_ROUNDS));
+  endtask
+
   task automatic run_rrst_traffic();
     bit [31:0] data;
     bit ok;
@@ -1169,6 +1289,81 @@ module sra_tb;
     drain();
     u_ring.background_pct = 0;
     u_ring.probe_busy = 0;
+  endtask
+
+  // Near-timeout events while rrst_n falls around their hand-offs to the ring. Every entry
+  // reaches the threshold at once and is answered well after it, so the events queue at the node
+  // and leave one every 60 ns or so. After each event rrst_n falls again, at a delay that steps
+  // across the time to the next event, so that the ring logic enters reset in every part of a
+  // hand-off. A reset before the events and one after them find no hand-off open, and there no
+  // event may come again. Every request must get its event. A phase of rrst_traffic.
+  task automatic run_rrst_events();
+    localparam int RESETS = 16;
+    int first;
+    int unsigned events_before;
+    int unsigned events_last;
+    int unsigned port_low_before;
+    int unsigned resets_before;
+    int unsigned hits_before;
+    int unsigned repeats_before;
+    int unsigned resets;
+    int unsigned hits;
+    realtime offset;
+    realtime t0;
+    set_timers(15, 0, 12);
+    model.events_fresh();
+    events_before = u_ring.events;
+    port_low_before = u_ring.events_port_low;
+    resets_before = model.ring_resets;
+    hits_before = model.ring_resets_in_handoff;
+    repeats_before = model.events_repeated;
+    first = model.recs.size();
+    pulse_rrst(30.0);
+    wait_ns(100.0);
+
+    u_emu.answer_min_ns = 450;
+    u_emu.answer_max_ns = 470;
+    for (int i = 0; i < NP_ENTRIES; i++)
+      u_host.send_read(i % 2, 64'hD_0000 + 64 * i, 1);
+    offset = 0.1 * $urandom_range(29);
+    for (int k = 0; k < RESETS; k++) begin
+      events_last = u_ring.events;
+      t0 = $realtime;
+      while (u_ring.events == events_last && $realtime < t0 + 2000.0)
+        @(posedge rclk);
+      if (u_ring.events == events_last) begin
+        fail($realtime, $sformatf("rrst_events: no near-timeout event within 2 us, %0d resets in",  k));
+        break;
+      end
+      wait_ns(offset + (k * 2.9) - 70.0 * $floor((offset + k * 2.9) / 70.0));
+      pulse_rrst(30.0 + 10.0 * (k % 3));
+    end
+
+    // Events leave about one per 60 ns once the node is out of reset
+    do begin
+      events_last = u_ring.events;
+      wait_ns(500.0);
+    end while (u_ring.events != events_last && $realtime < t0 + 20000.0);
+    pulse_rrst(30.0);
+    wait_ns(300.0);
+
+    resets = model.ring_resets - resets_before;
+    hits = model.ring_resets_in_handoff - hits_before;
+    if (check_request_events(first, "rrst_events") != NP_ENTRIES)
+      fail($realtime, $sformatf("bench: not all %0d requests were answered after the warning threshold", NP_ENTRIES));
+    if (u_ring.events - events_before != NP_ENTRIES + model.events_repeated - repeats_before)
+      fail($realtime, $sformatf("rrst_events: %0d near-timeout events for %0d requests and %0d repeats",
+                                u_ring.events - events_before, NP_ENTRIES, model.events_repeated - repeats_before));
+    model.check_warnings($realtime);
+    $display("rrst_events: %0d rrst_n resets, %0d within %0.0f ns of an event, %0d events repeated, %0d events taken while rrst_n was low",
+             resets, hits, HANDOFF_NS, model.events_repeated - repeats_before, u_ring.events_port_low - port_low_before);
+    if (resets != RESETS + 2 || hits < RESETS / 2 || resets - hits < 2)
+      fail($realtime, $sformatf("bench: %0d rrst_n resets, %0d of them in a hand-off", resets, hits));
+    if (u_ring.events_port_low == port_low_before)
+      fail($realtime, "bench: no near-timeout event left the node while rrst_n was low");
+    u_emu.answer_min_ns = 10;
+    u_emu.answer_max_ns = 300;
+    drain();
   endtask
 
   task automatic run_halted_retry();
@@ -2191,6 +2386,63 @@ module sra_tb;
     end
   endtask
 
+  // Requests that pass the warning threshold before they are sent. The emulator holds emu_dn_
+  // while two 512-byte writes fill the way to it, and 16 reads behind them wait in the tracker
+  // while the ring is free for their events. The bench learns a request's entry only when the
+  // request reaches emu_dn_, so the model holds each event until then. A phase of
+  // drops_and_warnings.
+  task automatic run_event_unsent();
+    localparam int READS = 16;
+    int first;
+    int seen;
+    int unsigned events_before;
+    int unsigned early_before;
+    realtime t0;
+    set_timers(15, 0, 12);
+    u_ring.write(10'(REG_L_HOLDOFF), 2);
+    model.events_fresh();
+    first = model.recs.size();
+    events_before = u_ring.events;
+    early_before = model.events_before_sent;
+    u_emu.answer_min_ns = 5;
+    u_emu.answer_max_ns = 10;
+    u_emu.dn_halt = 1;
+    u_host.send_write(0, 64'hE_0000, 128, 3200);
+    u_host.send_write(1, 64'hE_0800, 128, 3201);
+    for (int i = 0; i < READS; i++)
+      u_host.send_read(i % 2, 64'hE_1000 + 64 * i, 1 + i % 4);
+
+    // The events come while every read is held
+    t0 = $realtime;
+    while (u_ring.events < events_before + READS && $realtime < t0 + 3000.0)
+      @(posedge rclk);
+    wait_ns(200.0);
+    seen = 0;
+    for (int i = first; i < model.recs.size(); i++)
+      if (model.recs[i].seen)
+        seen++;
+    if (seen != 0)
+      fail($realtime, $sformatf("bench: %0d TLPs reached the halted emulator", seen));
+    if (u_ring.events - events_before != READS)
+      fail($realtime, $sformatf("event_unsent: %0d near-timeout events for %0d requests held unsent past the threshold",
+                                u_ring.events - events_before, READS));
+    u_emu.dn_halt = 0;
+    t0 = $realtime;
+    while (u_host.live_requests > 0 && $realtime < t0 + 5000.0)
+      @(posedge lclk);
+    wait_ns(500.0);
+    if (check_request_events(first, "event_unsent") != READS)
+      fail($realtime, $sformatf("bench: not all %0d requests were answered after the warning threshold", READS));
+    $display("event_unsent: %0d events came before their requests reached emu_dn_", model.events_before_sent - early_before);
+    if (model.events_before_sent - early_before != READS)
+      fail($realtime, $sformatf("event_unsent: %0d of %0d events came before their requests were sent",
+                                model.events_before_sent - early_before, READS));
+    model.check_warnings($realtime);
+    drain();
+    u_emu.answer_min_ns = 10;
+    u_emu.answer_max_ns = 300;
+  endtask
+
   // One-beat non-posted requests with payload accepted on rx_ in consecutive cycles, one of
   // the two at least with two NP slots
   int unsigned np_beat_pairs = 0;
@@ -2435,9 +2687,15 @@ module sra_tb;
       "workload": run_workload();
       "idle": run_idle();
       "lrst_traffic": run_lrst_traffic();
-      "erst_traffic": run_erst_traffic();
+      "erst_traffic": begin
+        run_erst_traffic();
+        run_erst_two_word();
+      end
       "erst_full_tracker": run_erst_full_tracker();
-      "rrst_traffic": run_rrst_traffic();
+      "rrst_traffic": begin
+        run_rrst_traffic();
+        run_rrst_events();
+      end
       "halted_retry": begin
         run_halted_retry();
         run_np_odd_length();
@@ -2452,11 +2710,13 @@ module sra_tb;
         run_np_pass_local();
       end
       "lrst_from_idle": run_lrst_from_idle();
+      "lrst_then_erst": run_lrst_then_erst();
       "drops_and_warnings": begin
         run_drops_and_warnings();
         run_event_burst();
         run_event_reuse();
         run_event_owed();
+        run_event_unsent();
       end
       default: fail($realtime, {"unknown test ", test_name});
     endcase
