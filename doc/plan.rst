@@ -524,7 +524,7 @@ Dispatch
 
 Dispatch has a fetch stage, which reads the next header, and a send stage, which writes the current message. The fetch stage claims the tracker's head request when np_head_fwd_pos equals the number of forward headers read so far, and otherwise reads the next forward header. It takes fwd_wr_pos through a register, so a forward TLP that arrives right behind a non-posted one becomes visible only after the tracker shows that request at its head, which it does in the cycle after np_alloc_valid. A claim waits for an idle send stage, an empty output register and dn_wr_room2, so the message always fits in dn_cdc. Nothing else is fetched while a claim is open.
 
-A message takes the sequence number at which dispatch stands, and the number advances when dn_cdc takes the message's last word. np_sent follows one cycle later with that number. After lrst_n, and after each time e_rst_seen_l has been high, the first message is the restart (tdata[7:0] = 1). Its tdata[8] is set from lrst_n until dn_cdc has taken a restart that carries it. It is set again if e_rst_seen_l rises while that restart may still be in dn_cdc, that is before dn_empty_l has been seen. dn_link adds the count.
+A message takes the sequence number at which dispatch stands, and the number advances when dn_cdc takes the message's last word. np_sent follows one cycle later with that number. After lrst_n, and after each time e_rst_seen_l has been high, the first message is the restart (tdata[7:0] = 1). Its tdata[8] is set from lrst_n until dn_cdc has taken a restart that carries it. It is set again if e_rst_seen_l rises while that restart may still be in dn_cdc, that is before dn_empty_l has been seen. dn_link adds the count. Once dn_link has taken a restart with the flag from dn_cdc, dispatch no longer covers it, and an erst_n reset drops the restart if the emulator has not yet taken it. dn_link therefore keeps the flag in a register of its own, flag_owed, which erst_n leaves alone, sets it when it takes a restart that carries the flag and clears it when a restart is taken on emu_dn\_. It ORs the register into tdata[8] of every restart, so the restart after the eclk reset carries the flag. The register has no reset, because the first restart after power-up carries the flag from dispatch anyway and every eclk reset view is also high during erst_n. The two cover each other without a gap, since dn_link takes the restart from dn_cdc before dn_empty_l can show it gone. They can overlap. dn_empty_l sees the take from dn_cdc three lclk edges late, and e_rst_seen_l sees e_rst_n two edges late, so if the eclk logic enters reset in the eclk cycle in which the emulator takes the restart, or in the next, dispatch may still set the flag on the next restart. That repeat changes nothing at the emulator. At most one beat is accepted on emu_up\_ between the take and the eclk reset, and up_link drops every message until the echo, so no emulator read gets through. Its issued totals are still zero from the first restart, and the flag sets them to zero again.
 
 While e_rst_seen_l is high dispatch writes nothing and drops the word in its output register, since dn_cdc flushes what it holds. A forward TLP whose message was started is dropped: its unread slots are released through cut_valid two lclk cycles after the edge on which dispatch first sees e_rst_seen_l, and CUT_TLPS counts it in the same cycle. A non-posted request is given back with np_unclaim and sent whole after the restart. A forward header that was fetched but not started waits and follows the restart. dn_wr_abort is therefore never set.
 

@@ -15,7 +15,10 @@ workload                Host traffic of every class at line rate, emulator traff
                         figures
 idle                    Start-up, then a quiet window with both cores stopped, then a wake
 lrst_traffic            lrst_n with the controller's transaction layer reset, under traffic. Then
-                        the lrst_shortest phase: the same at the shortest pulse allowed
+                        the lrst_shortest phase: the same at the shortest pulse allowed. Then the
+                        lrst_then_erst phase: erst_n after lrst_n, before the restart that
+                        follows the lclk reset has been taken, with the checks of the lclk reset
+                        flag
 erst_traffic            erst_n under traffic, the restart handshake, and an emulator read lost
                         in up_cdc after emu_dn_ack covered it, whose credits must return. Then
                         the erst_two_word phase: emulator requests of two TLP words cut by
@@ -125,7 +128,9 @@ The erst_two_word phase of erst_traffic cuts the emulator's own requests of two 
 
 The event_unsent phase of drops_and_warnings sends 16 reads of 1 to 4 DW behind two 512-byte writes while the emulator holds emu_dn_tready low, so that the reads wait in the tracker unsent while they pass the threshold of 12 ticks of 16 cycles and the ring is free. The bench learns a request's entry only when the request reaches emu_dn\_, so the model holds an event for an entry that no request seen on emu_dn\_ holds, as long as some unsent request may have raised it by then, and gives it to that request once it is sent with that entry. An event that no later request takes fails at the drain. The phase fails unless all 16 events come within 3 us while the reads are held, and unless each of them is later matched this way. With each of seeds 1 to 20, all 16 events came before their requests were sent. The check was seen to fail on the RTL copy with a fault that raises events only for entries that have been sent. No event came while the reads were held, and 6 of the 16 reads never got one.
 
-The lrst_then_erst run, outside the twelve, resets eclk after lclk before the restart that follows the lclk reset has been taken. Each of its rounds has host traffic and an emulator write, a two-word compare-and-swap and a read in flight when lrst_n falls for three lclk cycles or 12 ns. In the first 12 rounds erst_n falls 0 to 55 ns after lrst_n rises, in steps of 5 ns, so that it finds the restart not yet written, in dn_cdc or already taken. In the last 5 rounds the emulator takes every emu_dn\_ beat but control messages, so the restart waits on emu_dn\_ when erst_n falls. The restart that the emulator takes first after the lclk reset must carry the lclk reset flag, because no restart was sent since that reset (Goral-SRA interface, Messages). The model now keeps the flag owed across such an erst_n reset and allows N to be 0, or 1 where the flushed restart took 0. The interface document does not say which. Every round ends with a drain, which checks the grant against what the emulator has issued. The first 12 rounds pass with each of seeds 1 to 20 when the emulator takes every beat at once. The last 5 fail with every seed. There the RTL sends the next restart without the flag, so the emulator keeps its issued totals although the grant has started again at 64 and 192, and the grant ends 4/8 to 12/18 short. With seed 1 the restart with seq 0, the flag and count 1 waits on emu_dn\_ at 17,491.9 ns, erst_n falls at 17,495.2 ns and the next restart, at 17,533.1 ns, has seq 1, count 0 and no flag. The plan's dispatch clears its mark once dn_cdc is seen empty (Goral-SRA plan, Dispatch), although dn_link still holds the restart. The same fault showed in 5 of seeds 1 to 20 when the first 12 rounds ran inside lrst_traffic, whose emulator takes 60% of beats, so the run stays outside the twelve as a listed miss in signoff/pending, which ``make bench-misses`` requires to fail. The RTL is frozen and was not changed.
+The lrst_then_erst phase of lrst_traffic resets eclk after lclk before the restart that follows the lclk reset has been taken. Each of its rounds has host traffic and an emulator write, a two-word compare-and-swap and a read in flight when lrst_n falls for three lclk cycles or 12 ns. In the first 12 rounds erst_n falls 0 to 55 ns after lrst_n rises, in steps of 5 ns, so that it finds the restart not yet written, in dn_cdc or already taken. In the last 5 rounds the emulator takes every emu_dn\_ beat but control messages, so the restart waits on emu_dn\_ when erst_n falls, and the phase fails unless it did so in all 5. Apart from that, the emulator takes emu_dn\_ beats and the host takes tx\_ beats as soon as they are offered, because the 60% of emu_dn\_ beats that the earlier phases take would move the restart against the stepped delays. The restart that the emulator takes first after the lclk reset must carry the lclk reset flag, because no restart was sent since that reset (Goral-SRA interface, Messages). The model keeps the flag owed across such an erst_n reset and allows N to be 0, or 1 where the flushed restart took 0. The interface document does not say which. Every round ends with a drain, which checks the grant against what the emulator has issued.
+
+The phase was first a run of its own, outside the twelve, and found a fault of the RTL. The plan's dispatch clears its mark once dn_cdc is seen empty, although dn_link still holds the restart, so an erst_n reset lost the flag with the restart. The next restart went out without it, the emulator kept its issued totals although the grant had started again at 64 and 192, and the grant ended 4/8 to 12/18 short. With seed 1 the restart with seq 0, the flag and count 1 waited on emu_dn\_ at 17,491.9 ns, erst_n fell at 17,495.2 ns and the next restart, at 17,533.1 ns, had seq 1, count 0 and no flag. dn_link now holds the lclk reset flag through an eclk reset until a restart is taken with it (Goral-SRA plan, Dispatch), and lrst_traffic passes with each of seeds 1 to 20. In each of the 5 held rounds with seed 1 the restart with seq 0, the flag and count 1 waits on emu_dn\_ when erst_n falls, and the next restart carries the flag. The phase was seen to fail on a copy of the RTL, kept outside the repository, whose dn_link is that of commit b6d476c, before the fix. With each of seeds 1 to 20, lrst_traffic passed its earlier phases and the first 12 rounds there, and each of the 5 held rounds failed on a restart without the flag (restart with lclk reset flag 0, expected 1), followed by the grant checks, with 12 to 15 errors in all. On the working tree's RTL the same seeds pass.
 
 lrst_traffic, lrst_from_idle and rrst_traffic now also reset their domain with the shortest pulse that the interface allows, three cycles of its clock (2.823 ns on lrst_n, 30 ns on rrst_n). In the lrst_shortest phase of lrst_traffic the pulse comes while rx\_ and emu_up\_ are inside 512-byte TLPs and a configuration read waits for an answer that the emulator offers before the echo. A write is queued on rx\_ for the first cycle after the reset, and the checks of the first reset follow. lrst_from_idle sends the same pulse to a sleeping core after its 20 ns pulse. rrst_traffic ends with a 30 ns pulse across a read of LOST_MESSAGES, which must get no response, and reads registers in the first cycle after it. For that pulse the ring master holds a flit for another node on ring_in while it is in reset itself, so a node that left reset early would pass the flit on and fail the ring_out_valid port check. With seeds 7, 9 and 19 lrst_shortest first failed the port check that a held emu_dn\_ beat stays until it is taken, and in the four-state simulator with seeds 11, 17, 23 and 24. After a three-cycle pulse the eclk side sees the lclk reset only once lrst_n has risen again. dn_link then drops a held beat that it has not handed over, or closes a started message with tlast and abort (Goral-SRA plan, Cut messages), and the check allowed either only while lrst_n was low. It now allows them within 8 eclk edges of the lclk domain's reset, or later if the beat has been held since then. In the four-state simulator lrst_traffic then passes with each of seeds 1 to 40. A fifth fault of the RTL copy holds a three-edge pulse of lrst_n and rrst_n for one cycle instead of three and leaves longer pulses alone. With it, lrst_traffic and lrst_from_idle fail in their new phases on the rx_tready port check, and rrst_traffic in its new phase on the ring_out_valid check, each with two errors, while the other runs and the earlier phases pass. The same fault is switched off in every other probe above, and with no fault on the copy passes all twelve runs.
 
@@ -177,7 +182,9 @@ unit-dn-cdc                 dn_cdc at clock ratios from about 0.15 to 7 (eclk of
                             completion grant is copied before the first write after each opening
                             (Goral-SRA plan, Flush handshake)
 unit-dn-link                dn_link on legal messages: beats, tlast, the restart count, cut messages and
-                            the line rate on emu_dn\_
+                            the line rate on emu_dn\_. Every restart carries the lclk reset flag of an
+                            earlier restart that dn_link took and then lost to a cut or an eclk reset,
+                            until a restart is taken (Goral-SRA plan, Dispatch)
 unit-dispatch-cut           dispatch with ingress_store and credit_ctl through 64 rounds of erst_n cuts
                             (407 messages). A cut TLP's unread slots reach cut_valid, and CUT_TLPS counts
                             it, by the second lclk edge after the edge that drops it (Goral-SRA plan,
@@ -200,12 +207,12 @@ Mutant      Test                Result
 #109        unit-dn-cdc         Caught from an eclk period of about 2.5 ns on, where a word is read while
                                 the grant still shows its value from before an lclk reset. All 100
                                 seeds fail in both simulators.
-#8          unit-dn-link        Not caught, and no legal input can catch it (Known weaknesses)
+#11         unit-dn-link        Not caught, and no legal input can catch it (Known weaknesses)
 #110        unit-np-tracker-    Not caught, and no legal input can catch it (Known weaknesses). The same
             busy                events and 64,796 core clock edges come out with and without the term
 ==========  ==================  ========================================================================
 
-The numbers are those of the sign-off command's mutant draw. The probe covers the two that its tests catch. unit-dn-link and unit-np-tracker-busy were seen to fail on other changed copies: unit-dn-link on six altered dn_link terms (the low beat's tlast, the closing keep, the restart count, the link's reopening, the skid register and the acknowledge register), and unit-np-tracker-busy on a copy without live_q in the busy flag and on one that drops both event_valid_q and the event terms of ring_l_pending.
+The numbers are those of the sign-off command's mutant draw. The probe covers the two that its tests catch. unit-dn-link and unit-np-tracker-busy were seen to fail on other changed copies: unit-dn-link on six altered dn_link terms (the low beat's tlast, the closing keep, the restart count, the link's reopening, the skid register and the acknowledge register), and unit-np-tracker-busy on a copy without live_q in the busy flag and on one that drops both event_valid_q and the event terms of ring_l_pending. On the working tree after commit b6d476c, unit-dn-link failed in both simulators with that commit's dn_link, which passes tdata[8] unchanged, because the unflagged restart after its directed eclk reset came out without the flag.
 
 Sign-off figures
 ----------------
@@ -235,12 +242,14 @@ The np_pass_local phase adds 26.3 us, so np_head_blocked simulates 71.7 us with 
 
 The rrst_events, erst_two_word and event_unsent phases add 4.9 us, 9.3 us and 3.3 us with seed 1, so the twelve runs simulate 235.0 us instead of 217.5 us. ``make bench-runs`` took 3.3 s for the twelve runs in Verilator on a loaded machine. On the working tree after commit da2f3d0, ``signoff run signoff/sra.toml --only bench,coverage,mutants -D build=BUILD -j 4`` gave 98.8% of lines (1,827 of 1,850) and 97.0% of branches (866 of 893), against 98.6% and 96.9% before. The uncovered points are the same as before, except that the branch at tx_buffer line 339 is now covered. It caught 29 of 30 and 17 of 20 mutants with the same four survivors (#8, #102, #109, #110), and took 466 s, with 157 s for bench, 160 s for coverage and 465 s for mutants, run side by side. On the same tree ``make test`` passes the twelve runs and finds lrst_then_erst failing as listed, ``make bench-seeds`` passes all 240 runs of seeds 1 to 20, and ``make sim`` passes the twelve runs in the four-state simulator with seed 1.
 
+The lrst_then_erst phase adds 24.6 us, so lrst_traffic simulates 29.2 us with seed 1 instead of 4.6 us, and the twelve runs 259.6 us instead of 235.0 us. ``make bench-runs`` took 3.4 s for the twelve runs in Verilator on a loaded machine, 0.4 s of it for lrst_traffic. On the working tree after commit b6d476c with the dn_link fix, ``signoff run signoff/sra.toml --only bench,coverage,mutants -D build=BUILD -j 4`` gave 98.9% of lines (1,836 of 1,857) and 97.1% of branches (870 of 896), against 98.8% and 97.0% before. The lines of the fix are covered, and so are now dispatch lines 474 and 475 and their branch, which an erst_n reset takes while the restart's mark is still in dn_cdc. The other uncovered points are the same as before. It caught 29 of 30 and 17 of 20 mutants with the same four survivors, although the dn_link tlast term is now drawn as #11 instead of #8, because the fix moved the lines of dn_link. It measured 2.0 s of RTL simulation for the twelve runs and took 445 s, with 154 s for bench, 157 s for coverage and 443 s for mutants, run side by side. On the same tree ``make test`` passes the twelve runs with no listed miss, ``make bench-seeds`` passes all 240 runs of seeds 1 to 20, and ``make sim`` passes the twelve runs in the four-state simulator with seed 1.
+
 Known weaknesses
 ----------------
 
 These gaps were found by review of the bench, by probes with altered RTL and by runs with other seeds. None of them hides a known fault.
 
-* Four mutants of the sign-off command's draw survive the testbench, because no port shows them. Unit tests catch two (Unit tests). A third cycle before dispatch's cut_valid (#102) delays the credits and the CUT_TLPS count of a cut TLP by one lclk cycle, for which the interface document gives no bound, while the plan gives the two cycles that unit-dispatch-cut holds. The acknowledge term of dn_cdc's run condition (#109) matters only at eclk periods of about 2.5 ns and more, and the interface fixes eclk at 800 MHz. The other two stay survivors, since only input that the plan rules out could show them. The dn_link tlast term (#8) differs only for a word with an empty upper half that is not a message's last word. Dispatch packs a message's beats two to a word from the header on, only its last beat may be partly filled, and dn_cdc passes words on unchanged, so such a word never reaches dn_link (Goral-SRA plan, Dispatch). The event_valid_q term of the tracker's busy flag (#110) changes no clock enable. The ring node holds event_ready low only while its previous handshake is open, and ring_l_pending then keeps the core awake, so the cycle before an event hand-off always has the event owed, which keeps busy high, or that handshake open (Goral-SRA plan, Wake and busy). unit-np-tracker-busy also passes on a copy without the event terms of ring_l_pending, as long as event_valid_q stays in the busy flag, and fails only when both are gone, so each of the two covers the other and neither is checked alone.
+* Four mutants of the sign-off command's draw survive the testbench, because no port shows them. Unit tests catch two (Unit tests). A third cycle before dispatch's cut_valid (#102) delays the credits and the CUT_TLPS count of a cut TLP by one lclk cycle, for which the interface document gives no bound, while the plan gives the two cycles that unit-dispatch-cut holds. The acknowledge term of dn_cdc's run condition (#109) matters only at eclk periods of about 2.5 ns and more, and the interface fixes eclk at 800 MHz. The other two stay survivors, since only input that the plan rules out could show them. The dn_link tlast term (#11, numbered #8 before the dn_link fix moved its line) differs only for a word with an empty upper half that is not a message's last word. Dispatch packs a message's beats two to a word from the header on, only its last beat may be partly filled, and dn_cdc passes words on unchanged, so such a word never reaches dn_link (Goral-SRA plan, Dispatch). The event_valid_q term of the tracker's busy flag (#110) changes no clock enable. The ring node holds event_ready low only while its previous handshake is open, and ring_l_pending then keeps the core awake, so the cycle before an event hand-off always has the event owed, which keeps busy high, or that handshake open (Goral-SRA plan, Wake and busy). unit-np-tracker-busy also passes on a copy without the event terms of ring_l_pending, as long as event_valid_q stays in the busy flag, and fails only when both are gone, so each of the two covers the other and neither is checked alone.
 * A netlist with scan chains is checked in the shift phase of lrst_from_idle only for chains that pass ones and zeros, since its flops then shift instead of running. The test-mode reset bypass of rrst_n is checked on every netlist, before the shift, and those of lrst_n and erst_n only where no chains are found. The release of erst_n in test mode is held only to a bound of 2,000 tclk edges, because the emulator ports wait for the restart exchange.
 * After test mode the port checks of lclk and eclk arm only once the reset port has been low for eight edges, since a shift leaves the wake control at any value and the reset opens a stopped core a few edges later.
 
@@ -254,7 +263,7 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 * Entering reset too early is checked exactly only through rx_tready, the one output that must be high whenever its domain is out of reset.
 * The credit conservation check of the emulator's completion grant is skipped, with a printed note, when a covered read is only partly answered. A covered read that reached the host but lost every completion to a later erst_n would be counted as a lost read. Neither occurs in the current runs.
 * The erst_two_word phase cuts the emulator's two-word requests between their words and on their way to the transmit buffer, and checks what reaches tx\_ and that every request's credits come back once. Whether a cut request was partly stored in the transmit buffer is not seen at a port, so the second part only steps the reset through the request's way and cannot show which rounds cut it there. Its emulator's requests are compare-and-swaps of 8 DW. No run cuts a two-word request with lrst_n alone.
-* The lrst_then_erst run sends erst_n after lrst_n before the restart and checks the lclk reset flag, the restart's number, the grant and the registers. It fails on the frozen RTL (above) and is a listed miss outside the twelve, so the sign-off command does not judge its 12 passing rounds either. The restart's number in this case is allowed to be 0 or 1.
+* The lrst_then_erst phase of lrst_traffic sends erst_n after lrst_n before the restart and checks the lclk reset flag, the restart's number, the grant and the registers. The restart's number in this case is allowed to be 0 or 1. The restart is held on emu_dn\_ only by an emulator that takes no control message, and otherwise beats are taken as soon as they are offered, so the phase does not mix these resets with random back-pressure on emu_dn\_. No round makes the eclk logic enter reset in the cycle in which the emulator takes the restart or in the next one, where the plan allows the flag to come again on the next restart (Goral-SRA plan, Dispatch), so that repeat is not checked.
 * The reference model takes an emulator write that erst_n discards from up_cdc as missing if up_link took it more than 300 ns before the reset.
 * The window in which the reference model allows an erst_n reset to count a completion as unmatched assumes that tx_buffer takes the completion's first word as soon as up_cdc offers it. A word held up behind a long TLP being read out could be checked later, and the run would then fail on UNMATCHED_DROPS although the interface document allows the count.
 * The model always expects the count of a completion that it already takes as unmatched on emu_up\_, though an erst_n reset just after could discard it in up_cdc. It also expects no count for a completion that erst_n cuts, though its first word may already have been checked and missed. No run sends either.

@@ -93,10 +93,14 @@ module dn_link
   logic  push_upper;
   logic  push_lower;
   logic  push;
+  logic  flag_owed;
+  logic  restart_taken;
 
   assign upper_empty = (dn_rd_keep[7:4] == 4'b0000);
 
-  assign lower.data = restart_word ? {dn_rd_data[127:24], restart_number, dn_rd_data[15:0]} : dn_rd_data[127:0];
+  assign lower.data = restart_word ? {dn_rd_data[127:24], restart_number, dn_rd_data[15:9],
+                                      dn_rd_data[8] | flag_owed, dn_rd_data[7:0]}
+                                   : dn_rd_data[127:0];
   assign lower.keep = dn_rd_keep[3:0];
   assign lower.last = dn_rd_last & upper_empty;
   assign lower.user = {dn_rd_abort & upper_empty, dn_rd_entry, dn_rd_class, dn_rd_seq};
@@ -107,6 +111,23 @@ module dn_link
   assign push = push_upper | push_lower;
   assign beat = upper_valid ? upper : lower;
   assign dn_rd_ready = push_ok & ~upper_valid;
+
+  // lclk reset flag
+  // An erst_n reset drops a restart that waits here, although dn_cdc has already given it
+  // up, so the flag that it carried would be lost. The flag is therefore held through the
+  // eclk reset and goes out with the next restart, until a restart is taken with it. It has
+  // no reset: the first restart after power-up carries the flag from dispatch anyway, and
+  // every reset view of this domain is also high during erst_n.
+  assign restart_taken = emu_dn_tvalid & emu_dn_tready & (|emu_dn_tkeep) &
+                         (emu_dn_tuser[17:16] == CLASS_CONTROL) & (emu_dn_tdata[7:0] == OPCODE_RESTART);
+
+  always_ff @(posedge eclk_core) begin
+    if (restart_word && push_lower && dn_rd_data[8]) begin
+      flag_owed <= 1'b1;
+    end else if (restart_taken) begin
+      flag_owed <= 1'b0;
+    end
+  end
 
   // Upper half
   always_ff @(posedge eclk_core) begin

@@ -83,7 +83,7 @@ sram-wrapper-test:
 
 # Listed misses: runs that show known RTL faults and stand in signoff/pending.
 # Each must still fail; one that passes means its pending row must go.
-BENCH_MISSES := lrst_then_erst
+BENCH_MISSES :=
 
 .PHONY: bench-misses
 bench-misses: $(BENCH_DIR)/obj/sra_tb

@@ -900,6 +900,7 @@ module sra_tb;
       emu_random(700 + i);
     drain();
     run_lrst_shortest();
+    run_lrst_then_erst();
   endtask
 
   // The shortest lrst_n pulse allowed, three lclk cycles, while rx_ and emu_up_ are inside
@@ -1204,25 +1205,35 @@ module sra_tb;
   endtask
 
   // erst_n at delays that step from the release of lrst_n to past the restart, then five rounds
-  // with the restart held on emu_dn_ when erst_n falls. A run of its own, outside the twelve.
+  // with the restart held on emu_dn_ when erst_n falls. A phase of lrst_traffic.
   task automatic run_lrst_then_erst();
     localparam int ROUNDS = 12;
     localparam int HELD_ROUNDS = 5;
     int unsigned restarts_before;
+    int unsigned cut_before;
     int count;
     bit held;
+
+    // Beats are taken as soon as they are offered, since a restart that waits on emu_dn_ by
+    // chance moves the stepped erst_n delays against it.
+    u_emu.dn_ready_pct = 100;
+    u_host.tx_ready_pct = 100;
     restarts_before = u_emu.restarts;
+    cut_before = u_emu.restarts_cut;
     for (int r = 0; r < ROUNDS; r++)
       lrst_erst_round(r, 0, 5.0 * r, held);
     $display("lrst_then_erst: %0d rounds with erst_n 0 to %0.0f ns after lrst_n rose, %0d restarts taken, %0d restarts on emu_dn_ not taken when the eclk logic entered reset",
-             ROUNDS, 5.0 * (ROUNDS - 1), u_emu.restarts - restarts_before, u_emu.restarts_cut);
+             ROUNDS, 5.0 * (ROUNDS - 1), u_emu.restarts - restarts_before, u_emu.restarts_cut - cut_before);
+
+    // Restart held on emu_dn_
+    cut_before = u_emu.restarts_cut;
     count = 0;
     for (int r = 0; r < HELD_ROUNDS; r++) begin
       lrst_erst_round(r, 1, 3.0 + 2.0 * r, held);
       count += held;
     end
     $display("lrst_then_erst: %0d rounds, %0d with the restart held on emu_dn_ when erst_n fell, %0d restarts on emu_dn_ not taken when the eclk logic entered reset",
-             HELD_ROUNDS, count, u_emu.restarts_cut);
+             HELD_ROUNDS, count, u_emu.restarts_cut - cut_before);
     if (count != HELD_ROUNDS)
       fail($realtime, $sformatf("bench: restart held on emu_dn_ in %0d of %0d rounds", count, HELD_ROUNDS));
   endtask
@@ -2710,7 +2721,6 @@ module sra_tb;
         run_np_pass_local();
       end
       "lrst_from_idle": run_lrst_from_idle();
-      "lrst_then_erst": run_lrst_then_erst();
       "drops_and_warnings": begin
         run_drops_and_warnings();
         run_event_burst();

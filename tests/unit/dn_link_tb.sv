@@ -1,5 +1,5 @@
 `timescale 1ps/1ps
-// dn_link unit test: message beats, restart count, cut messages and line rate on emu_dn_
+// dn_link unit test: message beats, restart count and flag, cut messages and line rate on emu_dn_
 module dn_link_tb;
   import sra_pkg::*;
 
@@ -122,6 +122,7 @@ module dn_link_tb;
   word_t      pending [$];
   logic [15:0] next_seq = '0;
   int         messages_made = 0;
+  bit         flag_unpopped = 1'b0;
 
   function automatic void make_message(input logic [1:0] msg_class, input int payload_dw,
                                        input bit credit_reset);
@@ -181,6 +182,7 @@ module dn_link_tb;
       word.restart = restart && (w == 0);
       pending.push_back(word);
     end
+    flag_unpopped = flag_unpopped || (restart && credit_reset);
     next_seq++;
     messages_made++;
   endfunction
@@ -204,6 +206,7 @@ module dn_link_tb;
   bit    open_pending = 1'b0;
   bit    generating = 1'b0;
   bit    credit_reset_due = 1'b1;
+  bit    reflag_due = 1'b1;
   int    supply_percent = 100;
   int    ready_percent = 100;
 
@@ -218,6 +221,8 @@ module dn_link_tb;
   bit    restart_expected = 1'b0;
   logic [15:0] restart_seq_expected;
   logic [7:0]  restart_count_expected;
+  logic        flag_owed = 1'bx;
+  bit          restart_flags_taken [$];
   logic [15:0] up_ack_last = '0;
   bit    checking = 1'b0;
 
@@ -231,6 +236,7 @@ module dn_link_tb;
   int cuts = 0;
   int closing_beats = 0;
   int restarts_seen = 0;
+  int flags_added = 0;
 
   // Line rate
   bit  measuring = 1'b0;
@@ -261,6 +267,7 @@ module dn_link_tb;
     beat_t lower;
     bit    taken;
     bit    popped;
+    logic  owed;
 
     offered.data = emu_dn_tdata;
     offered.keep = emu_dn_tkeep;
@@ -268,6 +275,7 @@ module dn_link_tb;
     offered.last = emu_dn_tlast;
     taken = e_rst_n && emu_dn_tvalid && emu_dn_tready;
     popped = e_rst_n && dn_rd_valid && dn_rd_ready;
+    owed = flag_owed;
 
     if (checking && $isunknown({dn_rd_ready, emu_dn_tvalid, emu_dn_tlast, restart_valid,
                                 dn_link_busy, emu_dn_ack})) begin
@@ -330,6 +338,23 @@ module dn_link_tb;
       end
       message_open = !emu_dn_tlast;
       open_user = emu_dn_tuser[DN_USER_W-2:0];
+      if (emu_dn_tkeep != 4'b0000 && emu_dn_tuser[17:16] == CLASS_CONTROL &&
+          emu_dn_tdata[7:0] == 8'd1) begin
+        restart_flags_taken.push_back(emu_dn_tdata[8]);
+      end
+    end
+
+    // Reset flag owed by dn_link. A handshake in the first edge of erst_n still counts,
+    // on either side, because the emulator and dn_link see it.
+    if (emu_dn_tvalid === 1'b1 && emu_dn_tready === 1'b1 && emu_dn_tkeep !== 4'b0000 &&
+        emu_dn_tuser[17:16] === CLASS_CONTROL && emu_dn_tdata[7:0] === 8'd1) begin
+      flag_owed = 1'b0;
+    end
+    if (dn_rd_valid === 1'b1 && dn_rd_ready === 1'b1 && shown.restart) begin
+      if (shown.data[8]) begin
+        flag_owed = 1'b1;
+      end
+      flag_unpopped = 1'b0;
     end
     edge_count++;
     if (measuring && taken) begin
@@ -349,6 +374,11 @@ module dn_link_tb;
       lower = shown.lower;
       if (shown.restart) begin
         lower.data[23:16] = restarts_sent;
+        if (!shown.data[8] && $isunknown(owed)) begin
+          fail("restart taken while the owed flag is still unknown to the test");
+        end
+        lower.data[8] = shown.data[8] | owed;
+        flags_added += (!shown.data[8] && owed === 1'b1);
         restart_expected = 1'b1;
         restart_seq_expected = shown.seq;
         restart_count_expected = restarts_sent;
@@ -394,7 +424,8 @@ module dn_link_tb;
       cdc_words.delete();
       pending.delete();
       close_pending = 1'b0;
-      credit_reset_due = credit_reset_due || !e_rst_n;
+      credit_reset_due = credit_reset_due || (!e_rst_n && (flag_unpopped || reflag_due));
+      flag_unpopped = 1'b0;
     end else if (open_pending) begin
       dn_rd_open <= 1'b1;
       open_pending = 1'b0;
@@ -462,7 +493,10 @@ module dn_link_tb;
     request_open();
   endtask
 
-  task automatic eclk_reset(input int width);
+  // Dispatch flags the next restart again when the flagged one may still be in dn_cdc, and
+  // may do so when dn_link took it shortly before (reflag).
+  task automatic eclk_reset(input int width, input bit reflag);
+    reflag_due = reflag;
     @(posedge eclk);
     e_rst_n <= 1'b0;
     repeat (width) @(posedge eclk);
@@ -508,6 +542,41 @@ module dn_link_tb;
       fail("256-byte writes do not leave at one beat per cycle");
     end
 
+    // Restart flag kept across erst_n. A flagged restart waits at the port and is dropped by
+    // an eclk reset, so the unflagged restart after it must go out flagged, and the one
+    // after that must not.
+    ready_percent = 0;
+    repeat (4) @(posedge eclk);
+    request_close();
+    repeat (6) @(posedge eclk);
+    credit_reset_due = 1'b1;
+    request_open();
+    repeat (20) @(posedge eclk);
+    if (flag_owed !== 1'b1 || !emu_dn_tvalid || emu_dn_tdata[8] !== 1'b1 ||
+        restart_flags_taken.size() != 1) begin
+      fail("flagged restart not waiting at the port");
+    end
+    fork
+      eclk_reset(3, 1'b0);
+      begin
+        repeat (3) @(posedge eclk);
+        ready_percent = 100;
+      end
+    join
+    repeat (40) @(posedge eclk);
+    if (restart_flags_taken.size() != 2 || restart_flags_taken[1] !== 1'b1) begin
+      fail("restart after an eclk reset lost the flag of the dropped one");
+    end
+    request_close();
+    repeat (6) @(posedge eclk);
+    credit_reset_due = 1'b0;
+    request_open();
+    repeat (40) @(posedge eclk);
+    if (restart_flags_taken.size() != 3 || restart_flags_taken[2] !== 1'b0) begin
+      fail("restart after a flagged one was taken still flagged");
+    end
+    drain("restart flag");
+
     // Random traffic and stalls, with resets of either domain in the middle of messages
     generating = 1'b1;
     for (int step = 0; step < 300; step++) begin
@@ -516,17 +585,17 @@ module dn_link_tb;
       repeat ($urandom_range(120, 1)) @(posedge eclk);
       width = ($urandom_range(3) == 0) ? $urandom_range(20, 4) : $urandom_range(3, 1);
       if ($urandom_range(3) == 0) begin
-        eclk_reset(width);
+        eclk_reset(width, 1'($urandom_range(1)));
       end else begin
         lclk_reset(width);
       end
     end
     drain("random traffic");
 
-    $display("dn_link_tb: %0d messages, %0d words and %0d beats taken, %0d restarts, %0d cuts, %0d closing beats",
-             messages_made, words_taken, beats_taken, restarts_seen, cuts, closing_beats);
-    if (closing_beats < 20 || cuts < 100 || restarts_seen < 100) begin
-      fail("too few cuts, closing beats or restarts");
+    $display("dn_link_tb: %0d messages, %0d words and %0d beats taken, %0d restarts (%0d flagged by dn_link), %0d cuts, %0d closing beats",
+             messages_made, words_taken, beats_taken, restarts_seen, flags_added, cuts, closing_beats);
+    if (closing_beats < 20 || cuts < 100 || restarts_seen < 100 || flags_added < 2) begin
+      fail("too few cuts, closing beats, restarts or flags added by dn_link");
     end
     if (errors == 0) begin
       $display("PASS");
