@@ -176,10 +176,11 @@ module port_checks
 
   // The eclk side learns of an lclk reset through a two-flop synchronizer and its port
   // register, so from the fourth eclk edge after the lclk domain entered reset only the
-  // closing beat of a cut message may go down
-  up_ready_in_lrst: assert property (@(posedge eclk) el_reset_edges >= 4 |-> !emu_up_tready)
+  // closing beat of a cut message may go down. Both are gated by l_armed as well, because the
+  // count keeps its value from before a shift until the next eclk edge.
+  up_ready_in_lrst: assert property (@(posedge eclk) l_armed && el_reset_edges >= 4 |-> !emu_up_tready)
     else fail($realtime, "emu_up_tready not low while the lclk domain is in reset");
-  dn_valid_in_lrst: assert property (@(posedge eclk) el_reset_edges >= 4 && emu_dn_tvalid |->
+  dn_valid_in_lrst: assert property (@(posedge eclk) l_armed && el_reset_edges >= 4 && emu_dn_tvalid |->
                                      emu_dn_tlast && emu_dn_tuser[DN_ABORT_BIT])
     else fail($realtime, "emu_dn_ message sent while the lclk domain is in reset");
 
