@@ -3,6 +3,8 @@ Integration notes
 
 Goral-SRA is placed twice on the chip, once for each x8 link. Both copies are the same hardened block with the same GDS, abstract, timing models and netlist, so whatever differs between them comes in through ports. The only such port is the ring node number, which is strapped on ring_node_id. Each copy has its own controller, transactor link, clocks, resets and scan ports.
 
+Layout run 022, after the dn_link fix, moved the signal pins within their edge ranges (views/sra.lef). Its clock-check in run 022 gives lclk 308.6 ps of insertion and 51.3 ps of skew, and eclk 262.9 ps and 21.1 ps. The tables below are still those of layout run 018 (run record "The lclk reset flag across an eclk reset").
+
 The figures below come from the routed block of layout run 018, as run 019 built it from commit a007dda, and the parasitics that the sign-off command extracted from it in run 019.
 
 The two copies

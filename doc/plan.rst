@@ -151,21 +151,24 @@ The cell area is synthesis's Liberty area without the macros, before scan, the c
 Cell count
 ~~~~~~~~~~
 
-NP_ENTRIES is 32, the smallest value allowed, and the block still comes out above the specification's estimate of about 50,000 instances once it is laid out. Synthesis gives 49,756 standard cells, and the routed block of layout run 018 has 55,736 (tap, filler and decap cells and the 8 SRAMs aside), counted in the DEF that run 019 built. The corrected estimate is that figure, made up as follows:
+NP_ENTRIES is 32, the smallest value allowed, and the block still comes out above the specification's estimate of about 50,000 instances once it is laid out. Synthesis gives 49,895 standard cells, and the routed block of layout run 022, after the dn_link fix for the lclk reset flag, has 55,970 (tap, filler and decap cells and the 8 SRAMs aside), counted in the DEF that run 022 built. Layout run 018, before the fix, had 49,756 and 55,736. The corrected estimate is the figure of run 022, made up as follows:
 
-=========================================  ========  ==========================================
-Part                                       Cells     Source in the routed block
-=========================================  ========  ==========================================
-Logic from synthesis                       49,826    49,756 synthesized, 193 added, 123 removed
-Scan enable tree and scan outputs          788       scan_en_leaf, scan_en_trunk, scan_out
-Clock trees                                881       873 tree buffers, 8 SRAM clock buffers
-Hold cells before detailed routing         1,245     hold
-Hold cells after detailed routing          91        hold_route
-Setup repair                               775       rebuffer
-Port buffers                               1,051     input, output
-Slew repair                                1,079     load_slew
-Total                                      55,736
-=========================================  ========  ==========================================
+=========================================  ==========  ==========  ====================================
+Part                                       Run 018     Run 022     Source in the routed block
+=========================================  ==========  ==========  ====================================
+Logic from synthesis                       49,826      49,919      synthesized, plus 193 added, less
+                                                                   those removed (123 and 169)
+Scan enable tree and scan outputs          788         788         scan_en_leaf, scan_en_trunk, scan_out
+Clock trees                                881         874         tree buffers, 8 SRAM clock buffers
+Hold cells before detailed routing         1,245       1,189       hold
+Hold cells after detailed routing          91          83          hold_route
+Setup repair                               775         1,043       rebuffer
+Port buffers                               1,051       1,050       input, output
+Slew repair                                1,079       1,024       load_slew
+Total                                      55,736      55,970
+=========================================  ==========  ==========  ====================================
+
+The dn_link fix added one register and a few gates, and synthesis came out 139 cells larger, since a small change of the RTL moves its optimization. The layout of run 022 then kept 268 more setup repair buffers, and its worst setup slack at SS is +80.1 ps against +111.4 ps in layout run 018, with +13.8 ps of hold at FF (run 022). The paragraphs below describe layout run 018, whose steps layout run 022 repeats.
 
 Scan adds few cells because every register is swapped for its scan twin in place. The counts come from the instance names in the routed DEF, which the flow gives by the step that adds a cell. The logic row keeps the synthesized names. Repair removed 123 of those buffers and inverters and split the tie cells into 190 more, and the flow adds the two clock port buffers and the scan output enable.
 

@@ -3,6 +3,8 @@ Goral-SRA idle power
 
 Hosts leave the adapter idle for hours during an emulation run, so the specification holds idle standard-cell power to 15% of the power under full load. Idle means that the link is up, no TLPs arrive, the emulator side is idle and the ring is clocked. The design stops each core at its root gate, the functional clock gate of the core branch inside the lclk and eclk OCCs, as the Goral-SRA plan describes under Idle and wake. What must still see every edge stays on the small always-on branch of each OCC. rclk has no root gate, because the ring stays clocked.
 
+Run 022, on layout run 022 after the dn_link fix, gave 10.54% over the whole idle run and 5.32% in its quiet window, with 80.62 mW under the workload. The breakdown below is still that of layout run 018 (run record "The lclk reset flag across an eclk reset").
+
 All figures below are at TT, from the power check of the sign-off command on the routed block of layout run 018 with its extracted parasitics.
 
 Result

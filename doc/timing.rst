@@ -3,6 +3,8 @@ Goral-SRA timing
 
 Goral-SRA is timed in its three modes at the SS, TT and FF corners. In func, lclk (941 ps), eclk (1,250 ps) and rclk (10 ns) run the design. In shift every register is on tclk, and in capture each OCC passes launch and capture pulses of its own functional clock while the rclk domain sits on tclk. The signed-off layout meets setup and hold in every mode at every corner. The least setup slack is 111.4 ps (the input path from tx_tready into tx_out's output registers at SS, in func and capture) and the least hold slack 13.4 ps (a register path from up_cdc's read data into tx_buffer's input register, at FF in every mode).
 
+The tables and paths below are those of layout run 018. Layout run 022, after the dn_link fix for the lclk reset flag, also meets setup and hold in every mode at every corner, with +80.1 ps of setup at SS (func and capture) and +13.8 ps of hold at FF (every mode), by the sign-off command and the timing report in run 022. Its tables have not yet been brought into this document (run record "The lclk reset flag across an eclk reset").
+
 All figures are in ps and come from run 019, ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit a007dda, which gave SIGNOFF PASS (run record "Hold cells after detailed routing"). Run 019 built layout run 018, which the flow of commit a5d7653 first made in run 018 and which differs from layout run 014 of release 1.3 in one step. After detailed routing the flow extracts the block and puts one hold cell in front of each end with less than 15 ps of hold at the fast corner, 91 cells in all (Goral-SRA plan, Cell count). The worst hold slack at FF rose in every mode, and setup did not move:
 
 ==================================  =======  =======

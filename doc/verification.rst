@@ -251,7 +251,7 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 
 * Four mutants of the sign-off command's draw survive the testbench, because no port shows them. Unit tests catch two (Unit tests). A third cycle before dispatch's cut_valid (#102) delays the credits and the CUT_TLPS count of a cut TLP by one lclk cycle, for which the interface document gives no bound, while the plan gives the two cycles that unit-dispatch-cut holds. The acknowledge term of dn_cdc's run condition (#109) matters only at eclk periods of about 2.5 ns and more, and the interface fixes eclk at 800 MHz. The other two stay survivors, since only input that the plan rules out could show them. The dn_link tlast term (#11, numbered #8 before the dn_link fix moved its line) differs only for a word with an empty upper half that is not a message's last word. Dispatch packs a message's beats two to a word from the header on, only its last beat may be partly filled, and dn_cdc passes words on unchanged, so such a word never reaches dn_link (Goral-SRA plan, Dispatch). The event_valid_q term of the tracker's busy flag (#110) changes no clock enable. The ring node holds event_ready low only while its previous handshake is open, and ring_l_pending then keeps the core awake, so the cycle before an event hand-off always has the event owed, which keeps busy high, or that handshake open (Goral-SRA plan, Wake and busy). unit-np-tracker-busy also passes on a copy without the event terms of ring_l_pending, as long as event_valid_q stays in the busy flag, and fails only when both are gone, so each of the two covers the other and neither is checked alone.
 * A netlist with scan chains is checked in the shift phase of lrst_from_idle only for chains that pass ones and zeros, since its flops then shift instead of running. The test-mode reset bypass of rrst_n is checked on every netlist, before the shift, and those of lrst_n and erst_n only where no chains are found. The release of erst_n in test mode is held only to a bound of 2,000 tclk edges, because the emulator ports wait for the restart exchange.
-* After test mode the port checks of lclk and eclk arm only once the reset port has been low for eight edges, since a shift leaves the wake control at any value and the reset opens a stopped core a few edges later.
+* After test mode the port checks of lclk and eclk arm only once the reset port has been low for eight edges, since a shift leaves the wake control at any value and the reset opens a stopped core a few edges later. The two checks that close the eclk ports in an lclk reset (up_ready_in_lrst and dn_valid_in_lrst) used to stay armed through test mode, because their count of eclk edges kept its value while the clocks were held. They fired in lrst_from_idle in the gate-level run of the routed netlist of the layout after the dn_link fix, whose chains left emu_up_tready and emu_dn_tvalid high after the shift, and they now arm with the others. On the working tree after commit 9935eb0, an RTL copy whose up_link keeps emu_up_tready high while the lclk reset view is set fails lrst_traffic (20 errors) and lrst_from_idle (16 errors) with "emu_up_tready not low while the lclk domain is in reset", and the unaltered RTL passes make test. Run 023, ``make signoff`` on a clean checkout of commit dc30a6c, passed all 24 gate simulation items with the change.
 
 * Only the np_odd_length phase of halted_retry must show the upper half of the NP data slots in use. erst_traffic reaches it by the chance of its random traffic (33 to 38 slots held over seeds 1 to 11), which nothing checks. An RTL copy that aliased slots 32 to 63 onto 0 to 31 fails both runs and passes the other ten. The count of slots held is taken only in quiet moments, so a run that fills the upper slots only in a burst is not credited.
 * Entries owe more than one near-timeout event at once only in the event_owed phase, where the ring has no free cycle and every entry is reused in step with the others. The counts are judged only through the events that come out once the ring is free, and the bench allows any two entries to give all four events of four waves. No run lets counts above one build up while the ring is merely busy, or mixes them with an rrst_n reset, a retry or an lclk reset.

@@ -45,3 +45,5 @@ run,date,commit,stage,lclk_wns_ps,eclk_wns_ps,tns_ps,hold_ps,overflow,drc,cells,
 019,2026-12-21,a007dda,signoff,111.4,,0.0,13.4,0,0,55736,21210,clean checkout; unit tests with mutant probe; np_pass_long phase; RTL assertions held off while the reset is unknown (same netlist); DEF equal to run 018's; SIGNOFF PASS with --record; every own check passes; coverage and mutants unchanged
 020,2026-12-21,0025b41,signoff,111.4,,0.0,13.4,0,0,55736,21210,release 1.4; --release on run 019's build (0025b41 adds documents and records to a007dda); SIGNOFF PASS; 12 planted faults caught; record 20 of 20; 94 minutes
 021,2026-12-21,da2f3d0,signoff,111.4,,0.0,13.4,0,0,55736,21210,clean checkout; testbench phases np_pass_local, event_owed and shortest lrst_n and rrst_n pulses; standalone constraints from the sign-off timer with a per-group check; DEF and netlist equal to run 019's; SIGNOFF PASS with --record; every own check passes; coverage and mutants unchanged; 61 minutes
+022,2026-12-22,9935eb0,signoff,80.1,,0.0,13.8,0,0,55970,21208,clean checkout; dn_link keeps the lclk reset flag through an eclk reset (RTL fix for a failing test); new layout with its views; SIGNOFF FAIL in gatesim alone (lrst_from_idle on the routed netlist: two port checks armed through the scan shift); every own check passes
+023,2026-12-22,dc30a6c,signoff,80.1,,0.0,13.8,0,0,55970,21208,clean checkout; eclk port checks of an lclk reset armed with the others; DEF equal to run 022's; SIGNOFF PASS with --record; every own check passes; gate simulation 24 of 24; 72 minutes
