@@ -20,6 +20,7 @@
     "rtl/dn_link.sv",
     "rtl/up_link.sv",
     "rtl/up_cdc.sv",
+    "rtl/read_table.sv",
     "rtl/tx_buffer.sv",
     "rtl/tx_out.sv",
     "rtl/ring_node.sv",

@@ -35,6 +35,10 @@ module credit_ctl
   input  logic [1:0]            np_retire_count,
   input  logic [1:0]            np_slot_release,
 
+  // Unused budgets of emulator reads and refunds, from read_table
+  input  logic [7:0]            read_rel_cplh,
+  input  logic [9:0]            read_rel_cpld,
+
   // Free counts for the overflow check
   output logic [7:0]            free_ph,
   output logic [9:0]            free_pd,
@@ -143,13 +147,24 @@ module credit_ctl
   end
 
   // Completion grants, cumulative
+  // A dropped completion returns its reserve to the free counts only, since nothing of it was
+  // read out. read_table releases what is left of its read's budget.
+  logic [7:0]  grant_inc_h;
+  logic [10:0] grant_inc_d;
+
   always_ff @(posedge lclk_core) begin
     if (!l_rst_n) begin
+      grant_inc_h <= '0;
+      grant_inc_d <= '0;
       grant_cplh_limit <= 8'(CPLH_RESERVE);
       grant_cpld_limit <= 12'(CPLD_RESERVE);
     end else begin
-      grant_cplh_limit <= grant_cplh_limit + 8'(rel_cplh);
-      grant_cpld_limit <= grant_cpld_limit + 12'(rel_cpld);
+      grant_inc_h <= 8'(rd_rel_cplh) + read_rel_cplh;
+      grant_inc_d <= 11'(rd_rel_cpld)
+                   + (cut_cpl ? 11'(cut_data) : 11'd0)
+                   + 11'(read_rel_cpld);
+      grant_cplh_limit <= grant_cplh_limit + grant_inc_h;
+      grant_cpld_limit <= grant_cpld_limit + 12'(grant_inc_d);
     end
   end
 
@@ -235,6 +250,7 @@ module credit_ctl
   // Anything still to count or to send keeps the core clock running
   assign credit_busy = (rel_ph != '0) | (rel_pd != '0) | (rel_nph != '0) | (rel_npd != '0)
                      | (rel_cplh != '0) | (rel_cpld != '0)
+                     | (grant_inc_h != '0) | (grant_inc_d != '0)
                      | (diff_ph != '0) | (diff_pd != '0) | (diff_nph != '0) | (diff_npd != '0)
                      | (diff_cplh != '0) | (diff_cpld != '0)
                      | (pd_backlog_in != '0) | (pd_backlog != '0)

@@ -45,7 +45,6 @@ module dispatch
   output logic          dn_wr_valid,
   input  logic          dn_wr_ready,
   input  logic          dn_wr_room2,
-  input  logic          dn_empty_l,
   output logic [255:0]  dn_wr_data,
   output logic [7:0]    dn_wr_keep,
   output logic          dn_wr_first,
@@ -54,6 +53,9 @@ module dispatch
   output logic [1:0]    dn_wr_class,
   output logic [5:0]    dn_wr_entry,
   output logic          dn_wr_abort,
+
+  // lclk reset flag taken by dn_link, synchronized toggle
+  input  logic          flag_toggle_l,
 
   // Credit releases, to credit_ctl
   output logic          rd_rel_ph,
@@ -273,6 +275,8 @@ module dispatch
   logic         send_restart;
   logic         credit_reset_mark;
   logic         mark_in_fifo;
+  logic         flag_toggle_seen;
+  logic         flag_held;
 
   // The restart goes first after a reset, and nothing starts while eclk is in reset
   assign send_take = !send_busy && !send_restart && next_valid && !restart_due && !e_rst_seen_l;
@@ -375,6 +379,7 @@ module dispatch
       restart_due <= 1'b1;
       credit_reset_mark <= 1'b1;
       mark_in_fifo <= 1'b0;
+      flag_toggle_seen <= 1'b0;
       held <= 4'd0;
       issued <= 4'd0;
       np_second <= 1'b0;
@@ -438,10 +443,13 @@ module dispatch
         dn_wr_valid <= 1'b0;
       end
 
-      // A message ends when its last word is taken
-      if (e_rst_seen_l || dn_empty_l) begin
+      // Marked restart, until dn_link holds the flag
+      flag_toggle_seen <= flag_toggle_l;
+      if (e_rst_seen_l || flag_held) begin
         mark_in_fifo <= 1'b0;
       end
+
+      // A message ends when its last word is taken
       if (out_done) begin
         seq <= seq + 16'd1;
         if (send_restart) begin
@@ -469,8 +477,9 @@ module dispatch
         held <= 4'd0;
       end
 
-      // A marked restart still in dn_cdc when erst_n flushes it has not been sent, so the
-      // mark goes on the next restart too
+      // A marked restart that dn_link has not yet taken when erst_n flushes dn_cdc has not
+      // been sent, so the mark goes on the next restart too. The reset view wins over a move
+      // of the toggle in the same cycle, which the reset itself may have caused.
       if (e_rst_seen_l && mark_in_fifo) begin
         credit_reset_mark <= 1'b1;
       end
@@ -562,7 +571,11 @@ module dispatch
   assign dn_wr_seq = seq;
   assign dn_wr_abort = 1'b0;
 
+  // dn_link has taken the marked restart, and holds the flag from here on
+  assign flag_held = flag_toggle_l ^ flag_toggle_seen;
+
   assign ingress_path_busy = decode_busy || credit_busy || send_busy || send_restart || restart_due
+                          || mark_in_fifo
                           || next_valid || !fetch_idle || fwd_rd_pos != fwd_wr_seen
                           || fwd_wr_pos != fwd_wr_seen || dn_wr_valid || cut_wait != 2'd0
                           || cut_valid || np_sent || np_unclaim || rd_rel_ph || rd_rel_cplh

@@ -20,7 +20,6 @@ module dn_cdc
   input  logic [1:0]             dn_wr_class,
   input  logic [NP_INDEX_W-1:0]  dn_wr_entry,
   input  logic                   dn_wr_abort,
-  output logic                   dn_empty_l,
   output logic                   dn_wr_room2,
   output logic                   dn_busy_l,
   input  logic [7:0]             grant_cplh_limit,
@@ -188,6 +187,8 @@ module dn_cdc
       words[wr_bin[PTR_W-2:0]] <= wr_word;
     end
   end
+
+  logic dn_empty_l;
 
   assign dn_empty_l = (wr_gray == rd_gray_l);
 

@@ -38,6 +38,9 @@ module dn_link
   output logic [15:0]            restart_seq,
   output logic [7:0]             restart_count,
 
+  // To dispatch
+  output logic                   flag_toggle,
+
   output logic                   dn_link_busy
 );
 
@@ -126,6 +129,18 @@ module dn_link
       flag_owed <= 1'b1;
     end else if (restart_taken) begin
       flag_owed <= 1'b0;
+    end
+  end
+
+  // Dispatch keeps its own mark of the flag until it sees this toggle move, because dn_cdc
+  // gives up the restart when it loads its output word, before the restart is taken here.
+  // An eclk reset clears the toggle, a move that reaches dispatch no earlier than the reset
+  // view, which wins.
+  always_ff @(posedge eclk_core) begin
+    if (!e_rst_n) begin
+      flag_toggle <= 1'b0;
+    end else if (restart_word && push_lower && dn_rd_data[8]) begin
+      flag_toggle <= ~flag_toggle;
     end
   end
 

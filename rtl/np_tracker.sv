@@ -253,11 +253,14 @@ module np_tracker
   // Completion match, first stage: pick the entry's sequence number
   logic [N-1:0]      check_in_hot;
   logic [15:0]       check_in_seq;
+  logic              check_in_sent;
   logic              check_valid_q;
   logic              check_final_q;
   logic [N-1:0]      check_hot_q;
   logic [15:0]       check_seq_q;
   logic [15:0]       check_hseq_q;
+  logic              check_sent_q;
+  logic              check_sent_equal_q;
 
   always_comb begin
     logic [N-1:0] seq_bit;
@@ -269,31 +272,41 @@ module np_tracker
     end
   end
 
+  // An np_sent for the checked entry writes its number in this cycle, while the second
+  // stage already sees the entry sent, so that number is compared instead. The compare is
+  // registered and picked in the second stage, which keeps the bypass off the entry mux.
+  assign check_in_sent = np_sent & |(check_in_hot & claimed_vec);
+
   always_ff @(posedge lclk_core)
     if (!l_rst_n) begin
       check_valid_q <= 1'b0;
       check_final_q <= 1'b0;
       check_hot_q   <= '0;
+      check_sent_q  <= 1'b0;
     end else begin
       check_valid_q <= cpl_check_valid;
       check_final_q <= cpl_check_final;
       check_hot_q   <= check_in_hot;
+      check_sent_q  <= check_in_sent;
     end
 
   always_ff @(posedge lclk_core) begin
-    check_seq_q  <= check_in_seq;
-    check_hseq_q <= cpl_check_hseq;
+    check_seq_q        <= check_in_seq;
+    check_hseq_q       <= cpl_check_hseq;
+    check_sent_equal_q <= np_sent_seq == cpl_check_hseq;
   end
 
   // Completion match, second stage: the first word needs a sent entry, the
   // last word an entry that is still answering
   logic         match;
+  logic         seq_equal;
   logic [N-1:0] match_hot;
   logic [N-1:0] protect;
   logic [N-1:0] check_states;
 
+  assign seq_equal    = check_sent_q ? check_sent_equal_q : check_seq_q == check_hseq_q;
   assign check_states = check_final_q ? answering_vec | resetting_vec : sent_vec;
-  assign match     = check_valid_q & (check_seq_q == check_hseq_q) & |(check_hot_q & check_states);
+  assign match     = check_valid_q & seq_equal & |(check_hot_q & check_states);
   assign match_hot = match ? check_hot_q : '0;
   assign cpl_check_match = match;
 
@@ -740,17 +753,20 @@ module np_tracker
   assign np_rd_done   = capture_valid_q & ~capture_local_q;
   assign np_rd_header = capture_q;
 
-  // Local completion header, DW0 in bits 31:0 with Fmt and Type in its bits 31:24
+  // Local completion header, DW0 in bits 31:0 with Fmt and Type in its bits 31:24. A
+  // locked read (MRdLk, 3 or 4 DW header) is answered with CplLk, anything else with Cpl.
   logic [15:0] local_completer;
   logic [2:0]  local_status;
+  logic        local_locked;
   logic [95:0] local_build;
 
   assign local_completer = local_config_q ? capture_q[95:80] : cfg_completer_id;
   assign local_status    = local_config_q ? CPL_CRS : CPL_CA;
+  assign local_locked    = capture_q[31:24] == 8'h01 || capture_q[31:24] == 8'h21;
 
   always_comb begin
     local_build        = '0;
-    local_build[31:24] = 8'h0a;
+    local_build[31:24] = local_locked ? 8'h0b : 8'h0a;
     local_build[23:18] = capture_q[23:18];
     local_build[13:12] = capture_q[13:12];
     local_build[63:48] = local_completer;
@@ -931,5 +947,7 @@ module np_tracker
     cpl_check_final |-> cpl_check_valid);
   a_queue_unsent: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     $countones(q_valid_q) == $countones(unsent_vec | claimed_vec));
+  a_final_not_answering: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
+    check_valid_q && check_final_q && !match |-> (check_hot_q & (answering_vec | resetting_vec)) == '0);
 
 endmodule

@@ -56,6 +56,13 @@ module rx_decode
   // Toward dispatch
   output logic [8:0]    fwd_wr_pos,
 
+  // Completions for read_table, at the last beat
+  output logic                  host_cpl_valid,
+  output logic [READ_KEY_W-1:0] host_cpl_key,
+  output logic                  host_cpl_stored,
+  output logic                  host_cpl_last,
+  output logic [8:0]            host_cpl_data,
+
   output logic [15:0]   stat_rx_drops,
   output logic          decode_busy
 );
@@ -502,6 +509,49 @@ module rx_decode
     end
   end
 
-  assign decode_busy = a_valid || b_valid || c_valid || drop_valid;
+  // ---------------------------------------------------------------------------------------
+  // Completions for read_table
+  //
+  // The key is the Requester ID and the 10-bit Tag. A completion is the last of its request
+  // when it has no data, its status is not successful, or its Byte Count (0 for 4,096) is
+  // covered by its own Length (0 for 1,024 DW) less Lower Address[1:0].
+
+  logic [READ_KEY_W-1:0] cpl_key_now;
+  logic [READ_KEY_W-1:0] cpl_key_hold;
+  logic                  cpl_last_now;
+  logic                  cpl_last_hold;
+  logic [12:0]           cpl_reach;
+  logic [12:0]           cpl_bytes;
+
+  assign cpl_key_now = {lane[2][31:16], lane[0][23], lane[0][19], lane[2][15:8]};
+  assign cpl_reach = {lane[1][11:0] == 12'd0, lane[1][11:0]} + 13'(lane[2][1:0]);
+  assign cpl_bytes = {lane[0][9:0] == 10'd0, lane[0][9:0], 2'b00};
+  assign cpl_last_now = !lane[0][30] || lane[1][15:13] != CPL_SC || cpl_reach <= cpl_bytes;
+
+  always_ff @(posedge lclk_core) begin
+    if (c_valid && c_sop && c_class == CLASS_COMPLETION) begin
+      cpl_key_hold <= cpl_key_now;
+      cpl_last_hold <= cpl_last_now;
+    end
+  end
+
+  always_ff @(posedge lclk_core) begin
+    if (!l_rst_n) begin
+      host_cpl_valid <= 1'b0;
+    end else begin
+      host_cpl_valid <= c_valid && c_last && c_class == CLASS_COMPLETION;
+    end
+  end
+
+  always_ff @(posedge lclk_core) begin
+    if (c_valid && c_last) begin
+      host_cpl_key <= c_sop ? cpl_key_now : cpl_key_hold;
+      host_cpl_last <= c_sop ? cpl_last_now : cpl_last_hold;
+      host_cpl_stored <= forward_commit;
+      host_cpl_data <= c_need;
+    end
+  end
+
+  assign decode_busy = a_valid || b_valid || c_valid || drop_valid || host_cpl_valid;
 
 endmodule

@@ -99,7 +99,10 @@ module sra
   logic [1:0]   dn_wr_class;
   logic [NP_INDEX_W-1:0] dn_wr_entry;
   logic         dn_wr_abort;
-  logic         dn_empty_l;
+
+  // lclk reset flag taken by dn_link: its eclk toggle and the toggle synchronized into lclk
+  logic         flag_toggle;
+  logic         flag_toggle_l;
 
   // Completion grant toward the emulator, lclk cumulative counts
   logic [7:0]   grant_cplh_limit;
@@ -417,6 +420,23 @@ module sra
   logic out_beat_sent;
   logic out_np_credit;
   logic tx_buffer_busy;
+  logic up_rd_flush;
+  logic request_head_valid;
+  logic [READ_KEY_W-1:0] request_head_key;
+  logic [9:0] request_head_length;
+  logic request_start;
+  logic request_sent;
+  logic request_drop;
+  logic request_may_start;
+  logic request_checking;
+  logic host_cpl_valid;
+  logic [READ_KEY_W-1:0] host_cpl_key;
+  logic host_cpl_stored;
+  logic host_cpl_last;
+  logic [8:0] host_cpl_data;
+  logic [7:0] read_rel_cplh;
+  logic [9:0] read_rel_cpld;
+  logic read_table_busy;
 
   // Receive input register
   rx_front u_rx_front (
@@ -473,6 +493,11 @@ module sra
     .fhs_wr_row       (fhs_wr_row),
     .fhs_wr_data      (fhs_wr_data),
     .fwd_wr_pos       (fwd_wr_pos),
+    .host_cpl_valid   (host_cpl_valid),
+    .host_cpl_key     (host_cpl_key),
+    .host_cpl_stored  (host_cpl_stored),
+    .host_cpl_last    (host_cpl_last),
+    .host_cpl_data    (host_cpl_data),
     .stat_rx_drops    (stat_rx_drops),
     .decode_busy      (decode_busy)
   );
@@ -588,7 +613,6 @@ module sra
     .dn_wr_valid       (dn_wr_valid),
     .dn_wr_ready       (dn_wr_ready),
     .dn_wr_room2       (dn_wr_room2),
-    .dn_empty_l        (dn_empty_l),
     .dn_wr_data        (dn_wr_data),
     .dn_wr_keep        (dn_wr_keep),
     .dn_wr_first       (dn_wr_first),
@@ -597,6 +621,7 @@ module sra
     .dn_wr_class       (dn_wr_class),
     .dn_wr_entry       (dn_wr_entry),
     .dn_wr_abort       (dn_wr_abort),
+    .flag_toggle_l     (flag_toggle_l),
     .rd_rel_ph         (rd_rel_ph),
     .rd_rel_pd         (rd_rel_pd),
     .rd_rel_cplh       (rd_rel_cplh),
@@ -635,6 +660,8 @@ module sra
     .cut_data         (cut_data),
     .np_retire_count  (np_retire_count),
     .np_slot_release  (np_slot_release),
+    .read_rel_cplh    (read_rel_cplh),
+    .read_rel_cpld    (read_rel_cpld),
     .free_ph          (free_ph),
     .free_pd          (free_pd),
     .free_nph         (free_nph),
@@ -665,7 +692,6 @@ module sra
     .dn_wr_class       (dn_wr_class),
     .dn_wr_entry       (dn_wr_entry),
     .dn_wr_abort       (dn_wr_abort),
-    .dn_empty_l        (dn_empty_l),
     .dn_wr_room2       (dn_wr_room2),
     .dn_busy_l         (dn_busy_l),
     .grant_cplh_limit  (grant_cplh_limit),
@@ -719,7 +745,15 @@ module sra
     .restart_valid (restart_valid),
     .restart_seq   (restart_seq),
     .restart_count (restart_count),
+    .flag_toggle   (flag_toggle),
     .dn_link_busy  (dn_link_busy)
+  );
+
+  sync_bit u_flag_toggle_sync (
+    .clk   (lclk_core),
+    .rst_n (l_rst_n),
+    .d     (flag_toggle),
+    .q     (flag_toggle_l)
   );
 
   // Upstream link
@@ -796,6 +830,7 @@ module sra
     .up_rd_hseq     (up_rd_hseq),
     .up_rd_cpl_last (up_rd_cpl_last),
     .up_rd_abort    (up_rd_abort),
+    .up_rd_flush    (up_rd_flush),
     .up_wake_l      (up_wake_l),
     .up_busy_l      (up_busy_l),
     .lost_cplh      (lost_cplh),
@@ -817,6 +852,7 @@ module sra
     .up_rd_hseq      (up_rd_hseq),
     .up_rd_cpl_last  (up_rd_cpl_last),
     .up_rd_abort     (up_rd_abort),
+    .up_rd_flush     (up_rd_flush),
     .cpl_check_valid (cpl_check_valid),
     .cpl_check_entry (cpl_check_entry),
     .cpl_check_hseq  (cpl_check_hseq),
@@ -835,7 +871,37 @@ module sra
     .out_beat_last   (out_beat_last),
     .out_beat_sent   (out_beat_sent),
     .out_np_credit   (out_np_credit),
+    .request_head_valid (request_head_valid),
+    .request_head_key (request_head_key),
+    .request_head_length (request_head_length),
+    .request_start   (request_start),
+    .request_sent    (request_sent),
+    .request_drop    (request_drop),
+    .request_may_start (request_may_start),
+    .request_checking  (request_checking),
     .busy            (tx_buffer_busy)
+  );
+
+  // Emulator reads at the host
+  read_table u_read_table (
+    .lclk_core           (lclk_core),
+    .l_rst_n             (l_rst_n),
+    .request_head_valid  (request_head_valid),
+    .request_head_key    (request_head_key),
+    .request_head_length (request_head_length),
+    .request_start       (request_start),
+    .request_sent        (request_sent),
+    .request_drop        (request_drop),
+    .request_may_start   (request_may_start),
+    .request_checking    (request_checking),
+    .host_cpl_valid      (host_cpl_valid),
+    .host_cpl_key        (host_cpl_key),
+    .host_cpl_stored     (host_cpl_stored),
+    .host_cpl_last       (host_cpl_last),
+    .host_cpl_data       (host_cpl_data),
+    .read_rel_cplh       (read_rel_cplh),
+    .read_rel_cpld       (read_rel_cpld),
+    .busy                (read_table_busy)
   );
 
   // Transmit output stage
@@ -858,6 +924,6 @@ module sra
 
   // Busy flags of the parts
   assign ingress_busy = ingress_path_busy | tracker_busy;
-  assign tx_busy_l = tx_buffer_busy | dn_busy_l | up_busy_l;
+  assign tx_busy_l = tx_buffer_busy | dn_busy_l | up_busy_l | read_table_busy;
 
 endmodule

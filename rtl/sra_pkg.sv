@@ -22,6 +22,10 @@ package sra_pkg;
   localparam int CPLD_RESERVE = 192;
   localparam int NPD_CREDITS = 64;
 
+  // Read table of the emulator's own requests at the host
+  localparam int READ_ENTRIES = 16;
+  localparam int READ_KEY_W = 26;
+
   // Message classes on both emulator streams
   localparam logic [1:0] CLASS_POSTED = 2'd0;
   localparam logic [1:0] CLASS_NONPOSTED = 2'd1;
@@ -55,6 +59,20 @@ package sra_pkg;
   localparam logic [2:0] CPL_UR = 3'b001;
   localparam logic [2:0] CPL_CRS = 3'b010;
   localparam logic [2:0] CPL_CA = 3'b100;
+
+  // Completion credits that the emulator counts for a request of this Length field. A read
+  // of n bytes takes ceil(n/64) + 1 header credits and ceil(n/16) + ceil(n/64) + 1 data credits.
+  function automatic logic [7:0] cplh_of(input logic [9:0] length);
+    logic [10:0] dws;
+    dws = {length == 10'd0, length};
+    return 8'((dws + 11'd15) >> 4) + 8'd1;
+  endfunction
+
+  function automatic logic [11:0] cpld_of(input logic [9:0] length);
+    logic [10:0] dws;
+    dws = {length == 10'd0, length};
+    return 12'((dws + 11'd3) >> 2) + 12'((dws + 11'd15) >> 4) + 12'd1;
+  endfunction
 
   // Scan chains: 32 core chains and the OCC control chain
   localparam int SCAN_CHAINS = 33;

@@ -4,6 +4,8 @@
 // becomes visible to the read side when its last word is stored, and the read side, which
 // always wins the macros, streams one TLP at a time to tx_out. At each TLP boundary it picks a
 // locally built completion, then a non-posted request that may go, then the oldest main TLP.
+// The head request's first word is read ahead into flops for read_table, and a flush of up_cdc
+// drops every request that has not started.
 module tx_buffer
   import sra_pkg::*;
 (
@@ -22,6 +24,7 @@ module tx_buffer
   input  logic [15:0]           up_rd_hseq,
   input  logic                  up_rd_cpl_last,
   input  logic                  up_rd_abort,
+  input  logic                  up_rd_flush,
 
   // Completion matching
   output logic                  cpl_check_valid,
@@ -46,6 +49,16 @@ module tx_buffer
   output logic                  out_beat_last,
   input  logic                  out_beat_sent,
   input  logic                  out_np_credit,
+
+  // Head request toward read_table
+  output logic                  request_head_valid,
+  output logic [READ_KEY_W-1:0] request_head_key,
+  output logic [9:0]            request_head_length,
+  output logic                  request_start,
+  output logic                  request_sent,
+  output logic                  request_drop,
+  input  logic                  request_may_start,
+  input  logic                  request_checking,
 
   output logic                  busy
 );
@@ -128,6 +141,18 @@ module tx_buffer
   logic [3:0]            np_head;
   logic [3:0]            np_tail;
   logic [4:0]            np_count;
+  logic [NP_TLPS-1:0]    np_dead;
+  logic                  in_old;
+
+  // Head request read ahead
+  logic                  head_asked;
+  logic                  head_loaded;
+  logic                  head_bypass;
+  logic                  head_pushed;
+  logic                  head_want;
+  logic                  peek;
+  logic                  s1_peek;
+  logic                  skip;
 
   // Local completion queue
   logic [95:0]           lc_hold [LC_SLOTS];
@@ -396,11 +421,12 @@ module tx_buffer
   // until out_np_credit reflects that beat. np_ready lags a cycle, which only delays a request.
   assign credit_ok = out_count != OUT_BEATS || out_beat_sent;
   assign lc_go = lc_count != 2'd0 && lc_due[lc_head];
-  assign np_go = np_ready && out_np_credit;
+  assign np_go = np_ready && out_np_credit && request_may_start;
   assign boundary = credit_ok && !rd_active;
   assign start_lc = boundary && lc_go;
   assign start_np = boundary && !lc_go && np_go;
-  assign start_main = boundary && !lc_go && !np_go && main_count != 6'd0;
+  assign start_main = boundary && !lc_go && !np_go && main_count != 6'd0 && !head_want
+                    && !request_checking;
   assign cont = credit_ok && rd_active;
   assign read_np = rd_active ? rd_np : np_go;
   assign read_issue = cont || start_np || start_main;
@@ -439,7 +465,8 @@ module tx_buffer
       np_ready <= 1'b0;
     end else begin
       main_started <= start_main;
-      np_ready <= !start_np && np_count != 5'd0 && np_due[np_head] && np_wait == 3'd0;
+      np_ready <= !start_np && !skip && !up_rd_flush && np_count != 5'd0 && np_due[np_head] &&
+                  !np_dead[np_head] && np_wait == 3'd0;
       if (read_issue) begin
         rd_active <= !read_last;
         if (read_np) begin
@@ -447,6 +474,9 @@ module tx_buffer
         end else begin
           main_rd <= main_next(main_rd);
         end
+      end
+      if (skip) begin
+        np_rd <= np_rd + (np_single[np_head] ? 6'd1 : 6'd2);
       end
       if (start_np || start_main) begin
         rd_np <= start_np;
@@ -465,10 +495,10 @@ module tx_buffer
       if (np_push) begin
         np_tail <= np_tail + 4'd1;
       end
-      if (start_np) begin
+      if (start_np || skip) begin
         np_head <= np_head + 4'd1;
       end
-      np_count <= np_count + {4'd0, np_push} - {4'd0, start_np};
+      np_count <= np_count + {4'd0, np_push} - {4'd0, start_np || skip};
 
       if (lc_accept) begin
         lc_tail <= !lc_tail;
@@ -488,12 +518,85 @@ module tx_buffer
     end
   end
 
+  // Head request read ahead
+  // The head's first word is read in a cycle that neither reads nor writes the macros, and a
+  // main TLP does not start until then. A request stored into an empty ring is taken from the
+  // input register instead, so it waits no longer than before. Its Length and key stay in flops
+  // until the request starts, or, if up_cdc was flushed since the request reached the buffer,
+  // until it is dropped with its budget refunded through read_table.
+  assign head_want = np_count != 5'd0 && !head_asked && !(rd_active && rd_np);
+  assign peek = head_want && !read_issue && !write_want;
+  assign skip = request_head_valid && np_dead[np_head];
+  assign head_bypass = write_want && in_np && in_first && np_count == 5'd0;
+  assign head_pushed = np_push && np_count == 5'd0 && (in_first || head_loaded);
+
+  assign request_start = start_np;
+  assign request_sent = out_beat_sent && np_wait == 3'd1;
+  assign request_drop = skip;
+
+  always_ff @(posedge lclk_core) begin
+    if (!l_rst_n) begin
+      head_asked <= 1'b0;
+      head_loaded <= 1'b0;
+      request_head_valid <= 1'b0;
+      s1_peek <= 1'b0;
+      in_old <= 1'b0;
+      np_dead <= '0;
+    end else begin
+      s1_peek <= peek;
+      if (start_np || skip) begin
+        head_asked <= 1'b0;
+        request_head_valid <= 1'b0;
+      end else begin
+        if (peek || head_pushed) begin
+          head_asked <= 1'b1;
+        end
+        if (s1_peek || head_pushed) begin
+          request_head_valid <= 1'b1;
+        end
+      end
+      if (store && in_np && in_first) begin
+        head_loaded <= np_count == 5'd0;
+      end
+
+      // A word taken up to the flush belongs to a request from before it
+      if (up_rd_flush) begin
+        in_old <= 1'b1;
+      end else if (accept) begin
+        in_old <= 1'b0;
+      end
+      for (int i = 0; i < NP_TLPS; i++) begin
+        if (up_rd_flush) begin
+          np_dead[i] <= 1'b1;
+        end else if (np_push && np_tail == 4'(i)) begin
+          np_dead[i] <= in_old;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge lclk_core) begin
+    if (head_bypass) begin
+      request_head_key <= {in_data[63:48], in_data[23], in_data[19], in_data[47:40]};
+      request_head_length <= in_data[9:0];
+    end else if (s1_peek) begin
+      request_head_key <= {cb0_rdata[63:48], cb0_rdata[23], cb0_rdata[19], cb0_rdata[47:40]};
+      request_head_length <= cb0_rdata[9:0];
+    end
+  end
+
   // Macros
+  // Only u_cb0 is read ahead, since the first two DWs are all that read_table needs
+  logic [7:0] macro_row;
+
+  assign macro_row = read_issue ? read_row
+                   : (head_want && !write_want) ? {NP_BASE, np_rd[4:0]} : write_row;
+
   sram_256x128 u_cb0 (
     .clk   (lclk_core),
-    .ce    (read_issue || write_want),
+    .ce    (read_issue || write_want || head_want),
     .we    (write_want && !read_issue),
-    .addr  (read_issue ? read_row : write_row),
+    .addr  (macro_row),
     .wdata (in_data[127:0]),
     .rdata (cb0_rdata)
   );
@@ -502,7 +605,7 @@ module tx_buffer
     .clk   (lclk_core),
     .ce    (read_issue || write_want),
     .we    (write_want && !read_issue),
-    .addr  (read_issue ? read_row : write_row),
+    .addr  (macro_row),
     .wdata (in_data[255:128]),
     .rdata (cb1_rdata)
   );

@@ -40,6 +40,7 @@ module up_cdc
   output logic [15:0]            up_rd_hseq,
   output logic                   up_rd_cpl_last,
   output logic                   up_rd_abort,
+  output logic                   up_rd_flush,
   output logic                   up_wake_l,
   output logic                   up_busy_l,
   output logic [7:0]             lost_cplh,
@@ -71,20 +72,6 @@ module up_cdc
       bin[i] = bin[i+1] ^ gray[i];
     end
     return bin;
-  endfunction
-
-  // Completion credits that the emulator counts for a request of this Length field. A read
-  // of n bytes takes ceil(n/64) + 1 header credits and ceil(n/16) + ceil(n/64) + 1 data credits.
-  function automatic logic [7:0] cplh_of(input logic [9:0] length);
-    logic [10:0] dws;
-    dws = {length == 10'd0, length};
-    return 8'((dws + 11'd15) >> 4) + 8'd1;
-  endfunction
-
-  function automatic logic [11:0] cpld_of(input logic [9:0] length);
-    logic [10:0] dws;
-    dws = {length == 10'd0, length};
-    return 12'((dws + 11'd3) >> 2) + 12'((dws + 11'd15) >> 4) + 12'd1;
   endfunction
 
   // Registers that cross between the domains
@@ -256,6 +243,7 @@ module up_cdc
   assign rd_flush = rd_run & wr_req_l;
   assign rd_open = ~rd_run & ~rd_fresh & ~wr_req_l & (wr_gray_l == '0);
   assign rd_load = rd_run & ~wr_req_l & rd_avail & (~up_rd_valid | rd_pop);
+  assign up_rd_flush = rd_flush;
 
   always_comb begin
     rd_in_msg_next = rd_in_msg;
@@ -335,7 +323,9 @@ module up_cdc
   // known_ counts the credits of covered requests that reached tx_buffer whole or were
   // returned already. At each opening after an eclk reset the rest of the eclk totals belongs
   // to requests that the flush discarded, and goes to the grant once. After an lclk reset the
-  // grant starts again, so the first opening only takes the totals over.
+  // grant starts again, so the first opening only takes the totals over. A request that
+  // tx_buffer drops from its non-posted ring at the flush is known here, and read_table
+  // refunds it instead.
   logic [9:0]  rd_length;
   logic        sent_valid;
   logic [9:0]  sent_length;

@@ -22,6 +22,7 @@ UNITS = [
     ("dn_link", r"u_dn_link\.", "#98df8a"),
     ("up_link", r"u_up_link\.", "#9467bd"),
     ("up_cdc", r"u_up_cdc\.", "#c5b0d5"),
+    ("read_table", r"u_read_table\.", "#dbdb8d"),
     ("tx_buffer", r"u_tx_buffer\.", "#e377c2"),
     ("tx_out", r"u_tx_out\.", "#f7b6d2"),
     ("ring_node", r"u_ring_node\.", "#17becf"),

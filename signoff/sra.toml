@@ -94,6 +94,11 @@ reason = "each domain's view of the other's reset, through u_l_rst_seen_e and u_
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_dn_link.flag_toggle"]
+reason = "toggle of the lclk reset flag that dn_link took from dn_cdc, through the two stages of u_flag_toggle_sync into dispatch"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ring_node.l_req_r", "u_ring_node.l_ack_l", "u_ring_node.e_req_r", "u_ring_node.e_ack_e", "u_ring_node.event_req_l", "u_ring_node.event_ack_r"]
 reason = "request and acknowledge levels of the ring node's register access and event handshakes"
 

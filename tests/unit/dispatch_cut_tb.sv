@@ -52,6 +52,8 @@ module dispatch_cut_tb;
   logic [1:0]   drop_class = '0;
   logic [8:0]   drop_data = '0;
   logic         drop_taken = 1'b0;
+  logic [7:0]   read_rel_cplh = '0;
+  logic [9:0]   read_rel_cpld = '0;
   logic         decode_busy = 1'b0;
 
   // Tracker side
@@ -88,7 +90,6 @@ module dispatch_cut_tb;
   logic         dn_wr_valid;
   logic         dn_wr_ready;
   logic         dn_wr_room2;
-  logic         dn_empty_l;
   logic [255:0] dn_wr_data;
   logic [7:0]   dn_wr_keep;
   logic         dn_wr_first;
@@ -97,6 +98,7 @@ module dispatch_cut_tb;
   logic [1:0]   dn_wr_class;
   logic [5:0]   dn_wr_entry;
   logic         dn_wr_abort;
+  logic         flag_toggle_l = 1'b0;
 
   // Credits
   logic         rd_rel_ph;
@@ -459,23 +461,32 @@ module dispatch_cut_tb;
   end
 
   // ---------------------------------------------------------------------------------------
-  // dn_cdc model: eight words, drained at a varying rate, flushed and closed during erst_n
+  // dn_cdc model: eight words, drained at a varying rate, flushed and closed during erst_n.
+  // dn_link takes a restart with the lclk reset flag when it drains, and its toggle for
+  // dispatch moves two cycles later. An eclk reset clears the toggle, as seen after the view.
 
-  int fifo_count = 0;
-  bit fifo_open = 1'b0;
-  int reopen_wait = 0;
-  int drain_percent = 60;
-  bit empty_seen = 1'b1;
+  int   fifo_count = 0;
+  bit   fifo_open = 1'b0;
+  int   reopen_wait = 0;
+  int   drain_percent = 60;
+  int   flag_ahead = -1;
+  logic toggle_e = 1'b0;
+  logic toggle_mid = 1'b0;
 
   assign dn_wr_ready = fifo_open && !e_rst_seen_l && fifo_count < FIFO_WORDS;
   assign dn_wr_room2 = fifo_open && !e_rst_seen_l && fifo_count <= FIFO_WORDS - 2;
-  assign dn_empty_l = empty_seen;
 
   always @(posedge lclk) begin
     int count;
     count = fifo_count;
+    toggle_mid <= toggle_e;
+    flag_toggle_l <= l_rst_n ? toggle_mid : 1'b0;
     if (!l_rst_n || e_rst_seen_l) begin
       count = 0;
+      flag_ahead = -1;
+      if (e_rst_seen_l) begin
+        toggle_e = 1'b0;
+      end
       fifo_open <= 1'b0;
       reopen_wait <= $urandom_range(10, 1);
     end else if (!fifo_open) begin
@@ -486,14 +497,78 @@ module dispatch_cut_tb;
       end
     end else begin
       if (dn_wr_valid && dn_wr_ready) begin
+        if (dn_wr_class == CLASS_CONTROL && dn_wr_data[8]) begin
+          flag_ahead = count;
+        end
         count = count + 1;
       end
       if (count > 0 && $urandom_range(99) < drain_percent) begin
         count = count - 1;
+        if (flag_ahead == 0) begin
+          toggle_e = !toggle_e;
+        end
+        if (flag_ahead >= 0) begin
+          flag_ahead = flag_ahead - 1;
+        end
       end
     end
     fifo_count <= count;
-    empty_seen <= fifo_count == 0;
+  end
+
+  // lclk reset flag of each restart. It is set after lrst_n and again after an erst_n that
+  // came before the toggle showed the flagged restart taken. An erst_n seen in the cycle
+  // after the toggle moved may set it or not.
+  bit flag_due = 1'b1;
+  bit flag_either = 1'b0;
+  bit flag_marked = 1'b0;
+  int flag_edge = 0;
+  int flag_taken_edge = -1;
+  bit flag_view_last = 1'b1;
+  logic flag_toggle_last = 1'b0;
+  int restarts_flagged = 0;
+  int restarts_flagged_again = 0;
+  int resets_after_take = 0;
+
+  always @(posedge lclk) begin
+    flag_edge = flag_edge + 1;
+    if (!l_rst_n) begin
+      flag_due = 1'b1;
+      flag_either = 1'b0;
+      flag_marked = 1'b0;
+      flag_taken_edge = -1;
+    end else begin
+      if (flag_marked && flag_toggle_l !== flag_toggle_last) begin
+        flag_marked = 1'b0;
+        flag_taken_edge = flag_edge;
+      end
+      if (e_rst_seen_l && !flag_view_last) begin
+        if (flag_marked) begin
+          flag_due = 1'b1;
+          restarts_flagged_again = restarts_flagged_again + 1;
+        end else if (flag_taken_edge >= 0 && flag_edge - flag_taken_edge <= 1) begin
+          flag_either = 1'b1;
+        end else if (flag_taken_edge >= 0) begin
+          resets_after_take = resets_after_take + 1;
+        end
+        flag_marked = 1'b0;
+        flag_taken_edge = -1;
+      end
+      if (dn_wr_valid && dn_wr_ready && dn_wr_class == CLASS_CONTROL) begin
+        if (!flag_either) begin
+          check(dn_wr_data[8] == flag_due,
+                $sformatf("restart with reset flag %b, expected %b", dn_wr_data[8], flag_due));
+        end
+        if (dn_wr_data[8]) begin
+          restarts_flagged = restarts_flagged + 1;
+        end
+        flag_marked = dn_wr_data[8];
+        flag_taken_edge = -1;
+        flag_due = 1'b0;
+        flag_either = 1'b0;
+      end
+    end
+    flag_view_last = e_rst_seen_l;
+    flag_toggle_last = flag_toggle_l;
   end
 
   // ---------------------------------------------------------------------------------------
@@ -897,6 +972,27 @@ module dispatch_cut_tb;
     repeat (3) @(negedge lclk);
     e_rst_seen_l = 1'b0;
 
+    // lclk reset flag. The flagged restart still waits in dn_cdc when erst_n comes, so the
+    // restart after it is flagged again. That one is taken, and the restart after the next
+    // erst_n, which finds TLP messages in dn_cdc, carries no flag.
+    drain_percent = 0;
+    for (int phase = 0; phase < 2; phase++) begin
+      fork
+        begin
+          storing = 1'b1;
+          repeat (4) store_forward(CLASS_POSTED, 8'h60, 32);
+          storing = 1'b0;
+        end
+        pulse_reset_view(TARGET_FORWARD, 0, 400);
+      join
+      drain_percent = 100;
+      wait_drained();
+      drain_percent = 10;
+    end
+    check(restarts_flagged_again == 1 && resets_after_take == 1,
+          $sformatf("reset flag cases: %0d erst_n before the take, %0d after it",
+                    restarts_flagged_again, resets_after_take));
+
     for (int round = 0; round < ROUNDS; round++) begin
       pick = $urandom_range(99);
       if (pick < 50) begin
@@ -972,6 +1068,8 @@ module dispatch_cut_tb;
     $display("dispatch_cut_tb: %0d requests given back while sent, %0d while claimed",
              unclaims_started, unclaims_claimed);
     $display("dispatch_cut_tb: %0d resets with nothing started", quiet_resets);
+    $display("dispatch_cut_tb: %0d restarts with the reset flag, %0d of them after an erst_n %s, %0d erst_n after the take",
+             restarts_flagged, restarts_flagged_again, "before the take", resets_after_take);
     $display("dispatch_cut_tb: unread credits of a cut on fc_pd_inc %0d to %0d cycles after it",
              cut_release_min, cut_release_max);
     check(cuts_posted > 0 && cuts_cpl > 0 && cuts_empty > 0 && cuts_large > 0

@@ -58,7 +58,6 @@ module dn_cdc_tb;
   logic                  dn_wr_valid = 1'b0;
   logic                  dn_wr_ready;
   word_t                 offer;
-  logic                  dn_empty_l;
   logic                  dn_wr_room2;
   logic                  dn_busy_l;
   logic [7:0]            grant_cplh_limit = 8'(CPLH_RESERVE);
@@ -95,7 +94,6 @@ module dn_cdc_tb;
     .dn_wr_class       (offer.msg_class),
     .dn_wr_entry       (offer.entry),
     .dn_wr_abort       (offer.aborted),
-    .dn_empty_l        (dn_empty_l),
     .dn_wr_room2       (dn_wr_room2),
     .dn_busy_l         (dn_busy_l),
     .grant_cplh_limit  (grant_cplh_limit),
@@ -212,7 +210,7 @@ module dn_cdc_tb;
       last_disrupt = $time;
     end
 
-    if (checking && $isunknown({dn_wr_ready, dn_wr_room2, dn_empty_l, dn_busy_l})) begin
+    if (checking && $isunknown({dn_wr_ready, dn_wr_room2, dn_busy_l})) begin
       fail("unknown write side output");
     end
 
@@ -450,9 +448,9 @@ module dn_cdc_tb;
     repeat (60) @(posedge eclk);
     @(posedge lclk);
 
-    if (!dn_rd_open || !dn_wr_ready || !dn_empty_l || dn_busy_l || dn_busy_e || dn_rd_valid) begin
-      fail($sformatf("%s: not open and idle after the drain (open %b, ready %b, empty %b, busy %b %b)",
-                     name, dn_rd_open, dn_wr_ready, dn_empty_l, dn_busy_l, dn_busy_e));
+    if (!dn_rd_open || !dn_wr_ready || dn_busy_l || dn_busy_e || dn_rd_valid) begin
+      fail($sformatf("%s: not open and idle after the drain (open %b, ready %b, busy %b %b)",
+                     name, dn_rd_open, dn_wr_ready, dn_busy_l, dn_busy_e));
     end
     if ({emu_dn_cplh_limit, emu_dn_cpld_limit} !== grant_sum()) begin
       fail($sformatf("%s: grant %0d, %0d shown, %0d, %0d offered", name, emu_dn_cplh_limit,

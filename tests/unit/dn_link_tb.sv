@@ -73,6 +73,7 @@ module dn_link_tb;
   logic                  restart_valid;
   logic [15:0]           restart_seq;
   logic [7:0]            restart_count;
+  logic                  flag_toggle;
   logic                  dn_link_busy;
 
   dn_link dut (
@@ -101,6 +102,7 @@ module dn_link_tb;
     .restart_valid (restart_valid),
     .restart_seq   (restart_seq),
     .restart_count (restart_count),
+    .flag_toggle   (flag_toggle),
     .dn_link_busy  (dn_link_busy)
   );
 
@@ -222,6 +224,7 @@ module dn_link_tb;
   logic [15:0] restart_seq_expected;
   logic [7:0]  restart_count_expected;
   logic        flag_owed = 1'bx;
+  logic        toggle_expected = 1'b0;
   bit          restart_flags_taken [$];
   logic [15:0] up_ack_last = '0;
   bit    checking = 1'b0;
@@ -237,6 +240,7 @@ module dn_link_tb;
   int closing_beats = 0;
   int restarts_seen = 0;
   int flags_added = 0;
+  int flag_toggles = 0;
 
   // Line rate
   bit  measuring = 1'b0;
@@ -280,6 +284,18 @@ module dn_link_tb;
     if (checking && $isunknown({dn_rd_ready, emu_dn_tvalid, emu_dn_tlast, restart_valid,
                                 dn_link_busy, emu_dn_ack})) begin
       fail("unknown control output");
+    end
+
+    // Toggle for dispatch: it moves at every restart taken from dn_cdc with dispatch's flag,
+    // and an eclk reset clears it
+    if (checking && flag_toggle !== toggle_expected) begin
+      fail($sformatf("flag_toggle %b, expected %b", flag_toggle, toggle_expected));
+    end
+    if (!e_rst_n) begin
+      toggle_expected = 1'b0;
+    end else if (popped && shown.restart && shown.data[8]) begin
+      toggle_expected = !toggle_expected;
+      flag_toggles++;
     end
 
     // Acknowledge register
@@ -594,8 +610,10 @@ module dn_link_tb;
 
     $display("dn_link_tb: %0d messages, %0d words and %0d beats taken, %0d restarts (%0d flagged by dn_link), %0d cuts, %0d closing beats",
              messages_made, words_taken, beats_taken, restarts_seen, flags_added, cuts, closing_beats);
-    if (closing_beats < 20 || cuts < 100 || restarts_seen < 100 || flags_added < 2) begin
-      fail("too few cuts, closing beats, restarts or flags added by dn_link");
+    $display("dn_link_tb: %0d moves of flag_toggle", flag_toggles);
+    if (closing_beats < 20 || cuts < 100 || restarts_seen < 100 || flags_added < 2 ||
+        flag_toggles < 20) begin
+      fail("too few cuts, closing beats, restarts, flags added by dn_link or toggle moves");
     end
     if (errors == 0) begin
       $display("PASS");

@@ -43,6 +43,17 @@ module tx_order_tb;
   logic                  cpl_done_retire;
   logic                  cpl_done_cut;
   logic                  busy;
+  logic                  request_head_valid;
+  logic [READ_KEY_W-1:0] request_head_key;
+  logic [9:0]            request_head_length;
+  logic                  request_start;
+  logic                  request_sent;
+  logic                  request_drop;
+  logic                  request_may_start;
+  logic                  request_checking;
+  logic [7:0]            read_rel_cplh;
+  logic [9:0]            read_rel_cpld;
+  logic                  read_table_busy;
 
   tx_buffer dut (
     .lclk_core       (lclk),
@@ -58,6 +69,7 @@ module tx_order_tb;
     .up_rd_hseq      (16'd0),
     .up_rd_cpl_last  (1'b0),
     .up_rd_abort     (1'b0),
+    .up_rd_flush     (1'b0),
     .cpl_check_valid (cpl_check_valid),
     .cpl_check_entry (cpl_check_entry),
     .cpl_check_hseq  (cpl_check_hseq),
@@ -76,7 +88,37 @@ module tx_order_tb;
     .out_beat_last   (out_beat_last),
     .out_beat_sent   (out_beat_sent),
     .out_np_credit   (out_np_credit),
+    .request_head_valid (request_head_valid),
+    .request_head_key (request_head_key),
+    .request_head_length (request_head_length),
+    .request_start   (request_start),
+    .request_sent    (request_sent),
+    .request_drop    (request_drop),
+    .request_may_start (request_may_start),
+    .request_checking  (request_checking),
     .busy            (busy)
+  );
+
+  // The read table starts empty and sees no completions, so it only adds its own delay
+  read_table u_read_table (
+    .lclk_core           (lclk),
+    .l_rst_n             (l_rst_n),
+    .request_head_valid  (request_head_valid),
+    .request_head_key    (request_head_key),
+    .request_head_length (request_head_length),
+    .request_start       (request_start),
+    .request_sent        (request_sent),
+    .request_drop        (request_drop),
+    .request_may_start   (request_may_start),
+    .request_checking    (request_checking),
+    .host_cpl_valid      (1'b0),
+    .host_cpl_key        ('0),
+    .host_cpl_stored     (1'b0),
+    .host_cpl_last       (1'b0),
+    .host_cpl_data       (9'd0),
+    .read_rel_cplh       (read_rel_cplh),
+    .read_rel_cpld       (read_rel_cpld),
+    .busy                (read_table_busy)
   );
 
   // tx_np_credit is high throughout

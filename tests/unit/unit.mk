@@ -31,6 +31,7 @@ UNIT_TX_ORDER_FILES := \
   rtl/sra_pkg.sv \
   rtl/sram_256x128.sv \
   tb/macros/fakeram_256x128.v \
+  rtl/read_table.sv \
   rtl/tx_buffer.sv \
   rtl/tx_out.sv \
   tests/unit/tx_order_tb.sv
@@ -53,7 +54,8 @@ endef
 
 .PHONY: unit unit-occ unit-ring unit-cells unit-tx-order unit-mutant-probe
 
-unit: unit-occ unit-ring unit-dn-cdc unit-dn-link unit-dispatch-cut unit-np-tracker-busy
+unit: unit-occ unit-ring unit-dn-cdc unit-dn-link unit-dispatch-cut unit-np-tracker-busy \
+  unit-read-table
 
 # Each mutant of the probe's table must fail its unit test, which must pass on clean RTL
 unit-mutant-probe:
@@ -75,3 +77,4 @@ unit-tx-order:
 
 include tests/unit/dn.mk
 include tests/unit/control.mk
+include tests/unit/read.mk
