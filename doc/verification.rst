@@ -6,7 +6,7 @@ The testbench (tb/sra_tb.sv) drives the block through models of the host control
 Runs
 ----
 
-design.json lists twelve runs, the most that the sign-off command takes, and the command repeats them for gate simulation, coverage and mutants. A case that needs stimulus of its own is added as a further phase of a run with a related purpose, so that every case is judged there. A phase starts from the drained state that the one before it leaves, sets its own timers and keeps its own checks. ``make test`` runs the twelve.
+design.json lists twelve runs, the most that the sign-off command takes, and the command repeats them for gate simulation, coverage and mutants. A case that needs stimulus of its own is added as a further phase of a run with a related purpose, so that every case is judged there. A phase starts from the drained state that the one before it leaves, sets its own timers and keeps its own checks. ``make test`` runs the twelve. A single phase runs straight after reset with ``+phase=NAME`` added to the run's plusargs, which helps when an earlier phase fails.
 
 ======================  ==========================================================================
 Run                     What it exercises
@@ -18,12 +18,17 @@ lrst_traffic            lrst_n with the controller's transaction layer reset, un
                         the lrst_shortest phase: the same at the shortest pulse allowed. Then the
                         lrst_then_erst phase: erst_n after lrst_n, before the restart that
                         follows the lclk reset has been taken, with the checks of the lclk reset
-                        flag
+                        flag. Then the lrst_flag_taken phase: erst_n 2 eclk cycles before to 7
+                        after the emulator takes the restart with the flag
 erst_traffic            erst_n under traffic, the restart handshake, and an emulator read lost
                         in up_cdc after emu_dn_ack covered it, whose credits must return. Then
                         the erst_two_word phase: emulator requests of two TLP words cut by
-                        erst_n between their words and on their way to the transmit buffer
-erst_full_tracker       erst_n with all 32 tracker entries sent, at the shortest legal pulse
+                        erst_n between their words and on their way to the transmit buffer. Then
+                        the erst_reads_at_host phase: emulator reads at the host across erst_n,
+                        whose budgets must come back whole, and a read that waits for a read
+                        table entry
+erst_full_tracker       erst_n with all 32 tracker entries sent, at the shortest legal pulse. Then
+                        the erst_locked_read phase: the Completer Aborts of locked reads
 rrst_traffic            rrst_n with ring accesses in flight, then at the shortest pulse allowed.
                         Then the rrst_events phase: rrst_n falling around the hand-offs of 32
                         near-timeout events, and with no event in flight
@@ -32,7 +37,9 @@ halted_retry            Configuration requests that expire unsent while the emul
                         every entry and all 64 NP data slots in use at once, one-beat requests
                         with two NP data slots back to back, and atomics of 1 to 8 DW with 3
                         and 4 DW headers
-upstream_errors         Replays and gaps in the emulator's sequence numbers
+upstream_errors         Replays and gaps in the emulator's sequence numbers. Then the stale_handle
+                        phase: a completion with an old handle checked while a new read takes
+                        its entry
 retry_mid_upstream      Retry status while an upstream TLP is partly received
 np_head_blocked         Completions passing the emulator's own reads in the transmit buffer.
                         Then the np_two_passes phase: bursts of one-word emulator writes with a
@@ -46,15 +53,19 @@ np_head_blocked         Completions passing the emulator's own reads in the tran
                         or two words with a write and a completion behind, and behind a retry
                         status completion, with lengths and timings drawn from the seed. Then the
                         np_pass_local phase: reads behind one or two Completer Aborts and behind
-                        writes of 7 to 20 words and completions of 5 to 12
+                        writes of 7 to 20 words and completions of 5 to 12. Then the np_ring_erst
+                        phase: emulator requests left in the non-posted ring by erst_n, with
+                        completions behind new requests while tx_np_credit stays low
 lrst_from_idle          Test mode on tclk alone with lclk and eclk stopped high: the reset
                         bypasses, both domains leaving reset and passing the restart, capture
                         pulses, then lrst_n reaching a sleeping core, at 20 ns and at the
                         shortest pulse allowed
-drops_and_warnings      Dropped and unknown TLPs, near-timeout events, register rules. Then the
-                        event_burst phase, 32 requests answered just after the threshold with
-                        one event each, and the event_reuse phase, the same followed at once by
-                        24 new requests, so that entries owing events are reused. Then the
+drops_and_warnings      First the discarded_cpl phase: completions discarded with rx_tuser, which
+                        must leave the completion grant alone. Then dropped and unknown TLPs,
+                        near-timeout events, register rules. Then the event_burst phase, 32
+                        requests answered just after the threshold with one event each, and the
+                        event_reuse phase, the same followed at once by 24 new requests, so
+                        that entries owing events are reused. Then the
                         event_owed phase: three and four waves of requests past the threshold
                         while the ring has no free cycle, so that entries owe up to three events.
                         Then the event_unsent phase: 16 reads that pass the threshold before
@@ -130,16 +141,60 @@ The event_unsent phase of drops_and_warnings sends 16 reads of 1 to 4 DW behind 
 
 The lrst_then_erst phase of lrst_traffic resets eclk after lclk before the restart that follows the lclk reset has been taken. Each of its rounds has host traffic and an emulator write, a two-word compare-and-swap and a read in flight when lrst_n falls for three lclk cycles or 12 ns. In the first 12 rounds erst_n falls 0 to 55 ns after lrst_n rises, in steps of 5 ns, so that it finds the restart not yet written, in dn_cdc or already taken. In the last 5 rounds the emulator takes every emu_dn\_ beat but control messages, so the restart waits on emu_dn\_ when erst_n falls, and the phase fails unless it did so in all 5. Apart from that, the emulator takes emu_dn\_ beats and the host takes tx\_ beats as soon as they are offered, because the 60% of emu_dn\_ beats that the earlier phases take would move the restart against the stepped delays. The restart that the emulator takes first after the lclk reset must carry the lclk reset flag, because no restart was sent since that reset (Goral-SRA interface, Messages). The model keeps the flag owed across such an erst_n reset and allows N to be 0, or 1 where the flushed restart took 0. The interface document does not say which. Every round ends with a drain, which checks the grant against what the emulator has issued.
 
-The phase was first a run of its own, outside the twelve, and found a fault of the RTL. The plan's dispatch clears its mark once dn_cdc is seen empty, although dn_link still holds the restart, so an erst_n reset lost the flag with the restart. The next restart went out without it, the emulator kept its issued totals although the grant had started again at 64 and 192, and the grant ended 4/8 to 12/18 short. With seed 1 the restart with seq 0, the flag and count 1 waited on emu_dn\_ at 17,491.9 ns, erst_n fell at 17,495.2 ns and the next restart, at 17,533.1 ns, had seq 1, count 0 and no flag. dn_link now holds the lclk reset flag through an eclk reset until a restart is taken with it (Goral-SRA plan, Dispatch), and lrst_traffic passes with each of seeds 1 to 20. In each of the 5 held rounds with seed 1 the restart with seq 0, the flag and count 1 waits on emu_dn\_ when erst_n falls, and the next restart carries the flag. The phase was seen to fail on a copy of the RTL, kept outside the repository, whose dn_link is that of commit b6d476c, before the fix. With each of seeds 1 to 20, lrst_traffic passed its earlier phases and the first 12 rounds there, and each of the 5 held rounds failed on a restart without the flag (restart with lclk reset flag 0, expected 1), followed by the grant checks, with 12 to 15 errors in all. On the working tree's RTL the same seeds pass.
+dn_link holds the lclk reset flag through an eclk reset until a restart is taken with it (Goral-SRA plan, Dispatch). Without that register an erst_n reset loses the flag with a restart that dn_link holds, the next restart goes out without it, and the emulator keeps its issued totals although the grant has started again at 64 and 192. In each of the 5 held rounds with seed 1 the restart with seq 0, the flag and count 1 waits on emu_dn\_ when erst_n falls, and the next restart carries the flag. The phase was seen to fail on a copy of the RTL, kept outside the repository, whose dn_link is that of commit b6d476c, before the fix. With each of seeds 1 to 20, lrst_traffic passed its earlier phases and the first 12 rounds there, and each of the 5 held rounds failed on a restart without the flag (restart with lclk reset flag 0, expected 1), followed by the grant checks, with 12 to 15 errors in all. On the working tree's RTL the same seeds pass.
 
 lrst_traffic, lrst_from_idle and rrst_traffic now also reset their domain with the shortest pulse that the interface allows, three cycles of its clock (2.823 ns on lrst_n, 30 ns on rrst_n). In the lrst_shortest phase of lrst_traffic the pulse comes while rx\_ and emu_up\_ are inside 512-byte TLPs and a configuration read waits for an answer that the emulator offers before the echo. A write is queued on rx\_ for the first cycle after the reset, and the checks of the first reset follow. lrst_from_idle sends the same pulse to a sleeping core after its 20 ns pulse. rrst_traffic ends with a 30 ns pulse across a read of LOST_MESSAGES, which must get no response, and reads registers in the first cycle after it. For that pulse the ring master holds a flit for another node on ring_in while it is in reset itself, so a node that left reset early would pass the flit on and fail the ring_out_valid port check. With seeds 7, 9 and 19 lrst_shortest first failed the port check that a held emu_dn\_ beat stays until it is taken, and in the four-state simulator with seeds 11, 17, 23 and 24. After a three-cycle pulse the eclk side sees the lclk reset only once lrst_n has risen again. dn_link then drops a held beat that it has not handed over, or closes a started message with tlast and abort (Goral-SRA plan, Cut messages), and the check allowed either only while lrst_n was low. It now allows them within 8 eclk edges of the lclk domain's reset, or later if the beat has been held since then. In the four-state simulator lrst_traffic then passes with each of seeds 1 to 40. A fifth fault of the RTL copy holds a three-edge pulse of lrst_n and rrst_n for one cycle instead of three and leaves longer pulses alone. With it, lrst_traffic and lrst_from_idle fail in their new phases on the rx_tready port check, and rrst_traffic in its new phase on the ring_out_valid check, each with two errors, while the other runs and the earlier phases pass. The same fault is switched off in every other probe above, and with no fault on the copy passes all twelve runs.
 
 Every run also prints the most NP data slots that it held at once. The bench counts the NPD credits taken on rx\_ less those returned on fc_npd_inc, but only after rx\_ has been idle for 40 lclk cycles and fc_npd_inc zero for 8. Every request is then stored and every freed slot released, so the count equals the slots that were in use a few cycles before. More than 32 means that one of slots 32 to 63 was in use, whatever order the adapter gives them out in. The np_odd_length phase fails unless it holds more than 32, and it holds all 64. With seed 1, erst_traffic holds 36 and workload 13, and the runs other than these and halted_retry hold at most one. The check was seen to fail on a copy of the bench whose np_odd_length phase gave every request one slot, so that it held exactly 32.
 
+Completion grant
+~~~~~~~~~~~~~~~~
+
+The emulator model keeps the budget rule of the interface document (Goral-SRA interface, Upstream and deduplication and Restart handshake). It adds a read's budget to its issued totals H and D when it issues the read, and changes them again only at a restart, where it sets them to zero after an lclk reset and otherwise takes off the reads that emu_dn_ack did not cover. It ignores the completions of reads that failed at a restart. At every drain it checks that the budget is whole: with no read open and every completion read out, emu_dn_cplh_limit - H must be 64 and emu_dn_cpld_limit - D 192.
+
+The reference model predicts the grant on its own. It keeps a copy of the read table, in which each emulator request is entered when it leaves tx\_, under its Requester ID and 10-bit tag and with its budget. A stored completion takes its own credits off its entry, down to zero, and the last completion of the request, stored or discarded, adds what is left to the expected grant and frees the entry. Stored completions count when they are accepted on rx\_, because dispatch reads every one out. A request that emu_dn_ack covered at a restart and that has not left tx\_ by the next drain was dropped in the adapter, and its budget is added once. The grant must end at 64 and 192 plus the completions stored, the budgets released and these refunds, and the grant seen on emu_dn\_ must never run ahead of that by more than the budgets of covered requests that may still be dropped. The model also fails a request that leaves tx\_ while its copy of the table holds 16 live entries with other keys, and it lets later TLPs pass a request while its table is full and for 40 lclk cycles after an entry of a full table was freed. An emulator request taken on emu_up\_ before an erst_n reset must not start on tx\_ if tx\_ was idle at some lclk edge more than 40 lclk cycles after the eclk logic entered reset, because the transmit buffer drops every request that has not started (Goral-SRA interface, Resets). A request that is already in tx_out keeps tx\_ busy until it has gone.
+
+The discarded_cpl phase of drops_and_warnings runs first, while the grant still stands at 64 and 192. The host sends five completions that the controller discards with rx_tuser on the last beat: a Cpl without data and CplDs of 1, 4, 5 and 53 DW, all with the emulator's Requester ID and tags that no read holds. Nothing is stored, so the grant must not move within 300 ns of each one, and RX_DROPS must count all five.
+
+The erst_reads_at_host phase of erst_traffic keeps emulator reads at the host across erst_n. In each of nine rounds the emulator sends eight reads of 4 bytes, each with a budget of 2 header and 3 data credits, and erst_n falls for three eclk cycles once all eight have left tx\_. The host answers each read with one CplD of one DW 400 ns after it, so the completions come after the restart. emu_dn_ack covered all 72 reads, so their budgets stay in the emulator's totals, and the phase fails unless the emulator's budget (the limit less its totals) is back at 64/192 within 1 us of the last completion of each round. A last part keeps 16 reads at the host across the reset, which fills the read table. The emulator then sends a read and eight writes, and the phase fails unless the read waits for an entry while the writes pass it. With seed 1 the budget is 64/192 after every round, and the read waits while all eight writes pass.
+
+The np_ring_erst phase of np_head_blocked holds tx_np_credit low while the emulator sends 16 compare-and-swaps with 8 bytes of operands, which wait in the non-posted ring. erst_n then falls for three eclk cycles. After the restart the emulator, which no longer counts those requests, sends 16 new ones, and the host then sends 8 reads of 4 bytes. Their completions must leave tx\_ within 3 us while tx_np_credit stays low. The 16 earlier requests must never reach tx\_, and their budgets come back as refunds. With seed 1 the 8 completions leave within 363 ns, and all 16 earlier requests are dropped.
+
+Restarts, locked reads and stale handles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lrst_flag_taken phase of lrst_traffic checks the lclk reset flag once the restart that carries it has been taken. Each of its ten rounds resets lclk for three cycles and sends three 64-byte host writes, which follow the restart into dn_cdc. The emulator holds emu_dn_tready low for 0 to 36 eclk cycles, takes the restart, echoes it at once and sends a 256-byte read. erst_n then falls d eclk cycles after the take, with d stepping from -2 to 7, and a host write after the restart shows which of the three writes dn_cdc lost. From d = 0 on, the eclk logic enters reset three or more edges after the take, so the next restart must come without the flag. At d = -2 and -1 it enters reset one or two edges after the take, where the flag may come again (Goral-SRA interface, Messages), and the model takes either. The model counts the edges from the take to the reset and gives them in its message. Each round ends with a drain, which checks the grant against the emulator's totals. With seed 1 none of the ten restarts after the erst_n reset carries the flag.
+
+The erst_locked_read phase of erst_full_tracker sends two locked reads, with DW0 01000004 (3 DW header) and 21000004 (4 DW header), and a memory read. The emulator leaves them unanswered, and an erst_n pulse of three eclk cycles retires them. Each Completer Abort must be a CplLk for a locked read and a Cpl for the memory read (Goral-SRA interface, Non-posted tracking). The model builds its expected aborts that way, and the phase also compares DW0 of each abort with the expected one, which for both locked reads is 0b000000.
+
+The stale_handle phase of upstream_errors sends a completion with the handle of an answered read while a new host read takes that read's entry. Each trial sends host read A and then read C, each once the one before has been answered, and the emulator answers within 5 ns. The tracker then gives the next request the entry that A held. The emulator sends a CplD of one DW with A's handle, queued two eclk edges after an eclk edge at a set phase of lclk, and the host sends read B 0 to 15 lclk cycles after that edge. Sixteen steps at each of two phases (0.10 and 0.55 ns after an lclk edge) give 32 trials, so that the stale completion's first-word check comes in every lclk cycle around the one in which B's message is written toward the emulator. The model counts the stale completion as unmatched, and B must be answered within 1 us. The phase prints the outcome of each step and fails unless B takes A's entry in at least 16 trials. With seed 1 B takes A's entry in 31 trials, all but the first, and every B is answered.
+
+Each of the six phases fails on the RTL of commit 36c158d, with seed 1, when it runs alone with ``+phase``:
+
+===================  ======================================================================================
+Phase                First error of the phase on the RTL of commit 36c158d
+===================  ======================================================================================
+discarded_cpl        discarded Cpl len 0 ... moved the completion grant from 64/192 to 65/192. The five
+                     completions raise the grant to 69/210
+erst_reads_at_host   round 0, the emulator's budget is 56/176 once the reads' completions came down,
+                     expected 64/192. It falls by 8/16 a round down to 8/80
+np_ring_erst         4 of 16 requests after the restart not taken on emu_up\_ within 3 us, then 0 of 8 host
+                     reads answered on tx\_ within 3 us while tx_np_credit was low. Once the credit rises,
+                     each earlier request fails as started on tx\_ after the erst_n reset
+lrst_flag_taken      restart with lclk reset flag 1, expected 0 (the restart with the flag was taken 3 eclk
+                     edges before the eclk logic entered reset), in every round from d = 0 on
+erst_locked_read     locally built completion Cpl len 0 ... expected CplLk len 0 ... (header DW0 0a000000,
+                     expected 0b000000), for both locked reads, and the phase's own DW0 check after
+stale_handle         read B (entry 0, seq 27) not answered after a stale completion with the handle of read
+                     A (entry 0, seq 25), at step 8 of the first phase. The entry then stays answering
+===================  ======================================================================================
+
+On that RTL 9 of the 12 runs fail. erst_full_tracker fails in erst_locked_read and drops_and_warnings in discarded_cpl. The other seven fail on the completion grant, at their first drain after an emulator read or, in workload, when the emulator has run out of budget, because that RTL does not return the unused part of a read's budget, and for the same reason the first two rounds of lrst_flag_taken fail on the grant before the later rounds fail on the flag. halted_retry, retry_mid_upstream and lrst_from_idle pass.
+
 Other seeds
 ~~~~~~~~~~~
 
-``make test`` and every check of the sign-off command use seed 1. ``make bench-seeds SEEDS="1 2 3"`` runs the twelve runs with each seed of the list, outside CI, and fails if any run fails, if the list is empty or if a seed is not a number. It was seen to fail on the bench as it stood before the two fixes below. All 480 runs with seeds 1 to 40 now pass.
+``make test`` and every check of the sign-off command use seed 1. ``make bench-seeds SEEDS="1 2 3"`` runs the twelve runs with each seed of the list, outside CI, and fails if any run fails, if the list is empty or if a seed is not a number. It was seen to fail on the bench as it stood before the two fixes below.
 
 ==============  ==================================  ==================
 Run             Seeds of 1 to 40 failing before     Failing after
@@ -148,6 +203,8 @@ halted_retry    17, 18, 22, 28, 32                  none
 erst_traffic    4, 7, 14, 16, 20, 25, 33, 37        none
 The other ten   none                                none
 ==============  ==================================  ==================
+
+On the RTL with the read table, ``make bench-seeds`` passes 479 of the 480 runs of seeds 1 to 40. workload fails with seed 9, where an emulator write taken on emu_up\_ 2.5 ns after an emulator read starts on tx\_ one lclk cycle before the read, while tx_np_credit is high and the read table holds two reads ("MWr4 len 2 ... passed the earlier request MRd3 ... while tx_np_credit was high"). A burst of completions for the emulator's reads arrives on rx\_ at the time. The transmit order lets a later TLP pass a request only while the request waits for tx_np_credit or a read table entry (Goral-SRA interface, Transmit stream), and the plan's read order starts a due request ahead of a main ring TLP (Goral-SRA plan, Read order), so the model fails the pass. workload passes with seeds 21 to 80.
 
 In halted_retry the emulator's answer to an expired configuration request, which nothing waits for, could be taken on emu_up\_ just before drain compared emu_dn_ack with the last accepted number. emu_dn_ack follows a header through the port register, the check stage and its own register, so with seed 17 it was one eclk edge behind. Drain now waits for emu_dn_ack to reach the number of the last message that the emulator had accepted, and fails if it has not done so 16 eclk cycles after that message's last beat. The bound covers those edges and the time up_cdc needs to make room for a word that up_link holds, which is a read on lclk followed by the read pointer's three synchronizer stages and the registered ready on eclk. The emulator model holds the adapter to the same bound while traffic runs. A copy of the RTL that delays emu_dn_ack by 20 eclk cycles fails this check at three drains of halted_retry with seed 1.
 
@@ -244,6 +301,8 @@ The rrst_events, erst_two_word and event_unsent phases add 4.9 us, 9.3 us and 3.
 
 The lrst_then_erst phase adds 24.6 us, so lrst_traffic simulates 29.2 us with seed 1 instead of 4.6 us, and the twelve runs 259.6 us instead of 235.0 us. ``make bench-runs`` took 3.4 s for the twelve runs in Verilator on a loaded machine, 0.4 s of it for lrst_traffic. On the working tree after commit b6d476c with the dn_link fix, ``signoff run signoff/sra.toml --only bench,coverage,mutants -D build=BUILD -j 4`` gave 98.9% of lines (1,836 of 1,857) and 97.1% of branches (870 of 896), against 98.8% and 97.0% before. The lines of the fix are covered, and so are now dispatch lines 474 and 475 and their branch, which an erst_n reset takes while the restart's mark is still in dn_cdc. The other uncovered points are the same as before. It caught 29 of 30 and 17 of 20 mutants with the same four survivors, although the dn_link tlast term is now drawn as #11 instead of #8, because the fix moved the lines of dn_link. It measured 2.0 s of RTL simulation for the twelve runs and took 445 s, with 154 s for bench, 157 s for coverage and 443 s for mutants, run side by side. On the same tree ``make test`` passes the twelve runs with no listed miss, ``make bench-seeds`` passes all 240 runs of seeds 1 to 20, and ``make sim`` passes the twelve runs in the four-state simulator with seed 1.
 
+The discarded_cpl, erst_reads_at_host, np_ring_erst, lrst_flag_taken, erst_locked_read and stale_handle phases add 22.9 us with seed 1, so the twelve runs simulate 282.5 us instead of 259.6 us. ``make bench-runs`` takes about 3 s for the twelve runs in Verilator. Coverage, mutants and gate simulation of the sign-off command have not been run with these phases.
+
 Known weaknesses
 ----------------
 
@@ -261,9 +320,13 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 * The interface document gives no bound on how soon an lclk reset closes the eclk ports. The bench allows four eclk edges after the lclk logic enters reset, from the plan's synchronizer depth. For the same reason a held emu_dn\_ beat may be withdrawn or closed up to 8 eclk edges after the lclk logic left reset, which only the three-cycle pulses need.
 * Every reset port is tested at the three-cycle minimum pulse, but only at the phase against its clock at which the run happens to start it. In lrst_shortest the streams line up 11 ns after the writes are queued with every seed of 1 to 20, so the seed changes only the traffic around the pulse. The shortest rrst_n pulse comes in rrst_traffic, and with warnings on only in its rrst_events phase, at the delays after an event that the phase steps through.
 * Entering reset too early is checked exactly only through rx_tready, the one output that must be high whenever its domain is out of reset.
-* The credit conservation check of the emulator's completion grant is skipped, with a printed note, when a covered read is only partly answered. A covered read that reached the host but lost every completion to a later erst_n would be counted as a lost read. Neither occurs in the current runs.
+* The credit conservation check of the emulator's completion grant is skipped, with a printed note, when a read that failed at a restart is still in the model's read table at a drain. No run leaves one there, because the host answers every read before the drain ends.
+* The read table is reached only with the emulator's one Requester ID and 8-bit tags, so tag bits 9 and 8 and a second requester are never used. The emulator never reuses the tag of an open read, or of a failed read before the model has seen it answered or dropped, so no run ends a read by reusing its key. No run sends a completion beyond its read's budget or discards a completion that matches a live read, so the saturation at zero and the release by a dropped last completion are only in the model's copy of the table.
+* The read table fills only in the last part of erst_reads_at_host, with one request waiting. Because the model lets later TLPs pass a request while its copy of the table is full and for 40 lclk cycles after an entry of a full table was freed, a request that waits a little longer than the table requires is not caught there.
+* The stale_handle phase shows the race of the first-word check with np_sent only through its outcome. On the RTL of commit 36c158d the race falls at step 8 of the 16 of the first phase, so the steps reach about 8 lclk cycles either side of it. On RTL that answers B correctly nothing at the ports shows where the race falls, and a change that moved np_sent or the check by more than that would leave it outside the steps. The phase also relies on the tracker giving B the entry that A held, which it checks.
+* The check that an emulator request from before an erst_n reset never starts on tx\_ applies only after tx\_ has been idle once more than 40 lclk cycles after the eclk logic entered reset, because a request already in tx_out must still go.
 * The erst_two_word phase cuts the emulator's two-word requests between their words and on their way to the transmit buffer, and checks what reaches tx\_ and that every request's credits come back once. Whether a cut request was partly stored in the transmit buffer is not seen at a port, so the second part only steps the reset through the request's way and cannot show which rounds cut it there. Its emulator's requests are compare-and-swaps of 8 DW. No run cuts a two-word request with lrst_n alone.
-* The lrst_then_erst phase of lrst_traffic sends erst_n after lrst_n before the restart and checks the lclk reset flag, the restart's number, the grant and the registers. The restart's number in this case is allowed to be 0 or 1. The restart is held on emu_dn\_ only by an emulator that takes no control message, and otherwise beats are taken as soon as they are offered, so the phase does not mix these resets with random back-pressure on emu_dn\_. No round makes the eclk logic enter reset in the cycle in which the emulator takes the restart or in the next one, where the plan allows the flag to come again on the next restart (Goral-SRA plan, Dispatch), so that repeat is not checked.
+* The lrst_then_erst phase of lrst_traffic sends erst_n after lrst_n before the restart and checks the lclk reset flag, the restart's number, the grant and the registers. The restart's number in this case is allowed to be 0 or 1. The restart is held on emu_dn\_ only by an emulator that takes no control message, and otherwise beats are taken as soon as they are offered, so the phase does not mix these resets with random back-pressure on emu_dn\_. The lrst_flag_taken phase makes the eclk logic enter reset one and two edges after the emulator takes the flagged restart, where the flag may come again on the next restart, and the model accepts either value there. The RTL with the read table sends no repeat there with seeds 1 to 40, and the RTL of commit 36c158d repeats the flag in both of those rounds, which the model accepts before it fails the later rounds.
 * The reference model takes an emulator write that erst_n discards from up_cdc as missing if up_link took it more than 300 ns before the reset.
 * The window in which the reference model allows an erst_n reset to count a completion as unmatched assumes that tx_buffer takes the completion's first word as soon as up_cdc offers it. A word held up behind a long TLP being read out could be checked later, and the run would then fail on UNMATCHED_DROPS although the interface document allows the count.
 * The model always expects the count of a completion that it already takes as unmatched on emu_up\_, though an erst_n reset just after could discard it in up_cdc. It also expects no count for a completion that erst_n cuts, though its first word may already have been checked and missed. No run sends either.

@@ -59,6 +59,16 @@ package sra_ref_pkg;
   localparam int FLUSH_RACE_FIRST = 1;
   localparam int FLUSH_RACE_LAST = 5;
 
+  // An emulator request taken on emu_up_ before the eclk logic entered reset may still start on tx_
+  // this long after it, while the reset crosses to lclk. After that the transmit buffer has
+  // dropped it.
+  localparam realtime REQUEST_DROP_NS = 40 * LCLK_NS;
+
+  // The adapter's read table, and how long after an entry was freed from a full table a request
+  // may still wait for it
+  localparam int EMU_READ_ENTRIES = 16;
+  localparam realtime READ_FREE_NS = 40 * LCLK_NS;
+
   // Time from a reset's assertion to the last message that may still end normally
   localparam realtime RESET_GRACE_NS = 8.0;
 
@@ -118,6 +128,14 @@ package sra_ref_pkg;
     realtime ahead_time;
     int ahead_local;
     bit ahead_abort;
+    realtime erst_time = -1.0;
+  endclass
+
+  // An emulator request in the adapter's read table, with the part of its budget not yet returned
+  class EmuRead;
+    Tlp request;
+    int left_h;
+    int left_d;
   endclass
 
   // One locally built completion that tx_ must show
@@ -162,6 +180,13 @@ package sra_ref_pkg;
     bit [7:0] restart_count;
     bit [7:0] restart_count_next;
     bit lclk_reset_since;
+
+    // The last restart taken with the lclk reset flag, and whether the eclk logic entered reset
+    // one or two edges after that take, where the flag may come again
+    realtime flag_take_time = -1.0;
+    int flag_take_edges = -1;
+    bit flag_repeat_ok;
+    int unsigned flag_repeats;
     bit erst_check_pending;
     bit [15:0] erst_last_seq;
     bit erst_last_valid;
@@ -201,12 +226,19 @@ package sra_ref_pkg;
     bit [7:0] grant_h_seen;
     bit [11:0] grant_d_seen;
 
-    // Credits of emulator reads that emu_dn_ack covered at an erst_n reset: returned by the
-    // adapter for reads it lost, and pending while a read may still be lost or answered
+    // Credits that the adapter adds to the grant beyond the completions read out: the unused
+    // budget of each emulator read once its last completion has arrived, and the budget of each
+    // request that emu_dn_ack covered and an erst_n reset dropped before it left tx_. Pending are
+    // the budgets of covered requests that have not left tx_ and may yet be dropped.
     longint unsigned returned_cplh;
     longint unsigned returned_cpld;
     longint pending_cplh;
     longint pending_cpld;
+
+    // The read table, and the covered requests that have not left tx_
+    EmuRead emu_reads[$];
+    realtime read_table_freed = -1.0;
+    Tlp covered_unsent[$];
 
     // Near-timeout events by entry. An rrst_n reset whose ring logic enters reset while the
     // last event seen may still be in its hand-off may repeat that event, once, as the next
@@ -330,6 +362,8 @@ package sra_ref_pkg;
       k = t.kind();
       if (discard || k == KIND_UNKNOWN || k == KIND_NONPOSTED && t.length_dw() > 8) begin
         rx_drops++;
+        if (k == KIND_COMPLETION)
+          read_completion(t, 0, now);
         if (k == KIND_POSTED) begin
           due(now + DROP_RELEASE_NS, CR_PH, 1);
           due(now + DROP_RELEASE_NS, CR_PD, t.data_credits());
@@ -367,6 +401,7 @@ package sra_ref_pkg;
       if (k == KIND_COMPLETION) begin
         stored_cplh += 1;
         stored_cpld += t.data_credits();
+        read_completion(t, 1, now);
       end
     endfunction
 
@@ -419,8 +454,16 @@ package sra_ref_pkg;
           fail(now, $sformatf("restart message without a reset: %s", m.describe()));
         if (restart_after_lrst && m.seq != 0)
           fail(now, $sformatf("restart after lrst_n has seq %0d, expected 0", m.seq));
-        if (m.lclk_reset != lclk_reset_since)
-          fail(now, $sformatf("restart with lclk reset flag %0d, expected %0d", m.lclk_reset, lclk_reset_since));
+        if (m.lclk_reset && flag_repeat_ok && !lclk_reset_since)
+          flag_repeats++;
+        else if (m.lclk_reset != lclk_reset_since)
+          fail(now, $sformatf("restart with lclk reset flag %0d, expected %0d%s", m.lclk_reset, lclk_reset_since,
+                              flag_take_edges < 0 ? "" :
+                              $sformatf(" (the restart with the flag was taken %0d eclk edges before the eclk logic entered reset)",
+                                        flag_take_edges)));
+        flag_take_time = m.lclk_reset ? now : -1.0;
+        flag_take_edges = -1;
+        flag_repeat_ok = 0;
         if (m.count != restart_count_next)
           fail(now, $sformatf("restart count %0d, expected %0d", m.count, restart_count_next));
         restart_count = m.count;
@@ -666,8 +709,9 @@ package sra_ref_pkg;
         by_entry[rec.entry] = null;
     endfunction
 
-    // A whole TLP on tx_, with tx_np_credit as it was at its first beat
-    function void tx_tlp(Tlp t, realtime first, bit np_credit, bit credit_steady);
+    // A whole TLP on tx_, with tx_np_credit as it was at its first beat and the last lclk edge
+    // before that beat with tx_tvalid low
+    function void tx_tlp(Tlp t, realtime first, bit np_credit, bit credit_steady, realtime idle);
       tlp_kind_e k;
       int i;
       k = t.kind();
@@ -735,6 +779,12 @@ package sra_ref_pkg;
         end
         if (!np_credit)
           fail(first, $sformatf("request sent with tx_np_credit low: %s", t.describe()));
+
+        // tx_ was idle after the reset had reached lclk, so the request was not yet in tx_out
+        if (tx_np[i].erst_time >= 0.0 && idle > tx_np[i].erst_time + REQUEST_DROP_NS)
+          fail(first, $sformatf("emulator request %s, taken on emu_up_ before the erst_n reset at %0.1f ns, started on tx_ after it",
+                                t.describe(), tx_np[i].erst_time));
+        read_sent(tx_np[i].tlp, first);
         foreach (tx_pc[j])
           if (!tx_pc[j].optional && tx_pc[j].accept < tx_np[i].accept)
             fail(first, $sformatf("request %s passed the earlier %s", t.describe(), tx_pc[j].tlp.describe()));
@@ -786,7 +836,7 @@ package sra_ref_pkg;
         waiting = tx_np[0];
         words = (t.total_dws() + 7) / 8;
         if (!waiting.optional && waiting.accept < tx_pc[i].accept) begin
-          if (credit_steady && !(due_pass == waiting && due_pass_words <= 2))
+          if (credit_steady && !(due_pass == waiting && due_pass_words <= 2) && !read_table_busy(first))
             fail(first, $sformatf("%s passed the earlier request %s while tx_np_credit was high", t.describe(),
                                   waiting.tlp.describe()));
           if (credit_steady && k == KIND_COMPLETION)
@@ -1018,14 +1068,123 @@ package sra_ref_pkg;
              d == 12'(CPLD_RESERVE + stored_cpld + returned_cpld);
     endfunction
 
-    function void read_credit_pending(int h, int d);
-      pending_cplh += h;
-      pending_cpld += d;
+    // Budget of an emulator request of Length L, taken as a read of 4L bytes
+    function int budget_h(Tlp request);
+      int bytes;
+      bytes = 4 * request.length_field();
+      return (bytes + 63) / 64 + 1;
     endfunction
 
-    function void read_credit_returned(int h, int d);
-      returned_cplh += h;
-      returned_cpld += d;
+    function int budget_d(Tlp request);
+      int bytes;
+      bytes = 4 * request.length_field();
+      return (bytes + 15) / 16 + (bytes + 63) / 64 + 1;
+    endfunction
+
+    // Read table key: Requester ID and the 10-bit tag (T9 and T8 in DW0 bits 23 and 19)
+    function bit [25:0] request_key(Tlp t);
+      return {t.hdr[0][23], t.hdr[0][19], t.hdr[1][31:16], t.hdr[1][15:8]};
+    endfunction
+
+    function bit [25:0] completion_key(Tlp t);
+      return {t.hdr[0][23], t.hdr[0][19], t.hdr[2][31:16], t.hdr[2][15:8]};
+    endfunction
+
+    // The last completion of a request: no data, a status other than successful, or a byte count
+    // that the payload covers
+    function bit last_completion(Tlp t);
+      int byte_count;
+      bit [6:0] lower;
+      if (!t.has_data() || t.status() != CPL_SC)
+        return 1;
+      byte_count = t.byte_count() == 0 ? 4096 : int'(t.byte_count());
+      lower = t.lower_address();
+      return byte_count <= 4 * t.length_field() - int'(lower[1:0]);
+    endfunction
+
+    function void release_read(int i, realtime now);
+      returned_cplh += emu_reads[i].left_h;
+      returned_cpld += emu_reads[i].left_d;
+      if (emu_reads.size() == EMU_READ_ENTRIES)
+        read_table_freed = now;
+      emu_reads.delete(i);
+    endfunction
+
+    // An emulator request left tx_. A live entry with its key is over, since the requester has
+    // reused the tag.
+    function void read_sent(Tlp request, realtime now);
+      EmuRead r;
+      request.on_tx = 1;
+      for (int i = 0; i < covered_unsent.size(); i++)
+        if (covered_unsent[i] == request) begin
+          pending_cplh -= budget_h(request);
+          pending_cpld -= budget_d(request);
+          covered_unsent.delete(i);
+          break;
+        end
+      for (int i = 0; i < emu_reads.size(); i++)
+        if (request_key(emu_reads[i].request) == request_key(request)) begin
+          release_read(i, now);
+          break;
+        end
+      if (emu_reads.size() >= EMU_READ_ENTRIES)
+        fail(now, $sformatf("emulator request %s started on tx_ with all %0d read table entries in use",
+                            request.describe(), EMU_READ_ENTRIES));
+      r = new();
+      r.request = request;
+      r.left_h = budget_h(request);
+      r.left_d = budget_d(request);
+      emu_reads.push_back(r);
+    endfunction
+
+    // A completion from the controller, stored or dropped
+    function void read_completion(Tlp t, bit stored, realtime now);
+      for (int i = 0; i < emu_reads.size(); i++)
+        if (request_key(emu_reads[i].request) == completion_key(t)) begin
+          if (stored) begin
+            emu_reads[i].left_h = emu_reads[i].left_h > 1 ? emu_reads[i].left_h - 1 : 0;
+            emu_reads[i].left_d = emu_reads[i].left_d > t.data_credits() ? emu_reads[i].left_d - t.data_credits() : 0;
+          end
+          if (last_completion(t))
+            release_read(i, now);
+          return;
+        end
+    endfunction
+
+    // A request may wait in the non-posted ring for a read table entry
+    function bit read_table_busy(realtime now);
+      return emu_reads.size() >= EMU_READ_ENTRIES || read_table_freed >= 0.0 && now < read_table_freed + READ_FREE_NS;
+    endfunction
+
+    // An emulator request that emu_dn_ack covered at an erst_n restart. One that has left tx_ is
+    // in the read table, and one that has not may still leave or be dropped.
+    function void read_covered(Tlp request);
+      if (request.on_tx)
+        return;
+      covered_unsent.push_back(request);
+      pending_cplh += budget_h(request);
+      pending_cpld += budget_d(request);
+    endfunction
+
+    // With the adapter drained, a covered request that never left tx_ was dropped, and the adapter
+    // returns its budget
+    function void read_lost(Tlp request);
+      for (int i = 0; i < covered_unsent.size(); i++)
+        if (covered_unsent[i] == request) begin
+          pending_cplh -= budget_h(request);
+          pending_cpld -= budget_d(request);
+          returned_cplh += budget_h(request);
+          returned_cpld += budget_d(request);
+          covered_unsent.delete(i);
+          return;
+        end
+    endfunction
+
+    function bit read_open(Tlp request);
+      foreach (emu_reads[i])
+        if (emu_reads[i].request == request)
+          return 1;
+      return 0;
     endfunction
 
     // Resets
@@ -1052,6 +1211,12 @@ package sra_ref_pkg;
       returned_cpld = 0;
       pending_cplh = 0;
       pending_cpld = 0;
+      emu_reads.delete();
+      covered_unsent.delete();
+      read_table_freed = -1.0;
+      flag_take_time = -1.0;
+      flag_take_edges = -1;
+      flag_repeat_ok = 0;
       grant_valid = 0;
       event_first_rec = recs.size();
       for (int i = 0; i < NP_ENTRIES; i++)
@@ -1077,6 +1242,17 @@ package sra_ref_pkg;
     function void erst_assert(realtime now);
       bit lrst_open;
       lrst_open = restart_expected && restart_after_lrst;
+
+      // Dispatch may set the flag again if the eclk logic enters reset one or two edges after the
+      // flagged restart was taken (Goral-SRA plan, Dispatch)
+      if (!restart_expected) begin
+        flag_take_edges = -1;
+        flag_repeat_ok = 0;
+        if (flag_take_time >= 0.0) begin
+          flag_take_edges = $rtoi((now - flag_take_time) / ECLK_NS + 0.5);
+          flag_repeat_ok = flag_take_edges >= 1 && flag_take_edges <= 2;
+        end
+      end
       erst_time = now;
       erst_last_seq = lrst_open ? 16'hFFFF : dn_seq_last;
       erst_last_valid = dn_seq_valid || lrst_open;
@@ -1098,9 +1274,12 @@ package sra_ref_pkg;
       foreach (tx_pc[i])
         if (tx_pc[i].accept > now - UP_FLIGHT_NS)
           tx_pc[i].optional = 1;
-      foreach (tx_np[i])
-        if (tx_np[i].accept > now - UP_FLIGHT_NS)
-          tx_np[i].optional = 1;
+      // The transmit buffer drops every emulator request that has not started on tx_
+      foreach (tx_np[i]) begin
+        tx_np[i].optional = 1;
+        if (tx_np[i].erst_time < 0.0)
+          tx_np[i].erst_time = now;
+      end
 
       // A completion in the flush race is either discarded in up_cdc or counted as unmatched
       foreach (tx_pc[i])

@@ -12,6 +12,8 @@ package sra_tlp_pkg;
   // Fmt and Type, as one byte of header DW0
   localparam bit [7:0] FT_MRD3 = 8'h00;
   localparam bit [7:0] FT_MRD4 = 8'h20;
+  localparam bit [7:0] FT_MRDLK3 = 8'h01;
+  localparam bit [7:0] FT_MRDLK4 = 8'h21;
   localparam bit [7:0] FT_MWR3 = 8'h40;
   localparam bit [7:0] FT_MWR4 = 8'h60;
   localparam bit [7:0] FT_IORD = 8'h02;
@@ -24,6 +26,8 @@ package sra_tlp_pkg;
   localparam bit [7:0] FT_MSGD = 8'h70;
   localparam bit [7:0] FT_CPL = 8'h0A;
   localparam bit [7:0] FT_CPLD = 8'h4A;
+  localparam bit [7:0] FT_CPLLK = 8'h0B;
+  localparam bit [7:0] FT_CPLDLK = 8'h4B;
   localparam bit [7:0] FT_FETCHADD3 = 8'h4C;
   localparam bit [7:0] FT_SWAP3 = 8'h4D;
   localparam bit [7:0] FT_CAS3 = 8'h4E;
@@ -39,6 +43,9 @@ package sra_tlp_pkg;
   class Tlp;
     bit [31:0] hdr[4];
     bit [31:0] data[$];
+
+    // Set by the reference model when an emulator request leaves tx_
+    bit on_tx;
 
     function new();
       for (int i = 0; i < 4; i++)
@@ -108,6 +115,10 @@ package sra_tlp_pkg;
 
     function bit is_config();
       return hdr[0][28:25] == 4'b0010;
+    endfunction
+
+    function bit is_locked_read();
+      return fmt_type() == FT_MRDLK3 || fmt_type() == FT_MRDLK4;
     endfunction
 
     function bit is_read();
@@ -193,6 +204,8 @@ package sra_tlp_pkg;
       case (fmt_type())
         FT_MRD3: return "MRd3";
         FT_MRD4: return "MRd4";
+        FT_MRDLK3: return "MRdLk3";
+        FT_MRDLK4: return "MRdLk4";
         FT_MWR3: return "MWr3";
         FT_MWR4: return "MWr4";
         FT_IORD: return "IORd";
@@ -203,6 +216,8 @@ package sra_tlp_pkg;
         FT_CFGWR1: return "CfgWr1";
         FT_CPL: return "Cpl";
         FT_CPLD: return "CplD";
+        FT_CPLLK: return "CplLk";
+        FT_CPLDLK: return "CplDLk";
         FT_FETCHADD3, FT_FETCHADD4: return "FetchAdd";
         FT_SWAP3, FT_SWAP4: return "Swap";
         FT_CAS3, FT_CAS4: return "CAS";
@@ -382,14 +397,14 @@ package sra_tlp_pkg;
     return t;
   endfunction
 
-  // A locally built completion: no data, byte count 4, lower address 0
+  // A locally built completion: no data, byte count 4, lower address 0, and CplLk for a locked read
   function automatic Tlp make_local(Tlp request, bit [2:0] status, bit [15:0] completer_id);
     Tlp t;
     bit [15:0] completer;
     t = new();
     completer = request.is_config() ? request.target_id() : completer_id;
-    t.hdr[0] = {FT_CPL, 1'b0, request.hdr[0][22:20], 1'b0, request.hdr[0][18], 2'b00,
-                2'b00, request.hdr[0][13:12], 2'b00, 10'd0};
+    t.hdr[0] = {request.is_locked_read() ? FT_CPLLK : FT_CPL, 1'b0, request.hdr[0][22:20], 1'b0,
+                request.hdr[0][18], 2'b00, 2'b00, request.hdr[0][13:12], 2'b00, 10'd0};
     t.hdr[1] = {completer, status, 1'b0, 12'd4};
     t.hdr[2] = {request.requester_id(), request.tag(), 8'h00};
     return t;

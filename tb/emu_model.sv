@@ -62,12 +62,15 @@ module emu_model
   bit hold_config_answers = 0;
   bit stale_after_echo = 0;
   bit hold_control = 0;
+  realtime read_wait_ns = 200.0;
 
   // Results, read by the test
   int unsigned dn_received = 0;
   int unsigned up_sent = 0;
   int unsigned own_reads_done = 0;
   int unsigned restarts = 0;
+  realtime restart_time = 0.0;
+  bit restart_flag = 0;
   int unsigned dn_posted_seen = 0;
   bit dn_measure = 0;
   longint unsigned dn_beats = 0;
@@ -115,8 +118,9 @@ module emu_model
   bit [15:0] ack_before = 0;
   bit ack_live = 0;
 
-  // Reads that emu_dn_ack covered at an erst_n restart. Each is either sent to the host, whose
-  // completions we still count, or lost inside the adapter, which then returns its credits.
+  // Reads that emu_dn_ack covered at an erst_n restart. We ignore their completions, and the
+  // adapter returns their budgets, whether it sent them to the host or dropped them. Their tags
+  // stay unused until the reference model has seen each one answered or lost.
   OwnRead orphans[256];
   int unsigned orphans_answered = 0;
   int unsigned lost_reads = 0;
@@ -308,17 +312,20 @@ module emu_model
     UpMsg u;
     Msg m;
     restarts++;
+    restart_time = now;
+    restart_flag = r.lclk_reset;
     answer_pending.delete();
     answer_q.delete();
     echo_q.delete();
 
-    // our open reads have failed; those the adapter never took give their credits back
+    // Our open reads have failed. Those that emu_dn_ack did not cover never reached the adapter,
+    // so their credits come off our totals, and the adapter returns those of the others.
     for (int i = 0; i < 256; i++)
       if (reads[i] != null) begin
         if (r.lclk_reset) begin
         end else if (covered(reads[i])) begin
           orphans[i] = reads[i];
-          model.read_credit_pending(reads[i].budget_h, reads[i].budget_d);
+          model.read_covered(reads[i].request);
           restart_covered++;
         end else begin
           issued_h -= reads[i].budget_h;
@@ -379,10 +386,8 @@ module emu_model
       return;
     end
     r = reads[t.cpl_tag()];
-    if (r == null && orphans[t.cpl_tag()] != null) begin
-      take_orphan_completion(t, now);
+    if (r == null && orphans[t.cpl_tag()] != null)
       return;
-    end
     if (r == null) begin
       if (!stale_tag[t.cpl_tag()])
         fail(now, $sformatf("downstream completion with no read outstanding: %s", t.describe()));
@@ -408,8 +413,6 @@ module emu_model
     if (r.used_h > r.budget_h || r.used_d > r.budget_d)
       fail(now, "bench: host completions exceed the read's budget");
     if (r.remaining <= 0) begin
-      issued_h -= r.budget_h - r.used_h;
-      issued_d -= r.budget_d - r.used_d;
       reads[t.cpl_tag()] = null;
       live_reads--;
       own_reads_done++;
@@ -421,41 +424,29 @@ module emu_model
     return t.fmt_type() == FT_MRD3 || t.fmt_type() == FT_MRD4;
   endfunction
 
-  // A read that failed at a restart and reached the host after all: its completions are ignored,
-  // but the part of its budget that they leave unused comes back to us
-  function automatic void take_orphan_completion(Tlp t, realtime now);
-    OwnRead r;
-    r = orphans[t.cpl_tag()];
-    r.used_h++;
-    r.used_d += t.data_credits();
-    if (!is_memory_read(r.request))
-      r.remaining = 4 * t.length_dw();
-    r.remaining -= 4 * t.length_dw();
-    if (r.used_h > r.budget_h || r.used_d > r.budget_d)
-      fail(now, "bench: host completions exceed the read's budget");
-    if (r.remaining <= 0) begin
-      issued_h -= r.budget_h - r.used_h;
-      issued_d -= r.budget_d - r.used_d;
-      model.read_credit_pending(-r.budget_h, -r.budget_d);
-      orphans[t.cpl_tag()] = null;
-      orphans_answered++;
-    end
-  endfunction
-
-  // At rest, a read that failed at a restart and got no completion never reached the host
+  // At rest, each read that failed at a restart has either left tx_ and been answered, so the
+  // adapter has returned its budget, or been dropped inside the adapter, which returns it now
   function automatic void settle_reads();
     foreach (orphans[i])
-      if (orphans[i] != null && orphans[i].used_h == 0) begin
-        lost_reads++;
-        model.read_credit_pending(-orphans[i].budget_h, -orphans[i].budget_d);
-        model.read_credit_returned(orphans[i].budget_h, orphans[i].budget_d);
+      if (orphans[i] != null) begin
+        if (!orphans[i].request.on_tx) begin
+          lost_reads++;
+          model.read_lost(orphans[i].request);
+        end else if (model.read_open(orphans[i].request)) begin
+          continue;
+        end else begin
+          orphans_answered++;
+        end
         orphans[i] = null;
+        stale_tag[i] = 0;
       end
   endfunction
 
   // Credit conservation. With no read open and every completion read out, the grant less what
-  // we have issued is the initial 64 and 192, because each read's credits come back once: with
-  // its completions, from our own count at a restart, or from the adapter for a read it lost.
+  // we have issued is the initial 64 and 192, because each read's budget comes back once: from
+  // the adapter, through its completions and the unused rest once the last has arrived, or as a
+  // refund for a covered read that it dropped, and from our own count for a read that emu_dn_ack
+  // did not cover at a restart.
   function automatic void check_grant(realtime now);
     int partial;
     partial = 0;
@@ -463,8 +454,8 @@ module emu_model
       if (orphans[i] != null)
         partial++;
     if (live_reads != 0 || partial != 0) begin
-      $display("%0.3f ns: completion grant not checked, %0d reads open, %0d partly answered", now, live_reads,
-               partial);
+      $display("%0.3f ns: completion grant not checked, %0d reads open, %0d failed reads still at the host", now,
+               live_reads, partial);
       return;
     end
     grant_checks++;
@@ -564,7 +555,7 @@ module emu_model
         bit [7:0] tag;
         OwnRead r;
         bytes = u.msg.tlp.length_field() * 4;
-        if (now < link_up_time + 200.0 || live_reads >= OWN_READS_MAX ||
+        if (now < link_up_time + read_wait_ns || live_reads >= OWN_READS_MAX ||
             !grant_allows(budget_h(bytes), budget_d(bytes)))
           return null;
         tag = next_tag;
@@ -670,8 +661,17 @@ module emu_model
     // because until then the adapter may still take a message.
     if (ack_live && !e_in_reset)
       ack_before = emu_dn_ack;
-    if (e_reset_edge)
+
+    // The adapter waits for the echo of the restart after the reset, so an echo of one taken
+    // before it is not sent
+    if (e_reset_edge) begin
       ack_live = 0;
+      echo_q.delete();
+      if (sending && current.echo) begin
+        sending = 0;
+        emu_up_tvalid <= 0;
+      end
+    end
     if (!erst_n || !lrst_n)
       link_up = 0;
     if (emu_up_tvalid && emu_up_tready && !e_reset_edge) begin

@@ -56,6 +56,7 @@ module host_model
   // Results, read by the test
   int unsigned crs_received = 0;
   int unsigned ca_received = 0;
+  Tlp locals_received[$];
   int unsigned requests_done = 0;
   int unsigned tlps_sent = 0;
   int unsigned tx_received = 0;
@@ -104,6 +105,10 @@ module host_model
   realtime tx_first_time;
   bit tx_first_credit;
   bit tx_first_steady;
+
+  // The last lclk edge with tx_tvalid low, and its value at a TLP's first beat
+  realtime tx_idle_time = 0.0;
+  realtime tx_first_idle;
 
   // Cycles and tx_ beats since tx_np_credit was last low or a request started on tx_
   int np_credit_steady = 0;
@@ -191,6 +196,15 @@ module host_model
     if (!discard)
       track(t, 0);
     queue(t, discard);
+  endfunction
+
+  // A locked read with TC and attributes zero
+  function automatic void send_locked_read(bit four_dw, bit [63:0] addr, int dws);
+    Tlp t;
+    t = make_read(four_dw, addr, dws, HOST_ID, take_tag(), 3'd0, 2'd0);
+    t.hdr[0][31:24] = four_dw ? FT_MRDLK4 : FT_MRDLK3;
+    track(t, 0);
+    queue(t);
   endfunction
 
   function automatic void send_config(bit write, bit [15:0] target, bit [9:0] register, int retries = 0);
@@ -343,11 +357,11 @@ module host_model
   endfunction
 
   // Received TLP on tx_
-  function automatic void take_tx(Tlp t, realtime first, bit credit, bit steady);
+  function automatic void take_tx(Tlp t, realtime first, bit credit, bit steady, realtime idle);
     HostReq r;
     if (trace)
       $display("%0.3f ns: tx %s", first, t.describe());
-    model.tx_tlp(t, first, credit, steady);
+    model.tx_tlp(t, first, credit, steady, idle);
     tx_received++;
     last_tx_time = first;
     case (t.kind())
@@ -380,6 +394,7 @@ module host_model
           return;
         end
         if (t.status() == CPL_CRS || t.status() == CPL_CA) begin
+          locals_received.push_back(t);
           if (t.status() == CPL_CRS)
             crs_received++;
           else
@@ -518,6 +533,7 @@ module host_model
           tx_first_time = now;
           tx_first_credit = tx_np_credit;
           tx_first_steady = np_credit_steady >= NP_STEADY_CYCLES && np_credit_beats >= NP_STEADY_BEATS;
+          tx_first_idle = tx_idle_time;
           tx_beat_count = 0;
           tx_first_beats++;
         end
@@ -551,7 +567,7 @@ module host_model
             fail(now, $sformatf("tx_ TLP of %0d DWs, header says %0d: %s", rx_dws.size(), t.total_dws(),
                                 t.describe()));
           else
-            take_tx(t, tx_first_time, tx_first_credit, tx_first_steady);
+            take_tx(t, tx_first_time, tx_first_credit, tx_first_steady, tx_first_idle);
         end
       end
     end
@@ -565,6 +581,8 @@ module host_model
       np_credit_beats <= np_credit_beats + int'(tx_tvalid && tx_tready);
     end
     tx_in_tlp_before <= tx_in_tlp;
+    if (!tx_tvalid)
+      tx_idle_time = now;
 
     // tx_tready and tx_np_credit for the next cycle
     tx_tready <= !tx_hold && ($urandom_range(99) < tx_ready_pct);

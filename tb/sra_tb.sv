@@ -351,8 +351,9 @@ module sra_tb;
     #(t);
   endtask
 
-  // Everything sent has arrived, every credit is home, and the registers agree
-  task automatic drain(realtime timeout_ns = 20000.0);
+  // Everything sent has arrived, every credit is home, and the registers agree. Rounds of a phase
+  // may leave the registers to the phase's last drain, since reading them takes about 1 us.
+  task automatic drain(realtime timeout_ns = 20000.0, bit registers = 1);
     realtime deadline;
     string what;
     int owed;
@@ -394,7 +395,8 @@ module sra_tb;
       @(posedge eclk);
     if (emu_dn_ack != model.ack)
       fail($realtime, $sformatf("emu_dn_ack %0d, expected %0d", emu_dn_ack, model.ack));
-    check_registers();
+    if (registers)
+      check_registers();
   endtask
 
   task automatic check_registers();
@@ -899,8 +901,6 @@ module sra_tb;
     for (int i = 0; i < 6; i++)
       emu_random(700 + i);
     drain();
-    run_lrst_shortest();
-    run_lrst_then_erst();
   endtask
 
   // The shortest lrst_n pulse allowed, three lclk cycles, while rx_ and emu_up_ are inside
@@ -1054,6 +1054,143 @@ module sra_tb;
       if (u_emu.lost_reads == 0)
         fail($realtime, "bench: no emulator read covered by emu_dn_ack was lost at erst_n");
     end
+  endtask
+
+  // Emulator reads that are at the host when erst_n comes. In each of nine rounds the emulator sends
+  // eight 4-byte reads, erst_n falls once all eight have left tx_, and the host answers each with
+  // one CplD of one DW after the restart. emu_dn_ack covered the reads, so their budgets of 2 header
+  // and 3 data credits stay in the emulator's totals, and the adapter must return each budget once
+  // the read's completion has arrived. The emulator's budget must be back at 64 and 192 after every
+  // round. A phase of erst_traffic.
+  task automatic run_erst_reads_at_host();
+    localparam int ROUNDS = 9;
+    localparam int READS = 8;
+    int answer_min_before;
+    int answer_max_before;
+    int unsigned tx_before;
+    int unsigned covered_before;
+    bit [7:0] budget_h;
+    bit [11:0] budget_d;
+    string budgets;
+    realtime t0;
+    set_timers(31, 0, 0);
+    u_emu.dn_ready_pct = 100;
+    u_host.tx_ready_pct = 100;
+    u_host.np_credit = 1;
+    answer_min_before = u_host.answer_min_ns;
+    answer_max_before = u_host.answer_max_ns;
+    u_host.answer_min_ns = 400;
+    u_host.answer_max_ns = 400;
+    covered_before = u_emu.restart_covered;
+    budgets = "";
+    for (int r = 0; r < ROUNDS; r++) begin
+      tx_before = u_host.tx_received;
+      for (int i = 0; i < READS; i++)
+        u_emu.queue_read(i % 2, 64'h6_0000 + 64 * (READS * r + i), 1);
+      t0 = $realtime;
+      while (u_host.tx_received < tx_before + READS && $realtime < t0 + 3000.0)
+        @(posedge lclk);
+      if (u_host.tx_received < tx_before + READS || u_host.answer_q.size() != READS)
+        fail($realtime, $sformatf("bench: erst_reads_at_host: round %0d, %0d of %0d reads on tx_ and %0d answers waiting before erst_n",
+                                  r, u_host.tx_received - tx_before, READS, u_host.answer_q.size()));
+      pulse_erst(3 * 1.25);
+      wait_link();
+
+      // The completions come down after the restart
+      t0 = $realtime;
+      while ((u_host.answer_q.size() > 0 || u_host.send_q.size() > 0 || u_host.sending) && $realtime < t0 + 2000.0)
+        @(posedge lclk);
+      t0 = $realtime;
+      do begin
+        @(posedge eclk);
+        budget_h = 8'(emu_dn_cplh_limit - u_emu.issued_h);
+        budget_d = 12'(emu_dn_cpld_limit - u_emu.issued_d);
+      end while ((budget_h != CPLH_RESERVE || budget_d != CPLD_RESERVE) && $realtime < t0 + 1000.0);
+      budgets = {budgets, $sformatf(" %0d/%0d", budget_h, budget_d)};
+      if (budget_h != CPLH_RESERVE || budget_d != CPLD_RESERVE)
+        fail($realtime, $sformatf("erst_reads_at_host: round %0d, the emulator's budget is %0d/%0d once the reads' completions came down, expected %0d/%0d",
+                                  r, budget_h, budget_d, CPLH_RESERVE, CPLD_RESERVE));
+      drain(20000.0, 0);
+    end
+    $display("erst_reads_at_host: %0d rounds of %0d reads at the host across erst_n, %0d reads covered at the restarts, budget after each round%s",
+             ROUNDS, READS, u_emu.restart_covered - covered_before, budgets);
+    if (u_emu.restart_covered - covered_before != ROUNDS * READS)
+      fail($realtime, $sformatf("bench: erst_reads_at_host: %0d of %0d reads covered by emu_dn_ack at the restarts",
+                                u_emu.restart_covered - covered_before, ROUNDS * READS));
+
+    // Sixteen reads at the host fill the read table, so a read after the restart must wait for an
+    // entry while eight writes behind it pass, the last ones with tx_np_credit long high
+    u_host.answer_min_ns = 1000;
+    u_host.answer_max_ns = 1000;
+    tx_before = u_host.tx_received;
+    for (int i = 0; i < EMU_READ_ENTRIES; i++)
+      u_emu.queue_read(i % 2, 64'h6_4000 + 64 * i, 1);
+    t0 = $realtime;
+    while (u_host.tx_received < tx_before + EMU_READ_ENTRIES && $realtime < t0 + 3000.0)
+      @(posedge lclk);
+    pulse_erst(3 * 1.25);
+    wait_link();
+    tx_before = u_host.tx_received;
+    u_emu.queue_read(0, 64'h6_4800, 1);
+    for (int i = 0; i < 8; i++)
+      u_emu.queue_write(i % 2, 64'h6_4C00 + 64 * i, 4, 3880 + i);
+    t0 = $realtime;
+    while (u_host.tx_received < tx_before + 8 && $realtime < t0 + 1000.0)
+      @(posedge lclk);
+    $display("erst_reads_at_host: %0d reads in the read table, %0d TLPs on tx_ after the restart and %0d emulator requests waiting, %0d answers not yet sent",
+             model.emu_reads.size(), u_host.tx_received - tx_before, model.tx_np.size(), u_host.answer_q.size());
+    if (model.emu_reads.size() != EMU_READ_ENTRIES || model.tx_np.size() != 1 || u_host.tx_received - tx_before != 8 ||
+        u_host.answer_q.size() != EMU_READ_ENTRIES)
+      fail($realtime, "bench: erst_reads_at_host: no read waited for a read table entry while writes passed it");
+    drain();
+    u_host.answer_min_ns = answer_min_before;
+    u_host.answer_max_ns = answer_max_before;
+  endtask
+
+  // Locked reads that the emulator leaves unanswered, retired by erst_n. Their Completer Aborts
+  // must be CplLk (DW0 0b000000), while the abort of an ordinary read stays a Cpl. A phase of
+  // erst_full_tracker.
+  task automatic run_erst_locked_read();
+    int first_rec;
+    int first_local;
+    int found;
+    bit [31:0] expected;
+    realtime t0;
+    set_timers(31, 0, 0);
+    u_emu.answer_on = 0;
+    first_rec = model.recs.size();
+    first_local = u_host.locals_received.size();
+    u_host.send_locked_read(0, 64'h4_0000, 4);
+    u_host.send_locked_read(1, 64'h1_0000_4040, 4);
+    u_host.send_read(0, 64'h4_0040, 4);
+    t0 = $realtime;
+    while (reads_seen(first_rec) < 3 && $realtime < t0 + 2000.0)
+      @(posedge eclk);
+    if (reads_seen(first_rec) < 3)
+      fail($realtime, $sformatf("bench: erst_locked_read: %0d of 3 reads reached the emulator", reads_seen(first_rec)));
+    wait_ns(50.0);
+    @(posedge eclk);
+    pulse_erst(3 * 1.25);
+    wait_link();
+    u_emu.answer_on = 1;
+    drain();
+    found = 0;
+    for (int i = first_local; i < u_host.locals_received.size(); i++) begin
+      Tlp local_cpl;
+      local_cpl = u_host.locals_received[i];
+      for (int j = first_rec; j < model.recs.size(); j++)
+        if (model.recs[j].kind == KIND_NONPOSTED && model.recs[j].tlp.tag() == local_cpl.cpl_tag()) begin
+          expected = make_local(model.recs[j].tlp, CPL_CA, 16'h0).hdr[0];
+          expected[31:24] = model.recs[j].tlp.is_locked_read() ? FT_CPLLK : FT_CPL;
+          found++;
+          if (local_cpl.hdr[0] != expected)
+            fail($realtime, $sformatf("erst_locked_read: Completer Abort for %s has DW0 %08h, expected %08h",
+                                      model.recs[j].tlp.describe(), local_cpl.hdr[0], expected));
+        end
+    end
+    $display("erst_locked_read: %0d Completer Aborts for two locked reads and one memory read", found);
+    if (found != 3)
+      fail($realtime, $sformatf("erst_locked_read: %0d Completer Aborts for 3 reads retired by erst_n", found));
   endtask
 
   task automatic run_erst_full_tracker();
@@ -1236,6 +1373,66 @@ module sra_tb;
              HELD_ROUNDS, count, u_emu.restarts_cut - cut_before);
     if (count != HELD_ROUNDS)
       fail($realtime, $sformatf("bench: restart held on emu_dn_ in %0d of %0d rounds", count, HELD_ROUNDS));
+  endtask
+
+  // The lclk reset flag once the flagged restart has been taken. After a three-cycle lrst_n pulse,
+  // three 64-byte host writes follow the restart into dn_cdc, and the emulator holds
+  // emu_dn_tready low for 0 to 36 cycles, takes the restart, echoes it at once and sends a
+  // 256-byte read. erst_n falls d eclk cycles after the take, for d from -2 to 7. From d = 0 on
+  // the eclk logic enters reset three or more edges after the take, so the next restart must come
+  // without the flag. At d = -2 and -1 it enters reset one or two edges after the take, and the
+  // flag may come again (Goral-SRA plan, Dispatch). A phase of lrst_traffic.
+  task automatic run_lrst_flag_taken();
+    localparam int ROUNDS = 10;
+    int d;
+    int edges;
+    int unsigned restarts_before;
+    int unsigned repeats_before;
+    string flags;
+    realtime t0;
+    realtime release_edge;
+    u_emu.dn_ready_pct = 100;
+    u_host.tx_ready_pct = 100;
+    u_emu.read_wait_ns = 0.0;
+    repeats_before = model.flag_repeats;
+    flags = "";
+    for (int r = 0; r < ROUNDS; r++) begin
+      d = r - 2;
+      u_emu.dn_halt = 1;
+      pulse_lrst(3 * 0.941);
+      for (int i = 0; i < 3; i++)
+        u_host.send_write(i % 2, 64'h5_A000 + 256 * r + 64 * i, 16, 3700 + 10 * r + i);
+      u_emu.queue_read(r % 2, 64'h5_C000 + 256 * r, 64);
+
+      // The restart waits on emu_dn_ until the emulator raises emu_dn_tready, on the first edge
+      // after the release, and takes the restart on the second
+      t0 = $realtime;
+      while (!(emu_dn_tvalid && emu_dn_tuser[17:16] == CLASS_CONTROL) && $realtime < t0 + 2000.0)
+        @(posedge eclk);
+      if (!(emu_dn_tvalid && emu_dn_tuser[17:16] == CLASS_CONTROL))
+        fail($realtime, "bench: lrst_flag_taken: no restart on emu_dn_ after lrst_n");
+      repeat (4 * r) @(posedge eclk);
+      release_edge = $realtime;
+      #0.01;
+      restarts_before = u_emu.restarts;
+      u_emu.dn_halt = 0;
+      repeat (2 + d) @(posedge eclk);
+      #0.01;
+      pulse_erst(3 * 1.25);
+      edges = $rtoi((u_emu.restart_time - release_edge) / 1.25 + 0.5);
+      if (u_emu.restarts != restarts_before + 1 || !u_emu.restart_flag || edges != 2)
+        fail($realtime, $sformatf("bench: lrst_flag_taken: round %0d, %0d restarts taken, the last with flag %0d %0d eclk edges after the release",
+                                  r, u_emu.restarts - restarts_before, u_emu.restart_flag, edges));
+      wait_link();
+      flags = {flags, $sformatf("%0d", u_emu.restart_flag)};
+
+      // A host write after the restart shows which of the three were lost in dn_cdc
+      u_host.send_write(r % 2, 64'h5_B000 + 64 * r, 4, 3790 + r);
+      drain(20000.0, r == ROUNDS - 1);
+    end
+    u_emu.read_wait_ns = 200.0;
+    $display("lrst_flag_taken: erst_n %0d to %0d eclk cycles after the flagged restart was taken, lclk reset flag of the next restart by round %s, %0d repeats allowed",
+             -2, ROUNDS - 3, flags, model.flag_repeats - repeats_before);
   endtask
 
   task automatic run_rrst_traffic();
@@ -1490,6 +1687,108 @@ module sra_tb;
     for (int i = 0; i < 8; i++)
       host_random(1700 + i);
     drain();
+  endtask
+
+  // A completion with the handle of an answered read while a new host read takes that read's entry.
+  // In each trial the host sends read A and then read C, each once the one before has been
+  // answered, and the emulator answers both at once. After A and C the tracker gives the next
+  // request the entry that A held. The emulator then sends a CplD of one DW with A's handle, and the
+  // host sends read B at a step of one lclk cycle against it, so that the completion's check comes
+  // in every cycle around the one in which B is sent toward the emulator. The steps are taken at two
+  // phases of lclk against eclk, because the phase decides in which lclk cycle the completion
+  // arrives. The stale completion must be dropped and counted in UNMATCHED_DROPS, and B must be
+  // answered. A phase of upstream_errors.
+  task automatic run_stale_handle();
+    localparam int STEPS = 16;
+    realtime phases[2] = '{0.10, 0.55};
+    int first;
+    int reused;
+    int unanswered;
+    int answer_min_before;
+    int answer_max_before;
+    int unsigned up_before;
+    HostRec a;
+    HostRec b;
+    string pattern;
+    realtime stale_time;
+    realtime phase;
+    realtime t0;
+    set_timers(31, 0, 0);
+    u_emu.dn_ready_pct = 100;
+    u_host.tx_ready_pct = 100;
+    answer_min_before = u_emu.answer_min_ns;
+    answer_max_before = u_emu.answer_max_ns;
+    u_emu.answer_min_ns = 5;
+    u_emu.answer_max_ns = 5;
+    reused = 0;
+    unanswered = 0;
+    foreach (phases[p]) begin
+      pattern = "";
+      for (int step = 0; step < STEPS; step++) begin
+        first = model.recs.size();
+        for (int i = 0; i < 2; i++) begin
+          u_host.send_read(i, 64'h7_8000 + 64 * i, 1);
+          t0 = $realtime;
+          while ((u_host.live_requests > 0 || !u_emu.idle()) && $realtime < t0 + 2000.0)
+            @(posedge lclk);
+        end
+        a = model.recs.size() >= first + 2 ? model.recs[first] : null;
+        if (u_host.live_requests > 0 || a == null || a.entry < 0) begin
+          fail($realtime, $sformatf("bench: stale_handle: reads A and C not answered before step %0d", step));
+          break;
+        end
+
+        // An eclk edge at the chosen phase after the last lclk edge
+        do begin
+          @(posedge eclk);
+          phase = $realtime - 0.470 - 0.941 * $floor(($realtime - 0.470) / 0.941);
+        end while (phase < phases[p] || phase >= phases[p] + 0.15);
+
+        // The stale completion is queued two eclk edges on, and B is sent step lclk edges on
+        up_before = u_emu.up_sent;
+        fork
+          begin
+            wait_lclk(step);
+            u_host.send_read(0, 64'h7_8080, 1);
+          end
+          begin
+            repeat (2) @(posedge eclk);
+            #0.01;
+            u_emu.send_stray_completion(6'(a.entry), a.seq, a.tlp.tag());
+            while (u_emu.up_sent == up_before)
+              @(posedge eclk);
+            stale_time = $realtime;
+          end
+        join
+
+        t0 = $realtime;
+        while ((u_host.live_requests > 0 || !u_emu.idle()) && $realtime < t0 + 1000.0)
+          @(posedge lclk);
+        b = model.recs.size() >= first + 3 ? model.recs[first + 2] : null;
+        if (b == null || b.entry < 0) begin
+          fail($realtime, $sformatf("bench: stale_handle: step %0d, read B did not reach the emulator", step));
+          break;
+        end
+        if (u_host.live_requests > 0) begin
+          unanswered++;
+          pattern = {pattern, "X"};
+          fail($realtime, $sformatf("stale_handle: read B (entry %0d, seq %0d) not answered after a stale completion with the handle of read A (entry %0d, seq %0d), whose last beat was taken on emu_up_ %0.1f ns after B arrived",
+                                    b.entry, b.seq, a.entry, a.seq, stale_time - b.arrival));
+        end else begin
+          pattern = {pattern, b.entry == a.entry ? "r" : "-"};
+        end
+        reused += b.entry == a.entry;
+      end
+      $display("stale_handle: phase %0.2f ns, B took A's entry (r), another entry (-) or got no answer (X) by step: %s",
+               phases[p], pattern);
+    end
+    u_emu.answer_min_ns = answer_min_before;
+    u_emu.answer_max_ns = answer_max_before;
+    drain();
+    $display("stale_handle: %0d trials, B took A's entry in %0d, %0d reads B unanswered", 2 * STEPS, reused,
+             unanswered);
+    if (reused < STEPS)
+      fail($realtime, $sformatf("bench: stale_handle: read B took A's entry in only %0d of %0d trials", reused, 2 * STEPS));
   endtask
 
   task automatic run_retry_mid_upstream();
@@ -2201,6 +2500,61 @@ module sra_tb;
     u_emu.answer_max_ns = answer_max_before;
   endtask
 
+  // Emulator requests left in the non-posted ring by erst_n. With tx_np_credit low the emulator sends
+  // 16 compare-and-swaps with 8 bytes of operands, which wait in the ring. erst_n drops them, and
+  // after the restart the emulator, with no request outstanding, sends 16 new ones and then the
+  // completions of 8 host reads of 4 bytes. The completions must leave tx_ while tx_np_credit stays
+  // low, so the ring must have room for the 16 new requests. A phase of np_head_blocked.
+  task automatic run_np_ring_erst();
+    localparam int REQUESTS = 16;
+    localparam int READS = 8;
+    int unsigned done_before;
+    int unsigned lost_before;
+    realtime t0;
+    set_timers(31, 0, 0);
+    u_emu.dn_ready_pct = 100;
+    u_host.tx_ready_pct = 100;
+    u_host.np_credit = 0;
+    wait_lclk(4);
+    lost_before = u_emu.lost_reads;
+    for (int i = 0; i < REQUESTS; i++)
+      u_emu.queue_cas(i % 2, (i % 2 ? 64'h2_0000_9000 : 64'h9000) + 64 * i, 2, 3800 + i);
+    t0 = $realtime;
+    while ((u_emu.own_q.size() > 0 || u_emu.sending) && $realtime < t0 + 3000.0)
+      @(posedge eclk);
+    if (u_emu.own_q.size() > 0 || u_emu.sending)
+      fail($realtime, $sformatf("bench: np_ring_erst: %0d of %0d requests not sent before erst_n",
+                                u_emu.own_q.size() + u_emu.sending, REQUESTS));
+    wait_ns(100.0);
+    pulse_erst(3 * 1.25);
+    wait_link();
+
+    for (int i = 0; i < REQUESTS; i++)
+      u_emu.queue_cas(i % 2, (i % 2 ? 64'h2_0000_9800 : 64'h9800) + 64 * i, 2, 3820 + i);
+    t0 = $realtime;
+    while ((u_emu.own_q.size() > 0 || u_emu.sending) && $realtime < t0 + 3000.0)
+      @(posedge eclk);
+    if (u_emu.own_q.size() > 0 || u_emu.sending)
+      fail($realtime, $sformatf("np_ring_erst: %0d of %0d requests after the restart not taken on emu_up_ within 3 us",
+                                u_emu.own_q.size() + u_emu.sending, REQUESTS));
+    done_before = u_host.requests_done;
+    for (int i = 0; i < READS; i++)
+      u_host.send_read(i % 2, 64'h9_C000 + 64 * i, 1);
+    t0 = $realtime;
+    while (u_host.requests_done < done_before + READS && $realtime < t0 + 3000.0)
+      @(posedge lclk);
+    if (tx_np_credit !== 1'b0)
+      fail($realtime, "bench: np_ring_erst: tx_np_credit rose");
+    $display("np_ring_erst: %0d of %0d host reads answered on tx_ within %0.0f ns with tx_np_credit low", u_host.requests_done - done_before,
+             READS, $realtime - t0);
+    if (u_host.requests_done < done_before + READS)
+      fail($realtime, $sformatf("np_ring_erst: %0d of %0d host reads answered on tx_ within 3 us while tx_np_credit was low",
+                                u_host.requests_done - done_before, READS));
+    u_host.np_credit = 1;
+    drain();
+    $display("np_ring_erst: %0d requests from before erst_n dropped in the adapter", u_emu.lost_reads - lost_before);
+  endtask
+
   // Requests from record index first on that were answered after their warning threshold
   // must each have had a near-timeout event. The model fails a second one. Returns how many
   // such requests there were.
@@ -2617,6 +2971,42 @@ module sra_tb;
     drain();
   endtask
 
+  // Completions that the controller discards with rx_tuser, a Cpl without data and CplDs of 1, 4, 5
+  // and 53 DW, which match no read of the emulator. Nothing is stored or read out, so the completion
+  // grant must stay where it is, at 64 and 192 after reset. A phase of drops_and_warnings, run first.
+  task automatic run_discarded_cpl();
+    int lengths[5] = '{0, 1, 4, 5, 53};
+    bit [7:0] h_before;
+    bit [11:0] d_before;
+    int moved;
+    Tlp cpl;
+    realtime t0;
+    set_timers(31, 0, 0);
+    wait_ns(100.0);
+    if (emu_dn_cplh_limit != CPLH_RESERVE || emu_dn_cpld_limit != CPLD_RESERVE)
+      fail($realtime, $sformatf("bench: discarded_cpl: completion grant %0d/%0d at the start, expected %0d/%0d",
+                                emu_dn_cplh_limit, emu_dn_cpld_limit, CPLH_RESERVE, CPLD_RESERVE));
+    moved = 0;
+    foreach (lengths[i]) begin
+      h_before = emu_dn_cplh_limit;
+      d_before = emu_dn_cpld_limit;
+      cpl = make_completion(lengths[i] != 0, HOST_ID, CPL_SC, 12'(lengths[i] == 0 ? 4 : 4 * lengths[i]), EMU_ID,
+                            8'(8'hE0 + i), 7'd0, 3'd0, 2'd0, lengths[i], 3900 + i);
+      u_host.queue(cpl, 1);
+      t0 = $realtime;
+      while (emu_dn_cplh_limit == h_before && emu_dn_cpld_limit == d_before && $realtime < t0 + 300.0)
+        @(posedge eclk);
+      if (emu_dn_cplh_limit != h_before || emu_dn_cpld_limit != d_before) begin
+        moved++;
+        fail($realtime, $sformatf("discarded_cpl: discarded %s moved the completion grant from %0d/%0d to %0d/%0d",
+                                  cpl.describe(), h_before, d_before, emu_dn_cplh_limit, emu_dn_cpld_limit));
+      end
+    end
+    drain();
+    $display("discarded_cpl: %0d completions discarded with rx_tuser, %0d moved the completion grant", $size(lengths),
+             moved);
+  endtask
+
   task automatic run_drops_and_warnings();
     realtime t0;
     set_timers(15, 0, 12);
@@ -2676,10 +3066,22 @@ module sra_tb;
       fail($realtime, $sformatf("%0d near-timeout events, expected at least 2", u_ring.events));
   endtask
 
+  // +phase=NAME runs only that phase of the run, straight after reset
+  string phase_name = "";
+  int phases_run = 0;
+
+  function automatic bit phase_on(string name);
+    if (phase_name != "" && phase_name != name)
+      return 0;
+    phases_run++;
+    return 1;
+  endfunction
+
   // Main sequence
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    void'($value$plusargs("phase=%s", phase_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("run %s, seed %0d", test_name, seed);
@@ -2695,41 +3097,57 @@ module sra_tb;
     wait_link();
 
     case (test_name)
-      "workload": run_workload();
-      "idle": run_idle();
-      "lrst_traffic": run_lrst_traffic();
-      "erst_traffic": begin
-        run_erst_traffic();
-        run_erst_two_word();
+      "workload": if (phase_on("workload")) run_workload();
+      "idle": if (phase_on("idle")) run_idle();
+      "lrst_traffic": begin
+        if (phase_on("lrst_traffic")) run_lrst_traffic();
+        if (phase_on("lrst_shortest")) run_lrst_shortest();
+        if (phase_on("lrst_then_erst")) run_lrst_then_erst();
+        if (phase_on("lrst_flag_taken")) run_lrst_flag_taken();
       end
-      "erst_full_tracker": run_erst_full_tracker();
+      "erst_traffic": begin
+        if (phase_on("erst_traffic")) run_erst_traffic();
+        if (phase_on("erst_two_word")) run_erst_two_word();
+        if (phase_on("erst_reads_at_host")) run_erst_reads_at_host();
+      end
+      "erst_full_tracker": begin
+        if (phase_on("erst_full_tracker")) run_erst_full_tracker();
+        if (phase_on("erst_locked_read")) run_erst_locked_read();
+      end
       "rrst_traffic": begin
-        run_rrst_traffic();
-        run_rrst_events();
+        if (phase_on("rrst_traffic")) run_rrst_traffic();
+        if (phase_on("rrst_events")) run_rrst_events();
       end
       "halted_retry": begin
-        run_halted_retry();
-        run_np_odd_length();
+        if (phase_on("halted_retry")) run_halted_retry();
+        if (phase_on("np_odd_length")) run_np_odd_length();
       end
-      "upstream_errors": run_upstream_errors();
-      "retry_mid_upstream": run_retry_mid_upstream();
+      "upstream_errors": begin
+        if (phase_on("upstream_errors")) run_upstream_errors();
+        if (phase_on("stale_handle")) run_stale_handle();
+      end
+      "retry_mid_upstream": if (phase_on("retry_mid_upstream")) run_retry_mid_upstream();
       "np_head_blocked": begin
-        run_np_head_blocked();
-        run_np_two_passes();
-        run_np_pass_mix();
-        run_np_pass_long();
-        run_np_pass_local();
+        if (phase_on("np_head_blocked")) run_np_head_blocked();
+        if (phase_on("np_two_passes")) run_np_two_passes();
+        if (phase_on("np_pass_mix")) run_np_pass_mix();
+        if (phase_on("np_pass_long")) run_np_pass_long();
+        if (phase_on("np_pass_local")) run_np_pass_local();
+        if (phase_on("np_ring_erst")) run_np_ring_erst();
       end
-      "lrst_from_idle": run_lrst_from_idle();
+      "lrst_from_idle": if (phase_on("lrst_from_idle")) run_lrst_from_idle();
       "drops_and_warnings": begin
-        run_drops_and_warnings();
-        run_event_burst();
-        run_event_reuse();
-        run_event_owed();
-        run_event_unsent();
+        if (phase_on("discarded_cpl")) run_discarded_cpl();
+        if (phase_on("drops_and_warnings")) run_drops_and_warnings();
+        if (phase_on("event_burst")) run_event_burst();
+        if (phase_on("event_reuse")) run_event_reuse();
+        if (phase_on("event_owed")) run_event_owed();
+        if (phase_on("event_unsent")) run_event_unsent();
       end
       default: fail($realtime, {"unknown test ", test_name});
     endcase
+    if (phases_run == 0)
+      fail($realtime, $sformatf("no phase %s in run %s", phase_name, test_name));
 
     $display("run %s: %0d host TLPs, %0d emulator messages, %0d ring accesses, %0.0f ns", test_name,
              u_host.tlps_sent, u_emu.up_sent, u_ring.accesses, $realtime);
