@@ -86,7 +86,7 @@ A TLP on rx\_ and tx\_ starts on the first valid beat after reset or after a bea
 
 The adapter never stalls rx\_. rx_tready is high whenever the lclk domain is out of reset, including while the lclk core sleeps. Flow control is by credits only.
 
-Every received TLP is classified by its Fmt and Type fields. Its payload length is taken from the Length field, so rx_tkeep is not used, and a TLP digest that follows the payload is neither stored nor sent.
+Every received TLP is classified by its Fmt and Type fields. Its payload length is taken from the Length field, so rx_tkeep is not used, and a TLP digest that follows the payload is neither stored nor sent. TD is passed on as received, so a message may have TD set and no digest.
 
 =============================================  ==============  =========================
 TLP types                                      Class           Store
@@ -98,7 +98,7 @@ Cpl, CplD, CplLk, CplDLk                       completion      forward ring
 any other Fmt and Type                         dropped         none
 =============================================  ==============  =========================
 
-A TLP is dropped and counted in RX_DROPS when rx_tuser is set on its last beat, when its type is unknown, when it is a non-posted request with more than 8 DW of payload, or when it would overflow its store (below). A dropped posted or non-posted TLP still has its header and data credits released on fc\_, so that the controller's counts stay equal to the adapter's. A dropped completion releases nothing, because completion credits toward the host are infinite.
+A TLP is dropped and counted in RX_DROPS when rx_tuser is set on its last beat, when its type is unknown, when it is a non-posted request with more than 8 DW of payload, or when it would overflow its store (below). A dropped posted or non-posted TLP still has its header and data credits released on fc\_, so that the controller's counts stay equal to the adapter's. A dropped completion releases nothing on fc\_, because completion credits toward the host are infinite. It adds nothing to the completion grant either, except that it can end an emulator read (Upstream and deduplication).
 
 Credits
 ~~~~~~~
@@ -133,9 +133,9 @@ The transmit buffer stores each upstream TLP whole before it is sent, and then s
 
 1. Posted TLPs and completions leave in the order in which they were complete in the buffer.
 2. A locally built completion (retry status or Completer Abort) leaves after every posted TLP and completion that was complete in the buffer when it was built, and before any TLP completed later. A partly stored TLP does not hold it up.
-3. A non-posted request from the emulator leaves after every posted TLP and completion that was complete before it, and only when tx_np_credit is high at its first beat. Posted TLPs and completions that arrive later may pass it while it waits.
+3. A non-posted request from the emulator leaves after every posted TLP and completion that was complete before it, and only when tx_np_credit is high at its first beat and the read table can take it (Upstream and deduplication). Posted TLPs and completions that arrive later may pass it while it waits.
 
-The buffer holds up to 224 words in up to 32 posted TLPs and completions, which bounds a burst that leaves at line rate, and up to 16 non-posted requests of one or two words. The emulator must keep at most 16 of its own non-posted requests outstanding, each from its message until its last completion arrives on emu_dn\_ or a restart is sent. A further request would wait in front of the completions behind it. The controller must show a non-posted request on tx_np_credit no later than the second cycle after the one in which it accepts the request's first beat.
+The buffer holds up to 224 words in up to 32 posted TLPs and completions, which bounds a burst that leaves at line rate, and up to 16 non-posted requests of one or two words. The emulator must keep at most 16 of its own non-posted requests outstanding, each from its message until its last completion arrives on emu_dn\_ or a restart is sent. A further request would wait in front of the completions behind it. After an erst_n reset the buffer holds only requests that the emulator counts, because the reset drops those that have not started on tx\_ (Resets). The controller must show a non-posted request on tx_np_credit no later than the second cycle after the one in which it accepts the request's first beat.
 
 Emulator link
 -------------
@@ -168,7 +168,7 @@ Bits     Field     Meaning
 40       last      The last completion for this handle
 =======  ========  ============================================================
 
-A control message is one beat, with an opcode in tdata[7:0]. Opcode 1 is restart, and other opcodes are reserved and ignored. A restart carries two more fields: tdata[8] is set when the lclk domain was reset since the last restart sent (after lrst_n the completion grants start again at 64 and 192), and tdata[23:16] holds a restart count that dn_link advances at every restart it sends. The echo returns the count in its own tdata[23:16].
+A control message is one beat, with an opcode in tdata[7:0]. Opcode 1 is restart, and other opcodes are reserved. A control message with a reserved opcode, or an echo once the handshake is over, takes its sequence number like any other message and is then ignored. A restart carries two more fields: tdata[8] is set when the lclk domain was reset since the emulator last took a restart (after lrst_n the completion grants start again at 64 and 192), and tdata[23:16] holds a restart count that dn_link advances at every restart it sends. The echo returns the count in its own tdata[23:16]. If the eclk logic enters reset in the eclk cycle in which the emulator takes a restart with tdata[8] set, or in the next, the next restart may carry tdata[8] again.
 
 Downstream
 ~~~~~~~~~~
@@ -180,22 +180,24 @@ A message whose TLP could not be read whole (an erst_n reset in the middle, or a
 Upstream and deduplication
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The adapter accepts an upstream message only if its seq is the next expected number, which is one more than emu_dn_ack, modulo 2^16. A message with a seq in the 32,768 numbers below the expected one is a replay: it is dropped whole and counted in REPLAYS. A message with any other seq is a gap: it is dropped whole and counted in LOST_MESSAGES. emu_dn_ack always shows the last accepted number, so the emulator resends from emu_dn_ack + 1.
+The adapter accepts an upstream message only if its seq is the next expected number, which is one more than emu_dn_ack, modulo 2^16. A message with a seq in the 32,768 numbers below the expected one is a replay: it is dropped whole and counted in REPLAYS. A message with any other seq is a gap: it is dropped whole and counted in LOST_MESSAGES. emu_dn_ack always shows the last accepted number, so the emulator resends from emu_dn_ack + 1. A message is accepted at its header beat, so emu_dn_ack covers it while its payload may still be arriving. A covered message that an erst_n reset discards (cut, in up_cdc, partly stored in the transmit buffer, or a non-posted request that has not started on tx\_) is not resent. A posted write is then lost, and completions and reads are handled as described below.
 
 A completion message carries the handle of the request that it answers, and last on its final completion. The completion is sent to the host only if the handle names a live tracker entry whose request was sent with that sequence number and not yet answered or retired. Otherwise the completion is dropped and counted in UNMATCHED_DROPS. When the last completion for a handle is stored, the entry retires.
 
-Posted and non-posted messages from the emulator are the emulator's own requests and go to the host unchanged. The emulator may issue a read only if its completions fit in the granted completion space: with H header credits and D data credits issued in total so far, a read that needs h and d more may be issued only while H + h - emu_dn_cplh_limit and D + d - emu_dn_cpld_limit are not positive, modulo 256 and 4096. A read of n bytes needs ceil(n/64) + 1 header credits and ceil(n/16) + ceil(n/64) + 1 data credits, which covers the host's completion boundaries, since each completion's payload starts a new slot. Every non-posted request of the emulator counts as a read of 4 x Length bytes here, a Length of 0 standing for 1,024 DW, so an I/O write or an atomic takes the budget of a read of that length. When a read has completed, the emulator takes the part of its budget that its completions did not use off H and D. The limits start at 64 and 192 and grow as completions are read out to the emulator.
+Posted and non-posted messages from the emulator are the emulator's own requests and go to the host unchanged. The emulator may issue a read only if its completions fit in the granted completion space: with H header credits and D data credits issued in total so far, a read that needs h and d more may be issued only while H + h - emu_dn_cplh_limit and D + d - emu_dn_cpld_limit are not positive, modulo 256 and 4096. A read of n bytes needs ceil(n/64) + 1 header credits and ceil(n/16) + ceil(n/64) + 1 data credits, which covers the host's completion boundaries, since each completion's payload starts a new slot. Every non-posted request of the emulator counts as a read of 4 x Length bytes here, a Length of 0 standing for 1,024 DW, so an I/O write or an atomic takes the budget of a read of that length. The limits start at 64 and 192 after lrst_n. They grow by each completion's credits as it is read out to the emulator, by the rest of a read's budget when the read's last completion arrives from the controller, whether that completion is stored or dropped, and by the refunds of the Restart handshake. Each read therefore returns exactly its budget, and the emulator changes H and D only when it issues a read and at a restart.
+
+The adapter follows these reads in a read table of 16 entries. A request is entered when its first beat is taken on tx\_, under its Requester ID and 10-bit Tag (Tag bits 9 and 8 in bits 23 and 19 of DW0), with its budget. A stored completion whose Requester ID and Tag match a live entry takes its own credits off that entry's budget, down to zero at most. When the completion is the last of its request, stored or dropped, the entry releases what is left to the grant and is freed. A completion is the last of its request when it has no data, when its Status is not Successful Completion, or when its Byte Count is at most 4 x Length - Lower Address[1:0], a Byte Count of 0 standing for 4,096 and a Length of 0 for 1,024 DW. A completion that matches no entry changes nothing in the table. A request whose key is already in the table ends the earlier read: that read's remaining budget is released and the entry then holds the later request. A non-posted request does not start on tx\_ while every entry is live and none has its key. It then waits in the transmit buffer, and posted TLPs and completions pass it as they do while tx_np_credit is low. Because the emulator keeps at most 16 requests outstanding (Transmit stream), this happens only after an erst_n reset, while reads from before the reset are still at the host.
 
 Restart handshake
 ~~~~~~~~~~~~~~~~~
 
-After lrst_n or erst_n ends, the first downstream message is a restart: class control, opcode 1, with seq N. The next TLP message takes seq N + 1. N is 0 after lrst_n, and after erst_n alone it is the next number that dispatch would have used. The emulator must then discard every request that it received before the restart, a message that the restart interrupts, and every completion that emu_dn_ack does not yet cover. It answers with one upstream control message, opcode 1, with hseq = N, the restart count in tdata[23:16] and seq S of its choice. The adapter drops every upstream message, without counting it, until it accepts an echo that matches both N and the count. The echo sets emu_dn_ack to S.
+After lrst_n or erst_n ends, the first downstream message is a restart: class control, opcode 1, with seq N. The next TLP message takes seq N + 1. N is the next number that dispatch would have used, which is 0 right after lrst_n. The emulator must then discard every request that it received before the restart, a message that the restart interrupts, and every completion that emu_dn_ack does not yet cover. It answers with one upstream control message, opcode 1, with hseq = N, the restart count in tdata[23:16] and seq S of its choice. The adapter drops every upstream message, without counting it, until it accepts an echo that matches both N and the count. The echo sets emu_dn_ack to S.
 
-At every restart the emulator treats its own open reads as failed and ignores their late completions. With tdata[8] set it also sets its issued totals H and D to zero. Otherwise it takes the credits of its reads that emu_dn_ack did not cover before the reset off H and D.
+At every restart the emulator treats its own open reads as failed and ignores their late completions. It must not reuse the Requester ID and Tag of such a read until its completion timeout has passed, because the host may still answer it, and the read table would count that late completion against the new read. With tdata[8] set it also sets its issued totals H and D to zero. Otherwise it takes the credits of its reads that emu_dn_ack did not cover before the reset off H and D. After several erst_n resets before it takes a restart, the emu_dn_ack before the first of them decides. emu_dn_ack covers nothing from an erst_n until the next echo. The budget of every covered read comes back through the grant exactly once, through its completions and the read table if the read has started on tx\_, and as a refund (below) if it has not. Once every read at the host has been answered and every stored completion has been read out, emu_dn_cplh_limit - H is therefore 64 and emu_dn_cpld_limit - D is 192.
 
-An emulator read that emu_dn_ack covers but that an erst_n reset discards before it is sent to the host, in up_cdc or partly stored in the transmit buffer, never gets completions. Covered means covered by emu_dn_ack as it stood before the clock edge on which the eclk logic enters reset. The adapter adds that read's header and data credits, counted as above, to emu_dn_cplh_limit and emu_dn_cpld_limit once, as if its completions had been read out. The limits may grow by these credits before or after the restart message. A read that was sent whole is answered by the host, and its credits return with its completions.
+A covered emulator read that an erst_n reset discards before it starts on tx\_ never gets completions. This is a read in up_cdc, partly stored in the transmit buffer, or stored whole and still waiting there for tx_np_credit or a read table entry. Covered means covered by emu_dn_ack as it stood before the clock edge on which the eclk logic enters reset. The adapter adds that read's budget, counted as above, to emu_dn_cplh_limit and emu_dn_cpld_limit once. The limits may grow by these credits before or after the restart message. A read that has started on tx\_ is sent whole and returns its budget like any other read.
 
-The restart count lives in the eclk domain and starts at zero after erst_n. Two erst_n resets with no downstream TLP between them give two restarts with the same N and count, so an echo of the first that is still on its way is taken for the second. The emulator must not send an echo after a later restart has reached it.
+The restart count lives in the eclk domain and starts at zero after erst_n. Every restart takes a sequence number, so the restarts after two erst_n resets carry different N, though both carry the count 0. The emulator must not send an echo after a later restart has reached it.
 
 A completion for a request made before a reset therefore never reaches an entry made after it. The emulator must answer or drop each request before 32,768 more downstream messages have been sent, or a late completion could carry the handle of a newer request.
 
@@ -204,15 +206,17 @@ Non-posted tracking
 
 Each stored non-posted request holds one tracker entry from arrival until it retires. Its age counts timer ticks, one every TICK_DIVIDE + 1 lclk cycles, and saturates at 4095.
 
-* A configuration request (CfgRd0/1, CfgWr0/1) whose age reaches RETRY_WINDOW before its first completion has been matched gets a locally built Cpl with Configuration Request Retry Status. If the request had been sent to the emulator, the entry retires. If it had not, the request is removed at once and is never sent, and its entry, NPH credit and NPD credits are freed.
-* Any other request whose age reaches WARN_THRESHOLD raises one ring event with its entry index.
+* A configuration request (CfgRd0/1, CfgWr0/1) whose age is at or above RETRY_WINDOW before its first completion has been matched gets a locally built Cpl with Configuration Request Retry Status. If the request had been sent to the emulator, the entry retires. If it had not, the request is removed at once and is never sent, and its entry, NPH credit and NPD credits are freed.
+* Any other request whose age is at or above WARN_THRESHOLD raises one ring event with its entry index.
 * RETRY_WINDOW = 0 or WARN_THRESHOLD = 0 turns that rule off.
+
+Lowering either register below the age of a live request therefore applies its rule to that request at once.
 
 When a completion's match and the expiry of the same entry fall in the same cycle, the completion wins: the entry is answered by the emulator and no retry status is sent. A configuration request whose completion has been matched but is not yet stored whole still expires. That completion is then discarded at its last beat, and the retry status completion is sent instead. Once an entry has a locally built completion, every later completion for its handle is unmatched and dropped. Dispatch starts writing a non-posted request toward the emulator only when dn_cdc has room for all of it, so a configuration request gets its retry status even while emu_dn_tready stays low. A configuration request whose window passes while its message is being written is still sent, and then gets retry status at once.
 
 After an erst_n reset, a request whose completion was being stored in the transmit buffer when the reset came gets that completion if it was stored whole with last, and a locally built one otherwise. A split read whose earlier completions had already been stored can therefore end with a Completer Abort, but no request gets a locally built completion after its last completion.
 
-A locally built completion has no data. Its Requester ID, Tag, Attr and TC are the request's, its Completer ID is the request's target ID for a configuration request and COMPLETER_ID otherwise, its Byte Count is 4 and its Lower Address is 0.
+A locally built completion has no data. It is a CplLk for an MRdLk and a Cpl for any other request. Its Requester ID, Tag, Attr and TC are the request's, its Completer ID is the request's target ID for a configuration request and COMPLETER_ID otherwise, its Byte Count is 4 and its Lower Address is 0.
 
 Resets
 ------
@@ -222,19 +226,23 @@ Each domain has its own reset port, which two flops sample on the domain's clock
 ============  ===========================================================  ===================================================================
 Reset         Inside its domain                                            What the other domains see
 ============  ===========================================================  ===================================================================
-lrst_n        Empties the stores, tracker and transmit buffer. Credit      The CDC FIFOs are flushed. up_link discards the rest of the message
-              counts return to their initial values. rx_tready and         it is in, and dn_link ends a message it is sending with tlast and
-              tx_tvalid are low. lrst_n must be asserted together with     abort. emu_dn_tvalid and emu_up_tready stay low until both domains
-              the controller's transaction layer reset, which discards     are out of reset
-              partial TLPs on both streams and restores its credits
-erst_n        Empties the eclk pipelines and the CDC FIFOs. emu_dn_tvalid  Dispatch stops, drops the rest of a TLP it was reading, counts it in
-              and emu_up_tready are low                                    CUT_TLPS and releases its credits. The transmit buffer discards a
-                                                                           partly stored TLP. Every entry whose request was sent retires with a
-                                                                           locally built completion (retry status for a configuration request,
-                                                                           Completer Abort otherwise). Entries not yet sent stay and are sent
-                                                                           after the restart. Host TLPs are still accepted and stored
-rrst_n        Resets the ring transport. A register access in progress     Configuration registers keep their values
-              is abandoned and gets no response
+lrst_n        Empties the stores, tracker, read table and transmit         The CDC FIFOs are flushed. up_link discards the rest of the message
+              buffer. Credit counts return to their initial values.        it is in, and dn_link ends a message it is sending with tlast and
+              rx_tready and tx_tvalid are low. lrst_n must be asserted     abort. emu_dn_tvalid and emu_up_tready stay low until both domains
+              together with the controller's transaction layer reset,      are out of reset
+              which discards partial TLPs on both streams and restores
+              its credits
+erst_n        Empties the eclk pipelines and the CDC FIFOs. emu_dn_tvalid  Dispatch stops, drops the rest of a TLP it was reading, counts it
+              and emu_up_tready are low                                    in CUT_TLPS and releases its credits. The transmit buffer discards
+                                                                           a partly stored TLP and every non-posted request of the emulator
+                                                                           that has not started on tx\_. Every entry whose request was sent
+                                                                           retires with a locally built completion (retry status for a
+                                                                           configuration request, Completer Abort otherwise). Entries not yet
+                                                                           sent stay and are sent after the restart. The read table keeps its
+                                                                           entries. Host TLPs are still accepted and stored
+rrst_n        Resets the ring transport. A register access in progress is  Configuration registers keep their values
+              abandoned and gets no response, and a write may or may not
+              have taken effect
 ============  ===========================================================  ===================================================================
 
 Register ring
@@ -251,7 +259,7 @@ Bits     Field     Meaning
 31:0     data      Write data, read data, or event detail
 =======  ========  ============================================================
 
-The node passes every flit that is not a request addressed to it to ring_out one rclk cycle later, unchanged. It takes a request addressed to it off the ring, performs it, and later puts a response into the first free ring cycle: kind 2, its own node number, the request's address, and the read data (for a write, the written data). It handles one request at a time. A request addressed to it while one is in progress is passed on unchanged, so the ring master sees it return and may send it again. An event uses a free ring cycle in the same way, and a waiting response goes before a waiting event. An access to a register of a domain that is in reset waits until that reset ends. An rrst_n reset while an event is being handed to the ring may send that event twice, so the ring master must treat a repeated near-timeout event for the same entry as one.
+The node passes every flit that is not a request addressed to it to ring_out one rclk cycle later, unchanged. It takes a request addressed to it off the ring, performs it, and later puts a response into the first free ring cycle: kind 2, its own node number, the request's address, and the read data (for a write, the request's 32 data bits as sent, also for a read-only or unmapped address). It handles one request at a time. A request addressed to it while one is in progress is passed on unchanged, so the ring master sees it return and may send it again. An event uses a free ring cycle in the same way, and a waiting response goes before a waiting event. An access to a register of a domain that is in reset waits until that reset ends. An rrst_n reset while an event is being handed to the ring may send that event twice, so the ring master must treat a repeated near-timeout event for the same entry as one.
 
 =========  ===================  ====  ======  =====  ======================================================
 Address    Name                 Bits  Access  Reset  Meaning
@@ -272,7 +280,7 @@ Address    Name                 Bits  Access  Reset  Meaning
 0x011      LOST_MESSAGES        16    ro      0      Dropped upstream messages after a gap (eclk)
 =========  ===================  ====  ======  =====  ======================================================
 
-Counters wrap at 2^16. Unused bits and unmapped addresses read as zero, and writes to them are ignored. A write to a read-only register is ignored. Registers without a domain in brackets live in the domain named, and their values survive rrst_n.
+Counters wrap at 2^16. Unused bits and unmapped addresses read as zero, and writes to them are ignored. A write to a read-only register is ignored. Registers marked (eclk) live in the eclk domain, the others in the lclk domain. Each is reset by its own domain's reset, and rrst_n resets none.
 
 Event code 1 is the near-timeout event, with the entry index in data bits 5:0.
 

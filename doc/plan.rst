@@ -10,7 +10,7 @@ The block is one flat level, ``sra``. At about 50,000 instances it is laid out i
 
 Downstream, rx_front registers each beat from the controller, and rx_decode splits the TLPs into posted, non-posted and completion traffic. Posted writes and completions share one forward ring: their headers go to the forward header store u_fhs in arrival order and their payload to the forward data slots. Non-posted requests take a tracker entry, their headers go to the non-posted header macro u_nph, and any payload goes to the non-posted data slots. Dispatch reads TLPs back in arrival order, gives each a sequence number and writes it into dn_cdc, and dn_link sends it to the emulator 128 bits at a time.
 
-Upstream, up_link checks each message's sequence number and packs it back into 256-bit TLP words, up_cdc carries it to lclk, and tx_buffer stores each TLP whole before tx_out sends it to the controller. Completions from the emulator are matched against the tracker on the way in. The tracker also builds completions of its own (retry status and Completer Abort), which join the transmit order at a TLP boundary.
+Upstream, up_link checks each message's sequence number and packs it back into 256-bit TLP words, up_cdc carries it to lclk, and tx_buffer stores each TLP whole before tx_out sends it to the controller. Completions from the emulator are matched against the tracker on the way in. The tracker also builds completions of its own (retry status and Completer Abort), which join the transmit order at a TLP boundary. The emulator's own non-posted requests are entered in read_table as they leave on tx\_, and read_table follows the host's completions for them, so that the part of each read's completion budget that its completions do not use returns to the emulator's grant.
 
 =============  ==================  ==================================================================
 Unit           Clock               Job
@@ -21,6 +21,7 @@ ingress_store  lclk                u_ds0 to u_ds3 and u_fhs, slot writes, read s
 np_tracker     lclk                Entries, age order, timers, matching, u_nph, local completions
 dispatch       lclk                Arrival order, reads, sequence numbers, restart message
 credit_ctl     lclk                Free counters, fc\_ releases, completion grants
+read_table     lclk                Emulator reads at the host, 16 entries, budget releases
 dn_cdc         lclk to eclk        Asynchronous FIFO of 8 words, grant handshake
 dn_link        eclk                256/128 gearbox, emu_dn\_ framing
 up_link        eclk                emu_up\_ register, sequence check, restart echo, 128/256 gearbox
@@ -230,7 +231,8 @@ dn_wr_seq          16     Message sequence number, held for the whole message
 dn_wr_class        2      Message class, held for the whole message
 dn_wr_entry        6      Tracker entry of a non-posted request, held for the whole message
 dn_wr_abort        1      With dn_wr_last: the message is cut
-dn_empty_l         1      dn_cdc is empty as seen from lclk
+flag_toggle_l      1      Flips when dn_link takes a restart carrying the lclk reset flag
+                          (flag_toggle synchronized into lclk)
 dn_wr_room2        1      dn_cdc has room for two more words; dispatch claims a non-posted
                           request only then
 =================  =====  ===================================================================
@@ -282,7 +284,9 @@ cpl_done_cut      1      It was cut: the entry returns to the sent state
 ================  =====  ====================================================================
 
 A check of either word holds its entry's expiry in the cycle of the pulse and the next, so a
-check in the cycle in which the retry window is reached wins. For a completion of one word,
+check in the cycle in which the retry window is reached wins. A first-word check in the cycle
+in which np_sent writes its entry compares the handle with np_sent_seq, so a stale handle
+never matches the request sent in that cycle. For a completion of one word,
 tx_buffer gives the last-word check in the cycle after it sees cpl_check_match. The entry then
 stays protected throughout, and a completion that won the first check is delivered. After a
 last-word check that does not match, tx_buffer discards the completion and gives no
@@ -302,16 +306,25 @@ completion is therefore never followed by a local one for the same request.
 Local completions (lclk)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-lc_valid, lc_ready and lc_header (96 bits, a 3 DW Cpl header in DW order, DW0 in bits 31:0) carry each locally built completion from np_tracker to tx_buffer. tx_buffer records, at the handshake, the position after the last complete TLP in its buffer, and sends the completion from there.
+lc_valid, lc_ready and lc_header (96 bits, a 3 DW Cpl or CplLk header in DW order, DW0 in bits 31:0) carry each locally built completion from np_tracker to tx_buffer. tx_buffer records, at the handshake, the position after the last complete TLP in its buffer, and sends the completion from there.
 
-The tracker builds one local completion at a time, lowest entry first, from the entry's header row. It takes four cycles plus any wait for the macro port, and lc_header holds while lc_valid is high. At the handshake the entry is freed (np_retire_count) and CRS_SENT or ABORTS_SENT counts it. A request removed unsent has already released its NP data slots at its removal (np_slot_release).
+The tracker builds one local completion at a time, lowest entry first, from the entry's header row. Its type is CplLk (DW0[31:24] = 8'h0b) for an MRdLk (8'h01 or 8'h21) and Cpl (8'h0a) for any other request. It takes four cycles plus any wait for the macro port, and lc_header holds while lc_valid is high. At the handshake the entry is freed (np_retire_count) and CRS_SENT or ABORTS_SENT counts it. A request removed unsent has already released its NP data slots at its removal (np_slot_release).
 
 Credits toward the emulator (lclk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-grant_cplh_limit (8 bits) and grant_cpld_limit (12 bits) are credit_ctl's cumulative completion grants. dn_cdc adds lost_cplh and lost_cpld to them and carries the sums to emu_dn_cplh_limit and emu_dn_cpld_limit through a request and acknowledge handshake, so the outputs may lag but never run ahead.
+grant_cplh_limit (8 bits) and grant_cpld_limit (12 bits) are credit_ctl's cumulative completion grants. They grow by the completion credits that dispatch frees (a header row at its read, data slots as they are read, and the unread slots of a completion cut by erst_n) and by the budgets that read_table releases, and never by the credits of a dropped completion. dn_cdc adds lost_cplh and lost_cpld to them and carries the sums to emu_dn_cplh_limit and emu_dn_cpld_limit through a request and acknowledge handshake, so the outputs may lag but never run ahead.
 
-lost_cplh and lost_cpld (lclk, from up_cdc) return the credits of emulator requests that emu_dn_ack covered but that an erst_n reset discarded. up_link pulses up_read_valid with the request's Length on the edge on which emu_dn_ack first covers it, and up_cdc adds the request's credits to the eclk totals taken_cplh and taken_cpld, which only an lclk reset clears. The lclk side adds each request whose last word reaches tx_buffer without abort to its own totals. Each time the read side opens again after an eclk reset, the difference between the two is added once to lost_cplh and lost_cpld, and the lclk totals are set equal to the eclk ones. The eclk totals cross only then, after the synchronized fall of wr_req, and the write side cannot move them again before the synchronized fall of rd_ack. After an lclk reset the first opening only copies the totals, because the grants start again.
+lost_cplh and lost_cpld (lclk, from up_cdc) return the credits of emulator requests that emu_dn_ack covered but that an erst_n reset discarded. up_link pulses up_read_valid with the request's Length on the edge on which emu_dn_ack first covers it, and up_cdc adds the request's credits to the eclk totals taken_cplh and taken_cpld, which only an lclk reset clears. The lclk side adds each request whose last word reaches tx_buffer without abort to its own totals. Each time the read side opens again after an eclk reset, the difference between the two is added once to lost_cplh and lost_cpld, and the lclk totals are set equal to the eclk ones. The eclk totals cross only then, after the synchronized fall of wr_req, and the write side cannot move them again before the synchronized fall of rd_ack. After an lclk reset the first opening only copies the totals, because the grants start again. A request that tx_buffer drops from the non-posted ring at an erst_n reset reached tx_buffer whole, so these totals do not return it, and its budget is added to the grant once when it is dropped.
+
+Read table (lclk)
+~~~~~~~~~~~~~~~~~
+
+read_table holds READ_ENTRIES = 16 entries in flops on the lclk core branch. An entry is a 26-bit key and a 16-bit remaining budget. The key is the Requester ID and the 10-bit Tag: DW1[31:16], DW0[23] (T9), DW0[19] (T8) and DW1[15:8] of a request, and DW2[31:16], the same two DW0 bits and DW2[15:8] of a completion. The budget is that of up_cdc's cplh_of and cpld_of for the request's Length, at most ceil(4,096/64) + 1 = 65 header credits (7 bits) and 256 + 64 + 1 = 321 data credits (9 bits).
+
+An entry is written when the request's first beat is taken on tx\_. A live entry with the same key is used again, and its remaining budget is released first, because the requester has reused its tag and the old request is over. Otherwise a free entry is taken. Each completion from the controller is looked up by key. A stored completion takes its own credits (1 and ceil(Length/4)) off the matching entry's budget, saturating at zero, and the last completion of the request, stored or dropped, releases what is left and frees the entry. Releases go to the grant only, not to the free counts, because that space was never taken. A read thus adds its budget to the grant, or what its stored completions used if that is more: their credits as dispatch reads them out, and the rest when the last one arrives. lrst_n empties the table. erst_n leaves it as it is, because the host still answers the reads that were sent.
+
+tx_buffer reads the first word of the oldest request ahead from u_cb0, in a cycle that neither reads nor writes the macros, and read_table compares its key in a comparator of its own, beside the one for completions. The compare is registered, and no main ring TLP starts while it is pending, so a request that is otherwise ready is not passed while it is checked. The emulator keeps at most 16 requests outstanding, so the table is full only after an erst_n reset, while reads from before it are still at the host. The next request then waits in the non-posted ring (Read order).
 
 Registers and events
 ~~~~~~~~~~~~~~~~~~~~
@@ -439,7 +452,7 @@ After each opening, dn_cdc keeps dn_wr_ready low until the completion grant has 
 Cut messages
 ~~~~~~~~~~~~
 
-When the lclk side goes into reset, dn_link drops every beat that it has not yet handed over and, if a message has already started on emu_dn\_, offers one closing beat: tkeep 0, tlast, abort, and the message's tuser. It reacts to l_rst_seen_e, which comes first, and to dn_cdc closing, which a short reset cannot escape. It then stays closed until dn_cdc has closed and opened again, so no word from before the reset follows the closing beat. No message beat is offered later than four eclk cycles after lrst_n falls.
+When the lclk side goes into reset, dn_link drops every beat that it has not yet handed over and, if a message has already started on emu_dn\_, offers one closing beat: tkeep 0, tlast, abort, and the message's tuser. It reacts to l_rst_seen_e, which comes first, and to dn_cdc closing, which a short reset cannot escape. It then stays closed until dn_cdc has closed and opened again, so no word from before the reset follows the closing beat. l_rst_n falls on the second lclk edge after lrst_n, and dn_link sees it through the two stages of l_rst_seen_e, so on the third eclk edge after l_rst_n falls the port holds the closing beat or no beat. A message beat other than the closing beat can therefore still be taken up to two lclk cycles plus three eclk cycles after lrst_n falls, 2 x 0.941 + 3 x 1.25 = 5.6 ns at the rated clocks.
 
 A TLP cut by an eclk reset reaches tx_buffer closed by a word from up_cdc with up_rd_last and up_rd_abort set, keep 0 and the TLP's sideband. An lrst_n needs no closing word, because tx_buffer is reset with it. up_link drops the rest of a message that it was forwarding when up_cdc closes.
 
@@ -527,7 +540,7 @@ Dispatch
 
 Dispatch has a fetch stage, which reads the next header, and a send stage, which writes the current message. The fetch stage claims the tracker's head request when np_head_fwd_pos equals the number of forward headers read so far, and otherwise reads the next forward header. It takes fwd_wr_pos through a register, so a forward TLP that arrives right behind a non-posted one becomes visible only after the tracker shows that request at its head, which it does in the cycle after np_alloc_valid. A claim waits for an idle send stage, an empty output register and dn_wr_room2, so the message always fits in dn_cdc. Nothing else is fetched while a claim is open.
 
-A message takes the sequence number at which dispatch stands, and the number advances when dn_cdc takes the message's last word. np_sent follows one cycle later with that number. After lrst_n, and after each time e_rst_seen_l has been high, the first message is the restart (tdata[7:0] = 1). Its tdata[8] is set from lrst_n until dn_cdc has taken a restart that carries it. It is set again if e_rst_seen_l rises while that restart may still be in dn_cdc, that is before dn_empty_l has been seen. dn_link adds the count. Once dn_link has taken a restart with the flag from dn_cdc, dispatch no longer covers it, and an erst_n reset drops the restart if the emulator has not yet taken it. dn_link therefore keeps the flag in a register of its own, flag_owed, which erst_n leaves alone, sets it when it takes a restart that carries the flag and clears it when a restart is taken on emu_dn\_. It ORs the register into tdata[8] of every restart, so the restart after the eclk reset carries the flag. The register has no reset, because the first restart after power-up carries the flag from dispatch anyway and every eclk reset view is also high during erst_n. The two cover each other without a gap, since dn_link takes the restart from dn_cdc before dn_empty_l can show it gone. They can overlap. dn_empty_l sees the take from dn_cdc three lclk edges late, and e_rst_seen_l sees e_rst_n two edges late, so if the eclk logic enters reset in the eclk cycle in which the emulator takes the restart, or in the next, dispatch may still set the flag on the next restart. That repeat changes nothing at the emulator. At most one beat is accepted on emu_up\_ between the take and the eclk reset, and up_link drops every message until the echo, so no emulator read gets through. Its issued totals are still zero from the first restart, and the flag sets them to zero again.
+A message takes the sequence number at which dispatch stands, and the number advances when dn_cdc takes the message's last word. np_sent follows one cycle later with that number. After lrst_n, and after each time e_rst_seen_l has been high, the first message is the restart (tdata[7:0] = 1). Its tdata[8] is set from lrst_n until dn_cdc has taken a restart that carries it. Dispatch then keeps a mark until dn_link holds the flag, and sets the flag again if e_rst_seen_l rises while the mark stands. dn_link shows that it holds the flag by flipping flag_toggle when it takes a restart carrying the flag from dn_cdc, and dispatch sees the flip through the two stages of u_flag_toggle_sync. erst_n clears flag_toggle, and when the reset view and a flip reach dispatch in the same cycle the reset view wins. dn_link adds the count. Once dn_link holds the flag, an erst_n reset drops the restart if the emulator has not yet taken it. dn_link therefore keeps the flag in a register of its own, flag_owed, which erst_n leaves alone, sets it when it takes a restart that carries the flag and clears it when a restart is taken on emu_dn\_. It ORs the register into tdata[8] of every restart, so the restart after the eclk reset carries the flag. The register has no reset, because the first restart after power-up carries the flag from dispatch anyway and every eclk reset view is also high during erst_n. The two cover each other without a gap, since the mark ends only once flag_owed is set or the restart has been taken on emu_dn\_. They can overlap, because dispatch sees the flip two or three lclk edges late and e_rst_seen_l sees e_rst_n two edges late, so if the eclk logic enters reset in the eclk cycle in which the emulator takes the restart, or in the next, dispatch may still set the flag on the next restart. A restart that the emulator takes while erst_n is low but before the eclk logic enters reset counts as taken. That repeat changes nothing at the emulator. At most one beat is accepted on emu_up\_ between the take and the eclk reset, and up_link drops every message until the echo, so no emulator read gets through. Its issued totals are still zero from the first restart, and the flag sets them to zero again.
 
 While e_rst_seen_l is high dispatch writes nothing and drops the word in its output register, since dn_cdc flushes what it holds. A forward TLP whose message was started is dropped: its unread slots are released through cut_valid two lclk cycles after the edge on which dispatch first sees e_rst_seen_l, and CUT_TLPS counts it in the same cycle. A non-posted request is given back with np_unclaim and sent whole after the restart. A forward header that was fetched but not started waits and follows the restart. dn_wr_abort is therefore never set.
 
@@ -544,7 +557,7 @@ NPH        np_retire_count                                    1
 Drops      rx_decode at the last beat, cuts after erst_n      in the room that is left
 =========  =================================================  ===============================
 
-Each fc\_ output is registered. Releases from reads, np_sent and retirements go first, and credits of dropped and cut TLPs fill the room that is left, at most 32 PD credits a cycle. Assertions in credit_ctl check that every read or retirement release reaches fc\_ within three cycles of its pulse there, and that no counter leaves the range from zero to its initial value. The completion reserves release into grant_cplh_limit and grant_cpld_limit two cycles after their pulse.
+Each fc\_ output is registered. Releases from reads, np_sent and retirements go first, and credits of dropped and cut TLPs fill the room that is left, at most 32 PD credits a cycle. Assertions in credit_ctl check that every read or retirement release reaches fc\_ within three cycles of its pulse there, and that no counter leaves the range from zero to its initial value. Completion credits freed by reads and cuts also go to grant_cplh_limit and grant_cpld_limit, two cycles after their pulse. Those of a dropped completion go back to free_cplh and free_cpld only, because nothing was read out to the emulator.
 
 Signals between the ingress units (lclk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -577,7 +590,7 @@ decode_busy, credit_busy            2      rx_decode and  Work held, joined with
 Transmit path
 -------------
 
-tx_buffer stores each upstream TLP whole in u_cb0 and u_cb1, and tx_out sends it to the controller once its last word is stored. A word of 256 bits is one row of u_cb0 (bits 127:0) and the same row of u_cb1 (bits 255:128). Rows 0 to 223 form the main ring, which holds posted TLPs and completions, and rows 224 to 255 the non-posted ring, which holds the emulator's own requests while they wait for tx_np_credit. A non-posted request is one or two words (a 4 DW header and at most a 32-byte CAS operand), and the emulator keeps at most 16 of them outstanding, so 32 rows always have room and a request never waits in up_cdc in front of the completions behind it. The main ring keeps the other 224 rows, which hold the largest TLP (129 words with a 4 KB payload) with room for more behind it.
+tx_buffer stores each upstream TLP whole in u_cb0 and u_cb1, and tx_out sends it to the controller once its last word is stored. A word of 256 bits is one row of u_cb0 (bits 127:0) and the same row of u_cb1 (bits 255:128). Rows 0 to 223 form the main ring, which holds posted TLPs and completions, and rows 224 to 255 the non-posted ring, which holds the emulator's own requests while they wait for tx_np_credit or a read_table entry. A non-posted request is one or two words (a 4 DW header and at most a 32-byte CAS operand), and the emulator keeps at most 16 of them outstanding. The emulator stops counting its requests at a restart, so at an erst_n reset tx_buffer drops every request in the non-posted ring that has not started on tx\_ and refunds its budget to the grant (Credits toward the emulator). The ring then holds only requests that the emulator counts, so 32 rows always have room and a request never waits in up_cdc in front of the completions behind it. The main ring keeps the other 224 rows, which hold the largest TLP (129 words with a 4 KB payload) with room for more behind it.
 
 Each ring has a descriptor queue, with 32 places for the main ring and 16 for the non-posted ring. A descriptor holds the TLP's last row, the DW count of its last word and a flag for a one-word TLP. It is pushed when the last word is stored, and only then does the read side see the TLP.
 
@@ -596,7 +609,7 @@ Read order
 The read side starts a TLP only at a TLP boundary and then reads one word a cycle until its last word. Locally built completions wait in a queue of two places. Each local completion and each non-posted descriptor holds the number of main ring TLPs that were complete but not yet started when it was queued. The number falls at every main ring start, and the entry is due when it reaches zero. At each boundary the read side starts the first of these that it finds:
 
 1. the oldest local completion, if it is due,
-2. the oldest non-posted request, if it is due, out_np_credit is high and the previous request's first beat was accepted three or more cycles before,
+2. the oldest non-posted request, if it is due, out_np_credit is high, read_table has a free entry or a live entry with its key, and the previous request's first beat was accepted three or more cycles before,
 3. the oldest complete main ring TLP.
 
 A local completion is one beat with tkeep 8'h07. It leaves after the posted TLPs and completions that were complete when it was taken, whatever the state of a partly stored TLP. The non-posted counts see each start one cycle late to keep the start decision off their flops, and a request becomes ready only three cycles after the start that makes it due. One-word main TLPs can start in the two cycles between, so up to two more main TLPs can pass a waiting request, which the order allows. That needs the request to be stored behind a TLP that has not started, which happens only while tx_tready holds the read side. ``make unit-tx-order`` measures it on tx_buffer and tx_out alone. Two places are enough for the local completions, because a full queue only holds lc_ready low, and a queue of two passes on one completion a cycle. After an eclk reset the tracker hands over every sent entry's completion one a cycle, and they follow the main ring TLPs that were complete before each of them.
@@ -639,7 +652,6 @@ out_np_credit   1      tx_out    tx_np_credit, registered at the pin
 Known limitations
 -----------------
 
-* The restart count starts at zero after every erst_n. Two erst_n resets with no downstream TLP between them therefore give two restarts with the same number and count, and the interface document asks the emulator never to echo a restart that a later one has replaced.
 * The tracker builds one local completion every five cycles, so the retirement of all 32 entries after an erst_n reset takes 160 lclk cycles.
 * Near-timeout events leave through the ring node at about one per 60 ns, lowest entry first. Each entry counts the events it owes, up to three, from the cycle a request reaches the threshold until its event is handed to the ring node, and the count survives retirement and reuse. The spare entry avoids entries that owe events, so a count above one needs every free entry to owe one. A fourth event owed by one entry is dropped. In a directed test outside the bench, four waves of 32 requests answered just after the threshold lost 26 of 128 events this way, and two waves of 28 lost none.
 * The layout of release 1.0 (layout run 006) has two scan faults that route-check finds and later layouts do not have. Scan chain 7 ends on u_ring_node.u_e_req_sync.stage[0], the first stage of a synchronizer from rclk to eclk, because the trace then counted a slew buffer that repair later removed. The widest scan enable leaf drives 48 registers, because the repair after the clock tree removed half of the leaves. The output gate of chain 7 is held by scan_en in func and capture, so no unsynchronized value leaves the block, and the sign-off command's crossing, fanout, slew and capacitance checks pass on that layout.

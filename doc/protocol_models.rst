@@ -16,9 +16,9 @@ Part                   Behaviour in the model
 =====================  ==========================================================================
 Host and controller    Sends posted writes and non-posted requests (MRd, and CfgWr as the
                        configuration request) within its PH, NPH and NPD credits, with its own
-                       tags. Takes every TLP on tx\_, answers the emulator's reads with a
-                       completion on rx\_, and gives tx_np_credit only while none of its own
-                       requests is open
+                       tags. Takes every TLP on tx\_, answers each emulator read on rx\_ with
+                       one completion or splits it into two, and gives tx_np_credit only while
+                       none of its own requests is open
 Forward ring           Posted writes and host completions in arrival order, each non-posted
                        entry holding the number of ring TLPs ahead of it
 np_tracker             Entries in the states free, unsent, sent, answering and owing a local
@@ -30,12 +30,17 @@ up_link                Deduplication by upstream sequence number, emu_dn_ack, dr
                        everything until the restart echo
 Transmit buffer        First word (completion match) and last word as separate steps, local
                        completions, tx\_ order rules 1 to 3 of the interface's Transmit stream
+Read table             One entry, because one emulator read is at the host at a time. Written
+                       when the read leaves on tx\_, reduced by each stored completion, and
+                       released to the grant at the read's last completion. lrst_n empties it,
+                       and erst_n leaves it as it is
 Resets                 lrst_n and erst_n, each alone, at any point, including between the first
                        and last word of a message, followed by the restart handshake
 Emulator               Takes messages in order (header and rest as two steps), answers requests
                        late and in any order, issues its own read within the completion grant,
-                       may replay from the first unacknowledged message, and the link may lose a
-                       message. It may also halt for good
+                       ignores the completions of a read that failed at a restart (a generation
+                       bit stands for the tag), may replay from the first unacknowledged
+                       message, and the link may lose a message. It may also halt for good
 =====================  ==========================================================================
 
 Sizes
@@ -47,9 +52,11 @@ Item                            Size   Stands for
 Tracker entries (NPH)           2      NP_ENTRIES
 Host tags                       2
 PH and PD                       1      192 and 768
-Completion reserve (CplH)       1      64 header rows
+Completion reserve (CplH)       2      64 header rows
+Emulator read budget            2      a read's completion budget (h and d). Each completion
+                                       from the host takes one credit
 NPD                             1      64
-Forward ring                    2      forward header store
+Forward ring                    3      forward header store (a posted write and the reserve)
 dn_cdc and dn_link              1      message
 Link from the emulator          1      message
 Emulator outbox                 2      messages not yet acknowledged
@@ -57,7 +64,9 @@ Transmit buffer                 2      TLPs
 Downstream sequence numbers     4      16-bit numbers
 Upstream sequence numbers       4      16-bit numbers. Replays and gaps are both dropped,
                                        and the counters that tell them apart are left out
-Completion grant counters       2      emu_dn_cplh_limit, modulo 256
+Completion grant counters       8      emu_dn_cplh_limit and the emulator's H, modulo 256.
+                                       Their difference is read as a signed number from -4
+                                       to 3, as the emulator's issue rule reads it
 Resets per run                  2
 ==============================  =====  ====================================================
 
@@ -71,16 +80,16 @@ The model starts in one of six scenarios, each with the features that its checks
 =============  ===============================================================  ============  ======
 Scenario       Enabled                                                          States        Time
 =============  ===============================================================  ============  ======
-Ordering       Posted writes, 2 entries, MRd and CfgWr, expiry                  4.8 million   about 70 s
-Replay         1 entry, replays and lost messages on the link                   1,802,508     27 s
-Halt           2 entries, emulator may halt for good, mid-message steps         3,985,218     50 s
-EmulatorReads  1 MRd entry, emulator reads, tx_np_credit held back              3,672         0 s
-Resets         1 entry, 3 requests, 2 resets, mid-message steps                 1,406,388     20 s
-ResetReads     Posted writes, emulator reads, 2 resets, mid-message steps       85,888        2 s
-Whole model                                                                     12,104,282    168 s
+Ordering       Posted writes, 2 entries, MRd and CfgWr, expiry                  4,820,608     58 s
+Replay         1 entry, replays and lost messages on the link                   1,802,508     21 s
+Halt           2 entries, emulator may halt for good, mid-message steps         3,985,218     44 s
+EmulatorReads  1 MRd entry, emulator reads, tx_np_credit held back              13,024        0 s
+Resets         1 entry, 3 requests, 2 resets, mid-message steps                 1,406,388     17 s
+ResetReads     Posted writes, emulator reads, 2 resets, mid-message steps       461,488       9 s
+Whole model                                                                     12,489,234    148 s
 =============  ===============================================================  ============  ======
 
-The figures are from runs with two threads. Each scenario was also run alone, and the Ordering figure is the remainder of the whole run. Each scenario can end in a drain: the host stops sending, link faults and resets stop, and everything must then settle.
+The figures are from runs with two threads. Each scenario was also run on its own, two runs at a time. Each scenario can end in a drain: the host stops sending, link faults and resets stop, and everything must then settle.
 
 What it checks
 ~~~~~~~~~~~~~~
@@ -88,19 +97,23 @@ What it checks
 * Order. When dispatch starts a message, no stored TLP that arrived earlier is still waiting, so no request or completion passes an earlier posted write. On tx\_, a posted TLP or completion leaves only when nothing but blocked emulator reads is ahead of it, and a read leaves only from the head and with tx_np_credit.
 * No duplicate or stale completion reaches the host. Each host request carries its tag and a generation bit, and every completion on tx\_ must name an open tag of the same generation.
 * Exactly one answer. Every open host request is answered once, by the emulator or locally, unless lrst_n discards it with the controller's transaction layer.
-* No lost credit. The host's free PH, NPH and NPD counts plus what the adapter holds always equal the initial credits, and when everything has drained the credits and the completion grant are back at their initial values.
+* No lost credit. The host's free PH, NPH and NPD counts plus what the adapter holds always equal the initial credits. When everything has drained, the host's credits are back at their initial values, and the grant limit less the emulator's issued totals equals the completion reserve exactly.
 * No deadlock. After a drain starts, every state can move until it is settled. In the halt scenario, settled means that every configuration request has been answered and no NPH credit is held for one.
-* Unexpected messages. A restart in the middle of a message, a completion for no open read, an overflow of any store or credit, and a completion retiring an entry that is not answering are errors.
+* Unexpected messages. A restart in the middle of a message, an overflow of any store or credit, and a completion retiring an entry that is not answering are errors. A completion for no open read, or for a read that failed at a restart, is not an error. The emulator ignores it, as the restart rule requires.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~
 
-* Data, byte counts, completion status fields and the split of a read into several completions. Each request has exactly one completion, so a partial read answered before an erst_n reset is not modelled.
+* Data, byte counts and completion status fields. The last completion of an emulator read is marked as such rather than found from its Byte Count.
+* The split of a host request into several completions. Each host request has exactly one completion, so a host read answered in part before an erst_n reset is not modelled.
+* The read table's key match, the reuse of a live key and the wait for a free entry. With a single entry, every completion from the controller belongs to the open read.
+* The drop at erst_n of emulator requests that wait in the transmit buffer and have not started on tx\_. The model keeps such a read across the reset and sends it afterwards, so its budget comes back through its completions and the read table rather than as a refund.
 * The emulator's posted writes. Their order with completions is the same first-in, first-out rule as completions among themselves.
 * CfgRd, which differs from CfgWr only in carrying no data. Other non-posted types behave as MRd.
 * Timing. Expiry may happen at any time, and credit releases are immediate rather than within 4 cycles.
 * Clock gating and wake. Every step is always enabled, which is the behaviour that the wake rules must give. The model cannot show that a sleeping core wakes.
-* The ring, near-timeout events, register counters and the RX_DROPS path.
+* The ring, near-timeout events and register counters.
+* Completions dropped on arrival (the RX_DROPS path). Every completion of an emulator read is stored, so the release of a read's budget at a dropped last completion is not modelled.
 * Both domains in reset at once.
 * The scenario cuts: the Replay, EmulatorReads and Resets scenarios use one entry at a time, the Resets scenario stops after three host requests, and link faults, resets and the halt are never combined in one run.
 
@@ -124,6 +137,7 @@ EMULATOR_DROPS_COMPLETIONS_AT_RESTART    D5
 RETURN_GRANT_OF_DISCARDED_READ           D6
 RESTART_MARKS_CREDIT_RESET               D6
 RESTART_COUNT_IN_ECHO                    D7
+ADAPTER_RETURNS_UNUSED_BUDGET            D9
 =======================================  ========  ===========
 
 Decisions
@@ -165,43 +179,58 @@ D5            **Old completions at a restart.** The emulator also discards, at a
               completions first overflows the two-message outbox.
 D6            **Completion grant after a restart.** ResetReads scenario. The emulator's read
               is accepted, erst_n flushes it from up_cdc, and the emulator still counts its
-              completion credits, so after the restart it can never read again. Rules: when
-              erst_n discards an emulator read in up_cdc or partly stored in the transmit
-              buffer, its completion credits are added to the grant as if its completions
-              had been read out. At every restart the emulator treats its open reads as
-              failed, ignores their late completions, and takes the credits of reads not
-              yet acknowledged off its totals. After lrst_n the grants restart at 64 and
-              192, so the restart message has tdata[8] set and the emulator then sets its
-              totals to zero. That mark stays set if erst_n follows before the restart is
-              sent.
+              budget, so after the restart it can never read again. Rules: when erst_n
+              discards an emulator read in up_cdc or partly stored in the transmit buffer,
+              its budget is added to the grant once. At every restart the emulator treats
+              its open reads as failed, ignores their late completions, and takes the
+              credits of reads not yet acknowledged off its totals. After lrst_n the grants
+              restart at 64 and 192, so the restart message has tdata[8] set and the
+              emulator then sets its totals to zero. That mark stays set if erst_n follows
+              before the restart is sent.
 D7            **Echo of an earlier restart.** Resets scenario. lrst_n, the emulator echoes
               the restart, and a second lrst_n follows while that echo is still on its way.
               Both restarts carry N = 0, so up_link takes the old echo for the new one,
               leaves the handshake before the emulator has discarded its requests, and the
               drain deadlocks on mismatched numbers. Rule: the restart message carries a
-              restart count in tdata[15:8], which changes at every restart sent and is
-              kept across a reset of either domain alone. The echo returns it in
-              tdata[15:8], and up_link accepts only an echo that matches both N and the
-              count.
+              restart count in tdata[23:16], which dn_link advances at every restart it
+              sends. The count starts at zero after erst_n and is kept across lrst_n alone.
+              The echo returns it in tdata[23:16], and up_link accepts only an echo that
+              matches both N and the count. Restarts after erst_n resets differ in N
+              instead, because every restart takes a sequence number.
 D8            **Answer within half the number range.** The model needs the emulator to answer
               or drop a request before 32,768 more downstream messages have been sent, or a
               late completion could match a new request with the same entry and number.
               This is stated as a rule for the emulator.
+D9            **Unused budget of a failed read.** ResetReads scenario. The emulator's read,
+              with a budget of two credits, is sent to the host, which answers it with one
+              completion of one credit. Dispatch starts that completion toward dn_cdc, which
+              adds one credit to the grant, and erst_n cuts it. The restart fails the read,
+              so the emulator never takes the unused credit off its totals. Once drained,
+              the limit less the issued totals is one credit short of the reserve. A read
+              that is still at the host at the erst_n loses its unused credit in the same
+              way, because the emulator ignores the late completion, and every such reset
+              costs another credit. Rule: the adapter keeps a read table and returns the
+              rest of each read's budget to the grant itself when the read's last
+              completion arrives from the controller, stored or dropped. The emulator
+              changes its totals only when it issues a read and at a restart.
 ============  ==============================================================================
 
 Each counterexample is a directed test for the top-level testbench:
 
-======  ===========================================================================  ===============================================================
-Test    Inputs, in order                                                             Expected at the ports
-======  ===========================================================================  ===============================================================
-D1      RETRY_WINDOW small. MRd, then CfgWr, emu_dn_tready held low from the start   Retry status Cpl for the CfgWr on tx\_, fc_nph_inc for it
-D2      CfgWr, emulator sends the header beat of its Cpl and stops                   Retry status Cpl on tx\_, the emulator's Cpl never appears
-D3      CfgWr with data, erst_n while dispatch sends it, restart and echo            CfgWr sent again whole, fc_npd_inc only after it is sent
-D4      CfgWr with data, erst_n after its first emu_dn\_ beat                        Restart message next on emu_dn\_, the CfgWr sent again whole
-D5      MRd, emulator answers but the Cpl is not acknowledged, lrst_n, new MRd       Only the new MRd's completion reaches tx\_
-D6      Emulator read accepted, erst_n before it reaches tx\_, restart and echo      emu_dn_cplh_limit grows by the read's credits, a new read runs
-D7      lrst_n, echo, lrst_n with that echo still held, then the new echo            emu_dn_ack set by the second echo only, traffic resumes
-======  ===========================================================================  ===============================================================
+=======================  ===========================================================================  ===============================================================
+Test                     Inputs, in order                                                             Expected at the ports
+=======================  ===========================================================================  ===============================================================
+D1                       RETRY_WINDOW small. MRd, then CfgWr, emu_dn_tready held low from the start   Retry status Cpl for the CfgWr on tx\_, fc_nph_inc for it
+D2                       CfgWr, emulator sends the header beat of its Cpl and stops                   Retry status Cpl on tx\_, the emulator's Cpl never appears
+D3                       CfgWr with data, erst_n while dispatch sends it, restart and echo            CfgWr sent again whole, fc_npd_inc only after it is sent
+D4                       CfgWr with data, erst_n after its first emu_dn\_ beat                        Restart message next on emu_dn\_, the CfgWr sent again whole
+D5                       MRd, emulator answers but the Cpl is not acknowledged, lrst_n, new MRd       Only the new MRd's completion reaches tx\_
+D6                       Emulator read accepted, erst_n before it reaches tx\_, restart and echo      emu_dn_cplh_limit grows by the read's budget, a new read runs
+D7                       lrst_n, echo, lrst_n with that echo still held, then the new echo            emu_dn_ack set by the second echo only, traffic resumes
+D9 (erst_reads_at_host)  A phase of erst_traffic. Nine rounds of eight 4-byte emulator reads,         emu_dn_cplh_limit - H and emu_dn_cpld_limit - D back at 64
+                         erst_n once all eight have left tx\_, one CplD of one DW for each after      and 192 after every round
+                         the restart
+=======================  ===========================================================================  ===============================================================
 
 Review cases
 ------------

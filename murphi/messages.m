@@ -5,8 +5,9 @@ const
   ENTRIES: 2;
   TAGS: 2;
   POSTED_CREDITS: 1;
-  COMPLETION_RESERVE: 1;
-  RING_SIZE: 2;
+  COMPLETION_RESERVE: 2;
+  READ_BUDGET: 2;
+  RING_SIZE: 3;
   NPD_CREDITS: 1;
   DOWN_DEPTH: 1;
   TX_DEPTH: 2;
@@ -14,7 +15,7 @@ const
   OUTBOX_SIZE: 2;
   DOWN_SEQS: 4;
   UP_SEQS: 4;
-  GRANTS: 2;
+  GRANTS: 8;
   MAX_AGE: 7;
   MAX_RESETS: 2;
   RESET_REQUESTS: 3;
@@ -35,6 +36,7 @@ const
   RESTART_COUNT_IN_ECHO: true;
   CLAIM_WITH_ROOM: true;
   EXPIRE_WHILE_ANSWERING: true;
+  ADAPTER_RETURNS_UNUSED_BUDGET: true;
 
 type
   EntryId: scalarset(ENTRIES);
@@ -43,6 +45,7 @@ type
   DownSeq: 0..DOWN_SEQS-1;
   UpSeq: 0..UP_SEQS-1;
   Grant: 0..GRANTS-1;
+  GrantRoom: -(GRANTS/2)..GRANTS/2-1;
   Age: 0..MAX_AGE;
   Generation: 0..1;
 
@@ -58,6 +61,7 @@ type
     seq: DownSeq;
     tag: TagId;
     generation: Generation;
+    last: boolean;
     age: Age;
   end;
 
@@ -112,6 +116,8 @@ var
   host_tag: array [TagId] of HostTag;
   tx_np_credit: boolean;
   host_read_pending: boolean;
+  host_read_generation: Generation;
+  host_read_answered: 0..READ_BUDGET-1;
 
   -- Forward ring and tracker
   ring: array [0..RING_SIZE-1] of DownMessage;
@@ -122,6 +128,10 @@ var
   np_count: 0..ENTRIES;
   npd_used: 0..NPD_CREDITS;
   grant_limit: Grant;
+
+  -- Read table, one entry because one emulator read is at the host at a time
+  read_table_valid: boolean;
+  read_table_left: 0..READ_BUDGET;
 
   -- Dispatch and dn_cdc
   dispatch_busy: boolean;
@@ -155,6 +165,8 @@ var
   next_up_seq: UpSeq;
   issued: Grant;
   read_open: boolean;
+  read_generation: Generation;
+  read_used: 0..READ_BUDGET;
 
   -- Scenario
   scenario: Scenario;
@@ -191,9 +203,10 @@ begin
   return kind = CfgWrite;
 end;
 
-function grant_free(): boolean;
+-- Limit less issued totals, read as a signed number as the emulator does
+function grant_room(): GrantRoom;
 begin
-  return (grant_limit + GRANTS - issued) % GRANTS > 0;
+  return (grant_limit + GRANTS + GRANTS/2 - issued) % GRANTS - GRANTS/2;
 end;
 
 function live_entries(): 0..ENTRIES;
@@ -438,6 +451,8 @@ begin
   np_count := 0;
   npd_used := 0;
   grant_limit := COMPLETION_RESERVE;
+  read_table_valid := false;
+  undefine read_table_left;
   dispatch_busy := false;
   undefine dispatch_message;
   undefine down;
@@ -460,6 +475,8 @@ begin
     endfor;
     tx_np_credit := false;
     host_read_pending := false;
+    undefine host_read_generation;
+    undefine host_read_answered;
   endif;
 
   -- dn_link ends a message it is sending with abort
@@ -478,10 +495,10 @@ begin
   undefine down;
   down_count := 0;
 
-  -- A discarded emulator read returns its completion credits to the grant
+  -- A discarded emulator read returns its budget to the grant
   if partial_valid then
     if partial.kind = UpRead & RETURN_GRANT_OF_DISCARDED_READ then
-      grant_limit := (grant_limit + 1) % GRANTS;
+      grant_limit := (grant_limit + READ_BUDGET) % GRANTS;
     endif;
   endif;
 
@@ -528,6 +545,8 @@ begin
   endfor;
   tx_np_credit := false;
   host_read_pending := false;
+  undefine host_read_generation;
+  undefine host_read_answered;
 
   undefine ring;
   ring_count := 0;
@@ -537,6 +556,8 @@ begin
   np_count := 0;
   npd_used := 0;
   grant_limit := COMPLETION_RESERVE;
+  read_table_valid := false;
+  undefine read_table_left;
 
   dispatch_busy := false;
   undefine dispatch_message;
@@ -570,6 +591,8 @@ begin
   next_up_seq := 1;
   issued := 0;
   read_open := false;
+  read_generation := 0;
+  undefine read_used;
 
   scenario := chosen;
   halt_allowed := chosen = Halt;
@@ -635,19 +658,42 @@ begin
   tx_np_credit := true;
 end;
 
+-- The host answers with one completion or splits the read into two, each of one
+-- credit, so a read may leave half its budget unused
+ruleset last: boolean do
 rule "host answers emulator read"
-  host_read_pending
+  host_read_pending & (last | host_read_answered + 1 < READ_BUDGET)
 ==>
 begin
   assert reserve_used < COMPLETION_RESERVE & ring_count < RING_SIZE "completion reserve overflow";
   age_stores();
-  host_read_pending := false;
   reserve_used := reserve_used + 1;
   ring[ring_count].kind := HostCompletion;
+  ring[ring_count].generation := host_read_generation;
+  ring[ring_count].last := last;
   ring[ring_count].age := 0;
   ring_count := ring_count + 1;
   rank_ages();
+
+  -- Read table
+  if read_table_valid then
+    read_table_left := read_table_left - 1;
+    if last then
+      grant_limit := (grant_limit + read_table_left) % GRANTS;
+      read_table_valid := false;
+      undefine read_table_left;
+    endif;
+  endif;
+
+  if last then
+    host_read_pending := false;
+    undefine host_read_generation;
+    undefine host_read_answered;
+  else
+    host_read_answered := host_read_answered + 1;
+  endif;
 end;
+endruleset;
 
 procedure write_whole();
 var e: EntryId;
@@ -656,7 +702,6 @@ begin
   if dispatch_message.kind = Posted | dispatch_message.kind = HostCompletion then
     undefine dispatch_message.entry;
     undefine dispatch_message.tag;
-    undefine dispatch_message.generation;
   else
     e := dispatch_message.entry;
     assert entry[e].state = Unsent "claimed entry changed state";
@@ -833,7 +878,7 @@ begin
   for i: 0..OUTBOX_SIZE-1 do
     if i < outbox_count then
       if outbox[i].kind = UpRead & RESTART_MARKS_CREDIT_RESET then
-        issued := (issued + GRANTS - 1) % GRANTS;
+        issued := (issued + GRANTS - READ_BUDGET) % GRANTS;
       elsif !(EMULATOR_DROPS_COMPLETIONS_AT_RESTART & outbox[i].kind = UpCompletion) &
          outbox[i].kind != UpEcho then
         outbox[kept] := outbox[i];
@@ -843,6 +888,7 @@ begin
   endfor;
   if RESTART_MARKS_CREDIT_RESET then
     read_open := false;
+    undefine read_used;
     if restart_credit_reset then issued := 0; endif;
   endif;
   for i: 0..OUTBOX_SIZE-1 do
@@ -908,11 +954,22 @@ begin
   return true;
 end;
 
+-- Completions of a read that failed at a restart carry the old generation and are
+-- ignored
 procedure emulator_message_end();
 begin
   if emulator_partial.kind = HostCompletion then
-    if read_open then
-      read_open := false;
+    if read_open & emulator_partial.generation = read_generation then
+      if !ADAPTER_RETURNS_UNUSED_BUDGET then
+        read_used := read_used + 1;
+      endif;
+      if emulator_partial.last then
+        if !ADAPTER_RETURNS_UNUSED_BUDGET then
+          issued := (issued + GRANTS - (READ_BUDGET - read_used)) % GRANTS;
+          undefine read_used;
+        endif;
+        read_open := false;
+      endif;
     else
       assert RESTART_MARKS_CREDIT_RESET "completion for no open read";
     endif;
@@ -993,15 +1050,19 @@ endruleset;
 
 -- Emulator's own read
 rule "emulator read"
-  (scenario = EmulatorReads | scenario = ResetReads) & !draining & !halted & !read_open & grant_free() & outbox_count < OUTBOX_SIZE - 1
+  (scenario = EmulatorReads | scenario = ResetReads) & !draining & !halted & !read_open &
+  grant_room() >= READ_BUDGET & outbox_count < OUTBOX_SIZE - 1
 ==>
 var message: UpMessage;
 begin
+  read_generation := 1 - read_generation;
   undefine message;
   message.kind := UpRead;
+  message.generation := read_generation;
   push_outbox(message);
-  issued := (issued + 1) % GRANTS;
+  issued := (issued + READ_BUDGET) % GRANTS;
   read_open := true;
+  if !ADAPTER_RETURNS_UNUSED_BUDGET then read_used := 0; endif;
 end;
 
 -- Link: send, replay from the first unacknowledged message, lose
@@ -1035,6 +1096,7 @@ begin
   switch partial.kind
   case UpRead:
     tx[tx_count].kind := TxRead;
+    tx[tx_count].generation := partial.generation;
   else
     tx[tx_count].kind := TxCompletion;
     tx[tx_count].tag := partial.tag;
@@ -1144,6 +1206,12 @@ begin
     assert !host_read_pending "second emulator read while one is open";
     tx_np_credit := false;
     host_read_pending := true;
+    host_read_generation := tx[i].generation;
+    host_read_answered := 0;
+    if ADAPTER_RETURNS_UNUSED_BUDGET then
+      read_table_valid := true;
+      read_table_left := READ_BUDGET;
+    endif;
   else
     t := tx[i].tag;
     assert host_tag[t].busy & host_tag[t].generation = tx[i].generation
@@ -1192,7 +1260,7 @@ begin
   return ring_count = 0 & live_entries() = 0 & !dispatch_busy & down_count = 0 &
     !restart_due & !await_echo & !partial_valid & tx_count = 0 &
     !emulator_partial_valid & outbox_count = 0 & link_count = 0 & !read_open &
-    !host_read_pending &
+    !host_read_pending & !read_table_valid &
     forall slot: SlotId do !pending[slot].valid endforall &
     forall t: TagId do !host_tag[t].busy endforall;
 end;
@@ -1221,7 +1289,10 @@ invariant "non-posted data credits are conserved"
 
 invariant "credits return when drained"
   quiet() -> (host_ph = POSTED_CREDITS & host_nph = ENTRIES & host_npd = NPD_CREDITS &
-              grant_free() & reserve_used = 0);
+              reserve_used = 0);
+
+invariant "completion budget returns whole"
+  quiet() -> grant_room() = COMPLETION_RESERVE;
 
 -- Drain: the host and the faults stop, and everything must then settle. The
 -- checker is run with deadlock detection, so a state where nothing can move

@@ -106,13 +106,13 @@ reason = "request and acknowledge levels of the ring node's register access and 
 scheme = "qualified"
 from = ["u_dn_cdc.words"]
 to = ["u_dn_cdc.dn_rd_*"]
-reason = "FIFO words, written at least three lclk cycles before the synchronized write pointer shows them and held until the read pointer passes them"
+reason = "FIFO words, written on the lclk edge that moves the write pointer, which reaches the eclk output register only through a three-stage synchronizer, so three eclk edges pass before the word is loaded, and held until the read pointer passes them"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_up_cdc.words"]
 to = ["u_up_cdc.up_rd_*"]
-reason = "FIFO words, written at least three eclk cycles before the synchronized write pointer shows them and held until the read pointer passes them"
+reason = "FIFO words, written on the eclk edge that moves the write pointer, which reaches the lclk output register only through a three-stage synchronizer, so three lclk edges pass before the word is loaded, and held until the read pointer passes them"
 
 [[crossing]]
 scheme = "qualified"
