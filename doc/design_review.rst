@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the customer's requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second round of cases against the plan and the requirements followed (S1 to S5). Every finding below was fixed in the plan or the specification. The last column names the test or run that shows the fix.
+The plan was reviewed against the customer's requirements before design work began, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. A second round of cases against the plan and the requirements followed (S1 to S5). Every finding of these two rounds was fixed in the plan or the specification. The read table and the drop of waiting emulator requests at an erst_n reset were reviewed the same way when they were added (T1 to T9), and those rows give the fix or the reason for none. The last column names the test or run that shows the fix.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,48 @@ The plan was reviewed against the customer's requirements before design work beg
      - medium
      - The reset-state synchronizers sit on the always-on branches and a change of the other domain's reset state is a wake source. Both cores stay open until the flush and the restart exchange have finished.
      - Bench run lrst_from_idle
+   * - T1
+     - An emulator read of 4 KB (Length 0) needs a budget of 65 header and 321 data credits, more than the whole reserve of 64 and 192, so the grant never allows it and the emulator waits for good. The largest read that fits is 608 DW.
+     - high
+     - The interface bounds an emulator request to a Length of 608 DW (2,432 bytes), whose budget is 39 header and 191 data credits. The reserve is unchanged.
+     - Specification only (Goral-SRA interface, Upstream and deduplication)
+   * - T2
+     - After lrst_n the host answers a 1 KB read sent before it. Its 16 completions match no table entry, are stored and read out, and grow the limits 16 header and 64 data credits ahead of the emulator's totals, so later reads can overflow the reserve.
+     - high
+     - None in the design. lrst_n comes with the controller's transaction layer reset, which discards the host's answers to earlier requests, so only a host that breaks the protocol sends them. Listed in the plan's Known limitations.
+     - Not tested
+   * - T3
+     - A read whose last completion never arrives keeps its entry and budget for good. Sixteen such reads fill the table, and every later request waits.
+     - medium
+     - The emulator may end such a read by sending a request with the same Requester ID and Tag once the read's completion timeout has passed. The table releases the old budget and takes the new request, also when it is full. The interface states the rule.
+     - read_table unit test (reuse in a full table)
+   * - T4
+     - At an erst_n reset the Length of each dropped request must be read back from u_cb0. If the drop freed its rows first, a new request could overwrite them and the refund would be that of the new request.
+     - medium
+     - None needed. A dropped request keeps its rows until it reaches the head, where its first word is read ahead, and is skipped only then, so the refund comes from its own Length. The plan states it.
+     - Bench run np_head_blocked, phase np_ring_erst (16 requests dropped, grant checked at the drain)
+   * - T5
+     - If the drop happened when e_rst_seen_l rises, a covered request stored whole just after it would survive, and after the restart 16 new requests would not fit in the ring.
+     - medium
+     - None needed. The drop is made at up_cdc's flush, and a word taken up to the flush counts as from before it. The plan states it.
+     - Bench runs np_head_blocked (np_ring_erst) and erst_traffic (erst_two_word, erst_n swept across the header beat)
+   * - T6
+     - If a request's word reached up_cdc one eclk edge before emu_dn_ack covered it and the eclk logic entered reset on that edge, the lclk totals would run one request ahead of the eclk ones and the grant would step back.
+     - medium
+     - None needed. emu_dn_ack shows a number one edge after up_link's header check, and the request's word reaches up_cdc two edges after it at the earliest, so no word is in up_cdc before it is covered.
+     - Bench run erst_traffic (erst_two_word)
+   * - T7
+     - A request whose first beat waits in tx_out for tx_tready when erst_n comes cannot be withdrawn, so "started on tx\_" needs a definition that the ports can judge.
+     - low
+     - The interface defines a started request as one that the transmit buffer has begun to read out, up to four beats before its first beat is taken. Such a request is sent whole and not refunded.
+     - Bench run np_head_blocked (np_ring_erst)
+   * - T8
+     - The read-ahead of a new non-posted head and its key compare hold main ring TLPs back, against the plan's statement of no gap between complete TLPs.
+     - low
+     - The plan states the cycles. The workload still sends at line rate.
+     - Bench run workload, figure tx_line_rate_pct (100)
+   * - T9
+     - The plan gave no size, stages or cell count for the read table.
+     - low
+     - The plan gives its flops, comparators and register stages, and the cell count of the routed block.
+     - Goral-SRA plan, Read table and Cell count

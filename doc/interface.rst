@@ -184,9 +184,9 @@ The adapter accepts an upstream message only if its seq is the next expected num
 
 A completion message carries the handle of the request that it answers, and last on its final completion. The completion is sent to the host only if the handle names a live tracker entry whose request was sent with that sequence number and not yet answered or retired. Otherwise the completion is dropped and counted in UNMATCHED_DROPS. When the last completion for a handle is stored, the entry retires.
 
-Posted and non-posted messages from the emulator are the emulator's own requests and go to the host unchanged. The emulator may issue a read only if its completions fit in the granted completion space: with H header credits and D data credits issued in total so far, a read that needs h and d more may be issued only while H + h - emu_dn_cplh_limit and D + d - emu_dn_cpld_limit are not positive, modulo 256 and 4096. A read of n bytes needs ceil(n/64) + 1 header credits and ceil(n/16) + ceil(n/64) + 1 data credits, which covers the host's completion boundaries, since each completion's payload starts a new slot. Every non-posted request of the emulator counts as a read of 4 x Length bytes here, a Length of 0 standing for 1,024 DW, so an I/O write or an atomic takes the budget of a read of that length. The limits start at 64 and 192 after lrst_n. They grow by each completion's credits as it is read out to the emulator, by the rest of a read's budget when the read's last completion arrives from the controller, whether that completion is stored or dropped, and by the refunds of the Restart handshake. Each read therefore returns exactly its budget, and the emulator changes H and D only when it issues a read and at a restart.
+Posted and non-posted messages from the emulator are the emulator's own requests and go to the host unchanged. The emulator may issue a read only if its completions fit in the granted completion space: with H header credits and D data credits issued in total so far, a read that needs h and d more may be issued only while H + h - emu_dn_cplh_limit and D + d - emu_dn_cpld_limit are not positive, modulo 256 and 4096. A read of n bytes needs ceil(n/64) + 1 header credits and ceil(n/16) + ceil(n/64) + 1 data credits, which covers the host's completion boundaries, since each completion's payload starts a new slot. Every non-posted request of the emulator counts as a read of 4 x Length bytes here, a Length of 0 standing for 1,024 DW, so an I/O write or an atomic takes the budget of a read of that length. The reserve bounds a request to a Length of 608 DW (2,432 bytes), whose budget is 39 header and 191 data credits. The limits start at 64 and 192 after lrst_n. They grow by each completion's credits as it is read out to the emulator, by the rest of a read's budget when the read's last completion arrives from the controller, whether that completion is stored or dropped, and by the refunds of the Restart handshake. Each read therefore returns exactly its budget, and the emulator changes H and D only when it issues a read and at a restart.
 
-The adapter follows these reads in a read table of 16 entries. A request is entered when its first beat is taken on tx\_, under its Requester ID and 10-bit Tag (Tag bits 9 and 8 in bits 23 and 19 of DW0), with its budget. A stored completion whose Requester ID and Tag match a live entry takes its own credits off that entry's budget, down to zero at most. When the completion is the last of its request, stored or dropped, the entry releases what is left to the grant and is freed. A completion is the last of its request when it has no data, when its Status is not Successful Completion, or when its Byte Count is at most 4 x Length - Lower Address[1:0], a Byte Count of 0 standing for 4,096 and a Length of 0 for 1,024 DW. A completion that matches no entry changes nothing in the table. A request whose key is already in the table ends the earlier read: that read's remaining budget is released and the entry then holds the later request. A non-posted request does not start on tx\_ while every entry is live and none has its key. It then waits in the transmit buffer, and posted TLPs and completions pass it as they do while tx_np_credit is low. Because the emulator keeps at most 16 requests outstanding (Transmit stream), this happens only after an erst_n reset, while reads from before the reset are still at the host.
+The adapter follows these reads in a read table of 16 entries. A request is entered when its first beat is taken on tx\_, under its Requester ID and 10-bit Tag (Tag bits 9 and 8 in bits 23 and 19 of DW0), with its budget. A stored completion whose Requester ID and Tag match a live entry takes its own credits off that entry's budget, down to zero at most. When the completion is the last of its request, stored or dropped, the entry releases what is left to the grant and is freed. A completion is the last of its request when it has no data, when its Status is not Successful Completion, or when its Byte Count is at most 4 x Length - Lower Address[1:0], a Byte Count of 0 standing for 4,096 and a Length of 0 for 1,024 DW. A completion that matches no entry changes nothing in the table. A request whose key is already in the table ends the earlier read: that read's remaining budget is released and the entry then holds the later request. A non-posted request does not start on tx\_ while every entry is live and none has its key. It then waits in the transmit buffer, and posted TLPs and completions pass it as they do while tx_np_credit is low. Because the emulator keeps at most 16 requests outstanding (Transmit stream), this happens only after an erst_n reset, while reads from before the reset are still at the host, or while reads that never get their last completion hold entries. Such a read keeps its entry and its budget until a request with the same Requester ID and Tag ends it, which the emulator may send once the read's completion timeout has passed.
 
 Restart handshake
 ~~~~~~~~~~~~~~~~~
@@ -195,7 +195,7 @@ After lrst_n or erst_n ends, the first downstream message is a restart: class co
 
 At every restart the emulator treats its own open reads as failed and ignores their late completions. It must not reuse the Requester ID and Tag of such a read until its completion timeout has passed, because the host may still answer it, and the read table would count that late completion against the new read. With tdata[8] set it also sets its issued totals H and D to zero. Otherwise it takes the credits of its reads that emu_dn_ack did not cover before the reset off H and D. After several erst_n resets before it takes a restart, the emu_dn_ack before the first of them decides. emu_dn_ack covers nothing from an erst_n until the next echo. The budget of every covered read comes back through the grant exactly once, through its completions and the read table if the read has started on tx\_, and as a refund (below) if it has not. Once every read at the host has been answered and every stored completion has been read out, emu_dn_cplh_limit - H is therefore 64 and emu_dn_cpld_limit - D is 192.
 
-A covered emulator read that an erst_n reset discards before it starts on tx\_ never gets completions. This is a read in up_cdc, partly stored in the transmit buffer, or stored whole and still waiting there for tx_np_credit or a read table entry. Covered means covered by emu_dn_ack as it stood before the clock edge on which the eclk logic enters reset. The adapter adds that read's budget, counted as above, to emu_dn_cplh_limit and emu_dn_cpld_limit once. The limits may grow by these credits before or after the restart message. A read that has started on tx\_ is sent whole and returns its budget like any other read.
+A covered emulator read that an erst_n reset discards before it starts on tx\_ never gets completions. This is a read in up_cdc, partly stored in the transmit buffer, or stored whole and still waiting there for tx_np_credit or a read table entry. Covered means covered by emu_dn_ack as it stood before the clock edge on which the eclk logic enters reset. The adapter adds that read's budget, counted as above, to emu_dn_cplh_limit and emu_dn_cpld_limit once. The limits may grow by these credits before or after the restart message. A read has started on tx\_ once the transmit buffer has begun to read it out, which can be up to four beats before its first beat is taken, because tx_out holds four beats. A read that has started is sent whole and returns its budget like any other read.
 
 The restart count lives in the eclk domain and starts at zero after erst_n. Every restart takes a sequence number, so the restarts after two erst_n resets carry different N, though both carry the count 0. The emulator must not send an echo after a later restart has reached it.
 

@@ -324,7 +324,9 @@ read_table holds READ_ENTRIES = 16 entries in flops on the lclk core branch. An 
 
 An entry is written when the request's first beat is taken on tx\_. A live entry with the same key is used again, and its remaining budget is released first, because the requester has reused its tag and the old request is over. Otherwise a free entry is taken. Each completion from the controller is looked up by key. A stored completion takes its own credits (1 and ceil(Length/4)) off the matching entry's budget, saturating at zero, and the last completion of the request, stored or dropped, releases what is left and frees the entry. Releases go to the grant only, not to the free counts, because that space was never taken. A read thus adds its budget to the grant, or what its stored completions used if that is more: their credits as dispatch reads them out, and the rest when the last one arrives. lrst_n empties the table. erst_n leaves it as it is, because the host still answers the reads that were sent.
 
-tx_buffer reads the first word of the oldest request ahead from u_cb0, in a cycle that neither reads nor writes the macros, and read_table compares its key in a comparator of its own, beside the one for completions. The compare is registered, and no main ring TLP starts while it is pending, so a request that is otherwise ready is not passed while it is checked. The emulator keeps at most 16 requests outstanding, so the table is full only after an erst_n reset, while reads from before it are still at the host. The next request then waits in the non-posted ring (Read order).
+tx_buffer reads the first word of the oldest request ahead from u_cb0, in a cycle that neither reads nor writes the macros, and read_table compares its key in a comparator of its own, beside the one for completions. The compare is registered, and no main ring TLP starts while it is pending, so a request that is otherwise ready is not passed while it is checked. The emulator keeps at most 16 requests outstanding, so the table is full only after an erst_n reset, while reads from before it are still at the host, or while reads that got no last completion hold entries until their keys are reused. The next request then waits in the non-posted ring (Read order). At an erst_n reset, marked by up_cdc's flush (up_rd_flush), tx_buffer marks every request in the non-posted ring, and one still in its input register, as dropped. A dropped request keeps its rows until it reaches the head, where its first word is read ahead as above, and is then skipped, which frees its rows and refunds the budget of its Length. A request that the read side has started is sent whole.
+
+The table is 16 x 43 flops, two 16 x 26-bit comparators and a saturating subtract per entry, about 4,000 cells in a synthesis of the unit alone. The completion compare, the entry update and the release into credit_ctl's grant are separate register stages.
 
 Registers and events
 ~~~~~~~~~~~~~~~~~~~~
@@ -631,7 +633,7 @@ A non-posted request due and a main ring TLP complete          The non-posted re
 Output stage
 ~~~~~~~~~~~~
 
-A read issued in cycle N is captured in flops at the macro pins at the end of N + 1 and reaches tx_out in N + 2. tx_out holds four beats, in its output register and three skid entries. tx_buffer counts the beats that it has issued and tx_out has not yet sent, and issues a read only while the count is below four or out_beat_sent returns a beat in the same cycle. A beat sent in cycle N therefore frees a place for a read in N + 1, and the three skid entries cover the beats in flight when tx_tready falls. tx\_ carries one beat a cycle while tx_tready is high, with no gap inside a TLP or between complete TLPs. tx_tready goes straight to the enables of the output register, because a registered ready would lose the beat after every stall. That path has the 561 ps left after the 380 ps input budget.
+A read issued in cycle N is captured in flops at the macro pins at the end of N + 1 and reaches tx_out in N + 2. tx_out holds four beats, in its output register and three skid entries. tx_buffer counts the beats that it has issued and tx_out has not yet sent, and issues a read only while the count is below four or out_beat_sent returns a beat in the same cycle. A beat sent in cycle N therefore frees a place for a read in N + 1, and the three skid entries cover the beats in flight when tx_tready falls. tx\_ carries one beat a cycle while tx_tready is high, with no gap inside a TLP, and none between complete TLPs except the cycles in which a main ring TLP waits for the read-ahead and key compare of a new non-posted head (Read table). tx_tready goes straight to the enables of the output register, because a registered ready would lose the beat after every stall. That path has the 561 ps left after the 380 ps input budget.
 
 tx_buffer's busy flag is high while anything is stored, queued or in flight to tx_out. The top joins it with up_cdc's up_busy_l into tx_busy_l.
 
@@ -652,6 +654,7 @@ out_np_credit   1      tx_out    tx_np_credit, registered at the pin
 Known limitations
 -----------------
 
+* A completion that matches no read table entry is stored, read out and added to the grant like any other, although no budget was taken for it. lrst_n comes with the controller's transaction layer reset, which discards the host's answers to earlier requests, so such a completion comes only from a host that breaks the protocol.
 * The tracker builds one local completion every five cycles, so the retirement of all 32 entries after an erst_n reset takes 160 lclk cycles.
 * Near-timeout events leave through the ring node at about one per 60 ns, lowest entry first. Each entry counts the events it owes, up to three, from the cycle a request reaches the threshold until its event is handed to the ring node, and the count survives retirement and reuse. The spare entry avoids entries that owe events, so a count above one needs every free entry to owe one. A fourth event owed by one entry is dropped. In a directed test outside the bench, four waves of 32 requests answered just after the threshold lost 26 of 128 events this way, and two waves of 28 lost none.
 * The layout of release 1.0 (layout run 006) has two scan faults that route-check finds and later layouts do not have. Scan chain 7 ends on u_ring_node.u_e_req_sync.stage[0], the first stage of a synchronizer from rclk to eclk, because the trace then counted a slew buffer that repair later removed. The widest scan enable leaf drives 48 registers, because the repair after the clock tree removed half of the leaves. The output gate of chain 7 is held by scan_en in func and capture, so no unsynchronized value leaves the block, and the sign-off command's crossing, fanout, slew and capacitance checks pass on that layout.
