@@ -260,16 +260,13 @@ A clock-domain crossing FIFO with a flush handshake is expected to stay correct 
 ==========  ==================  ========================================================================
 Mutant      Test                Result
 ==========  ==================  ========================================================================
-#102        unit-dispatch-cut   Caught: cut_valid comes a third cycle after the cut
-#109        unit-dn-cdc         Caught from an eclk period of about 2.5 ns on, where a word is read while
-                                the grant still shows its value from before an lclk reset. All 100
-                                seeds fail in both simulators.
-#11         unit-dn-link        Not caught, and no legal input can catch it (Known weaknesses)
-#110        unit-np-tracker-    Not caught, and no legal input can catch it (Known weaknesses). The same
-            busy                events and 64,796 core clock edges come out with and without the term
+#7          unit-read-table     Caught: a reused key releases the budget of the entry eight places away
+#105        unit-dispatch-cut   Caught: cut_valid comes a third cycle after the cut
+#13         unit-dn-link        Not caught, and no legal input can catch it (Known weaknesses)
+#97         none                No legal input can catch it (Known weaknesses)
 ==========  ==================  ========================================================================
 
-The numbers are those of the sign-off command's mutant draw. The probe covers the two that its tests catch. unit-dn-link and unit-np-tracker-busy were seen to fail on other changed copies: unit-dn-link on six altered dn_link terms (the low beat's tlast, the closing keep, the restart count, the link's reopening, the skid register and the acknowledge register), and unit-np-tracker-busy on a copy without live_q in the busy flag and on one that drops both event_valid_q and the event terms of ring_l_pending. On the working tree after commit b6d476c, unit-dn-link failed in both simulators with that commit's dn_link, which passes tdata[8] unchanged, because the unflagged restart after its directed eclk reset came out without the flag.
+The numbers are those of the sign-off command's mutant draw in run 024, which the RTL of commit 3c49815 changed. The probe covers the two that its tests catch. unit-dn-link and unit-np-tracker-busy were seen to fail on other changed copies: unit-dn-link on six altered dn_link terms (the low beat's tlast, the closing keep, the restart count, the link's reopening, the skid register and the acknowledge register), and unit-np-tracker-busy on a copy without live_q in the busy flag and on one that drops both event_valid_q and the event terms of ring_l_pending. On the working tree after commit b6d476c, unit-dn-link failed in both simulators with that commit's dn_link, which passes tdata[8] unchanged, because the unflagged restart after its directed eclk reset came out without the flag.
 
 Sign-off figures
 ----------------
@@ -301,14 +298,14 @@ The rrst_events, erst_two_word and event_unsent phases add 4.9 us, 9.3 us and 3.
 
 The lrst_then_erst phase adds 24.6 us, so lrst_traffic simulates 29.2 us with seed 1 instead of 4.6 us, and the twelve runs 259.6 us instead of 235.0 us. ``make bench-runs`` took 3.4 s for the twelve runs in Verilator on a loaded machine, 0.4 s of it for lrst_traffic. On the working tree after commit b6d476c with the dn_link fix, ``signoff run signoff/sra.toml --only bench,coverage,mutants -D build=BUILD -j 4`` gave 98.9% of lines (1,836 of 1,857) and 97.1% of branches (870 of 896), against 98.8% and 97.0% before. The lines of the fix are covered, and so are now dispatch lines 474 and 475 and their branch, which an erst_n reset takes while the restart's mark is still in dn_cdc. The other uncovered points are the same as before. It caught 29 of 30 and 17 of 20 mutants with the same four survivors, although the dn_link tlast term is now drawn as #11 instead of #8, because the fix moved the lines of dn_link. It measured 2.0 s of RTL simulation for the twelve runs and took 445 s, with 154 s for bench, 157 s for coverage and 443 s for mutants, run side by side. On the same tree ``make test`` passes the twelve runs with no listed miss, ``make bench-seeds`` passes all 240 runs of seeds 1 to 20, and ``make sim`` passes the twelve runs in the four-state simulator with seed 1.
 
-The discarded_cpl, erst_reads_at_host, np_ring_erst, lrst_flag_taken, erst_locked_read and stale_handle phases add 22.9 us with seed 1, so the twelve runs simulate 282.5 us instead of 259.6 us. ``make bench-runs`` takes about 3 s for the twelve runs in Verilator. Coverage, mutants and gate simulation of the sign-off command have not been run with these phases.
+The discarded_cpl, erst_reads_at_host, np_ring_erst, lrst_flag_taken, erst_locked_read and stale_handle phases add 22.9 us with seed 1, so the twelve runs simulate 282.5 us instead of 259.6 us. ``make bench-runs`` takes about 3 s for the twelve runs in Verilator. Run 024, ``make signoff`` on a clean checkout of commit 972ac2e, gave 98.95% of lines (1,985 of 2,006) and 97.44% of branches (952 of 977), caught 28 of 30 and 18 of 20 mutants of a draw that the changed RTL renumbered, and passed all 24 gate simulation items with the new phases.
 
 Known weaknesses
 ----------------
 
 These gaps were found by review of the bench, by probes with altered RTL and by runs with other seeds. None of them hides a known fault.
 
-* Four mutants of the sign-off command's draw survive the testbench, because no port shows them. Unit tests catch two (Unit tests). A third cycle before dispatch's cut_valid (#102) delays the credits and the CUT_TLPS count of a cut TLP by one lclk cycle, for which the interface document gives no bound, while the plan gives the two cycles that unit-dispatch-cut holds. The acknowledge term of dn_cdc's run condition (#109) matters only at eclk periods of about 2.5 ns and more, and the interface fixes eclk at 800 MHz. The other two stay survivors, since only input that the plan rules out could show them. The dn_link tlast term (#11, numbered #8 before the dn_link fix moved its line) differs only for a word with an empty upper half that is not a message's last word. Dispatch packs a message's beats two to a word from the header on, only its last beat may be partly filled, and dn_cdc passes words on unchanged, so such a word never reaches dn_link (Goral-SRA plan, Dispatch). The event_valid_q term of the tracker's busy flag (#110) changes no clock enable. The ring node holds event_ready low only while its previous handshake is open, and ring_l_pending then keeps the core awake, so the cycle before an event hand-off always has the event owed, which keeps busy high, or that handshake open (Goral-SRA plan, Wake and busy). unit-np-tracker-busy also passes on a copy without the event terms of ring_l_pending, as long as event_valid_q stays in the busy flag, and fails only when both are gone, so each of the two covers the other and neither is checked alone.
+* Four mutants of the sign-off command's draw in run 024 survive the testbench. Unit tests catch two (Unit tests). The reuse of a live read table key (#7, which releases the budget of the entry eight places away) is never reached by the bench, whose emulator never reuses the key of a read at the host. A third cycle before dispatch's cut_valid (#105) delays the credits and the CUT_TLPS count of a cut TLP by one lclk cycle, for which the interface document gives no bound, while the plan gives the two cycles that unit-dispatch-cut holds. The other two stay survivors, since no legal input could show them. The dn_link tlast term (#13) differs only for a word with an empty upper half that is not a message's last word. Dispatch packs a message's beats two to a word from the header on, only its last beat may be partly filled, and dn_cdc passes words on unchanged, so such a word never reaches dn_link (Goral-SRA plan, Dispatch). The reset of tx_buffer's head_loaded (#97) is never needed: the flag is read only when a request's descriptor is pushed into an empty non-posted ring, and the request's first word, stored before that push, always writes it, so its value from before an lclk reset is never read.
 * A netlist with scan chains is checked in the shift phase of lrst_from_idle only for chains that pass ones and zeros, since its flops then shift instead of running. The test-mode reset bypass of rrst_n is checked on every netlist, before the shift, and those of lrst_n and erst_n only where no chains are found. The release of erst_n in test mode is held only to a bound of 2,000 tclk edges, because the emulator ports wait for the restart exchange.
 * After test mode the port checks of lclk and eclk arm only once the reset port has been low for eight edges, since a shift leaves the wake control at any value and the reset opens a stopped core a few edges later. The two checks that close the eclk ports in an lclk reset (up_ready_in_lrst and dn_valid_in_lrst) used to stay armed through test mode, because their count of eclk edges kept its value while the clocks were held. They fired in lrst_from_idle in the gate-level run of the routed netlist of the layout after the dn_link fix, whose chains left emu_up_tready and emu_dn_tvalid high after the shift, and they now arm with the others. On the working tree after commit 9935eb0, an RTL copy whose up_link keeps emu_up_tready high while the lclk reset view is set fails lrst_traffic (20 errors) and lrst_from_idle (16 errors) with "emu_up_tready not low while the lclk domain is in reset", and the unaltered RTL passes make test. Run 023, ``make signoff`` on a clean checkout of commit dc30a6c, passed all 24 gate simulation items with the change.
 

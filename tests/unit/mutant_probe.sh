@@ -5,8 +5,8 @@ set -euo pipefail
 # One line per mutant: number, RTL file, make target, original text, mutated text.
 # Further tables with lines of the same form can be given as arguments instead.
 builtin_table() {
-  mutant 102 rtl/dispatch.sv unit-dispatch-cut "cut_wait <= 2'd2;" "cut_wait <= 2'd3;"
-  mutant 109 rtl/dn_cdc.sv unit-dn-cdc 'wr_run | (~wr_req & ~rd_ack_l & (rd_gray_l' 'wr_run | (~wr_req & (rd_gray_l'
+  mutant 7 rtl/read_table.sv unit-read-table "(start_target[i] ? left_h[i] : 7'd0)" "(start_target[i] ? left_h[i ^ 8] : 7'd0)"
+  mutant 105 rtl/dispatch.sv unit-dispatch-cut "cut_wait <= 2'd2;" "cut_wait <= 2'd3;"
 }
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
