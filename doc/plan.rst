@@ -147,29 +147,30 @@ Core, whole sites and rows         156.222 x 234.36 um (2,893 sites, 868 rows), 
 Die, 1.08 um margin for the pins   158.382 x 236.52 um, 37,460.5 um2
 =================================  ==================
 
-The cell area is synthesis's Liberty area without the macros, before scan, the clock tree and repair, which brought the routed block to 58.8% (layout run 018, util-check in run 019).
+The cell area is synthesis's Liberty area without the macros, before scan, the clock tree and repair, which brought the routed block to 61.0% (layout run 024, util-check in run 024).
 
 Cell count
 ~~~~~~~~~~
 
-NP_ENTRIES is 32, the smallest value allowed, and the block still comes out above the specification's estimate of about 50,000 instances once it is laid out. Synthesis gives 49,895 standard cells, and the routed block of layout run 022, after the dn_link fix for the lclk reset flag, has 55,970 (tap, filler and decap cells and the 8 SRAMs aside), counted in the DEF that run 022 built. Layout run 018, before the fix, had 49,756 and 55,736. The corrected estimate is the figure of run 022, made up as follows:
+NP_ENTRIES is 32, the smallest value allowed, and the block still comes out above the specification's estimate of about 50,000 instances once it is laid out. Synthesis gives 54,688 standard cells (run 024), and the routed block of layout run 024 has 61,744 (tap, filler and decap cells and the 8 SRAMs aside), counted in the DEF that run 024 built. The read table adds about 4,000 cells in a synthesis of the unit alone, which is most of the 4,793 by which synthesis grew over layout run 022 (49,895 cells, 55,970 routed). Layout run 018 had 49,756 and 55,736. The corrected estimate is the figure of run 024, made up as follows:
 
-=========================================  ==========  ==========  ====================================
-Part                                       Run 018     Run 022     Source in the routed block
-=========================================  ==========  ==========  ====================================
-Logic from synthesis                       49,826      49,919      synthesized, plus 193 added, less
-                                                                   those removed (123 and 169)
-Scan enable tree and scan outputs          788         788         scan_en_leaf, scan_en_trunk, scan_out
-Clock trees                                881         874         tree buffers, 8 SRAM clock buffers
-Hold cells before detailed routing         1,245       1,189       hold
-Hold cells after detailed routing          91          83          hold_route
-Setup repair                               775         1,043       rebuffer
-Port buffers                               1,051       1,050       input, output
-Slew repair                                1,079       1,024       load_slew
-Total                                      55,736      55,970
-=========================================  ==========  ==========  ====================================
+==================================  =========  =========  =========  ====================================
+Part                                Run 018    Run 022    Run 024    Source in the routed block
+==================================  =========  =========  =========  ====================================
+Logic from synthesis                49,826     49,919     54,745     synthesized, plus 193, 193 and 192
+                                                                     added, less those removed (123, 169
+                                                                     and 135)
+Scan enable tree and scan outputs   788        788        830        scan_en_leaf, scan_en_trunk, scan_out
+Clock trees                         881        874        949        tree buffers, 8 SRAM clock buffers
+Hold cells before detailed routing  1,245      1,189      1,592      hold
+Hold cells after detailed routing   91         83         109        hold_route
+Setup repair                        775        1,043      1,245      rebuffer
+Port buffers                        1,051      1,050      1,050      input, output
+Slew repair                         1,079      1,024      1,224      load_slew
+Total                               55,736     55,970     61,744
+==================================  =========  =========  =========  ====================================
 
-The dn_link fix added one register and a few gates, and synthesis came out 139 cells larger, since a small change of the RTL moves its optimization. The layout of run 022 then kept 268 more setup repair buffers, and its worst setup slack at SS is +80.1 ps against +111.4 ps in layout run 018, with +13.8 ps of hold at FF (run 022). The paragraphs below describe layout run 018, whose steps layout run 022 repeats.
+Layout run 024 closes with +81.0 ps of setup at SS and +13.5 ps of hold at FF (run 024). Its step after detailed routing added 109 hold cells, 101 in the first pass and 8 in the second, and its repair split the tie cells into 189 more and removed 135 synthesized buffers and inverters. The paragraphs below describe layout run 018, whose steps layout runs 022 and 024 repeat.
 
 Scan adds few cells because every register is swapped for its scan twin in place. The counts come from the instance names in the routed DEF, which the flow gives by the step that adds a cell. The logic row keeps the synthesized names. Repair removed 123 of those buffers and inverters and split the tie cells into 190 more, and the flow adds the two clock port buffers and the scan output enable.
 
@@ -201,7 +202,7 @@ South edge      ring\_, scan, test and reset pins, rclk and tclk
    :width: 480
    :alt: Placement of the routed block, cells coloured by unit
 
-The picture shows the routed block of layout run 018 with every standard cell coloured by its unit, the SRAMs outlined and the routing left out (``make units-image``). Its cells stand at the same sites as in layout run 014, apart from the 91 hold cells after routing, which fill gaps between them. Registers carry their unit's name, and the logic cells that synthesis numbered take the unit of most of their neighbours. Clock tree cells are dark, and repair, port and scan buffers grey. The bands follow the table, except that np_tracker spreads from the middle band north between u_cb1 and u_fhs, and south-west into the south band around u_ds0, below the RX pins. rx_front and rx_decode sit at the height of the RX pins (68 to 111 um), and 54 of rx_front's 260 registers lie beyond the 18 um west band, the farthest 58 um from the edge.
+The picture shows the routed block of layout run 024 with every standard cell coloured by its unit, the SRAMs outlined and the routing left out (``make units-image``). Registers carry their unit's name, and the logic cells that synthesis numbered take the unit of most of their neighbours. Clock tree cells are dark, and repair, port and scan buffers grey. The bands follow the table, except for np_tracker, which lies mostly outside the middle band. Half of its registers are east of u_nph in the east band, which they share with dn_link and up_link from about 85 to 185 um, and most of the rest are south-west in the south band around u_ds0 and u_ds1. read_table sits below and between u_cb0 and u_cb1 (99 to 184 um). rx_front and rx_decode sit at the height of the RX pins (74 to 111 um), and 4 of rx_front's 260 registers lie just beyond the 18 um west band, the farthest 18.6 um from the edge.
 
 Every macro is placed R0, MX or MY, so its M4 pins stay on a vertical edge and run with M4's direction. Macros block M1 to M4 only, and buses cross them on M5 to M7. Signal routing stays on M2 to M7, and the pins are on M4 (west and east edges) and M5 (south edge). The power grid has M1 and M2 rails, M3 to M7 straps and M8 and M9 top straps, with the block's supply pins on M9. Static drop must stay within 3% per rail with 5 mW in each SRAM.
 
