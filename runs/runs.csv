@@ -47,3 +47,5 @@ run,date,commit,stage,lclk_wns_ps,eclk_wns_ps,tns_ps,hold_ps,overflow,drc,cells,
 021,2026-12-21,da2f3d0,signoff,111.4,,0.0,13.4,0,0,55736,21210,clean checkout; testbench phases np_pass_local, event_owed and shortest lrst_n and rrst_n pulses; standalone constraints from the sign-off timer with a per-group check; DEF and netlist equal to run 019's; SIGNOFF PASS with --record; every own check passes; coverage and mutants unchanged; 61 minutes
 022,2026-12-22,9935eb0,signoff,80.1,,0.0,13.8,0,0,55970,21208,clean checkout; dn_link keeps the lclk reset flag through an eclk reset (RTL fix for a failing test); new layout with its views; SIGNOFF FAIL in gatesim alone (lrst_from_idle on the routed netlist: two port checks armed through the scan shift); every own check passes
 023,2026-12-22,dc30a6c,signoff,80.1,,0.0,13.8,0,0,55970,21208,clean checkout; eclk port checks of an lclk reset armed with the others; DEF equal to run 022's; SIGNOFF PASS with --record; every own check passes; gate simulation 24 of 24; 72 minutes
+024,2026-12-22,972ac2e,signoff,81.0,,0.0,13.5,0,0,61744,22016,clean checkout; six RTL mends (grant of discarded completions; CplLk abort; lclk reset flag mark ends at flag_toggle; read table returns unused read budgets; stale-handle bypass; erst_n drops waiting emulator requests); new layout; SIGNOFF FAIL in rebuilt alone (views of layout run 022 committed); every own check passes; mutants 28 of 30 and 18 of 20; --record
+025,2026-12-23,cdb40d6,signoff,81.0,,0.0,13.5,0,0,61744,22016,clean checkout; views of layout run 024 and its recorded figures; DEF and netlist equal to run 024's; SIGNOFF PASS with --release (12 planted faults caught; record 20 of 20); every own check passes; release 1.5; 144 minutes
