@@ -133,6 +133,43 @@ module port_checks
   tx_known: assert property (@(posedge lclk) l_armed && !l_reset |-> !$isunknown({tx_tvalid, rx_tready}))
     else fail($realtime, "tx_tvalid or rx_tready unknown out of reset");
 
+  // TLP size on tx_ from the header: Fmt gives 3 or 4 header DWs and whether the Length field's
+  // payload follows. Each TLP is reported once, at its first wrong beat.
+  bit tx_in_tlp = 0;
+  bit tx_size_reported = 0;
+  int tx_beat = 0;
+  int tx_beats_expected = 0;
+  logic [7:0] tx_last_keep = '0;
+  logic [31:0] tx_dw0 = '0;
+
+  always @(posedge lclk) begin
+    Tlp header;
+    int dws;
+    bit last_due;
+    if (!l_armed || l_reset) begin
+      tx_in_tlp = 0;
+    end else if (tx_tvalid === 1'b1 && tx_tready === 1'b1) begin
+      if (!tx_in_tlp) begin
+        header = new();
+        header.hdr[0] = tx_tdata[31:0];
+        dws = header.total_dws();
+        tx_dw0 = tx_tdata[31:0];
+        tx_beats_expected = (dws + 7) / 8;
+        tx_last_keep = 8'hFF >> (8 * tx_beats_expected - dws);
+        tx_beat = 0;
+        tx_size_reported = 0;
+      end
+      tx_beat++;
+      last_due = tx_beat >= tx_beats_expected;
+      if (!tx_size_reported && (tx_tlast !== last_due || tx_tkeep !== (last_due ? tx_last_keep : 8'hFF))) begin
+        fail($realtime, $sformatf("tx_ TLP with DW0 %08h: beat %0d has tlast %b and tkeep %b, its header gives %0d beats with tkeep %b on the last",
+                                  tx_dw0, tx_beat, tx_tlast, tx_tkeep, tx_beats_expected, tx_last_keep));
+        tx_size_reported = 1;
+      end
+      tx_in_tlp = tx_tlast !== 1'b1;
+    end
+  end
+
   // No credit release from a domain in reset
   fc_in_reset: assert property (@(posedge lclk) l_armed && l_reset |->
                                 {fc_ph_inc, fc_pd_inc, fc_nph_inc, fc_npd_inc} == 0)

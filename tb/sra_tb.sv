@@ -1147,6 +1147,73 @@ module sra_tb;
     u_host.answer_max_ns = answer_max_before;
   endtask
 
+  // An emulator CAS that has started on tx_ when erst_n falls, and one that has not. tx_tready is
+  // held low while the emulator sends three writes of 5 DW and two CAS requests of 8 DW with
+  // 3 DW headers. The writes and the first word of the first CAS fill the four beats of tx_out,
+  // its second word waits for room, and the second CAS waits in the non-posted ring. emu_dn_ack
+  // covers all five at the reset. Once tx_tready rises the writes and the whole first CAS must
+  // leave, and the second CAS must never appear. Its budget comes back as a refund, which the
+  // grant check of the drain judges (Goral-SRA interface, Restart handshake). A phase of
+  // erst_traffic.
+  task automatic run_erst_started_cas();
+    Tlp started;
+    Tlp waiting;
+    int unsigned tx_before;
+    int unsigned lost_before;
+    int unsigned answered_before;
+    int taken;
+    realtime t0;
+    set_timers(31, 0, 0);
+    u_emu.dn_ready_pct = 100;
+    u_host.tx_ready_pct = 100;
+    u_host.np_credit = 1;
+    lost_before = u_emu.lost_reads;
+    answered_before = u_emu.orphans_answered;
+    tx_before = u_host.tx_received;
+
+    // Writes and the first CAS into tx_out, the second CAS behind them
+    u_host.tx_hold = 1;
+    wait_lclk(2);
+    for (int i = 0; i < 3; i++)
+      u_emu.queue_write(0, 64'h7_4000 + 64 * i, 5, 3950 + i);
+    u_emu.queue_cas(0, 64'h7_4400, 8, 3960);
+    started = u_emu.own_q[u_emu.own_q.size() - 1].msg.tlp;
+    u_emu.queue_cas(0, 64'h7_4440, 8, 3961);
+    waiting = u_emu.own_q[u_emu.own_q.size() - 1].msg.tlp;
+    t0 = $realtime;
+    while ((u_emu.own_q.size() > 0 || u_emu.sending) && $realtime < t0 + 3000.0)
+      @(posedge eclk);
+    wait_up_settled();
+    taken = u_emu.reads_taken();
+    if (taken != 2 || emu_dn_ack != model.ack || tx_tvalid !== 1'b1)
+      fail($realtime, $sformatf("bench: erst_started_cas: %0d of 2 requests covered by emu_dn_ack, tx_tvalid %b before erst_n",
+                                taken, tx_tvalid));
+
+    @(posedge eclk);
+    pulse_erst(3 * 1.25);
+    wait_link();
+    u_host.tx_hold = 0;
+    t0 = $realtime;
+    while (u_host.tx_received < tx_before + 4 && $realtime < t0 + 2000.0)
+      @(posedge lclk);
+    drain();
+    $display("erst_started_cas: %0d TLPs on tx_ after erst_n, the started CAS on tx_ %0d, the waiting CAS on tx_ %0d, %0d covered requests lost in the adapter and %0d answered",
+             u_host.tx_received - tx_before, started.on_tx, waiting.on_tx, u_emu.lost_reads - lost_before,
+             u_emu.orphans_answered - answered_before);
+    if (!started.on_tx)
+      fail($realtime, $sformatf("erst_started_cas: CAS that had started on tx_ at erst_n did not leave whole: %s",
+                                started.describe()));
+    if (waiting.on_tx)
+      fail($realtime, $sformatf("erst_started_cas: CAS that had not started on tx_ at erst_n left after the restart: %s",
+                                waiting.describe()));
+    if (u_host.tx_received - tx_before != 4)
+      fail($realtime, $sformatf("erst_started_cas: %0d TLPs on tx_, expected the 3 writes and the started CAS",
+                                u_host.tx_received - tx_before));
+    if (u_emu.lost_reads - lost_before != 1 || u_emu.orphans_answered - answered_before != 1)
+      fail($realtime, $sformatf("erst_started_cas: %0d covered requests lost in the adapter and %0d answered, expected 1 and 1",
+                                u_emu.lost_reads - lost_before, u_emu.orphans_answered - answered_before));
+  endtask
+
   // Locked reads that the emulator leaves unanswered, retired by erst_n. Their Completer Aborts
   // must be CplLk (DW0 0b000000), while the abort of an ordinary read stays a Cpl. A phase of
   // erst_full_tracker.
@@ -2555,6 +2622,175 @@ module sra_tb;
     $display("np_ring_erst: %0d requests from before erst_n dropped in the adapter", u_emu.lost_reads - lost_before);
   endtask
 
+  // Cycles with tx_tready high and no beat on tx_ while a posted write of a burst has not left.
+  // The first cycle with tx_tready high is cycle 1.
+  bit gap_watch = 0;
+  int unsigned gap_posted = 0;
+  int unsigned gap_posted_left = 0;
+  int gap_cycle = 0;
+  int gap_idle[$];
+  bit gap_in_tlp = 0;
+  bit gap_tlp_posted = 0;
+
+  function automatic bit posted_dw0(bit [31:0] dw0);
+    Tlp t;
+    t = new();
+    t.hdr[0] = dw0;
+    return t.kind() == KIND_POSTED;
+  endfunction
+
+  always @(posedge lclk) begin
+    if (gap_watch && lrst_n && gap_posted_left < gap_posted) begin
+      if (gap_cycle > 0 || tx_tready)
+        gap_cycle++;
+      if (tx_tvalid && tx_tready) begin
+        if (!gap_in_tlp)
+          gap_tlp_posted = posted_dw0(tx_tdata[31:0]);
+        gap_in_tlp = !tx_tlast;
+        if (tx_tlast && gap_tlp_posted)
+          gap_posted_left++;
+      end else if (tx_tready) begin
+        gap_idle.push_back(gap_cycle);
+      end
+    end
+  end
+
+  // One burst of emulator writes and reads, stored while tx_ is held and then released. Each
+  // request has a read (1) or a write (0), its DWs and its header size.
+  task automatic gapless_burst(string name, bit reads[$], int dws[$], bit four_dw[$], output int idle,
+                               output int cycles_to_last, output string cycles);
+    int unsigned tx_before;
+    int unsigned up_before;
+    int writes;
+    realtime t0;
+    u_host.tx_hold = 1;
+    wait_lclk(2);
+    tx_before = u_host.tx_received;
+    up_before = u_emu.up_sent;
+    writes = 0;
+    foreach (reads[i])
+      if (reads[i]) begin
+        u_emu.queue_read(four_dw[i], 64'hE_8000 + 64 * i, dws[i]);
+      end else begin
+        u_emu.queue_write(four_dw[i], 64'hE_C000 + 128 * i, dws[i], 4000 + i);
+        writes++;
+      end
+    t0 = $realtime;
+    while ((u_emu.up_sent < up_before + reads.size() || u_emu.sending) && $realtime < t0 + 3000.0)
+      @(posedge eclk);
+    if (u_emu.up_sent < up_before + reads.size())
+      fail($realtime, $sformatf("bench: tx_gapless: %s, %0d of %0d messages sent on emu_up_", name,
+                                u_emu.up_sent - up_before, reads.size()));
+    wait_up_settled();
+
+    // Release
+    gap_posted = writes;
+    gap_posted_left = 0;
+    gap_cycle = 0;
+    gap_idle.delete();
+    gap_in_tlp = 0;
+    gap_watch = 1;
+    u_host.tx_hold = 0;
+    t0 = $realtime;
+    while (u_host.tx_received < tx_before + reads.size() && $realtime < t0 + 3000.0)
+      @(posedge lclk);
+    gap_watch = 0;
+    if (u_host.tx_received < tx_before + reads.size())
+      fail($realtime, $sformatf("tx_gapless: %s left %0d of %0d TLPs on tx_", name, u_host.tx_received - tx_before,
+                                reads.size()));
+
+    idle = gap_idle.size();
+    cycles_to_last = gap_cycle;
+    cycles = "";
+    foreach (gap_idle[i])
+      cycles = {cycles, $sformatf(" %0d", gap_idle[i])};
+    $display("tx_gapless: %s, %0d writes and %0d reads, %0d idle of %0d cycles to the last write%s", name, writes,
+             reads.size() - writes, idle, gap_cycle, idle == 0 ? "" : {", at cycles", cycles});
+    drain(20000.0, 0);
+  endtask
+
+  // Emulator writes with reads among them, stored while tx_ is held. Once tx_tready rises, tx_
+  // must carry a beat in every cycle while a write has not left, since a write may pass a read
+  // that waits (Goral-SRA plan, Output stage). The first burst is six groups of two writes and a
+  // one-DW read, then two writes of 20 DW, all with 3 DW headers. The others hold 13 writes of 1
+  // to 24 DW and 8 reads of 1 to 4 DW in a drawn order. A phase of np_head_blocked.
+  task automatic run_tx_gapless();
+    localparam int BURSTS = 10;
+    int group_dws[12] = '{5, 2, 1, 3, 9, 12, 2, 5, 3, 1, 12, 9};
+    bit reads[$];
+    int dws[$];
+    bit four_dw[$];
+    int idle;
+    int idle_drawn;
+    int cycles;
+    int cycles_drawn;
+    string idle_cycles;
+    string drawn_cycles;
+    int pick;
+    bit swap_read;
+    int swap_dws;
+    set_timers(31, 0, 0);
+    u_emu.dn_ready_pct = 100;
+    u_host.tx_ready_pct = 100;
+    u_host.np_credit = 1;
+
+    // Directed burst
+    for (int g = 0; g < 6; g++) begin
+      for (int i = 0; i < 2; i++) begin
+        reads.push_back(0);
+        dws.push_back(group_dws[2 * g + i]);
+        four_dw.push_back(0);
+      end
+      reads.push_back(1);
+      dws.push_back(1);
+      four_dw.push_back(0);
+    end
+    for (int i = 0; i < 2; i++) begin
+      reads.push_back(0);
+      dws.push_back(20);
+      four_dw.push_back(0);
+    end
+    gapless_burst("directed burst", reads, dws, four_dw, idle, cycles, idle_cycles);
+    if (idle != 0)
+      fail($realtime, $sformatf("tx_gapless: directed burst, %0d idle cycles on tx_ with tx_tready high while a posted write waited, of %0d cycles to the last write, at cycles%s counted from the first beat",
+                                idle, cycles, idle_cycles));
+
+    // Drawn bursts
+    idle_drawn = 0;
+    cycles_drawn = 0;
+    drawn_cycles = "";
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      reads.delete();
+      dws.delete();
+      four_dw.delete();
+      for (int i = 0; i < 21; i++) begin
+        reads.push_back(i < 8);
+        dws.push_back(i < 8 ? 1 + $urandom_range(3) : 1 + $urandom_range(23));
+        four_dw.push_back($urandom_range(1));
+      end
+      for (int i = 20; i > 0; i--) begin
+        pick = $urandom_range(i);
+        swap_read = reads[i];
+        swap_dws = dws[i];
+        reads[i] = reads[pick];
+        dws[i] = dws[pick];
+        reads[pick] = swap_read;
+        dws[pick] = swap_dws;
+      end
+      gapless_burst($sformatf("drawn burst %0d", burst), reads, dws, four_dw, idle, cycles, idle_cycles);
+      idle_drawn += idle;
+      cycles_drawn += cycles;
+      if (idle != 0)
+        drawn_cycles = {drawn_cycles, $sformatf(", burst %0d at%s", burst, idle_cycles)};
+    end
+    drain();
+    $display("tx_gapless: %0d drawn bursts, %0d idle of %0d cycles with a posted write waiting", BURSTS, idle_drawn,
+             cycles_drawn);
+    if (idle_drawn != 0)
+      fail($realtime, $sformatf("tx_gapless: drawn bursts, %0d idle cycles on tx_ with tx_tready high while a posted write waited, of %0d cycles to the last writes%s",
+                                idle_drawn, cycles_drawn, drawn_cycles));
+  endtask
+
   // Requests from record index first on that were answered after their warning threshold
   // must each have had a near-timeout event. The model fails a second one. Returns how many
   // such requests there were.
@@ -3109,6 +3345,7 @@ module sra_tb;
         if (phase_on("erst_traffic")) run_erst_traffic();
         if (phase_on("erst_two_word")) run_erst_two_word();
         if (phase_on("erst_reads_at_host")) run_erst_reads_at_host();
+        if (phase_on("erst_started_cas")) run_erst_started_cas();
       end
       "erst_full_tracker": begin
         if (phase_on("erst_full_tracker")) run_erst_full_tracker();
@@ -3134,6 +3371,7 @@ module sra_tb;
         if (phase_on("np_pass_long")) run_np_pass_long();
         if (phase_on("np_pass_local")) run_np_pass_local();
         if (phase_on("np_ring_erst")) run_np_ring_erst();
+        if (phase_on("tx_gapless")) run_tx_gapless();
       end
       "lrst_from_idle": if (phase_on("lrst_from_idle")) run_lrst_from_idle();
       "drops_and_warnings": begin
