@@ -100,8 +100,8 @@ The plan was reviewed against the customer's requirements before design work beg
    * - T4
      - At an erst_n reset the Length of each dropped request must be read back from u_cb0. If the drop freed its rows first, a new request could overwrite them and the refund would be that of the new request.
      - medium
-     - None needed. A dropped request keeps its rows until it reaches the head, where its first word is read ahead, and is skipped only then, so the refund comes from its own Length. The plan states it.
-     - Bench run np_head_blocked, phase np_ring_erst (16 requests dropped, grant checked at the drain)
+     - Each request's Length stays in its descriptor in tx_buffer from the write of its first word, so the refund comes from its own Length. A dropped request keeps its rows until it is the head and no request is being read, and is skipped only then, because the skip moves the non-posted ring's one read pointer: a request that has started is read out whole with its own words. The plan states it.
+     - Bench run np_head_blocked, phase np_ring_erst (16 requests dropped, grant checked at the drain); bench run erst_traffic, phase erst_started_cas (a two-word request in progress when the request behind it is dropped)
    * - T5
      - If the drop happened when e_rst_seen_l rises, a covered request stored whole just after it would survive, and after the restart 16 new requests would not fit in the ring.
      - medium
@@ -120,8 +120,8 @@ The plan was reviewed against the customer's requirements before design work beg
    * - T8
      - The read-ahead of a new non-posted head and its key compare hold main ring TLPs back, against the plan's statement of no gap between complete TLPs.
      - low
-     - The plan states the cycles. The workload still sends at line rate.
-     - Bench run workload, figure tx_line_rate_pct (100)
+     - Fixed. tx_buffer keeps each request's key and Length in flops from the write of its first word, so the head's key reaches read_table as it becomes the head, with no read of the macros, and main ring TLPs never wait for the compare. np_ready rises no earlier than the compare's verdict, which an assertion in tx_buffer holds. The plan states that tx\_ has no gap inside a TLP or between complete TLPs.
+     - Bench run np_head_blocked, phase tx_gapless (no idle cycle while a posted write waits); bench run workload, figure tx_line_rate_pct (100)
    * - T9
      - The plan gave no size, stages or cell count for the read table.
      - low

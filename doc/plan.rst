@@ -325,7 +325,7 @@ read_table holds READ_ENTRIES = 16 entries in flops on the lclk core branch. An 
 
 An entry is written when the request's first beat is taken on tx\_. A live entry with the same key is used again, and its remaining budget is released first, because the requester has reused its tag and the old request is over. Otherwise a free entry is taken. Each completion from the controller is looked up by key. A stored completion takes its own credits (1 and ceil(Length/4)) off the matching entry's budget, saturating at zero, and the last completion of the request, stored or dropped, releases what is left and frees the entry. Releases go to the grant only, not to the free counts, because that space was never taken. A read thus adds its budget to the grant, or what its stored completions used if that is more: their credits as dispatch reads them out, and the rest when the last one arrives. lrst_n empties the table. erst_n leaves it as it is, because the host still answers the reads that were sent.
 
-tx_buffer reads the first word of the oldest request ahead from u_cb0, in a cycle that neither reads nor writes the macros, and read_table compares its key in a comparator of its own, beside the one for completions. The compare is registered, and no main ring TLP starts while it is pending, so a request that is otherwise ready is not passed while it is checked. The emulator keeps at most 16 requests outstanding, so the table is full only after an erst_n reset, while reads from before it are still at the host, or while reads that got no last completion hold entries until their keys are reused. The next request then waits in the non-posted ring (Read order). At an erst_n reset, marked by up_cdc's flush (up_rd_flush), tx_buffer marks every request in the non-posted ring, and one still in its input register, as dropped. A dropped request keeps its rows until it reaches the head, where its first word is read ahead as above, and is then skipped, which frees its rows and refunds the budget of its Length. A request that the read side has started is sent whole.
+tx_buffer keeps each request's key and Length in its non-posted descriptor (Transmit path), so the oldest request's key is at read_table from the cycle in which it becomes the head, and read_table compares it in a comparator of its own, beside the one for completions. The compare is registered and is ready in the head's second cycle. np_ready rises no earlier, since it lags a start, a drop or a push by a cycle and waits for the previous request's first beat, which is also when read_table writes that request's entry. A request that is otherwise ready is therefore never passed while it is checked, and main ring TLPs never wait for the check. An assertion in tx_buffer (ready_checked) holds this in every bench run. The emulator keeps at most 16 requests outstanding, so the table is full only after an erst_n reset, while reads from before it are still at the host, or while reads that got no last completion hold entries until their keys are reused. The next request then waits in the non-posted ring (Read order). At an erst_n reset, marked by up_cdc's flush (up_rd_flush), tx_buffer marks every request in the non-posted ring, and one still in its input register, as dropped. A dropped request keeps its rows until it reaches the head and no request is being read, since the read side has one read pointer for the ring. It is then skipped, which frees its rows and refunds the budget of the Length in its descriptor. A request that the read side has started is sent whole with its own words.
 
 The table is 16 x 43 flops, two 16 x 26-bit comparators and a saturating subtract per entry, about 4,000 cells in a synthesis of the unit alone. The completion compare, the entry update and the release into credit_ctl's grant are separate register stages.
 
@@ -595,7 +595,7 @@ Transmit path
 
 tx_buffer stores each upstream TLP whole in u_cb0 and u_cb1, and tx_out sends it to the controller once its last word is stored. A word of 256 bits is one row of u_cb0 (bits 127:0) and the same row of u_cb1 (bits 255:128). Rows 0 to 223 form the main ring, which holds posted TLPs and completions, and rows 224 to 255 the non-posted ring, which holds the emulator's own requests while they wait for tx_np_credit or a read_table entry. A non-posted request is one or two words (a 4 DW header and at most a 32-byte CAS operand), and the emulator keeps at most 16 of them outstanding. The emulator stops counting its requests at a restart, so at an erst_n reset tx_buffer drops every request in the non-posted ring that has not started on tx\_ and refunds its budget to the grant (Credits toward the emulator). The ring then holds only requests that the emulator counts, so 32 rows always have room and a request never waits in up_cdc in front of the completions behind it. The main ring keeps the other 224 rows, which hold the largest TLP (129 words with a 4 KB payload) with room for more behind it.
 
-Each ring has a descriptor queue, with 32 places for the main ring and 16 for the non-posted ring. A descriptor holds the TLP's last row, the DW count of its last word and a flag for a one-word TLP. It is pushed when the last word is stored, and only then does the read side see the TLP.
+Each ring has a descriptor queue, with 32 places for the main ring and 16 for the non-posted ring. A descriptor holds the TLP's last row, the DW count of its last word and a flag for a one-word TLP. A non-posted descriptor also holds the request's read_table key and Length, 36 flops taken from the input register while the first word waits there. It is pushed when the last word is stored, and only then does the read side see the TLP.
 
 Writes
 ~~~~~~
@@ -634,7 +634,7 @@ A non-posted request due and a main ring TLP complete          The non-posted re
 Output stage
 ~~~~~~~~~~~~
 
-A read issued in cycle N is captured in flops at the macro pins at the end of N + 1 and reaches tx_out in N + 2. tx_out holds four beats, in its output register and three skid entries. tx_buffer counts the beats that it has issued and tx_out has not yet sent, and issues a read only while the count is below four or out_beat_sent returns a beat in the same cycle. A beat sent in cycle N therefore frees a place for a read in N + 1, and the three skid entries cover the beats in flight when tx_tready falls. tx\_ carries one beat a cycle while tx_tready is high, with no gap inside a TLP, and none between complete TLPs except the cycles in which a main ring TLP waits for the read-ahead and key compare of a new non-posted head (Read table). tx_tready goes straight to the enables of the output register, because a registered ready would lose the beat after every stall. That path has the 561 ps left after the 380 ps input budget.
+A read issued in cycle N is captured in flops at the macro pins at the end of N + 1 and reaches tx_out in N + 2. tx_out holds four beats, in its output register and three skid entries. tx_buffer counts the beats that it has issued and tx_out has not yet sent, and issues a read only while the count is below four or out_beat_sent returns a beat in the same cycle. A beat sent in cycle N therefore frees a place for a read in N + 1, and the three skid entries cover the beats in flight when tx_tready falls. tx\_ carries one beat a cycle while tx_tready is high, with no gap inside a TLP or between complete TLPs. A non-posted request that is the only complete TLP may wait for out_np_credit to show the previous request (Read order). tx_tready goes straight to the enables of the output register, because a registered ready would lose the beat after every stall. That path has the 561 ps left after the 380 ps input budget.
 
 tx_buffer's busy flag is high while anything is stored, queued or in flight to tx_out. The top joins it with up_cdc's up_busy_l into tx_busy_l.
 

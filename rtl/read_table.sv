@@ -3,7 +3,7 @@
 // with its completion budget. Each completion from the host is looked up by the same key, a
 // stored one takes its own credits off the budget, and the read's last completion releases
 // what is left to the grant. tx_buffer starts a request only while an entry is free or a live
-// entry has its key, and holds main TLPs back for the cycle in which the head's key is compared.
+// entry has its key.
 module read_table
   import sra_pkg::*;
 (
@@ -60,11 +60,11 @@ module read_table
   end
 
   // Head check
-  // The compare is registered, so it is fresh from the cycle after the head's key was loaded
-  // until the head changes or an entry is written, since a written entry may carry the head's
-  // key. Entries freed since then only leave more room. From a start until the started
-  // request's entry is written the verdict is low. The verdict is made from registers only,
-  // because it decides the start in the same cycle.
+  // The compare is registered, so it is fresh from the second cycle of a head until the head
+  // changes or an entry is written, since a written entry may carry the head's key. Entries
+  // freed since then only leave more room. From a start until the started request's entry is
+  // written the verdict is low. The verdict is made from registers only, because it decides the
+  // start in the same cycle. tx_buffer's np_ready rises no earlier than the verdict.
   logic [ENTRIES-1:0] head_hit;
   logic               head_fresh;
   logic               head_stale;

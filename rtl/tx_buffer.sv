@@ -4,8 +4,8 @@
 // becomes visible to the read side when its last word is stored, and the read side, which
 // always wins the macros, streams one TLP at a time to tx_out. At each TLP boundary it picks a
 // locally built completion, then a non-posted request that may go, then the oldest main TLP.
-// The head request's first word is read ahead into flops for read_table, and a flush of up_cdc
-// drops every request that has not started.
+// Each request's key and Length are kept in flops for read_table from the write of its first
+// word, and a flush of up_cdc drops every request that has not started.
 module tx_buffer
   import sra_pkg::*;
 (
@@ -142,16 +142,9 @@ module tx_buffer
   logic [3:0]            np_tail;
   logic [4:0]            np_count;
   logic [NP_TLPS-1:0]    np_dead;
+  logic [READ_KEY_W-1:0] np_key [NP_TLPS];
+  logic [9:0]            np_len [NP_TLPS];
   logic                  in_old;
-
-  // Head request read ahead
-  logic                  head_asked;
-  logic                  head_loaded;
-  logic                  head_bypass;
-  logic                  head_pushed;
-  logic                  head_want;
-  logic                  peek;
-  logic                  s1_peek;
   logic                  skip;
 
   // Local completion queue
@@ -425,8 +418,7 @@ module tx_buffer
   assign boundary = credit_ok && !rd_active;
   assign start_lc = boundary && lc_go;
   assign start_np = boundary && !lc_go && np_go;
-  assign start_main = boundary && !lc_go && !np_go && main_count != 6'd0 && !head_want
-                    && !request_checking;
+  assign start_main = boundary && !lc_go && !np_go && main_count != 6'd0;
   assign cont = credit_ok && rd_active;
   assign read_np = rd_active ? rd_np : np_go;
   assign read_issue = cont || start_np || start_main;
@@ -518,47 +510,32 @@ module tx_buffer
     end
   end
 
-  // Head request read ahead
-  // The head's first word is read in a cycle that neither reads nor writes the macros, and a
-  // main TLP does not start until then. A request stored into an empty ring is taken from the
-  // input register instead, so it waits no longer than before. Its Length and key stay in flops
-  // until the request starts, or, if up_cdc was flushed since the request reached the buffer,
-  // until it is dropped with its budget refunded through read_table.
-  assign head_want = np_count != 5'd0 && !head_asked && !(rd_active && rd_np);
-  assign peek = head_want && !read_issue && !write_want;
-  assign skip = request_head_valid && np_dead[np_head];
-  assign head_bypass = write_want && in_np && in_first && np_count == 5'd0;
-  assign head_pushed = np_push && np_count == 5'd0 && (in_first || head_loaded);
+  // Head request
+  // A request's key and Length are taken into its descriptor from the input register while its
+  // first word waits there. The head waits to be dropped until no request is being read, since
+  // the drop moves np_rd past its rows. A dropped request is one that was in the buffer or in
+  // the input register when up_cdc was flushed, and its budget is refunded through read_table.
+  assign request_head_valid = np_count != 5'd0;
+  assign request_head_key = np_key[np_head];
+  assign request_head_length = np_len[np_head];
+  assign skip = request_head_valid && np_dead[np_head] && !(rd_active && rd_np);
 
   assign request_start = start_np;
   assign request_sent = out_beat_sent && np_wait == 3'd1;
   assign request_drop = skip;
 
   always_ff @(posedge lclk_core) begin
+    if (in_valid && in_np && in_first && np_count != 5'(NP_TLPS)) begin
+      np_key[np_tail] <= {in_data[63:48], in_data[23], in_data[19], in_data[47:40]};
+      np_len[np_tail] <= in_data[9:0];
+    end
+  end
+
+  always_ff @(posedge lclk_core) begin
     if (!l_rst_n) begin
-      head_asked <= 1'b0;
-      head_loaded <= 1'b0;
-      request_head_valid <= 1'b0;
-      s1_peek <= 1'b0;
       in_old <= 1'b0;
       np_dead <= '0;
     end else begin
-      s1_peek <= peek;
-      if (start_np || skip) begin
-        head_asked <= 1'b0;
-        request_head_valid <= 1'b0;
-      end else begin
-        if (peek || head_pushed) begin
-          head_asked <= 1'b1;
-        end
-        if (s1_peek || head_pushed) begin
-          request_head_valid <= 1'b1;
-        end
-      end
-      if (store && in_np && in_first) begin
-        head_loaded <= np_count == 5'd0;
-      end
-
       // A word taken up to the flush belongs to a request from before it
       if (up_rd_flush) begin
         in_old <= 1'b1;
@@ -575,26 +552,14 @@ module tx_buffer
     end
   end
 
-  always_ff @(posedge lclk_core) begin
-    if (head_bypass) begin
-      request_head_key <= {in_data[63:48], in_data[23], in_data[19], in_data[47:40]};
-      request_head_length <= in_data[9:0];
-    end else if (s1_peek) begin
-      request_head_key <= {cb0_rdata[63:48], cb0_rdata[23], cb0_rdata[19], cb0_rdata[47:40]};
-      request_head_length <= cb0_rdata[9:0];
-    end
-  end
-
   // Macros
-  // Only u_cb0 is read ahead, since the first two DWs are all that read_table needs
   logic [7:0] macro_row;
 
-  assign macro_row = read_issue ? read_row
-                   : (head_want && !write_want) ? {NP_BASE, np_rd[4:0]} : write_row;
+  assign macro_row = read_issue ? read_row : write_row;
 
   sram_256x128 u_cb0 (
     .clk   (lclk_core),
-    .ce    (read_issue || write_want || head_want),
+    .ce    (read_issue || write_want),
     .we    (write_want && !read_issue),
     .addr  (macro_row),
     .wdata (in_data[127:0]),
@@ -658,5 +623,13 @@ module tx_buffer
               out_count != 3'd0;
     end
   end
+
+  // A request that is ready to start is never passed while read_table checks it, and a drop
+  // never meets a read of the non-posted ring. The checks are off while l_rst_n is low, or
+  // still unknown in a four-state run.
+  ready_checked: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
+    np_ready |-> !request_checking);
+  skip_alone: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
+    skip |-> !(read_issue && read_np));
 
 endmodule
