@@ -22,6 +22,13 @@ UNIT_TRACKER_BUSY_FILES := \
   $(UNIT_RTL)/np_tracker.sv \
   tests/unit/np_tracker_busy_tb.sv
 
+UNIT_TRACKER_EVENT_BUSY_FILES := \
+  $(UNIT_RTL)/sra_pkg.sv \
+  $(UNIT_RTL)/sram_64x256.sv \
+  tb/macros/fakeram7_64x256.v \
+  $(UNIT_RTL)/np_tracker.sv \
+  tests/unit/np_tracker_event_busy_tb.sv
+
 # Kit cells of the clock gate and clock mux, for the four-state simulator
 UNIT_CELL_MODELS := \
   $(UNIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
@@ -29,6 +36,8 @@ UNIT_CELL_MODELS := \
 
 .PHONY: unit-dispatch-cut unit-dispatch-cut-sim unit-dispatch-cut-verilator
 .PHONY: unit-np-tracker-busy unit-np-tracker-busy-sim unit-np-tracker-busy-verilator
+.PHONY: unit-np-tracker-event-busy unit-np-tracker-event-busy-sim
+.PHONY: unit-np-tracker-event-busy-verilator
 
 unit-dispatch-cut: unit-dispatch-cut-sim unit-dispatch-cut-verilator
 
@@ -45,3 +54,12 @@ unit-np-tracker-busy-sim: unit-cells
 
 unit-np-tracker-busy-verilator: unit-cells
 	$(call unit_run,np_tracker_busy_tb,$(UNIT_TRACKER_BUSY_FILES) $(UNIT_CELL_FILES))
+
+# The tracker alone, with event_ready held low by the bench
+unit-np-tracker-event-busy: unit-np-tracker-event-busy-sim unit-np-tracker-event-busy-verilator
+
+unit-np-tracker-event-busy-sim:
+	$(call unit_sim_run,np_tracker_event_busy_tb,,$(UNIT_TRACKER_EVENT_BUSY_FILES))
+
+unit-np-tracker-event-busy-verilator:
+	$(call unit_run,np_tracker_event_busy_tb,$(UNIT_TRACKER_EVENT_BUSY_FILES))

@@ -6,7 +6,9 @@ set -euo pipefail
 # Further tables with lines of the same form can be given as arguments instead.
 builtin_table() {
   mutant 7 rtl/read_table.sv unit-read-table "(start_target[i] ? left_h[i] : 7'd0)" "(start_target[i] ? left_h[i ^ 8] : 7'd0)"
-  mutant 105 rtl/dispatch.sv unit-dispatch-cut "cut_wait <= 2'd2;" "cut_wait <= 2'd3;"
+  mutant 103 rtl/dispatch.sv unit-dispatch-cut "cut_wait <= 2'd2;" "cut_wait <= 2'd3;"
+  mutant 110 rtl/dn_cdc.sv unit-dn-cdc "(~wr_req & ~rd_ack_l & (rd_gray_l == '0))" "(~wr_req & (rd_gray_l == '0))"
+  mutant 111 rtl/np_tracker.sv unit-np-tracker-event-busy "check_valid_q | event_valid_q | |owed_vec" "check_valid_q | |owed_vec"
 }
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

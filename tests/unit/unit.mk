@@ -55,7 +55,7 @@ endef
 .PHONY: unit unit-occ unit-ring unit-cells unit-tx-order unit-mutant-probe
 
 unit: unit-occ unit-ring unit-dn-cdc unit-dn-link unit-dispatch-cut unit-np-tracker-busy \
-  unit-read-table
+  unit-np-tracker-event-busy unit-read-table
 
 # Each mutant of the probe's table must fail its unit test, which must pass on clean RTL
 unit-mutant-probe:
