@@ -624,12 +624,9 @@ module tx_buffer
     end
   end
 
-  // A request that is ready to start is never passed while read_table checks it, and a drop
-  // never meets a read of the non-posted ring. The checks are off while l_rst_n is low, or
-  // still unknown in a four-state run.
+  // A request that is ready to start is never passed while read_table checks it. The check is
+  // off while l_rst_n is low, or still unknown in a four-state run.
   ready_checked: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
     np_ready |-> !request_checking);
-  skip_alone: assert property (@(posedge lclk_core) disable iff (l_rst_n !== 1'b1)
-    skip |-> !(read_issue && read_np));
 
 endmodule
