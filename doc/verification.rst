@@ -26,7 +26,9 @@ erst_traffic            erst_n under traffic, the restart handshake, and an emul
                         erst_n between their words and on their way to the transmit buffer. Then
                         the erst_reads_at_host phase: emulator reads at the host across erst_n,
                         whose budgets must come back whole, and a read that waits for a read
-                        table entry
+                        table entry. Then the erst_started_cas phase: a two-word CAS whose
+                        first word is in tx_out and whose second is still stored when erst_n
+                        falls, with a second CAS behind it in the non-posted ring
 erst_full_tracker       erst_n with all 32 tracker entries sent, at the shortest legal pulse. Then
                         the erst_locked_read phase: the Completer Aborts of locked reads
 rrst_traffic            rrst_n with ring accesses in flight, then at the shortest pulse allowed.
@@ -55,7 +57,9 @@ np_head_blocked         Completions passing the emulator's own reads in the tran
                         np_pass_local phase: reads behind one or two Completer Aborts and behind
                         writes of 7 to 20 words and completions of 5 to 12. Then the np_ring_erst
                         phase: emulator requests left in the non-posted ring by erst_n, with
-                        completions behind new requests while tx_np_credit stays low
+                        completions behind new requests while tx_np_credit stays low. Then the
+                        tx_gapless phase: posted writes with one-word reads among them, stored
+                        while tx\_ is held, which must leave with no idle cycle
 lrst_from_idle          Test mode on tclk alone with lclk and eclk stopped high: the reset
                         bypasses, both domains leaving reset and passing the restart, capture
                         pulses, then lrst_n reaching a sleeping core, at 20 ns and at the
@@ -72,7 +76,7 @@ drops_and_warnings      First the discarded_cpl phase: completions discarded wit
                         they are sent, while the emulator holds emu_dn\_
 ======================  ==========================================================================
 
-Every run ends with BENCH PASS only if no check failed. A run that must provoke a case prints a count of it and fails if the count is zero (for example the lost emulator reads in erst_traffic).
+Every run ends with BENCH PASS only if no check failed. Among the port checks, every TLP on tx\_ must end with tlast on the beat and with the tkeep that its header's Fmt and Length give, in every run. A run that must provoke a case prints a count of it and fails if the count is zero (for example the lost emulator reads in erst_traffic).
 
 The np_two_passes phase reaches the largest pass that the read order allows, two main ring TLPs ahead of a waiting emulator read (Goral-SRA plan, Read order). Each of its 16 bursts holds tx_tready low while the emulator sends seven one-word posted writes, a one-DW memory read and three more one-word writes. The read is then stored behind writes that have not started. tx_tready rises 0 to 32 lclk cycles after the last upstream beat, and every second burst holds it low again for one to four cycles shortly after. The reference model counts, for each emulator read, the later TLPs that reach tx\_ ahead of it while tx_np_credit has been high, with no request starting, for at least 8 cycles and 5 beats, so that the read is not waiting for credit. The phase prints the count of each burst and fails unless some read was passed by two. Two passes need every write behind the read to be stored before the last write ahead of it starts. The bursts released 7 or more cycles after the last beat, with no second stall, always give that. With seeds 1 to 300 the outcome does not change: 7 reads are passed by two writes, 8 by one and one by none. The check was seen to fail on a copy of the bench that never holds tx_tready in the phase, where no read was passed at all.
 
@@ -222,7 +226,7 @@ The check can therefore miss only if at most four lclk edges fall between W and 
 Unit tests
 ----------
 
-Directed tests of single units cover what the twelve runs cannot reach at the block's ports. They run from ``make unit`` in Verilator and, for the four newest, in the four-state simulator as well, and each passes only with PASS as a line of its own and no error. ``make unit-tx-order`` runs on its own, because it reports a count rather than a verdict.
+Directed tests of single units cover what the twelve runs cannot reach at the block's ports. They run from ``make unit`` in Verilator and, all but unit-occ and unit-ring, in the four-state simulator as well, and each passes only with PASS as a line of its own and no error. ``make unit-tx-order`` runs on its own, because it reports a count rather than a verdict.
 
 ==========================  =============================================================================
 Target                      What it checks
@@ -250,6 +254,11 @@ unit-np-tracker-busy        np_tracker behind the lclk OCC, wake_ctl and the rin
                             swept across the cycle that raises a near-timeout event (550 trials, L_HOLDOFF
                             0 to 16). Every event reaches the ring once and in time, and the core clock
                             stops after every trial
+unit-np-tracker-event-busy  np_tracker alone, with event_ready held low for 0 to 32 cycles once a
+                            near-timeout event is raised, also after its entry has retired and with a
+                            second event owed. busy is high in every cycle of event_valid, since an
+                            event that the tracker holds is work (Goral-SRA plan, Wake and busy), and
+                            falls within 4 cycles once nothing is held
 unit-tx-order               tx_buffer and tx_out: how many main ring TLPs pass a waiting request
 ==========================  =============================================================================
 
@@ -261,12 +270,14 @@ A clock-domain crossing FIFO with a flush handshake is expected to stay correct 
 Mutant      Test                Result
 ==========  ==================  ========================================================================
 #7          unit-read-table     Caught: a reused key releases the budget of the entry eight places away
-#105        unit-dispatch-cut   Caught: cut_valid comes a third cycle after the cut
+#103        unit-dispatch-cut   Caught: cut_valid comes a third cycle after the cut
+#110        unit-dn-cdc         Caught: the write side runs again before rd_ack_l has fallen
+#111        unit-np-tracker-    Caught: busy is low while an event waits with no entry live
+            event-busy
 #13         unit-dn-link        Not caught, and no legal input can catch it (Known weaknesses)
-#97         none                No legal input can catch it (Known weaknesses)
 ==========  ==================  ========================================================================
 
-The numbers are those of the sign-off command's mutant draw in run 024, which the RTL of commit 3c49815 changed. The probe covers the two that its tests catch. unit-dn-link and unit-np-tracker-busy were seen to fail on other changed copies: unit-dn-link on six altered dn_link terms (the low beat's tlast, the closing keep, the restart count, the link's reopening, the skid register and the acknowledge register), and unit-np-tracker-busy on a copy without live_q in the busy flag and on one that drops both event_valid_q and the event terms of ring_l_pending. On the working tree after commit b6d476c, unit-dn-link failed in both simulators with that commit's dn_link, which passes tdata[8] unchanged, because the unflagged restart after its directed eclk reset came out without the flag.
+The numbers are those of the sign-off command's mutant draw for the RTL of commit 86de584. The probe covers the four that its tests catch. #7 fails only the Verilator run of unit-read-table, and the four-state run passes it. unit-dn-link and unit-np-tracker-busy were seen to fail on other changed copies: unit-dn-link on six altered dn_link terms (the low beat's tlast, the closing keep, the restart count, the link's reopening, the skid register and the acknowledge register), and unit-np-tracker-busy on a copy without live_q in the busy flag and on one that drops both event_valid_q and the event terms of ring_l_pending. On the working tree after commit b6d476c, unit-dn-link failed in both simulators with that commit's dn_link, which passes tdata[8] unchanged, because the unflagged restart after its directed eclk reset came out without the flag.
 
 Sign-off figures
 ----------------
@@ -300,12 +311,14 @@ The lrst_then_erst phase adds 24.6 us, so lrst_traffic simulates 29.2 us with se
 
 The discarded_cpl, erst_reads_at_host, np_ring_erst, lrst_flag_taken, erst_locked_read and stale_handle phases add 22.9 us with seed 1, so the twelve runs simulate 282.5 us instead of 259.6 us. ``make bench-runs`` takes about 3 s for the twelve runs in Verilator. Run 024, ``make signoff`` on a clean checkout of commit 972ac2e, gave 98.95% of lines (1,985 of 2,006) and 97.44% of branches (952 of 977), caught 28 of 30 and 18 of 20 mutants of a draw that the changed RTL renumbered, and passed all 24 gate simulation items with the new phases.
 
+The erst_started_cas phase holds tx_tready low while the emulator sends three posted writes of 5 DW and a CAS of Length 8 with a 3 DW header, so that the writes and the CAS's first word fill the four beats of tx_out and its second word stays stored, and then a second CAS of Length 8, which waits in the non-posted ring. Once emu_dn_ack covers all five, erst_n is held low for 3 eclk cycles, and tx_tready rises after the restart. The first CAS must leave whole with its own payload, the second must never reach tx\_, and the drain's grant checks judge the refund of its budget. The tx_gapless phase stores, with tx_tready low, six groups of two posted writes and a one-DW read (writes of 5 and 2, 1 and 3, 9 and 12, 2 and 5, 3 and 1, 12 and 9 DW), then two writes of 20 DW, and releases tx_tready. It counts the cycles with tx_tready high and no beat on tx\_ while a posted write of the burst has not left, from the first cycle with tx_tready high, and fails on any. Ten bursts follow with 13 posted writes of 1 to 24 DW and 8 reads of 1 to 4 DW in an order, and with header sizes, drawn from the seed. A read that waits for out_np_credit to show the previous request is not counted, because the count stops when the last posted write has left. On the RTL of commit a8ada6b erst_started_cas fails on the port check, the first CAS leaving with 31 beats after its header, and on a grant 2/4 credits short, and tx_gapless fails with idle cycles 8, 10, 14, 16, 18, 20, 22, 24 and 28 in the first burst and 71 to 92 idle cycles of about 450 in the drawn bursts with seeds 1 to 5. On the RTL of commit 86de584 the first burst ends its last write in cycle 26 and the drawn bursts have no idle cycle in 340 with seed 1. The two phases add 1.7 us and 8.8 us with seed 1, so the twelve runs simulate about 294 us. With seeds 1 to 40 all 480 runs pass on that RTL.
+
 Known weaknesses
 ----------------
 
 These gaps were found by review of the bench, by probes with altered RTL and by runs with other seeds. None of them hides a known fault.
 
-* Four mutants of the sign-off command's draw in run 024 survive the testbench. Unit tests catch two (Unit tests). The reuse of a live read table key (#7, which releases the budget of the entry eight places away) is never reached by the bench, whose emulator never reuses the key of a read at the host. A third cycle before dispatch's cut_valid (#105) delays the credits and the CUT_TLPS count of a cut TLP by one lclk cycle, for which the interface document gives no bound, while the plan gives the two cycles that unit-dispatch-cut holds. The other two stay survivors, since no legal input could show them. The dn_link tlast term (#13) differs only for a word with an empty upper half that is not a message's last word. Dispatch packs a message's beats two to a word from the header on, only its last beat may be partly filled, and dn_cdc passes words on unchanged, so such a word never reaches dn_link (Goral-SRA plan, Dispatch). The reset of tx_buffer's head_loaded (#97) is never needed: the flag is read only when a request's descriptor is pushed into an empty non-posted ring, and the request's first word, stored before that push, always writes it, so its value from before an lclk reset is never read.
+* Five mutants of the sign-off command's draw for the RTL of commit 86de584 survive the testbench. Unit tests catch four (Unit tests). The reuse of a live read table key (#7, which releases the budget of the entry eight places away) is never reached by the bench, whose emulator never reuses the key of a read at the host. A third cycle before dispatch's cut_valid (#103) delays the credits and the CUT_TLPS count of a cut TLP by one lclk cycle, for which the interface document gives no bound, while the plan gives the two cycles that unit-dispatch-cut holds. dn_cdc's write side running again before rd_ack_l has fallen (#110) is not shown by the bench at the block's one clock ratio, and unit-dn-cdc, which sweeps the ratio and the resets across the handshake, catches it. np_tracker's busy without event_valid_q (#111) cannot be shown at the ports: the flag reaches only the lclk wake controller, while event_ready is low the ring node's ring_l_pending holds the core running, and an event rises only at an edge at which owed events already held busy high, so the core gets the same edges either way. unit-np-tracker-event-busy holds event_ready low itself and catches it. The dn_link tlast term (#13) stays a survivor, since no legal input could show it: it differs only for a word with an empty upper half that is not a message's last word. Dispatch packs a message's beats two to a word from the header on, only its last beat may be partly filled, and dn_cdc passes words on unchanged, so such a word never reaches dn_link (Goral-SRA plan, Dispatch).
 * A netlist with scan chains is checked in the shift phase of lrst_from_idle only for chains that pass ones and zeros, since its flops then shift instead of running. The test-mode reset bypass of rrst_n is checked on every netlist, before the shift, and those of lrst_n and erst_n only where no chains are found. The release of erst_n in test mode is held only to a bound of 2,000 tclk edges, because the emulator ports wait for the restart exchange.
 * After test mode the port checks of lclk and eclk arm only once the reset port has been low for eight edges, since a shift leaves the wake control at any value and the reset opens a stopped core a few edges later. The two checks that close the eclk ports in an lclk reset (up_ready_in_lrst and dn_valid_in_lrst) used to stay armed through test mode, because their count of eclk edges kept its value while the clocks were held. They fired in lrst_from_idle in the gate-level run of the routed netlist of the layout after the dn_link fix, whose chains left emu_up_tready and emu_dn_tvalid high after the shift, and they now arm with the others. On the working tree after commit 9935eb0, an RTL copy whose up_link keeps emu_up_tready high while the lclk reset view is set fails lrst_traffic (20 errors) and lrst_from_idle (16 errors) with "emu_up_tready not low while the lclk domain is in reset", and the unaltered RTL passes make test. Run 023, ``make signoff`` on a clean checkout of commit dc30a6c, passed all 24 gate simulation items with the change.
 
@@ -324,6 +337,8 @@ These gaps were found by review of the bench, by probes with altered RTL and by 
 * The check that an emulator request from before an erst_n reset never starts on tx\_ applies only after tx\_ has been idle once more than 40 lclk cycles after the eclk logic entered reset, because a request already in tx_out must still go.
 * The erst_two_word phase cuts the emulator's two-word requests between their words and on their way to the transmit buffer, and checks what reaches tx\_ and that every request's credits come back once. Whether a cut request was partly stored in the transmit buffer is not seen at a port, so the second part only steps the reset through the request's way and cannot show which rounds cut it there. Its emulator's requests are compare-and-swaps of 8 DW. No run cuts a two-word request with lrst_n alone.
 * The lrst_then_erst phase of lrst_traffic sends erst_n after lrst_n before the restart and checks the lclk reset flag, the restart's number, the grant and the registers. The restart's number in this case is allowed to be 0 or 1. The restart is held on emu_dn\_ only by an emulator that takes no control message, and otherwise beats are taken as soon as they are offered, so the phase does not mix these resets with random back-pressure on emu_dn\_. The lrst_flag_taken phase makes the eclk logic enter reset one and two edges after the emulator takes the flagged restart, where the flag may come again on the next restart, and the model accepts either value there. The RTL with the read table sends no repeat there with seeds 1 to 40, and the RTL of commit 36c158d repeats the flag in both of those rounds, which the model accepts before it fails the later rounds.
+* The erst_started_cas phase cannot see at the ports that the first CAS's first word is in tx_out when erst_n falls. It relies on tx_out holding four beats (Goral-SRA interface, Restart handshake) and checks only that tx_tvalid is high and that emu_dn_ack covers both requests. At an erst_n reset the reference model takes every stored emulator request as one that may or may not be sent, so a started request that was dropped, or a waiting one that was sent, is caught only by this phase's own checks, and only for its one timing.
+* The tx_gapless phase counts idle cycles only while a posted write of its burst waits, with no completion from the emulator and no locally built completion among them, and with tx_tready high throughout once released. Idle cycles while only reads wait are not judged, since a read may wait for out_np_credit to show the request before it.
 * The reference model takes an emulator write that erst_n discards from up_cdc as missing if up_link took it more than 300 ns before the reset.
 * The window in which the reference model allows an erst_n reset to count a completion as unmatched assumes that tx_buffer takes the completion's first word as soon as up_cdc offers it. A word held up behind a long TLP being read out could be checked later, and the run would then fail on UNMATCHED_DROPS although the interface document allows the count.
 * The model always expects the count of a completion that it already takes as unmatched on emu_up\_, though an erst_n reset just after could discard it in up_cdc. It also expects no count for a completion that erst_n cuts, though its first word may already have been checked and missed. No run sends either.
