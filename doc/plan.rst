@@ -147,30 +147,29 @@ Core, whole sites and rows         156.222 x 234.36 um (2,893 sites, 868 rows), 
 Die, 1.08 um margin for the pins   158.382 x 236.52 um, 37,460.5 um2
 =================================  ==================
 
-The cell area is synthesis's Liberty area without the macros, before scan, the clock tree and repair, which brought the routed block to 61.0% (layout run 024, util-check in run 024).
+The cell area is synthesis's Liberty area without the macros, before scan, the clock tree and repair, which brought the routed block to 61.7% (layout run 026, util-check in run 026).
 
 Cell count
 ~~~~~~~~~~
 
-NP_ENTRIES is 32, the smallest value allowed, and the block still comes out above the specification's estimate of about 50,000 instances once it is laid out. Synthesis gives 54,688 standard cells (run 024), and the routed block of layout run 024 has 61,744 (tap, filler and decap cells and the 8 SRAMs aside), counted in the DEF that run 024 built. The read table adds about 4,000 cells in a synthesis of the unit alone, which is most of the 4,793 by which synthesis grew over layout run 022 (49,895 cells, 55,970 routed). Layout run 018 had 49,756 and 55,736. The corrected estimate is the figure of run 024, made up as follows:
+NP_ENTRIES is 32, the smallest value allowed, and the block still comes out above the specification's estimate of about 50,000 instances once it is laid out. Synthesis gives 55,945 standard cells with 17,498 registers (run 026), and the routed block of layout run 026 has 63,205 (tap, filler and decap cells and the 8 SRAMs aside), counted in the DEF that run 026 built. That is 1,257 cells and 536 registers more than layout run 024 (54,688 cells and 16,962 registers, 61,744 routed), and every added register and clock gate is in tx_buffer. Its descriptors hold each non-posted request's key and Length in 576 flops (16 x 36) behind 32 clock gates, two per entry, in place of the 40 registers and 2 clock gates with which layout run 024 read the head's first word ahead from the macros. The other 691 added cells are logic that synthesis numbers, and the netlist does not tell how many of them are the descriptors' read multiplexers. The corrected estimate is the figure of run 026, made up as follows:
 
-==================================  =========  =========  =========  ====================================
-Part                                Run 018    Run 022    Run 024    Source in the routed block
-==================================  =========  =========  =========  ====================================
-Logic from synthesis                49,826     49,919     54,745     synthesized, plus 193, 193 and 192
-                                                                     added, less those removed (123, 169
-                                                                     and 135)
-Scan enable tree and scan outputs   788        788        830        scan_en_leaf, scan_en_trunk, scan_out
-Clock trees                         881        874        949        tree buffers, 8 SRAM clock buffers
-Hold cells before detailed routing  1,245      1,189      1,592      hold
-Hold cells after detailed routing   91         83         109        hold_route
-Setup repair                        775        1,043      1,245      rebuffer
-Port buffers                        1,051      1,050      1,050      input, output
-Slew repair                         1,079      1,024      1,224      load_slew
-Total                               55,736     55,970     61,744
-==================================  =========  =========  =========  ====================================
+==================================  =========  =========  ======================================
+Part                                Run 024    Run 026    Source in the routed block
+==================================  =========  =========  ======================================
+Logic from synthesis                54,745     55,967     synthesized, plus 192 added, less
+                                                          those removed (135 and 170)
+Scan enable tree and scan outputs   830        854        scan_en_leaf, scan_en_trunk, scan_out
+Clock trees                         949        960        tree buffers, 8 SRAM clock buffers
+Hold cells before detailed routing  1,592      1,420      hold
+Hold cells after detailed routing   109        83         hold_route
+Setup repair                        1,245      1,600      rebuffer
+Port buffers                        1,050      1,050      input, output
+Slew repair                         1,224      1,271      load_slew
+Total                               61,744     63,205
+==================================  =========  =========  ======================================
 
-Layout run 024 closes with +81.0 ps of setup at SS and +13.5 ps of hold at FF (run 024). Its step after detailed routing added 109 hold cells, 101 in the first pass and 8 in the second, and its repair split the tie cells into 189 more and removed 135 synthesized buffers and inverters. The paragraphs below describe layout run 018, whose steps layout runs 022 and 024 repeat.
+Layout run 026 closes with +106.3 ps of setup at SS in func and capture, and with +12.6 ps of hold at FF in shift and +13.0 ps in func and capture (run 026). The standard cells take 10,912.6 um2, and the core is 61.7% utilized (run 026). The step after detailed routing added 83 hold cells, 82 in the first pass and 1 in the second, and repair split the tie cells into 189 more and removed 170 synthesized buffers and inverters. The paragraphs below describe layout run 018, whose steps layout run 026 repeats.
 
 Scan adds few cells because every register is swapped for its scan twin in place. The counts come from the instance names in the routed DEF, which the flow gives by the step that adds a cell. The logic row keeps the synthesized names. Repair removed 123 of those buffers and inverters and split the tie cells into 190 more, and the flow adds the two clock port buffers and the scan output enable.
 
@@ -202,7 +201,7 @@ South edge      ring\_, scan, test and reset pins, rclk and tclk
    :width: 480
    :alt: Placement of the routed block, cells coloured by unit
 
-The picture shows the routed block of layout run 024 with every standard cell coloured by its unit, the SRAMs outlined and the routing left out (``make units-image``). Registers carry their unit's name, and the logic cells that synthesis numbered take the unit of most of their neighbours. Clock tree cells are dark, and repair, port and scan buffers grey. The bands follow the table, except for np_tracker, which lies mostly outside the middle band. Half of its registers are east of u_nph in the east band, which they share with dn_link and up_link from about 85 to 185 um, and most of the rest are south-west in the south band around u_ds0 and u_ds1. read_table sits below and between u_cb0 and u_cb1 (99 to 184 um). rx_front and rx_decode sit at the height of the RX pins (74 to 111 um), and 4 of rx_front's 260 registers lie just beyond the 18 um west band, the farthest 18.6 um from the edge.
+The picture shows the routed block of layout run 026 with every standard cell coloured by its unit, the SRAMs outlined and the routing left out (``make units-image``). Registers carry their unit's name, and the logic cells that synthesis numbered take the unit of most of their neighbours. Clock tree cells are dark, and repair, port and scan buffers grey. Heights below are those of the registers, measured from the south edge of the die. Most units lie in the bands of the table, except for np_tracker, tx_buffer and the receive units, and read_table, which the table does not place. Half of np_tracker's 2,908 registers (1,466) fill the middle band between the west band and u_nph at 88 to 151 um, 914 lie in the west band beside u_ds0 below 85 um, and 333 lie in the north band between u_cb1 and u_fhs at 151 to 181 um. tx_buffer keeps its data registers around u_cb0 and u_cb1, but 1,295 of its 2,216 registers are in the east band, most of them at 133 to 194 um, where up_link joins them from about 160 um. All 576 descriptor flops are there, at 129 to 153 um. read_table lies below them, east of u_nph and beside dn_link, with 804 of its 811 registers in the east band at 76 to 152 um. rx_front and rx_decode sit at the height of the RX pins. rx_front's registers in the west band lie at 75 to 108 um, and most of rx_decode is in the middle band just above, at 85 to 124 um. Both reach down the channel between u_ds0 and u_ds1 to about 42 um, and 60 of rx_front's 260 registers and 274 of rx_decode's 1,341 lie there. In all, 81 of rx_front's registers lie outside the 18 um west band, the farthest 47.7 um from the west edge.
 
 Every macro is placed R0, MX or MY, so its M4 pins stay on a vertical edge and run with M4's direction. Macros block M1 to M4 only, and buses cross them on M5 to M7. Signal routing stays on M2 to M7, and the pins are on M4 (west and east edges) and M5 (south edge). The power grid has M1 and M2 rails, M3 to M7 straps and M8 and M9 top straps, with the block's supply pins on M9. Static drop must stay within 3% per rail with 5 mW in each SRAM.
 
