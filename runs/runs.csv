@@ -49,3 +49,5 @@ run,date,commit,stage,lclk_wns_ps,eclk_wns_ps,tns_ps,hold_ps,overflow,drc,cells,
 023,2026-12-22,dc30a6c,signoff,80.1,,0.0,13.8,0,0,55970,21208,clean checkout; eclk port checks of an lclk reset armed with the others; DEF equal to run 022's; SIGNOFF PASS with --record; every own check passes; gate simulation 24 of 24; 72 minutes
 024,2026-12-22,972ac2e,signoff,81.0,,0.0,13.5,0,0,61744,22016,clean checkout; six RTL mends (grant of discarded completions; CplLk abort; lclk reset flag mark ends at flag_toggle; read table returns unused read budgets; stale-handle bypass; erst_n drops waiting emulator requests); new layout; SIGNOFF FAIL in rebuilt alone (views of layout run 022 committed); every own check passes; mutants 28 of 30 and 18 of 20; --record
 025,2026-12-23,cdb40d6,signoff,81.0,,0.0,13.5,0,0,61744,22016,clean checkout; views of layout run 024 and its recorded figures; DEF and netlist equal to run 024's; SIGNOFF PASS with --release (12 planted faults caught; record 20 of 20); every own check passes; release 1.5; 144 minutes
+026,2026-12-23,b8700db,signoff,106.3,,0.0,12.6,0,0,63205,22300,clean checkout; tx_buffer keeps request keys and Lengths in the non-posted descriptors and drops a head only when no request is being read (commit 86de584); new layout; SIGNOFF PASS with --record; every own check passes; mutants 28 of 30 and 17 of 20
+027,2026-12-23,98ec73f,signoff,106.3,,0.0,12.6,0,0,63205,22300,clean checkout; views of layout run 026 and its recorded figures; views equal to layout run 026's; SIGNOFF PASS with --release (12 planted faults caught; record 20 of 20); every own check passes; release 1.6; 144 minutes
